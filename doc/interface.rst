@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. interface.rst : ports, ring protocol and register map
+.. ===========================================================================
+
+=============================
+Silvereye-SNN interface
+=============================
+
+1 Cluster ports
+===============
+
+Table 1 lists the cluster's ports. Every output comes from a register and
+every data input goes into one. A ready input drives only the enable of its
+output register.
+
+=========================  ===  ==========  ==============================
+Port                       Dir  Clock       Function
+=========================  ===  ==========  ==============================
+clk                        in               core clock, 8.5 ns
+rst_n                      in   async       core reset, active low
+ev_valid                   in   clk         event valid
+ev_data[71:0]              in   clk         event word
+ev_ready                   out  clk         event accepted when both high
+sp_valid                   out  clk         spike valid
+sp_data[23:0]              out  clk         spike word
+sp_ready                   in   clk         spike taken when both high
+ring_clk                   in               ring clock, 40 ns
+ring_rst_n                 in   async       ring reset, active low
+ring_in_valid              in   ring_clk    ring byte valid
+ring_in_data[7:0]          in   ring_clk    ring byte
+ring_out_valid             out  ring_clk    ring byte valid
+ring_out_data[7:0]         out  ring_clk    ring byte
+scan_en                    in   static      scan shift enable
+test_mode                  in   static      reset bypass, clock gates open
+scan_in[13:0]              in   shift       chain inputs
+scan_out[13:0]             out  shift       chain outputs
+=========================  ===  ==========  ==============================
+
+Chains ``3k`` and ``3k+1`` are tile ``k``'s ``clk`` chains and ``3k+2`` its
+``ring_clk`` chain. Chain 12 is the top's ``clk`` chain and chain 13 its
+``ring_clk`` chain.
+
+2 Tile ports
+============
+
+=========================  ===  ==========  ==============================
+Port                       Dir  Clock       Function
+=========================  ===  ==========  ==============================
+clk, rst_n                 in               as the cluster
+ring_clk, ring_rst_n       in               as the cluster
+tev_valid                  in   clk         event valid, under credit
+tev_data[29:0]             in   clk         {step, len, addr}
+tev_credit                 out  clk         one pulse a freed queue entry
+tsp_valid                  out  clk         spike or marker valid
+tsp_data[23:0]             out  clk         {marker, step, neuron}
+tsp_credit                 in   clk         one pulse a freed FIFO entry
+ring_in_valid, _data[7:0]  in   ring_clk    ring bytes from upstream
+ring_out_valid, _data[7:0] out  ring_clk    ring bytes downstream
+scan_en, test_mode         in   static
+scan_in[2:0]               in   shift       clk, clk, ring_clk chains
+scan_out[2:0]              out  shift
+=========================  ===  ==========  ==============================
+
+3 Register ring
+===============
+
+3.1 Packets
+-----------
+
+The ring carries packets of twelve bytes. A byte is counted when its valid
+is high, so gaps may fall anywhere. A packet is, in order: the header, the
+address (bits 23:16, 15:8, 7:0) and the data (bits 63:56 down to 7:0). Each
+node delays every byte by one ``ring_clk`` cycle. The nodes are numbered by
+position from ``ring_in``: the top is 0 and tile ``k`` is ``k + 1``.
+
+A request header has bit 7 low, the command in bits [6:4] and a hop count in
+bits [3:0]. A node forwards a request with a nonzero hop count after
+decrementing it. A node executes a request whose hop count is zero and
+replaces its header with a response header: bit 7 high, the status in bits
+[6:4], and zero in bits [3:0]. Every node forwards responses unchanged.
+
+=====  ======  ===========================================================
+Code   Name    Request
+=====  ======  ===========================================================
+0      NOP     none; answers OK
+1      WRITE   write the data to the address
+2      READ    read the address; the data comes back with a later FETCH
+3      FETCH   return the outcome and read data of the node's last access
+=====  ======  ===========================================================
+
+WRITE and READ are answered as the header passes: OK when the access has
+been handed to the core, BUSY when the node's previous access is still
+pending, and RESET when the node's core is in reset. After BUSY or RESET
+nothing has changed and the sender must repeat the request. The address and
+data of a request are not inspected before its response is sent, so an
+address fault shows only in the FETCH that follows.
+
+FETCH replaces the data bytes with the last access's read data (zero for a
+write) and answers:
+
+=====  =======  =========================================================
+Code   Name     Outcome of the last WRITE or READ
+=====  =======  =========================================================
+0      OK       done; data valid for a READ
+1      BUSY     still pending
+2      RESET    the core is in reset now
+3      ADDRESS  unmapped address or write to a counter; nothing changed
+4      EMPTY    no access since the ring reset
+5      LOST     dropped by a core reset; it may or may not have acted
+=====  =======  =========================================================
+
+FETCH may be repeated and returns the same result until the next access.
+
+3.2 Address map
+---------------
+
+Address bits [23:20] select a region. Data sits in the low bits of the data
+field; unused bits read as zero and are ignored on writes.
+
+======  =========  ==========================  =====  ====================
+Region  Name       Word address                Bits   Access
+======  =========  ==========================  =====  ====================
+0       SYN        [8:0], synapse word         64     read, write
+1       PT         [7:0], propagator entry     48     read, write
+2       NS         [7:0], 2n or 2n+1           32     read, write
+3       REGS       [3:0], register             24     read, write
+4       COUNTERS   [3:0], counter              32     read
+======  =========  ==========================  =====  ====================
+
+The top node has only the COUNTERS region. Any other address answers
+ADDRESS.
+
+3.3 Tile registers
+------------------
+
+==========  ==========  =====  ===========  =================================
+Address     Name        Bits   Reset        Function
+==========  ==========  =====  ===========  =================================
+3.0         THRESHOLD   24     0x7FFFFF     spike when V >= THRESHOLD
+3.1         V_RESET     24     0x000000     V after a spike
+==========  ==========  =====  ===========  =================================
+
+Both are signed and reset by ``rst_n``.
+
+3.4 Counters
+------------
+
+Counters are 32 bits, wrap at 2^32 and clear on ``rst_n``. A READ loads a
+snapshot of the counter into the node's read-data register.
+
+=========  ===========  ==========================================
+Address    Name         Counts
+=========  ===========  ==========================================
+Tile 4.0   EVENTS       events popped from the event queue
+Tile 4.1   SYN_EVENTS   synapses accumulated
+Tile 4.2   DROPPED      synapses with target >= N_NEURONS
+Tile 4.3   RB_SAT       saturating accumulates that clamped
+Tile 4.4   NS_SAT       neuron updates in which a clamp acted
+Tile 4.5   SPIKES       spikes sent
+Top 4.0    EVENTS       events accepted on ev_valid/ev_ready
+Top 4.1    SPIKES       spikes sent on sp_valid/sp_ready
+Top 4.2    HOLDS        cycles the head event waited on the window
+=========  ===========  ==========================================

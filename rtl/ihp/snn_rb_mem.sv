@@ -1,0 +1,53 @@
+// ============================================================================
+// snn_rb_mem.sv : ring buffer, 512x32 two port, IHP
+// ============================================================================
+
+module snn_rb_mem (
+  input  logic        clk,
+  input  logic        we,
+  input  logic [8:0]  waddr,
+  input  logic [31:0] wdata,
+  input  logic        re,
+  input  logic [8:0]  raddr,
+  output logic [31:0] rdata
+);
+
+  // Port A writes, port B reads
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (we),
+    .A_WEN       (we),
+    .A_REN       (1'b0),
+    .A_ADDR      (waddr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (re),
+    .B_WEN       (1'b0),
+    .B_REN       (re),
+    .B_ADDR      (raddr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (rdata),
+    .B_BM        (32'd0),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR ('0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
