@@ -44,7 +44,8 @@ An event is ``ev_data = {step[15:0], row3, row2, row1, row0}``. Row ``k`` is
 modulo 512. Steps are compared modulo 2^16.
 
 Each event's step equals the previous event's step or follows it by less
-than 2^13. The router bridges a longer gap with events whose lengths are all
+than 2^13. The cluster's behaviour for an event that breaks this rule, or
+whose step goes back, is undefined. The router bridges a longer gap with events whose lengths are all
 zero. The plan allowed gaps up to 2^15; the bound was tightened so that the
 broadcast window (section 5.2) can always advance and the 15-bit spike step
 stays unambiguous (design review, cases S1 and S2).
@@ -58,8 +59,11 @@ addr[8:0]}``.
 A synapse word in the synapse store (SYN) holds two synapses, the lower one
 in bits [31:0]. Each is ``{weight[21:0], delay[2:0], target[6:0]}``, with the
 weight in two's complement. Delay 0 marks a null synapse, which is skipped
-without any effect. A target at or above ``N_NEURONS`` is dropped and counted
-in ``DROPPED``. The lower synapse is issued first.
+without any effect and is never counted. A target at or above ``N_NEURONS``
+is dropped and counted in ``DROPPED`` (with 128 neurons no target is out of
+range). The lower synapse is issued first. ``SYN_EVENTS`` counts only
+synapses that were accumulated, and ``EVENTS`` every event that the tile
+pops, rows of length 0 included.
 
 2.3 Spike and step marker
 -------------------------
@@ -175,7 +179,9 @@ steps are empty, because every slot has then been drained), runs a refresh if
 one is due, sends a step marker for ``t-1``, sets ``cur = t`` and starts
 update(t) together with the streaming of step ``t``.
 
-The first event accepted after a core reset sets ``cur`` to its step ``t0``.
+The refresh test runs only on a new step, after the catch-up updates and
+before update(t). The first event accepted after a core reset sets ``cur``
+to its step ``t0``.
 Before that event streams, the tile writes ``t0`` into the stamp of every
 neuron (read, then write of both words, two cycles a neuron), sets the
 refresh base ``R = t0`` and sends a step marker for ``t0 - 1``.
@@ -210,9 +216,20 @@ For a neuron with input ``x`` (the RB entry, signed 32-bit) at step ``s``:
 5. If ``V >= THRESHOLD`` (signed), the neuron spikes and ``V = V_RESET``.
 6. The stamp becomes ``s`` and both words are written back.
 
-A neuron update in which any clamp acted counts once in ``NS_SAT``. Each
-spike counts once in ``SPIKES``. A refresh runs steps 1 to 3 and 6 only.
-An NS read of a neuron whose write-back is still in flight waits for it.
+With ``E = 0`` only the propagation is skipped: the input is still added,
+the threshold tested and the stamp written. A neuron update in which any
+clamp acted counts once in ``NS_SAT``, and so does a refresh of a neuron in
+which a clamp acted. Each spike counts once in ``SPIKES``. A refresh runs
+steps 1 to 3 and 6 only. The stamp sweep and the refresh cover neurons 0 to
+``N_NEURONS - 1``. An NS read of a neuron whose write-back is still in
+flight waits for it.
+
+Step ``s`` is updated, and its spikes are sent, as soon as the tile streams
+step ``s``, but its marker follows only when an event of a later step
+arrives. The merge holds a spike until every tile's watermark or head
+passes its step, so the spikes of the last steps before a pause leave the
+cluster only after an event at least eight steps later. A router that
+pauses sends such an event, with all lengths zero, to drain the cluster.
 
 3.5 Spike output
 ----------------

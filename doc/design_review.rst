@@ -1,0 +1,128 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their coverage
+.. ===========================================================================
+
+=========================
+Silvereye-SNN plan review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who took no part in
+it and worked concrete cases through it. A second reading of the plan and
+the requirements added cases S1 to S4. Table 1 lists every fault that could
+be shown, with its fix and the test or run that covers it. Bench runs are
+named as in the testbench description, and the two protocol models as in
+the model description.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile's marker set its watermark while an older spike of the same
+       tile still waited in its FIFO, so a later step left first. A
+       watermark reset to 0 read as done through a far step.
+     - high
+     - Markers travel through the FIFO behind their spikes and set the
+       watermark when they leave the head. The watermark is invalid until
+       the first marker after reset.
+     - merge model; bench run merge
+   * - R2
+     - Steps in flight could leave the modulo window, so the router
+       extended a 15-bit step wrongly.
+     - high
+     - The broadcast holds an event while its step is 2^14 or more past
+       any watermark (specification section 5.2).
+     - merge model; bench run jumps
+   * - R3
+     - E = 256 passed twice through P(256), and E = 0 once.
+     - high
+     - ``(E - 1) >> 8`` passes of P(256), then entry ``E[7:0]``. E = 0 means
+       no propagation.
+     - bench run propagate
+   * - R4
+     - Update reads in index order lost 12 to 27% of lane cycles, below
+       1.2 synapses a cycle.
+     - high
+     - A look-ahead of eight touched neurons across both banks takes free
+       lane cycles and forces one only after four cycles.
+     - bench run workload (FIGURE syn_per_cycle_per_tile); accumulate model
+   * - R5
+     - A reset of one domain alone could write a memory at a cleared
+       address or return cleared data with a good status.
+     - medium
+     - Holding registers have no reset, the core copies a request when it
+       takes it, and a request that falls before its grant is dropped.
+     - bench run resets
+   * - R6
+     - Neurons had no stamp base after reset, so E was arbitrary.
+     - medium
+     - The first event after a core reset sets the step, and every stamp
+       is written with it before the event streams.
+     - bench run first
+   * - R7
+     - Hold into the SRAM inputs was planned at the fast corner only and
+       failed at the slow corner by about 0.2 ns.
+     - medium
+     - Hold is repaired and signed off at both corners in both modes.
+     - sign-off timing at both levels
+   * - R8
+     - A registered sp_ready loses or repeats a spike.
+     - medium
+     - sp_ready drives only the enable of the output register.
+     - bench run merge; sign-off port budgets
+   * - R9
+     - Band A could not hold both lanes and the 1,024 touched flags.
+     - medium
+     - Bands hold only the pin registers and the accumulate loop. The flags
+       sit in the spine, and the tile may grow 60 um in height.
+     - tile placement run with congestion and band density
+   * - R10
+     - The locked cell counts are twice the estimates, so a memory mapped
+       to flip-flops would pass the size check.
+     - none
+     - No change: the limit is a ceiling. The macro count (5 a tile, 20 in
+       the cluster) is checked by the floorplan check, and cells are
+       counted at each synthesis.
+     - floorplan check; synthesis cell counts
+   * - S1
+     - A legal jump of 20,000 steps put the head event past the window of
+       a watermark that could never advance, because tiles advance only
+       on events. The cluster stalled until reset.
+     - high
+     - A tile sends a marker for ``t - 1`` before it streams a new step
+       ``t``, including the first event after reset, which is always inside
+       the window. Event gaps are bounded below 2^13 steps, and the
+       router bridges longer gaps with all-zero events.
+     - merge model; bench run jumps
+   * - S2
+     - A spike held in the output register under backpressure was outside
+       the window check, and the skid buffer's entries added further
+       steps, so the router could extend a held spike wrongly.
+     - high
+     - The window also counts the spike in the output register, and the
+       2^13 gap bound keeps the window plus the skid entries below 2^15.
+     - merge model; bench run merge
+   * - S3
+     - A ring access to neuron state could meet an update in flight: a
+       write lost under the write-back, a same-cycle read and write, or a
+       read of a half-written neuron.
+     - medium
+     - A pending ring access stops the update from starting neurons and
+       takes the port only when no neuron is between its read and its
+       write-back.
+     - bench run ring
+   * - S4
+     - A second ring access to a node whose first access still waited
+       behind a busy memory had nowhere to go and was lost silently.
+     - medium
+     - The node answers BUSY and changes nothing, and the sender repeats
+       the request.
+     - bench run ring
