@@ -1,0 +1,89 @@
+# ============================================================================
+# snn_cluster.toml : cluster top sign-off configuration
+# ============================================================================
+include = "signoff/snn_cluster.limits.toml"
+design  = "designs/snn_cluster.json"
+
+[vars]
+layout = "build/pnr/snn_cluster/results/ihp-sg13g2/snn_cluster/base"
+tile   = "build/pnr/snn_tile/results/ihp-sg13g2/snn_tile/base"
+
+[files]
+synth = "build/synth/snn_cluster/netlist.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/snn_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/snn_cluster.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]         # the tester's share of the 40 ns shift cycle
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "snn_tile"
+lef  = "$tile/snn_tile.lef"
+gds  = "$tile/6_final.gds"
+lib  = { slow = "$tile/snn_tile_slow.lib", typical = "$tile/snn_tile_typ.lib", fast = "$tile/snn_tile_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # SYN in each tile
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"   # RB0, RB1 in each tile
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"   # NS in each tile
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"   # PT in each tile
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_core_reset.stage2"]
+reason = "ring request and core acknowledge through two-flop synchronizers, and the core reset state into the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_wdata", "u_ring.core_error", "u_ring.core_rdata"]
+reason = "held stable while the request or the acknowledge is up, and loaded only behind its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"

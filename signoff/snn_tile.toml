@@ -1,0 +1,99 @@
+# ============================================================================
+# snn_tile.toml : neuron tile sign-off configuration
+# ============================================================================
+include = "signoff/snn_tile.limits.toml"
+design  = "designs/snn_tile.json"
+
+[vars]
+layout = "build/pnr/snn_tile/results/ihp-sg13g2/snn_tile/base"
+
+[files]
+synth = "build/synth/snn_tile/netlist.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/snn_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/snn_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name      = ["tev_*", "tsp_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 3.0]          # top register, 1.5 mm of channel, tile register
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 22.0]         # tile to tile with no register between
+output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 14.0]         # the cluster's 10 ns tester share and its wires
+output_ns = [0.0, 14.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # SYN
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"   # RB0, RB1
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"   # NS
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"   # PT
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_core_reset.stage2"]
+reason = "ring request and core acknowledge through two-flop synchronizers, and the core reset state into the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_wdata", "u_ring.core_error", "u_ring.core_rdata"]
+reason = "held stable while the request or the acknowledge is up, and loaded only behind its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
