@@ -59,8 +59,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"   # PT in each tile
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.request", "u_ring.acknowledge", "u_core_reset.stage2"]
-reason = "ring request and core acknowledge through two-flop synchronizers, and the core reset state into the ring side"
+from   = ["u_ring.request", "u_ring.acknowledge"]
+reason = "ring request and core acknowledge through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
@@ -72,6 +72,12 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+modes  = ["func"]
+reason = "the synchronized core reset clears the ring side's core-up synchronizer at once and is released through it"
 
 [[crossing]]
 scheme = "other"
