@@ -5,8 +5,9 @@
 PDK_ROOT  ?= /opt/pdk
 BUILD_DIR ?= build
 
-SYNTH_TOOL := gatesyn
-EQUIV_TOOL := eqcheck
+SYNTH_TOOL  := gatesyn
+EQUIV_TOOL  := eqcheck
+LAYOUT_TOOL := laypnr
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -67,8 +68,9 @@ EQUIV_SCRIPT     := tools/equiv.sh
 EQUIV_TILE_DIR   := $(BUILD_DIR)/equiv/snn_tile
 EQUIV_PLACED_DIR := $(BUILD_DIR)/equiv/snn_tile_placed
 
-# Netlist written from the tile's database after global placement
-PLACED_NETLIST ?= $(BUILD_DIR)/snn_tile/placed.v
+# The tile's layout after global placement, and the netlist written from it
+PLACED_DEF     ?= $(BUILD_DIR)/pnr/snn_tile/results/ihp-sg13g2/snn_tile/base/3_place.def
+PLACED_NETLIST := $(EQUIV_PLACED_DIR)/placed.v
 
 EQUIV_TILE_COMMAND   := $(EQUIV_SCRIPT) snn_tile $(SYNTH_TILE_DIR)/netlist.v $(SYNTH_TILE_DIR)/stages $(EQUIV_TILE_DIR) $(RTL_IHP)
 EQUIV_PLACED_COMMAND := $(EQUIV_SCRIPT) snn_tile $(PLACED_NETLIST) $(SYNTH_TILE_DIR)/stages $(EQUIV_PLACED_DIR) $(RTL_IHP)
@@ -78,6 +80,8 @@ equiv-tile: synth-tile
 	@tail -n 1 $(EQUIV_TILE_DIR)/equiv.log
 
 equiv-placed: synth-tile
-	@test -f $(PLACED_NETLIST) || { echo "equiv-placed: $(PLACED_NETLIST) is missing"; exit 1; }
+	@test -f $(PLACED_DEF) || { echo "equiv-placed: $(PLACED_DEF) is missing"; exit 1; }
+	@mkdir -p $(EQUIV_PLACED_DIR)
+	@$(call logged,$(EQUIV_PLACED_DIR)/netlist.log,env PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) $(LAYOUT_TOOL) -exit tools/placed_netlist.tcl)
 	@$(call stamped,$(EQUIV_PLACED_DIR)/stamp,$(EQUIV_SCRIPT) tools/drop_ports.py $(SYNTH_TILE_DIR)/stamp $(PLACED_NETLIST) $(RTL_IHP),$(call logged,$(EQUIV_PLACED_DIR)/equiv.log,$(EQUIV_PLACED_COMMAND)))
 	@tail -n 1 $(EQUIV_PLACED_DIR)/equiv.log
