@@ -77,7 +77,7 @@ module snn_cluster
     .head_valid (head_valid),
     .head_data  (head_data),
     .head_pop   (head_pop),
-    .accept_on  (tiles_ready),
+    .accept_enable (tiles_ready),
     .accept_inc (event_inc)
   );
 
@@ -94,7 +94,7 @@ module snn_cluster
     .wm_step    (wm_step),
     .out_held   (out_held),
     .out_step   (out_step),
-    .tiles_ready(tiles_ready),
+    .tiles_ready (tiles_ready),
     .hold_inc   (hold_inc)
   );
 
