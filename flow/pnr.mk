@@ -1,0 +1,150 @@
+# ============================================================================
+# pnr.mk : floorplan, placement and abstracts of both levels
+# ============================================================================
+
+include tools/pnr.mk
+
+PNR_BUILD   ?= build/pnr
+SYNTH_BUILD ?= build/synth
+PNR_CORES   ?= 4
+
+TILE_NETLIST    ?= $(SYNTH_BUILD)/snn_tile/netlist.v
+TILE_SDC        ?= constraints/snn_tile.func.sdc
+CLUSTER_NETLIST ?= $(SYNTH_BUILD)/snn_cluster/netlist.v
+CLUSTER_SDC     ?= constraints/snn_cluster.func.sdc
+
+STAGE := flow/common/stage.sh
+
+results = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+reports = $(PNR_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+stamps  = $(PNR_BUILD)/$(1)/stamps
+
+TILE_RESULTS    := $(call results,snn_tile)
+CLUSTER_RESULTS := $(call results,snn_cluster)
+
+# One call of the stock flow: $(call flow,LEVEL,TARGETS AND VARIABLES)
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+         WORK_HOME=$(CURDIR)/$(PNR_BUILD)/$(1) FLOW_VARIANT=base \
+         OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(PNR_CORES) \
+         TILE_VIEWS=$(CURDIR)/$(TILE_RESULTS) $(2)
+
+# A DEF of a saved stage: $(call write_def,LEVEL,STAGE)
+write_def = $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl \
+              STAGE_NAME=$(2) RUN_LOG_NAME_STEM=write_def)
+
+# Splits a level's config.mk at its ruled titles, so that each stage
+# hashes only its own settings
+config_sections = awk -v dir=$(call stamps,$(1)) \
+  'BEGIN { name = "head" } /^\# =+$$/ { next } /^\# [A-Z][a-z]+$$/ { name = tolower($$2) } { print > (dir "/config." name) }' \
+  flow/$(1)/config.mk
+
+COMMON_TCL = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl
+
+.PHONY: tile-floorplan tile-place tile-abstract
+.PHONY: cluster-floorplan cluster-place check-floorplan layout-images
+
+# ============================================================================
+# Floorplan and placement of one level
+# ============================================================================
+# $(call floorplan_steps,LEVEL,NETLIST,SDC,VIEWS,FLOORPLAN SCRIPTS)
+define floorplan_steps
+	@mkdir -p $(call results,$(1)) $(call stamps,$(1))
+	@$(call config_sections,$(1))
+	@$(STAGE) $(call stamps,$(1))/synth.hash $(call results,$(1))/1_synth.odb \
+	  $(2) $(3) $(4) $(call stamps,$(1))/config.head $(call stamps,$(1))/config.inputs -- \
+	  sh -c 'cp $(2) $(call results,$(1))/1_2_yosys.v && \
+	         cp $(3) $(call results,$(1))/1_2_yosys.sdc && \
+	         $(call flow,$(1),do-1_synth)'
+	@$(STAGE) $(call stamps,$(1))/floorplan.hash $(call results,$(1))/2_1_floorplan.odb \
+	  $(call stamps,$(1))/synth.hash $(call stamps,$(1))/config.floorplan $(COMMON_TCL) $(5) -- \
+	  $(call flow,$(1),do-2_1_floorplan)
+	@$(STAGE) $(call stamps,$(1))/macro.hash $(call results,$(1))/2_2_floorplan_macro.odb \
+	  $(call stamps,$(1))/floorplan.hash flow/$(1)/macro_place.tcl -- \
+	  $(call flow,$(1),do-2_2_floorplan_macro)
+	@$(STAGE) $(call stamps,$(1))/tapcell.hash $(call results,$(1))/2_3_floorplan_tapcell.odb \
+	  $(call stamps,$(1))/macro.hash flow/$(1)/tapcell.tcl -- \
+	  $(call flow,$(1),do-2_3_floorplan_tapcell)
+	@$(STAGE) $(call stamps,$(1))/pdn.hash $(call results,$(1))/2_floorplan.def \
+	  $(call stamps,$(1))/tapcell.hash flow/$(1)/pdn.tcl -- \
+	  sh -c '$(call flow,$(1),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc) && \
+	         $(call write_def,$(1),2_floorplan)'
+endef
+
+# $(call place_steps,LEVEL,EXTRA INPUTS)
+define place_steps
+	@$(STAGE) $(call stamps,$(1))/place.hash $(call results,$(1))/3_place.def \
+	  $(call stamps,$(1))/pdn.hash $(call stamps,$(1))/config.placement \
+	  flow/common/report_place.tcl $(2) -- \
+	  sh -c '$(call flow,$(1),do-place) && \
+	         $(call write_def,$(1),3_place) && \
+	         $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl \
+	           CORNERS=slow RUN_LOG_NAME_STEM=report_place)'
+endef
+
+# ============================================================================
+# Tile
+# ============================================================================
+tile-floorplan:
+	$(call floorplan_steps,snn_tile,$(TILE_NETLIST),$(TILE_SDC))
+
+tile-place: tile-floorplan
+	$(call place_steps,snn_tile,flow/snn_tile/pins.tcl)
+
+# Each corner's timing view comes from a session of its own, because a
+# session with several corners writes the slow clock-to-output into all.
+# The views leave out the SDC's driving cells, which name the slow
+# library and would be counted into every input arc.
+tile-abstract: tile-place
+	@$(STAGE) $(call stamps,snn_tile)/abstract.hash $(TILE_RESULTS)/snn_tile_typ.lib \
+	  $(call stamps,snn_tile)/place.hash -- \
+	  sh -c 'cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_9_abstract.odb && \
+	         grep -v "^set_driving_cell" $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_abstract.sdc && \
+	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=slow) && \
+	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=fast) && \
+	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=typ)'
+
+# ============================================================================
+# Cluster
+# ============================================================================
+TILE_VIEW_FILES = $(TILE_RESULTS)/snn_tile.lef $(TILE_RESULTS)/snn_tile_slow.lib \
+                  $(TILE_RESULTS)/snn_tile_fast.lib $(TILE_RESULTS)/snn_tile_typ.lib
+
+cluster-floorplan: tile-abstract
+	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/pins.tcl)
+
+cluster-place: cluster-floorplan
+	$(call place_steps,snn_cluster)
+
+# ============================================================================
+# Floorplan check and pictures
+# ============================================================================
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEFS     = $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+TILE_LEFS     = $(PLATFORM_LEFS) $(SRAM_LEFS)
+CLUSTER_LEFS  = $(PLATFORM_LEFS) $(TILE_RESULTS)/snn_tile.lef
+
+# $(call check,LEVEL,DEF,LEFS,VARIABLES) prints the check's verdicts and
+# fails with it
+check = mkdir -p $(PNR_BUILD)/check && \
+  CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" $(4) \
+  openroad -exit -no_splash scripts/check_floorplan.tcl > $(PNR_BUILD)/check/$(1).log 2>&1; \
+  status=$$?; grep -v "^\[INFO" $(PNR_BUILD)/check/$(1).log; exit $$status
+
+check-floorplan: tile-place cluster-place
+	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS))
+	@$(call check,snn_cluster,$(CLUSTER_RESULTS)/3_place.def,$(CLUSTER_LEFS),CHECK_TILE_DEF=$(TILE_RESULTS)/3_place.def)
+
+# Drawn offscreen from the DEF, then cut to 32 colours to stay small
+IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=800 openroad -exit -no_splash flow/common/save_image.tcl
+
+layout-images: tile-place cluster-place
+	@mkdir -p doc/images $(PNR_BUILD)/images
+	@IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=$(TILE_RESULTS)/3_place.def \
+	  IMAGE_FILE=$(PNR_BUILD)/images/snn_tile_placed.png $(IMAGE) > $(PNR_BUILD)/images/snn_tile.log 2>&1
+	@IMAGE_LEFS="$(CLUSTER_LEFS)" IMAGE_DEF=$(CLUSTER_RESULTS)/3_place.def \
+	  IMAGE_FILE=$(PNR_BUILD)/images/snn_cluster_placed.png $(IMAGE) > $(PNR_BUILD)/images/snn_cluster.log 2>&1
+	@convert $(PNR_BUILD)/images/snn_tile_placed.png -colors 32 PNG8:doc/images/snn_tile_placed.png
+	@convert $(PNR_BUILD)/images/snn_cluster_placed.png -colors 32 PNG8:doc/images/snn_cluster_placed.png

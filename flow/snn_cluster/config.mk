@@ -1,0 +1,74 @@
+# ============================================================================
+# config.mk : cluster top layout settings
+# ============================================================================
+
+export DESIGN_NAME     = snn_cluster
+export DESIGN_NICKNAME = snn_cluster
+export PLATFORM        = ihp-sg13g2
+
+CLUSTER_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+COMMON_DIR  := $(abspath $(CLUSTER_DIR)/../common)
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# Netlist, constraints and the tile's views come from the make fragment
+export SYNTH_NETLIST_FILES ?=
+export SDC_FILE            ?=
+TILE_VIEWS                 ?=
+
+export ADDITIONAL_LEFS      = $(TILE_VIEWS)/snn_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/snn_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/snn_tile_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(TILE_VIEWS)/snn_tile_typ.lib
+
+export CORNERS ?= slow fast
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Three tiles wide and two high; the upper-right quarter is cut away for
+# the router, so die and core are one L-shaped polygon, counterclockwise
+# from the origin. Channels are 30 um at most, rounded down to whole
+# tracks so that every tile keeps its pins on the top's tracks, and the
+# height is rounded up to whole rows.
+TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
+CLUSTER_SHAPE := $(shell echo $(TILE_SIZE) | awk '{ \
+  channel_x = int(30.0 / 0.48) * 0.48; channel_y = int(30.0 / 0.42) * 0.42; \
+  width = 3 * $$1 + 2 * channel_x; height = int((2 * $$2 + channel_y) / 3.78 + 0.999) * 3.78; \
+  notch_x = int(width / 2 / 0.48) * 0.48; notch_y = $$2 + channel_y; \
+  printf "%.2f %.2f %.2f %.2f %.2f %.2f", channel_x, channel_y, notch_x, notch_y, width, height }')
+
+export CLUSTER_CHANNEL = $(wordlist 1,2,$(CLUSTER_SHAPE))
+export CLUSTER_NOTCH   = $(wordlist 3,4,$(CLUSTER_SHAPE))
+CLUSTER_BOX            = $(wordlist 5,6,$(CLUSTER_SHAPE))
+
+CLUSTER_OUTLINE = 0 0 $(word 1,$(CLUSTER_BOX)) 0 \
+                  $(word 1,$(CLUSTER_BOX)) $(word 2,$(CLUSTER_NOTCH)) \
+                  $(CLUSTER_NOTCH) \
+                  $(word 1,$(CLUSTER_NOTCH)) $(word 2,$(CLUSTER_BOX)) \
+                  0 $(word 2,$(CLUSTER_BOX))
+
+export DIE_AREA  = $(CLUSTER_OUTLINE)
+export CORE_AREA = $(CLUSTER_OUTLINE)
+
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal1
+
+export FOOTPRINT_TCL        = $(CLUSTER_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL  = $(CLUSTER_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO     = 2.4 3.78
+export TAPCELL_TCL          = $(CLUSTER_DIR)/tapcell.tcl
+export PDN_TCL              = $(CLUSTER_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100

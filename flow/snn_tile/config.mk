@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : neuron tile layout settings
+# ============================================================================
+
+export DESIGN_NAME     = snn_tile
+export DESIGN_NICKNAME = snn_tile
+export PLATFORM        = ihp-sg13g2
+
+TILE_DIR   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+COMMON_DIR := $(abspath $(TILE_DIR)/../common)
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# Netlist and constraints come from the make fragment (flow/pnr.mk)
+export SYNTH_NETLIST_FILES ?=
+export SDC_FILE            ?=
+
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+             RM_IHPSG13_2P_512x32_c2_bm_bist \
+             RM_IHPSG13_2P_256x32_c2_bm_bist \
+             RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS ?= slow fast
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Square core for 52% standard-cell utilization over the core less the
+# macros, taken from the first synthesis with its flops already swapped
+# for scan flops (453,000 um2 of cells, 618,500 um2 of macros)
+export DIE_AREA  = 0 0 1228.32 1228.50
+export CORE_AREA = 3.84 3.78 1224.48 1224.72
+
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL  = $(TILE_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO     = 10 3.78
+export TAPCELL_TCL          = $(TILE_DIR)/tapcell.tcl
+export PDN_TCL              = $(TILE_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PRE_IO_PLACEMENT_TCL = $(TILE_DIR)/pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal4
+export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+

@@ -1,0 +1,7 @@
+# ============================================================================
+# tapcell.tcl : row cuts and keep-outs around the macros
+# ============================================================================
+
+# The kit needs no well taps; rows are only cut. Keep-outs are one row
+# above and below each macro and 10 um on its open side.
+cut_rows -halo_width_x 10.0 -halo_width_y 3.78 -row_min_width 10.0
