@@ -27,6 +27,40 @@ sdc  = ["constraints/snn_cluster.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# The router's budgets hold in shift too, where the functional ports stay timed
+[[timing.port]]
+name      = ["ev_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = ["sp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# Chains 3k, 3k+1 and 12 shift on clk, chains 3k+2 and 13 on ring_clk
+[[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_in[3]", "scan_in[4]", "scan_in[6]", "scan_in[7]", "scan_in[9]", "scan_in[10]", "scan_in[12]",
+             "scan_out[0]", "scan_out[1]", "scan_out[3]", "scan_out[4]", "scan_out[6]", "scan_out[7]", "scan_out[9]", "scan_out[10]", "scan_out[12]"]
+modes     = ["func"]
+input_ns  = [0.0, 3.4]          # as the event link
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = ["scan_in[2]", "scan_in[5]", "scan_in[8]", "scan_in[11]", "scan_in[13]",
+             "scan_out[2]", "scan_out[5]", "scan_out[8]", "scan_out[11]", "scan_out[13]"]
+modes     = ["func"]
+input_ns  = [0.0, 18.0]         # as the ring ports
+output_ns = [0.0, 18.0]
+
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]

@@ -43,6 +43,19 @@ modes     = ["func", "shift"]
 input_ns  = [0.0, 22.0]         # tile to tile with no register between
 output_ns = [0.0, 22.0]
 
+# Chains 0 and 1 shift on clk, chain 2 on ring_clk
+[[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]          # as the event and spike links
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_in[2]", "scan_out[2]"]
+modes     = ["func"]
+input_ns  = [0.0, 22.0]         # as the ring ports
+output_ns = [0.0, 22.0]
+
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
