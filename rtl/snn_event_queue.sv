@@ -1,0 +1,151 @@
+// ============================================================================
+// snn_event_queue.sv : tile event queue with credit return
+// ============================================================================
+
+module snn_event_queue
+  import snn_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 tev_valid,
+  input  logic [TEV_BITS-1:0]  tev_data,
+  output logic                 tev_credit,
+
+  output logic                 head_valid,
+  output logic [STEP_BITS-1:0] head_step,
+  output logic [4:0]           head_len,
+  output logic [8:0]           head_addr,
+  input  logic                 pop
+);
+
+  localparam int CREDIT_DELAY = 4;
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+  logic                in_valid;
+  logic [TEV_BITS-1:0] in_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= tev_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= tev_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Head register and store
+  // --------------------------------------------------------------------------
+  localparam int STORE_DEPTH = EV_QUEUE_DEPTH - 1;
+
+  logic [TEV_BITS-1:0] head_data;
+  logic                take;
+  logic                head_free;
+  logic                store_empty;
+  logic                bypass;
+  logic                store_push;
+  logic                store_pull;
+
+  logic [STORE_DEPTH-1:0][TEV_BITS-1:0] store;
+  logic [2:0]                           store_count;
+  logic [2:0]                           write_ptr;
+  logic [2:0]                           read_ptr;
+  logic [2:0]                           write_ptr_next;
+  logic [2:0]                           read_ptr_next;
+
+  // pop arrives late from the row fetch. It steers only the head register
+  // and the pointers, and the store entries are written from registers.
+  assign take        = pop & head_valid;
+  assign head_free   = ~head_valid | take;
+  assign store_empty = store_count == 3'd0;
+  assign bypass      = head_free & store_empty;
+  assign store_push  = in_valid & ~bypass;
+  assign store_pull  = head_free & ~store_empty;
+
+  assign write_ptr_next = (write_ptr == 3'(STORE_DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
+  assign read_ptr_next  = (read_ptr == 3'(STORE_DEPTH - 1)) ? 3'd0 : read_ptr + 3'd1;
+
+  // Credits keep eight events at most in the queue, so the entry at
+  // write_ptr is always free and is written whether or not it is kept
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (in_valid & (write_ptr == 3'(i))) begin
+        store[i] <= in_data;
+      end
+    end
+  end
+
+  // Pointers and count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_count <= 3'd0;
+      write_ptr   <= 3'd0;
+      read_ptr    <= 3'd0;
+    end else begin
+      if (store_push) begin
+        write_ptr <= write_ptr_next;
+      end
+      if (store_pull) begin
+        read_ptr <= read_ptr_next;
+      end
+      store_count <= store_count + 3'(store_push) - 3'(store_pull);
+    end
+  end
+
+  // Head event
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= ~store_empty | in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_data <= store_empty ? in_data : store[read_ptr];
+    end
+  end
+
+  assign head_step = head_data[TEV_BITS-1 -: STEP_BITS];
+  assign head_len  = head_data[13:9];
+  assign head_addr = head_data[8:0];
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+  logic [2:0] wait_count;
+  logic       grant_start;
+  logic [3:0] credits_owed;
+  logic [3:0] owed_total;
+  logic       send;
+
+  // The first eight credits follow the reset after CREDIT_DELAY cycles
+  assign grant_start = wait_count == 3'(CREDIT_DELAY - 1);
+  assign owed_total  = credits_owed
+                     + 4'(take)
+                     + (grant_start ? 4'(EV_QUEUE_DEPTH) : 4'd0);
+  assign send        = owed_total != 4'd0;
+
+  // One credit a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count   <= 3'd0;
+      credits_owed <= 4'd0;
+      tev_credit   <= 1'b0;
+    end else begin
+      if (wait_count != 3'(CREDIT_DELAY)) begin
+        wait_count <= wait_count + 3'd1;
+      end
+      credits_owed <= owed_total - 4'(send);
+      tev_credit   <= send;
+    end
+  end
+
+endmodule
