@@ -126,30 +126,34 @@ different banks, and in two cycles, lower first, when they share one.
 
 Each bank has an accumulate lane and its own 512x32 ring-buffer macro (RB0
 for even targets, RB1 for odd). Table 2 counts clock edges from the edge at
-which a word's SYN read address is captured.
+which a word's SYN read address is captured. The decode's issue register is
+the one transport register that the plan allows after edge 1.
 
 ======  ======================================================
 Edge    Stage
 ======  ======================================================
 0       SYN read address captured by the macro
 1       SYN data registered at the macro pins
-2       decode done, RB read address captured by the macro
-3       RB data registered at the macro pins
-4       operand chosen, saturating add registered
-5       RB write captured by the macro
+2       decode done, issue registered
+3       RB read address captured by the macro
+4       RB data registered at the macro pins, operand selects registered
+5       operand chosen, saturating add registered
+6       RB write captured by the macro
 ======  ======================================================
 
-The distance from read address to write is five cycles against the fixed
+The distance from read address to write is six cycles against the fixed
 limit of seven. A bank conflict delays the upper synapse by one cycle.
 
 A read captured at edge ``e`` does not see the writes captured at edges
 ``e``, ``e+1`` and ``e+2``. Each lane therefore compares the address of each
 issued synapse with the three youngest results in flight and takes the
 youngest match as its operand. With no match it takes the registered RB data
-when the entry's touched flag is set, and zero when it is clear. The sum is
-``sat32(operand + weight)``, where ``sat32`` clamps to the signed 32-bit
-range, and each clamp counts once in ``RB_SAT``. Each accumulated synapse
-counts once in ``SYN_EVENTS``.
+when the entry's touched flag is set, and zero when it is clear. The selects
+are registered a cycle ahead, so the loop from the result register through
+one select and a 32-bit saturating adder back to the result register closes
+in one cycle. The sum is ``sat32(operand + weight)``, where ``sat32`` clamps
+to the signed 32-bit range, and each clamp counts once in ``RB_SAT``. Each
+accumulated synapse counts once in ``SYN_EVENTS``.
 
 A touched flag per slot and neuron is set when a synapse is issued to that
 entry and cleared when the update reads the entry. A clear flag marks the RB
@@ -159,6 +163,8 @@ initialization. A core reset clears every flag.
 The lane's read port also serves the update's reads. A lane cycle with no
 synapse issued is free, and the update takes such cycles. An update read that
 has waited four cycles stalls the decode for one cycle and takes the port.
+The grant clears the entry's flag, and its data reaches the update two
+cycles later.
 
 3.3 Steps
 ---------
