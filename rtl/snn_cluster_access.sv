@@ -1,0 +1,120 @@
+// ============================================================================
+// snn_cluster_access.sv : cluster counters behind the top ring node
+// ============================================================================
+
+module snn_cluster_access
+  import snn_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      cmd_valid,
+  input  logic                      cmd_write,
+  input  logic [RING_ADDR_BITS-1:0] cmd_addr,
+  // Write data goes nowhere, as every write here is an address fault
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [RING_DATA_BITS-1:0] cmd_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                      cmd_done,
+  output logic                      cmd_error,
+  output logic [RING_DATA_BITS-1:0] cmd_rdata,
+
+  input  logic                      event_inc,
+  input  logic                      spike_inc,
+  input  logic                      hold_inc
+);
+
+  localparam int COUNT_BITS = 32;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOCAL,
+    DONE
+  } phase_t;
+
+  // --------------------------------------------------------------------------
+  // Access sequence
+  // --------------------------------------------------------------------------
+  phase_t                phase;
+  logic                  count_hit;
+  logic                  fault;
+  logic                  local_step;
+  logic [COUNT_BITS-1:0] snapshot;
+  logic [COUNT_BITS-1:0] local_value;
+
+  // Only the counters are mapped here, and they are read-only
+  assign count_hit = (cmd_addr[23:20] == REGION_COUNTERS) & (cmd_addr[19:4] == '0)
+                   & (cmd_addr[3:0] <= CNT_TOP_HOLDS) & ~cmd_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase    <= IDLE;
+      fault    <= 1'b0;
+      cmd_done <= 1'b0;
+    end else begin
+      cmd_done <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (cmd_valid) begin
+            fault <= ~count_hit;
+            phase <= LOCAL;
+          end
+        end
+        LOCAL: begin
+          phase    <= cmd_valid ? DONE : IDLE;
+          cmd_done <= cmd_valid;
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign local_step = (phase == LOCAL) & cmd_valid & ~fault;
+  assign cmd_error  = fault;
+  assign cmd_rdata  = {{(RING_DATA_BITS - COUNT_BITS){1'b0}}, snapshot};
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+  logic                  event_step;
+  logic                  spike_step;
+  logic                  hold_step;
+  logic [COUNT_BITS-1:0] events_count;
+  logic [COUNT_BITS-1:0] spikes_count;
+  logic [COUNT_BITS-1:0] holds_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_step   <= 1'b0;
+      spike_step   <= 1'b0;
+      hold_step    <= 1'b0;
+      events_count <= '0;
+      spikes_count <= '0;
+      holds_count  <= '0;
+    end else begin
+      event_step   <= event_inc;
+      spike_step   <= spike_inc;
+      hold_step    <= hold_inc;
+      events_count <= events_count + COUNT_BITS'(event_step);
+      spikes_count <= spikes_count + COUNT_BITS'(spike_step);
+      holds_count  <= holds_count + COUNT_BITS'(hold_step);
+    end
+  end
+
+  always_comb begin
+    case (cmd_addr[3:0])
+      CNT_TOP_EVENTS: local_value = events_count;
+      CNT_TOP_SPIKES: local_value = spikes_count;
+      default:        local_value = holds_count;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_step) begin
+      snapshot <= local_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,272 @@
+// ============================================================================
+// snn_tile_access.sv : tile registers, counters and ring memory access
+// ============================================================================
+
+module snn_tile_access
+  import snn_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      cmd_valid,
+  input  logic                      cmd_write,
+  input  logic [RING_ADDR_BITS-1:0] cmd_addr,
+  input  logic [RING_DATA_BITS-1:0] cmd_wdata,
+  output logic                      cmd_done,
+  output logic                      cmd_error,
+  output logic [RING_DATA_BITS-1:0] cmd_rdata,
+
+  output logic                      syn_req,
+  output logic                      syn_we,
+  output logic [8:0]                syn_addr,
+  output logic [SYN_BITS-1:0]       syn_wdata,
+  input  logic                      syn_gnt,
+  input  logic [SYN_BITS-1:0]       syn_rdata_q,
+
+  output logic                      pt_req,
+  output logic                      pt_we,
+  output logic [7:0]                pt_addr,
+  output logic [PT_BITS-1:0]        pt_wdata,
+  input  logic                      pt_gnt,
+  input  logic [PT_BITS-1:0]        pt_rdata_q,
+
+  output logic                      ns_req,
+  output logic                      ns_we,
+  output logic [7:0]                ns_addr,
+  output logic [NS_BITS-1:0]        ns_wdata,
+  input  logic                      ns_gnt,
+  input  logic [NS_BITS-1:0]        ns_rdata_q,
+
+  output logic [STATE_BITS-1:0]     threshold,
+  output logic [STATE_BITS-1:0]     v_reset,
+
+  input  logic                      event_inc,
+  input  logic [1:0]                syn_inc,
+  input  logic [1:0]                drop_inc,
+  input  logic [1:0]                rb_sat_inc,
+  input  logic                      ns_sat_inc,
+  input  logic                      spike_inc
+);
+
+  localparam int COUNT_BITS = 32;
+
+  localparam logic [STATE_BITS-1:0] THRESHOLD_RESET = 24'h7F_FFFF;
+  localparam logic [STATE_BITS-1:0] V_RESET_RESET   = 24'h00_0000;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    MEMORY,
+    SETTLE,
+    LOCAL,
+    DONE
+  } phase_t;
+
+  // --------------------------------------------------------------------------
+  // Address decode
+  // --------------------------------------------------------------------------
+  logic [3:0] region;
+  logic       syn_hit;
+  logic       pt_hit;
+  logic       ns_hit;
+  logic       reg_hit;
+  logic       count_hit;
+
+  assign region    = cmd_addr[23:20];
+  assign syn_hit   = (region == REGION_SYN) & (cmd_addr[19:9] == '0);
+  assign pt_hit    = (region == REGION_PT) & (cmd_addr[19:8] == '0);
+  assign ns_hit    = (region == REGION_NS) & (cmd_addr[19:8] == '0);
+  assign reg_hit   = (region == REGION_REGS) & (cmd_addr[19:1] == '0);
+  assign count_hit = (region == REGION_COUNTERS) & (cmd_addr[19:4] == '0)
+                   & (cmd_addr[3:0] <= CNT_SPIKES) & ~cmd_write;
+
+  // --------------------------------------------------------------------------
+  // Access sequence
+  // --------------------------------------------------------------------------
+  phase_t phase;
+  logic   select_syn;
+  logic   select_pt;
+  logic   select_ns;
+  logic   select_local;
+  logic   fault;
+  logic   granted;
+
+  logic [COUNT_BITS-1:0] snapshot;
+  logic [COUNT_BITS-1:0] local_value;
+
+  assign granted = (select_syn & syn_gnt) | (select_pt & pt_gnt) | (select_ns & ns_gnt);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase        <= IDLE;
+      select_syn   <= 1'b0;
+      select_pt    <= 1'b0;
+      select_ns    <= 1'b0;
+      select_local <= 1'b0;
+      fault        <= 1'b0;
+      cmd_done     <= 1'b0;
+    end else begin
+      cmd_done <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (cmd_valid) begin
+            select_syn   <= syn_hit;
+            select_pt    <= pt_hit;
+            select_ns    <= ns_hit;
+            select_local <= reg_hit | count_hit;
+            fault        <= ~(syn_hit | pt_hit | ns_hit | reg_hit | count_hit);
+            phase        <= (syn_hit | pt_hit | ns_hit) ? MEMORY : LOCAL;
+          end
+        end
+        MEMORY: begin
+          if (!cmd_valid) begin
+            phase <= IDLE;
+          end else if (granted) begin
+            phase <= SETTLE;
+          end
+        end
+        // Read data reaches the macro pin registers two cycles after the grant
+        SETTLE: begin
+          phase    <= cmd_valid ? DONE : IDLE;
+          cmd_done <= cmd_valid;
+        end
+        LOCAL: begin
+          phase    <= cmd_valid ? DONE : IDLE;
+          cmd_done <= cmd_valid;
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign cmd_error = fault;
+
+  // Memory requests, withdrawn with cmd_valid
+  assign syn_req   = (phase == MEMORY) & select_syn & cmd_valid;
+  assign syn_we    = cmd_write;
+  assign syn_addr  = cmd_addr[8:0];
+  assign syn_wdata = cmd_wdata[SYN_BITS-1:0];
+
+  assign pt_req    = (phase == MEMORY) & select_pt & cmd_valid;
+  assign pt_we     = cmd_write;
+  assign pt_addr   = cmd_addr[7:0];
+  assign pt_wdata  = cmd_wdata[PT_BITS-1:0];
+
+  assign ns_req    = (phase == MEMORY) & select_ns & cmd_valid;
+  assign ns_we     = cmd_write;
+  assign ns_addr   = cmd_addr[7:0];
+  assign ns_wdata  = cmd_wdata[NS_BITS-1:0];
+
+  // Read data, taken by the ring node with cmd_done
+  always_comb begin
+    cmd_rdata = '0;
+    if (select_syn) begin
+      cmd_rdata = syn_rdata_q;
+    end else if (select_pt) begin
+      cmd_rdata[PT_BITS-1:0] = pt_rdata_q;
+    end else if (select_ns) begin
+      cmd_rdata[NS_BITS-1:0] = ns_rdata_q;
+    end else if (select_local) begin
+      cmd_rdata[COUNT_BITS-1:0] = snapshot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile registers
+  // --------------------------------------------------------------------------
+  logic local_step;
+
+  assign local_step = (phase == LOCAL) & cmd_valid & select_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= THRESHOLD_RESET;
+      v_reset   <= V_RESET_RESET;
+    end else if (local_step && cmd_write) begin
+      if (cmd_addr[0] == REG_THRESHOLD[0]) begin
+        threshold <= cmd_wdata[STATE_BITS-1:0];
+      end else begin
+        v_reset <= cmd_wdata[STATE_BITS-1:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+  logic                  event_step;
+  logic [1:0]            syn_step;
+  logic [1:0]            drop_step;
+  logic [1:0]            rb_sat_step;
+  logic                  ns_sat_step;
+  logic                  spike_step;
+
+  logic [COUNT_BITS-1:0] events_count;
+  logic [COUNT_BITS-1:0] syn_events_count;
+  logic [COUNT_BITS-1:0] dropped_count;
+  logic [COUNT_BITS-1:0] rb_sat_count;
+  logic [COUNT_BITS-1:0] ns_sat_count;
+  logic [COUNT_BITS-1:0] spikes_count;
+
+  // Increments are registered first, as they come from deep in the units
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_step  <= 1'b0;
+      syn_step    <= 2'd0;
+      drop_step   <= 2'd0;
+      rb_sat_step <= 2'd0;
+      ns_sat_step <= 1'b0;
+      spike_step  <= 1'b0;
+    end else begin
+      event_step  <= event_inc;
+      syn_step    <= {1'b0, syn_inc[0]} + {1'b0, syn_inc[1]};
+      drop_step   <= {1'b0, drop_inc[0]} + {1'b0, drop_inc[1]};
+      rb_sat_step <= {1'b0, rb_sat_inc[0]} + {1'b0, rb_sat_inc[1]};
+      ns_sat_step <= ns_sat_inc;
+      spike_step  <= spike_inc;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_count     <= '0;
+      syn_events_count <= '0;
+      dropped_count    <= '0;
+      rb_sat_count     <= '0;
+      ns_sat_count     <= '0;
+      spikes_count     <= '0;
+    end else begin
+      events_count     <= events_count + COUNT_BITS'(event_step);
+      syn_events_count <= syn_events_count + COUNT_BITS'(syn_step);
+      dropped_count    <= dropped_count + COUNT_BITS'(drop_step);
+      rb_sat_count     <= rb_sat_count + COUNT_BITS'(rb_sat_step);
+      ns_sat_count     <= ns_sat_count + COUNT_BITS'(ns_sat_step);
+      spikes_count     <= spikes_count + COUNT_BITS'(spike_step);
+    end
+  end
+
+  // Snapshot of a register or counter
+  always_comb begin
+    local_value = '0;
+    if (cmd_addr[23:20] == REGION_REGS) begin
+      local_value[STATE_BITS-1:0] = (cmd_addr[0] == REG_THRESHOLD[0]) ? threshold : v_reset;
+    end else begin
+      case (cmd_addr[3:0])
+        CNT_EVENTS:     local_value = events_count;
+        CNT_SYN_EVENTS: local_value = syn_events_count;
+        CNT_DROPPED:    local_value = dropped_count;
+        CNT_RB_SAT:     local_value = rb_sat_count;
+        CNT_NS_SAT:     local_value = ns_sat_count;
+        default:        local_value = spikes_count;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_step) begin
+      snapshot <= local_value;
+    end
+  end
+
+endmodule
