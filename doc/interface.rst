@@ -88,6 +88,9 @@ Code   Name    Request
 3      FETCH   return the outcome and read data of the node's last access
 =====  ======  ===========================================================
 
+Codes 4 to 7 answer ADDRESS and change nothing. NOP answers OK, even while
+the core is in reset.
+
 WRITE and READ are answered as the header passes: OK when the access has
 been handed to the core, BUSY when the node's previous access is still
 pending, and RESET when the node's core is in reset. After BUSY or RESET
@@ -110,12 +113,27 @@ Code   Name     Outcome of the last WRITE or READ
 =====  =======  =========================================================
 
 FETCH may be repeated and returns the same result until the next access.
+Its data is the read word only for OK after a READ, and zero otherwise.
+While the core is in reset FETCH answers RESET. Afterwards it returns the
+kept outcome: LOST if an access was pending when the reset came, otherwise
+the earlier outcome and data. BUSY lasts until the crossing's handshake has
+completed, slightly after the outcome turns OK, so a request sent right
+after a FETCH that answered OK can still be told BUSY.
+
+A ring reset drops a pending request from the ring side, and FETCH then
+answers EMPTY. A request whose grant falls in the few ``clk`` cycles before
+the core sees the request fall still completes with its own address and
+data, so the memory holds either the old word or the requested one. After
+``ring_rst_n`` rises, the sender waits two ``ring_clk`` cycles and starts at
+a packet boundary. Bytes sent in that gap are dropped.
 
 3.2 Address map
 ---------------
 
-Address bits [23:20] select a region. Data sits in the low bits of the data
-field; unused bits read as zero and are ignored on writes.
+Address bits [23:20] select a region. The bits between the region and the
+word address must be zero, or the access answers ADDRESS. Data sits in the
+low bits of the data field. Unused bits read as zero and are ignored on
+writes, and the signed registers read back zero-extended.
 
 ======  =========  ==========================  =====  ====================
 Region  Name       Word address                Bits   Access
@@ -127,8 +145,9 @@ Region  Name       Word address                Bits   Access
 4       COUNTERS   [3:0], counter              32     read
 ======  =========  ==========================  =====  ====================
 
-The top node has only the COUNTERS region. Any other address answers
-ADDRESS.
+The top node has only the COUNTERS region. Registers other than 3.0 and
+3.1, tile counters above 4.5 and top counters above 4.2 answer ADDRESS, as
+does any other unmapped address.
 
 3.3 Tile registers
 ------------------
