@@ -38,6 +38,13 @@ gatesyn ref --top "$top" "${library_flags[@]}" -o "$work/in/ref.v" \
 python3 tools/drop_ports.py "$netlist" "$top" "$work/in/net.v" scan_out
 cp -r "$stages" "$work/in/stages"
 
+# An x that the RTL leaves (a read past the end of a store, say) may take any
+# value in the netlist, so such findings turn it into a don't-care
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+fi
+
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
@@ -50,7 +57,7 @@ cp -r "$stages" "$work/in/stages"
   echo "liberty_files:"
   printf "  - '%s'\n" "${libraries[@]}"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [clk, ring_clk]"
   # Two clocks: glitches on clocks and resets are left to the crossing check
