@@ -7,7 +7,7 @@ package snn_pkg;
   // ------------------------------------------------------------------------
   // Sizing
   // ------------------------------------------------------------------------
-  localparam int N_NEURONS     = 128;
+  localparam int N_NEURONS     = 96;
   localparam int N_TILES       = 4;
   localparam int NEURON_BITS   = 7;
   localparam int STEP_BITS     = 16;

@@ -1,0 +1,8 @@
+# ============================================================================
+# Makefile : Silvereye-SNN build, checks and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/pnr.mk
