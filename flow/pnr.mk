@@ -39,7 +39,7 @@ config_sections = awk -v dir=$(call stamps,$(1)) \
   'BEGIN { name = "head" } /^\# =+$$/ { next } /^\# [A-Z][a-z]+$$/ { name = tolower($$2) } { print > (dir "/config." name) }' \
   flow/$(1)/config.mk
 
-COMMON_TCL = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl
+COMMON_TCL = flow/common/tracks.tcl flow/common/scan_swap.tcl
 
 .PHONY: tile-floorplan tile-place tile-abstract
 .PHONY: cluster-floorplan cluster-place check-floorplan layout-images
@@ -86,7 +86,7 @@ endef
 # Tile
 # ============================================================================
 tile-floorplan:
-	$(call floorplan_steps,snn_tile,$(TILE_NETLIST),$(TILE_SDC))
+	$(call floorplan_steps,snn_tile,$(TILE_NETLIST),$(TILE_SDC),,flow/common/fastroute.tcl)
 
 tile-place: tile-floorplan
 	$(call place_steps,snn_tile,flow/snn_tile/pins.tcl)
@@ -111,7 +111,7 @@ TILE_VIEW_FILES = $(TILE_RESULTS)/snn_tile.lef $(TILE_RESULTS)/snn_tile_slow.lib
                   $(TILE_RESULTS)/snn_tile_fast.lib $(TILE_RESULTS)/snn_tile_typ.lib
 
 cluster-floorplan: tile-abstract
-	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/pins.tcl)
+	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/fastroute.tcl flow/snn_cluster/pins.tcl)
 
 cluster-place: cluster-floorplan
 	$(call place_steps,snn_cluster)
@@ -137,8 +137,10 @@ check-floorplan: tile-place cluster-place
 	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS))
 	@$(call check,snn_cluster,$(CLUSTER_RESULTS)/3_place.def,$(CLUSTER_LEFS),CHECK_TILE_DEF=$(TILE_RESULTS)/3_place.def)
 
-# Drawn offscreen from the DEF, then cut to 32 colours to stay small
-IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=800 openroad -exit -no_splash flow/common/save_image.tcl
+# Drawn offscreen from the DEF at three times the size, so that cells
+# show as grey once scaled down, then cut to 32 colours to stay small
+IMAGE  = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=2400 openroad -exit -no_splash flow/common/save_image.tcl
+SHRINK = convert -resize 800x800 -colors 32
 
 layout-images: tile-place cluster-place
 	@mkdir -p doc/images $(PNR_BUILD)/images
@@ -146,5 +148,5 @@ layout-images: tile-place cluster-place
 	  IMAGE_FILE=$(PNR_BUILD)/images/snn_tile_placed.png $(IMAGE) > $(PNR_BUILD)/images/snn_tile.log 2>&1
 	@IMAGE_LEFS="$(CLUSTER_LEFS)" IMAGE_DEF=$(CLUSTER_RESULTS)/3_place.def \
 	  IMAGE_FILE=$(PNR_BUILD)/images/snn_cluster_placed.png $(IMAGE) > $(PNR_BUILD)/images/snn_cluster.log 2>&1
-	@convert $(PNR_BUILD)/images/snn_tile_placed.png -colors 32 PNG8:doc/images/snn_tile_placed.png
-	@convert $(PNR_BUILD)/images/snn_cluster_placed.png -colors 32 PNG8:doc/images/snn_cluster_placed.png
+	@$(SHRINK) $(PNR_BUILD)/images/snn_tile_placed.png PNG8:doc/images/snn_tile_placed.png
+	@$(SHRINK) $(PNR_BUILD)/images/snn_cluster_placed.png PNG8:doc/images/snn_cluster_placed.png

@@ -45,9 +45,11 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-# Core polygon by the shoelace formula, so that the cluster's L counts.
-# The points come as a Tcl list of pairs here, as a vector in OpenROAD.
-set points [[$block getCoreAreaPolygon] getPoints]
+
+# Core area. On the cluster's L-shaped outline the core is the die, and
+# its area comes from the polygon by the shoelace formula. The points come
+# as a Tcl list of pairs here, as a vector in OpenROAD.
+set points [[$block getDieAreaPolygon] getPoints]
 if {[llength [lindex $points 0]] != 2} {
   set vector $points
   set points {}
@@ -55,14 +57,20 @@ if {[llength [lindex $points 0]] != 2} {
     lappend points [list [[$vector get $i] getX] [[$vector get $i] getY]]
   }
 }
-set count [llength $points]
-set twice 0.0
-for {set i 0} {$i < $count} {incr i} {
-  lassign [lindex $points $i] x0 y0
-  lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
-  set twice [expr {$twice + double($x0) * $y1 - double($x1) * $y0}]
+if {[llength $points] > 5} {
+  set count [llength $points]
+  set twice 0.0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+    set twice [expr {$twice + double($x0) * $y1 - double($x1) * $y0}]
+  }
+  set core_area [expr {abs($twice) / 2 / $dbu / $dbu}]
+} else {
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 }
-set core_area [expr {abs($twice) / 2 / $dbu / $dbu}]
+
 puts $summary "cells         $cells"
 puts $summary "cell_area     [format %.0f $cell_area]"
 puts $summary "macro_area    [format %.0f $macro_area]"

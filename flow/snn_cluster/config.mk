@@ -53,7 +53,7 @@ export DIE_AREA  = $(CLUSTER_OUTLINE)
 export CORE_AREA = $(CLUSTER_OUTLINE)
 
 export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
-export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export FASTROUTE_TCL        = $(CLUSTER_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 

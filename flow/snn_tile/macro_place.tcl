@@ -15,13 +15,16 @@ proc macro_width {macro} {
   return [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Standard-cell area of the cells that the pins of a macro reach, out to
-# the first registers on each side, and with depth 2 one register stage
-# further on the read side
-proc pin_cell_area {macro depth} {
+# Standard cells that the pins of a macro reach, out to the first
+# registers on each side. Depth 0 takes the read side alone, depth 2 one
+# register stage further on the read side.
+proc pin_cells {macro depth} {
   set inputs  [get_pins -of_objects $macro -filter "direction == input"]
   set outputs [get_pins -of_objects $macro -filter "direction == output"]
-  set cells [concat [get_fanin -to $inputs -flat -only_cells] [get_fanout -from $outputs -flat -only_cells]]
+  set cells [get_fanout -from $outputs -flat -only_cells]
+  if {$depth > 0} {
+    lappend cells {*}[get_fanin -to $inputs -flat -only_cells]
+  }
 
   if {$depth > 1} {
     set registers [get_cells -of_objects [get_fanout -from $outputs -flat -endpoints_only]]
@@ -29,18 +32,45 @@ proc pin_cell_area {macro depth} {
     lappend cells {*}[get_fanout -from $register_outputs -flat -only_cells]
   }
 
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  set area 0.0
-  foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
-    if {$cell eq ""} {
-      continue
-    }
-    set master [[[ord::get_db_block] findInst $cell] getMaster]
-    if {![$master isBlock]} {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set found {}
+  foreach name [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$name ne "" && ![[$inst getMaster] isBlock]} {
+      lappend found $inst
     }
   }
+  return $found
+}
+
+proc cell_area {insts} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
   return $area
+}
+
+# Signal pins of a macro on nets that reach more than a tie cell
+proc bus_pins {macro} {
+  set count 0
+  foreach pin [get_pins -of_objects $macro -filter "direction != internal"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $net name] in {VDD VSS}} {
+      continue
+    }
+    set others 0
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {![string match *tie* [get_property [get_cells -of_objects $other] ref_name]]} {
+        incr others
+      }
+    }
+    if {$others > 1} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc to_rows {value row_height} {
@@ -79,9 +109,13 @@ set pt  [find_macro RM_IHPSG13_1P_256x48_*]
 set fill  $::env(PLACE_DENSITY)
 set least [expr {8 * $row_height}]
 
-set area_t [pin_cell_area $syn 1]
-set area_a [expr {[pin_cell_area $rb0 2] + [pin_cell_area $rb1 2]}]
-set area_b [expr {[pin_cell_area $ns 1] + [pin_cell_area $pt 1]}]
+set cells_t [pin_cells $syn 1]
+set cells_a [lsort -unique [concat [pin_cells $rb0 2] [pin_cells $rb1 2]]]
+set cells_b [lsort -unique [concat [pin_cells $ns 1] [pin_cells $pt 1]]]
+
+set area_t [cell_area $cells_t]
+set area_a [cell_area $cells_a]
+set area_b [cell_area $cells_b]
 
 set band_t [to_rows [expr {max($least, $area_t / ([macro_width $syn] * $fill))}] $row_height]
 set band_a [to_rows [expr {max($least, $area_a / ([macro_width $rb0] * $fill))}] $row_height]
@@ -90,6 +124,30 @@ set band_b [to_rows [expr {max($least, $area_b / ([macro_width $ns] * $fill))}] 
 utl::info FLW 116 "band T [format %7.0f $area_t] um2, [format %6.2f $band_t] um"
 utl::info FLW 116 "band A [format %7.0f $area_a] um2, [format %6.2f $band_a] um"
 utl::info FLW 116 "band B [format %7.0f $area_b] um2, [format %6.2f $band_b] um"
+
+# ---------------------------------------------------------------------------
+# Spare height, by the buses that cross each band
+# ---------------------------------------------------------------------------
+# Every band carries its macros' buses sideways to the spine, so the
+# height left over is shared in proportion to their connected pins.
+set column_height [expr {2 * $row_height + $band_t + $band_a + $band_b}]
+foreach macro [list $syn $rb0 $rb1 $ns $pt] {
+  set master [[$block findInst [get_full_name $macro]] getMaster]
+  set column_height [expr {$column_height + [$master getHeight] / $dbu + $row_height}]
+}
+set spare [expr {$core_top - $core_bottom - $column_height}]
+if {$spare < 0} {
+  utl::error FLW 114 "macro column and bands need [format %.2f $column_height] um, the core has [format %.2f [expr {$core_top - $core_bottom}]] um"
+}
+
+set pins_t [bus_pins $syn]
+set pins_a [expr {[bus_pins $rb0] + [bus_pins $rb1]}]
+set pins_b [expr {[bus_pins $ns] + [bus_pins $pt]}]
+set pins   [expr {double($pins_t + $pins_a + $pins_b)}]
+
+set band_a [expr {$band_a + floor($spare * $pins_a / $pins / $row_height) * $row_height}]
+set band_b [expr {$band_b + floor($spare * $pins_b / $pins / $row_height) * $row_height}]
+utl::info FLW 119 "bus pins: band T $pins_t, band A $pins_a, band B $pins_b"
 
 # ---------------------------------------------------------------------------
 # Column, bottom up from PT on the core edge
@@ -108,22 +166,63 @@ set column [list \
 set y $core_bottom
 foreach {macro orient above} $column {
   set inst [$block findInst [get_full_name $macro]]
-  set height [expr {[[$inst getMaster] getHeight] / $dbu}]
-  if {$y + $height > $core_top} {
-    utl::error FLW 117 "[$inst getName] ends [format %.2f [expr {$y + $height - $core_top}]] um above the core"
-  }
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation $orient
   $inst setPlacementStatus FIRM
 
   set box [$inst getBBox]
-  utl::info FLW 113 "[format %-16s [$inst getName]] $orient at ([format %.2f [expr {[$box xMin] / $dbu}]], [format %.2f [expr {[$box yMin] / $dbu}]])"
+  utl::info FLW 113 "[format %-16s [$inst getName]] $orient at ([format %.2f [expr {[$box xMin] / $dbu}]], [format %.2f [expr {[$box yMin] / $dbu}]]), [format %.2f $above] um above"
 
-  set y [to_rows [expr {[$box yMax] / $dbu - $core_bottom + $above}] $row_height]
-  set y [expr {$core_bottom + $y}]
+  set y [expr {$core_bottom + [to_rows [expr {[$box yMax] / $dbu - $core_bottom + $above}] $row_height]}]
 }
 
-set band_top [expr {$core_top - $y}]
-if {$band_top < $band_t} {
-  utl::error FLW 114 "band T is [format %.2f $band_top] um, its cells need [format %.2f $band_t] um"
+utl::info FLW 115 "band T [format %.2f [expr {$core_top - $y}]] um at the top"
+
+# ---------------------------------------------------------------------------
+# Read registers at the pins
+# ---------------------------------------------------------------------------
+# The registers that capture each SRAM's read data, and the enable logic
+# in front of them, are fenced into a region right at its pin edge, so
+# that the 5.3 to 6.6 ns read paths stay short. The region is as deep as
+# they need at the placement density plus two rows; the rest of each band
+# is open to all cells. Fencing the whole band instead overflowed the
+# global route.
+proc pin_region {macro insts fill} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inst  [$block findInst [get_full_name $macro]]
+  set box   [$inst getBBox]
+
+  set free {}
+  foreach cell $insts {
+    if {[$cell getRegion] eq "NULL"} {
+      lappend free $cell
+    }
+  }
+
+  set row    [[[lindex [$block getRows] 0] getSite] getHeight]
+  set width  [$box dx]
+  set depth  [expr {[cell_area $free] * $dbu * $dbu / ($width * $fill)}]
+  set depth  [expr {(int(ceil($depth / $row)) + 2) * $row}]
+
+
+  if {[$inst getOrient] eq "MX"} {
+    set bottom [$box yMax]
+    set top    [expr {$bottom + $depth}]
+  } else {
+    set top    [$box yMin]
+    set bottom [expr {$top - $depth}]
+  }
+
+  set name   "read_[lindex [split [$inst getName] ./] 0]"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
+  foreach cell $free {
+    $region addInst $cell
+  }
+  utl::info FLW 118 "[format %-10s $name] [format %4d [llength $free]] cells in [format %.2f [expr {double($depth) / $dbu}]] um"
 }
-utl::info FLW 115 "band T [format %.2f $band_top] um at the top"
+
+foreach macro [list $syn $rb0 $rb1 $ns $pt] {
+  pin_region $macro [pin_cells $macro 0] $fill
+}
