@@ -11,7 +11,7 @@ Silvereye-SNN specification
 
 The Silvereye-SNN cluster simulates leaky integrate-and-fire neurons with
 exponential synaptic current. Four identical neuron tiles each hold
-``N_NEURONS`` neurons (128). The top takes time-ordered spike events from the
+``N_NEURONS`` neurons (96, section 1.1). The top takes time-ordered spike events from the
 die's spike router, broadcasts each event to the four tiles, and merges the
 spikes that the tiles produce into one stream in step order. A byte-wide
 register ring on its own clock loads the memories and reads the counters.
@@ -20,17 +20,39 @@ The cluster is built for IHP SG13G2 at 117.6 MHz (8.5 ns). A sky130 netlist
 at 80 MHz is kept as the synthesized reference of the first source. The two
 differ only in the memory and clock-gate wrappers.
 
-Table 1 lists the two levels.
+Table 1 lists the two levels with the sizes of the first synthesis at
+``N_NEURONS = 96`` (cells include the macros as one cell each).
 
-=============  ===========================================  ==========  ========
-Level          Contents                                     Own cells   Macros
-=============  ===========================================  ==========  ========
-snn_cluster    event skid buffer, broadcast, spike merge,   12,000 est  4 tiles
+=============  ===========================================  ========  ========
+Level          Contents                                     Cells     Macros
+=============  ===========================================  ========  ========
+snn_cluster    event skid buffer, broadcast, spike merge,   11,344    4 tiles
                ring node, counters
-snn_tile       event queue, row fetch, decode, two          16,000 est  5 SRAMs
+snn_tile       event queue, row fetch, decode, two          20,396    5 SRAMs
                accumulate lanes, step control, neuron
                update, spike output, ring node, registers
-=============  ===========================================  ==========  ========
+=============  ===========================================  ========  ========
+
+1.1 Sizing
+----------
+
+``N_NEURONS`` is a package constant, set once from the first synthesis. The
+plan asked for the value between 96 and 128 that brings four tiles and the
+top nearest 76,000 placed cells. Table 2 gives the synthesized sizes.
+
+=============  ==========  ==========  ===================================
+N_NEURONS      Tile cells  Tile flops  Four tiles and top (synthesized)
+=============  ==========  ==========  ===================================
+128            21,872      3,957       about 98,800
+96             20,396      3,701       92,928
+=============  ==========  ==========  ===================================
+
+``N_NEURONS`` is therefore 96. Even so, the cluster is about 22% above the
+planned 76,000 cells, so the planned sizes are corrected to about 20,400
+cells a tile and 11,300 in the top. The neuron update alone takes about
+8,000 cells, twice its share of the plan's estimate. The locked ceilings
+(32,000 and 24,000 cells) still hold with room to spare, and per-tile
+throughput does not depend on the neuron count.
 
 2 Words
 =======
