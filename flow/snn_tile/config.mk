@@ -35,10 +35,10 @@ export CORNERS ?= slow fast
 # ============================================================================
 # Square core for 52% standard-cell utilization over the core less the
 # macros, taken from the first synthesis with its flops already swapped
-# for scan flops (453,000 um2 of cells, 618,500 um2 of macros). The core
+# for scan flops (385,600 um2 of cells, 618,500 um2 of macros). The core
 # meets the left edge, so that no route runs beside the macro column.
-export DIE_AREA  = 0 0 1224.48 1228.50
-export CORE_AREA = 0 3.78 1220.64 1224.72
+export DIE_AREA  = 0 0 1170.24 1171.80
+export CORE_AREA = 0 3.78 1166.40 1168.02
 
 export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
