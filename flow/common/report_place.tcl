@@ -19,6 +19,16 @@ report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 \
   -format end > $reports/place_setup_ends.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/place_hold.rpt
 
+# Worst path out of each macro, the SRAM reads in the tile
+set macro_paths $reports/place_macro_paths.rpt
+close [open $macro_paths w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    report_checks -path_delay max -from [get_cells [$inst getName]] -format end \
+      -group_path_count 1 >> $macro_paths
+  }
+}
+
 # Slack in ns; the timer keeps seconds
 set summary [open $reports/place_summary.rpt w]
 puts $summary "corners       $::env(CORNERS)"

@@ -16,15 +16,12 @@ proc macro_width {macro} {
 }
 
 # Standard cells that the pins of a macro reach, out to the first
-# registers on each side. Depth 0 takes the read side alone, depth 2 one
-# register stage further on the read side.
+# registers on each side, and with depth 2 one register stage further on
+# the read side
 proc pin_cells {macro depth} {
   set inputs  [get_pins -of_objects $macro -filter "direction == input"]
   set outputs [get_pins -of_objects $macro -filter "direction == output"]
-  set cells [get_fanout -from $outputs -flat -only_cells]
-  if {$depth > 0} {
-    lappend cells {*}[get_fanin -to $inputs -flat -only_cells]
-  }
+  set cells [concat [get_fanin -to $inputs -flat -only_cells] [get_fanout -from $outputs -flat -only_cells]]
 
   if {$depth > 1} {
     set registers [get_cells -of_objects [get_fanout -from $outputs -flat -endpoints_only]]
@@ -126,28 +123,37 @@ utl::info FLW 116 "band A [format %7.0f $area_a] um2, [format %6.2f $band_a] um"
 utl::info FLW 116 "band B [format %7.0f $area_b] um2, [format %6.2f $band_b] um"
 
 # ---------------------------------------------------------------------------
-# Spare height, by the buses that cross each band
+# Band heights, cells and buses together
 # ---------------------------------------------------------------------------
-# Every band carries its macros' buses sideways to the spine, so the
-# height left over is shared in proportion to their connected pins.
-set column_height [expr {2 * $row_height + $band_t + $band_a + $band_b}]
-foreach macro [list $syn $rb0 $rb1 $ns $pt] {
-  set master [[$block findInst [get_full_name $macro]] getMaster]
-  set column_height [expr {$column_height + [$master getHeight] / $dbu + $row_height}]
-}
-set spare [expr {$core_top - $core_bottom - $column_height}]
-if {$spare < 0} {
-  utl::error FLW 114 "macro column and bands need [format %.2f $column_height] um, the core has [format %.2f [expr {$core_top - $core_bottom}]] um"
-}
+# Every band also carries its macros' buses sideways to the spine. Each
+# connected pin's wire takes a horizontal track on Metal3 or Metal5, 0.42
+# um apart with about 60% of them left after derating, so 0.35 um of band
+# height. The height between the macros is shared out in proportion to
+# cells and buses together.
+set track_share 0.35
 
 set pins_t [bus_pins $syn]
 set pins_a [expr {[bus_pins $rb0] + [bus_pins $rb1]}]
 set pins_b [expr {[bus_pins $ns] + [bus_pins $pt]}]
-set pins   [expr {double($pins_t + $pins_a + $pins_b)}]
 
-set band_a [expr {$band_a + floor($spare * $pins_a / $pins / $row_height) * $row_height}]
-set band_b [expr {$band_b + floor($spare * $pins_b / $pins / $row_height) * $row_height}]
-utl::info FLW 119 "bus pins: band T $pins_t, band A $pins_a, band B $pins_b"
+set need_t [expr {$band_t + $track_share * $pins_t}]
+set need_a [expr {$band_a + $track_share * $pins_a}]
+set need_b [expr {$band_b + $track_share * $pins_b}]
+set need   [expr {$need_t + $need_a + $need_b}]
+
+set macro_height [expr {2 * $row_height}]
+foreach macro [list $syn $rb0 $rb1 $ns $pt] {
+  set master [[$block findInst [get_full_name $macro]] getMaster]
+  set macro_height [expr {$macro_height + [$master getHeight] / $dbu + $row_height}]
+}
+set room [expr {$core_top - $core_bottom - $macro_height}]
+if {$room < $band_t + $band_a + $band_b} {
+  utl::error FLW 114 "bands need [format %.2f [expr {$band_t + $band_a + $band_b}]] um of cells, the column leaves [format %.2f $room] um"
+}
+
+set band_a [expr {max($band_a, floor($room * $need_a / $need / $row_height) * $row_height)}]
+set band_b [expr {max($band_b, floor($room * $need_b / $need / $row_height) * $row_height)}]
+utl::info FLW 119 "bus pins: band T $pins_t, band A $pins_a, band B $pins_b; [format %.2f $room] um between the macros"
 
 # ---------------------------------------------------------------------------
 # Column, bottom up from PT on the core edge
@@ -178,51 +184,23 @@ foreach {macro orient above} $column {
 utl::info FLW 115 "band T [format %.2f [expr {$core_top - $y}]] um at the top"
 
 # ---------------------------------------------------------------------------
-# Read registers at the pins
+# Band mouths
 # ---------------------------------------------------------------------------
-# The registers that capture each SRAM's read data, and the enable logic
-# in front of them, are fenced into a region right at its pin edge, so
-# that the 5.3 to 6.6 ns read paths stay short. The region is as deep as
-# they need at the placement density plus two rows; the rest of each band
-# is open to all cells. Fencing the whole band instead overflowed the
-# global route.
-proc pin_region {macro insts fill} {
+# Every bus of a band leaves it at its right end, past the shorter of its
+# two macros, into the spine. A soft blockage keeps the global placer's
+# cells out of the last 40 um of each band and the first 20 um of spine
+# beside it, so that the buses find free tracks there.
+proc band_mouth {lower upper} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set inst  [$block findInst [get_full_name $macro]]
-  set box   [$inst getBBox]
+  set low   [[$block findInst [get_full_name $lower]] getBBox]
+  set high  [[$block findInst [get_full_name $upper]] getBBox]
+  set right [expr {min([$low xMax], [$high xMax])}]
 
-  set free {}
-  foreach cell $insts {
-    if {[$cell getRegion] eq "NULL"} {
-      lappend free $cell
-    }
-  }
-
-  set row    [[[lindex [$block getRows] 0] getSite] getHeight]
-  set width  [$box dx]
-  set depth  [expr {[cell_area $free] * $dbu * $dbu / ($width * $fill)}]
-  set depth  [expr {(int(ceil($depth / $row)) + 2) * $row}]
-
-
-  if {[$inst getOrient] eq "MX"} {
-    set bottom [$box yMax]
-    set top    [expr {$bottom + $depth}]
-  } else {
-    set top    [$box yMin]
-    set bottom [expr {$top - $depth}]
-  }
-
-  set name   "read_[lindex [split [$inst getName] ./] 0]"
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
-  foreach cell $free {
-    $region addInst $cell
-  }
-  utl::info FLW 118 "[format %-10s $name] [format %4d [llength $free]] cells in [format %.2f [expr {double($depth) / $dbu}]] um"
+  set blockage [odb::dbBlockage_create $block \
+    [expr {$right - 40 * $dbu}] [$low yMax] [expr {$right + 20 * $dbu}] [$high yMin]]
+  $blockage setSoft
 }
 
-foreach macro [list $syn $rb0 $rb1 $ns $pt] {
-  pin_region $macro [pin_cells $macro 0] $fill
-}
+band_mouth $rb1 $rb0
+band_mouth $pt  $ns
