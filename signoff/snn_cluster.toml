@@ -98,8 +98,15 @@ reason = "ring request and core acknowledge through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_wdata", "u_ring.core_error", "u_ring.core_rdata"]
+from   = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.core_error", "u_ring.core_rdata"]
 reason = "held stable while the request or the acknowledge is up, and loaded only behind its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_tile*.rst_n", "u_tile*.ring_rst_n"]
+modes  = ["func"]
+reason = "each tile releases both resets through synchronizers of its own, which the tile's run checks"
 
 [[crossing]]
 scheme = "reset"
