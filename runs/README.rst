@@ -1,0 +1,65 @@
+.. ===========================================================================
+.. README.rst : layout runs and their results
+.. ===========================================================================
+
+=======================
+Silvereye-SNN runs
+=======================
+
+1 Runs
+======
+
+Every layout run that decided something is listed here, failed ones too,
+with its own record beside this file. Figures come from the placement
+report (``make tile-place`` and ``make cluster-place``), which times the
+placed design at the slow corner (slow_1p08V_125C) in functional mode with
+placement estimates of the wires and ideal clocks, and routes it globally
+as a trial whose result is not kept.
+
+Table 1 gives the runs in the order they were made. WNS and TNS are setup
+figures. Hold is not repaired before the clock tree, so its figure at
+placement only shows the ideal-clock state. Overflow is the trial global
+route's total. No run has been routed in detail yet, so no DRC count
+exists. Cell area counts standard cells without fillers.
+
+Runs T1 to T5 used a tile netlist synthesized with the project's synthesis
+script from the RTL as it stood before ``N_NEURONS`` was set to 96 (128
+neurons, 25,741 cells, 4,020 flops). That netlist was not kept. Every later
+run uses the netlists of ``make synth-tile`` and ``make synth-cluster`` at
+96 neurons.
+
+=====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
+Run    Level        Change                                Stage     WNS (ns)  TNS (ns)  Hold      Overflow   DRC  Cells um2
+=====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
+T1     snn_tile     first floorplan, 128 neurons          placed    +0.102    0.000     -0.554    545        --   478,688
+T2     snn_tile     core flush with the left edge         placed    -0.066    -0.066    -0.588    5          --   477,644
+T3     snn_tile     whole bands fenced                    placed    +0.013    0.000     --        43,357     --   --
+T4     snn_tile     each macro's cones fenced             placed    +0.536    0.000     --        6,455      --   --
+T5     snn_tile     read registers fenced                 placed    +0.873    0.000     --        520        --   --
+T6     snn_tile     96 neurons, core 1,166 um             placed    -0.017    -0.017    -0.640    1,191      --   411,784
+T7     snn_tile     bands shared by cells and buses       placed    -0.147    -0.147    --        1,835      --   --
+T8     snn_tile     soft blockages at the band mouths     placed    +0.602    0.000     --        1,541      --   --
+T9     snn_tile     read-register fences dropped          placed    +0.128    0.000     -0.625    0          --   411,368
+C1     snn_cluster  first floorplan, tile of T1           placed    +2.093    0.000     +0.450    2,240      --   241,758
+C2     snn_cluster  cluster's own route capacity          placed    --        --        --        276        --   --
+C3     snn_cluster  strip at the notch corner kept free   placed    +1.987    0.000     +0.465    49         --   241,749
+C4     snn_cluster  96 neurons, tile of T9                placed    +3.037    0.000     +0.454    125        --   244,748
+=====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
+
+Dashes mark figures that the run's report held but that were not kept,
+and the DRC column, which has no figure before detailed routing.
+
+2 Records
+=========
+
+Table 2 names the record of each decision.
+
+====================================  ==========  ==============================================
+Record                                Runs        Decision
+====================================  ==========  ==============================================
+``tile_size.rst``                     T6, T9      tile outline from the first synthesis
+``tile_left_edge.rst``                T1, T2      macro column flush with the tile's left edge
+``tile_bands.rst``                    T2 to T9    band heights, band mouths, no fences
+``cluster_notch_corner.rst``          C1 to C4    route capacity and free strip at the notch
+``check_floorplan_flipped.rst``       T9          the floorplan check seen to fail
+====================================  ==========  ==============================================
