@@ -66,7 +66,7 @@ define floorplan_steps
 	  $(call stamps,$(1))/macro.hash flow/$(1)/tapcell.tcl -- \
 	  $(call flow,$(1),do-2_3_floorplan_tapcell)
 	@$(STAGE) $(call stamps,$(1))/pdn.hash $(call results,$(1))/2_floorplan.def \
-	  $(call stamps,$(1))/tapcell.hash flow/$(1)/pdn.tcl -- \
+	  $(call stamps,$(1))/tapcell.hash flow/$(1)/pdn.tcl flow/common/check_grid.tcl -- \
 	  sh -c '$(call flow,$(1),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc) && \
 	         $(call write_def,$(1),2_floorplan)'
 endef
@@ -85,7 +85,7 @@ endef
 # ============================================================================
 # Tile
 # ============================================================================
-tile-floorplan:
+tile-floorplan: synth-tile
 	$(call floorplan_steps,snn_tile,$(TILE_NETLIST),$(TILE_SDC),,flow/common/fastroute.tcl)
 
 tile-place: tile-floorplan
@@ -110,7 +110,7 @@ tile-abstract: tile-place
 TILE_VIEW_FILES = $(TILE_RESULTS)/snn_tile.lef $(TILE_RESULTS)/snn_tile_slow.lib \
                   $(TILE_RESULTS)/snn_tile_fast.lib $(TILE_RESULTS)/snn_tile_typ.lib
 
-cluster-floorplan: tile-abstract
+cluster-floorplan: tile-abstract synth-cluster
 	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/fastroute.tcl flow/snn_cluster/pins.tcl)
 
 cluster-place: cluster-floorplan

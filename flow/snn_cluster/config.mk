@@ -64,6 +64,7 @@ export MACRO_PLACEMENT_TCL  = $(CLUSTER_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO     = 2.4 3.78
 export TAPCELL_TCL          = $(CLUSTER_DIR)/tapcell.tcl
 export PDN_TCL              = $(CLUSTER_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(COMMON_DIR)/check_grid.tcl
 
 # ============================================================================
 # Placement

@@ -51,6 +51,7 @@ export MACRO_PLACEMENT_TCL  = $(TILE_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO     = 10 3.78
 export TAPCELL_TCL          = $(TILE_DIR)/tapcell.tcl
 export PDN_TCL              = $(TILE_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(COMMON_DIR)/check_grid.tcl
 
 # ============================================================================
 # Placement
