@@ -140,7 +140,7 @@ check-floorplan: tile-place cluster-place
 # Drawn offscreen from the DEF at three times the size, so that cells
 # show as grey once scaled down, then cut to 32 colours to stay small
 IMAGE  = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=2400 openroad -exit -no_splash flow/common/save_image.tcl
-SHRINK = convert -resize 800x800 -colors 32
+SHRINK = convert -resize 800x800 -colors 32 -strip
 
 layout-images: tile-place cluster-place
 	@mkdir -p doc/images $(PNR_BUILD)/images
