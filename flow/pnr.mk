@@ -16,7 +16,6 @@ CLUSTER_SDC     ?= constraints/snn_cluster.func.sdc
 STAGE := flow/common/stage.sh
 
 results = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-reports = $(PNR_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 stamps  = $(PNR_BUILD)/$(1)/stamps
 
 TILE_RESULTS    := $(call results,snn_tile)

@@ -1,12 +1,6 @@
 # ============================================================================
 # check_floorplan.tcl : placed layout against floorplan and scan targets
 # ============================================================================
-#
-# openroad -exit -no_splash scripts/check_floorplan.tcl
-#   CHECK_LEVEL    snn_tile or snn_cluster
-#   CHECK_DEF      placed DEF of that level
-#   CHECK_LEFS     technology, cell and macro LEFs (the tile's abstract too)
-#   CHECK_TILE_DEF placed tile DEF, for the cluster's SRAM count
 
 set failures 0
 
@@ -132,6 +126,7 @@ proc check_level {} {
   # ============================================================================
   # Design
   # ============================================================================
+  # Level, its placed DEF and LEFs; the cluster also reads the tile's DEF
   set level $::env(CHECK_LEVEL)
   set config flow/$level/config.mk
   set limits signoff/$level.limits.toml

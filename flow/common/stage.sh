@@ -2,15 +2,10 @@
 # ============================================================================
 # stage.sh : run a layout step when its inputs' content changes
 # ============================================================================
-#
-# stage.sh STAMP OUTPUT INPUT... -- COMMAND...
-#
-# The step is skipped when OUTPUT exists and STAMP holds the hash of the
-# inputs' content. File dates never count, so a restored build cache and
-# a fresh checkout agree.
 
 set -e
 
+# Stamp file, output, inputs, then the command after --
 stamp=$1
 output=$2
 shift 2
@@ -32,6 +27,8 @@ done
 hash=$(cat $inputs | sha256sum | cut -d' ' -f1)
 name=$(basename "$stamp" .hash)
 
+# File dates never count, so a restored build cache and a fresh checkout
+# agree on what is current
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "$name: inputs unchanged, kept"
   exit 0
