@@ -70,6 +70,19 @@ proc bus_pins {macro} {
   return $count
 }
 
+# Soft blockage at the right end of the band between two macros
+proc band_mouth {lower upper} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set low   [[$block findInst [get_full_name $lower]] getBBox]
+  set high  [[$block findInst [get_full_name $upper]] getBBox]
+  set right [expr {min([$low xMax], [$high xMax])}]
+
+  set blockage [odb::dbBlockage_create $block \
+    [expr {$right - 40 * $dbu}] [$low yMax] [expr {$right + 20 * $dbu}] [$high yMin]]
+  $blockage setSoft
+}
+
 proc to_rows {value row_height} {
   return [expr {ceil($value / $row_height - 1e-6) * $row_height}]
 }
@@ -123,7 +136,7 @@ utl::info FLW 116 "band A [format %7.0f $area_a] um2, [format %6.2f $band_a] um"
 utl::info FLW 116 "band B [format %7.0f $area_b] um2, [format %6.2f $band_b] um"
 
 # ---------------------------------------------------------------------------
-# Band heights, cells and buses together
+# Height between the macros, shared by cells and buses
 # ---------------------------------------------------------------------------
 # Every band also carries its macros' buses sideways to the spine. Each
 # connected pin's wire takes a horizontal track on Metal3 or Metal5, 0.42
@@ -141,6 +154,7 @@ set need_a [expr {$band_a + $track_share * $pins_a}]
 set need_b [expr {$band_b + $track_share * $pins_b}]
 set need   [expr {$need_t + $need_a + $need_b}]
 
+# Macros, the two back-to-back gaps and a row each for snapping to rows
 set macro_height [expr {2 * $row_height}]
 foreach macro [list $syn $rb0 $rb1 $ns $pt] {
   set master [[$block findInst [get_full_name $macro]] getMaster]
@@ -190,17 +204,5 @@ utl::info FLW 115 "band T [format %.2f [expr {$core_top - $y}]] um at the top"
 # two macros, into the spine. A soft blockage keeps the global placer's
 # cells out of the last 40 um of each band and the first 20 um of spine
 # beside it, so that the buses find free tracks there.
-proc band_mouth {lower upper} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set low   [[$block findInst [get_full_name $lower]] getBBox]
-  set high  [[$block findInst [get_full_name $upper]] getBBox]
-  set right [expr {min([$low xMax], [$high xMax])}]
-
-  set blockage [odb::dbBlockage_create $block \
-    [expr {$right - 40 * $dbu}] [$low yMax] [expr {$right + 20 * $dbu}] [$high yMin]]
-  $blockage setSoft
-}
-
 band_mouth $rb1 $rb0
 band_mouth $pt  $ns
