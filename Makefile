@@ -6,3 +6,4 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/pnr.mk
+include flow/cluster.mk

@@ -104,18 +104,6 @@ tile-abstract: tile-place
 	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=typ)'
 
 # ============================================================================
-# Cluster
-# ============================================================================
-TILE_VIEW_FILES = $(TILE_RESULTS)/snn_tile.lef $(TILE_RESULTS)/snn_tile_slow.lib \
-                  $(TILE_RESULTS)/snn_tile_fast.lib $(TILE_RESULTS)/snn_tile_typ.lib
-
-cluster-floorplan: tile-abstract synth-cluster
-	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/fastroute.tcl flow/snn_cluster/pins.tcl)
-
-cluster-place: cluster-floorplan
-	$(call place_steps,snn_cluster)
-
-# ============================================================================
 # Floorplan check and pictures
 # ============================================================================
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
