@@ -2,7 +2,7 @@
 # ============================================================================
 # reset_x.sh : four-state reset check of RTL or netlist
 # ============================================================================
-# usage: scripts/reset_x.sh rtl|NETLIST.v [TILE_NETLIST.v]
+# usage: tools/reset_x.sh rtl|NETLIST.v [TILE_NETLIST.v]
 # RESET_X_ARGS=+no_reset runs without reset, which must fail
 set -euo pipefail
 
