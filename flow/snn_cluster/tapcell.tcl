@@ -7,19 +7,65 @@
 cut_rows -halo_width_x 2.4 -halo_width_y 3.78 -row_min_width 10.0
 
 # ---------------------------------------------------------------------------
-# Strip at the notch corner
+# Free stretches of strip and channel
 # ---------------------------------------------------------------------------
-# Every link to tile 2, the spike ports, the scan ports and the ring pass
-# the notch corner in the 30 um strip above the bottom row. Cells are kept
-# out of the strip for 60 um on each side of the corner, so that its
-# tracks serve those wires.
 lassign $::env(CLUSTER_CHANNEL) channel_x channel_y
 lassign $::env(CLUSTER_NOTCH)   notch_x notch_y
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set reach 60.0
 
-odb::dbBlockage_create $block \
-  [expr {round(($notch_x - $reach) * $dbu)}] [expr {round(($notch_y - $channel_y) * $dbu)}] \
-  [expr {round(($notch_x + $reach) * $dbu)}] [expr {round($notch_y * $dbu)}]
+set tile_master [[ord::get_db] findMaster snn_tile]
+set tile_width  [expr {[$tile_master getWidth] / double($dbu)}]
+
+# A hard blockage keeps cells out of a box, and the rows are cut there
+# too, so that no rail and no grid via stack takes the tracks of the wires
+# that pass. The hook runs inside a procedure, so the block is passed.
+proc keep_free {block left bottom right top} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set left   [expr {round($left * $dbu)}]
+  set bottom [expr {round($bottom * $dbu)}]
+  set right  [expr {round($right * $dbu)}]
+  set top    [expr {round($top * $dbu)}]
+  odb::dbBlockage_create $block $left $bottom $right $top
+
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top} {
+      continue
+    }
+    if {[$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set x_min  [$box xMin]
+    set x_max  [$box xMax]
+    set y      [$box yMin]
+    odb::dbRow_destroy $row
+
+    set left_sites  [expr {($left - $x_min) / $width}]
+    set right_start [expr {$x_min + (($right - $x_min + $width - 1) / $width) * $width}]
+    set right_sites [expr {($x_max - $right_start) / $width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_left $site $x_min $y $orient HORIZONTAL $left_sites $width
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_right $site $right_start $y $orient HORIZONTAL $right_sites $width
+    }
+  }
+}
+
+# Every link to tile 2, the spike ports, the scan ports and the ring pass
+# the notch corner in the 30 um strip above the bottom row. The strip is
+# kept free from 60 um left of the corner to the channel above tile 2, so
+# that the top's own logic stays in its region.
+set strip_bottom [expr {$notch_y - $channel_y}]
+set strip_end    [expr {2 * $tile_width + $channel_x}]
+keep_free $block [expr {$notch_x - 60.0}] $strip_bottom $strip_end $notch_y
+
+# The scan chains and the ring turn from the strip into the channel
+# between tiles 1 and 2, so its top 120 um is kept free as well
+keep_free $block $strip_end [expr {$strip_bottom - 120.0}] [expr {$strip_end + $channel_x}] $strip_bottom
