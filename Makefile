@@ -7,3 +7,4 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/pnr.mk
 include flow/cluster.mk
+include flow/scan.mk
