@@ -1,5 +1,5 @@
 # ============================================================================
-# pnr.mk : floorplan, placement and abstracts of both levels
+# pnr.mk : layout stages of both levels, tile targets
 # ============================================================================
 
 include tools/pnr.mk
@@ -7,9 +7,10 @@ include tools/pnr.mk
 PNR_BUILD   ?= build/pnr
 SYNTH_BUILD ?= build/synth
 PNR_CORES   ?= 4
+ROUTE_CORES ?= 4
 
 TILE_NETLIST    ?= $(SYNTH_BUILD)/snn_tile/netlist.v
-TILE_SDC        ?= constraints/snn_tile.func.sdc
+TILE_SDC        ?= constraints/snn_tile.flow.sdc
 CLUSTER_NETLIST ?= $(SYNTH_BUILD)/snn_cluster/netlist.v
 CLUSTER_SDC     ?= constraints/snn_cluster.func.sdc
 
@@ -33,14 +34,18 @@ write_def = $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl 
               STAGE_NAME=$(2) RUN_LOG_NAME_STEM=write_def)
 
 # Splits a level's config.mk at its ruled titles, so that each stage
-# hashes only its own settings
+# hashes only its own settings. A title stands between two rules, and
+# "Clock tree" goes to config.clock_tree.
 config_sections = awk -v dir=$(call stamps,$(1)) \
-  'BEGIN { name = "head" } /^\# =+$$/ { next } /^\# [A-Z][a-z]+$$/ { name = tolower($$2) } { print > (dir "/config." name) }' \
+  'BEGIN { name = "head" } \
+   /^\# =+$$/ { ruled = (titled == NR - 1) ? 0 : NR; next } \
+   ruled && ruled == NR - 1 && /^\# [A-Z]/ { name = tolower(substr($$0, 3)); gsub(/ /, "_", name); titled = NR; printf "" > (dir "/config." name); next } \
+   { print > (dir "/config." name) }' \
   flow/$(1)/config.mk
 
 COMMON_TCL = flow/common/tracks.tcl flow/common/scan_swap.tcl
 
-.PHONY: tile-floorplan tile-place tile-abstract
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clocks
 .PHONY: cluster-floorplan cluster-place check-floorplan layout-images
 
 # ============================================================================
@@ -82,6 +87,37 @@ define place_steps
 endef
 
 # ============================================================================
+# Clock tree, routing and finishing of one level
+# ============================================================================
+# $(call cts_steps,LEVEL,HOOKS)
+define cts_steps
+	@$(call config_sections,$(1))
+	@$(STAGE) $(call stamps,$(1))/cts.hash $(call results,$(1))/4_cts.odb \
+	  $(call stamps,$(1))/place.hash $(call stamps,$(1))/config.clock_tree \
+	  flow/common/report_timing.tcl $(2) -- \
+	  $(call flow,$(1),do-cts)
+endef
+
+# $(call route_steps,LEVEL,GLOBAL ROUTE HOOKS)
+define route_steps
+	@$(call config_sections,$(1))
+	@$(STAGE) $(call stamps,$(1))/grt.hash $(call results,$(1))/5_1_grt.odb \
+	  $(call stamps,$(1))/cts.hash $(call stamps,$(1))/config.global_route $(2) -- \
+	  $(call flow,$(1),do-5_1_grt)
+	@$(STAGE) $(call stamps,$(1))/route.hash $(call results,$(1))/5_route.odb \
+	  $(call stamps,$(1))/grt.hash $(call stamps,$(1))/config.detailed_route -- \
+	  $(call flow,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
+endef
+
+# $(call finish_steps,LEVEL,HOOKS)
+define finish_steps
+	@$(call config_sections,$(1))
+	@$(STAGE) $(call stamps,$(1))/final.hash $(call results,$(1))/6_final.gds \
+	  $(call stamps,$(1))/route.hash $(call stamps,$(1))/config.finishing $(2) -- \
+	  sh -c '$(call flow,$(1),do-finish) && $(call flow,$(1),do-gds)'
+endef
+
+# ============================================================================
 # Tile
 # ============================================================================
 tile-floorplan: synth-tile
@@ -90,29 +126,70 @@ tile-floorplan: synth-tile
 tile-place: tile-floorplan
 	$(call place_steps,snn_tile,flow/snn_tile/pins.tcl)
 
-# Each corner's timing view comes from a session of its own, because a
-# session with several corners writes the slow clock-to-output into all.
-# The views leave out the SDC's driving cells, which name the slow
-# library and would be counted into every input arc.
-tile-abstract: tile-place
+tile-cts: tile-place
+	$(call cts_steps,snn_tile,flow/common/post_cts.tcl)
+
+tile-route: tile-cts
+	$(call route_steps,snn_tile,flow/snn_tile/global_route.tcl flow/common/post_global_route.tcl flow/common/report_timing.tcl)
+
+tile-final: tile-route
+	$(call finish_steps,snn_tile,flow/common/post_final_report.tcl flow/common/report_timing.tcl)
+
+# Views of the routed tile, on its extracted wires. Each corner's timing
+# view comes from a session of its own, because a session with several
+# corners writes the slow clock-to-output into all. The views leave out
+# the SDC's driving cells, which name the slow library and would be
+# counted into every input arc.
+TILE_GDS = $(TILE_RESULTS)/6_final.gds
+
+tile-abstract: tile-final
 	@$(STAGE) $(call stamps,snn_tile)/abstract.hash $(TILE_RESULTS)/snn_tile_typ.lib \
-	  $(call stamps,snn_tile)/place.hash -- \
-	  sh -c 'cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_9_abstract.odb && \
-	         grep -v "^set_driving_cell" $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_abstract.sdc && \
-	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=slow) && \
-	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=fast) && \
-	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=typ)'
+	  $(call stamps,snn_tile)/final.hash -- \
+	  sh -c 'ln -sf 6_final.odb $(TILE_RESULTS)/6_9_abstract.odb && \
+	         ln -sf 6_final.spef $(TILE_RESULTS)/6_9_abstract.spef && \
+	         grep -v "^set_driving_cell" $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_9_abstract.sdc && \
+	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=slow) && \
+	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=fast) && \
+	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=typ)'
+
+# ============================================================================
+# Views of the kit
+# ============================================================================
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_NAMES    = $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48,RM_IHPSG13_$(m)_c2_bm_bist)
+SRAM_LEFS     = $(foreach m,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+TILE_LEFS     = $(PLATFORM_LEFS) $(SRAM_LEFS)
+CLUSTER_LEFS  = $(PLATFORM_LEFS) $(TILE_RESULTS)/snn_tile.lef
+
+# $(call libs,CELL CORNER,SRAM CORNER)
+libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+       $(foreach m,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_$(2).lib)
+TILE_LIBS_slow = $(call libs,slow_1p08V_125C,slow_1p08V_125C)
+TILE_LIBS_fast = $(call libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# ============================================================================
+# Clock report of a routed level
+# ============================================================================
+# Extracted parasitics of the flow, one file for both corners unless the
+# sign-off run's own files are named
+TILE_SPEF_slow ?= $(TILE_RESULTS)/6_final.spef
+TILE_SPEF_fast ?= $(TILE_RESULTS)/6_final.spef
+
+tile-clocks: tile-final
+	@mkdir -p $(PNR_BUILD)/clocks
+	@CLOCK_TOP=snn_tile CLOCK_CORNERS="slow fast" CLOCK_LEFS="$(TILE_LEFS)" \
+	  CLOCK_LIBS_slow="$(TILE_LIBS_slow)" CLOCK_LIBS_fast="$(TILE_LIBS_fast)" \
+	  CLOCK_NETLISTS=$(TILE_RESULTS)/6_final.v CLOCK_SDC=constraints/snn_tile.func.sdc \
+	  CLOCK_SPEF_slow="$(TILE_SPEF_slow)" CLOCK_SPEF_fast="$(TILE_SPEF_fast)" \
+	  CLOCK_REPORT=$(PNR_BUILD)/clocks/snn_tile.rpt \
+	  $(LAYOUT_EXE) -threads $(PNR_CORES) -exit scripts/clock_report.tcl > $(PNR_BUILD)/clocks/snn_tile.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/clocks/snn_tile.log; exit 1; }
+	@cat $(PNR_BUILD)/clocks/snn_tile.rpt
 
 # ============================================================================
 # Floorplan check and pictures
 # ============================================================================
-PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SRAM_LEFS     = $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
-                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
-TILE_LEFS     = $(PLATFORM_LEFS) $(SRAM_LEFS)
-CLUSTER_LEFS  = $(PLATFORM_LEFS) $(TILE_RESULTS)/snn_tile.lef
-
 # $(call check,LEVEL,DEF,LEFS,VARIABLES) prints the check's verdicts and
 # fails with it
 check = mkdir -p $(PNR_BUILD)/check && \
@@ -129,11 +206,14 @@ check-floorplan: tile-place cluster-place
 IMAGE  = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=2400 openroad -exit -no_splash flow/common/save_image.tcl
 SHRINK = convert -resize 800x800 -colors 32 -strip
 
-layout-images: tile-place cluster-place
+layout-images: tile-final cluster-place
 	@mkdir -p doc/images $(PNR_BUILD)/images
 	@IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=$(TILE_RESULTS)/3_place.def \
 	  IMAGE_FILE=$(PNR_BUILD)/images/snn_tile_placed.png $(IMAGE) > $(PNR_BUILD)/images/snn_tile.log 2>&1
 	@IMAGE_LEFS="$(CLUSTER_LEFS)" IMAGE_DEF=$(CLUSTER_RESULTS)/3_place.def \
 	  IMAGE_FILE=$(PNR_BUILD)/images/snn_cluster_placed.png $(IMAGE) > $(PNR_BUILD)/images/snn_cluster.log 2>&1
+	@IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=$(TILE_RESULTS)/6_final.def \
+	  IMAGE_FILE=$(PNR_BUILD)/images/snn_tile.png $(IMAGE) > $(PNR_BUILD)/images/snn_tile_routed.log 2>&1
 	@$(SHRINK) $(PNR_BUILD)/images/snn_tile_placed.png PNG8:doc/images/snn_tile_placed.png
+	@$(SHRINK) $(PNR_BUILD)/images/snn_tile.png PNG8:doc/images/snn_tile.png
 	@$(SHRINK) $(PNR_BUILD)/images/snn_cluster_placed.png PNG8:doc/images/snn_cluster_placed.png

@@ -1,5 +1,5 @@
 # ============================================================================
-# save_image.tcl : placed layout picture from a DEF
+# save_image.tcl : layout picture from a DEF
 # ============================================================================
 
 foreach lef $::env(IMAGE_LEFS) {

@@ -66,3 +66,44 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The kit's fanout limit of 8 holds on clock nets too. The tree builder
+# takes no buffer distance under 40 rows (151 um). The skew bound keeps
+# every register within 2% of the period (0.17 ns) of the mean arrival,
+# which sign-off asks of the port registers.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_MAX_SKEW     = 0.15
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                          -max_skew $(CTS_MAX_SKEW)
+
+# Port budgets follow the built tree, so timing is repaired in the hook
+# after the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+
+# Hold is repaired at both corners. The SRAM inputs need about 1 ns of
+# hold at the slow corner, and the worst of them lost 0.11 ns between
+# global route and the extracted wires, so 0.15 ns is kept in hand.
+export HOLD_SLACK_MARGIN = 0.15
+
+# ============================================================================
+# Global route
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+# Plain fill only, because the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ============================================================================
+# Finishing
+# ============================================================================
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/post_final_report.tcl
