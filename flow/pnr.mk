@@ -124,7 +124,7 @@ tile-floorplan: synth-tile
 	$(call floorplan_steps,snn_tile,$(TILE_NETLIST),$(TILE_SDC),,flow/common/fastroute.tcl)
 
 tile-place: tile-floorplan
-	$(call place_steps,snn_tile,flow/snn_tile/pins.tcl)
+	$(call place_steps,snn_tile,flow/snn_tile/pins.tcl flow/common/scan_stitch.tcl)
 
 tile-cts: tile-place
 	$(call cts_steps,snn_tile,flow/common/post_cts.tcl)

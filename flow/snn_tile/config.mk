@@ -61,6 +61,9 @@ export IO_PLACER_H          = Metal3
 export IO_PLACER_V          = Metal4
 export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 
+# Scan chains are stitched by location once the cells have a first place
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
