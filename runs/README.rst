@@ -10,17 +10,19 @@ Silvereye-SNN runs
 ======
 
 Every layout run that decided something is listed here, failed ones too,
-with its own record beside this file. Figures come from the placement
-report (``make tile-place`` and ``make cluster-place``), which times the
-placed design at the slow corner (slow_1p08V_125C) in functional mode with
-placement estimates of the wires and ideal clocks, and routes it globally
-as a trial whose result is not kept.
+with its own record beside this file. Figures of placed runs come from the
+placement report (``make tile-place`` and ``make cluster-place``), which
+times the placed design at the slow corner (slow_1p08V_125C) in functional
+mode with placement estimates of the wires and ideal clocks, and routes it
+globally as a trial whose result is not kept. Figures of routed runs come
+from the sign-off slack check on the extracted wires, worst over both
+modes and both corners, and from the real global route.
 
 Table 1 gives the runs in the order they were made. WNS and TNS are setup
 figures. Hold is not repaired before the clock tree, so its figure at
-placement only shows the ideal-clock state. Overflow is the trial global
-route's total. No run has been routed in detail yet, so no DRC count
-exists. Cell area counts standard cells without fillers.
+placement only shows the ideal-clock state. Overflow is the global route's
+total. The DRC column counts the router's violations at the end of
+detailed routing. Cell area counts standard cells without fillers.
 
 Runs T1 to T5 used a tile netlist synthesized with the project's synthesis
 script from the RTL as it stood before ``N_NEURONS`` was set to 96 (128
@@ -40,6 +42,10 @@ T6     snn_tile     96 neurons, core 1,166 um             placed    -0.017    -0
 T7     snn_tile     bands shared by cells and buses       placed    -0.147    -0.147    --        1,835      --   --
 T8     snn_tile     soft blockages at the band mouths     placed    +0.602    0.000     --        1,541      --   --
 T9     snn_tile     read-register fences dropped          placed    +0.128    0.000     -0.625    0          --   411,368
+T10    snn_tile     clock tree, routing, hold margin 0.1  GDS       +0.417    0.000     -0.002    1          0    425,265
+T11    snn_tile     hold margin 0.15                      GDS       +0.416    0.000     +0.016    1          0    425,832
+T12    snn_tile     scan chains stitched                  GDS       +0.463    0.000     +0.029    1          0    428,616
+T13    snn_tile     Metal2 derated to 0.60 at route       GDS       +0.528    0.000     +0.049    0          0    428,574
 C1     snn_cluster  first floorplan, tile of T1           placed    +2.093    0.000     +0.450    2,240      --   241,758
 C2     snn_cluster  cluster's own route capacity          placed    --        --        --        276        --   --
 C3     snn_cluster  strip at the notch corner kept free   placed    +1.987    0.000     +0.465    49         --   241,749
@@ -47,7 +53,7 @@ C4     snn_cluster  96 neurons, tile of T9                placed    +3.037    0.
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
-and the DRC column, which has no figure before detailed routing.
+and the DRC column of placed runs.
 
 2 Records
 =========
@@ -62,4 +68,5 @@ Record                                Runs        Decision
 ``tile_bands.rst``                    T2 to T9    band heights, band mouths, no fences
 ``cluster_notch_corner.rst``          C1 to C4    route capacity and free strip at the notch
 ``check_floorplan_flipped.rst``       T9          the floorplan check seen to fail
+``tile_route.rst``                    T10 to T13  tile clock tree, hold margin, route capacity
 ====================================  ==========  ==============================================
