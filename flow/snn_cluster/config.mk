@@ -54,7 +54,7 @@ export CORE_AREA = $(CLUSTER_OUTLINE)
 
 export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(CLUSTER_DIR)/fastroute.tcl
-export MIN_ROUTING_LAYER    = Metal2
+export MIN_ROUTING_LAYER    = Metal1
 export MAX_ROUTING_LAYER    = TopMetal1
 
 export FOOTPRINT_TCL        = $(CLUSTER_DIR)/pins.tcl
@@ -73,3 +73,41 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The kit's fanout limit of 8 holds on clock nets too. The tile clock pins
+# are sinks whose views carry the tile's own insertion delay, and the tree
+# builder delays the top's registers to match it.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW     = 0.15
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -max_skew $(CTS_MAX_SKEW)
+
+# Port budgets follow the built tree, so timing is repaired in the hook
+# after the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ============================================================================
+# Global route
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL  = $(CLUSTER_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+# Plain fill only, because the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ============================================================================
+# Finishing
+# ============================================================================
+export ADDITIONAL_GDS        = $(TILE_VIEWS)/6_final.gds
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/post_final_report.tcl

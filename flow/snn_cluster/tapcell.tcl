@@ -18,16 +18,24 @@ set dbu   [$block getDbUnitsPerMicron]
 set tile_master [[ord::get_db] findMaster snn_tile]
 set tile_width  [expr {[$tile_master getWidth] / double($dbu)}]
 
-# A hard blockage keeps cells out of a box, and the rows are cut there
-# too, so that no rail and no grid via stack takes the tracks of the wires
-# that pass. The hook runs inside a procedure, so the block is passed.
-proc keep_free {block left bottom right top} {
+# A blockage keeps cells out of a box: a soft one only the placer's, so
+# that repair buffers may still stand on the wires that pass, a hard one
+# all. Where the rows are cut too, no rail and no grid via stack takes the
+# tracks of those wires. The hook runs inside a procedure, so the block is
+# passed.
+proc keep_free {block left bottom right top kind} {
   set dbu    [$block getDbUnitsPerMicron]
   set left   [expr {round($left * $dbu)}]
   set bottom [expr {round($bottom * $dbu)}]
   set right  [expr {round($right * $dbu)}]
   set top    [expr {round($top * $dbu)}]
-  odb::dbBlockage_create $block $left $bottom $right $top
+  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+  if {$kind eq "soft"} {
+    $blockage setSoft
+  }
+  if {$kind ne "cut"} {
+    return
+  }
 
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -64,8 +72,26 @@ proc keep_free {block left bottom right top} {
 # that the top's own logic stays in its region.
 set strip_bottom [expr {$notch_y - $channel_y}]
 set strip_end    [expr {2 * $tile_width + $channel_x}]
-keep_free $block [expr {$notch_x - 60.0}] $strip_bottom $strip_end $notch_y
+keep_free $block [expr {$notch_x - 60.0}] $strip_bottom $strip_end $notch_y cut
 
 # The scan chains and the ring turn from the strip into the channel
 # between tiles 1 and 2, so its top 120 um is kept free as well
-keep_free $block $strip_end [expr {$strip_bottom - 120.0}] [expr {$strip_end + $channel_x}] $strip_bottom
+keep_free $block $strip_end [expr {$strip_bottom - 120.0}] [expr {$strip_end + $channel_x}] $strip_bottom cut
+
+# The ring and scan pins of tiles 0 and 1 face each other across the
+# channel between them, from their lowest pin up to the strip. The placer
+# keeps that part and 200 um below it free, so that the ring node is
+# placed clear of their wires, while repair buffers may stand there. The
+# rows stay, because the grid can't reach the rows at the channel's foot
+# without them.
+set lowest_pin $strip_bottom
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {[$box xMax] == [$tile_master getWidth]} {
+    set lowest_pin [expr {min($lowest_pin, [$box yMin] / double($dbu))}]
+  }
+}
+keep_free $block $tile_width [expr {$lowest_pin - 200.0}] [expr {$tile_width + $channel_x}] $strip_bottom soft
