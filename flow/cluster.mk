@@ -25,3 +25,48 @@ cluster-route: cluster-cts
 
 cluster-final: cluster-route
 	$(call finish_steps,snn_cluster,flow/common/post_final_report.tcl flow/common/report_timing.tcl $(TILE_GDS))
+
+# ============================================================================
+# Flat timing across the tile boundaries
+# ============================================================================
+# Extracted parasitics of the flow, one file a level for both corners,
+# unless the sign-off runs' own files are named
+CLUSTER_TILES      = u_tile0 u_tile1 u_tile2 u_tile3
+CLUSTER_SPEF_slow ?= $(CLUSTER_RESULTS)/6_final.spef
+CLUSTER_SPEF_fast ?= $(CLUSTER_RESULTS)/6_final.spef
+FLAT_BUILD        ?= $(PNR_BUILD)/flat
+
+# $(call flat_spefs,CORNER,TILES) lists the top's file and one INSTANCE=FILE
+# for each tile named
+flat_spefs = $(CLUSTER_SPEF_$(1)) $(foreach t,$(2),$(t)=$(TILE_SPEF_$(1)))
+
+# $(call flat_timing,TILES WITH PARASITICS,REPORT)
+flat_timing = FLAT_TOP=snn_cluster FLAT_CORNERS="slow fast" FLAT_BLOCKS="$(CLUSTER_TILES)" \
+  FLAT_LIBS_slow="$(TILE_LIBS_slow)" FLAT_LIBS_fast="$(TILE_LIBS_fast)" \
+  FLAT_NETLISTS="$(CLUSTER_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
+  FLAT_SDC=constraints/snn_cluster.func.sdc \
+  FLAT_SPEF_slow="$(call flat_spefs,slow,$(1))" FLAT_SPEF_fast="$(call flat_spefs,fast,$(1))" \
+  FLAT_REPORT=$(FLAT_BUILD)/$(2).rpt \
+  $(LAYOUT_EXE) -threads $(PNR_CORES) -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1
+
+.PHONY: cluster-flat-timing cluster-flat-timing-broken
+
+cluster-flat-timing: cluster-final
+	@mkdir -p $(FLAT_BUILD)
+	@$(call flat_timing,$(CLUSTER_TILES),snn_cluster); status=$$?; \
+	  grep -E "FLW-01[78]" $(FLAT_BUILD)/snn_cluster.log; \
+	  if [ -f $(FLAT_BUILD)/snn_cluster.rpt ]; then cat $(FLAT_BUILD)/snn_cluster.rpt; fi; \
+	  exit $$status
+
+# Bad input: tile 2's parasitics are left out, and the run must stop on it
+cluster-flat-timing-broken: cluster-final
+	@mkdir -p $(FLAT_BUILD)
+	@rm -f $(FLAT_BUILD)/snn_cluster_broken.rpt
+	@$(call flat_timing,$(filter-out u_tile2,$(CLUSTER_TILES)),snn_cluster_broken); status=$$?; \
+	  grep -E "FLW-01[78]" $(FLAT_BUILD)/snn_cluster_broken.log; \
+	  if [ $$status -ne 0 ] && grep -q "no parasitics for u_tile2" $(FLAT_BUILD)/snn_cluster_broken.log \
+	     && [ ! -f $(FLAT_BUILD)/snn_cluster_broken.rpt ]; then \
+	    echo "cluster-flat-timing-broken: stopped on the missing tile 2 parasitics as it must"; \
+	  else \
+	    echo "cluster-flat-timing-broken: the run should have stopped on tile 2"; exit 1; \
+	  fi
