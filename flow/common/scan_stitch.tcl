@@ -232,6 +232,9 @@ dict for {number flops} $order {
   [$buffer findITerm X] connect $scan_out
 }
 
+# New buffers join the supply nets
+global_connect
+
 # ----------------------------------------------------------------------------
 # Chain list
 # ----------------------------------------------------------------------------
