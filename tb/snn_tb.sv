@@ -1,0 +1,66 @@
+// ============================================================================
+// snn_tb.sv : self-checking cluster testbench
+// ============================================================================
+
+module snn_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import snn_tb_runs_pkg::*;
+
+  snn_tb_if bus ();
+
+  snn_cluster dut (
+    .clk            (bus.clk),
+    .rst_n          (bus.rst_n),
+    .ev_valid       (bus.ev_valid),
+    .ev_data        (bus.ev_data),
+    .ev_ready       (bus.ev_ready),
+    .sp_valid       (bus.sp_valid),
+    .sp_data        (bus.sp_data),
+    .sp_ready       (bus.sp_ready),
+    .ring_clk       (bus.ring_clk),
+    .ring_rst_n     (bus.ring_rst_n),
+    .ring_in_valid  (bus.ring_in_valid),
+    .ring_in_data   (bus.ring_in_data),
+    .ring_out_valid (bus.ring_out_valid),
+    .ring_out_data  (bus.ring_out_data),
+    .scan_en        (bus.scan_en),
+    .test_mode      (bus.test_mode),
+    .scan_in        (bus.scan_in),
+    .scan_out       (bus.scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks and run
+  // ==========================================================================
+
+  snn_runs bench;
+  real     clk_period_ns;
+
+  // The core clock is driven from the module, not from the bench class, so
+  // that every simulator orders the gated clocks after it in the same way
+  initial begin
+    bus.clk         = 1'b0;
+    bus.clock_scale = 1.0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.5;
+    forever #(clk_period_ns * bus.clock_scale / 2.0) bus.clk = ~bus.clk;
+  end
+
+  initial begin
+    bus.ring_clk = 1'b0;
+    #3.1;
+    forever #20.0 bus.ring_clk = ~bus.ring_clk;
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    bench = new(bus);
+    bench.start();
+    bench.run();
+    bench.pass();
+  end
+
+endmodule

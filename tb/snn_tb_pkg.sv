@@ -1,0 +1,1387 @@
+// ============================================================================
+// snn_tb_pkg.sv : testbench words, random source and spike scoreboard
+// ============================================================================
+
+package snn_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import snn_pkg::*;
+  import snn_model_pkg::*;
+
+  // ==========================================================================
+  // Register ring words
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [7:0]  header;
+    logic [23:0] address;
+    logic [63:0] data;
+  } ring_packet_t;
+
+  // One memory or register access for the batch loaders
+  typedef struct packed {
+    logic [7:0]  node;
+    logic [23:0] address;
+    logic [63:0] data;
+  } ring_request_t;
+
+  localparam int TOP_NODE = 0;
+
+  function automatic int tile_node(int tile);
+    return tile + 1;
+  endfunction
+
+  function automatic logic [7:0] request_header(logic [2:0] command, int hops);
+    return {1'b0, command, 4'(hops)};
+  endfunction
+
+  function automatic logic [7:0] packet_byte(ring_packet_t packet, int index);
+    logic [95:0] bytes;
+
+    bytes = packet;
+    return bytes[8 * (11 - index) +: 8];
+  endfunction
+
+  function automatic logic [23:0] ring_address(logic [3:0] region, int word);
+    return {region, 20'(word)};
+  endfunction
+
+  function automatic string status_name(logic [2:0] status);
+    case (status)
+      RING_ST_OK:      return "OK";
+      RING_ST_BUSY:    return "BUSY";
+      RING_ST_RESET:   return "RESET";
+      RING_ST_ADDRESS: return "ADDRESS";
+      RING_ST_EMPTY:   return "EMPTY";
+      RING_ST_LOST:    return "LOST";
+      default:         return $sformatf("code %0d", status);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Event and synapse words
+  // ==========================================================================
+
+  function automatic logic [31:0] synapse(int target, int delay, int weight);
+    logic [21:0] weight_bits;
+
+    weight_bits = 22'(weight);
+    return {weight_bits, 3'(delay), 7'(target)};
+  endfunction
+
+  function automatic logic [31:0] null_synapse(int weight);
+    return synapse(0, 0, weight);
+  endfunction
+
+  function automatic logic [63:0] synapse_word(logic [31:0] lower, logic [31:0] upper);
+    return {upper, lower};
+  endfunction
+
+  function automatic logic [13:0] row(int length, int address);
+    return {5'(length), 9'(address)};
+  endfunction
+
+  function automatic logic [71:0] event_word(longint step, logic [13:0] row0, logic [13:0] row1,
+                                             logic [13:0] row2, logic [13:0] row3);
+    return {16'(step), row3, row2, row1, row0};
+  endfunction
+
+  localparam int WEIGHT_MAX =  (1 << (WEIGHT_BITS - 1)) - 1;
+  localparam int WEIGHT_MIN = -(1 << (WEIGHT_BITS - 1));
+  localparam int STATE_HIGHEST  =  (1 << (STATE_BITS - 1)) - 1;
+  localparam int STATE_LOWEST  = -(1 << (STATE_BITS - 1));
+
+  // ==========================================================================
+  // Neuron state words
+  // ==========================================================================
+
+  function automatic logic [31:0] ns_v_word(logic [15:0] stamp, int v);
+    return {stamp[15:8], 24'(v)};
+  endfunction
+
+  function automatic logic [31:0] ns_i_word(logic [15:0] stamp, int i);
+    return {stamp[7:0], 24'(i)};
+  endfunction
+
+  function automatic int signed_state(logic [31:0] word);
+    logic signed [23:0] value;
+
+    value = word[23:0];
+    return int'(value);
+  endfunction
+
+  // ==========================================================================
+  // Propagators of a leaky integrate-and-fire neuron
+  // ==========================================================================
+
+  // Exact solution over e steps of dI/dt = -I/tau_s, dV/dt = (I - V)/tau_m
+  function automatic real decay(real steps, real tau);
+    return $exp(-steps / tau);
+  endfunction
+
+  function automatic real coupling(real steps, real tau_m, real tau_s);
+    return tau_s / (tau_m - tau_s) * (decay(steps, tau_m) - decay(steps, tau_s));
+  endfunction
+
+  function automatic logic [15:0] fraction(real value);
+    real scaled;
+
+    scaled = value * 65536.0;
+    if (scaled > 65535.0)
+      scaled = 65535.0;
+    if (scaled < 0.0)
+      scaled = 0.0;
+    return 16'($rtoi(scaled + 0.5));
+  endfunction
+
+  // Entry 0 holds P(256)
+  function automatic logic [47:0] propagator_entry(int entry, real tau_m, real tau_s);
+    real steps;
+
+    steps = (entry == 0) ? 256.0 : real'(entry);
+    return {fraction(decay(steps, tau_s)),
+            fraction(coupling(steps, tau_m, tau_s)),
+            fraction(decay(steps, tau_m))};
+  endfunction
+
+  // ==========================================================================
+  // Random source
+  // ==========================================================================
+
+  // Own generator, so the stimulus is the same in every simulator
+  class tb_random;
+
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E3779B97F4A7C15 + 64'h632BE59BD9B4E019;
+      if (state == 0)
+        state = 1;
+      repeat (4)
+        void'(next());
+    endfunction
+
+    function longint unsigned next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545F4914F6CDD1D;
+    endfunction
+
+    // Uniform over low to high, both included
+    function int range(int low, int high);
+      longint unsigned span;
+
+      span = longint'(high) - longint'(low) + 1;
+      return int'(longint'(low) + longint'((next() >> 16) % span));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Spike scoreboard
+  // ==========================================================================
+
+  class spike_scoreboard;
+
+    // Expected spikes by unwrapped step, tile and neuron
+    int          expected[longint];
+    int          outstanding;
+    int          received;
+
+    longint      last_event;
+    bit          event_seen;
+    longint      last_output;
+    bit          output_seen;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      expected.delete();
+      outstanding    = 0;
+      received       = 0;
+      last_event     = 0;
+      event_seen     = 1'b0;
+      last_output    = 0;
+      output_seen    = 1'b0;
+    endfunction
+
+    static function longint key(longint step, int tile, int neuron);
+      return step * 512 + longint'(tile * 128 + neuron);
+    endfunction
+
+    function void event_sent(longint step);
+      last_event = step;
+      event_seen = 1'b1;
+    endfunction
+
+    // Latest step not after the last event whose low bits match
+    function longint extend(logic [15:0] step, int bits);
+      longint mask;
+      longint distance;
+
+      mask     = (longint'(1) << bits) - 1;
+      distance = (last_event - longint'(step)) & mask;
+      return last_event - distance;
+    endfunction
+
+    function void expect_spike(longint step, int tile, int neuron);
+      longint entry;
+
+      entry = key(step, tile, neuron);
+      if (expected.exists(entry))
+        expected[entry] += 1;
+      else
+        expected[entry] = 1;
+      outstanding++;
+    endfunction
+
+    // Returns an empty string for a spike that was expected and in order
+    function string receive(logic [SP_BITS-1:0] word, output longint step);
+      int     tile;
+      int     neuron;
+      longint entry;
+
+      step   = 0;
+      tile   = int'(word[8:7]);
+      neuron = int'(word[6:0]);
+      if (!event_seen)
+        return "spike before any event";
+
+      step  = extend({1'b0, word[23:9]}, 15);
+      entry = key(step, tile, neuron);
+      received++;
+
+      if (output_seen && step < last_output)
+        return $sformatf("spike of step %0d tile %0d neuron %0d after a spike of step %0d",
+                         step, tile, neuron, last_output);
+      last_output = step;
+      output_seen = 1'b1;
+
+      if (!expected.exists(entry) || expected[entry] == 0)
+        return $sformatf("spike of step %0d tile %0d neuron %0d not expected (lost order, repeat or wrong neuron)",
+                         step, tile, neuron);
+      expected[entry] -= 1;
+      outstanding--;
+      return "";
+    endfunction
+
+    // Expected spikes of steps up to 'through' that never came
+    function int missing(longint through, ref string lines[$]);
+      int count;
+
+      count = 0;
+      foreach (expected[entry]) begin
+        if (expected[entry] > 0 && (entry >>> 9) <= through) begin
+          count += expected[entry];
+          lines.push_back($sformatf("missing spike of step %0d tile %0d neuron %0d (x%0d)",
+                                    entry >>> 9, (entry >> 7) & 3, entry & 127, expected[entry]));
+        end
+      end
+      return count;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Drivers, loads and checks
+  // ==========================================================================
+
+  // Cycles after rst_n rises in which ev_ready must stay low: two synchronizer
+  // stages, four waiting cycles and eight credits one a cycle
+  localparam int CREDIT_CYCLES = 14;
+
+  localparam int RING_TRIES = 400;
+
+  localparam real RESET_MIN_NS = 240.0;
+
+  class snn_bench;
+
+    virtual snn_tb_if vif;
+
+    longint cycle;
+    real    clk_period_ns;
+
+    // ========================================================================
+    // Run control
+    // ========================================================================
+
+    string test_name;
+    int    seed;
+    real   time_limit_ns;
+
+    snn_cluster_model model;
+    spike_scoreboard  scoreboard;
+    tb_random         random;
+    tb_random         ready_random;
+    tb_random         gap_random;
+
+    function void fail(string message);
+      $display("BENCH FAIL %s seed %0d: %s (at %0t, cycle %0d)", test_name, seed, message, $realtime, cycle);
+      $error("%s", message);
+      $finish;
+    endfunction
+
+    function void note(string message);
+      $display("  %s: %s", test_name, message);
+    endfunction
+
+    // Time limit of the whole run
+    task watchdog();
+      forever begin
+        #100000;
+        if ($realtime > time_limit_ns)
+          fail($sformatf("watchdog: run still going after %0.0f ns", time_limit_ns));
+      end
+    endtask
+
+    task count_cycles();
+      forever begin
+        @(posedge vif.clk);
+        cycle++;
+      end
+    endtask
+
+    // ========================================================================
+    // Event source and spike sink
+    // ========================================================================
+
+    logic [EV_BITS-1:0] event_queue[$];
+    longint             event_step_queue[$];
+    longint             queued_step;
+    bit                 queued_any;
+
+    int                 events_accepted;
+    longint             last_sent_step;
+    longint             first_accept_cycle;
+    int                 spikes_received;
+    int                 model_taken[4];
+
+    int                 ready_percent;
+    bit                 ready_hold;
+    bit                 outputs_judged;
+    int                 stall_limit;
+    int                 stall_cycles;
+    longint             core_release_cycle;
+    bit                 core_released;
+
+    function void pull_model_spikes();
+      model_spike_t spike;
+
+      for (int k = 0; k < N_TILES; k++) begin
+        while (model_taken[k] < model.tiles[k].produced.size()) begin
+          spike = model.tiles[k].produced[model_taken[k]];
+          scoreboard.expect_spike(scoreboard.extend(spike.step, 16), int'(spike.tile), int'(spike.neuron));
+          model_taken[k]++;
+        end
+      end
+    endfunction
+
+    function void event_taken();
+      logic [EV_BITS-1:0] word;
+      longint             step;
+
+      word = event_queue.pop_front();
+      step = event_step_queue.pop_front();
+      model.event_in(word);
+      scoreboard.event_sent(step);
+      pull_model_spikes();
+      history_update();
+
+      if (events_accepted == 0)
+        first_accept_cycle = cycle;
+      last_sent_step = step;
+      events_accepted++;
+    endfunction
+
+    function void spike_taken(logic [SP_BITS-1:0] word);
+      string  message;
+      longint step;
+
+      if ($isunknown(word))
+        fail("sp_data unknown while sp_valid is high");
+      message = scoreboard.receive(word, step);
+      if (message != "")
+        fail(message);
+      spikes_received++;
+    endfunction
+
+    // Inputs change and outputs are sampled at the falling edge, so every
+    // handshake is decided half a cycle before the rising edge that takes it.
+    task core_side();
+      forever begin
+        @(negedge vif.clk);
+        core_edge();
+      end
+    endtask
+
+    function void core_edge();
+      if (outputs_judged) begin
+        if ($isunknown(vif.ev_ready) || $isunknown(vif.sp_valid))
+          fail("ev_ready or sp_valid unknown after reset");
+        if (!vif.rst_n && $realtime - core_reset_time > 1.0 && (vif.ev_ready || vif.sp_valid))
+          fail($sformatf("ev_ready or sp_valid high %0.1f ns after rst_n fell", $realtime - core_reset_time));
+        if (vif.rst_n && core_released && vif.ev_ready && cycle - core_release_cycle < CREDIT_CYCLES)
+          fail($sformatf("ev_ready high %0d cycles after rst_n rose", cycle - core_release_cycle));
+      end
+
+      // Spike sink
+      if (ready_hold)
+        vif.sp_ready = 1'b0;
+      else if (ready_percent >= 100)
+        vif.sp_ready = 1'b1;
+      else
+        vif.sp_ready = ready_random.chance(ready_percent);
+      if (outputs_judged && vif.rst_n && vif.sp_valid && vif.sp_ready)
+        spike_taken(vif.sp_data);
+
+      // Event source
+      if (event_queue.size() > 0) begin
+        vif.ev_valid = 1'b1;
+        vif.ev_data  = event_queue[0];
+      end else begin
+        vif.ev_valid = 1'b0;
+        vif.ev_data  = '0;
+      end
+      if (outputs_judged && vif.rst_n && vif.ev_valid && vif.ev_ready) begin
+        event_taken();
+        stall_cycles = 0;
+      end else if (vif.ev_valid && vif.rst_n) begin
+        stall_cycles++;
+        if (stall_cycles > stall_limit)
+          fail($sformatf("no event accepted for %0d cycles, step %0d waiting", stall_cycles, event_step_queue[0]));
+      end else begin
+        stall_cycles = 0;
+      end
+    endfunction
+
+    task send_event(longint step, logic [13:0] row0, logic [13:0] row1,
+                    logic [13:0] row2, logic [13:0] row3);
+      if (queued_any && (step < queued_step || step - queued_step >= 8192))
+        fail($sformatf("testbench: step %0d after %0d breaks the event step rule", step, queued_step));
+      event_queue.push_back(event_word(step, row0, row1, row2, row3));
+      event_step_queue.push_back(step);
+      queued_step = step;
+      queued_any  = 1'b1;
+    endtask
+
+    task send_empty(longint step);
+      send_event(step, '0, '0, '0, '0);
+    endtask
+
+    task wait_sent();
+      while (event_queue.size() > 0)
+        @(negedge vif.clk);
+      @(negedge vif.clk);
+    endtask
+
+    // ========================================================================
+    // Register ring driver
+    // ========================================================================
+
+    ring_packet_t ring_tx_queue[$];
+    int           ring_tx_index;
+    int           ring_posted;
+    int           ring_answered;
+    ring_packet_t ring_requests[int];
+    ring_packet_t ring_answers[int];
+    bit           ring_lost[int];
+    logic [7:0]   ring_rx_bytes[$];
+    int           ring_gap_percent;
+    bit           ring_judged;
+
+    function void ring_receive(logic [7:0] data);
+      logic [95:0] bytes;
+
+      ring_rx_bytes.push_back(data);
+      if (ring_rx_bytes.size() < RING_PACKET_BYTES)
+        return;
+      for (int i = 0; i < RING_PACKET_BYTES; i++)
+        bytes[8 * (11 - i) +: 8] = ring_rx_bytes[i];
+      ring_rx_bytes.delete();
+
+      // Data may be unknown, as in a read of a word never written, and is
+      // compared with the model where it matters
+      if ($isunknown(bytes[95:64]))
+        fail($sformatf("ring_out carried an unknown header or address (%024h) for request %024h", bytes,
+                       ring_requests[ring_answered]));
+      if (ring_answered >= ring_posted)
+        fail($sformatf("ring_out carried a packet that was never sent (header %02h)", bytes[95:88]));
+      ring_answers[ring_answered] = bytes;
+      ring_answered++;
+    endfunction
+
+    task ring_side();
+      forever begin
+        @(negedge vif.ring_clk);
+        ring_edge();
+      end
+    endtask
+
+    function void ring_edge();
+      if (ring_judged && vif.ring_rst_n) begin
+        if ($isunknown(vif.ring_out_valid))
+          fail("ring_out_valid unknown after ring reset");
+        if (vif.ring_out_valid) begin
+          ring_receive(vif.ring_out_data);
+        end
+      end
+      if (ring_judged && !vif.ring_rst_n && $realtime - ring_reset_time > 1.0 && vif.ring_out_valid)
+        fail($sformatf("ring_out_valid high %0.1f ns after ring_rst_n fell", $realtime - ring_reset_time));
+
+      // Bytes outside a packet carry noise, because only valid bytes count
+      if (!vif.ring_rst_n || ring_tx_queue.size() == 0 || gap_random.chance(ring_gap_percent)) begin
+        vif.ring_in_valid = 1'b0;
+        vif.ring_in_data  = 8'(gap_random.next());
+      end else begin
+        vif.ring_in_valid = 1'b1;
+        vif.ring_in_data  = packet_byte(ring_tx_queue[0], ring_tx_index);
+        ring_tx_index++;
+        if (ring_tx_index == RING_PACKET_BYTES) begin
+          void'(ring_tx_queue.pop_front());
+          ring_tx_index = 0;
+        end
+      end
+    endfunction
+
+    // A ring reset loses every packet still on the ring
+    function void ring_abandon();
+      ring_tx_queue.delete();
+      ring_tx_index = 0;
+      ring_rx_bytes.delete();
+      while (ring_answered < ring_posted) begin
+        ring_lost[ring_answered] = 1'b1;
+        ring_answered++;
+      end
+    endfunction
+
+    task ring_post(ring_packet_t packet, output int id);
+      id                = ring_posted;
+      ring_requests[id] = packet;
+      ring_posted++;
+      ring_tx_queue.push_back(packet);
+    endtask
+
+    task ring_collect(int id, output ring_packet_t answer, output bit lost);
+      while (ring_answered <= id)
+        @(negedge vif.ring_clk);
+      answer = '0;
+      lost   = ring_lost.exists(id);
+      ring_requests.delete(id);
+      if (lost) begin
+        ring_lost.delete(id);
+      end else begin
+        answer = ring_answers[id];
+        ring_answers.delete(id);
+      end
+    endtask
+
+    function void check_answer(ring_packet_t request, ring_packet_t answer);
+      if (answer.header[7] !== 1'b1 || answer.header[3:0] !== 4'd0)
+        fail($sformatf("ring answer header %02h to request %02h is not a response", answer.header, request.header));
+      if (answer.address !== request.address)
+        fail($sformatf("ring answer address %06h to request address %06h", answer.address, request.address));
+      if (request.header[6:4] != RING_CMD_FETCH && answer.data !== request.data)
+        fail($sformatf("ring answer data %016h to request data %016h", answer.data, request.data));
+    endfunction
+
+    task ring_access(int node, logic [2:0] command, logic [23:0] address, logic [63:0] data,
+                     output logic [2:0] status, output logic [63:0] read_data, output bit lost);
+      ring_packet_t request;
+      ring_packet_t answer;
+      int           id;
+
+      request.header  = request_header(command, node);
+      request.address = address;
+      request.data    = data;
+      ring_post(request, id);
+      ring_collect(id, answer, lost);
+      status    = RING_ST_OK;
+      read_data = '0;
+      if (lost)
+        return;
+      check_answer(request, answer);
+      status    = answer.header[6:4];
+      read_data = answer.data;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Model mirror of ring writes
+    // ------------------------------------------------------------------------
+
+    function void mirror_write(int node, logic [23:0] address, logic [63:0] data);
+      int k;
+
+      if (node < 1 || node > N_TILES)
+        return;
+      k = node - 1;
+      case (address[23:20])
+        REGION_SYN: model.tiles[k].syn[address[8:0]] = data;
+        REGION_PT:  model.tiles[k].pt[address[7:0]]  = data[47:0];
+        REGION_NS:  model.tiles[k].ns[address[7:0]]  = data[31:0];
+        REGION_REGS: begin
+          if (address[3:0] == REG_THRESHOLD)
+            model.tiles[k].threshold = data[23:0];
+          else if (address[3:0] == REG_V_RESET)
+            model.tiles[k].v_reset = data[23:0];
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Single accesses
+    // ------------------------------------------------------------------------
+
+    task ring_write(int node, logic [23:0] address, logic [63:0] data);
+      logic [2:0]  status;
+      logic [63:0] unused;
+      bit          lost;
+
+      for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
+        ring_access(node, RING_CMD_WRITE, address, data, status, unused, lost);
+        if (!lost && status == RING_ST_OK) begin
+          mirror_write(node, address, data);
+          return;
+        end
+        if (!lost && status != RING_ST_BUSY && status != RING_ST_RESET)
+          fail($sformatf("WRITE to node %0d address %06h answered %s", node, address, status_name(status)));
+        repeat (2) @(negedge vif.ring_clk);
+      end
+      fail($sformatf("WRITE to node %0d address %06h never taken", node, address));
+    endtask
+
+    task ring_fetch(int node, output logic [2:0] status, output logic [63:0] data);
+      bit lost;
+
+      for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
+        ring_access(node, RING_CMD_FETCH, '0, '0, status, data, lost);
+        if (!lost && status != RING_ST_BUSY)
+          return;
+      end
+      fail($sformatf("FETCH from node %0d stayed BUSY", node));
+    endtask
+
+    task ring_read(int node, logic [23:0] address, output logic [63:0] data, output logic [2:0] status);
+      logic [63:0] unused;
+      bit          lost;
+
+      for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
+        ring_access(node, RING_CMD_READ, address, '0, status, unused, lost);
+        if (!lost && status == RING_ST_OK) begin
+          ring_fetch(node, status, data);
+          return;
+        end
+        if (!lost && status != RING_ST_BUSY && status != RING_ST_RESET)
+          fail($sformatf("READ of node %0d address %06h answered %s", node, address, status_name(status)));
+        repeat (2) @(negedge vif.ring_clk);
+      end
+      fail($sformatf("READ of node %0d address %06h never taken", node, address));
+    endtask
+
+    task ring_read_ok(int node, logic [23:0] address, output logic [63:0] data);
+      logic [2:0] status;
+
+      ring_read(node, address, data, status);
+      if (status != RING_ST_OK)
+        fail($sformatf("FETCH after READ of node %0d address %06h answered %s", node, address, status_name(status)));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Batch writes and reads
+    // ------------------------------------------------------------------------
+
+    // Packets go to the nodes in turn, and a node gets its next packet only
+    // after the answer to its last one, so a busy node is seldom met.
+    ring_request_t load_list[$];
+
+    task ring_load();
+      ring_request_t pending[$];
+      ring_request_t sent[$];
+      int            ids[$];
+      bit            busy[N_TILES + 1];
+      int            pick;
+      int            retries;
+      ring_request_t request;
+      ring_packet_t  packet;
+      ring_packet_t  answer;
+      bit            lost;
+      int            id;
+
+      pending = load_list;
+      load_list.delete();
+      busy    = '{default: 1'b0};
+      retries = 0;
+
+      forever begin
+        while (sent.size() < 4) begin
+          pick = -1;
+          for (int i = 0; i < pending.size() && pick < 0; i++)
+            if (!busy[pending[i].node])
+              pick = i;
+          if (pick < 0)
+            break;
+          request = pending[pick];
+          pending.delete(pick);
+          packet.header  = request_header(RING_CMD_WRITE, request.node);
+          packet.address = request.address;
+          packet.data    = request.data;
+          ring_post(packet, id);
+          sent.push_back(request);
+          ids.push_back(id);
+          busy[request.node] = 1'b1;
+        end
+        if (sent.size() == 0)
+          break;
+
+        request = sent.pop_front();
+        ring_collect(ids.pop_front(), answer, lost);
+        busy[request.node] = 1'b0;
+        if (!lost && answer.header[6:4] == RING_ST_OK) begin
+          check_answer('{request_header(RING_CMD_WRITE, request.node), request.address, request.data}, answer);
+          mirror_write(request.node, request.address, request.data);
+        end else if (!lost && answer.header[6:4] != RING_ST_BUSY && answer.header[6:4] != RING_ST_RESET) begin
+          fail($sformatf("WRITE to node %0d address %06h answered %s", request.node, request.address,
+                         status_name(answer.header[6:4])));
+        end else begin
+          pending.push_front(request);
+          retries++;
+          if (retries > 20 * RING_TRIES)
+            fail("ring loads keep answering BUSY or RESET");
+        end
+      end
+    endtask
+
+    // Reads of read_list come back in read_data and read_status
+    ring_request_t read_list[$];
+    logic [63:0]   read_data[$];
+    logic [2:0]    read_status[$];
+    longint        read_cycle[$];
+
+    // A node is asked for its next item only after the answer to its last
+    // packet, so a FETCH follows its READ and items of a node keep order
+    task ring_read_batch();
+      int            phase[$];
+      int            in_flight[$];
+      int            ids[$];
+      bit            busy[N_TILES + 1];
+      int            retries;
+      int            item;
+      int            node;
+      ring_packet_t  packet;
+      ring_packet_t  answer;
+      bit            lost;
+      int            id;
+      logic [2:0]    status;
+
+      read_data.delete();
+      read_status.delete();
+      read_cycle.delete();
+      foreach (read_list[i]) begin
+        phase.push_back(0);
+        read_data.push_back('0);
+        read_status.push_back(RING_ST_OK);
+        read_cycle.push_back(0);
+      end
+      busy    = '{default: 1'b0};
+      retries = 0;
+
+      forever begin
+        for (int n = 0; n <= N_TILES; n++) begin
+          item = -1;
+          for (int i = 0; i < read_list.size() && item < 0 && !busy[n]; i++)
+            if (read_list[i].node == n && phase[i] < 2)
+              item = i;
+          if (item >= 0) begin
+            packet.header  = request_header(phase[item] == 0 ? RING_CMD_READ : RING_CMD_FETCH, n);
+            packet.address = phase[item] == 0 ? read_list[item].address : '0;
+            packet.data    = '0;
+            ring_post(packet, id);
+            in_flight.push_back(item);
+            ids.push_back(id);
+            busy[n] = 1'b1;
+          end
+        end
+        if (in_flight.size() == 0)
+          break;
+
+        item = in_flight.pop_front();
+        node = read_list[item].node;
+        ring_collect(ids.pop_front(), answer, lost);
+        busy[node] = 1'b0;
+        if (lost) begin
+          phase[item] = 0;
+          retries++;
+        end else begin
+          status = answer.header[6:4];
+          if (phase[item] == 0) begin
+            if (status == RING_ST_OK) begin
+              phase[item]      = 1;
+              read_cycle[item] = cycle;
+            end else if (status == RING_ST_BUSY || status == RING_ST_RESET) begin
+              retries++;
+            end else begin
+              fail($sformatf("READ of node %0d address %06h answered %s", node, read_list[item].address,
+                             status_name(status)));
+            end
+          end else if (status == RING_ST_OK || status == RING_ST_ADDRESS) begin
+            read_data[item]   = answer.data;
+            read_status[item] = status;
+            phase[item]       = 2;
+          end else if (status == RING_ST_BUSY) begin
+            retries++;
+          end else begin
+            phase[item] = 0;
+            retries++;
+          end
+        end
+        if (retries > 20 * RING_TRIES)
+          fail("ring reads keep answering BUSY or RESET");
+      end
+      read_list.delete();
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // Everything in flight is dropped by a core reset, so the model and the
+    // scoreboard start again with the next event.
+    function void core_reset_begin();
+      event_queue.delete();
+      event_step_queue.delete();
+      queued_any      = 1'b0;
+      events_accepted = 0;
+      spikes_received = 0;
+      model.reset_core();
+      scoreboard.clear();
+      model_taken   = '{default: 0};
+      core_released = 1'b0;
+    endfunction
+
+    real core_reset_time;
+
+    task core_reset_pulse(real length_ns);
+      vif.rst_n       = 1'b0;
+      core_reset_time = $realtime;
+      core_reset_begin();
+      #(length_ns);
+      vif.rst_n = 1'b1;
+      core_release_cycle = cycle;
+      core_released      = 1'b1;
+    endtask
+
+    real ring_reset_time;
+
+    task ring_reset_pulse(real length_ns);
+      vif.ring_rst_n  = 1'b0;
+      ring_reset_time = $realtime;
+      ring_abandon();
+      #(length_ns);
+      vif.ring_rst_n = 1'b1;
+    endtask
+
+    // Both resets at their minimum length from whatever state the simulator
+    // starts in. The second pulse gives the synchronized resets a falling
+    // edge: a two-state simulator starts them low, and flip-flops on a clock
+    // that is gated off would otherwise keep their start values.
+    task power_up();
+      vif.rst_n         = 1'b1;
+      vif.ring_rst_n    = 1'b1;
+      vif.ev_valid      = 1'b0;
+      vif.ev_data       = '0;
+      vif.sp_ready      = 1'b0;
+      vif.ring_in_valid = 1'b0;
+      vif.ring_in_data  = '0;
+      vif.scan_en       = 1'b0;
+      vif.test_mode     = 1'b0;
+      vif.scan_in       = '0;
+      #1;
+      vif.rst_n       = 1'b0;
+      vif.ring_rst_n  = 1'b0;
+      core_reset_time = $realtime;
+      ring_reset_time = $realtime;
+      core_reset_begin();
+      ring_abandon();
+      #100;
+      outputs_judged = 1'b1;
+      ring_judged    = 1'b1;
+      #(RESET_MIN_NS - 100.0);
+      vif.rst_n      = 1'b1;
+      vif.ring_rst_n = 1'b1;
+      repeat (4) @(negedge vif.ring_clk);
+
+      vif.rst_n       = 1'b0;
+      vif.ring_rst_n  = 1'b0;
+      core_reset_time = $realtime;
+      ring_reset_time = $realtime;
+      #(RESET_MIN_NS);
+      vif.rst_n      = 1'b1;
+      vif.ring_rst_n = 1'b1;
+      core_release_cycle = cycle;
+      core_released      = 1'b1;
+      wait_ring_ready();
+    endtask
+
+    task wait_ring_ready();
+      repeat (4) @(negedge vif.ring_clk);
+    endtask
+
+    task wait_ev_ready();
+      for (int i = 0; i < 1000; i++) begin
+        @(negedge vif.clk);
+        if (vif.ev_ready)
+          return;
+      end
+      fail("ev_ready never rose after reset");
+    endtask
+
+    // ========================================================================
+    // Loads
+    // ========================================================================
+
+    int syn_next[N_TILES];
+
+    function void queue_write(int tile, logic [3:0] region, int word, logic [63:0] data);
+      ring_request_t request;
+
+      request.node    = tile_node(tile);
+      request.address = ring_address(region, word);
+      request.data    = data;
+      load_list.push_back(request);
+    endfunction
+
+    function void queue_registers(int tile, int threshold, int v_reset);
+      queue_write(tile, REGION_REGS, REG_THRESHOLD, 64'(24'(threshold)));
+      queue_write(tile, REGION_REGS, REG_V_RESET, 64'(24'(v_reset)));
+    endfunction
+
+    function void queue_pt(int tile, int first, int last, real tau_m, real tau_s);
+      for (int e = first; e <= last; e++)
+        queue_write(tile, REGION_PT, e, 64'(propagator_entry(e, tau_m, tau_s)));
+    endfunction
+
+    function void queue_pt_entry(int tile, int entry, logic [47:0] value);
+      queue_write(tile, REGION_PT, entry, 64'(value));
+    endfunction
+
+    function void queue_neuron(int tile, int neuron, logic [15:0] stamp, int v, int i);
+      queue_write(tile, REGION_NS, 2 * neuron, 64'(ns_v_word(stamp, v)));
+      queue_write(tile, REGION_NS, 2 * neuron + 1, 64'(ns_i_word(stamp, i)));
+    endfunction
+
+    // Places a row in the tile's synapse store and returns its address
+    function int place_row(int tile, logic [63:0] words[$]);
+      int address;
+
+      address = syn_next[tile];
+      if (address + words.size() > SYN_WORDS)
+        fail($sformatf("testbench: tile %0d synapse store full", tile));
+      foreach (words[w])
+        queue_write(tile, REGION_SYN, address + w, words[w]);
+      syn_next[tile] = address + words.size();
+      return address;
+    endfunction
+
+    function void place_row_at(int tile, int address, logic [63:0] words[$]);
+      foreach (words[w])
+        queue_write(tile, REGION_SYN, (address + w) % SYN_WORDS, words[w]);
+    endfunction
+
+    // ========================================================================
+    // Checks at quiet points
+    // ========================================================================
+
+    logic [31:0] counter_value[N_TILES + 1][6];
+
+    task read_counters();
+      for (int n = 0; n <= N_TILES; n++) begin
+        for (int c = 0; c < (n == 0 ? 3 : 6); c++)
+          read_list.push_back('{n, ring_address(REGION_COUNTERS, c), 64'd0});
+      end
+      ring_read_batch();
+      for (int n = 0, i = 0; n <= N_TILES; n++) begin
+        for (int c = 0; c < (n == 0 ? 3 : 6); c++, i++) begin
+          if (read_status[i] != RING_ST_OK)
+            fail($sformatf("counter %0d of node %0d answered %s", c, n, status_name(read_status[i])));
+          counter_value[n][c] = read_data[i][31:0];
+        end
+      end
+    endtask
+
+    function longint unsigned model_counter(int tile, int index);
+      case (index)
+        0:       return model.tiles[tile].events;
+        1:       return model.tiles[tile].syn_events;
+        2:       return model.tiles[tile].dropped;
+        3:       return model.tiles[tile].rb_sat;
+        4:       return model.tiles[tile].ns_sat;
+        default: return model.tiles[tile].spikes;
+      endcase
+    endfunction
+
+    function string counter_name(int index);
+      case (index)
+        0:       return "EVENTS";
+        1:       return "SYN_EVENTS";
+        2:       return "DROPPED";
+        3:       return "RB_SAT";
+        4:       return "NS_SAT";
+        default: return "SPIKES";
+      endcase
+    endfunction
+
+    task check_counters();
+      longint unsigned expected;
+      int              mismatches;
+
+      read_counters();
+      mismatches = 0;
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int c = 0; c < 6; c++) begin
+          expected = model_counter(k, c);
+          if (counter_value[k + 1][c] != expected[31:0]) begin
+            note($sformatf("tile %0d %s reads %0d, model %0d", k, counter_name(c), counter_value[k + 1][c],
+                           expected[31:0]));
+            mismatches++;
+          end
+        end
+      end
+      if (counter_value[0][CNT_TOP_EVENTS] != 32'(events_accepted)) begin
+        note($sformatf("top EVENTS reads %0d, %0d events accepted", counter_value[0][CNT_TOP_EVENTS], events_accepted));
+        mismatches++;
+      end
+      if (counter_value[0][CNT_TOP_SPIKES] != 32'(spikes_received)) begin
+        note($sformatf("top SPIKES reads %0d, %0d spikes taken", counter_value[0][CNT_TOP_SPIKES], spikes_received));
+        mismatches++;
+      end
+      if (mismatches > 0)
+        fail($sformatf("%0d counters differ from the model", mismatches));
+      note($sformatf("counters agree: %0d events, %0d synapses, %0d spikes, %0d holds",
+                     events_accepted, model.tiles[0].syn_events + model.tiles[1].syn_events +
+                     model.tiles[2].syn_events + model.tiles[3].syn_events, spikes_received,
+                     counter_value[0][CNT_TOP_HOLDS]));
+    endtask
+
+    // Neuron state of the listed neurons against the model
+    int ns_check_tile[$];
+    int ns_check_neuron[$];
+
+    task check_neurons();
+      int mismatches;
+
+      foreach (ns_check_tile[i]) begin
+        read_list.push_back('{tile_node(ns_check_tile[i]), ring_address(REGION_NS, 2 * ns_check_neuron[i]), 64'd0});
+        read_list.push_back('{tile_node(ns_check_tile[i]), ring_address(REGION_NS, 2 * ns_check_neuron[i] + 1), 64'd0});
+      end
+      ring_read_batch();
+      mismatches = 0;
+      foreach (ns_check_tile[i]) begin
+        for (int w = 0; w < 2; w++) begin
+          if (read_status[2 * i + w] != RING_ST_OK)
+            fail($sformatf("NS read answered %s", status_name(read_status[2 * i + w])));
+          if (read_data[2 * i + w][31:0] !== model.tiles[ns_check_tile[i]].ns[2 * ns_check_neuron[i] + w]) begin
+            note($sformatf("tile %0d NS[%0d] reads %08h, model %08h", ns_check_tile[i], 2 * ns_check_neuron[i] + w,
+                           read_data[2 * i + w][31:0], model.tiles[ns_check_tile[i]].ns[2 * ns_check_neuron[i] + w]));
+            mismatches++;
+          end
+        end
+      end
+      ns_check_tile.delete();
+      ns_check_neuron.delete();
+      if (mismatches > 0)
+        fail($sformatf("%0d neuron state words differ from the model", mismatches));
+    endtask
+
+    function void watch_neuron(int tile, int neuron);
+      ns_check_tile.push_back(tile);
+      ns_check_neuron.push_back(neuron);
+    endfunction
+
+    // Every tile has popped every event once its EVENTS counter matches the
+    // model, and every spike of the steps before the last event is then out.
+    task wait_quiet();
+      longint start;
+      bit     done;
+      string  lines[$];
+
+      wait_sent();
+      start = cycle;
+      done  = 1'b0;
+      while (!done) begin
+        for (int k = 0; k < N_TILES; k++)
+          read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_EVENTS), 64'd0});
+        ring_read_batch();
+        done = 1'b1;
+        for (int k = 0; k < N_TILES; k++) begin
+          if (read_data[k][31:0] != model.tiles[k].events[31:0])
+            done = 1'b0;
+        end
+        if (!done && cycle - start > 200000)
+          fail("tiles never popped every event");
+      end
+
+      start = cycle;
+      while (scoreboard.outstanding > 0 && cycle - start < 20000)
+        @(negedge vif.clk);
+      repeat (200) @(negedge vif.clk);
+      if (scoreboard.missing(last_sent_step - 1, lines) > 0) begin
+        foreach (lines[i])
+          if (i < 20)
+            note(lines[i]);
+        fail($sformatf("%0d spikes missing through step %0d", lines.size(), last_sent_step - 1));
+      end
+    endtask
+
+    // Ends the traffic with an event eight steps on, so every held spike leaves
+    task flush();
+      send_empty(queued_step + 8);
+      wait_quiet();
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Stimulus helpers
+    // ========================================================================
+
+    function logic [31:0] random_synapse(int weight_limit);
+      return synapse(random.range(0, N_NEURONS - 1), random.range(1, 7), random.range(-weight_limit, weight_limit));
+    endfunction
+
+    function logic [63:0] random_word(int weight_limit);
+      return synapse_word(random_synapse(weight_limit), random_synapse(weight_limit));
+    endfunction
+
+    // Random synapse rows in SYN words 0 to words-1 of every tile
+    task load_random_rows(int words, int weight_limit);
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int w = 0; w < words; w++)
+          queue_write(k, REGION_SYN, w, random_word(weight_limit));
+        syn_next[k] = words;
+      end
+    endtask
+
+    function logic [13:0] random_row(int words, int min_length, int max_length);
+      int length;
+
+      length = random.range(min_length, max_length);
+      return row(length, random.range(0, words - length));
+    endfunction
+
+    task load_all_neurons(int v_limit, int i_limit);
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < N_NEURONS; n++)
+          queue_neuron(k, n, 16'd0, random.range(-v_limit, v_limit), random.range(-i_limit, i_limit));
+    endtask
+
+    function logic [63:0] pair(int target0, int delay0, int weight0,
+                               int target1, int delay1, int weight1);
+      return synapse_word(synapse(target0, delay0, weight0), synapse(target1, delay1, weight1));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Neuron state history
+    // ------------------------------------------------------------------------
+
+    // Values that the model gave a watched NS word since the last quiet point.
+    // A ring read during traffic must return one of them, never a mixture.
+    int          history_key[$];
+    int          history_entry_key[$];
+    logic [31:0] history_entry_value[$];
+
+    function void history_watch(int tile, int word);
+      history_key.push_back(tile * NS_WORDS + word);
+      history_entry_key.push_back(tile * NS_WORDS + word);
+      history_entry_value.push_back(model.tiles[tile].ns[word]);
+    endfunction
+
+    function void history_update();
+      logic [31:0] value;
+      int          last;
+
+      foreach (history_key[i]) begin
+        value = model.tiles[history_key[i] / NS_WORDS].ns[history_key[i] % NS_WORDS];
+        last  = -1;
+        for (int j = history_entry_key.size() - 1; j >= 0 && last < 0; j--)
+          if (history_entry_key[j] == history_key[i])
+            last = j;
+        if (last < 0 || history_entry_value[last] !== value) begin
+          history_entry_key.push_back(history_key[i]);
+          history_entry_value.push_back(value);
+        end
+      end
+    endfunction
+
+    function bit history_holds(int tile, int word, logic [31:0] value);
+      foreach (history_entry_key[j])
+        if (history_entry_key[j] == tile * NS_WORDS + word && history_entry_value[j] === value)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void history_restart();
+      int keys[$];
+
+      keys = history_key;
+      history_key.delete();
+      history_entry_key.delete();
+      history_entry_value.delete();
+      foreach (keys[i])
+        history_watch(keys[i] / NS_WORDS, keys[i] % NS_WORDS);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Closed-form neuron
+    // ------------------------------------------------------------------------
+
+    real tile_tau_m[N_TILES];
+    real tile_tau_s[N_TILES];
+
+    // State after e steps of exact decay, with input x added at the end
+    function void closed_form(int tile, int e, int v0, int i0, int x, output real v, output real i);
+      v = real'(v0) * decay(real'(e), tile_tau_m[tile]) + real'(i0) * coupling(real'(e), tile_tau_m[tile], tile_tau_s[tile]);
+      i = real'(i0) * decay(real'(e), tile_tau_s[tile]) + real'(x);
+    endfunction
+
+    function real magnitude(real value);
+      return value < 0.0 ? -value : value;
+    endfunction
+
+    // Each pass rounds once and carries the 2^-17 error of its factors
+    function real closed_form_tolerance(int e, int v0, int i0);
+      int passes;
+
+      passes = (e == 0) ? 0 : ((e - 1) >> 8) + 1;
+      return 4.0 + real'(passes) * (real'((v0 < 0 ? -v0 : v0) + (i0 < 0 ? -i0 : i0)) / 32768.0 + 1.0);
+    endfunction
+
+    // Compares the model's state, so call it after check_neurons has matched
+    // the same words in the design against the model
+    function void check_closed_form(int tile, int neuron, int e, int v0, int i0, int x, logic [15:0] stamp);
+      real         v;
+      real         i;
+      real         tolerance;
+      logic [31:0] word_v;
+      logic [31:0] word_i;
+      int          state_v;
+      int          state_i;
+
+      closed_form(tile, e, v0, i0, x, v, i);
+      tolerance = closed_form_tolerance(e, v0, i0);
+      word_v    = model.tiles[tile].ns[2 * neuron];
+      word_i    = model.tiles[tile].ns[2 * neuron + 1];
+      state_v   = signed_state(word_v);
+      state_i   = signed_state(word_i);
+      if ({word_v[31:24], word_i[31:24]} != stamp)
+        fail($sformatf("tile %0d neuron %0d stamp %0d, expected %0d", tile, neuron,
+                       {word_v[31:24], word_i[31:24]}, stamp));
+      if (magnitude(real'(state_v) - v) > tolerance || magnitude(real'(state_i) - i) > tolerance)
+        fail($sformatf("tile %0d neuron %0d after E = %0d: V %0d I %0d, closed form V %0.1f I %0.1f (tolerance %0.1f)",
+                       tile, neuron, e, state_v, state_i, v, i, tolerance));
+      note($sformatf("tile %0d neuron %0d E = %0d: V %0d I %0d, closed form V %0.1f I %0.1f", tile, neuron, e,
+                     state_v, state_i, v, i));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Raw ring packets
+    // ------------------------------------------------------------------------
+
+    longint ring_sent_time;
+
+    // Waits for the transmitter to put the last byte of every posted packet
+    // on ring_in
+    task ring_wait_sent();
+      while (ring_tx_queue.size() > 0)
+        @(negedge vif.ring_clk);
+    endtask
+
+    task ring_collect_within(int id, int ring_cycles, output ring_packet_t answer, output bit arrived);
+      arrived = 1'b0;
+      answer  = '0;
+      for (int c = 0; c < ring_cycles && !arrived; c++) begin
+        if (ring_answered > id)
+          arrived = 1'b1;
+        else
+          @(negedge vif.ring_clk);
+      end
+      if (arrived && !ring_lost.exists(id)) begin
+        answer = ring_answers[id];
+        ring_answers.delete(id);
+        ring_requests.delete(id);
+      end
+    endtask
+
+    task expect_fetch(int node, logic [2:0] expected, string what);
+      logic [2:0]  status;
+      logic [63:0] data;
+
+      ring_fetch(node, status, data);
+      if (status != expected)
+        fail($sformatf("%s: FETCH from node %0d answered %s, expected %s", what, node, status_name(status),
+                       status_name(expected)));
+    endtask
+
+
+    // ========================================================================
+    // Start and end
+    // ========================================================================
+
+    function new(virtual snn_tb_if bus);
+      vif = bus;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      if (!$value$plusargs("period_ns=%f", clk_period_ns))
+        clk_period_ns = 8.5;
+
+      random       = new(longint'(seed));
+      ready_random = new(longint'(seed) + 1000);
+      gap_random   = new(longint'(seed) + 2000);
+      model        = new();
+      scoreboard   = new();
+
+      time_limit_ns    = 20.0e6;
+      ready_percent    = 100;
+      ready_hold       = 1'b0;
+      ring_gap_percent = 0;
+      stall_limit      = 20000;
+      outputs_judged   = 1'b0;
+      ring_judged      = 1'b0;
+    endfunction
+
+    // Memories are loaded with clk at four times its period, because the
+    // ring paces the loads and the core cycles in between cost simulation
+    // time. Traffic always runs at the nominal period.
+    task configure();
+      vif.clock_scale = 4.0;
+      ring_load();
+      vif.clock_scale = 1.0;
+    endtask
+
+    task start();
+      fork
+        count_cycles();
+        core_side();
+        ring_side();
+        watchdog();
+      join_none
+    endtask
+
+    function void pass();
+      note($sformatf("%0d cycles, %0.0f ns", cycle, $realtime));
+      $display("BENCH PASS");
+      $finish;
+    endfunction
+
+  endclass
+
+endpackage

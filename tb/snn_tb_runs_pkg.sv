@@ -1,0 +1,1209 @@
+// ============================================================================
+// snn_tb_runs_pkg.sv : the testbench runs, selected by +test
+// ============================================================================
+
+package snn_tb_runs_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import snn_pkg::*;
+  import snn_model_pkg::*;
+  import snn_tb_pkg::*;
+
+  localparam int WORKLOAD_EVENTS = 1600;
+
+  localparam int WORKLOAD_WORDS  = 64;
+
+  // Propagators that keep I as an integrator, so every accumulate shows in
+  // the neuron state
+  localparam logic [47:0] INTEGRATOR = {16'hFFFF, 16'h0800, 16'hF000};
+
+  localparam logic [47:0] GROWTH = {16'hFFFF, 16'hFFFF, 16'hFFFF};
+
+  // Step increments between groups of events; three jumps of 8191 pass the
+  // window of the slowest tile
+  localparam int JUMPS[12] = '{1, 7, 8, 9, 100, 1000, 8191, 8191, 8191, 1, 8, 3};
+
+  localparam int UPDATE_E[11]  = '{0, 1, 2, 255, 256, 257, 511, 512, 513, 768, 1000};
+
+  localparam int REFRESH_E[8]  = '{1, 255, 256, 257, 512, 1000, 8000, 16000};
+
+  localparam logic [3:0] UNMAPPED[6] = '{4'h0, 4'h2, 4'h3, 4'h5, 4'h9, 4'hF};
+
+  localparam int         FAR_HOPS[3] = '{5, 9, 15};
+
+  localparam int RESET_NEURONS = 16;
+
+  class snn_runs extends snn_bench;
+
+    function new(virtual snn_tb_if bus);
+      super.new(bus);
+    endfunction
+
+    // ========================================================================
+    // Run: workload
+    // ========================================================================
+
+    task run_workload();
+      longint          step;
+      longint unsigned synapses;
+      longint          end_cycle;
+      longint          cycles;
+      bit              done[N_TILES];
+      int              remaining;
+      real             figure;
+
+      power_up();
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_registers(k, 6000, -2000);
+        queue_pt(k, 0, 63, 20.0, 5.0);
+      end
+      load_random_rows(WORKLOAD_WORDS, 2000);
+      load_all_neurons(4000, 2000);
+      configure();
+      wait_ev_ready();
+
+      step = 100;
+      for (int e = 0; e < WORKLOAD_EVENTS; e++) begin
+        if (e > 0 && e % 16 == 0)
+          step++;
+        send_event(step, random_row(WORKLOAD_WORDS, 1, 31), random_row(WORKLOAD_WORDS, 1, 31),
+                   random_row(WORKLOAD_WORDS, 1, 31), random_row(WORKLOAD_WORDS, 1, 31));
+      end
+      wait_sent();
+
+      // The stream ends when every tile's SYN_EVENTS reaches the model's
+      // total. Each READ snapshot is taken no later than its answer, so the
+      // answer's cycle bounds the end from above.
+      done      = '{default: 1'b0};
+      remaining = N_TILES;
+      end_cycle = 0;
+      while (remaining > 0) begin
+        for (int k = 0; k < N_TILES; k++)
+          if (!done[k])
+            read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_SYN_EVENTS), 64'd0});
+        ring_read_batch();
+        for (int k = 0, i = 0; k < N_TILES; k++) begin
+          if (!done[k]) begin
+            if (read_data[i][31:0] == model.tiles[k].syn_events[31:0]) begin
+              done[k] = 1'b1;
+              remaining--;
+              if (read_cycle[i] > end_cycle)
+                end_cycle = read_cycle[i];
+            end
+            i++;
+          end
+        end
+      end
+
+      synapses = 0;
+      for (int k = 0; k < N_TILES; k++)
+        synapses += model.tiles[k].syn_events;
+      cycles = end_cycle - first_accept_cycle;
+      figure = real'(synapses) / (4.0 * real'(cycles));
+      $display("FIGURE syn_per_cycle_per_tile %0.3f", figure);
+      $display("FIGURE cycles %0d", cycles);
+      note($sformatf("%0d synapses in %0d cycles over %0d events", synapses, cycles, WORKLOAD_EVENTS));
+      if (figure < 1.2)
+        note("throughput below the goal of 1.2");
+
+      flush();
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < 8; n++)
+          watch_neuron(k, random.range(0, N_NEURONS - 1));
+      check_neurons();
+    endtask
+
+    // ========================================================================
+    // Run: forward
+    // ========================================================================
+
+    task run_forward();
+      logic [63:0] words[$];
+      logic [13:0] rows[N_TILES][8];
+      int          row_count[N_TILES];
+      int          tile_neurons[$];
+      int          touched[$];
+      longint      step;
+      int          pick;
+
+      power_up();
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_registers(k, 1200, -3000);
+        for (int e = 0; e < 64; e++)
+          queue_pt_entry(k, e, INTEGRATOR);
+      end
+      syn_next  = '{default: 0};
+      row_count = '{default: 0};
+
+      // Same entry at lane distances 1 to 6, filler entries in the same bank
+      for (int distance = 1; distance <= 6; distance++) begin
+        words.delete();
+        words.push_back(pair(2 * distance, 2, random.range(-900, 900), 41, 3, random.range(-900, 900)));
+        for (int j = 1; j < distance; j++)
+          words.push_back(pair(60 + 2 * j, 2, random.range(-900, 900), 61, 5, random.range(-900, 900)));
+        words.push_back(pair(2 * distance, 2, random.range(-900, 900), 43, 4, random.range(-900, 900)));
+        rows[0][row_count[0]] = row(words.size(), place_row(0, words));
+        row_count[0]++;
+      end
+      words.delete();
+      for (int j = 0; j < 16; j++)
+        words.push_back(pair(20, 1, random.range(-900, 900), 21, 1, random.range(-900, 900)));
+      rows[0][row_count[0]] = row(words.size(), place_row(0, words));
+      row_count[0]++;
+      tile_neurons = '{2, 4, 6, 8, 10, 12, 41, 43, 62, 64, 66, 68, 70, 61, 20, 21};
+      foreach (tile_neurons[i])
+        touched.push_back(0 * NS_WORDS + tile_neurons[i]);
+
+      // The same with null fillers, which leave the lane free for update reads
+      for (int distance = 1; distance <= 7; distance++) begin
+        words.delete();
+        words.push_back(pair(2 * distance + 1, 3, random.range(-900, 900), 30, 3, random.range(-900, 900)));
+        for (int j = 1; j < distance; j++)
+          words.push_back(synapse_word(null_synapse(random.range(-900, 900)), null_synapse(17)));
+        words.push_back(pair(2 * distance + 1, 3, random.range(-900, 900), 30, 6, random.range(-900, 900)));
+        rows[1][row_count[1]] = row(words.size(), place_row(1, words));
+        row_count[1]++;
+      end
+      tile_neurons = '{3, 5, 7, 9, 11, 13, 15, 30};
+      foreach (tile_neurons[i])
+        touched.push_back(1 * NS_WORDS + tile_neurons[i]);
+
+      // Bank conflicts: both synapses of a word to one bank, often one entry
+      for (int distance = 1; distance <= 6; distance++) begin
+        words.delete();
+        words.push_back(pair(2 * distance, 4, random.range(-900, 900), 2 * distance, 4, random.range(-900, 900)));
+        for (int j = 1; j < distance; j++)
+          words.push_back(pair(90, 4, random.range(-900, 900), 92, 4, random.range(-900, 900)));
+        words.push_back(pair(2 * distance, 4, random.range(-900, 900), 94, 4, random.range(-900, 900)));
+        rows[2][row_count[2]] = row(words.size(), place_row(2, words));
+        row_count[2]++;
+      end
+      words.delete();
+      for (int j = 0; j < 31; j++)
+        words.push_back(pair(51, 7, random.range(-900, 900), 51, 7, random.range(-900, 900)));
+      rows[2][row_count[2]] = row(words.size(), place_row(2, words));
+      row_count[2]++;
+      tile_neurons = '{2, 4, 6, 8, 10, 12, 90, 92, 94, 51};
+      foreach (tile_neurons[i])
+        touched.push_back(2 * NS_WORDS + tile_neurons[i]);
+
+      // Few entries at random distances, null synapses, a row across the end
+      // of the store, and targets out of range where the size leaves room
+      for (int r = 0; r < 6; r++) begin
+        words.delete();
+        for (int j = 0; j < random.range(4, 12); j++) begin
+          words.push_back(synapse_word(
+            random.chance(20) ? null_synapse(5) : synapse(random.range(0, 5), random.range(1, 2), random.range(-900, 900)),
+            (N_NEURONS < 128 && random.chance(20)) ? synapse(random.range(N_NEURONS, 127), 1, 77)
+                                                   : synapse(random.range(0, 5), random.range(1, 2), random.range(-900, 900))));
+        end
+        rows[3][row_count[3]] = row(words.size(), place_row(3, words));
+        row_count[3]++;
+      end
+      words.delete();
+      for (int j = 0; j < 8; j++)
+        words.push_back(pair(random.range(0, 5), 1, random.range(-900, 900), random.range(0, 5), 2, random.range(-900, 900)));
+      place_row_at(3, SYN_WORDS - 4, words);
+      rows[3][row_count[3]] = row(words.size(), SYN_WORDS - 4);
+      row_count[3]++;
+      tile_neurons = '{0, 1, 2, 3, 4, 5};
+      foreach (tile_neurons[i])
+        touched.push_back(3 * NS_WORDS + tile_neurons[i]);
+
+      load_all_neurons(3000, 3000);
+      configure();
+      wait_ev_ready();
+
+      // Rows back to back, repeated so that entries meet across events too
+      step = 7;
+      for (int round = 0; round < 12; round++) begin
+        for (int e = 0; e < 8; e++) begin
+          pick = (round + e) % 7;
+          send_event(step,
+                     rows[0][pick % row_count[0]], rows[1][pick % row_count[1]],
+                     rows[2][pick % row_count[2]], rows[3][pick % row_count[3]]);
+        end
+        step += (round % 3 == 2) ? 3 : 1;
+      end
+      flush();
+      foreach (touched[i])
+        watch_neuron(touched[i] / NS_WORDS, touched[i] % NS_WORDS);
+      check_neurons();
+    endtask
+
+    // ========================================================================
+    // Run: saturate
+    // ========================================================================
+
+    task run_saturate();
+      logic [63:0] words[$];
+      int          row_address[N_TILES];
+      longint      step;
+
+      power_up();
+      syn_next = '{default: 0};
+      load_all_neurons(3000, 3000);
+
+      // Tiles 0 and 1 clamp one ring-buffer entry, positive and negative
+      for (int k = 0; k < 2; k++) begin
+        queue_registers(k, STATE_HIGHEST, 1000);
+        queue_pt(k, 0, 15, 20.0, 5.0);
+        queue_neuron(k, 10, 16'd0, 1000, 2000);
+        words.delete();
+        for (int j = 0; j < 31; j++)
+          words.push_back(pair(10, 3, k == 0 ? WEIGHT_MAX : WEIGHT_MIN, 10, 3, k == 0 ? WEIGHT_MAX : WEIGHT_MIN));
+        row_address[k] = place_row(k, words);
+      end
+
+      // Tiles 2 and 3 clamp V and I of neurons that start near the limits
+      for (int k = 2; k < N_TILES; k++) begin
+        queue_registers(k, STATE_HIGHEST, k == 2 ? 4000000 : 0);
+        for (int e = 0; e < 16; e++)
+          queue_pt_entry(k, e, GROWTH);
+        for (int n = 20; n < 24; n++)
+          queue_neuron(k, n, 16'd0, k == 2 ? 8000000 : -8000000, k == 2 ? 8000000 : -8000000);
+        words.delete();
+        for (int j = 0; j < 31; j++)
+          words.push_back(pair(20 + j % 4, 1, k == 2 ? WEIGHT_MAX : WEIGHT_MIN, 20 + (j + 1) % 4, 2,
+                               k == 2 ? WEIGHT_MAX - j : WEIGHT_MIN + j));
+        row_address[k] = place_row(k, words);
+      end
+      configure();
+      wait_ev_ready();
+
+      // Seventeen full rows into one entry: 1054 adds, the last 30 clamp
+      step = 300;
+      repeat (17)
+        send_event(step, row(31, row_address[0]), row(31, row_address[1]), row(31, row_address[2]), row(31, row_address[3]));
+      for (int s = 1; s <= 4; s++) begin
+        step++;
+        repeat (2)
+          send_event(step, row(31, row_address[0]), row(31, row_address[1]), row(31, row_address[2]), row(31, row_address[3]));
+      end
+      flush();
+      if (model.tiles[0].rb_sat == 0 || model.tiles[1].rb_sat == 0 || model.tiles[2].ns_sat == 0 || model.tiles[3].ns_sat == 0)
+        fail("testbench: the saturation rows did not clamp in the model");
+      watch_neuron(0, 10);
+      watch_neuron(1, 10);
+      for (int n = 20; n < 24; n++) begin
+        watch_neuron(2, n);
+        watch_neuron(3, n);
+      end
+      check_neurons();
+    endtask
+
+    // ========================================================================
+    // Run: jumps
+    // ========================================================================
+
+    task run_jumps();
+      logic [63:0] words[$];
+      int          long_rows[$];
+      longint      step;
+
+      power_up();
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_registers(k, 3000, -1500);
+        queue_pt(k, 0, 255, 1000.0, 300.0);
+      end
+      load_random_rows(64, 3000);
+      load_all_neurons(3000, 3000);
+
+      // Tile 2 streams long rows whose words all hit one bank, on sixteen
+      // neurons so that the long propagations after each jump stay few
+      for (int r = 0; r < 4; r++) begin
+        words.delete();
+        for (int j = 0; j < 31; j++)
+          words.push_back(pair(2 * random.range(0, 15), random.range(1, 7), random.range(-3000, 3000),
+                               2 * random.range(0, 15), random.range(1, 7), random.range(-3000, 3000)));
+        long_rows.push_back(place_row(2, words));
+      end
+      configure();
+      wait_ev_ready();
+
+      // Start below the wrap of the 16-bit step
+      step = 60000;
+      for (int j = 0; j < $size(JUMPS); j++) begin
+        repeat (3)
+          send_event(step, random_row(64, 1, 4), random_row(64, 1, 4), row(31, long_rows[random.range(0, 3)]),
+                     random_row(64, 1, 4));
+        step += JUMPS[j];
+      end
+
+      // A jump of 20,000 bridged by events with no rows
+      send_empty(step + 7000);
+      send_empty(step + 14000);
+      send_empty(step + 20000);
+      step += 20000;
+      for (int j = 0; j < 4; j++) begin
+        repeat (3)
+          send_event(step, random_row(64, 1, 4), random_row(64, 1, 4), row(31, long_rows[random.range(0, 3)]),
+                     random_row(64, 1, 4));
+        step += 1 + j;
+      end
+      flush();
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < 6; n++)
+          watch_neuron(k, random.range(0, N_NEURONS - 1));
+      check_neurons();
+    endtask
+
+    // ========================================================================
+    // Run: propagate
+    // ========================================================================
+
+    task run_propagate();
+      logic [63:0] words[$];
+      int          input_row[N_TILES];
+      int          late_row[N_TILES];
+      int          v0[N_TILES][32];
+      int          i0[N_TILES][32];
+      int          x[N_TILES][32];
+      longint      t0;
+      longint      target;
+      longint      refresh_step;
+      int          neuron;
+      int          late;
+
+      power_up();
+      t0 = 1000;
+      syn_next = '{default: 0};
+      load_all_neurons(3000, 3000);
+      for (int k = 0; k < N_TILES; k++) begin
+        tile_tau_m[k] = 300.0 + 100.0 * k;
+        tile_tau_s[k] = 100.0 + 20.0 * k;
+        queue_registers(k, STATE_HIGHEST, 0);
+        queue_pt(k, 0, 255, tile_tau_m[k], tile_tau_s[k]);
+        for (int n = 0; n < 32; n++) begin
+          v0[k][n] = random.range(-3000000, 3000000);
+          i0[k][n] = random.range(-1500000, 1500000);
+          x[k][n]  = random.range(-200000, 200000);
+        end
+
+        // One input a neuron of the update list, neurons 3 + 4j
+        words.delete();
+        for (int j = 0; j < $size(UPDATE_E); j += 2)
+          words.push_back(synapse_word(synapse(3 + 4 * j, 1, x[k][j]),
+                                       j + 1 < $size(UPDATE_E) ? synapse(3 + 4 * (j + 1), 1, x[k][j + 1]) : null_synapse(0)));
+        input_row[k] = place_row(k, words);
+        late = 3 + 4 * $size(UPDATE_E);
+        words.delete();
+        words.push_back(pair(late, 1, x[k][$size(UPDATE_E)], 0, 0, 0));
+        late_row[k] = place_row(k, words);
+        for (int j = 0; j < 32; j++)
+          if (3 + 4 * j < N_NEURONS)
+            queue_neuron(k, 3 + 4 * j, 16'd0, v0[k][j], i0[k][j]);
+      end
+      configure();
+      wait_ev_ready();
+
+      // Stamps start at t0
+      send_empty(t0);
+      flush();
+
+      // Stamps placed E steps before the input arrives
+      target = t0 + 600;
+      for (int k = 0; k < N_TILES; k++)
+        for (int j = 0; j < $size(UPDATE_E); j++)
+          queue_neuron(k, 3 + 4 * j, 16'(target - UPDATE_E[j]), v0[k][j], i0[k][j]);
+      configure();
+      send_event(target - 1, row(6, input_row[0]), row(6, input_row[1]), row(6, input_row[2]), row(6, input_row[3]));
+      flush();
+      for (int k = 0; k < N_TILES; k++)
+        for (int j = 0; j < $size(UPDATE_E); j++)
+          watch_neuron(k, 3 + 4 * j);
+      check_neurons();
+      for (int k = 0; k < N_TILES; k++)
+        for (int j = 0; j < $size(UPDATE_E); j++)
+          check_closed_form(k, 3 + 4 * j, UPDATE_E[j], v0[k][j], i0[k][j], x[k][j], 16'(target));
+
+      // Refresh at the first step t with t - 1 - t0 >= 2^14. The late neuron
+      // is updated at t - 1, so the refresh meets it with E = 0.
+      refresh_step = t0 + REFRESH_STEPS + 1;
+      late = 3 + 4 * $size(UPDATE_E);
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int j = 0; j < $size(REFRESH_E); j++) begin
+          neuron = 3 + 4 * ($size(UPDATE_E) + 1 + j);
+          queue_neuron(k, neuron, 16'(refresh_step - 1 - REFRESH_E[j]), v0[k][$size(UPDATE_E) + 1 + j],
+                       i0[k][$size(UPDATE_E) + 1 + j]);
+        end
+        queue_neuron(k, late, 16'(refresh_step - 1 - 5), v0[k][$size(UPDATE_E)], i0[k][$size(UPDATE_E)]);
+      end
+      configure();
+      send_empty(t0 + 8000);
+      send_empty(t0 + 16000);
+      send_event(refresh_step - 2, row(1, late_row[0]), row(1, late_row[1]), row(1, late_row[2]), row(1, late_row[3]));
+      send_empty(refresh_step);
+      flush();
+      for (int k = 0; k < N_TILES; k++)
+        for (int j = 0; j < $size(UPDATE_E) + 1 + $size(REFRESH_E); j++)
+          watch_neuron(k, 3 + 4 * j);
+      check_neurons();
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int j = 0; j < $size(REFRESH_E); j++) begin
+          neuron = 3 + 4 * ($size(UPDATE_E) + 1 + j);
+          check_closed_form(k, neuron, REFRESH_E[j], v0[k][$size(UPDATE_E) + 1 + j], i0[k][$size(UPDATE_E) + 1 + j], 0,
+                            16'(refresh_step - 1));
+        end
+        check_closed_form(k, late, 5, v0[k][$size(UPDATE_E)], i0[k][$size(UPDATE_E)], x[k][$size(UPDATE_E)],
+                          16'(refresh_step - 1));
+      end
+    endtask
+
+    // ========================================================================
+    // Run: first
+    // ========================================================================
+
+    task run_first();
+      logic [63:0] words[$];
+      int          rows[N_TILES][4];
+      logic [63:0] value;
+      longint      step;
+
+      power_up();
+      syn_next = '{default: 0};
+      load_all_neurons(3000, 3000);
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_registers(k, 2500, -800);
+        queue_pt(k, 0, 63, 40.0, 10.0);
+        for (int n = 0; n < 24; n++)
+          queue_neuron(k, n, 16'(random.range(0, 65535)), random.range(-3000, 3000), random.range(-3000, 3000));
+        for (int n = 88; n < 92; n++)
+          queue_neuron(k, n, 16'(random.range(0, 65535)), random.range(-3000, 3000), random.range(-3000, 3000));
+        for (int r = 0; r < 4; r++) begin
+          words.delete();
+          for (int j = 0; j < 6; j++)
+            words.push_back(pair(random.range(0, 23), random.range(1, 7), random.range(-2000, 3000),
+                                 random.range(0, 23), random.range(1, 7), random.range(-2000, 3000)));
+          rows[k][r] = place_row(k, words);
+        end
+      end
+      configure();
+      wait_ev_ready();
+
+      // The first event sets every stamp to 40000 before its row streams
+      step = 40000;
+      for (int s = 0; s < 6; s++) begin
+        repeat (2)
+          send_event(step, row(6, rows[0][random.range(0, 3)]), row(6, rows[1][random.range(0, 3)]),
+                     row(6, rows[2][random.range(0, 3)]), row(6, rows[3][random.range(0, 3)]));
+        step += random.range(1, 3);
+      end
+      flush();
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int n = 0; n < 24; n += 3)
+          watch_neuron(k, n);
+        for (int n = 88; n < 92; n++)
+          watch_neuron(k, n);
+      end
+      check_neurons();
+
+      // Core reset alone: memories stay, registers and counters clear
+      core_reset_pulse(RESET_MIN_NS);
+      wait_ev_ready();
+      read_counters();
+      for (int k = 0; k < N_TILES; k++)
+        for (int c = 0; c < 6; c++)
+          if (counter_value[k + 1][c] != 0)
+            fail($sformatf("tile %0d %s reads %0d after a core reset", k, counter_name(c), counter_value[k + 1][c]));
+      for (int k = 0; k < N_TILES; k++) begin
+        ring_read_ok(tile_node(k), ring_address(REGION_REGS, REG_THRESHOLD), value);
+        if (value[23:0] != 24'h7FFFFF)
+          fail($sformatf("tile %0d THRESHOLD reads %06h after a core reset", k, value[23:0]));
+        ring_read_ok(tile_node(k), ring_address(REGION_REGS, REG_V_RESET), value);
+        if (value[23:0] != 24'h000000)
+          fail($sformatf("tile %0d V_RESET reads %06h after a core reset", k, value[23:0]));
+        for (int n = 0; n < 24; n += 5)
+          watch_neuron(k, n);
+        watch_neuron(k, 89);
+      end
+      check_neurons();
+
+      // Traffic again from a step below the old one
+      for (int k = 0; k < N_TILES; k++)
+        queue_registers(k, 2500, -800);
+      configure();
+      step = 1234;
+      for (int s = 0; s < 5; s++) begin
+        repeat (2)
+          send_event(step, row(6, rows[0][random.range(0, 3)]), row(6, rows[1][random.range(0, 3)]),
+                     row(6, rows[2][random.range(0, 3)]), row(6, rows[3][random.range(0, 3)]));
+        step += random.range(1, 4);
+      end
+      flush();
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int n = 0; n < 24; n += 2)
+          watch_neuron(k, n);
+        for (int n = 88; n < 92; n++)
+          watch_neuron(k, n);
+      end
+      check_neurons();
+    endtask
+
+    // ========================================================================
+    // Run: merge
+    // ========================================================================
+
+    task run_merge();
+      longint step;
+      int     length[N_TILES];
+      longint hold_start;
+      longint held_step;
+
+      power_up();
+      for (int k = 0; k < N_TILES; k++) begin
+        // Tiles 0 to 2 spike on every update, tile 3 seldom
+        queue_registers(k, k < 3 ? STATE_LOWEST : 2000, -100);
+        queue_pt(k, 0, 255, 50.0, 10.0);
+      end
+      load_random_rows(32, 1500);
+      load_all_neurons(1000, 1000);
+      configure();
+      wait_ev_ready();
+      ready_percent = 50;
+
+      // Sparse steps, rows of every density, empty updates
+      step = 100;
+      for (int e = 0; e < 240; e++) begin
+        length[0] = random.range(1, 4);
+        length[1] = random.chance(50) ? random.range(1, 2) : 0;
+        length[2] = random.chance(20) ? 1 : 0;
+        length[3] = random.chance(10) ? random.range(1, 8) : 0;
+        send_event(step, row(length[0], random.range(0, 32 - length[0])), row(length[1], random.range(0, 31)),
+                   row(length[2], random.range(0, 31)), row(length[3], random.range(0, 32 - length[3])));
+        if (random.chance(40))
+          step += random.range(1, 9);
+      end
+
+      // Tile 0 spikes at u and tile 1 at u + 1 while the sink is stalled, so a
+      // marker of tile 0 must not let the later spike pass its older one
+      wait_sent();
+      ready_hold = 1'b1;
+      step += 2;
+      send_event(step, row(2, 0), row(0, 0), row(0, 0), row(0, 0));
+      send_event(step + 1, row(0, 0), row(2, 4), row(0, 0), row(0, 0));
+      send_empty(step + 2);
+      step += 2;
+      repeat (400) @(negedge vif.clk);
+      ready_hold = 1'b0;
+
+      // A spike held in the output register while events run ahead: the
+      // window must stop the event that is 2^14 or more past its step. The
+      // cluster is drained first, so only the window can hold the events.
+      send_empty(step + 8);
+      step += 8;
+      wait_sent();
+      while (scoreboard.outstanding > 0)
+        @(negedge vif.clk);
+      ready_hold = 1'b1;
+      send_event(step + 1, row(1, 0), row(0, 0), row(0, 0), row(0, 0));
+      send_empty(step + 9);
+      step += 9;
+      wait_sent();
+      repeat (300) @(negedge vif.clk);
+      if (!vif.sp_valid)
+        fail("no spike waiting in the output register for the window case");
+      held_step   = scoreboard.extend({1'b0, vif.sp_data[23:9]}, 15);
+      stall_limit = 1000000;
+      for (int j = 1; j <= 5; j++)
+        send_empty(step + 4000 * j);
+      hold_start = cycle;
+      while (cycle - hold_start < 3000)
+        @(negedge vif.clk);
+      if (last_sent_step - held_step >= STEP_WINDOW)
+        fail($sformatf("event of step %0d accepted while a spike of step %0d waits", last_sent_step, held_step));
+      if (last_sent_step - held_step < STEP_WINDOW - 4000)
+        fail($sformatf("events stopped at step %0d, inside the window of the spike of step %0d", last_sent_step,
+                       held_step));
+      note($sformatf("spike of step %0d held, events stopped after step %0d", held_step, last_sent_step));
+      ready_hold = 1'b0;
+      wait_sent();
+      stall_limit = 20000;
+      step += 20000;
+
+      for (int e = 0; e < 60; e++) begin
+        send_event(step, row(2, random.range(0, 30)), row(1, random.range(0, 31)), row(0, 0), row(1, random.range(0, 31)));
+        step += random.range(0, 3);
+      end
+      flush();
+    endtask
+
+    // ========================================================================
+    // Run: ring
+    // ========================================================================
+
+    bit traffic_stop;
+
+    // One event every 'pace' cycles until traffic_stop
+    task background_traffic(longint first_step, int words, int max_length, int events_per_step, int pace);
+      longint step;
+      int     count;
+
+      step  = first_step;
+      count = 0;
+      while (!traffic_stop) begin
+        send_event(step, random_row(words, 1, max_length), random_row(words, 1, max_length),
+                   random_row(words, 1, max_length), random_row(words, 1, max_length));
+        count++;
+        if (count % events_per_step == 0)
+          step++;
+        repeat (pace) @(negedge vif.clk);
+        while (event_queue.size() > 2)
+          @(negedge vif.clk);
+      end
+    endtask
+
+    logic [31:0] counter_seen[N_TILES + 1][6];
+
+    // Counters read during traffic never go back and never pass the model
+    task check_counters_running();
+      longint unsigned limit;
+
+      read_counters();
+      for (int n = 0; n <= N_TILES; n++) begin
+        for (int c = 0; c < (n == 0 ? 3 : 6); c++) begin
+          if (counter_value[n][c] < counter_seen[n][c])
+            fail($sformatf("node %0d counter %0d went back from %0d to %0d", n, c, counter_seen[n][c], counter_value[n][c]));
+          counter_seen[n][c] = counter_value[n][c];
+          if (n > 0)
+            limit = model_counter(n - 1, c);
+          else if (c == CNT_TOP_EVENTS)
+            limit = longint'(events_accepted);
+          else if (c == CNT_TOP_SPIKES)
+            limit = longint'(spikes_received);
+          else
+            limit = 64'hFFFF_FFFF;
+          if (longint'(counter_value[n][c]) > limit)
+            fail($sformatf("node %0d counter %0d reads %0d, ahead of the %0d possible", n, c, counter_value[n][c], limit));
+        end
+      end
+    endtask
+
+    task ring_checks_during_traffic();
+      logic [63:0]  value;
+      logic [63:0]  data;
+      logic [2:0]   status;
+      logic [2:0]   status_again;
+      logic [63:0]  data_again;
+      bit           lost;
+      int           word;
+      int           ids[3];
+      ring_packet_t answer;
+      ring_packet_t packet;
+
+      foreach (counter_seen[n, c])
+        counter_seen[n][c] = '0;
+      for (int round = 0; round < 2; round++) begin
+        // Memories in use, which traffic only reads
+        for (int k = 0; k < N_TILES; k++) begin
+          word = random.range(0, 63);
+          read_list.push_back('{tile_node(k), ring_address(REGION_SYN, word), 64'(word)});
+          word = random.range(0, 63);
+          read_list.push_back('{tile_node(k), ring_address(REGION_PT, word), 64'(word)});
+          read_list.push_back('{tile_node(k), ring_address(REGION_REGS, REG_THRESHOLD), 64'd0});
+          read_list.push_back('{tile_node(k), ring_address(REGION_REGS, REG_V_RESET), 64'd0});
+        end
+        begin
+          ring_request_t asked[$];
+
+          asked = read_list;
+          ring_read_batch();
+          foreach (asked[i]) begin
+            case (asked[i].address[23:20])
+              REGION_SYN: value = model.tiles[asked[i].node - 1].syn[asked[i].address[8:0]];
+              REGION_PT:  value = 64'(model.tiles[asked[i].node - 1].pt[asked[i].address[7:0]]);
+              default:    value = asked[i].address[3:0] == REG_THRESHOLD ? {40'd0, model.tiles[asked[i].node - 1].threshold}
+                                                                         : {40'd0, model.tiles[asked[i].node - 1].v_reset};
+            endcase
+            if (read_status[i] != RING_ST_OK || read_data[i] !== value)
+              fail($sformatf("node %0d address %06h reads %016h (%s), expected %016h", asked[i].node, asked[i].address,
+                             read_data[i], status_name(read_status[i]), value));
+          end
+        end
+
+        // Words and entries that traffic does not use
+        for (int k = 0; k < N_TILES; k++) begin
+          queue_write(k, REGION_SYN, 200 + 4 * round + k % 4, {random.next()});
+          queue_write(k, REGION_PT, 200 + 4 * round + k % 4, 64'(48'(random.next())));
+        end
+        ring_load();
+        for (int k = 0; k < N_TILES; k++) begin
+          ring_read_ok(tile_node(k), ring_address(REGION_SYN, 200 + 4 * round + k % 4), value);
+          if (value !== model.tiles[k].syn[200 + 4 * round + k % 4])
+            fail($sformatf("tile %0d SYN[%0d] reads %016h after its write", k, 200 + 4 * round + k % 4, value));
+          ring_read_ok(tile_node(k), ring_address(REGION_PT, 200 + 4 * round + k % 4), value);
+          if (value !== 64'(model.tiles[k].pt[200 + 4 * round + k % 4]))
+            fail($sformatf("tile %0d PT[%0d] reads %016h after its write", k, 200 + 4 * round + k % 4, value));
+        end
+
+        // Neurons under update: every word read is one the model passed through
+        for (int k = 0; k < N_TILES; k++)
+          for (int w = 0; w < 16; w++)
+            read_list.push_back('{tile_node(k), ring_address(REGION_NS, w), 64'd0});
+        ring_read_batch();
+        for (int k = 0, i = 0; k < N_TILES; k++) begin
+          for (int w = 0; w < 16; w++, i++) begin
+            if (read_status[i] != RING_ST_OK || !history_holds(k, w, read_data[i][31:0]))
+              fail($sformatf("tile %0d NS[%0d] reads %08h (%s) during traffic, a value the model never held", k, w,
+                             read_data[i][31:0], status_name(read_status[i])));
+          end
+        end
+
+        check_counters_running();
+      end
+
+      // Writes to counters and unmapped addresses change nothing
+      for (int n = 0; n <= N_TILES; n++) begin
+        ring_access(n, RING_CMD_WRITE, ring_address(REGION_COUNTERS, 1), 64'd12345, status, data, lost);
+        if (status != RING_ST_OK)
+          fail($sformatf("WRITE to a counter of node %0d answered %s", n, status_name(status)));
+        expect_fetch(n, RING_ST_ADDRESS, "write to a counter");
+        foreach (UNMAPPED[j]) begin
+          if (n > 0 && UNMAPPED[j] < REGION_COUNTERS)
+            continue;
+          ring_access(n, RING_CMD_READ, ring_address(UNMAPPED[j], 3), 64'd0, status, data, lost);
+          expect_fetch(n, RING_ST_ADDRESS, $sformatf("read of region %0d", UNMAPPED[j]));
+          ring_access(n, RING_CMD_WRITE, ring_address(UNMAPPED[j], 3), {random.next()}, status, data, lost);
+          expect_fetch(n, RING_ST_ADDRESS, $sformatf("write to region %0d", UNMAPPED[j]));
+        end
+      end
+      check_counters_running();
+
+      // A second request while the first waits is answered BUSY and dropped.
+      // Gaps would give the first time to finish, so none here.
+      ring_gap_percent = 0;
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_write(k, REGION_SYN, 210, {random.next()});
+        queue_write(k, REGION_SYN, 211, {random.next()});
+      end
+      ring_load();
+      for (int k = 0; k < N_TILES; k++) begin
+        value = {random.next()};
+        packet = '{request_header(RING_CMD_WRITE, tile_node(k)), ring_address(REGION_SYN, 210), value};
+        ring_post(packet, ids[0]);
+        packet = '{request_header(RING_CMD_WRITE, tile_node(k)), ring_address(REGION_SYN, 211), ~value};
+        ring_post(packet, ids[1]);
+        packet = '{request_header(RING_CMD_FETCH, tile_node(k)), 24'd0, 64'd0};
+        ring_post(packet, ids[2]);
+        ring_collect(ids[0], answer, lost);
+        if (answer.header[6:4] != RING_ST_OK)
+          fail($sformatf("first WRITE to tile %0d answered %s", k, status_name(answer.header[6:4])));
+        mirror_write(tile_node(k), ring_address(REGION_SYN, 210), value);
+        ring_collect(ids[1], answer, lost);
+        if (answer.header[6:4] != RING_ST_BUSY)
+          fail($sformatf("WRITE behind a pending one to tile %0d answered %s", k, status_name(answer.header[6:4])));
+        ring_collect(ids[2], answer, lost);
+        if (answer.header[6:4] != RING_ST_BUSY && answer.header[6:4] != RING_ST_OK)
+          fail($sformatf("FETCH behind a pending WRITE to tile %0d answered %s", k, status_name(answer.header[6:4])));
+
+        // The outcome stays until the next access, and a write reads as zero
+        ring_fetch(tile_node(k), status, data);
+        ring_fetch(tile_node(k), status_again, data_again);
+        if (status != RING_ST_OK || data != 0 || status_again != status || data_again != data)
+          fail($sformatf("FETCH after a WRITE to tile %0d answered %s %016h, then %s %016h", k, status_name(status), data,
+                         status_name(status_again), data_again));
+        ring_read_ok(tile_node(k), ring_address(REGION_SYN, 211), value);
+        if (value !== model.tiles[k].syn[211])
+          fail($sformatf("tile %0d SYN[211] changed by a WRITE answered BUSY", k));
+        ring_read_ok(tile_node(k), ring_address(REGION_SYN, 210), value);
+        if (value !== model.tiles[k].syn[210])
+          fail($sformatf("tile %0d SYN[210] reads %016h after its WRITE", k, value));
+      end
+      ring_gap_percent = 25;
+    endtask
+
+    task run_ring();
+      logic [2:0]   status;
+      logic [63:0]  data;
+      bit           lost;
+      ring_packet_t packet;
+      ring_packet_t answer;
+      int           id;
+      logic [63:0]  value;
+
+      power_up();
+      ring_gap_percent = 25;
+
+      // Nothing accessed since the ring reset
+      for (int n = 0; n <= N_TILES; n++)
+        expect_fetch(n, RING_ST_EMPTY, "first access after ring reset");
+      for (int n = 0; n <= N_TILES; n++) begin
+        ring_access(n, RING_CMD_NOP, 24'(random.next()), {random.next()}, status, data, lost);
+        if (status != RING_ST_OK)
+          fail($sformatf("NOP to node %0d answered %s", n, status_name(status)));
+      end
+
+      // Requests past the last node leave the ring as requests
+      foreach (FAR_HOPS[j]) begin
+        packet = '{request_header(RING_CMD_READ, FAR_HOPS[j]), 24'(random.next()), {random.next()}};
+        ring_post(packet, id);
+        ring_collect(id, answer, lost);
+        if (answer.header !== request_header(RING_CMD_READ, FAR_HOPS[j] - N_TILES - 1) ||
+            answer.address !== packet.address || answer.data !== packet.data)
+          fail($sformatf("request with %0d hops left the ring as %02h %06h %016h", FAR_HOPS[j], answer.header,
+                         answer.address, answer.data));
+      end
+
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_registers(k, 3000, -500);
+        queue_pt(k, 0, 63, 30.0, 8.0);
+      end
+      load_random_rows(64, 2500);
+      load_all_neurons(2000, 2000);
+      configure();
+      wait_ev_ready();
+
+      for (int k = 0; k < N_TILES; k++)
+        for (int w = 0; w < 16; w++)
+          history_watch(k, w);
+      traffic_stop = 1'b0;
+      fork
+        background_traffic(500, 64, 4, 6, 30);
+        begin
+          ring_checks_during_traffic();
+          traffic_stop = 1'b1;
+        end
+      join
+      flush();
+      history_restart();
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < 8; n++)
+          watch_neuron(k, n);
+      check_neurons();
+
+      // Writes at a quiet point take effect in the following updates
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int n = 0; n < 8; n++)
+          queue_neuron(k, n, 16'(queued_step - random.range(0, 20)), random.range(-5000, 5000), random.range(-5000, 5000));
+        queue_registers(k, 1500 + 100 * k, -200 * k);
+      end
+      configure();
+      for (int k = 0; k < N_TILES; k++) begin
+        ring_read_ok(tile_node(k), ring_address(REGION_REGS, REG_THRESHOLD), value);
+        if (value[23:0] !== model.tiles[k].threshold)
+          fail($sformatf("tile %0d THRESHOLD reads %06h after its write", k, value[23:0]));
+      end
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < 8; n++)
+          watch_neuron(k, n);
+      check_neurons();
+      for (int e = 0; e < 40; e++)
+        send_event(queued_step + (e % 4 == 0), random_row(64, 1, 8), random_row(64, 1, 8), random_row(64, 1, 8),
+                   random_row(64, 1, 8));
+      flush();
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < 8; n++)
+          watch_neuron(k, n);
+      check_neurons();
+    endtask
+
+    // ========================================================================
+    // Run: resets
+    // ========================================================================
+
+    function void queue_reset_neurons();
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < RESET_NEURONS; n++)
+          queue_neuron(k, n, 16'd0, random.range(-2000, 2000), random.range(-2000, 2000));
+    endfunction
+
+    task queue_reset_traffic(longint first_step, int events);
+      longint step;
+
+      // One step at a time, so that the model passes through every state
+      // that a neuron can hold when a reset strikes
+      step = first_step;
+      for (int e = 0; e < events; e++) begin
+        send_event(step, random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6));
+        if (e % 5 == 4)
+          step++;
+      end
+    endtask
+
+    // A ring access in flight when a reset strikes either acts completely or
+    // not at all, and a FETCH never returns other data with status OK
+    int sweep_outcome[string];
+
+    task sweep_transfer(bit core, bit write, int first_offset, int last_offset);
+      ring_packet_t packet;
+      ring_packet_t answer;
+      bit           lost;
+      int           id;
+      logic [63:0]  old_value;
+      logic [63:0]  new_value;
+      logic [63:0]  value;
+      logic [63:0]  data;
+      logic [2:0]   status;
+      real          delay;
+      string        outcome;
+
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        old_value = model.tiles[1].syn[400];
+        new_value = {random.next()};
+        if (!write) begin
+          ring_read_ok(tile_node(1), ring_address(REGION_SYN, 401), value);
+          if (value !== model.tiles[1].syn[401])
+            fail("SYN[401] of tile 1 changed during the reset sweep");
+        end
+
+        // The last byte of the packet enters ring_in 480 ns after the post
+        @(negedge vif.ring_clk);
+        #1;
+        packet = '{request_header(write ? RING_CMD_WRITE : RING_CMD_READ, tile_node(1)), ring_address(REGION_SYN, 400),
+                   write ? new_value : 64'd0};
+        ring_post(packet, id);
+        delay = 479.0 + real'(offset) * clk_period_ns;
+        if (delay > 0.0)
+          #(delay);
+        if (core)
+          core_reset_pulse(RESET_MIN_NS);
+        else
+          ring_reset_pulse(RESET_MIN_NS);
+        wait_ring_ready();
+        ring_collect(id, answer, lost);
+
+        // Outcome as FETCH tells it once the core is out of reset
+        status = RING_ST_RESET;
+        for (int attempt = 0; attempt < RING_TRIES && status == RING_ST_RESET; attempt++)
+          ring_fetch(tile_node(1), status, data);
+        outcome = $sformatf("%s %s header %s fetch %s", core ? "core" : "ring", write ? "write" : "read",
+                            lost ? "lost" : status_name(answer.header[6:4]), status_name(status));
+        if (!core && status != RING_ST_EMPTY)
+          fail($sformatf("%s at offset %0d: FETCH after a ring reset answered %s", outcome, offset, status_name(status)));
+        if (core && status != RING_ST_OK && status != RING_ST_LOST)
+          fail($sformatf("%s at offset %0d: FETCH after a core reset answered %s", outcome, offset, status_name(status)));
+        if (!write && status == RING_ST_OK && data !== model.tiles[1].syn[400] && !lost && answer.header[6:4] == RING_ST_OK)
+          fail($sformatf("%s at offset %0d: FETCH OK with %016h, SYN[400] holds %016h", outcome, offset, data,
+                         model.tiles[1].syn[400]));
+        if (!write && status == RING_ST_OK && data !== model.tiles[1].syn[400] && data !== model.tiles[1].syn[401])
+          fail($sformatf("%s at offset %0d: FETCH OK with %016h, neither word read", outcome, offset, data));
+        if (!write && status == RING_ST_OK && data === model.tiles[1].syn[401] && !lost && answer.header[6:4] == RING_ST_OK)
+          fail($sformatf("%s at offset %0d: FETCH OK returned the data of the earlier READ", outcome, offset));
+
+        if (write) begin
+          ring_read_ok(tile_node(1), ring_address(REGION_SYN, 400), value);
+          if (value !== old_value && value !== new_value)
+            fail($sformatf("%s at offset %0d: SYN[400] reads %016h, neither old %016h nor new %016h", outcome, offset,
+                           value, old_value, new_value));
+          if (status == RING_ST_OK && answer.header[6:4] == RING_ST_OK && !lost && value !== new_value)
+            fail($sformatf("%s at offset %0d: WRITE reported done but SYN[400] holds the old data", outcome, offset));
+          if (!lost && answer.header[6:4] == RING_ST_RESET && value !== old_value)
+            fail($sformatf("%s at offset %0d: WRITE answered RESET but SYN[400] changed", outcome, offset));
+          model.tiles[1].syn[400] = value;
+          outcome = {outcome, value === new_value ? " new" : " old"};
+        end
+        if (sweep_outcome.exists(outcome))
+          sweep_outcome[outcome] += 1;
+        else
+          sweep_outcome[outcome] = 1;
+      end
+    endtask
+
+    task run_resets();
+      int           base;
+      logic [63:0]  value;
+      logic [2:0]   status;
+      logic [63:0]  data;
+      bit           lost;
+      ring_packet_t packet;
+      ring_packet_t answer;
+      int           id;
+      logic [63:0]  old_value;
+      logic [63:0]  new_value;
+      bit           arrived;
+      string        lines[$];
+
+      // Both resets at their minimum length from the start state
+      power_up();
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_registers(k, 2000, -500);
+        queue_pt(k, 0, 63, 30.0, 8.0);
+        for (int w = 0; w < 64; w++)
+          queue_write(k, REGION_SYN, w, synapse_word(synapse(random.range(0, RESET_NEURONS - 1), random.range(1, 7),
+                                                             random.range(-2000, 2500)),
+                                                     synapse(random.range(0, RESET_NEURONS - 1), random.range(1, 7),
+                                                             random.range(-2000, 2500))));
+        queue_write(k, REGION_SYN, 400, {random.next()});
+        queue_write(k, REGION_SYN, 401, {random.next()});
+        queue_neuron(k, 100, 16'd0, 1234, -4321);
+      end
+      load_all_neurons(2000, 2000);
+      configure();
+      wait_ev_ready();
+      ready_percent = 70;
+      for (int k = 0; k < N_TILES; k++)
+        for (int w = 0; w < 2 * RESET_NEURONS; w++)
+          history_watch(k, w);
+
+      // ----------------------------------------------------------------------
+      // Core reset alone in mid-traffic
+      // ----------------------------------------------------------------------
+      queue_reset_traffic(2000, 200);
+      while (events_accepted < 60)
+        @(negedge vif.clk);
+      fork
+        core_reset_pulse(RESET_MIN_NS);
+        begin
+          // The node answers RESET while its core is in reset
+          #20;
+          ring_access(tile_node(2), RING_CMD_WRITE, ring_address(REGION_SYN, 400), {random.next()}, status, data, lost);
+          if (status != RING_ST_RESET)
+            fail($sformatf("WRITE during a core reset answered %s", status_name(status)));
+        end
+      join
+      wait_ev_ready();
+
+      // Memories keep their contents, neurons hold a state the model passed
+      // through, registers and counters are back at their reset values
+      read_counters();
+      for (int k = 0; k < N_TILES; k++)
+        for (int c = 0; c < 6; c++)
+          if (counter_value[k + 1][c] != 0)
+            fail($sformatf("tile %0d %s reads %0d after a core reset", k, counter_name(c), counter_value[k + 1][c]));
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int w = 0; w < 2 * RESET_NEURONS; w++)
+          read_list.push_back('{tile_node(k), ring_address(REGION_NS, w), 64'd0});
+        read_list.push_back('{tile_node(k), ring_address(REGION_SYN, 400), 64'd0});
+        read_list.push_back('{tile_node(k), ring_address(REGION_SYN, 17), 64'd0});
+        read_list.push_back('{tile_node(k), ring_address(REGION_PT, 5), 64'd0});
+        read_list.push_back('{tile_node(k), ring_address(REGION_NS, 200), 64'd0});
+        read_list.push_back('{tile_node(k), ring_address(REGION_REGS, REG_THRESHOLD), 64'd0});
+      end
+      ring_read_batch();
+      for (int k = 0; k < N_TILES; k++) begin
+        base = k * (2 * RESET_NEURONS + 5);
+        for (int w = 0; w < 2 * RESET_NEURONS; w++)
+          if (!history_holds(k, w, read_data[base + w][31:0]))
+            fail($sformatf("tile %0d NS[%0d] reads %08h after a core reset, a value the model never held", k, w,
+                           read_data[base + w][31:0]));
+        base += 2 * RESET_NEURONS;
+        if (read_data[base] !== model.tiles[k].syn[400] || read_data[base + 1] !== model.tiles[k].syn[17] ||
+            read_data[base + 2] !== 64'(model.tiles[k].pt[5]) || read_data[base + 3] !== 64'(model.tiles[k].ns[200]))
+          fail($sformatf("tile %0d memories changed by a core reset", k));
+        if (read_data[base + 4] !== 64'h7FFFFF)
+          fail($sformatf("tile %0d THRESHOLD reads %06h after a core reset", k, read_data[base + 4][23:0]));
+      end
+      for (int k = 0; k < N_TILES; k++)
+        queue_registers(k, 2000, -500);
+      queue_reset_neurons();
+      configure();
+      history_restart();
+
+      queue_reset_traffic(9000, 120);
+      flush();
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < RESET_NEURONS; n += 3)
+          watch_neuron(k, n);
+      check_neurons();
+
+      // ----------------------------------------------------------------------
+      // Core reset with an event offered from the first cycle after it
+      // ----------------------------------------------------------------------
+      vif.rst_n       = 1'b0;
+      core_reset_time = $realtime;
+      core_reset_begin();
+      send_event(30000, random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6));
+      #(RESET_MIN_NS);
+      vif.rst_n              = 1'b1;
+      core_release_cycle = cycle;
+      core_released      = 1'b1;
+      wait_sent();
+      for (int k = 0; k < N_TILES; k++)
+        queue_registers(k, 2000, -500);
+      ring_load();
+      queue_reset_traffic(30001, 60);
+      flush();
+
+      // ----------------------------------------------------------------------
+      // Ring reset alone in mid-traffic
+      // ----------------------------------------------------------------------
+      traffic_stop = 1'b0;
+      fork
+        background_traffic(queued_step + 1, 64, 6, 5, 10);
+        begin
+          repeat (200) @(negedge vif.clk);
+
+          // A request still waiting for the core is dropped or done, never half
+          old_value = model.tiles[0].syn[400];
+          new_value = {random.next()};
+          packet    = '{request_header(RING_CMD_WRITE, tile_node(0)), ring_address(REGION_SYN, 400), new_value};
+          ring_post(packet, id);
+          ring_wait_sent();
+          #50;
+          ring_reset_pulse(RESET_MIN_NS);
+          wait_ring_ready();
+
+          for (int n = 0; n <= N_TILES; n++)
+            expect_fetch(n, RING_ST_EMPTY, "after a ring reset in mid-traffic");
+          ring_read_ok(tile_node(0), ring_address(REGION_SYN, 400), value);
+          if (value !== old_value && value !== new_value)
+            fail($sformatf("SYN[400] of tile 0 reads %016h after a ring reset, neither old nor new", value));
+          note($sformatf("write pending at the ring reset: %s", value === new_value ? "done" : "dropped"));
+          model.tiles[0].syn[400] = value;
+          repeat (300) @(negedge vif.clk);
+          traffic_stop = 1'b1;
+        end
+      join
+      flush();
+
+      // ----------------------------------------------------------------------
+      // Resets in every cycle of a ring-to-core transfer
+      // ----------------------------------------------------------------------
+      sweep_transfer(1'b1, 1'b1, -56, 63);
+      sweep_transfer(1'b1, 1'b0, -56, 63);
+      sweep_transfer(1'b0, 1'b1, -56, 63);
+      sweep_transfer(1'b0, 1'b0, -56, 63);
+      foreach (sweep_outcome[outcome])
+        note($sformatf("%s: %0d", outcome, sweep_outcome[outcome]));
+
+      // ----------------------------------------------------------------------
+      // A ring access in the first ring cycle after a ring reset
+      // ----------------------------------------------------------------------
+      ring_reset_pulse(RESET_MIN_NS);
+      packet = '{request_header(RING_CMD_NOP, tile_node(3)), 24'h123456, 64'h0123_4567_89AB_CDEF};
+      ring_post(packet, id);
+      // The packet may be answered, or dropped whole while the ring side
+      // leaves reset, but it must not leave the ring out of step
+      ring_collect_within(id, 60, answer, arrived);
+      if (arrived) begin
+        check_answer(packet, answer);
+        note("packet in the first ring cycle after ring_rst_n rose was answered");
+      end else begin
+        if (ring_rx_bytes.size() != 0)
+          fail($sformatf("%0d bytes of a packet left the ring after a ring reset", ring_rx_bytes.size()));
+        ring_lost[id] = 1'b1;
+        ring_answered = id + 1;
+        note("packet in the first ring cycle after ring_rst_n rose was dropped");
+      end
+      for (int n = 0; n <= N_TILES; n++) begin
+        ring_access(n, RING_CMD_NOP, 24'(random.next()), {random.next()}, status, data, lost);
+        if (status != RING_ST_OK)
+          fail($sformatf("NOP to node %0d after a ring reset answered %s", n, status_name(status)));
+      end
+    endtask
+
+
+    // ========================================================================
+    // Selection
+    // ========================================================================
+
+    task run();
+      case (test_name)
+        "workload":  run_workload();
+        "forward":   run_forward();
+        "saturate":  run_saturate();
+        "jumps":     run_jumps();
+        "propagate": run_propagate();
+        "first":     run_first();
+        "merge":     run_merge();
+        "ring":      run_ring();
+        "resets":    run_resets();
+        default:     fail($sformatf("no run named %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
