@@ -8,3 +8,48 @@ include tools/tools.mk
 include flow/pnr.mk
 include flow/cluster.mk
 include flow/scan.mk
+
+# ============================================================================
+# Checks of every landing
+# ============================================================================
+SIGNOFF := signoff
+CI_OUT  := $(BUILD_DIR)/signoff
+
+TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: ci ci-function ci-gate ci-early ci-floorplan reset-x model
+
+ci: ci-function tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
+	@echo "CI: all checks passed"
+
+# Lock, design, bench and mutants at the cluster; the tile's bench is the
+# cluster's, judged at its first instance
+ci-function:
+	$(SIGNOFF) run signoff/snn_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-cluster-function
+	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench --out $(CI_OUT)/ci-tile-function
+
+# The placed tile: constraints that match nothing, unconstrained
+# endpoints, illegal macros and unconnected supplies
+ci-gate: tile-place
+	@GATE_DEF=$(TILE_RESULTS)/3_place.def GATE_LEFS="$(TILE_LEFS)" GATE_LIBS="$(TILE_SLOW_LIBS)" \
+	  GATE_SDCS="constraints/snn_tile.func.sdc constraints/snn_tile.shift.sdc" \
+	  openroad -exit -no_splash scripts/ci_gate.tcl > $(PNR_BUILD)/ci_gate.log 2>&1; \
+	  status=$$?; grep "^GATE" $(PNR_BUILD)/ci_gate.log; exit $$status
+
+# Constraints of every level before routing: the tile on its placed
+# layout, the cluster on its synthesized netlist
+ci-early: tile-place synth-cluster
+	$(SIGNOFF) run signoff/snn_tile.toml --early $(TILE_RESULTS)/3_place.def --out $(CI_OUT)/ci-tile-early
+	$(SIGNOFF) run signoff/snn_cluster.toml --early $(SYNTH_CLUSTER_DIR)/netlist.v --out $(CI_OUT)/ci-cluster-early
+
+ci-floorplan: tile-place
+	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS))
+
+reset-x:
+	tools/reset_x.sh rtl
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
