@@ -284,23 +284,197 @@ always has priority:
 4 Clocks, modes and resets
 ==========================
 
-``clk`` (8.5 ns) runs the core of both levels. ``ring_clk`` (40 ns) runs the
-ring side of each ring node and is asynchronous to ``clk``. In shift mode
-(``scan_en = 1``, ``test_mode = 1``) both are 40 ns.
+4.1 Clocks and modes
+--------------------
+
+``clk`` runs the core of both levels and ``ring_clk`` the ring side of each
+ring node. The two clocks are asynchronous and meet only inside the ring
+nodes (section 8.5). The design has two modes, each timed with separate
+constraints, as Table 4 gives.
+
+======  ======  ===================  =======  =========  ======================
+Mode    clk     ring_clk             scan_en  test_mode  Use
+======  ======  ===================  =======  =========  ======================
+func    8.5 ns  40 ns, asynchronous  0        0          operation
+shift   40 ns   40 ns                1        1          scan load and unload
+======  ======  ===================  =======  =========  ======================
+
+Each clock carries 0.25 ns of setup uncertainty and 0.05 ns of hold
+uncertainty in both modes. Setup and hold are signed off at
+slow_1p08V_125C with maximum RC and at fast_1p32V_m40C with minimum RC,
+with 5% OCV early and late on cells and nets. The kit characterizes its
+SRAMs for the fast corner at 1.32 V and -55 C, and those views stand in
+for the macros there. Hold is repaired at both corners (section 8.4).
+
+4.2 Clock gates
+---------------
+
+Each clock gate is the kit's latch-based gate (sg13g2_slgcp_1) behind the
+clock-gate wrapper. Its test enable is tied to ``scan_en``, which opens all
+gates while the chains shift. ``test_mode`` does not reach the gates, and a
+capture cycle sees the functional enables. Table 5 lists the gates.
+
+==================================  =====  ===================================
+Unit                                Gates  Clock runs while
+==================================  =====  ===================================
+accumulate lane, each of two        1      a synapse, update read or result
+                                           is in the lane
+touched flags, each lane            8      that slot's flags are set or
+                                           cleared, one gate a slot
+neuron update                       1      an update starts, runs or ends
+ring node, core side                2      a request is copied, a result is
+                                           taken
+spike merge FIFO, each of four      1      a word is pushed
+==================================  =====  ===================================
+
+A tile holds 21 gates, and the top holds 6 (its four FIFOs and its ring
+node).
+
+4.3 Resets
+----------
 
 ``rst_n`` resets the core domain of both levels and ``ring_rst_n`` the ring
-domain. Each level asserts a reset asynchronously and releases it through its
-own two-stage synchronizer on the local clock, bypassed when ``test_mode`` is
-1. Both resets must be held low for at least 240 ns, six ``ring_clk``
-periods, which covers the two-stage synchronizers of either domain, the
-crossing's four-phase handshake and the credit links.
+domain. Both are active low. Each level passes each reset through a
+two-stage synchronizer on the local clock. Assertion therefore clears the
+domain at once, and release follows on the second rising edge of the local
+clock after the pin rises. Each tile synchronizes the cluster's reset pins
+itself. With ``test_mode`` at 1 the synchronizers are bypassed and the pins
+act directly. All registers that hold control state have an asynchronous
+reset. Data registers have none and are qualified by a valid bit that has
+one. Table 6 gives the effect of each reset alone.
 
-A core reset alone clears the event queue, the lanes, the touched flags, step
-control, the update, the spike FIFOs, the credits, the watermarks and the
-counters, and keeps every memory. The top holds ``ev_ready`` low until every
-tile has granted its eight credits. The ring nodes answer ``RESET`` while
-their core is in reset. A ring reset alone clears the ring side of every
-node and drops a request that has not been granted. The core keeps running.
+===============  ====================================  =============================
+Reset, level     Cleared                               Kept
+===============  ====================================  =============================
+``rst_n``, top   skid buffer, broadcast credits and    the ring side of its node
+                 window, tile 2's link stage, merge
+                 FIFOs, watermarks, output register,
+                 counters, core side of the ring node
+``rst_n``, tile  event queue, row fetch, decode,       SYN, PT, NS and RB contents,
+                 lanes and touched flags, step         the ring side of its node
+                 control, neuron update, spike output
+                 and its credits, THRESHOLD and
+                 V_RESET (to their reset values),
+                 counters, core side of the ring node
+``ring_rst_n``   the ring side of every node: byte     every core register, memory
+                 position, output register, packet     and counter, the holding
+                 state, pending request, outcome       registers, and an access that
+                 (EMPTY from then on), acknowledge     the core has already taken
+                 synchronizer
+===============  ====================================  =============================
+
+The ring buffer keeps stale sums after a core reset. The cleared touched
+flags mark them as empty, and the banks need no clearing. The update writes
+a neuron's word 2n+1 (I) one cycle before word 2n (V). A core reset that
+falls between the two therefore leaves that neuron with its new I and its
+old V. The first event after the reset rewrites all stamps (section 3.3)
+but not V or I.
+
+Table 7 gives what each cluster port does while the logic behind it is in
+reset. No port accepts a transfer then.
+
+=========================  ===================================  =======================
+Port                       Core reset                           Ring reset
+=========================  ===================================  =======================
+``ev_ready``               low. It rises on the 17th rising     unchanged
+                           ``clk`` edge after ``rst_n`` rises,
+                           once all tiles have granted their
+                           eight event credits.
+``ev_valid``, ``ev_data``  ignored                              unchanged
+``sp_valid``               low                                  unchanged
+``sp_data``                zero                                 unchanged
+``sp_ready``               ignored                              unchanged
+``ring_in_*``              bytes are forwarded. NOP answers     ignored
+                           OK. WRITE, READ and FETCH answer
+                           RESET until the ring side sees the
+                           release, at most 2 ``clk`` and 2
+                           ``ring_clk`` periods (97 ns) after
+                           ``rst_n`` rises.
+``ring_out_*``             bytes as usual                       ``ring_out_valid`` low,
+                                                                data zero
+=========================  ===================================  =======================
+
+Inside the cluster, a tile in core reset holds ``tev_credit`` and
+``tsp_valid`` low and ignores ``tev_valid`` and ``tsp_credit``. The 17
+edges of ``ev_ready`` are two for the synchronizer, four up to a tile's
+first credit, seven more credits, and one each for tile 2's link stage, the
+top's credit counter, its all-granted register and ``ev_ready`` itself. The
+top grants each tile its 16 spike credits four cycles after its release.
+
+4.4 Reset length
+----------------
+
+Both resets must be held low for at least 240 ns (six ``ring_clk``
+periods) with both clocks running. Because assertion is asynchronous, no
+register needs a clock edge to clear. The length is set instead by the two
+crossings, where the domain that stays up must see the other's reset before
+that domain starts again. Table 8 derives each need from the RTL.
+
+=====================  ====================================  =======================
+Mechanism              Need                                  Length
+=====================  ====================================  =======================
+synchronizers          Two stages on each clock, cleared at  none
+                       assertion and released on the second
+                       edge after the pin rises (17 ns on
+                       ``clk``, 80 ns on ``ring_clk``).
+core reset, ring side  The core-up synchronizer (two stages  ``rst_n`` at least
+                       on ``ring_clk``) clears at once. At   40 ns, one ``ring_clk``
+                       its next ``ring_clk`` edge the ring   period
+                       side drops a pending request and
+                       records LOST. The core, released two
+                       ``clk`` edges after the pin and
+                       sampling the request through two
+                       more, must then find it low.
+ring reset, core side  The request falls at once. The core   ``ring_rst_n`` at least
+                       sees it after two ``clk`` edges, and  34 ns, four ``clk``
+                       it has dropped or finished the        periods
+                       access and lowered its acknowledge
+                       by the fourth (four-phase
+                       handshake). The ring side samples
+                       the acknowledge again no earlier
+                       than its third edge after the pin
+                       rises, which alone gives 80 ns.
+credit links           Both ends of each link, and tile 2's  none
+                       link stage, clear together on
+                       ``rst_n``. Partitions may release
+                       one ``clk`` edge apart, and each
+                       side waits four cycles before it
+                       grants credits.
+=====================  ====================================  =======================
+
+The longest need is 40 ns, so the rule of 240 ns is enough with a factor of
+six in hand. With a shorter core reset the memories are still safe, but a
+ring access pending at the reset may then run once after it. FETCH answers
+LOST in either case. After ``ring_rst_n`` rises the sender waits two
+``ring_clk`` cycles before the first byte (Silvereye-SNN interface,
+section 3.1).
+
+4.5 Scan
+--------
+
+Scan is full. All flops are swapped for the kit's scan flop after the
+floorplan, and the chains are stitched by placement after global
+placement. A chain holds flops of one clock only. Each tile has two ``clk``
+chains and one ``ring_clk`` chain, and the top adds one of each. The
+cluster brings each tile chain out on a separate pair of scan pins, as
+Table 9 gives.
+
+=======================  ==============================  ==========  =====
+Chain                    ``scan_in``, ``scan_out`` bit   Clock       Flops
+=======================  ==============================  ==========  =====
+tile k, first            3k                              clk         1,760
+tile k, second           3k+1                            clk         1,760
+tile k, ring             3k+2                            ring_clk    181
+top                      12                              clk         2,417
+top, ring                13                              ring_clk    117
+=======================  ==============================  ==========  =====
+
+The ``ring_clk`` chains hold the ring side of the node and its reset
+synchronizer (the top's node has no write-data holding register). The
+longest chain is the top's ``clk`` chain, and a full load takes its 2,417
+shift cycles, 96.7 us at 40 ns. While shifting, ``scan_en`` opens all clock
+gates, ``test_mode`` bypasses the reset synchronizers, and both resets are
+held high.
 
 5 Top
 =====
@@ -341,3 +515,487 @@ event, targets, delays (1 to 7) and weights uniform, and the step advanced
 every 16 events. The workload run prints ``FIGURE syn_per_cycle_per_tile X``,
 the synapses accumulated in all tiles divided by four times the cycles from
 the first accepted event to the last retired word.
+
+7 Floorplan
+===========
+
+7.1 Tile outline
+----------------
+
+The tile is a rectangle of 1,170.24 x 1,171.80 um. Its core was sized from
+the first synthesis at ``N_NEURONS = 96`` for a starting utilization of
+52%, counted as standard-cell area over the core less the macros. The cells
+are counted with the flops already swapped for its scan flop, as placed.
+Table 10 gives the derivation.
+
+==============================================  ==============================
+Item                                            Value
+==============================================  ==============================
+standard cells, scan flops included             385,647 um2
+macros, five SRAMs                              618,519 um2
+core for 52%, 385,647 / 0.52 + 618,519          1,360,150 um2
+core as built, 1,166.40 x 1,164.24 um           1,357,970 um2, 52.2%
+die                                             1,170.24 x 1,171.80 um
+==============================================  ==============================
+
+The core width is a whole number of sites (0.48 um) and its height a whole
+number of rows (3.78 um), and the aspect ratio is 1.0. The core meets the
+die's left edge, where the macros stand, so that no route can pass beside
+the column (Silvereye-SNN runs, runs T1 and T2). The other three sides keep
+3.8 um. Sign-off counts the macros as well and reads 73.9% for the same
+cells. After routing, the cells fill 58.0% by the first count and 77.1% by
+sign-off's (428,574 um2, run T13).
+
+The plan's tile of about 1,130 um rested on 16,000 cells. The first
+synthesis gave 20,396 (section 1.1), which made the tile about 40 um
+larger each way. The plan allowed the tile 60 um of extra height for its bands, and
+none of it was needed.
+
+7.2 Macro column
+----------------
+
+The five SRAMs stand in one column at the left edge of the core. Each IHP
+macro has all of its signal pins on one edge, the lower edge in R0, and
+blocks Metal1 to Metal4 over its area. A macro is therefore reached only
+through the band that its pins face. Macros whose pins face away from each other stand
+back to back, one row apart. Table 11 gives the column from the top edge
+down, with each item's lower edge.
+
+==================================  ===========  =========  ========  ======
+Item                                Orientation  Pins face  y (um)    Height
+                                                                      (um)
+==================================  ===========  =========  ========  ======
+band T: fetch and SYN registers                             1,099.98  68.04
+SYN, 512x64                         MX           up         907.20    191.34
+RB0, 512x32                         R0           down       680.40    219.77
+band A: both accumulate lanes                               567.00    113.40
+RB1, 512x32                         MX           up         343.98    219.77
+NS, 256x32                          R0           down       200.34    136.97
+band B: neuron update                                       124.74    75.60
+PT, 256x48                          MX           up         3.78      118.78
+==================================  ===========  =========  ========  ======
+
+Events enter at the top-right corner, stream down the column from SYN
+through the lanes to the update at the bottom, and spikes return up the
+spine. The spine is the logic area right of the column. It is 381.5 um wide
+beside SYN, 480.8 um beside the ring-buffer banks, 463.5 um beside NS and
+569.5 um beside PT (the plan expected about 320 um).
+
+7.3 Bands
+---------
+
+A band holds only the cells that its macros' pins reach out to the first
+register on each side. Band A takes one register stage more on the read
+side, which brings in both accumulate loops. The rest of each unit,
+including the 768 touched flags, stands in the spine beside its band. A
+band's height for its cells is their area over the macro width at the
+placement density of 62%, rounded up to rows and at least eight rows. Each
+band also carries its macros' buses sideways to the spine. Each connected
+macro pin costs 0.35 um of height, one track at 0.42 um pitch on either
+horizontal layer (Metal3, Metal5) with about 60% of the tracks usable.
+Table 12 gives the figures of the 96-neuron tile.
+
+======  ==========  ===========  =========  ==========
+Band    Cells       Height for   Macro      Built (um)
+        (um2)       cells (um)   pins
+======  ==========  ===========  =========  ==========
+T       11,013      30.24        141        68.04
+A       40,708      98.28        176        113.40
+B       15,410      37.80        194        75.60
+======  ==========  ===========  =========  ==========
+
+The column leaves 251.15 um between the macros, which is the core height
+of 1,164.24 um less 886.63 um of macros and seven rows (the two
+back-to-back gaps and one row a macro for snapping). Bands A and B take their shares of
+it in proportion to cells and buses, rounded down to rows. Band T at the top
+takes the rest, beside the tile's pins.
+
+7.4 Halos and blockages
+-----------------------
+
+Rows are cut for 10 um beside each macro on its open side and for one row
+above and below it. A soft placement blockage covers the last 40 um of
+bands A and B and the first 20 um of the spine beside them, where their
+buses leave the band (run T8). No cell is fenced, because the
+timing-driven placement keeps the read registers near the macro pins
+(Silvereye-SNN runs, record of runs T2 to T9).
+
+7.5 Tile pins
+-------------
+
+All 88 signal pins lie within 250 um of the tile's top-right corner and at
+least 5 um from it, two tracks apart. The pin corners of tiles 0, 1 and 3
+then meet at the junction of the cluster's channels (section 7.8). Table 13 gives
+the two edges.
+
+=====  ======  ============================================  ====  ====================
+Edge   Layer   Ports                                         Pins  Span (um)
+=====  ======  ============================================  ====  ====================
+top    Metal4  ``clk``, ``rst_n``, ``tev_*``, ``tsp_*``      60    x = 921.6 to 1,164.5
+right  Metal3  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,  28    y = 922.3 to 1,162.6
+               ``ring_out_*``, ``scan_en``, ``test_mode``,
+               ``scan_in``, ``scan_out``
+=====  ======  ============================================  ====  ====================
+
+The links to the top take the top edge (68% of the pins), which faces the
+top's logic across the strip above the bottom row. The ring and scan pins
+take the right edge, which faces the channel down to the cluster's bottom
+edge, where the ring and scan ports are.
+
+7.6 Tile power grid
+-------------------
+
+Table 14 gives the tile's grid. Signals route on Metal2 to Metal5, and
+Metal1 is left to the cells and rails.
+
+=========  ===========================================  ======  ===============
+Layer      Shapes                                       Width   Pitch a net
+                                                        (um)    (um)
+=========  ===========================================  ======  ===============
+Metal1     rails along the rows                         0.44    3.78
+Metal5     horizontal straps over each SRAM, across     2.00    20.00
+           its Metal4 supply pins
+TopMetal1  vertical straps over the whole tile, which   2.20    50.40
+           are the tile's supply pins
+=========  ===========================================  ======  ===============
+
+The Metal1 rails join TopMetal1 through via stacks at each crossing. The
+SRAM straps join the macro pins below and TopMetal1 above. A macro's VDD!
+pins are 39 to 47 um tall, and straps of each net at a 20 um pitch cross
+each of them at least once.
+
+7.7 Cluster outline
+-------------------
+
+The cluster is three tiles wide and two high, with the upper-right quarter
+cut away for the spike router. A channel is the largest whole number of
+routing tracks under 30 um, so that each tile keeps its pins on the top's
+tracks: 29.76 um (62 vertical tracks of 0.48 um) between the columns and
+29.82 um (71 horizontal tracks of 0.42 um) between the rows. Table 15
+gives the outline.
+
+====================  =====================================  ================
+Item                  Derivation                             Value (um)
+====================  =====================================  ================
+width                 3 x 1,170.24 + 2 x 29.76               3,570.24
+height                2 x 1,171.80 + 29.82, rounded up to    2,373.84
+                      rows
+notch, left edge      half the width, on the 0.48 um grid    x = 1,785.12
+notch, lower edge     one tile and one channel               y = 1,201.62
+notch                                                        1,785.12 x
+                                                             1,172.22
+====================  =====================================  ================
+
+The bounding box is 1.50 to 1. The outline is one polygon, and the core is
+the whole outline. Its corners, counterclockwise from the origin, are
+(0, 0), (3,570.24, 0), (3,570.24, 1,201.62), (1,785.12, 1,201.62),
+(1,785.12, 2,373.84) and (0, 2,373.84). Of its 6,382,625 um2 the tiles take
+5,485,149 um2 and the top 897,476 um2.
+
+7.8 Tile places
+---------------
+
+Table 16 places the tiles. Three pin corners meet at the junction, where
+the channel between tiles 0 and 1 (x = 1,170.24 to 1,200.00) crosses the
+strip above the bottom row (y = 1,171.80 to 1,201.62).
+
+========  ==========================  ===========  ============================
+Instance  Place, lower left (um)      Orientation  Pin corner
+========  ==========================  ===========  ============================
+u_tile0   (0, 0)                      R0           top right, at the junction
+u_tile1   (1,200.00, 0)               MY           top left, at the junction
+u_tile2   (2,400.00, 0)               MY           top left, on the strip
+                                                   about 1,200 um from the
+                                                   junction
+u_tile3   (0, 1,201.62)               MX           bottom right, at the
+                                                   junction
+========  ==========================  ===========  ============================
+
+Tile 2's link has one more register stage each way in the top
+(``snn_link_stage``), and its credits absorb the extra cycle.
+
+7.9 Top logic, channels and strip
+---------------------------------
+
+The top's cells stand in the region right of tile 3, x = 1,170.24 to
+1,785.12 and y = 1,201.62 to 2,373.84, with the broadcast and merge toward
+the notch corner, and in the channels. The channels keep rows for link
+buffers, one row and five sites (2.4 um) clear of each tile. The top's
+cells fill about 27% of the area left to it (244,748 um2 placed in run C4).
+
+About 130 nets pass the notch corner in the strip above the bottom row:
+all links to tile 2, the spike ports, the scan ports and the ring between
+tiles 1, 2 and 3. They meet some 140 horizontal tracks on Metal3 and
+Metal5. The strip is therefore kept free of cells and rows from 60 um left
+of the notch corner to the channel above tile 2, and so is the top 120 um
+of the channel between tiles 1 and 2, where the scan and ring wires turn.
+Where the strip has no rows, Metal1 serves as a third horizontal routing
+layer. A soft blockage keeps the placer out of the channel between tiles 0
+and 1, from 200 um below the lowest tile ring pin up to the strip, so that
+the ring node stands clear of the wires between those tiles.
+
+7.10 Cluster ports
+------------------
+
+The router sits in the notch. Table 17 gives the port groups in the order
+in which they are placed, each group in dictionary order of its names
+(``ev_data[0]`` first).
+
+=====  =================================  =====================  ===============  ==================  ====
+Group  Ports                              Edge                   Span (um)        Pitch (um), layers  Pins
+=====  =================================  =====================  ===============  ==================  ====
+event  ``clk``, ``rst_n``, ``ev_ready``,  notch, vertical,       y = 1,206.66 to  0.84, Metal3 and    76
+       ``ev_valid``, ``ev_data``          x = 1,785.12           1,269.66         Metal5 in turn
+spike  ``sp_ready``, ``sp_valid``,        notch, horizontal,     x = 1,789.92 to  0.96, Metal2 and    26
+       ``sp_data``                        y = 1,201.62           1,813.92         Metal4 in turn
+ring   ``ring_clk``, ``ring_rst_n``,      bottom, channel        x = 1,176.00 to  0.96, Metal2 and    20
+       ``ring_in_*``, ``ring_out_*``      between tiles 0 and 1  1,194.24         Metal4 in turn
+scan   ``scan_en``, ``test_mode``,        bottom, channel        x = 2,371.20 to  0.96, Metal2 and    30
+       ``scan_in``, ``scan_out``          between tiles 1 and 2  2,399.04         Metal4 in turn
+=====  =================================  =====================  ===============  ==================  ====
+
+7.11 Cluster power grid
+-----------------------
+
+Table 18 gives the cluster's grid. Signals route on Metal2 to TopMetal1,
+and on Metal1 only in the row-free part of the strip (section 7.9).
+
+=========  ===========================================  ======  ===============
+Layer      Shapes                                       Width   Pitch a net
+                                                        (um)    (um)
+=========  ===========================================  ======  ===============
+Metal1     rails along the top's rows                   0.44    3.78
+TopMetal1  vertical straps in the top's area:           2.20    50.40
+           channels, strip and logic region
+TopMetal2  horizontal straps across the whole           4.00    60.00, VSS at
+           outline, tiles included, out to its                  y = 15 + 60k,
+           edges. They are the cluster's supply pins.           VDD at
+                                                                y = 45 + 60k
+=========  ===========================================  ======  ===============
+
+Each tile's TopMetal1 straps join the TopMetal2 straps where they cross.
+The die grid feeds the cluster only at the ends of its TopMetal2 straps, on
+the left edge, the right edge and the notch's vertical edge (Silvereye-SNN
+integration notes, section 9).
+
+7.12 IR drop
+------------
+
+The static drop limit of 2.5% per rail is shared between the levels,
+because the drops add along the path from the die grid to a cell. The tile
+holds 1.5%, from its TopMetal1 pins to its cells and SRAMs, and the top
+holds 1.0%, from the ends of its TopMetal2 straps to the tile pins and its
+own cells. The tile takes the larger share because it draws most of the
+current and brings it down to Metal1 rails, while the top carries it on
+4 um straps of the kit's thickest layer (0.0145 ohm a square).
+
+8 Timing budgets
+================
+
+8.1 SRAM read paths
+-------------------
+
+The macros' clock-to-output at the slow corner leaves little of the cycle.
+Table 19 gives the range in the kit's slow Liberty over clock slew and
+load, and what remains for the wire to the read register and its setup of
+about 0.35 ns, after 0.25 ns of uncertainty and 5% derate on the access at
+0.11 ns of clock slew and 5 fF.
+
+========  ==================================  ==============  =========  ==========
+Memory    Macro                               Access (ns)     Left (ns)  Slack, run
+                                                                         T13 (ns)
+========  ==================================  ==============  =========  ==========
+SYN       RM_IHPSG13_1P_512x64_c2_bm_bist     6.42 to 6.73    1.11       +0.56
+RB0, RB1  RM_IHPSG13_2P_512x32_c2_bm_bist     6.56 to 6.86    0.96       +0.75,
+                                                                         +0.71
+NS        RM_IHPSG13_2P_256x32_c2_bm_bist     5.26 to 5.57    2.33       +1.43
+PT        RM_IHPSG13_1P_256x48_c2_bm_bist     5.26 to 5.57    2.32       +1.34
+========  ==================================  ==============  =========  ==========
+
+Each read output therefore goes straight into a register at the macro
+pins. SYN, NS and PT have only the register's load enable in front of it,
+and the ring-buffer banks have nothing. The slack column times the routed
+tile of run T13 with the flow's extraction at the slow corner. The SRAM
+clock pins sit on leaves of the register tree and arrive up to 0.11 ns
+ahead of the registers' mean, which adds to these paths and takes from
+hold at the macro inputs. At placement with ideal clocks the same paths
+met with +0.13 ns (SYN) to +1.26 ns (run T9).
+
+8.2 Accumulate loop
+-------------------
+
+The loop runs from a lane's result register through a four-way operand
+select, whose selects are registered a cycle ahead, a 32-bit adder with the
+sign-extended 22-bit weight and the saturation clamp, back to the result
+register. With 0.25 ns of uncertainty, about 0.38 ns of clock-to-output and
+0.36 ns of setup, 7.51 ns of the cycle is left for that logic. The loop
+cannot take another stage, because the address-to-write distance is fixed
+(section 3.2). In the routed tile of run T13 the worst loop path met with
++1.86 ns in lane 0 and +2.20 ns in lane 1 at the slow corner.
+
+8.3 Port budgets
+----------------
+
+The cluster's port budgets are locked with its limits. Each is the part of
+the cycle left to the router's side of the port, counted from the mean
+arrival of the clock at the cluster's registers, with zero as the minimum.
+Table 20 gives them with the part left inside the cluster after 0.25 ns of
+uncertainty.
+
+=================================  ========  ============  ============
+Ports                              Clock     Outside (ns)  Inside (ns)
+=================================  ========  ============  ============
+``ev_valid``, ``ev_data``, in      clk       3.4           4.85
+``ev_ready``, out                  clk       3.4           4.85
+``sp_valid``, ``sp_data``, out     clk       3.8           4.45
+``sp_ready``, in                   clk       3.8           4.45
+``ring_in_*``, in                  ring_clk  18.0          21.75
+``ring_out_*``, out                ring_clk  18.0          21.75
+=================================  ========  ============  ============
+
+All outputs come from registers and all data inputs go into registers.
+``sp_ready`` is not registered. It drives only the enable of the spike
+output register, and its 4.45 ns inside is the smallest of the set. That
+path met with +3.04 ns at placement in run C4, as the cluster's worst. The
+scan ports are timed like the functional ports of their clock in
+``func``, and the tester takes 10 ns each way of the 40 ns cycle in
+``shift``.
+
+The tile's budgets follow from the channel between the top and the
+tile. A link runs from a register in the top over at most 1.5 mm of
+channel wire to a register at the tile's pins, or back, in 8.25 ns. The
+tile gives the outside 3.0 ns each way and keeps 5.25 ns. The flow's wire
+model for the kit (2.07 ohm and 0.173 fF a micron) with a buf_8 repeater
+each 500 um gives about 0.22 ns a segment at the slow corner, 0.7 ns for
+1.5 mm, and about 1.3 ns with the launching register's clock-to-output and
+5% derate. The rest of the 3.0 ns covers detours round the notch corner,
+slew and the skew between the two levels' trees. Inside, the tile
+registers all link inputs at its pins except ``tsp_credit``, which feeds
+the spike credit counter, and drives all link outputs from registers. In
+run T13 these paths met with +3.15 ns (``tsp_credit``) and +4.32 ns (the
+outputs) at slow.
+
+The ring bytes pass from tile to tile with no register between. A tile
+gives the outside 22 ns each way and keeps 18 ns, so that the neighbour's
+18 ns and 4 ns of wire fit the outside part. In ``shift`` a tile's scan
+pins get 14 ns each way, the cluster's 10 ns for the tester and 4 ns for
+the wire from the cluster's scan pins to the tile. Table 21 gives the
+tile's budgets.
+
+=====================================  ========  ==========  ============
+Ports                                  Mode      Clock       Outside (ns)
+=====================================  ========  ==========  ============
+``tev_*``, ``tsp_*``                   both      clk         3.0
+``ring_in_*``, ``ring_out_*``          both      ring_clk    22.0
+``scan_in[1:0]``, ``scan_out[1:0]``    func      clk         3.0
+``scan_in[2]``, ``scan_out[2]``        func      ring_clk    22.0
+``scan_in``, ``scan_out``              shift     its chain   14.0
+=====================================  ========  ==========  ============
+
+8.4 Hold
+--------
+
+Hold is signed off and repaired at both corners in both modes (design
+review, case R7). The SRAM inputs need far more hold than a register next
+to them provides, as Table 22 gives from the kit's Liberty over slew.
+
+====================  ==================  ==================
+Macro inputs          Hold at slow (ns)   Hold at fast (ns)
+====================  ==================  ==================
+data and bit mask     0.45 to 1.25        0.08 to 0.49
+address               0.17 to 1.38        -0.01 to 0.64
+enables               -0.17 to 0.94       -0.14 to 0.49
+====================  ==================  ==================
+
+A register at the macro gives about 0.35 ns at slow, and the worst SRAM
+input missed hold by 0.62 ns at placement with ideal clocks (run T9).
+Padding sized at the fast corner has about twice its delay at slow and
+still falls about 0.2 ns short there, which is why the repair runs at both
+corners. The macros' setup times are small or negative, and the paths into
+them keep more than 3.5 ns of setup slack after padding (run T13), which
+leaves the cycle untouched.
+
+The repair keeps 0.15 ns in hand. In run T10, repaired with 0.10 ns, the
+worst SRAM input lost 0.08 ns between the global-route estimate and the
+extracted wires and 0.02 ns more at the sign-off corner's minimum RC, and
+it missed by 2 ps. In run T13 the sign-off check reads +0.049 ns as the
+worst hold over both modes and corners. On the flow's own extraction of
+that run the SRAM inputs keep at least +0.18 ns at the slow corner and
++0.07 ns at the fast corner.
+
+8.5 Crossings and resets
+------------------------
+
+The only paths between ``clk`` and ``ring_clk`` are the ring node's
+crossing. They have no hold check and carry the bounds of Table 23, with
+clock latency left out.
+
+===========================  ==============================  ===========
+From                         To                              Bound (ns)
+===========================  ==============================  ===========
+``ring_clk`` registers       ``clk`` registers               8.5
+``clk`` registers            ``ring_clk`` registers          8.5
+``rst_n``, ``ring_rst_n``    all reset pins and              8.5 in func,
+                             synchronizers                   20 in shift
+===========================  ==============================  ===========
+
+The request and its held address and data leave the ring side on one
+``ring_clk`` edge. The core copies them two ``clk`` edges after the request
+reaches the first synchronizer stage, at least 17 ns later, and the bound
+keeps the held bits stable with more than 8 ns in hand. The result goes the
+other way in the same manner, and the ring side takes it two ``ring_clk``
+edges after the acknowledge arrives. The reset pins have only a delay bound,
+because assertion is asynchronous. Release is timed by the recovery and
+removal checks from each synchronizer's output.
+
+9 Names fixed for sign-off
+==========================
+
+Sign-off finds the design, its modes, its crossings and its figure by the
+names in Table 24. The locked limits and the sign-off configurations use
+them, and they must not change.
+
+=========================  ====================================================
+Item                       Names
+=========================  ====================================================
+levels                     ``snn_tile``, ``snn_cluster``
+configurations             ``signoff/snn_tile.toml``,
+                           ``signoff/snn_cluster.toml``, each including its
+                           locked ``signoff/<level>.limits.toml``
+design descriptions        ``designs/snn_tile.json``,
+                           ``designs/snn_cluster.json``
+clocks                     ``clk``, ``ring_clk``
+modes                      ``func`` (first), ``shift``, with constraints
+                           ``constraints/<level>.func.sdc`` and
+                           ``constraints/<level>.shift.sdc``
+resets                     ``rst_n``, ``ring_rst_n``, asynchronous, active low
+cluster ports              ``ev_``, ``sp_``, ``ring_in_``, ``ring_out_``,
+                           ``scan_en``, ``test_mode``, ``scan_in[13:0]``,
+                           ``scan_out[13:0]``
+tile ports                 ``tev_``, ``tsp_``, ``ring_in_``, ``ring_out_``,
+                           ``scan_in[2:0]``, ``scan_out[2:0]`` and the
+                           cluster's clock, reset and test names
+instances                  ``u_tile0`` to ``u_tile3``, and in each tile
+                           ``u_syn``, ``u_rb0``, ``u_rb1``, ``u_ns``,
+                           ``u_pt``, each holding ``u_macro``
+macros                     RM_IHPSG13_1P_512x64_c2_bm_bist,
+                           RM_IHPSG13_2P_512x32_c2_bm_bist,
+                           RM_IHPSG13_2P_256x32_c2_bm_bist,
+                           RM_IHPSG13_1P_256x48_c2_bm_bist
+crossings                  ``u_core_reset``, ``u_ring_reset`` (their
+                           ``stage2``), ``u_ring.request``,
+                           ``u_ring.acknowledge``, ``u_ring.hold_write``,
+                           ``u_ring.hold_addr``, ``u_ring.hold_wdata``
+                           (tile), ``u_ring.core_error``,
+                           ``u_ring.core_rdata``
+testbench                  top ``snn_tb``, the tile as ``dut.u_tile0``, runs
+                           chosen by ``+test=``, the sustained workload as
+                           ``+test=workload``
+figure                     ``FIGURE syn_per_cycle_per_tile X`` from the
+                           workload run, judged as
+                           ``bench_syn_per_cycle_per_tile`` of at least 1.2
+layouts                    ``6_final.def`` and ``6_final.gds`` under
+                           ``build/pnr/<level>/results/ihp-sg13g2/<level>/base``,
+                           with the tile's views ``snn_tile.lef`` and
+                           ``snn_tile_{slow,fast,typ}.lib`` beside them
+=========================  ====================================================
