@@ -70,3 +70,15 @@ cluster-flat-timing-broken: cluster-final
 	  else \
 	    echo "cluster-flat-timing-broken: the run should have stopped on tile 2"; exit 1; \
 	  fi
+
+# ============================================================================
+# Picture of the routed cluster
+# ============================================================================
+.PHONY: cluster-image
+
+cluster-image: cluster-final
+	@mkdir -p doc/images $(PNR_BUILD)/images
+	@IMAGE_LEFS="$(CLUSTER_LEFS)" IMAGE_DEF=$(CLUSTER_RESULTS)/6_final.def \
+	  IMAGE_FILE=$(PNR_BUILD)/images/snn_cluster.png $(IMAGE) > $(PNR_BUILD)/images/snn_cluster_routed.log 2>&1
+	@$(SHRINK) $(PNR_BUILD)/images/snn_cluster.png PNG8:doc/images/snn_cluster.png
+

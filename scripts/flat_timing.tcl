@@ -150,13 +150,16 @@ foreach corner $corners {
 }
 close $report
 
-# Worst boundary paths of each corner beside the summary
+# Worst boundary paths of each corner, and the clocks over both levels,
+# beside the summary
+set stem [file rootname $report_file]
 foreach corner $corners {
   foreach delay {max min} {
     report_checks -path_delay $delay -scenes $corner -through $boundary \
-      -format full_clock_expanded -fields {slew capacitance} \
-      > [file rootname $report_file]_${corner}_$delay.rpt
+      -format full_clock_expanded -fields {slew capacitance} > ${stem}_${corner}_$delay.rpt
   }
+  report_clock_latency -scenes $corner > ${stem}_${corner}_clocks.rpt
+  report_clock_skew -scenes $corner >> ${stem}_${corner}_clocks.rpt
 }
 
 if {$failed > 0} {
