@@ -68,6 +68,71 @@ input_ns  = [0.0, 10.0]         # the tester's share of the 40 ns shift cycle
 output_ns = [0.0, 10.0]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The die grid feeds the cluster only at the ends of its TopMetal2 straps,
+# 2 um inside the outline, on the left edge and on the right or notch edge
+[power]
+sources.VDD = [
+  ["TopMetal2",    2.00,   45.00], ["TopMetal2",    2.00,  105.00], ["TopMetal2",    2.00,  165.00],
+  ["TopMetal2",    2.00,  225.00], ["TopMetal2",    2.00,  285.00], ["TopMetal2",    2.00,  345.00],
+  ["TopMetal2",    2.00,  405.00], ["TopMetal2",    2.00,  465.00], ["TopMetal2",    2.00,  525.00],
+  ["TopMetal2",    2.00,  585.00], ["TopMetal2",    2.00,  645.00], ["TopMetal2",    2.00,  705.00],
+  ["TopMetal2",    2.00,  765.00], ["TopMetal2",    2.00,  825.00], ["TopMetal2",    2.00,  885.00],
+  ["TopMetal2",    2.00,  945.00], ["TopMetal2",    2.00, 1005.00], ["TopMetal2",    2.00, 1065.00],
+  ["TopMetal2",    2.00, 1125.00], ["TopMetal2",    2.00, 1185.00], ["TopMetal2",    2.00, 1245.00],
+  ["TopMetal2",    2.00, 1305.00], ["TopMetal2",    2.00, 1365.00], ["TopMetal2",    2.00, 1425.00],
+  ["TopMetal2",    2.00, 1485.00], ["TopMetal2",    2.00, 1545.00], ["TopMetal2",    2.00, 1605.00],
+  ["TopMetal2",    2.00, 1665.00], ["TopMetal2",    2.00, 1725.00], ["TopMetal2",    2.00, 1785.00],
+  ["TopMetal2",    2.00, 1845.00], ["TopMetal2",    2.00, 1905.00], ["TopMetal2",    2.00, 1965.00],
+  ["TopMetal2",    2.00, 2025.00], ["TopMetal2",    2.00, 2085.00], ["TopMetal2",    2.00, 2145.00],
+  ["TopMetal2",    2.00, 2205.00], ["TopMetal2",    2.00, 2265.00], ["TopMetal2",    2.00, 2325.00],
+  ["TopMetal2", 1781.12, 1245.00], ["TopMetal2", 1781.12, 1305.00], ["TopMetal2", 1781.12, 1365.00],
+  ["TopMetal2", 1781.12, 1425.00], ["TopMetal2", 1781.12, 1485.00], ["TopMetal2", 1781.12, 1545.00],
+  ["TopMetal2", 1781.12, 1605.00], ["TopMetal2", 1781.12, 1665.00], ["TopMetal2", 1781.12, 1725.00],
+  ["TopMetal2", 1781.12, 1785.00], ["TopMetal2", 1781.12, 1845.00], ["TopMetal2", 1781.12, 1905.00],
+  ["TopMetal2", 1781.12, 1965.00], ["TopMetal2", 1781.12, 2025.00], ["TopMetal2", 1781.12, 2085.00],
+  ["TopMetal2", 1781.12, 2145.00], ["TopMetal2", 1781.12, 2205.00], ["TopMetal2", 1781.12, 2265.00],
+  ["TopMetal2", 1781.12, 2325.00], ["TopMetal2", 3568.24,   45.00], ["TopMetal2", 3568.24,  105.00],
+  ["TopMetal2", 3568.24,  165.00], ["TopMetal2", 3568.24,  225.00], ["TopMetal2", 3568.24,  285.00],
+  ["TopMetal2", 3568.24,  345.00], ["TopMetal2", 3568.24,  405.00], ["TopMetal2", 3568.24,  465.00],
+  ["TopMetal2", 3568.24,  525.00], ["TopMetal2", 3568.24,  585.00], ["TopMetal2", 3568.24,  645.00],
+  ["TopMetal2", 3568.24,  705.00], ["TopMetal2", 3568.24,  765.00], ["TopMetal2", 3568.24,  825.00],
+  ["TopMetal2", 3568.24,  885.00], ["TopMetal2", 3568.24,  945.00], ["TopMetal2", 3568.24, 1005.00],
+  ["TopMetal2", 3568.24, 1065.00], ["TopMetal2", 3568.24, 1125.00], ["TopMetal2", 3568.24, 1185.00]
+]
+sources.VSS = [
+  ["TopMetal2",    2.00,   15.00], ["TopMetal2",    2.00,   75.00], ["TopMetal2",    2.00,  135.00],
+  ["TopMetal2",    2.00,  195.00], ["TopMetal2",    2.00,  255.00], ["TopMetal2",    2.00,  315.00],
+  ["TopMetal2",    2.00,  375.00], ["TopMetal2",    2.00,  435.00], ["TopMetal2",    2.00,  495.00],
+  ["TopMetal2",    2.00,  555.00], ["TopMetal2",    2.00,  615.00], ["TopMetal2",    2.00,  675.00],
+  ["TopMetal2",    2.00,  735.00], ["TopMetal2",    2.00,  795.00], ["TopMetal2",    2.00,  855.00],
+  ["TopMetal2",    2.00,  915.00], ["TopMetal2",    2.00,  975.00], ["TopMetal2",    2.00, 1035.00],
+  ["TopMetal2",    2.00, 1095.00], ["TopMetal2",    2.00, 1155.00], ["TopMetal2",    2.00, 1194.00],
+  ["TopMetal2",    2.00, 1215.00], ["TopMetal2",    2.00, 1275.00], ["TopMetal2",    2.00, 1335.00],
+  ["TopMetal2",    2.00, 1395.00], ["TopMetal2",    2.00, 1455.00], ["TopMetal2",    2.00, 1515.00],
+  ["TopMetal2",    2.00, 1575.00], ["TopMetal2",    2.00, 1635.00], ["TopMetal2",    2.00, 1695.00],
+  ["TopMetal2",    2.00, 1755.00], ["TopMetal2",    2.00, 1815.00], ["TopMetal2",    2.00, 1875.00],
+  ["TopMetal2",    2.00, 1935.00], ["TopMetal2",    2.00, 1995.00], ["TopMetal2",    2.00, 2055.00],
+  ["TopMetal2",    2.00, 2115.00], ["TopMetal2",    2.00, 2175.00], ["TopMetal2",    2.00, 2235.00],
+  ["TopMetal2",    2.00, 2295.00], ["TopMetal2",    2.00, 2355.00], ["TopMetal2", 1781.12, 1215.00],
+  ["TopMetal2", 1781.12, 1275.00], ["TopMetal2", 1781.12, 1335.00], ["TopMetal2", 1781.12, 1395.00],
+  ["TopMetal2", 1781.12, 1455.00], ["TopMetal2", 1781.12, 1515.00], ["TopMetal2", 1781.12, 1575.00],
+  ["TopMetal2", 1781.12, 1635.00], ["TopMetal2", 1781.12, 1695.00], ["TopMetal2", 1781.12, 1755.00],
+  ["TopMetal2", 1781.12, 1815.00], ["TopMetal2", 1781.12, 1875.00], ["TopMetal2", 1781.12, 1935.00],
+  ["TopMetal2", 1781.12, 1995.00], ["TopMetal2", 1781.12, 2055.00], ["TopMetal2", 1781.12, 2115.00],
+  ["TopMetal2", 1781.12, 2175.00], ["TopMetal2", 1781.12, 2235.00], ["TopMetal2", 1781.12, 2295.00],
+  ["TopMetal2", 1781.12, 2355.00], ["TopMetal2", 3568.24,   15.00], ["TopMetal2", 3568.24,   75.00],
+  ["TopMetal2", 3568.24,  135.00], ["TopMetal2", 3568.24,  195.00], ["TopMetal2", 3568.24,  255.00],
+  ["TopMetal2", 3568.24,  315.00], ["TopMetal2", 3568.24,  375.00], ["TopMetal2", 3568.24,  435.00],
+  ["TopMetal2", 3568.24,  495.00], ["TopMetal2", 3568.24,  555.00], ["TopMetal2", 3568.24,  615.00],
+  ["TopMetal2", 3568.24,  675.00], ["TopMetal2", 3568.24,  735.00], ["TopMetal2", 3568.24,  795.00],
+  ["TopMetal2", 3568.24,  855.00], ["TopMetal2", 3568.24,  915.00], ["TopMetal2", 3568.24,  975.00],
+  ["TopMetal2", 3568.24, 1035.00], ["TopMetal2", 3568.24, 1095.00], ["TopMetal2", 3568.24, 1155.00],
+  ["TopMetal2", 3568.24, 1194.00]
+]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
