@@ -31,7 +31,7 @@ ring_in_data[7:0]          in   ring_clk    ring byte
 ring_out_valid             out  ring_clk    ring byte valid
 ring_out_data[7:0]         out  ring_clk    ring byte
 scan_en                    in   static      scan shift enable
-test_mode                  in   static      reset bypass, clock gates open
+test_mode                  in   static      reset synchronizer bypass
 scan_in[13:0]              in   shift       chain inputs
 scan_out[13:0]             out  shift       chain outputs
 =========================  ===  ==========  ==============================
@@ -71,7 +71,9 @@ The ring carries packets of twelve bytes. A byte is counted when its valid
 is high, so gaps may fall anywhere. A packet is, in order: the header, the
 address (bits 23:16, 15:8, 7:0) and the data (bits 63:56 down to 7:0). Each
 node delays every byte by one ``ring_clk`` cycle. The nodes are numbered by
-position from ``ring_in``: the top is 0 and tile ``k`` is ``k + 1``.
+position from ``ring_in``: the top is 0 and tile ``k`` is ``k + 1``. The
+four-bit hop count reaches 16 nodes, so one ring serves at most three
+clusters in a chain.
 
 A request header has bit 7 low, the command in bits [6:4] and a hop count in
 bits [3:0]. A node forwards a request with a nonzero hop count after

@@ -147,7 +147,7 @@ different banks, and in two cycles, lower first, when they share one.
 --------------------
 
 Each bank has an accumulate lane and its own 512x32 ring-buffer macro (RB0
-for even targets, RB1 for odd). Table 2 counts clock edges from the edge at
+for even targets, RB1 for odd). Table 3 counts clock edges from the edge at
 which a word's SYN read address is captured. The decode's issue register is
 the one transport register that the plan allows after edge 1.
 
@@ -368,7 +368,8 @@ flags mark them as empty, and the banks need no clearing. The update writes
 a neuron's word 2n+1 (I) one cycle before word 2n (V). A core reset that
 falls between the two therefore leaves that neuron with its new I and its
 old V. The first event after the reset rewrites all stamps (section 3.3)
-but not V or I.
+but not V or I. A core reset in mid-traffic therefore calls for NS to be
+loaded again before traffic restarts.
 
 Table 7 gives what each cluster port does while the logic behind it is in
 reset. No port accepts a transfer then.
