@@ -16,7 +16,9 @@ times the placed design at the slow corner (slow_1p08V_125C) in functional
 mode with placement estimates of the wires and ideal clocks, and routes it
 globally as a trial whose result is not kept. Figures of routed runs come
 from the sign-off slack check on the extracted wires, worst over both
-modes and both corners, and from the real global route.
+modes and both corners, and from the real global route. Runs judged at
+the real global route (stage grt) give the flow's own figures there,
+worst over both corners. Run C13 stopped at the supply grid (stage grid).
 
 Table 1 gives the runs in the order they were made. WNS and TNS are setup
 figures. Hold is not repaired before the clock tree, so its figure at
@@ -50,6 +52,21 @@ C1     snn_cluster  first floorplan, tile of T1           placed    +2.093    0.
 C2     snn_cluster  cluster's own route capacity          placed    --        --        --        276        --   --
 C3     snn_cluster  strip at the notch corner kept free   placed    +1.987    0.000     +0.465    49         --   241,749
 C4     snn_cluster  96 neurons, tile of T9                placed    +3.037    0.000     +0.454    125        --   244,748
+C5     snn_cluster  strip free up to tile 2's channel     placed    +2.921    0.000     +0.446    34         --   244,911
+C6     snn_cluster  rows cut in the free strip            placed    +2.906    0.000     --        33         --   --
+C7     snn_cluster  Metal3 and Metal5 not derated         placed    +2.904    0.000     +0.464    14         --   --
+C8     snn_cluster  regions for the top's logic           placed    +1.912    0.000     +0.490    25,406     --   --
+C9     snn_cluster  top of channel 1-2 kept free          placed    +2.999    0.000     +0.451    0          --   245,530
+C10    snn_cluster  spike ports 35 um further out         placed    +2.980    0.000     --        0          --   --
+C11    snn_cluster  clock tree, 682 diodes, tile of T11   grt       +2.566    0.000     +0.100    38         --   --
+C12    snn_cluster  diodes at tile inputs only            grt       +2.745    0.000     +0.102    31         --   --
+C13    snn_cluster  top of channel 0-1 free, rows cut     grid      --        --        --        --         --   --
+C14    snn_cluster  top of channel 0-1 free, rows kept    grt       +2.916    0.000     +0.100    1          --   --
+C15    snn_cluster  channel 0-1 free from below its pins  grt       +1.782    0.000     +0.101    2          102  --
+C16    snn_cluster  Metal1 in the free strip              grt       +1.862    0.000     +0.101    12         --   --
+C17    snn_cluster  Metal2 derated to 0.15                grt       +1.856    0.000     +0.100    2          --   --
+C18    snn_cluster  soft blockage in channel 0-1          grt       +2.034    0.000     +0.100    0          --   --
+C19    snn_cluster  tile of T13, top chains stitched      GDS       +2.035    0.000     +0.099    0          102  253,218
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
@@ -67,6 +84,8 @@ Record                                Runs        Decision
 ``tile_left_edge.rst``                T1, T2      macro column flush with the tile's left edge
 ``tile_bands.rst``                    T2 to T9    band heights, band mouths, no fences
 ``cluster_notch_corner.rst``          C1 to C4    route capacity and free strip at the notch
+``cluster_corner_free.rst``           C5 to C10   strip and channel top free, full capacity
 ``check_floorplan_flipped.rst``       T9          the floorplan check seen to fail
 ``tile_route.rst``                    T10 to T13  tile clock tree, hold margin, route capacity
+``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
 ====================================  ==========  ==============================================
