@@ -1,5 +1,5 @@
 # ============================================================================
-# tapcell.tcl : row cuts around the tiles
+# tapcell.tcl : row cuts and free stretches around the tiles
 # ============================================================================
 
 # Channels keep rows for link buffers, one row and five sites clear of
