@@ -133,6 +133,14 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core and would take hours over four tiles,
+# whose own runs check them; the main rules run on the whole cluster
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
