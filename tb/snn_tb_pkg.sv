@@ -1063,6 +1063,12 @@ package snn_tb_pkg;
         note($sformatf("top SPIKES reads %0d, %0d spikes taken", counter_value[0][CNT_TOP_SPIKES], spikes_received));
         mismatches++;
       end
+      // HOLDS depends on timing, but counts cycles since the core reset
+      if (counter_value[0][CNT_TOP_HOLDS] > 32'(cycle - core_release_cycle)) begin
+        note($sformatf("top HOLDS reads %0d, only %0d cycles since rst_n rose", counter_value[0][CNT_TOP_HOLDS],
+                       cycle - core_release_cycle));
+        mismatches++;
+      end
       if (mismatches > 0)
         fail($sformatf("%0d counters differ from the model", mismatches));
       note($sformatf("counters agree: %0d events, %0d synapses, %0d spikes, %0d holds",
@@ -1152,35 +1158,78 @@ package snn_tb_pkg;
     // Stimulus helpers
     // ========================================================================
 
+    // Every draw stands in a statement of its own, because the order in which
+    // arguments are evaluated is left to the simulator
     function logic [31:0] random_synapse(int weight_limit);
-      return synapse(random.range(0, N_NEURONS - 1), random.range(1, 7), random.range(-weight_limit, weight_limit));
+      int target;
+      int delay;
+      int weight;
+
+      target = random.range(0, N_NEURONS - 1);
+      delay  = random.range(1, 7);
+      weight = random.range(-weight_limit, weight_limit);
+      return synapse(target, delay, weight);
     endfunction
 
     function logic [63:0] random_word(int weight_limit);
-      return synapse_word(random_synapse(weight_limit), random_synapse(weight_limit));
+      logic [31:0] lower;
+
+      lower = random_synapse(weight_limit);
+      return synapse_word(lower, random_synapse(weight_limit));
     endfunction
 
     // Random synapse rows in SYN words 0 to words-1 of every tile
+    // Each tile's rows start at its own base, so that every address bit is
+    // used and tile 0's rows run across the end of the store
+    localparam int SYN_BASE[N_TILES] = '{480, 136, 296, 72};
+
     task load_random_rows(int words, int weight_limit);
       for (int k = 0; k < N_TILES; k++) begin
         for (int w = 0; w < words; w++)
-          queue_write(k, REGION_SYN, w, random_word(weight_limit));
-        syn_next[k] = words;
+          queue_write(k, REGION_SYN, (SYN_BASE[k] + w) % SYN_WORDS, random_word(weight_limit));
+        syn_next[k] = (SYN_BASE[k] + words) % SYN_WORDS;
       end
     endtask
 
-    function logic [13:0] random_row(int words, int min_length, int max_length);
+    // A row at an offset from the tile's base
+    function logic [13:0] row_at(int tile, int length, int offset);
+      return row(length, (SYN_BASE[tile] + offset) % SYN_WORDS);
+    endfunction
+
+    function logic [13:0] random_row(int tile, int words, int min_length, int max_length);
       int length;
 
       length = random.range(min_length, max_length);
-      return row(length, random.range(0, words - length));
+      return row_at(tile, length, random.range(0, words - length));
     endfunction
 
     task load_all_neurons(int v_limit, int i_limit);
-      for (int k = 0; k < N_TILES; k++)
-        for (int n = 0; n < N_NEURONS; n++)
-          queue_neuron(k, n, 16'd0, random.range(-v_limit, v_limit), random.range(-i_limit, i_limit));
+      int v;
+
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int n = 0; n < N_NEURONS; n++) begin
+          v = random.range(-v_limit, v_limit);
+          queue_neuron(k, n, 16'd0, v, random.range(-i_limit, i_limit));
+        end
+      end
     endtask
+
+    // Rows of random length and place in every tile, drawn tile by tile
+    task random_event(longint step, int words, int min_length, int max_length);
+      logic [13:0] rows[N_TILES];
+
+      for (int k = 0; k < N_TILES; k++)
+        rows[k] = random_row(k, words, min_length, max_length);
+      send_event(step, rows[0], rows[1], rows[2], rows[3]);
+    endtask
+
+    // A word of two synapses with random weights, lower one drawn first
+    function logic [63:0] weighted_pair(int target0, int delay0, int target1, int delay1, int limit);
+      int weight;
+
+      weight = random.range(-limit, limit);
+      return pair(target0, delay0, weight, target1, delay1, random.range(-limit, limit));
+    endfunction
 
     function logic [63:0] pair(int target0, int delay0, int weight0,
                                int target1, int delay1, int weight1);

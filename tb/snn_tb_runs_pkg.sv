@@ -42,6 +42,54 @@ package snn_tb_runs_pkg;
     endfunction
 
     // ========================================================================
+    // Stimulus of single runs
+    // ========================================================================
+
+    // Short rows in tiles 0, 1 and 3, a long row of bank conflicts in tile 2
+    task jump_event(longint step, int long_rows[$]);
+      logic [13:0] rows[N_TILES];
+
+      rows[0] = random_row(0, 64, 1, 4);
+      rows[1] = random_row(1, 64, 1, 4);
+      rows[2] = row(31, long_rows[random.range(0, long_rows.size() - 1)]);
+      rows[3] = random_row(3, 64, 1, 4);
+      send_event(step, rows[0], rows[1], rows[2], rows[3]);
+    endtask
+
+    // One of four six-word rows in every tile
+    task pick_event(longint step, int rows[N_TILES][4]);
+      logic [13:0] picked[N_TILES];
+
+      for (int k = 0; k < N_TILES; k++)
+        picked[k] = row(6, rows[k][random.range(0, 3)]);
+      send_event(step, picked[0], picked[1], picked[2], picked[3]);
+    endtask
+
+    function void queue_random_neuron(int tile, int neuron);
+      int stamp;
+      int v;
+
+      stamp = random.range(0, 65535);
+      v     = random.range(-5000, 5000);
+      queue_neuron(tile, neuron, 16'(stamp), v, random.range(-5000, 5000));
+    endfunction
+
+    // Synapses on the first RESET_NEURONS neurons only, so that a reload
+    // after a core reset stays short
+    function logic [63:0] reset_word();
+      logic [31:0] lower;
+      int          target;
+      int          delay;
+
+      target = random.range(0, RESET_NEURONS - 1);
+      delay  = random.range(1, 7);
+      lower  = synapse(target, delay, random.range(-2000, 2500));
+      target = random.range(0, RESET_NEURONS - 1);
+      delay  = random.range(1, 7);
+      return synapse_word(lower, synapse(target, delay, random.range(-2000, 2500)));
+    endfunction
+
+    // ========================================================================
     // Run: workload
     // ========================================================================
 
@@ -68,8 +116,7 @@ package snn_tb_runs_pkg;
       for (int e = 0; e < WORKLOAD_EVENTS; e++) begin
         if (e > 0 && e % 16 == 0)
           step++;
-        send_event(step, random_row(WORKLOAD_WORDS, 1, 31), random_row(WORKLOAD_WORDS, 1, 31),
-                   random_row(WORKLOAD_WORDS, 1, 31), random_row(WORKLOAD_WORDS, 1, 31));
+        random_event(step, WORKLOAD_WORDS, 1, 31);
       end
       wait_sent();
 
@@ -123,6 +170,12 @@ package snn_tb_runs_pkg;
       logic [63:0] words[$];
       logic [13:0] rows[N_TILES][8];
       int          row_count[N_TILES];
+      logic [13:0] boundary[N_TILES];
+      logic [31:0] lower;
+      logic [31:0] upper;
+      int          target;
+      int          delay;
+      int          length;
       int          tile_neurons[$];
       int          touched[$];
       longint      step;
@@ -134,22 +187,22 @@ package snn_tb_runs_pkg;
         for (int e = 0; e < 64; e++)
           queue_pt_entry(k, e, INTEGRATOR);
       end
-      syn_next  = '{default: 0};
+      syn_next  = '{320, 96, 192, 64};
       row_count = '{default: 0};
 
       // Same entry at lane distances 1 to 6, filler entries in the same bank
       for (int distance = 1; distance <= 6; distance++) begin
         words.delete();
-        words.push_back(pair(2 * distance, 2, random.range(-900, 900), 41, 3, random.range(-900, 900)));
+        words.push_back(weighted_pair(2 * distance, 2, 41, 3, 900));
         for (int j = 1; j < distance; j++)
-          words.push_back(pair(60 + 2 * j, 2, random.range(-900, 900), 61, 5, random.range(-900, 900)));
-        words.push_back(pair(2 * distance, 2, random.range(-900, 900), 43, 4, random.range(-900, 900)));
+          words.push_back(weighted_pair(60 + 2 * j, 2, 61, 5, 900));
+        words.push_back(weighted_pair(2 * distance, 2, 43, 4, 900));
         rows[0][row_count[0]] = row(words.size(), place_row(0, words));
         row_count[0]++;
       end
       words.delete();
       for (int j = 0; j < 16; j++)
-        words.push_back(pair(20, 1, random.range(-900, 900), 21, 1, random.range(-900, 900)));
+        words.push_back(weighted_pair(20, 1, 21, 1, 900));
       rows[0][row_count[0]] = row(words.size(), place_row(0, words));
       row_count[0]++;
       tile_neurons = '{2, 4, 6, 8, 10, 12, 41, 43, 62, 64, 66, 68, 70, 61, 20, 21};
@@ -159,10 +212,10 @@ package snn_tb_runs_pkg;
       // The same with null fillers, which leave the lane free for update reads
       for (int distance = 1; distance <= 7; distance++) begin
         words.delete();
-        words.push_back(pair(2 * distance + 1, 3, random.range(-900, 900), 30, 3, random.range(-900, 900)));
+        words.push_back(weighted_pair(2 * distance + 1, 3, 30, 3, 900));
         for (int j = 1; j < distance; j++)
           words.push_back(synapse_word(null_synapse(random.range(-900, 900)), null_synapse(17)));
-        words.push_back(pair(2 * distance + 1, 3, random.range(-900, 900), 30, 6, random.range(-900, 900)));
+        words.push_back(weighted_pair(2 * distance + 1, 3, 30, 6, 900));
         rows[1][row_count[1]] = row(words.size(), place_row(1, words));
         row_count[1]++;
       end
@@ -173,16 +226,16 @@ package snn_tb_runs_pkg;
       // Bank conflicts: both synapses of a word to one bank, often one entry
       for (int distance = 1; distance <= 6; distance++) begin
         words.delete();
-        words.push_back(pair(2 * distance, 4, random.range(-900, 900), 2 * distance, 4, random.range(-900, 900)));
+        words.push_back(weighted_pair(2 * distance, 4, 2 * distance, 4, 900));
         for (int j = 1; j < distance; j++)
-          words.push_back(pair(90, 4, random.range(-900, 900), 92, 4, random.range(-900, 900)));
-        words.push_back(pair(2 * distance, 4, random.range(-900, 900), 94, 4, random.range(-900, 900)));
+          words.push_back(weighted_pair(90, 4, 92, 4, 900));
+        words.push_back(weighted_pair(2 * distance, 4, 94, 4, 900));
         rows[2][row_count[2]] = row(words.size(), place_row(2, words));
         row_count[2]++;
       end
       words.delete();
       for (int j = 0; j < 31; j++)
-        words.push_back(pair(51, 7, random.range(-900, 900), 51, 7, random.range(-900, 900)));
+        words.push_back(weighted_pair(51, 7, 51, 7, 900));
       rows[2][row_count[2]] = row(words.size(), place_row(2, words));
       row_count[2]++;
       tile_neurons = '{2, 4, 6, 8, 10, 12, 90, 92, 94, 51};
@@ -193,24 +246,49 @@ package snn_tb_runs_pkg;
       // of the store, and targets out of range where the size leaves room
       for (int r = 0; r < 6; r++) begin
         words.delete();
-        for (int j = 0; j < random.range(4, 12); j++) begin
-          words.push_back(synapse_word(
-            random.chance(20) ? null_synapse(5) : synapse(random.range(0, 5), random.range(1, 2), random.range(-900, 900)),
-            (N_NEURONS < 128 && random.chance(20)) ? synapse(random.range(N_NEURONS, 127), 1, 77)
-                                                   : synapse(random.range(0, 5), random.range(1, 2), random.range(-900, 900))));
+        length = random.range(4, 12);
+        for (int j = 0; j < length; j++) begin
+          if (random.chance(20)) begin
+            lower = null_synapse(5);
+          end else begin
+            target = random.range(0, 5);
+            delay  = random.range(1, 2);
+            lower  = synapse(target, delay, random.range(-900, 900));
+          end
+          if (N_NEURONS < 128 && random.chance(20)) begin
+            upper = synapse(random.range(N_NEURONS, 127), 1, 77);
+          end else begin
+            target = random.range(0, 5);
+            delay  = random.range(1, 2);
+            upper  = synapse(target, delay, random.range(-900, 900));
+          end
+          words.push_back(synapse_word(lower, upper));
         end
         rows[3][row_count[3]] = row(words.size(), place_row(3, words));
         row_count[3]++;
       end
       words.delete();
-      for (int j = 0; j < 8; j++)
-        words.push_back(pair(random.range(0, 5), 1, random.range(-900, 900), random.range(0, 5), 2, random.range(-900, 900)));
+      for (int j = 0; j < 8; j++) begin
+        target = random.range(0, 5);
+        words.push_back(weighted_pair(target, 1, random.range(0, 5), 2, 900));
+      end
       place_row_at(3, SYN_WORDS - 4, words);
       rows[3][row_count[3]] = row(words.size(), SYN_WORDS - 4);
       row_count[3]++;
       tile_neurons = '{0, 1, 2, 3, 4, 5};
       foreach (tile_neurons[i])
         touched.push_back(3 * NS_WORDS + tile_neurons[i]);
+
+      // Thirty-one words of bank conflicts on one neuron with delay 1, each
+      // followed by an event of the next step, whose update reads the very
+      // slot that the row is still filling
+      for (int k = 0; k < N_TILES; k++) begin
+        words.delete();
+        for (int j = 0; j < 31; j++)
+          words.push_back(weighted_pair(80 + k, 1, 80 + k, 1, 900));
+        boundary[k] = row(31, place_row(k, words));
+        touched.push_back(k * NS_WORDS + 80 + k);
+      end
 
       load_all_neurons(3000, 3000);
       configure();
@@ -226,6 +304,10 @@ package snn_tb_runs_pkg;
                      rows[2][pick % row_count[2]], rows[3][pick % row_count[3]]);
         end
         step += (round % 3 == 2) ? 3 : 1;
+      end
+      for (int e = 0; e < 6; e++) begin
+        send_event(step, boundary[0], boundary[1], boundary[2], boundary[3]);
+        step++;
       end
       flush();
       foreach (touched[i])
@@ -243,7 +325,7 @@ package snn_tb_runs_pkg;
       longint      step;
 
       power_up();
-      syn_next = '{default: 0};
+      syn_next = '{100, 200, 300, 400};
       load_all_neurons(3000, 3000);
 
       // Tiles 0 and 1 clamp one ring-buffer entry, positive and negative
@@ -302,10 +384,13 @@ package snn_tb_runs_pkg;
       logic [63:0] words[$];
       int          long_rows[$];
       longint      step;
+      logic [31:0] lower;
+      int          target;
+      int          delay;
 
       power_up();
       for (int k = 0; k < N_TILES; k++) begin
-        queue_registers(k, 3000, -1500);
+        queue_registers(k, 600, -1500);
         queue_pt(k, 0, 255, 1000.0, 300.0);
       end
       load_random_rows(64, 3000);
@@ -315,9 +400,14 @@ package snn_tb_runs_pkg;
       // neurons so that the long propagations after each jump stay few
       for (int r = 0; r < 4; r++) begin
         words.delete();
-        for (int j = 0; j < 31; j++)
-          words.push_back(pair(2 * random.range(0, 15), random.range(1, 7), random.range(-3000, 3000),
-                               2 * random.range(0, 15), random.range(1, 7), random.range(-3000, 3000)));
+        for (int j = 0; j < 31; j++) begin
+          target = random.range(0, 15);
+          delay  = random.range(1, 7);
+          lower  = synapse(2 * target, delay, random.range(-3000, 3000));
+          target = random.range(0, 15);
+          delay  = random.range(1, 7);
+          words.push_back(synapse_word(lower, synapse(2 * target, delay, random.range(-3000, 3000))));
+        end
         long_rows.push_back(place_row(2, words));
       end
       configure();
@@ -327,8 +417,7 @@ package snn_tb_runs_pkg;
       step = 60000;
       for (int j = 0; j < $size(JUMPS); j++) begin
         repeat (3)
-          send_event(step, random_row(64, 1, 4), random_row(64, 1, 4), row(31, long_rows[random.range(0, 3)]),
-                     random_row(64, 1, 4));
+          jump_event(step, long_rows);
         step += JUMPS[j];
       end
 
@@ -339,8 +428,7 @@ package snn_tb_runs_pkg;
       step += 20000;
       for (int j = 0; j < 4; j++) begin
         repeat (3)
-          send_event(step, random_row(64, 1, 4), random_row(64, 1, 4), row(31, long_rows[random.range(0, 3)]),
-                     random_row(64, 1, 4));
+          jump_event(step, long_rows);
         step += 1 + j;
       end
       flush();
@@ -369,7 +457,7 @@ package snn_tb_runs_pkg;
 
       power_up();
       t0 = 1000;
-      syn_next = '{default: 0};
+      syn_next = '{130, 260, 390, 20};
       load_all_neurons(3000, 3000);
       for (int k = 0; k < N_TILES; k++) begin
         tile_tau_m[k] = 300.0 + 100.0 * k;
@@ -460,23 +548,31 @@ package snn_tb_runs_pkg;
       logic [63:0] words[$];
       int          rows[N_TILES][4];
       logic [63:0] value;
+      logic [31:0] lower;
+      int          target;
+      int          delay;
       longint      step;
 
       power_up();
-      syn_next = '{default: 0};
+      syn_next = '{70, 170, 270, 370};
       load_all_neurons(3000, 3000);
       for (int k = 0; k < N_TILES; k++) begin
         queue_registers(k, 2500, -800);
         queue_pt(k, 0, 63, 40.0, 10.0);
         for (int n = 0; n < 24; n++)
-          queue_neuron(k, n, 16'(random.range(0, 65535)), random.range(-3000, 3000), random.range(-3000, 3000));
+          queue_random_neuron(k, n);
         for (int n = 88; n < 92; n++)
-          queue_neuron(k, n, 16'(random.range(0, 65535)), random.range(-3000, 3000), random.range(-3000, 3000));
+          queue_random_neuron(k, n);
         for (int r = 0; r < 4; r++) begin
           words.delete();
-          for (int j = 0; j < 6; j++)
-            words.push_back(pair(random.range(0, 23), random.range(1, 7), random.range(-2000, 3000),
-                                 random.range(0, 23), random.range(1, 7), random.range(-2000, 3000)));
+          for (int j = 0; j < 6; j++) begin
+            target = random.range(0, 23);
+            delay  = random.range(1, 7);
+            lower  = synapse(target, delay, random.range(-2000, 3000));
+            target = random.range(0, 23);
+            delay  = random.range(1, 7);
+            words.push_back(synapse_word(lower, synapse(target, delay, random.range(-2000, 3000))));
+          end
           rows[k][r] = place_row(k, words);
         end
       end
@@ -487,8 +583,7 @@ package snn_tb_runs_pkg;
       step = 40000;
       for (int s = 0; s < 6; s++) begin
         repeat (2)
-          send_event(step, row(6, rows[0][random.range(0, 3)]), row(6, rows[1][random.range(0, 3)]),
-                     row(6, rows[2][random.range(0, 3)]), row(6, rows[3][random.range(0, 3)]));
+          pick_event(step, rows);
         step += random.range(1, 3);
       end
       flush();
@@ -528,8 +623,7 @@ package snn_tb_runs_pkg;
       step = 1234;
       for (int s = 0; s < 5; s++) begin
         repeat (2)
-          send_event(step, row(6, rows[0][random.range(0, 3)]), row(6, rows[1][random.range(0, 3)]),
-                     row(6, rows[2][random.range(0, 3)]), row(6, rows[3][random.range(0, 3)]));
+          pick_event(step, rows);
         step += random.range(1, 4);
       end
       flush();
@@ -548,7 +642,8 @@ package snn_tb_runs_pkg;
 
     task run_merge();
       longint step;
-      int     length[N_TILES];
+      int          length[N_TILES];
+      logic [13:0] rows[N_TILES];
       longint hold_start;
       longint held_step;
 
@@ -571,8 +666,9 @@ package snn_tb_runs_pkg;
         length[1] = random.chance(50) ? random.range(1, 2) : 0;
         length[2] = random.chance(20) ? 1 : 0;
         length[3] = random.chance(10) ? random.range(1, 8) : 0;
-        send_event(step, row(length[0], random.range(0, 32 - length[0])), row(length[1], random.range(0, 31)),
-                   row(length[2], random.range(0, 31)), row(length[3], random.range(0, 32 - length[3])));
+        for (int k = 0; k < N_TILES; k++)
+          rows[k] = row_at(k, length[k], random.range(0, 32 - length[k]));
+        send_event(step, rows[0], rows[1], rows[2], rows[3]);
         if (random.chance(40))
           step += random.range(1, 9);
       end
@@ -582,8 +678,8 @@ package snn_tb_runs_pkg;
       wait_sent();
       ready_hold = 1'b1;
       step += 2;
-      send_event(step, row(2, 0), row(0, 0), row(0, 0), row(0, 0));
-      send_event(step + 1, row(0, 0), row(2, 4), row(0, 0), row(0, 0));
+      send_event(step, row_at(0, 2, 0), row(0, 0), row(0, 0), row(0, 0));
+      send_event(step + 1, row(0, 0), row_at(1, 2, 4), row(0, 0), row(0, 0));
       send_empty(step + 2);
       step += 2;
       repeat (400) @(negedge vif.clk);
@@ -598,7 +694,7 @@ package snn_tb_runs_pkg;
       while (scoreboard.outstanding > 0)
         @(negedge vif.clk);
       ready_hold = 1'b1;
-      send_event(step + 1, row(1, 0), row(0, 0), row(0, 0), row(0, 0));
+      send_event(step + 1, row_at(0, 1, 0), row(0, 0), row(0, 0), row(0, 0));
       send_empty(step + 9);
       step += 9;
       wait_sent();
@@ -624,7 +720,10 @@ package snn_tb_runs_pkg;
       step += 20000;
 
       for (int e = 0; e < 60; e++) begin
-        send_event(step, row(2, random.range(0, 30)), row(1, random.range(0, 31)), row(0, 0), row(1, random.range(0, 31)));
+        rows[0] = row_at(0, 2, random.range(0, 30));
+        rows[1] = row_at(1, 1, random.range(0, 31));
+        rows[3] = row_at(3, 1, random.range(0, 31));
+        send_event(step, rows[0], rows[1], row(0, 0), rows[3]);
         step += random.range(0, 3);
       end
       flush();
@@ -644,8 +743,7 @@ package snn_tb_runs_pkg;
       step  = first_step;
       count = 0;
       while (!traffic_stop) begin
-        send_event(step, random_row(words, 1, max_length), random_row(words, 1, max_length),
-                   random_row(words, 1, max_length), random_row(words, 1, max_length));
+        random_event(step, words, 1, max_length);
         count++;
         if (count % events_per_step == 0)
           step++;
@@ -698,7 +796,7 @@ package snn_tb_runs_pkg;
       for (int round = 0; round < 2; round++) begin
         // Memories in use, which traffic only reads
         for (int k = 0; k < N_TILES; k++) begin
-          word = random.range(0, 63);
+          word = (SYN_BASE[k] + random.range(0, 63)) % SYN_WORDS;
           read_list.push_back('{tile_node(k), ring_address(REGION_SYN, word), 64'(word)});
           word = random.range(0, 63);
           read_list.push_back('{tile_node(k), ring_address(REGION_PT, word), 64'(word)});
@@ -815,6 +913,8 @@ package snn_tb_runs_pkg;
     endtask
 
     task run_ring();
+      int           stamp;
+      int           v;
       logic [2:0]   status;
       logic [63:0]  data;
       bit           lost;
@@ -830,14 +930,16 @@ package snn_tb_runs_pkg;
       for (int n = 0; n <= N_TILES; n++)
         expect_fetch(n, RING_ST_EMPTY, "first access after ring reset");
       for (int n = 0; n <= N_TILES; n++) begin
-        ring_access(n, RING_CMD_NOP, 24'(random.next()), {random.next()}, status, data, lost);
+        value = {random.next()};
+        ring_access(n, RING_CMD_NOP, 24'(random.next()), value, status, data, lost);
         if (status != RING_ST_OK)
           fail($sformatf("NOP to node %0d answered %s", n, status_name(status)));
       end
 
       // Requests past the last node leave the ring as requests
       foreach (FAR_HOPS[j]) begin
-        packet = '{request_header(RING_CMD_READ, FAR_HOPS[j]), 24'(random.next()), {random.next()}};
+        value  = {random.next()};
+        packet = '{request_header(RING_CMD_READ, FAR_HOPS[j]), 24'(random.next()), value};
         ring_post(packet, id);
         ring_collect(id, answer, lost);
         if (answer.header !== request_header(RING_CMD_READ, FAR_HOPS[j] - N_TILES - 1) ||
@@ -875,8 +977,11 @@ package snn_tb_runs_pkg;
 
       // Writes at a quiet point take effect in the following updates
       for (int k = 0; k < N_TILES; k++) begin
-        for (int n = 0; n < 8; n++)
-          queue_neuron(k, n, 16'(queued_step - random.range(0, 20)), random.range(-5000, 5000), random.range(-5000, 5000));
+        for (int n = 0; n < 8; n++) begin
+          stamp = int'(queued_step) - random.range(0, 20);
+          v     = random.range(-5000, 5000);
+          queue_neuron(k, n, 16'(stamp), v, random.range(-5000, 5000));
+        end
         queue_registers(k, 1500 + 100 * k, -200 * k);
       end
       configure();
@@ -890,8 +995,7 @@ package snn_tb_runs_pkg;
           watch_neuron(k, n);
       check_neurons();
       for (int e = 0; e < 40; e++)
-        send_event(queued_step + (e % 4 == 0), random_row(64, 1, 8), random_row(64, 1, 8), random_row(64, 1, 8),
-                   random_row(64, 1, 8));
+        random_event(queued_step + (e % 4 == 0), 64, 1, 8);
       flush();
       for (int k = 0; k < N_TILES; k++)
         for (int n = 0; n < 8; n++)
@@ -906,7 +1010,7 @@ package snn_tb_runs_pkg;
     function void queue_reset_neurons();
       for (int k = 0; k < N_TILES; k++)
         for (int n = 0; n < RESET_NEURONS; n++)
-          queue_neuron(k, n, 16'd0, random.range(-2000, 2000), random.range(-2000, 2000));
+          queue_random_neuron(k, n);
     endfunction
 
     task queue_reset_traffic(longint first_step, int events);
@@ -916,7 +1020,7 @@ package snn_tb_runs_pkg;
       // that a neuron can hold when a reset strikes
       step = first_step;
       for (int e = 0; e < events; e++) begin
-        send_event(step, random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6));
+        random_event(step, 64, 1, 6);
         if (e % 5 == 4)
           step++;
       end
@@ -1021,10 +1125,7 @@ package snn_tb_runs_pkg;
         queue_registers(k, 2000, -500);
         queue_pt(k, 0, 63, 30.0, 8.0);
         for (int w = 0; w < 64; w++)
-          queue_write(k, REGION_SYN, w, synapse_word(synapse(random.range(0, RESET_NEURONS - 1), random.range(1, 7),
-                                                             random.range(-2000, 2500)),
-                                                     synapse(random.range(0, RESET_NEURONS - 1), random.range(1, 7),
-                                                             random.range(-2000, 2500))));
+          queue_write(k, REGION_SYN, (SYN_BASE[k] + w) % SYN_WORDS, reset_word());
         queue_write(k, REGION_SYN, 400, {random.next()});
         queue_write(k, REGION_SYN, 401, {random.next()});
         queue_neuron(k, 100, 16'd0, 1234, -4321);
@@ -1066,7 +1167,7 @@ package snn_tb_runs_pkg;
         for (int w = 0; w < 2 * RESET_NEURONS; w++)
           read_list.push_back('{tile_node(k), ring_address(REGION_NS, w), 64'd0});
         read_list.push_back('{tile_node(k), ring_address(REGION_SYN, 400), 64'd0});
-        read_list.push_back('{tile_node(k), ring_address(REGION_SYN, 17), 64'd0});
+        read_list.push_back('{tile_node(k), ring_address(REGION_SYN, SYN_BASE[k] + 17), 64'd0});
         read_list.push_back('{tile_node(k), ring_address(REGION_PT, 5), 64'd0});
         read_list.push_back('{tile_node(k), ring_address(REGION_NS, 200), 64'd0});
         read_list.push_back('{tile_node(k), ring_address(REGION_REGS, REG_THRESHOLD), 64'd0});
@@ -1079,7 +1180,7 @@ package snn_tb_runs_pkg;
             fail($sformatf("tile %0d NS[%0d] reads %08h after a core reset, a value the model never held", k, w,
                            read_data[base + w][31:0]));
         base += 2 * RESET_NEURONS;
-        if (read_data[base] !== model.tiles[k].syn[400] || read_data[base + 1] !== model.tiles[k].syn[17] ||
+        if (read_data[base] !== model.tiles[k].syn[400] || read_data[base + 1] !== model.tiles[k].syn[SYN_BASE[k] + 17] ||
             read_data[base + 2] !== 64'(model.tiles[k].pt[5]) || read_data[base + 3] !== 64'(model.tiles[k].ns[200]))
           fail($sformatf("tile %0d memories changed by a core reset", k));
         if (read_data[base + 4] !== 64'h7FFFFF)
@@ -1104,7 +1205,7 @@ package snn_tb_runs_pkg;
       vif.rst_n       = 1'b0;
       core_reset_time = $realtime;
       core_reset_begin();
-      send_event(30000, random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6), random_row(64, 1, 6));
+      random_event(30000, 64, 1, 6);
       #(RESET_MIN_NS);
       vif.rst_n              = 1'b1;
       core_release_cycle = cycle;
@@ -1178,7 +1279,8 @@ package snn_tb_runs_pkg;
         note("packet in the first ring cycle after ring_rst_n rose was dropped");
       end
       for (int n = 0; n <= N_TILES; n++) begin
-        ring_access(n, RING_CMD_NOP, 24'(random.next()), {random.next()}, status, data, lost);
+        value = {random.next()};
+        ring_access(n, RING_CMD_NOP, 24'(random.next()), value, status, data, lost);
         if (status != RING_ST_OK)
           fail($sformatf("NOP to node %0d after a ring reset answered %s", n, status_name(status)));
       end
