@@ -40,11 +40,23 @@
     "top": "snn_tb",
     "files": [
       "model/snn_model_pkg.sv",
+      "tb/snn_tb_if.sv",
       "tb/snn_tb_pkg.sv",
+      "tb/snn_tb_runs_pkg.sv",
       "tb/snn_tb.sv"
     ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=saturate",
+      "+test=jumps",
+      "+test=propagate",
+      "+test=first",
+      "+test=merge",
+      "+test=ring",
+      "+test=resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/snn_model_pkg.sv",

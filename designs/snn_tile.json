@@ -40,12 +40,24 @@
       "rtl/snn_cluster_access.sv",
       "rtl/snn_cluster.sv",
       "model/snn_model_pkg.sv",
+      "tb/snn_tb_if.sv",
       "tb/snn_tb_pkg.sv",
+      "tb/snn_tb_runs_pkg.sv",
       "tb/snn_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=saturate",
+      "+test=jumps",
+      "+test=propagate",
+      "+test=first",
+      "+test=merge",
+      "+test=ring",
+      "+test=resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/snn_model_pkg.sv",
