@@ -1,5 +1,5 @@
 // ============================================================================
-// snn_tb_pkg.sv : testbench words, random source and spike scoreboard
+// snn_tb_pkg.sv : testbench words, scoreboard, drivers and checks
 // ============================================================================
 
 package snn_tb_pkg;
@@ -1178,7 +1178,6 @@ package snn_tb_pkg;
       return synapse_word(lower, random_synapse(weight_limit));
     endfunction
 
-    // Random synapse rows in SYN words 0 to words-1 of every tile
     // Each tile's rows start at its own base, so that every address bit is
     // used and tile 0's rows run across the end of the store
     localparam int SYN_BASE[N_TILES] = '{480, 136, 296, 72};

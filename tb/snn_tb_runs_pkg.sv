@@ -21,7 +21,7 @@ package snn_tb_runs_pkg;
 
   localparam logic [47:0] GROWTH = {16'hFFFF, 16'hFFFF, 16'hFFFF};
 
-  // Step increments between groups of events; three jumps of 8191 pass the
+  // Step increments between groups of events. Three jumps of 8191 pass the
   // window of the slowest tile
   localparam int JUMPS[12] = '{1, 7, 8, 9, 100, 1000, 8191, 8191, 8191, 1, 8, 3};
 
@@ -339,7 +339,8 @@ package snn_tb_runs_pkg;
         row_address[k] = place_row(k, words);
       end
 
-      // Tiles 2 and 3 clamp V and I of neurons that start near the limits
+      // Tiles 2 and 3 clamp V and I of neurons that start near the limits,
+      // with both synapses of every word in one bank
       for (int k = 2; k < N_TILES; k++) begin
         queue_registers(k, STATE_HIGHEST, k == 2 ? 4000000 : 0);
         for (int e = 0; e < 16; e++)
@@ -348,7 +349,7 @@ package snn_tb_runs_pkg;
           queue_neuron(k, n, 16'd0, k == 2 ? 8000000 : -8000000, k == 2 ? 8000000 : -8000000);
         words.delete();
         for (int j = 0; j < 31; j++)
-          words.push_back(pair(20 + j % 4, 1, k == 2 ? WEIGHT_MAX : WEIGHT_MIN, 20 + (j + 1) % 4, 2,
+          words.push_back(pair(20 + j % 4, 1, k == 2 ? WEIGHT_MAX : WEIGHT_MIN, 20 + (j + 2) % 4, 2,
                                k == 2 ? WEIGHT_MAX - j : WEIGHT_MIN + j));
         row_address[k] = place_row(k, words);
       end
