@@ -647,6 +647,7 @@ package snn_tb_runs_pkg;
       logic [13:0] rows[N_TILES];
       longint hold_start;
       longint held_step;
+      int     beyond;
 
       power_up();
       for (int k = 0; k < N_TILES; k++) begin
@@ -687,8 +688,10 @@ package snn_tb_runs_pkg;
       ready_hold = 1'b0;
 
       // A spike held in the output register while events run ahead: the
-      // window must stop the event that is 2^14 or more past its step. The
-      // cluster is drained first, so only the window can hold the events.
+      // window must stop the broadcast of the event that is 2^14 or more past
+      // its step. The two-entry skid buffer may still take two such events,
+      // never a third. The cluster is drained first, so only the window can
+      // hold the events.
       send_empty(step + 8);
       step += 8;
       wait_sent();
@@ -704,21 +707,26 @@ package snn_tb_runs_pkg;
         fail("no spike waiting in the output register for the window case");
       held_step   = scoreboard.extend({1'b0, vif.sp_data[23:9]}, 15);
       stall_limit = 1000000;
-      for (int j = 1; j <= 5; j++)
+      for (int j = 1; j <= 7; j++)
         send_empty(step + 4000 * j);
       hold_start = cycle;
       while (cycle - hold_start < 3000)
         @(negedge vif.clk);
-      if (last_sent_step - held_step >= STEP_WINDOW)
-        fail($sformatf("event of step %0d accepted while a spike of step %0d waits", last_sent_step, held_step));
+      beyond = 0;
+      for (int j = 1; j <= 7; j++)
+        if (step + 4000 * j - held_step >= STEP_WINDOW && step + 4000 * j <= last_sent_step)
+          beyond++;
+      if (beyond > 2)
+        fail($sformatf("%0d events at or past step %0d taken while a spike of step %0d waits", beyond,
+                       held_step + STEP_WINDOW, held_step));
       if (last_sent_step - held_step < STEP_WINDOW - 4000)
         fail($sformatf("events stopped at step %0d, inside the window of the spike of step %0d", last_sent_step,
                        held_step));
-      note($sformatf("spike of step %0d held, events stopped after step %0d", held_step, last_sent_step));
+      note($sformatf("spike of step %0d held, events taken up to step %0d", held_step, last_sent_step));
       ready_hold = 1'b0;
       wait_sent();
       stall_limit = 20000;
-      step += 20000;
+      step += 28000;
 
       for (int e = 0; e < 60; e++) begin
         rows[0] = row_at(0, 2, random.range(0, 30));
