@@ -45,7 +45,7 @@ config_sections = awk -v dir=$(call stamps,$(1)) \
 
 COMMON_TCL = flow/common/tracks.tcl flow/common/scan_swap.tcl
 
-.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clocks
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-abstract tile-clocks
 .PHONY: cluster-floorplan cluster-place check-floorplan layout-images
 
 # ============================================================================
@@ -151,6 +151,17 @@ tile-abstract: tile-final
 	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=slow) && \
 	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=fast) && \
 	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=typ)'
+
+# ECO on the routed tile, a flow variant of its own beside base
+TILE_ECO_RESULTS = $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/eco
+
+tile-eco: tile-final
+	@$(call config_sections,snn_tile)
+	@$(STAGE) $(call stamps,snn_tile)/eco.hash $(TILE_ECO_RESULTS)/6_final.gds \
+	  $(call stamps,snn_tile)/final.hash $(call stamps,snn_tile)/config.eco flow/common/eco.tcl -- \
+	  sh -c '$(call flow,snn_tile,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	           RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco ECO_SOURCE=../base/6_final) && \
+	         $(call flow,snn_tile,do-6_report do-gds FLOW_VARIANT=eco)'
 
 # ============================================================================
 # Views of the kit

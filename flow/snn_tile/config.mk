@@ -110,3 +110,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Finishing
 # ============================================================================
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/post_final_report.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+# The repair on the routed database reads the flow's nominal extraction,
+# which read 0.024 ns more hold than sign-off's minimum RC at the fast
+# corner in runs T10 and T13
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN  = 0.05
