@@ -1271,6 +1271,16 @@ package snn_tb_runs_pkg;
       // ----------------------------------------------------------------------
       // A ring access in the first ring cycle after a ring reset
       // ----------------------------------------------------------------------
+      // The ring side leaves reset two ring cycles after ring_rst_n rises, and
+      // a packet that starts in the cycle after that must be answered
+      ring_reset_pulse(RESET_MIN_NS);
+      repeat (2) @(negedge vif.ring_clk);
+      value = {random.next()};
+      ring_access(tile_node(3), RING_CMD_NOP, 24'h654321, value, status, data, lost);
+      if (lost || status != RING_ST_OK)
+        fail("NOP in the first cycle after the ring side left reset was not answered OK");
+
+      // A packet from the first ring cycle after ring_rst_n rises
       ring_reset_pulse(RESET_MIN_NS);
       packet = '{request_header(RING_CMD_NOP, tile_node(3)), 24'h123456, 64'h0123_4567_89AB_CDEF};
       ring_post(packet, id);
