@@ -905,6 +905,20 @@ package snn_tb_runs_pkg;
         if (answer.header[6:4] != RING_ST_BUSY && answer.header[6:4] != RING_ST_OK)
           fail($sformatf("FETCH behind a pending WRITE to tile %0d answered %s", k, status_name(answer.header[6:4])));
 
+        // A FETCH right behind a WRITE finds it pending
+        value  = {random.next()};
+        packet = '{request_header(RING_CMD_WRITE, tile_node(k)), ring_address(REGION_SYN, 212), value};
+        ring_post(packet, ids[0]);
+        packet = '{request_header(RING_CMD_FETCH, tile_node(k)), 24'd0, 64'd0};
+        ring_post(packet, ids[1]);
+        ring_collect(ids[0], answer, lost);
+        if (answer.header[6:4] != RING_ST_OK)
+          fail($sformatf("WRITE to tile %0d answered %s", k, status_name(answer.header[6:4])));
+        mirror_write(tile_node(k), ring_address(REGION_SYN, 212), value);
+        ring_collect(ids[1], answer, lost);
+        if (answer.header[6:4] != RING_ST_BUSY)
+          fail($sformatf("FETCH right behind a WRITE to tile %0d answered %s", k, status_name(answer.header[6:4])));
+
         // The outcome stays until the next access, and a write reads as zero
         ring_fetch(tile_node(k), status, data);
         ring_fetch(tile_node(k), status_again, data_again);
