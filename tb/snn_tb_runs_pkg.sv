@@ -25,6 +25,9 @@ package snn_tb_runs_pkg;
   // window of the slowest tile
   localparam int JUMPS[12] = '{1, 7, 8, 9, 100, 1000, 8191, 8191, 8191, 1, 8, 3};
 
+  // Event steps past a held spike: inside the window up to 2^14 - 1
+  localparam int WINDOW_EDGE[7] = '{4000, 8000, 12000, 16383, 16384, 16385, 16386};
+
   localparam int UPDATE_E[11]  = '{0, 1, 2, 255, 256, 257, 511, 512, 513, 768, 1000};
 
   localparam int REFRESH_E[8]  = '{1, 255, 256, 257, 512, 1000, 8000, 16000};
@@ -647,7 +650,6 @@ package snn_tb_runs_pkg;
       logic [13:0] rows[N_TILES];
       longint hold_start;
       longint held_step;
-      int     beyond;
 
       power_up();
       for (int k = 0; k < N_TILES; k++) begin
@@ -665,8 +667,8 @@ package snn_tb_runs_pkg;
       step = 100;
       for (int e = 0; e < 240; e++) begin
         length[0] = random.range(1, 4);
-        length[1] = random.chance(50) ? random.range(1, 2) : 0;
-        length[2] = random.chance(20) ? 1 : 0;
+        length[1] = random.chance(20) ? 1 : 0;
+        length[2] = random.range(1, 3);
         length[3] = random.chance(10) ? random.range(1, 8) : 0;
         for (int k = 0; k < N_TILES; k++)
           rows[k] = row_at(k, length[k], random.range(0, 32 - length[k]));
@@ -688,8 +690,8 @@ package snn_tb_runs_pkg;
       ready_hold = 1'b0;
 
       // A spike held in the output register while events run ahead: the
-      // window must stop the broadcast of the event that is 2^14 or more past
-      // its step. The two-entry skid buffer may still take two such events,
+      // window must stop the broadcast of the event that is 2^14 past its
+      // step, so the two-entry skid buffer takes that event and the next,
       // never a third. The cluster is drained first, so only the window can
       // hold the events.
       send_empty(step + 8);
@@ -707,26 +709,19 @@ package snn_tb_runs_pkg;
         fail("no spike waiting in the output register for the window case");
       held_step   = scoreboard.extend({1'b0, vif.sp_data[23:9]}, 15);
       stall_limit = 1000000;
-      for (int j = 1; j <= 7; j++)
-        send_empty(step + 4000 * j);
+      foreach (WINDOW_EDGE[j])
+        send_empty(held_step + WINDOW_EDGE[j]);
       hold_start = cycle;
       while (cycle - hold_start < 3000)
         @(negedge vif.clk);
-      beyond = 0;
-      for (int j = 1; j <= 7; j++)
-        if (step + 4000 * j - held_step >= STEP_WINDOW && step + 4000 * j <= last_sent_step)
-          beyond++;
-      if (beyond > 2)
-        fail($sformatf("%0d events at or past step %0d taken while a spike of step %0d waits", beyond,
-                       held_step + STEP_WINDOW, held_step));
-      if (last_sent_step - held_step < STEP_WINDOW - 4000)
-        fail($sformatf("events stopped at step %0d, inside the window of the spike of step %0d", last_sent_step,
-                       held_step));
+      if (last_sent_step != held_step + STEP_WINDOW + 1)
+        fail($sformatf("with a spike of step %0d held, events were taken up to step %0d, not %0d", held_step,
+                       last_sent_step, held_step + STEP_WINDOW + 1));
       note($sformatf("spike of step %0d held, events taken up to step %0d", held_step, last_sent_step));
       ready_hold = 1'b0;
       wait_sent();
       stall_limit = 20000;
-      step += 28000;
+      step = last_sent_step + 1;
 
       for (int e = 0; e < 60; e++) begin
         rows[0] = row_at(0, 2, random.range(0, 30));
