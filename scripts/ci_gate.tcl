@@ -28,22 +28,22 @@ proc gate_fail {message} {
 # Every mode's SDC is read alone; a warning from the reader means an object
 # that the constraint names does not exist.
 foreach sdc $::env(GATE_SDCS) {
-  sta::redirect_string_begin
+  utl::redirectStringBegin
   set status [catch {read_sdc $sdc} message]
-  set warnings [sta::redirect_string_end]
+  set warnings [utl::redirectStringEnd]
   if {$status} {
     gate_fail "$sdc: $message"
   }
   foreach line [split $warnings "\n"] {
-    if {[string match "*Warning*" $line] || [string match "*\[WARNING*" $line]} {
+    if {[string match -nocase "*warning*" $line]} {
       gate_fail "$sdc: $line"
     }
   }
 
   # Unconstrained endpoints in this mode
-  sta::redirect_string_begin
+  utl::redirectStringBegin
   check_setup -unconstrained_endpoints
-  set unconstrained [string trim [sta::redirect_string_end]]
+  set unconstrained [string trim [utl::redirectStringEnd]]
   if {$unconstrained ne ""} {
     gate_fail "$sdc: [lindex [split $unconstrained "\n"] 0] ..."
   }
