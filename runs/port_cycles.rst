@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. port_cycles.rst : workload cycles on both kits' netlists
+.. ===========================================================================
+
+=========================================
+Port cycle check on both kits' netlists
+=========================================
+
+1 Check
+=======
+
+The port cycle check (``make port-cycles``, ``scripts/port_cycles.sh``)
+runs the workload run at seed 1 on the routed IHP tile and cluster
+netlists together and on the sky130 reference netlist, side by side in the
+four-state simulator with the kit cell and SRAM models in zero delay. It
+passes only if both runs end with ``BENCH PASS`` and print the same
+``FIGURE cycles``. Where a level has no routed netlist, the check takes
+the synthesized one and prints which.
+
+2 Period
+========
+
+The first trial ran IHP at its own 8.5 ns and sky130 at its own 12.5 ns
+and failed on the counts alone. Both runs passed the testbench.
+
+.. code-block:: text
+
+   PORT-CYCLES ihp       8.5 ns  cycles 42243   syn/cycle/tile 1.200    12 s  BENCH PASS
+   PORT-CYCLES sky130   12.5 ns  cycles 42046   syn/cycle/tile 1.206    14 s  BENCH PASS
+   PORT-CYCLES FAIL: 42243 cycles on IHP against 42046 on sky130
+
+The RTL gives the same two counts with either kit's wrappers, each at the
+matching period, so the difference is not a port fault. The testbench
+takes the end of the workload from a ring read, and ``ring_clk`` stays at
+40 ns whatever the core period, so the count moves by up to one polling
+interval with the period. The check was therefore changed to run both
+kits at one period, and the make target runs it at 8.5 ns and at
+12.5 ns. Table 1 gives the counts before and after.
+
+=====================  ===========  ==========  =============  ========
+Run                    IHP period   IHP cycles  sky130 cycles  Verdict
+=====================  ===========  ==========  =============  ========
+each kit's own period  8.5 ns           42,243         42,046  fail
+both at 8.5 ns         8.5 ns           42,243         42,243  pass
+both at 12.5 ns        12.5 ns          42,046         42,046  pass
+=====================  ===========  ==========  =============  ========
+
+.. code-block:: text
+
+   PORT-CYCLES ihp       8.5 ns  cycles 42243   syn/cycle/tile 1.200    17 s  BENCH PASS
+   PORT-CYCLES sky130    8.5 ns  cycles 42243   syn/cycle/tile 1.200    17 s  BENCH PASS
+   PORT-CYCLES PASS: 42243 cycles on both kits
+   PORT-CYCLES ihp      12.5 ns  cycles 42046   syn/cycle/tile 1.206    14 s  BENCH PASS
+   PORT-CYCLES sky130   12.5 ns  cycles 42046   syn/cycle/tile 1.206    15 s  BENCH PASS
+   PORT-CYCLES PASS: 42046 cycles on both kits
+
+The synthesized IHP netlists give the same counts at both periods.
+
+3 Bad input
+===========
+
+``make port-cycles-broken`` runs the check with copies of the sky130 SRAM
+models whose read data arrives one 8.5 ns period later. The sky130 run
+then fails in the workload, where read data still unknown at the
+registering edge spreads to ``ev_ready`` or ``sp_valid``, and so does
+the check.
+
+.. code-block:: text
+
+   PORT-CYCLES ihp       8.5 ns  cycles 42243   syn/cycle/tile 1.200    17 s  BENCH PASS
+   PORT-CYCLES sky130    8.5 ns  cycles none    syn/cycle/tile none      5 s  BENCH FAIL workload seed 1: ev_ready or sp_valid unknown after reset (at 621116.2 ns, cycle 18504)
+   BENCH FAIL workload seed 1: ev_ready or sp_valid unknown after reset (at 621116.2 ns, cycle 18504)
+   PORT-CYCLES FAIL: a run did not pass, logs in build/port/late_sram_run
+   port-cycles-broken: the sky130 run failed as it must
+
+4 Run time
+==========
+
+Table 2 gives the wall time of each run, with two simulator threads per
+kit and both kits side by side.
+
+===================================  ==============
+Run                                  Wall time
+===================================  ==============
+workload on the RTL, four threads    4 s
+IHP routed tile and cluster          12 to 17 s
+IHP synthesized tile and cluster     11 to 15 s
+sky130 reference                     13 to 20 s
+``make port-cycles``, both periods   32 to 35 s
+===================================  ==============
+
+5 Not checked
+=============
+
+Only the workload run at seed 1 was run on the port netlists. The other
+eight runs of the testbench were not. The runs are in zero delay, so the
+sky130 reference's timing at 12.5 ns rests on synthesis alone, whose
+report gives a worst slack of -3.31 ns with ideal clocks and wires
+estimated by fan-out. The half-cycle
+read of the sky130 SRAMs is exercised only as the kit's functional model
+gives it. The netlists were not run in Verilator, in which the cluster
+netlist simulation is an open sign-off item.
