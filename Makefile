@@ -53,3 +53,4 @@ reset-x:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
+include flow/port.mk
