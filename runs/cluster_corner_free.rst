@@ -42,13 +42,13 @@ a third, so Metal3 and Metal5 lose no capacity to derating in the cluster
 between tiles 1 and 2, where the scan chains and the ring turn down from
 the strip and where tile 2's broadcast registers had moved. The top 120 um
 of that channel is kept free the same way (C9). The crossing count is then
-137, at its floor, and the trial route ends with no overflow:
+137, at its floor, and the trial route ends with no overflow. The router
+still rates the corner's gcells at about 130% of what it fills with ease,
+and expects the design to route:
 
 .. code-block:: text
 
    Total           986680        108101           10.96%             0 /  0 /  0
-   [INFO GRT-9041] The design will route. The tightest area, (1771.2, 1166.4)
-   (1800.0, 1195.2) um, asks for 130% of what detailed routing fills with ease
 
 3 Tried and dropped
 ===================

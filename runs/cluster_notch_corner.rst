@@ -15,13 +15,12 @@ corner inside the 30 um strip above the bottom row. About 130 nets cross
 there, against some 140 horizontal tracks on Metal3 and Metal5. In run C1
 the cluster used the tile's route capacity settings (Metal3 derated by
 half), and the placer filled the strip at the corner with top logic. The
-trial route overflowed by 2,240, nearly all on Metal3:
+trial route overflowed by 2,240, nearly all on Metal3, and its tightest
+area, beside the corner, held 130% of what detailed routing can fill:
 
 .. code-block:: text
 
    Metal3          150780         29749           19.73%   9 /  0 / 1904
-   [INFO GRT-9011] Tightest area (1857.6, 1209.6) (1886.4, 1238.4) um: 130%
-   of what detailed routing can fill
 
 2 Fix
 =====

@@ -14,17 +14,18 @@ about 2.0 ns (clk) and 0.73 ns (ring_clk) at the slow corner, and 0.8 and
 0.33 ns at the fast one. The tree builder takes the tile clock pins as
 sinks with that delay, so the tiles are fed early and the top's registers
 late, until both levels' registers see the same edge. Each tree has at
-most eight sinks a leaf and 0.15 ns of skew allowed:
+most eight sinks a leaf and 0.15 ns of skew allowed. Table 1 gives the
+trees as built, at the slow corner with placement estimates of the wires.
 
-.. code-block:: text
+=========  ======  ========  ==============  =================
+Clock      Sinks   Buffers   Latency (ns)    Register spread
+=========  ======  ========  ==============  =================
+clk        2,421   456       0.36 to 2.17    0.31 ns
+ring_clk   121     32        0.75 to 1.48    0.16 ns
+=========  ======  ========  ==============  =================
 
-   [INFO CTS-0010]  Clock net "clk" has 2421 sinks.
-   [INFO CTS-0901]  Latency 357.6 - 2174.7 ps, skew 1817.2 ps, largest slew at a register 77.8 ps
-   [WARNING CTS-0928] By the timer the registers of clk lie 305.7 ps apart, over all ways and edges,
-   derates included. That passes -max_skew.
-
-The span of 1.8 ns runs from the tile pins to the top's registers, which
-is the tile's own delay. Without the balance every top-to-tile path would
+The span of latency runs from the tile pins, fed first, to the top's
+registers, and matches the tile's own delay. Without the balance every top-to-tile path would
 have missed hold by up to 2 ns at the tile's input registers. The
 constraints are read again once the tree is built, so that the port
 budgets count from the registers' mean arrival, and setup and hold are
@@ -75,21 +76,17 @@ brought the overflow to zero:
 
    Metal1           12863          3568           27.74%             0 /  0 /  0
    Total           993522        118753           11.95%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (1166.4, 1195.2) (1195.2, 1224.0) um: 89% of what
-   detailed routing can fill; 0.0% of the die is above 100%.
 
 4 Detailed route
 ================
 
-The router finishes with 102 markers and says that no wire mends them.
-Each is a port on the notch's edges, the event ports on the vertical edge
+The router finishes with 102 markers and reports that no wire mends them
+(its own lines are in ``tools/logs/cluster_layout.txt``). Each is a port on the notch's edges, the event ports on the vertical edge
 and the spike ports on the horizontal one, whose shape touches the notch,
 which the router counts as an obstruction:
 
 .. code-block:: text
 
-   [WARNING DRT-9950] 102 violations lie between ports or fixed metal and a
-   notch of the die, which counts as an obstruction (first: clk).
    violation type: Short
      srcs: net:clk obstruction:
      bbox = (1785.1190, 1206.5600) - (1785.1210, 1206.7600) on Layer Metal3
@@ -103,7 +100,7 @@ violation, so the markers are left as they are.
 
 ``make cluster-flat-timing`` links the routed netlists of both levels,
 reads each tile's parasitics by its instance path and times the design in
-functional mode. Table 1 gives its result on the sign-off extraction of
+functional mode. Table 2 gives its result on the sign-off extraction of
 both levels (maximum RC at slow, minimum at fast), and in brackets on the
 flow's own nominal extraction. The worst paths in all lie inside the
 tiles; across the boundary the worst hold path runs from tile 2's spike
@@ -131,7 +128,7 @@ out, and the run stops as it must:
 6 Before and after
 ==================
 
-Table 2 gives the runs. C11 to C18 used the routed views of tile run T11
+Table 3 gives the runs. C11 to C18 used the routed views of tile run T11
 and were judged at the global route, with the flow's estimates. C19 uses
 the tile of T13 with its chains stitched, and its figures come from the
 sign-off slack check, worst over both modes and corners.
