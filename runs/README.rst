@@ -87,5 +87,6 @@ Record                                Runs        Decision
 ``cluster_corner_free.rst``           C5 to C10   strip and channel top free, full capacity
 ``check_floorplan_flipped.rst``       T9          the floorplan check seen to fail
 ``tile_route.rst``                    T10 to T13  tile clock tree, hold margin, route capacity
+``tile_signoff.rst``                  T13         tile sign-off, ECO stage tried on a bad input
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
 ====================================  ==========  ==============================================

@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. tile_signoff.rst : sign-off of the routed tile and the ECO stage
+.. ===========================================================================
+
+=====================================
+Tile sign-off (T13) and the ECO stage
+=====================================
+
+1 Whole run
+===========
+
+The whole sign-off run of ``signoff/snn_tile.toml`` read the routed tile of
+run T13. It took 40 minutes, 2,387 s of them in the kit's DRC with its
+extra rules. Every layout, extraction, timing and netlist check found
+nothing wrong. Each of these failed only on its own open row, which had to
+be removed once nothing failed under it:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 40 items passed, 123 s
+           fail pending/*: nothing fails under the pending row snn_*:slack: remove the row
+   FAIL  drc          3 of 4 items passed, 2387 s
+           fail pending/*: nothing fails under the pending row snn_*:drc: remove the row
+   figures: ... setup_slack_ns=0.52844 hold_slack_ns=0.048846
+
+Table 1 gives the run's main figures.
+
+==================================  ==========
+Figure                              T13
+==================================  ==========
+setup worst, both modes (ns)        +0.528
+hold worst, both modes (ns)         +0.049
+DRC markers, main and extra rules   0
+router violations                   0
+nets breaking an antenna rule       0
+clock skew, clk (ns)                0.142
+clock latency, clk, mean (ns)       1.878
+clock slew, worst (ps)              54
+port skew (ns)                      0.056
+utilization, cells and macros       77.1%
+cell area (um2)                     428,574
+signal wire (mm)                    1,277
+==================================  ==========
+
+The run failed on what the layout does not decide. The testbench did not
+build, so bench, coverage and mutants stopped, the goal of 1.2 synaptic
+events a cycle was not measured, and gate simulation, power and drop stayed
+open on their rows. The record check failed because the tile had no row in
+``runs/signoff.csv`` yet.
+
+2 ECO stage
+===========
+
+``make tile-eco`` repairs timing on the routed database from the flow's
+own extraction, takes the wires off every net whose pins, cells or places
+changed, routes those nets again and refills the rows, then writes the
+report, netlist, parasitics and GDS as the flow variant ``eco``. The tile
+of T13 needs no ECO, so the stage is not part of the tile's hand-off.
+
+It was tried on a tile built with a hold margin of -0.1 ns, which left
+hold misses by design. The sign-off slack check read on that layout:
+
+.. code-block:: text
+
+   fail hold/func/slow_1p08V_125C: -0.068638 ns (at least 0),
+     u_ring.cmd_wdata[50]$_DFF_P_/Q to u_syn.u_macro/A_DIN[50]; 6 of 7624 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.025905 ns (at least 0),
+     scan_in[1] to u_queue.store[96]$_DFFE_PP_/SCD; 17 of 7624 endpoints miss
+
+The ECO found 86 endpoints under its margin of 0.05 ns, added 261 hold
+buffers, resized 166 cells and routed 623 nets again in 30 seconds. The
+router ended with no violation after it had bridged 25 antenna nets. The
+slack, electrical, placement and antenna checks then passed:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 104 s
+   figures: ... setup_slack_ns=0.50655 hold_slack_ns=0.057175
+
+3 Not checked
+=============
+
+The ECO's own layout was not run through DRC, LVS or the routing check.
+Power and static drop of the tile wait for the testbench's workload.
