@@ -21,8 +21,10 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 
 .PHONY: ci ci-function ci-gate ci-early ci-floorplan reset-x model
 
-ci: ci-function tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
-	@echo "CI: all checks passed"
+CI_STEPS = ci-function tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
+
+ci: $(CI_STEPS)
+	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Lock, design, bench and mutants at the cluster; the tile's bench is the
 # cluster's, judged at its first instance
