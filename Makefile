@@ -19,7 +19,7 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
                  $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: ci ci-function ci-gate ci-early ci-floorplan reset-x model
+.PHONY: ci ci-function ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
 
 CI_STEPS = ci-function tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
 
@@ -52,7 +52,21 @@ ci-floorplan: tile-place
 reset-x:
 	tools/reset_x.sh rtl
 
+# The same on the routed netlists of both levels
+reset-x-netlist: tile-final cluster-final
+	tools/reset_x.sh $(CLUSTER_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
 include flow/port.mk
+
+# ============================================================================
+# Sign-off of both levels, outside CI
+# ============================================================================
+# Every level from its sources to GDS, then the sign-off command on the tile
+# and the cluster, one after the other, and the project's own checks
+signoff: tile-abstract cluster-final
+	$(SIGNOFF) run signoff/snn_tile.toml
+	$(SIGNOFF) run signoff/snn_cluster.toml
+	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing check-floorplan port-cycles
