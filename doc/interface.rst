@@ -43,23 +43,23 @@ Chains ``3k`` and ``3k+1`` are tile ``k``'s ``clk`` chains and ``3k+2`` its
 2 Tile ports
 ============
 
-=========================  ===  ==========  ==============================
-Port                       Dir  Clock       Function
-=========================  ===  ==========  ==============================
-clk, rst_n                 in               as the cluster
-ring_clk, ring_rst_n       in               as the cluster
-tev_valid                  in   clk         event valid, under credit
-tev_data[29:0]             in   clk         {step, len, addr}
-tev_credit                 out  clk         one pulse a freed queue entry
-tsp_valid                  out  clk         spike or marker valid
-tsp_data[23:0]             out  clk         {marker, step, neuron}
-tsp_credit                 in   clk         one pulse a freed FIFO entry
-ring_in_valid, _data[7:0]  in   ring_clk    ring bytes from upstream
-ring_out_valid, _data[7:0] out  ring_clk    ring bytes downstream
-scan_en, test_mode         in   static
-scan_in[2:0]               in   shift       clk, clk, ring_clk chains
-scan_out[2:0]              out  shift
-=========================  ===  ==========  ==============================
+==========================  ===  ==========  ==============================
+Port                        Dir  Clock       Function
+==========================  ===  ==========  ==============================
+clk, rst_n                  in               as the cluster
+ring_clk, ring_rst_n        in               as the cluster
+tev_valid                   in   clk         event valid, under credit
+tev_data[29:0]              in   clk         {step, len, addr}
+tev_credit                  out  clk         one pulse a freed queue entry
+tsp_valid                   out  clk         spike or marker valid
+tsp_data[23:0]              out  clk         {marker, step, neuron}
+tsp_credit                  in   clk         one pulse a freed FIFO entry
+ring_in_valid, _data[7:0]   in   ring_clk    ring bytes from upstream
+ring_out_valid, _data[7:0]  out  ring_clk    ring bytes downstream
+scan_en, test_mode          in   static
+scan_in[2:0]                in   shift       clk, clk, ring_clk chains
+scan_out[2:0]               out  shift
+==========================  ===  ==========  ==============================
 
 3 Register ring
 ===============
