@@ -281,6 +281,30 @@ always has priority:
   write-back. A ring access to NS therefore falls wholly before or wholly
   after each neuron's update.
 
+3.7 Rules settled by the protocol models
+----------------------------------------
+
+The two protocol models (protocol model description, section 4) fixed these points,
+which the RTL follows:
+
+* A tile pops an event, and returns its credit, when the event's row
+  starts to stream. An event of a later step stays queued while the tile
+  catches up and sends its marker.
+* A step ``x`` counts as step ``s`` or later when
+  ``(x - s) mod 2^16 < 2^15``.
+* The touched flag is read when a synapse is issued, before that synapse
+  sets it, and the operand select travels with the synapse.
+* update(s) may start at the edge at which the last accumulate of step
+  ``s-1`` is written, and before the first word of step ``s`` streams.
+* On a jump, the steps past ``cur + 7`` are skipped at once.
+* A forced update read stalls the decode and the fetch for one cycle.
+* A word of two null synapses takes one decode cycle and leaves both lanes
+  free.
+
+The accumulate model follows the plan's five-edge pipeline. The RTL adds
+the issue register of section 3.2, which moves every stage by one edge and
+leaves the distances between read, result and write unchanged.
+
 4 Clocks, modes and resets
 ==========================
 
