@@ -89,4 +89,5 @@ Record                                Runs        Decision
 ``tile_route.rst``                    T10 to T13  tile clock tree, hold margin, route capacity
 ``tile_signoff.rst``                  T13         tile sign-off, ECO stage tried on a bad input
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
+``cluster_signoff.rst``               C19         whole sign-off run of the routed cluster
 ====================================  ==========  ==============================================

@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. cluster_signoff.rst : sign-off of the routed cluster
+.. ===========================================================================
+
+=========================================
+Sign-off of the routed cluster (run C19)
+=========================================
+
+1 Runs
+======
+
+The routed cluster of run C19 was first checked with
+``signoff run signoff/snn_cluster.toml --only slack,electrical``, then with
+the other layout and timing checks in groups, and then in one whole run
+with ``--record``, after the tile's own whole run had ended. The tile's
+run read FAIL, because its rows in the open-item list still stood for
+checks that it passed and because the testbench did not build then. The
+cluster's layout, extraction and timing checks all pass. Its verdict is
+held back by the testbench, by the tile's verdict, by the proof that the
+tile's GDS is clean, which the tile's own run must give, and by DRC
+markers on the kit's SRAM cells inside the tiles.
+
+2 Timing
+========
+
+Table 1 gives the slack check's figures for functional mode. Shift mode
+reads +7.526 ns of setup at the slow corner and the same hold as
+functional mode. TNS is zero at every corner in both modes.
+
+==================  ===========  ===========
+Corner              Setup (ns)   Hold (ns)
+==================  ===========  ===========
+slow_1p08V_125C     +2.035       +0.331
+typ_1p20V_25C       +3.220       +0.187
+fast_1p32V_m40C     +3.653       +0.099
+==================  ===========  ===========
+
+The clock check reads a mean latency of 2.134 ns for clk at the slow
+corner, 0.098 ns of skew between the top's registers, 0.061 ns of port
+skew and a clock slew of 51 ps at the typical corner. The slack check
+times the tiles by their views only. Flat timing across both levels is
+met at both corners (``cluster_route.rst``, section 5).
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 288 s
+   PASS  slack        45 of 45 items passed, 299 s
+           note: timed by the project's Liberty views as given, not flat: snn_tile
+   PASS  clocks       16 of 16 items passed, 429 s
+
+3 Layout
+========
+
+Placement, macros, grid, routing and antenna pass. The routing check finds
+no violation, the 102 notch markers of the router included, and reads
+834 mm of signal wire, 26 mm of it on Metal1 in the strip. Utilization,
+with cells and tiles over the core, is 67.8%. The standard cells take
+253,218 um2.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 575 s
+   ERROR lvs          10 of 11 items passed, 1128 s
+           error inside/snn_tile: nothing shows that this macro is clean: give its
+           SPICE as netlist, or give its gds and sign that off first
+
+LVS compares every pin of the top, but takes the tile as clean only from a
+tile run whose drc and lvs checks pass on the same GDS. The tile's run
+checked both and found nothing, but its open-item rows for them made the
+checks fail, so the cluster can't rely on it until the tile runs again
+with those rows removed.
+
+4 Power and drop
+================
+
+In the whole run the workload failed on the final netlist while the
+registers were loaded (``ring loads keep answering BUSY or RESET``), as it
+did on the synthesized netlist, so the power and IR checks had no
+activity. Once the testbench's port driver was mended, a later run of the
+power and IR checks alone read 3.55 mW over a workload of 1.08 ms and a
+static drop of 0.70 mV (0.058%) at the supply sources of the sign-off
+configuration. That figure leaves out the tiles, whose own run has no
+power figure yet.
+
+An estimate outside sign-off takes the tiles in. It reads the routed
+cluster at the typical corner with the default switching activity, each
+tile at 33.3 mW from the same estimate on the routed tile, and the same
+sources. It gives 153 mW and these drops, against the top's share of
+1.0%:
+
+.. code-block:: text
+
+   Net              : VDD
+   Worstcase IR drop: 7.10e-03 V
+   Percentage drop  : 0.59 %
+   Net              : VSS
+   Worstcase IR drop: 6.52e-03 V
+   Percentage drop  : 0.54 %
+
+5 Open
+======
+
+Table 2 gives every item that failed or could not run, and its owner's
+row in the open-item list where there is one.
+
+==============  ==========================================================
+Check           State
+==============  ==========================================================
+bench           merge and resets fail on the RTL
+coverage        stops on the failing merge run
+mutants         stops on the failing merge run
+gatesim         every run fails on both netlists while the ring loads
+power, ir       no activity in the whole run; 0.058% later, tiles left out
+lvs             the tile's GDS is not yet shown clean by its own run
+levels          the tile has no PASS or OPEN run of its own
+==============  ==========================================================
+
+The drc check ran the kit's main rules on the merged GDS in 99 minutes.
+Its only markers are 7,168 of one rule, all of zero size and 1,792 in
+each tile, in the rows of the SYN and PT macros:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5939 s
+           fail rule/metal1_pin_Offgrid: 7168 of '3.1 metal1_pin_Offgrid: metal1_pin
+           layer is Offgrid (All features are on a drawing grid of 5 nm)' at
+           (589.82, 2284.46) in snn_cluster ...
+           note: the kit's extra rules were not run: decks.extra_rules is false
+
+The kit's own GDS of the 1P SRAM cells holds zero-area Metal1 pin shapes
+off the 5 nm grid (795 in the 512x64 cell, 513 in the 256x48 one). At the
+tile these cells are the kit's black boxes, and the tile's run passes.
+Nested in the tile's GDS at the cluster they are checked flat. The row is
+marked as the sign-off tool's, and no check of the project's own stands
+in for it yet. The whole run ended as follows, with the rows for drc and
+lvs added after it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL snn_cluster (not signed off): 21 passed; failed: bench, coverage,
+   mutants, drc, lvs; open: gatesim, power, ir, levels
+
+The tile was rebuilt from its placement after the cluster's GDS was
+merged, with the same pins and views. The cluster's GDS must be merged
+again with the new tile GDS, and drc, lvs and levels run again, once the
+tile's own whole run passes on it.
