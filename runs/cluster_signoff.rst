@@ -141,6 +141,7 @@ lvs added after it:
    mutants, drc, lvs; open: gatesim, power, ir, levels
 
 The tile was rebuilt from its placement after the cluster's GDS was
-merged, with the same pins and views. The cluster's GDS must be merged
-again with the new tile GDS, and drc, lvs and levels run again, once the
-tile's own whole run passes on it.
+merged, with the same pins and views. The cluster's GDS was merged again
+with the new tile GDS after the run, with the cluster's DEF unchanged.
+The checks drc, lvs and levels must run again once the tile's own whole
+run passes on that GDS.
