@@ -22,8 +22,9 @@ its top:
    violation type: Vertical congestion
            comment: capacity:7 usage:12 congestion:5
            bbox = (0.0000, 900.0000) - (7.2000, 907.2000) on Layer -
-   [INFO GRT-9011] Tightest area (0.0, 705.6) (28.8, 734.4) um: 114% of
-   what detailed routing can fill
+
+The router's own summary named the gcell at (0.0, 705.6) to (28.8, 734.4)
+um as the tightest, at 114% of what detailed routing can fill.
 
 2 Fix
 =====
