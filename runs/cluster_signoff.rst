@@ -145,3 +145,19 @@ merged, with the same pins and views. The cluster's GDS was merged again
 with the new tile GDS after the run, with the cluster's DEF unchanged.
 The checks drc, lvs and levels must run again once the tile's own whole
 run passes on that GDS.
+
+6 DRC markers inside the SRAM cells
+===================================
+
+The whole run's drc check found 7,168 markers of the rule
+``metal1_pin_Offgrid``, 1,792 in each tile. ``make drc-markers`` reads the
+checked GDS and the report, and finds the shapes under each marker. Every
+one lies on a Metal1 pin shape of the kit's SRAM cell
+``RM_IHPSG13_1P_BLDRV``, none on the project's own shapes. The same check
+fails when it is told to expect the standard cells instead.
+
+.. code-block:: text
+
+   MARKERS cell RM_IHPSG13_1P_BLDRV: 7168
+   MARKERS 7168 markers of metal1_pin_Offgrid, 0 on shapes outside cells named RM_IHPSG13_*
+   MARKERS PASS
