@@ -518,6 +518,13 @@ reset is always inside. Any later event is inside when every watermark is
 valid and ``(step - w) mod 2^16 < 2^14`` for every tile's watermark ``w`` and,
 when the output register holds a spike, for that spike's step.
 
+The window holds the broadcast, not the skid buffer, so the skid buffer may
+take up to two events past the window. With the gap rule of section 2.1,
+every spike inside the cluster therefore lies less than 2^14 + 2^13 steps
+behind the last event that the router sent. That is below 2^15, so the
+router's extension of the 15-bit step (section 2.3) is always right. The
+plan's bound of 2^14 applies to events sent to the tiles.
+
 5.3 Spike merge
 ---------------
 
