@@ -48,6 +48,23 @@ events a cycle was not measured, and gate simulation, power and drop stayed
 open on their rows. The record check failed because the tile had no row in
 ``runs/signoff.csv`` yet.
 
+The second whole run, with ``--record`` once the testbench built, read the
+same layout figures. It took 31 minutes, 1,870 s of them in DRC. Power and
+drop now pass, and only the testbench's ring-reset run and the checks that
+it blocks stay open:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 694 s
+   PASS  lvs          13 of 13 items passed, 827 s
+   PASS  drc          3 of 3 items passed, 1870 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_syn_per_cycle_per_tile=1.2 ... power_mw=9.8599 period_ns=8.5
+     setup_slack_ns=0.52844 hold_slack_ns=0.048846
+
+The workload gives 9.86 mW in the tile and a static drop of 0.03% (0.36 mV),
+against the tile's share of 1.5%.
+
 2 ECO stage
 ===========
 
