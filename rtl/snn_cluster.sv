@@ -253,7 +253,9 @@ module snn_cluster
   logic                      cmd_error;
   logic [RING_DATA_BITS-1:0] cmd_rdata;
 
-  snn_ring_node u_ring (
+  snn_ring_node #(
+    .INPUT_DELAY    (1'b1)
+  ) u_ring (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .ring_clk       (ring_clk),

@@ -4,6 +4,11 @@
 
 module snn_ring_node
   import snn_pkg::*;
+#(
+  // 1 in the node that takes the cluster's ring input, 0 in a node fed by
+  // another node whose ring side leaves reset with its own
+  parameter bit INPUT_DELAY = 1'b0
+)
 (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -61,6 +66,41 @@ module snn_ring_node
   );
 
   // --------------------------------------------------------------------------
+  // Ring input delay
+  // --------------------------------------------------------------------------
+  // ring_rst_n here is the synchronized ring reset, which releases on the
+  // second ring_clk edge after the pin rises. In the node that takes the
+  // cluster's ring input, a byte sampled at an edge passes two stages without
+  // reset, and counts when it leaves them only if the synchronizer sampled
+  // the pin high at that same edge and the pin stayed high. A byte from the
+  // first ring_clk edge after the pin rises therefore reaches the node as its
+  // first byte out of reset, and a byte sent while the pin is low never
+  // counts. A node fed by another node needs no delay: its feeder's ring
+  // side leaves reset no later than its own and sends nothing before.
+  logic       in_valid;
+  logic [7:0] in_data;
+
+  if (INPUT_DELAY) begin : g_input_delay
+    logic       delay_valid_1;
+    logic       delay_valid_2;
+    logic [7:0] delay_data_1;
+    logic [7:0] delay_data_2;
+
+    always_ff @(posedge ring_clk) begin
+      delay_valid_1 <= ring_in_valid;
+      delay_data_1  <= ring_in_data;
+      delay_valid_2 <= delay_valid_1;
+      delay_data_2  <= delay_data_1;
+    end
+
+    assign in_valid = delay_valid_2 & ring_rst_n;
+    assign in_data  = delay_data_2;
+  end else begin : g_input_direct
+    assign in_valid = ring_in_valid;
+    assign in_data  = ring_in_data;
+  end
+
+  // --------------------------------------------------------------------------
   // Ring side
   // --------------------------------------------------------------------------
   logic [3:0]                byte_index;
@@ -98,10 +138,10 @@ module snn_ring_node
 
   assign header         = byte_index == 4'd0;
   assign last_byte      = byte_index == 4'(LAST_BYTE);
-  assign in_request     = ~ring_in_data[7];
-  assign in_command     = ring_in_data[6:4];
-  assign in_hop         = ring_in_data[3:0];
-  assign execute        = ring_in_valid & header & in_request & (in_hop == 4'd0);
+  assign in_request     = ~in_data[7];
+  assign in_command     = in_data[6:4];
+  assign in_hop         = in_data[3:0];
+  assign execute        = in_valid & header & in_request & (in_hop == 4'd0);
   assign access_command = (in_command == RING_CMD_WRITE) | (in_command == RING_CMD_READ);
 
   // Status chosen as the header passes
@@ -140,7 +180,7 @@ module snn_ring_node
   assign result_byte = result_data[RING_DATA_BITS - 1 - 8 * int'(data_index) -: 8];
 
   always_comb begin
-    out_byte = ring_in_data;
+    out_byte = in_data;
     if (header && in_request) begin
       if (in_hop != 4'd0) begin
         out_byte = {1'b0, in_command, in_hop - 4'd1};
@@ -158,8 +198,8 @@ module snn_ring_node
       ring_out_data  <= 8'h00;
       byte_index     <= 4'd0;
     end else begin
-      ring_out_valid <= ring_in_valid;
-      if (ring_in_valid) begin
+      ring_out_valid <= in_valid;
+      if (in_valid) begin
         ring_out_data <= out_byte;
         byte_index    <= last_byte ? 4'd0 : byte_index + 4'd1;
       end
@@ -172,7 +212,7 @@ module snn_ring_node
       capture_packet <= 1'b0;
       fetch_packet   <= 1'b0;
       fetch_data_on  <= 1'b0;
-    end else if (ring_in_valid) begin
+    end else if (in_valid) begin
       if (header) begin
         capture_packet <= accept;
         fetch_packet   <= execute & (in_command == RING_CMD_FETCH);
@@ -190,11 +230,11 @@ module snn_ring_node
     if (accept) begin
       hold_write <= in_command == RING_CMD_WRITE;
     end
-    if (ring_in_valid && capture_packet) begin
+    if (in_valid && capture_packet) begin
       if (byte_index < 4'(FIRST_DATA)) begin
-        hold_addr <= {hold_addr[RING_ADDR_BITS-9:0], ring_in_data};
+        hold_addr <= {hold_addr[RING_ADDR_BITS-9:0], in_data};
       end else begin
-        hold_wdata <= {hold_wdata[RING_DATA_BITS-9:0], ring_in_data};
+        hold_wdata <= {hold_wdata[RING_DATA_BITS-9:0], in_data};
       end
     end
   end
@@ -212,7 +252,7 @@ module snn_ring_node
         last_read <= in_command == RING_CMD_READ;
         outcome   <= RING_ST_BUSY;
       end
-      if (ring_in_valid && last_byte && capture_packet && pending) begin
+      if (in_valid && last_byte && capture_packet && pending) begin
         request <= 1'b1;
       end
       if (answered) begin
