@@ -69,8 +69,9 @@ scan_out[2:0]               out  shift
 
 The ring carries packets of twelve bytes. A byte is counted when its valid
 is high, so gaps may fall anywhere. A packet is, in order: the header, the
-address (bits 23:16, 15:8, 7:0) and the data (bits 63:56 down to 7:0). Each
-node delays every byte by one ``ring_clk`` cycle. The nodes are numbered by
+address (bits 23:16, 15:8, 7:0) and the data (bits 63:56 down to 7:0). The
+top's node delays every byte by three ``ring_clk`` cycles and each tile's
+node by one, so a byte crosses the cluster in seven. The nodes are numbered by
 position from ``ring_in``: the top is 0 and tile ``k`` is ``k + 1``. The
 four-bit hop count reaches 16 nodes, so one ring serves at most three
 clusters in a chain.
@@ -125,9 +126,10 @@ after a FETCH that answered OK can still be told BUSY.
 A ring reset drops a pending request from the ring side, and FETCH then
 answers EMPTY. A request whose grant falls in the few ``clk`` cycles before
 the core sees the request fall still completes with its own address and
-data, so the memory holds either the old word or the requested one. After
-``ring_rst_n`` rises, the sender waits two ``ring_clk`` cycles and starts at
-a packet boundary. Bytes sent in that gap are dropped.
+data, so the memory holds either the old word or the requested one. Bytes
+sent while ``ring_rst_n`` is low are dropped. From the first ``ring_clk``
+edge after ``ring_rst_n`` rises the cluster takes bytes again, and the
+sender starts at a packet boundary.
 
 3.2 Address map
 ---------------

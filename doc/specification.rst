@@ -470,9 +470,20 @@ credit links           Both ends of each link, and tile 2's  none
 The longest need is 40 ns, so the rule of 240 ns is enough with a factor of
 six in hand. With a shorter core reset the memories are still safe, but a
 ring access pending at the reset may then run once after it. FETCH answers
-LOST in either case. After ``ring_rst_n`` rises the sender waits two
-``ring_clk`` cycles before the first byte (Silvereye-SNN interface,
-section 3.1).
+LOST in either case.
+
+The ring side leaves reset on the second ``ring_clk`` edge after
+``ring_rst_n`` rises, but a sender may start on the first. The top's node,
+which takes the cluster's ring input, passes every byte through two
+registers without reset before its ring side sees it. A byte counts there
+only while the synchronized ring reset is high. That reset is the pin as
+sampled at the edge that took the byte into the first register, so a byte
+from the first edge after the pin rises reaches the node on its first
+active edge, and a byte sent while the pin is low never counts. A tile's
+node needs no such stage, because its bytes come from a node whose ring
+side leaves reset no later than its own, give or take one edge of
+synchronizer settling, and that node sends nothing before its second
+active edge.
 
 4.5 Scan
 --------
