@@ -26,11 +26,12 @@ CI_STEPS = ci-function tile-place ci-gate equiv-placed ci-early ci-floorplan res
 ci: $(CI_STEPS)
 	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Lock, design, bench and mutants at the cluster; the tile's bench is the
-# cluster's, judged at its first instance
+# Lock, design, bench, coverage and mutants at the cluster; the tile's bench
+# is the cluster's, judged at its first instance, with coverage of the
+# tile's own modules
 ci-function:
-	$(SIGNOFF) run signoff/snn_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-cluster-function
-	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench --out $(CI_OUT)/ci-tile-function
+	$(SIGNOFF) run signoff/snn_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-cluster-function
+	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-function
 
 # The placed tile: constraints that match nothing, unconstrained
 # endpoints, illegal macros and unconnected supplies

@@ -502,7 +502,7 @@ tile k, first            3k                              clk         1,760
 tile k, second           3k+1                            clk         1,760
 tile k, ring             3k+2                            ring_clk    181
 top                      12                              clk         2,417
-top, ring                13                              ring_clk    117
+top, ring                13                              ring_clk    135
 =======================  ==============================  ==========  =====
 
 The ``ring_clk`` chains hold the ring side of the node and its reset
