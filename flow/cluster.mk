@@ -43,15 +43,25 @@ flat_spefs = $(CLUSTER_SPEF_$(1)) $(foreach t,$(2),$(t)=$(TILE_SPEF_$(1)))
 # $(call flat_timing,TILES WITH PARASITICS,REPORT)
 flat_timing = FLAT_TOP=snn_cluster FLAT_CORNERS="slow fast" FLAT_BLOCKS="$(CLUSTER_TILES)" \
   FLAT_LIBS_slow="$(TILE_LIBS_slow)" FLAT_LIBS_fast="$(TILE_LIBS_fast)" \
-  FLAT_NETLISTS="$(CLUSTER_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
+  FLAT_NETLISTS="$(FLAT_BUILD)/snn_cluster_timing.v $(FLAT_BUILD)/snn_tile_timing.v" \
   FLAT_SDC=constraints/snn_cluster.func.sdc \
   FLAT_SPEF_slow="$(call flat_spefs,slow,$(1))" FLAT_SPEF_fast="$(call flat_spefs,fast,$(1))" \
   FLAT_REPORT=$(FLAT_BUILD)/$(2).rpt \
   $(LAYOUT_EXE) -threads $(PNR_CORES) -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1
 
-.PHONY: cluster-flat-timing cluster-flat-timing-broken
+.PHONY: cluster-flat-timing cluster-flat-timing-broken flat-netlists
 
-cluster-flat-timing: cluster-final
+# Netlists of both levels with the antenna diodes kept
+flat-netlists: cluster-final
+	@mkdir -p $(FLAT_BUILD)
+	@for level in snn_cluster snn_tile; do \
+	  results=$(PNR_BUILD)/$$level/results/ihp-sg13g2/$$level/base; \
+	  TIMING_NETLIST_ODB=$$results/6_final.odb TIMING_NETLIST_OUT=$(FLAT_BUILD)/$${level}_timing.v \
+	    $(LAYOUT_EXE) -threads 1 -exit scripts/timing_netlist.tcl > $(FLAT_BUILD)/$${level}_timing.log 2>&1 \
+	    || { echo "flat-netlists: $$level failed, see $(FLAT_BUILD)/$${level}_timing.log"; exit 1; }; \
+	done
+
+cluster-flat-timing: flat-netlists
 	@mkdir -p $(FLAT_BUILD)
 	@$(call flat_timing,$(CLUSTER_TILES),snn_cluster); status=$$?; \
 	  grep -E "FLW-01[78]" $(FLAT_BUILD)/snn_cluster.log; \
@@ -59,7 +69,7 @@ cluster-flat-timing: cluster-final
 	  exit $$status
 
 # Bad input: tile 2's parasitics are left out, and the run must stop on it
-cluster-flat-timing-broken: cluster-final
+cluster-flat-timing-broken: flat-netlists
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(FLAT_BUILD)/snn_cluster_broken.rpt
 	@$(call flat_timing,$(filter-out u_tile2,$(CLUSTER_TILES)),snn_cluster_broken); status=$$?; \
