@@ -13,7 +13,7 @@ snn_cluster,setup_slack_ns,2.03482
 snn_cluster,synth_cells,11340
 snn_cluster,timed_endpoints,11258
 snn_cluster,wire_length_um,834263
-snn_tile,bench_cycles,42243
+snn_tile,bench_cycles,42261
 snn_tile,bench_syn_per_cycle_per_tile,1.2
 snn_tile,cell_area_um2,428574
 snn_tile,core_area_um2,1.35797e+06
@@ -23,7 +23,7 @@ snn_tile,exceptions,16
 snn_tile,hold_slack_ns,0.048846
 snn_tile,max_delays_ns,28.5
 snn_tile,period_ns,8.5
-snn_tile,power_mw,9.85986
+snn_tile,power_mw,9.85867
 snn_tile,setup_slack_ns,0.528442
 snn_tile,synth_cells,20391
 snn_tile,timed_endpoints,18418

@@ -65,6 +65,28 @@ it blocks stay open:
 The workload gives 9.86 mW in the tile and a static drop of 0.03% (0.36 mV),
 against the tile's share of 1.5%.
 
+The third whole run, with ``--record``, read the same layout at commit
+``2c8d232``, where the top's ring node takes the cluster's ring input
+through two stages and the run ``resets`` passes. The tile's netlist came
+out of synthesis unchanged, so no layout step ran again. The run took 30
+minutes, 1,777 s of them in DRC, and signed the tile off:
+
+.. code-block:: text
+
+   PASS  gatesim      18 of 18 items passed, 534 s
+   PASS  mutants      2 of 2 items passed, 580 s
+   PASS  lvs          13 of 13 items passed, 848 s
+   PASS  drc          3 of 3 items passed, 1777 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_syn_per_cycle_per_tile=1.2 bench_cycles=42261 ... power_mw=9.8587
+     setup_slack_ns=0.52844 hold_slack_ns=0.048846
+   SIGNOFF PASS snn_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant check drew six survivors within its bars (three of 30 over all
+modules, three of 20 in control logic). The bench's workload figure then
+read 202,850 synapses in 42,261 cycles, which is 1.19998 and prints as
+1.200. The goal check reads the printed figure.
+
 2 ECO stage
 ===========
 
@@ -98,4 +120,3 @@ slack, electrical, placement and antenna checks then passed:
 =============
 
 The ECO's own layout was not run through DRC, LVS or the routing check.
-Power and static drop of the tile wait for the testbench's workload.
