@@ -43,6 +43,7 @@
       "tb/snn_tb_if.sv",
       "tb/snn_tb_pkg.sv",
       "tb/snn_tb_runs_pkg.sv",
+      "tb/snn_tb_protocol_pkg.sv",
       "tb/snn_tb.sv"
     ],
     "inc": [],
@@ -55,7 +56,10 @@
       "+test=first",
       "+test=merge",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=protocol_merge",
+      "+test=protocol_lane",
+      "+test=protocol_update"
     ]
   },
   "spec": "doc/specification.rst",
