@@ -54,6 +54,21 @@ cells a tile and 11,300 in the top. The neuron update alone takes about
 (32,000 and 24,000 cells) still hold with room to spare, and per-tile
 throughput does not depend on the neuron count.
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen at commit ``2c8d232``, whose last change gave the top's
+ring node its two input stages (section 4.4). From then on a change to the
+RTL needs a reason from a report, a review finding or a failing test, and
+the change names it.
+
+The outlines measured on the routed databases at the freeze stand as
+ceilings in each level's sign-off configuration. The tile measures
+1,170.24 x 1,171.80 um, a die area of 1,371,287 um2. The cluster is an L
+in a box of 3,570.24 x 2,373.84 um with a notch of 1,785.12 x 1,172.22 um
+at the upper right, a die area of 6,382,625 um2 (8,475,179 um2 for the
+box, which sign-off reports as its die area).
+
 2 Words
 =======
 
