@@ -60,13 +60,8 @@ reset-x-netlist: tile-final cluster-final
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
-include flow/port.mk
 
-# The cluster's DRC markers of the SRAM pin-grid rule, held to the kit's
-# SRAM cells, in place of the deck that checks those cells flat
-drc-markers:
-	$(PYTHON_EXE) scripts/drc_marker_cells.py $(CI_OUT)/snn_cluster/drc/checked.gds \
-	  $(CI_OUT)/snn_cluster/drc/back.lyrdb metal1_pin_Offgrid 8 2 RM_IHPSG13_
+include flow/port.mk
 
 # ============================================================================
 # Sign-off of both levels, outside CI
@@ -76,4 +71,4 @@ drc-markers:
 signoff: tile-abstract cluster-final
 	$(SIGNOFF) run signoff/snn_tile.toml
 	$(SIGNOFF) run signoff/snn_cluster.toml
-	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing check-floorplan port-cycles drc-markers
+	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing check-floorplan port-cycles

@@ -67,6 +67,7 @@ C16    snn_cluster  Metal1 in the free strip              grt       +1.862    0.
 C17    snn_cluster  Metal2 derated to 0.15                grt       +1.856    0.000     +0.100    2          --   --
 C18    snn_cluster  soft blockage in channel 0-1          grt       +2.034    0.000     +0.100    0          --   --
 C19    snn_cluster  tile of T13, top chains stitched      GDS       +2.035    0.000     +0.099    0          102  253,218
+C20    snn_cluster  top ring node with two input stages   GDS       +2.121    0.000     +0.100    9          102  254,903
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
@@ -89,5 +90,5 @@ Record                                Runs        Decision
 ``tile_route.rst``                    T10 to T13  tile clock tree, hold margin, route capacity
 ``tile_signoff.rst``                  T13         tile sign-off, ECO stage tried on a bad input
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
-``cluster_signoff.rst``               C19         whole sign-off run of the routed cluster
+``cluster_signoff.rst``               C19, C20    whole sign-off runs of the routed cluster
 ====================================  ==========  ==============================================

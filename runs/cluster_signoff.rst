@@ -2,9 +2,9 @@
 .. cluster_signoff.rst : sign-off of the routed cluster
 .. ===========================================================================
 
-=========================================
-Sign-off of the routed cluster (run C19)
-=========================================
+================================================
+Sign-off of the routed cluster (runs C19, C20)
+================================================
 
 1 Runs
 ======
@@ -161,3 +161,75 @@ fails when it is told to expect the standard cells instead.
    MARKERS cell RM_IHPSG13_1P_BLDRV: 7168
    MARKERS 7168 markers of metal1_pin_Offgrid, 0 on shapes outside cells named RM_IHPSG13_*
    MARKERS PASS
+
+Since sign-off 1.6d the cluster's DRC takes the tile as a black box that
+its own passing run vouches for, so these markers no longer arise (section
+7). The row and the stand-in check were then removed.
+
+7 Whole run after the ring-node change (C20)
+============================================
+
+Commit ``2c8d232`` gave the top's ring node two input stages, so that a
+ring packet from the first ``ring_clk`` cycle after ``ring_rst_n`` rises is
+answered. The tile's netlist came out of synthesis unchanged. The top's
+netlist grew to 11,404 cells, and ``make cluster-final`` placed, stitched,
+built the tree and routed it again from the same floorplan in about three
+minutes (run C20). The top's ring chain grew from 117 to 135 flops.
+
+The tile's whole run at that commit (``runs/tile_signoff.rst``) passed, and
+its folder was copied to ``build/signoff/snn_tile``, where the cluster's
+levels, LVS and DRC checks look for it. The cluster's whole run with
+``--record`` at commit ``e34b7f7``, whose testbench holds twelve runs, then
+signed the cluster off in 15 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 47 s
+   PASS  slack        45 of 45 items passed, 50 s
+   PASS  gatesim      24 of 24 items passed, 248 s
+   PASS  power        4 of 4 items passed, 280 s
+           note: each snn_tile counts with the 9.859 mW of its own run
+   PASS  ir           2 of 2 items passed, 626 s
+   PASS  mutants      2 of 2 items passed, 733 s
+   PASS  lvs          10 of 10 items passed, 757 s
+           note: black boxes, not checked inside: snn_tile (passed in .../tile_whole/report.json)
+   PASS  drc          3 of 3 items passed, 900 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_syn_per_cycle_per_tile=1.2 bench_cycles=42261 synth_cells=11400 ...
+     power_mw=43.006 period_ns=8.5 setup_slack_ns=2.1213 hold_slack_ns=0.10045
+   SIGNOFF PASS snn_cluster: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Table 3 compares the flow's own final figures of C19 and C20.
+
+==========================  ===========  ===========
+Figure                      C19          C20
+==========================  ===========  ===========
+setup, slow (ns)            +2.035       +2.073
+hold, fast (ns)             +0.099       +0.107
+router markers at notch     102          102
+top cells, routed           13,006       13,286
+standard cell area (um2)    253,218      254,903
+==========================  ===========  ===========
+
+The power figure now counts each tile at its own run's 9.86 mW, so the
+cluster reads 43.0 mW, and the static drop passes against the top's 1.0%.
+Flat timing across both levels (``make cluster-flat-timing``) first
+stopped on two top nets without parasitics: the flow's final netlist
+leaves out the antenna diodes, and where a diode pin sat inside a net's
+RC tree the whole net lost its annotation. The check now reads netlists
+that keep the diodes, and every net is annotated:
+
+.. code-block:: text
+
+   corner check           all   boundary
+   slow   setup         0.557      2.408
+   slow   hold          0.184      0.728
+   fast   setup         3.660      3.810
+   fast   hold          0.073      0.290
+
+The mutant check left four survivors within its bars (three of 30 over all
+modules, one of 20 in control logic). The kit's extra DRC rules, density
+and the kit's stricter antenna deck were not run on the cluster.
