@@ -34,6 +34,13 @@ package snn_tb_protocol_pkg;
   // Words of delay-1 synapses into slot s, two neurons a word
   localparam int TOUCHED_WORDS[4]  = '{12, 24, 4, 1};
 
+  // P(256) that moves V + I into V and clears I, and a start state whose
+  // first pass clamps V
+  localparam logic [47:0] CLAMP_FIRST   = {16'h0000, 16'hFFFF, 16'hFFFF};
+  localparam int          CLAMP_START   = 6000000;
+  localparam int          CLAMP_ELAPSED = 300;
+  localparam int          CLAMP_NEURON  = 90;
+
   typedef struct {
     string       test;
     int          tile;
@@ -1099,6 +1106,63 @@ package snn_tb_protocol_pkg;
       note("long_update: sixty inputs each alone at s and the delay-7 inputs at s + 8, with and without an event at s");
     endtask
 
+    // One neuron in each bank of every tile, 300 steps past its stamp, so its
+    // update makes a P(256) trip and then the last one. P(256) is set to
+    // clamp V and clear I, and the last pass has nothing left to clamp, so
+    // each update must still count once in NS_SAT.
+    task long_elapsed_clamp();
+      logic [63:0] words[$];
+      int          rows[N_TILES];
+      int          weight[N_TILES][2];
+      int          start;
+      logic [31:0] sat_before[N_TILES];
+      logic [31:0] sat_after;
+      longint      s;
+
+      s = next_step() + 1;
+      for (int k = 0; k < N_TILES; k++) begin
+        start = k < 2 ? CLAMP_START : -CLAMP_START;
+        queue_registers(k, STATE_LOWEST, V_RESET_MARK);
+        queue_pt_entry(k, 0, CLAMP_FIRST);
+        for (int b = 0; b < 2; b++) begin
+          weight[k][b] = test_weight(100, 9000);
+          queue_neuron(k, CLAMP_NEURON + b, 16'(s - CLAMP_ELAPSED), start, start);
+        end
+        words.delete();
+        words.push_back(pair(CLAMP_NEURON, 1, weight[k][0], CLAMP_NEURON + 1, 1, weight[k][1]));
+        rows[k] = place_row(k, words);
+      end
+      configure();
+      for (int k = 0; k < N_TILES; k++)
+        read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_NS_SAT), 64'd0});
+      ring_read_batch();
+      foreach (sat_before[k])
+        sat_before[k] = read_data[k][31:0];
+
+      send_event(s - 1, row(1, rows[0]), row(1, rows[1]), row(1, rows[2]), row(1, rows[3]));
+      settle();
+      for (int k = 0; k < N_TILES; k++)
+        read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_NS_SAT), 64'd0});
+      ring_read_batch();
+      for (int k = 0; k < N_TILES; k++) begin
+        sat_after = read_data[k][31:0];
+        if (sat_after - sat_before[k] != 32'd2)
+          fail($sformatf("long_elapsed_clamp: tile %0d NS_SAT grew by %0d over two updates that clamped V in their first pass",
+                         k, sat_after - sat_before[k]));
+      end
+
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int b = 0; b < 2; b++) begin
+          watch_spikes(k, CLAMP_NEURON + b);
+          expect_spike_at(s, k, CLAMP_NEURON + b);
+          expect_state("long_elapsed_clamp", k, CLAMP_NEURON + b, s, 1'b1, weight[k][b], 1'b1, V_RESET_MARK);
+        end
+      end
+      check_spikes("long_elapsed_clamp", s - 1, queued_step);
+      check_states();
+      note("long_elapsed_clamp: a clamp in the P(256) pass alone counted once in NS_SAT for each update");
+    endtask
+
     task run_protocol_update();
       setup(STATE_LOWEST, V_RESET_MARK, 127);
       back_to_back_step();
@@ -1106,6 +1170,7 @@ package snn_tb_protocol_pkg;
       update_all();
       lanes_full();
       long_update();
+      long_elapsed_clamp();
       if (queued_step - 600 > 127)
         fail("testbench: steps ran past the propagator entries loaded");
       flush();
