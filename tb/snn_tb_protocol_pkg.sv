@@ -26,6 +26,12 @@ package snn_tb_protocol_pkg;
   localparam int HELD_CYCLES       = 1 << 15;
   localparam int HELD_GAP          = (1 << 13) - 1;
 
+  // Spikes of one step that a tile's FIFO at the top holds, with margin,
+  // and the bound on their crossing
+  localparam int HELD_STEP_SPIKES  = 14;
+  localparam int HELD_STEP_NEURON  = 40;
+  localparam int HELD_STEP_CYCLES  = 3000;
+
   localparam int LANES_FULL_EVENTS = 96;
   localparam int LANES_FULL_TOUCH  = 14;
 
@@ -606,6 +612,74 @@ package snn_tb_protocol_pkg;
                      model_spikes() - model_start, longest, stalled_cycles - stalled_start));
     endtask
 
+    // Tiles 0 to 2 spike fourteen times at step s, and tile 3 has nothing
+    // past its marker of s - 1, so the merge holds all of these spikes. A tile
+    // sends its next marker only when a later step starts, so the fourteen
+    // spikes must still leave each tile and wait in its FIFO at the top.
+    task merge_held_step();
+      logic [63:0] words[$];
+      int          rows[N_TILES];
+      logic [31:0] sent_before[N_TILES];
+      logic [31:0] sent[N_TILES];
+      bit          all_sent;
+      longint      s;
+      longint      step_taken;
+
+      for (int k = 0; k < N_TILES - 1; k++) begin
+        words.delete();
+        for (int j = 0; j < HELD_STEP_SPIKES / 2; j++)
+          words.push_back(pair(HELD_STEP_NEURON + 2 * j, 1, test_weight(100, 3000), HELD_STEP_NEURON + 2 * j + 1, 1,
+                               test_weight(100, 3000)));
+        rows[k] = place_row(k, words);
+      end
+      configure();
+      for (int k = 0; k < N_TILES - 1; k++)
+        read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_SPIKES), 64'd0});
+      ring_read_batch();
+      for (int k = 0; k < N_TILES - 1; k++)
+        sent_before[k] = read_data[k][31:0];
+
+      s = next_step() + 1;
+      send_event(s - 1, row(HELD_STEP_SPIKES / 2, rows[0]), row(HELD_STEP_SPIKES / 2, rows[1]),
+                 row(HELD_STEP_SPIKES / 2, rows[2]), no_row());
+      send_empty(s);
+      wait_sent();
+      step_taken = accept_log[accept_log.size() - 1];
+
+      // Poll each tile's SPIKES counter
+      all_sent = 1'b0;
+      while (!all_sent) begin
+        for (int k = 0; k < N_TILES - 1; k++)
+          read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_SPIKES), 64'd0});
+        ring_read_batch();
+        all_sent = 1'b1;
+        for (int k = 0; k < N_TILES - 1; k++) begin
+          sent[k] = read_data[k][31:0] - sent_before[k];
+          if (sent[k] != HELD_STEP_SPIKES)
+            all_sent = 1'b0;
+        end
+        if (!all_sent && cycle - step_taken > HELD_STEP_CYCLES)
+          fail($sformatf("merge_held_step: %0d cycles after the event of step %0d, tiles 0 to 2 had sent %0d, %0d and %0d of their %0d spikes",
+                         cycle - step_taken, s, sent[0], sent[1], sent[2], HELD_STEP_SPIKES));
+      end
+      for (int k = 0; k < N_TILES; k++)
+        if (find_spike(k, -1, s, 1'b0) >= 0)
+          fail($sformatf("merge_held_step: tile %0d's spike of step %0d left while tile 3's watermark was %0d", k, s,
+                         s - 1));
+
+      send_empty(s + 1);
+      settle();
+      for (int k = 0; k < N_TILES - 1; k++) begin
+        for (int n = 0; n < HELD_STEP_SPIKES; n++) begin
+          watch_spikes(k, HELD_STEP_NEURON + n);
+          expect_spike_at(s, k, HELD_STEP_NEURON + n);
+        end
+      end
+      check_spikes("merge_held_step", s - 1, queued_step);
+      note($sformatf("merge_held_step: %0d spikes of step %0d left each of tiles 0 to 2 by cycle %0d after its event, and the merge held them",
+                     HELD_STEP_SPIKES, s, cycle - step_taken));
+    endtask
+
     task run_protocol_merge();
       setup(STATE_LOWEST, 0, 255);
       syn_next = '{300, 300, 300, 300};
@@ -614,6 +688,7 @@ package snn_tb_protocol_pkg;
       merge_marker_head();
       merge_held_spike();
       merge_ready_toggle();
+      merge_held_step();
       flush();
     endtask
 
