@@ -32,6 +32,10 @@ package snn_tb_protocol_pkg;
   localparam int HELD_STEP_NEURON  = 40;
   localparam int HELD_STEP_CYCLES  = 3000;
 
+  localparam int FORCED_NEURONS    = 6;
+  localparam int FORCED_NEURON     = 40;
+  localparam int FORCED_WAIT       = 4;
+
   localparam int LANES_FULL_EVENTS = 96;
   localparam int LANES_FULL_TOUCH  = 14;
 
@@ -1238,6 +1242,62 @@ package snn_tb_protocol_pkg;
       note("long_elapsed_clamp: a clamp in the P(256) pass alone counted once in NS_SAT for each update");
     endtask
 
+    // Tile 0 takes inputs to three neurons of each bank at s - 1 behind a
+    // long row of null words, and then streams two rows at s: null words in
+    // the first round, words that keep both lanes busy in the second. The
+    // other tiles' watermarks pass s first, so the spikes of update(s) leave
+    // as they are made. A read is granted at once on a free lane and forced
+    // after four waiting cycles on a busy one, so the first spike of the
+    // second round must come exactly four cycles later.
+    task forced_reads();
+      logic [63:0] words[$];
+      int          touch_row;
+      int          stream_rows[2];
+      longint      s;
+      int          first;
+      longint      first_spike[2];
+
+      words.delete();
+      for (int j = 0; j < FORCED_NEURONS / 2; j++)
+        words.push_back(pair(FORCED_NEURON + 2 * j, 1, test_weight(100, 9000), FORCED_NEURON + 2 * j + 1, 1,
+                             test_weight(100, 9000)));
+      while (words.size() < 31)
+        words.push_back(synapse_word(null_synapse(0), null_synapse(0)));
+      touch_row = place_row(0, words);
+      for (int round = 0; round < 2; round++) begin
+        words.delete();
+        for (int j = 0; j < 31; j++)
+          words.push_back(round == 0 ? synapse_word(null_synapse(0), null_synapse(0)) : busy_word(64, 1, 7));
+        stream_rows[round] = place_row(0, words);
+      end
+      configure();
+
+      for (int round = 0; round < 2; round++) begin
+        s     = next_step() + 1;
+        first = accept_log.size();
+        send_event(s - 1, row(31, touch_row), no_row(), no_row(), no_row());
+        repeat (2)
+          send_event(s, row(31, stream_rows[round]), no_row(), no_row(), no_row());
+        send_empty(s + 1);
+        settle();
+
+        first_spike[round] = -1;
+        foreach (spike_log[j])
+          if (spike_log[j].tile == 0 && spike_log[j].step == s && first_spike[round] < 0)
+            first_spike[round] = spike_log[j].cycle - accept_log[first];
+        for (int n = 0; n < FORCED_NEURONS; n++) begin
+          watch_spikes(0, FORCED_NEURON + n);
+          expect_spike_at(s, 0, FORCED_NEURON + n);
+        end
+        check_spikes("forced_reads", s - 1, queued_step);
+      end
+      if (first_spike[1] - first_spike[0] != FORCED_WAIT)
+        fail($sformatf("forced_reads: first spike of update(s) %0d cycles after the event of s - 1 with free lanes, %0d with busy lanes; the forced read should add %0d",
+                       first_spike[0], first_spike[1], FORCED_WAIT));
+      note($sformatf("forced_reads: first spike %0d cycles after the first event with free lanes, %0d with busy lanes",
+                     first_spike[0], first_spike[1]));
+    endtask
+
     task run_protocol_update();
       setup(STATE_LOWEST, V_RESET_MARK, 127);
       back_to_back_step();
@@ -1245,6 +1305,7 @@ package snn_tb_protocol_pkg;
       update_all();
       lanes_full();
       long_update();
+      forced_reads();
       long_elapsed_clamp();
       if (queued_step - 600 > 127)
         fail("testbench: steps ran past the propagator entries loaded");
