@@ -29,6 +29,19 @@ package snn_tb_pkg;
 
   localparam int TOP_NODE = 0;
 
+  // Ring cycles that a byte spends in the top's node and in each tile's node
+  localparam int RING_TOP_CYCLES     = 3;
+  localparam int RING_TILE_CYCLES    = 1;
+  localparam int RING_CLUSTER_CYCLES = RING_TOP_CYCLES + N_TILES * RING_TILE_CYCLES;
+
+  localparam real RING_PERIOD_NS = 40.0;
+
+  // Time from the falling edge at which a byte is driven on ring_in to the
+  // rising edge at which a node puts it on its output
+  function automatic real ring_output_ns(int node);
+    return (real'(RING_TOP_CYCLES + node * RING_TILE_CYCLES) - 0.5) * RING_PERIOD_NS;
+  endfunction
+
   function automatic int tile_node(int tile);
     return tile + 1;
   endfunction
@@ -498,6 +511,15 @@ package snn_tb_pkg;
     int           ring_gap_percent;
     bit           ring_judged;
 
+    // Bytes put on ring_in by falling edge, and bytes to drive while
+    // ring_rst_n is low
+    localparam int RING_HISTORY = 16;
+
+    longint       ring_fall;
+    bit           ring_sent_valid[RING_HISTORY];
+    real          ring_sent_time[RING_HISTORY];
+    logic [7:0]   ring_reset_bytes[$];
+
     function void ring_receive(logic [7:0] data);
       logic [95:0] bytes;
 
@@ -527,9 +549,21 @@ package snn_tb_pkg;
     endtask
 
     function void ring_edge();
+      int earlier;
+
+      ring_fall++;
       if (ring_judged && vif.ring_rst_n) begin
         if ($isunknown(vif.ring_out_valid))
           fail("ring_out_valid unknown after ring reset");
+
+        // Every byte that counted leaves ring_out a fixed number of cycles
+        // later, unless a ring reset came in between
+        earlier = (ring_fall - RING_CLUSTER_CYCLES) % RING_HISTORY;
+        if (ring_fall > RING_CLUSTER_CYCLES && ring_sent_time[earlier] > ring_reset_time &&
+            vif.ring_out_valid !== ring_sent_valid[earlier])
+          fail($sformatf("ring_out_valid is %b, but ring_in_valid was %b %0d ring cycles earlier", vif.ring_out_valid,
+                         ring_sent_valid[earlier], RING_CLUSTER_CYCLES));
+
         if (vif.ring_out_valid) begin
           ring_receive(vif.ring_out_data);
         end
@@ -538,7 +572,10 @@ package snn_tb_pkg;
         fail($sformatf("ring_out_valid high %0.1f ns after ring_rst_n fell", $realtime - ring_reset_time));
 
       // Bytes outside a packet carry noise, because only valid bytes count
-      if (!vif.ring_rst_n || ring_tx_queue.size() == 0 || gap_random.chance(ring_gap_percent)) begin
+      if (!vif.ring_rst_n) begin
+        vif.ring_in_valid = ring_reset_bytes.size() > 0;
+        vif.ring_in_data  = ring_reset_bytes.size() > 0 ? ring_reset_bytes.pop_front() : 8'(gap_random.next());
+      end else if (ring_tx_queue.size() == 0 || gap_random.chance(ring_gap_percent)) begin
         vif.ring_in_valid = 1'b0;
         vif.ring_in_data  = 8'(gap_random.next());
       end else begin
@@ -550,6 +587,8 @@ package snn_tb_pkg;
           ring_tx_index = 0;
         end
       end
+      ring_sent_valid[ring_fall % RING_HISTORY] = vif.ring_in_valid && vif.ring_rst_n;
+      ring_sent_time[ring_fall % RING_HISTORY]  = $realtime;
     endfunction
 
     // A ring reset loses every packet still on the ring
@@ -887,6 +926,27 @@ package snn_tb_pkg;
       ring_abandon();
       #(length_ns);
       vif.ring_rst_n = 1'b1;
+    endtask
+
+    // Both edges of ring_rst_n fall 1 ns after a rising edge of ring_clk, so
+    // the next rising edge is the first after the release. The bytes given
+    // are driven with valid high in the last cycles before the release.
+    task ring_reset_aligned(int ring_cycles, logic [7:0] dropped[$]);
+      if (ring_cycles < dropped.size() || real'(ring_cycles) * RING_PERIOD_NS < RESET_MIN_NS)
+        fail("testbench: ring reset too short for its length or its bytes");
+      @(posedge vif.ring_clk);
+      #1;
+      vif.ring_rst_n  = 1'b0;
+      ring_reset_time = $realtime;
+      ring_abandon();
+      repeat (ring_cycles - dropped.size()) @(posedge vif.ring_clk);
+      #1;
+      ring_reset_bytes = dropped;
+      repeat (dropped.size()) @(posedge vif.ring_clk);
+      #1;
+      vif.ring_rst_n = 1'b1;
+      if (ring_reset_bytes.size() != 0)
+        fail("testbench: bytes of the ring reset left over at its release");
     endtask
 
     // Both resets at their minimum length from whatever state the simulator
@@ -1341,8 +1401,6 @@ package snn_tb_pkg;
     // ------------------------------------------------------------------------
     // Raw ring packets
     // ------------------------------------------------------------------------
-
-    longint ring_sent_time;
 
     // Waits for the transmitter to put the last byte of every posted packet
     // on ring_in

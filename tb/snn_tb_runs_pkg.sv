@@ -38,6 +38,14 @@ package snn_tb_runs_pkg;
 
   localparam int RESET_NEURONS = 16;
 
+  localparam int RESET_RING_CYCLES = 6;
+
+  // Words written by packets that a ring reset drops: a SYN word in the last
+  // tile of the ring and a register in the first
+  localparam int         DROPPED_WRITE_TILE[2]   = '{3, 0};
+  localparam logic [3:0] DROPPED_WRITE_REGION[2] = '{REGION_SYN, REGION_REGS};
+  localparam int         DROPPED_WRITE_WORD[2]   = '{400, int'(REG_THRESHOLD)};
+
   class snn_runs extends snn_bench;
 
     function new(virtual snn_tb_if bus);
@@ -1124,6 +1132,10 @@ package snn_tb_runs_pkg;
     endtask
 
     task run_resets();
+      int           tile;
+      logic [23:0]  address;
+      logic [7:0]   dropped[$];
+      real          header_ns;
       int           base;
       logic [63:0]  value;
       logic [2:0]   status;
@@ -1162,14 +1174,25 @@ package snn_tb_runs_pkg;
       queue_reset_traffic(2000, 200);
       while (events_accepted < 60)
         @(negedge vif.clk);
+
+      // The node answers RESET while its core is in reset. The WRITE's header
+      // reaches tile 2's node and leaves it within the ring edges given by
+      // the ring latency, and the reset is placed to cover both by 100 ns.
+      @(posedge vif.ring_clk);
+      #1;
+      packet = '{request_header(RING_CMD_WRITE, tile_node(2)), ring_address(REGION_SYN, 400), {random.next()}};
+      ring_post(packet, id);
+      header_ns = RING_PERIOD_NS / 2.0 - 1.0;
+      #(header_ns + ring_output_ns(tile_node(1)) - 100.0);
+      if (ring_output_ns(tile_node(2)) - ring_output_ns(tile_node(1)) + 200.0 > RESET_MIN_NS)
+        fail("testbench: the core reset cannot cover the WRITE's pass through tile 2");
       fork
         core_reset_pulse(RESET_MIN_NS);
         begin
-          // The node answers RESET while its core is in reset
-          #20;
-          ring_access(tile_node(2), RING_CMD_WRITE, ring_address(REGION_SYN, 400), {random.next()}, status, data, lost);
-          if (status != RING_ST_RESET)
-            fail($sformatf("WRITE during a core reset answered %s", status_name(status)));
+          ring_collect(id, answer, lost);
+          check_answer(packet, answer);
+          if (answer.header[6:4] != RING_ST_RESET)
+            fail($sformatf("WRITE during a core reset answered %s", status_name(answer.header[6:4])));
         end
       join
       wait_ev_ready();
@@ -1278,7 +1301,7 @@ package snn_tb_runs_pkg;
         note($sformatf("%s: %0d", outcome, sweep_outcome[outcome]));
 
       // ----------------------------------------------------------------------
-      // A ring access in the first ring cycle after a ring reset
+      // Ring accesses at the end of a ring reset
       // ----------------------------------------------------------------------
       // The ring side leaves reset two ring cycles after ring_rst_n rises, and
       // a packet that starts in the cycle after that must be answered
@@ -1289,22 +1312,46 @@ package snn_tb_runs_pkg;
       if (lost || status != RING_ST_OK)
         fail("NOP in the first cycle after the ring side left reset was not answered OK");
 
-      // A packet from the first ring cycle after ring_rst_n rises
-      ring_reset_pulse(RESET_MIN_NS);
+      // A packet from the first ring cycle after ring_rst_n rises is answered
+      dropped.delete();
+      ring_reset_aligned(RESET_RING_CYCLES, dropped);
       packet = '{request_header(RING_CMD_NOP, tile_node(3)), 24'h123456, 64'h0123_4567_89AB_CDEF};
       ring_post(packet, id);
-      // The packet may be answered, or dropped whole while the ring side
-      // leaves reset, but it must not leave the ring out of step
-      ring_collect_within(id, 60, answer, arrived);
-      if (arrived) begin
+      ring_collect_within(id, RING_CLUSTER_CYCLES + RING_PACKET_BYTES + 2, answer, arrived);
+      if (!arrived)
+        fail("NOP from the first ring cycle after ring_rst_n rose was not answered");
+      check_answer(packet, answer);
+      if (answer.header[6:4] != RING_ST_OK)
+        fail($sformatf("NOP from the first ring cycle after ring_rst_n rose answered %s", status_name(answer.header[6:4])));
+
+      // A whole WRITE sent while ring_rst_n is low, up to the last edge before
+      // it rises, is dropped. A READ of the same word follows from the first
+      // edge after, and must find the old value.
+      foreach (DROPPED_WRITE_TILE[j]) begin
+        tile      = DROPPED_WRITE_TILE[j];
+        address   = ring_address(DROPPED_WRITE_REGION[j], DROPPED_WRITE_WORD[j]);
+        old_value = DROPPED_WRITE_REGION[j] == REGION_SYN ? model.tiles[tile].syn[DROPPED_WRITE_WORD[j]]
+                                                         : {40'd0, model.tiles[tile].threshold};
+        new_value = {old_value[63:24], ~old_value[23:0]};
+        packet    = '{request_header(RING_CMD_WRITE, tile_node(tile)), address, new_value};
+        dropped.delete();
+        for (int b = 0; b < RING_PACKET_BYTES; b++)
+          dropped.push_back(packet_byte(packet, b));
+        ring_reset_aligned(2 * RESET_RING_CYCLES + RING_PACKET_BYTES, dropped);
+        packet = '{request_header(RING_CMD_READ, tile_node(tile)), address, 64'd0};
+        ring_post(packet, id);
+        ring_collect_within(id, RING_CLUSTER_CYCLES + RING_PACKET_BYTES + 2, answer, arrived);
+        if (!arrived)
+          fail($sformatf("READ of tile %0d address %06h from the first ring cycle after ring_rst_n rose was not answered",
+                         tile, address));
         check_answer(packet, answer);
-        note("packet in the first ring cycle after ring_rst_n rose was answered");
-      end else begin
-        if (ring_rx_bytes.size() != 0)
-          fail($sformatf("%0d bytes of a packet left the ring after a ring reset", ring_rx_bytes.size()));
-        ring_lost[id] = 1'b1;
-        ring_answered = id + 1;
-        note("packet in the first ring cycle after ring_rst_n rose was dropped");
+        if (answer.header[6:4] != RING_ST_OK)
+          fail($sformatf("READ from the first ring cycle after ring_rst_n rose answered %s",
+                         status_name(answer.header[6:4])));
+        ring_fetch(tile_node(tile), status, data);
+        if (status != RING_ST_OK || data !== old_value)
+          fail($sformatf("tile %0d address %06h reads %016h (%s) after a WRITE sent during a ring reset, old value %016h",
+                         tile, address, data, status_name(status), old_value));
       end
       for (int n = 0; n <= N_TILES; n++) begin
         value = {random.next()};
