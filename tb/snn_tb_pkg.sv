@@ -42,6 +42,12 @@ package snn_tb_pkg;
     return (real'(RING_TOP_CYCLES + node * RING_TILE_CYCLES) - 0.5) * RING_PERIOD_NS;
   endfunction
 
+  // Ring cycles from the edge at which a node puts a byte on its output to
+  // the edge at which the byte reaches ring_out
+  function automatic int ring_cycles_after(int node);
+    return (N_TILES - node) * RING_TILE_CYCLES;
+  endfunction
+
   function automatic int tile_node(int tile);
     return tile + 1;
   endfunction
@@ -356,12 +362,42 @@ package snn_tb_pkg;
       end
     endtask
 
+    // Rising edges of both clocks, kept for converting ring times to cycles
+    localparam int EDGE_HISTORY = 4096;
+
+    real    clk_rise_time[EDGE_HISTORY];
+    longint ring_rise;
+    real    ring_rise_time[EDGE_HISTORY];
+
     task count_cycles();
       forever begin
         @(posedge vif.clk);
         cycle++;
+        clk_rise_time[cycle % EDGE_HISTORY] = $realtime;
       end
     endtask
+
+    task count_ring_edges();
+      forever begin
+        @(posedge vif.ring_clk);
+        ring_rise++;
+        ring_rise_time[ring_rise % EDGE_HISTORY] = $realtime;
+      end
+    endtask
+
+    // Number of the last clk rising edge at or before time t. An edge at t
+    // itself counts, so a bound taken from t is never short.
+    function longint cycle_at(real t);
+      longint n;
+
+      n = cycle;
+      while (n > 0 && clk_rise_time[n % EDGE_HISTORY] > t) begin
+        n--;
+        if (cycle - n >= EDGE_HISTORY - 1)
+          fail($sformatf("testbench: %0.1f ns lies too far back for the edge history", t));
+      end
+      return n;
+    endfunction
 
     // ========================================================================
     // Event source and spike sink
@@ -511,6 +547,10 @@ package snn_tb_pkg;
     int           ring_gap_percent;
     bit           ring_judged;
 
+    // Time of the rising edge at which the addressed node put the answer's
+    // header on its output, by packet
+    real          ring_decided[int];
+
     // Bytes put on ring_in by falling edge, and bytes to drive while
     // ring_rst_n is low
     localparam int RING_HISTORY = 16;
@@ -522,7 +562,13 @@ package snn_tb_pkg;
 
     function void ring_receive(logic [7:0] data);
       logic [95:0] bytes;
+      int          node;
 
+      if (ring_rx_bytes.size() == 0 && ring_requests.exists(ring_answered)) begin
+        node = int'(ring_requests[ring_answered].header[3:0]);
+        if (node <= N_TILES)
+          ring_decided[ring_answered] = ring_rise_time[(ring_rise - ring_cycles_after(node)) % EDGE_HISTORY];
+      end
       ring_rx_bytes.push_back(data);
       if (ring_rx_bytes.size() < RING_PACKET_BYTES)
         return;
@@ -615,6 +661,7 @@ package snn_tb_pkg;
       answer = '0;
       lost   = ring_lost.exists(id);
       ring_requests.delete(id);
+      ring_decided.delete(id);
       if (lost) begin
         ring_lost.delete(id);
       end else begin
@@ -1422,6 +1469,7 @@ package snn_tb_pkg;
         answer = ring_answers[id];
         ring_answers.delete(id);
         ring_requests.delete(id);
+        ring_decided.delete(id);
       end
     endtask
 
@@ -1476,6 +1524,7 @@ package snn_tb_pkg;
     task start();
       fork
         count_cycles();
+        count_ring_edges();
         core_side();
         ring_side();
         watchdog();

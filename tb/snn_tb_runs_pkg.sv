@@ -104,13 +104,165 @@ package snn_tb_runs_pkg;
     // Run: workload
     // ========================================================================
 
+    // Ring cycles between a READ and its FETCH. A FETCH that comes too soon
+    // is answered BUSY and sent again.
+    localparam int POLL_FETCH_GAP = 1;
+
+    // Synapses a cycle at which a tile streams random rows, used only to
+    // time the next poll
+    localparam real POLL_RATE = 4.0 / 3.0;
+
+    // Synapses that a row adds to SYN_EVENTS
+    function int row_synapses(int tile, logic [ROW_BITS-1:0] words);
+      int          count;
+      logic [31:0] half;
+
+      count = 0;
+      for (int w = 0; w < int'(words[13:9]); w++) begin
+        for (int h = 0; h < 2; h++) begin
+          half = model.tiles[tile].syn[(int'(words[8:0]) + w) % SYN_WORDS][32 * h +: 32];
+          if (half[9:7] != 0 && int'(half[6:0]) < N_NEURONS)
+            count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Polls SYN_EVENTS of each tile until it reaches its total, from the
+    // first event on. The snapshot that a FETCH returns with OK was taken
+    // before the tile's node put that FETCH's answer header on its output,
+    // so the last clk edge at or before that ring edge is no earlier than
+    // the tile's last retired word.
+    task stream_end(output longint end_cycle);
+      longint unsigned total[N_TILES];
+      bit              done[N_TILES];
+      bit              polling[N_TILES];
+      bit              read_ok[N_TILES];
+      bit              fetch_due[N_TILES];
+      longint          due[N_TILES];
+      longint          read_fall[N_TILES];
+      int              poll_tile[int];
+      int              remaining;
+      int              answered;
+      int              tile;
+      int              id;
+      int              polls;
+      int              busy;
+      longint          left;
+      longint          start;
+      ring_packet_t    packet;
+      ring_packet_t    answer;
+      logic [2:0]      status;
+
+      // Totals once every queued event is taken
+      for (int k = 0; k < N_TILES; k++) begin
+        total[k] = model.tiles[k].syn_events;
+        foreach (event_queue[e])
+          total[k] += row_synapses(k, event_queue[e][ROW_BITS * k +: ROW_BITS]);
+      end
+
+      done      = '{default: 1'b0};
+      polling   = '{default: 1'b0};
+      read_ok   = '{default: 1'b0};
+      fetch_due = '{default: 1'b0};
+      due       = '{default: 0};
+      read_fall = '{default: 0};
+      remaining = N_TILES;
+      answered  = ring_posted;
+      polls     = 0;
+      busy      = 0;
+      end_cycle = 0;
+      start     = cycle;
+      while (remaining > 0) begin
+        @(posedge vif.ring_clk);
+
+        // Answers in order of posting
+        while (answered < ring_answered) begin
+          packet = ring_requests[answered];
+          answer = ring_answers[answered];
+          tile   = poll_tile[answered];
+          check_answer(packet, answer);
+          status = answer.header[6:4];
+          if (status != RING_ST_OK && status != RING_ST_BUSY)
+            fail($sformatf("%s of tile %0d SYN_EVENTS answered %s", packet.header[6:4] == RING_CMD_READ ? "READ" : "FETCH",
+                           tile, status_name(status)));
+          if (status == RING_ST_BUSY)
+            busy++;
+
+          if (packet.header[6:4] == RING_CMD_READ) begin
+            read_ok[tile] = status == RING_ST_OK;
+          end else if (!read_ok[tile]) begin
+            polling[tile] = 1'b0;
+            due[tile]     = ring_fall + 1;
+          end else if (status == RING_ST_BUSY) begin
+            fetch_due[tile] = 1'b1;
+            due[tile]       = ring_fall + 1;
+          end else begin
+            polls++;
+            polling[tile] = 1'b0;
+            read_ok[tile] = 1'b0;
+            if (answer.data[31:0] == total[tile][31:0]) begin
+              done[tile] = 1'b1;
+              remaining--;
+              if (cycle_at(ring_decided[answered]) > end_cycle)
+                end_cycle = cycle_at(ring_decided[answered]);
+            end else begin
+              left      = longint'(total[tile][31:0]) - longint'(answer.data[31:0]);
+              due[tile] = read_fall[tile] + longint'(real'(left) * clk_period_ns / (POLL_RATE * RING_PERIOD_NS));
+            end
+          end
+
+          ring_requests.delete(answered);
+          ring_answers.delete(answered);
+          ring_decided.delete(answered);
+          poll_tile.delete(answered);
+          answered++;
+        end
+
+        // Next packet when the transmitter is idle: a FETCH that is due, else
+        // the READ of the tile expected to finish first. It starts at the
+        // next falling edge.
+        tile = -1;
+        for (int k = 0; k < N_TILES; k++)
+          if (fetch_due[k] && ring_fall + 1 >= due[k] && tile < 0)
+            tile = k;
+        if (tile < 0)
+          for (int k = 0; k < N_TILES; k++)
+            if (!done[k] && !polling[k] && ring_fall + 1 >= due[k] && (tile < 0 || due[k] < due[tile]))
+              tile = k;
+        if (tile >= 0 && ring_tx_queue.size() == 0) begin
+          packet.header  = request_header(fetch_due[tile] ? RING_CMD_FETCH : RING_CMD_READ, tile_node(tile));
+          packet.address = fetch_due[tile] ? 24'd0 : ring_address(REGION_COUNTERS, CNT_SYN_EVENTS);
+          packet.data    = '0;
+          ring_post(packet, id);
+          poll_tile[id] = tile;
+          if (!fetch_due[tile]) begin
+            polling[tile]   = 1'b1;
+            read_fall[tile] = ring_fall + 1;
+            due[tile]       = ring_fall + 1 + RING_PACKET_BYTES + POLL_FETCH_GAP;
+          end
+          fetch_due[tile] = !fetch_due[tile];
+        end
+        if (cycle - start > 200000)
+          fail("tiles never reached their SYN_EVENTS totals");
+      end
+
+      // Packets still on the ring
+      while (ring_answered < ring_posted)
+        @(negedge vif.ring_clk);
+      for (; answered < ring_posted; answered++) begin
+        ring_requests.delete(answered);
+        ring_answers.delete(answered);
+        ring_decided.delete(answered);
+      end
+      note($sformatf("%0d counter polls, %0d answered BUSY", polls, busy));
+    endtask
+
     task run_workload();
       longint          step;
       longint unsigned synapses;
       longint          end_cycle;
       longint          cycles;
-      bit              done[N_TILES];
-      int              remaining;
       real             figure;
 
       power_up();
@@ -129,38 +281,18 @@ package snn_tb_runs_pkg;
           step++;
         random_event(step, WORKLOAD_WORDS, 1, 31);
       end
+      stream_end(end_cycle);
       wait_sent();
 
-      // The stream ends when every tile's SYN_EVENTS reaches the model's
-      // total. Each READ snapshot is taken no later than its answer, so the
-      // answer's cycle bounds the end from above.
-      done      = '{default: 1'b0};
-      remaining = N_TILES;
-      end_cycle = 0;
-      while (remaining > 0) begin
-        for (int k = 0; k < N_TILES; k++)
-          if (!done[k])
-            read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_SYN_EVENTS), 64'd0});
-        ring_read_batch();
-        for (int k = 0, i = 0; k < N_TILES; k++) begin
-          if (!done[k]) begin
-            if (read_data[i][31:0] == model.tiles[k].syn_events[31:0]) begin
-              done[k] = 1'b1;
-              remaining--;
-              if (read_cycle[i] > end_cycle)
-                end_cycle = read_cycle[i];
-            end
-            i++;
-          end
-        end
-      end
-
+      // The first event is taken at the rising edge after the falling edge
+      // that saw the handshake. The figure is rounded down, so that a value
+      // below the goal never prints as the goal.
       synapses = 0;
       for (int k = 0; k < N_TILES; k++)
         synapses += model.tiles[k].syn_events;
-      cycles = end_cycle - first_accept_cycle;
+      cycles = end_cycle - (first_accept_cycle + 1);
       figure = real'(synapses) / (4.0 * real'(cycles));
-      $display("FIGURE syn_per_cycle_per_tile %0.3f", figure);
+      $display("FIGURE syn_per_cycle_per_tile %0.5f", $floor(figure * 1.0e5) / 1.0e5);
       $display("FIGURE cycles %0d", cycles);
       note($sformatf("%0d synapses in %0d cycles over %0d events", synapses, cycles, WORKLOAD_EVENTS));
       if (figure < 1.2)
