@@ -411,6 +411,7 @@ package snn_tb_pkg;
     int                 events_accepted;
     longint             last_sent_step;
     longint             first_accept_cycle;
+    longint             last_accept_cycle;
     int                 spikes_received;
     int                 model_taken[4];
 
@@ -447,6 +448,7 @@ package snn_tb_pkg;
 
       if (events_accepted == 0)
         first_accept_cycle = cycle;
+      last_accept_cycle = cycle;
       last_sent_step = step;
       events_accepted++;
     endfunction

@@ -309,11 +309,41 @@ package snn_tb_runs_pkg;
     // Run: forward
     // ========================================================================
 
+    // Events of full rows in one step, and those taken before the tiles'
+    // queues are full
+    localparam int RATE_EVENTS = 24;
+    localparam int RATE_FILL   = 12;
+
+    // A row streams one word a cycle, or one word in two cycles when both
+    // synapses share a bank, and a tile pops an event as its row starts. Once
+    // every queue is full, the top therefore takes one event per row time.
+    // One idle cycle between rows is allowed.
+    task check_row_rate(logic [13:0] rows[N_TILES], int cycles_per_word, string what);
+      longint step;
+      longint first;
+      real    interval;
+
+      step = queued_step + 1;
+      repeat (RATE_EVENTS)
+        send_event(step, rows[0], rows[1], rows[2], rows[3]);
+      while (event_queue.size() > RATE_EVENTS - RATE_FILL)
+        @(negedge vif.clk);
+      first = last_accept_cycle;
+      wait_sent();
+      interval = real'(last_accept_cycle - first) / real'(RATE_EVENTS - RATE_FILL);
+      if (interval > real'(cycles_per_word * int'(rows[0][13:9]) + 1))
+        fail($sformatf("rows of %0d %s words taken every %0.1f cycles, expected %0d", rows[0][13:9], what, interval,
+                       cycles_per_word * int'(rows[0][13:9])));
+      note($sformatf("rows of %0d %s words taken every %0.1f cycles", rows[0][13:9], what, interval));
+    endtask
+
     task run_forward();
       logic [63:0] words[$];
       logic [13:0] rows[N_TILES][8];
       int          row_count[N_TILES];
       logic [13:0] boundary[N_TILES];
+      logic [13:0] split_rows[N_TILES];
+      logic [13:0] shared_rows[N_TILES];
       logic [31:0] lower;
       logic [31:0] upper;
       int          target;
@@ -433,6 +463,24 @@ package snn_tb_runs_pkg;
         touched.push_back(k * NS_WORDS + 80 + k);
       end
 
+      // Full rows whose words split across the banks, and full rows whose
+      // words keep to one bank
+      for (int k = 0; k < N_TILES; k++) begin
+        words.delete();
+        for (int j = 0; j < 31; j++)
+          words.push_back(weighted_pair(2 * random.range(0, N_NEURONS / 2 - 1), random.range(1, 7),
+                                        2 * random.range(0, N_NEURONS / 2 - 1) + 1, random.range(1, 7), 300));
+        split_rows[k] = row(31, place_row(k, words));
+        words.delete();
+        for (int j = 0; j < 31; j++) begin
+          target = 2 * random.range(0, N_NEURONS / 2 - 1) + j % 2;
+          delay  = random.range(1, 7);
+          words.push_back(weighted_pair(target, delay, 2 * random.range(0, N_NEURONS / 2 - 1) + j % 2,
+                                        random.range(1, 7), 300));
+        end
+        shared_rows[k] = row(31, place_row(k, words));
+      end
+
       load_all_neurons(3000, 3000);
       configure();
       wait_ev_ready();
@@ -455,6 +503,14 @@ package snn_tb_runs_pkg;
       flush();
       foreach (touched[i])
         watch_neuron(touched[i] / NS_WORDS, touched[i] % NS_WORDS);
+      check_neurons();
+
+      check_row_rate(split_rows, 1, "two-bank");
+      check_row_rate(shared_rows, 2, "one-bank");
+      flush();
+      for (int k = 0; k < N_TILES; k++)
+        for (int n = 0; n < 8; n++)
+          watch_neuron(k, random.range(0, N_NEURONS - 1));
       check_neurons();
     endtask
 
