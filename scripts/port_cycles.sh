@@ -39,8 +39,13 @@ ihp_cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sky130_cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sky130_sram=${SKY130_SRAM_MODELS:-$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog}
 
-bench="$root/model/snn_model_pkg.sv $root/tb/snn_tb_if.sv $root/tb/snn_tb_pkg.sv
-       $root/tb/snn_tb_runs_pkg.sv $root/tb/snn_tb.sv"
+# The testbench's own file list, as the design description gives it
+bench=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["bench"]["files"]))' \
+  "$root/designs/snn_cluster.json" "$root") || { echo "PORT-CYCLES FAIL: no testbench file list"; exit 1; }
+if [ -z "$bench" ]; then
+  echo "PORT-CYCLES FAIL: the testbench file list is empty"
+  exit 1
+fi
 
 # File lists
 printf '%s\n' "$root/rtl/snn_pkg.sv" "$2" "$1" \
