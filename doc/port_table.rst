@@ -128,19 +128,19 @@ in the routed netlists.
 Level                     Cells  Buffers  Inverters  Area um2
 ========================  =====  =======  =========  ========
 tile                        842      295        547  12,154.7
-top                         488      201        287   7,295.7
-cluster, 4 tiles and top  3,856    1,381      2,475  55,914.5
+top                         464      209        255   6,742.3
+cluster, 4 tiles and top  3,832    1,389      2,443  55,361.1
 ========================  =====  =======  =========  ========
 
 The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` and the inverters
 ``sg13g2_inv_1`` to ``sg13g2_inv_16``.
 
 The sky130 reference is synthesized only and has no clock tree. Its ports
-``clk`` (6,085 clock pins) and ``ring_clk`` (841) and the outputs of its
+``clk`` (6,085 clock pins) and ``ring_clk`` (859) and the outputs of its
 90 clock gates drive the clock pins straight. A tree on sky130 would be
 built from the kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1`` to
 ``_16`` and clock inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note
-that synthesis also used 98 ``clkbuf`` cells and 13 ``clkinv`` cells of
+that synthesis also used 135 ``clkbuf`` cells and 9 ``clkinv`` cells of
 that netlist as data buffers on nets of high fanout, none of them on a
 clock net.
 
@@ -149,7 +149,8 @@ clock net.
 
 Table 7 gives each netlist's cell count and area, with standard cells and
 macros apart. IHP figures sum the Liberty areas over the instances of the
-netlist. The sky130 figures are those of the synthesis report. The IHP
+netlist. The sky130 figures are those of the synthesis report, whose
+62,698 cells include the 28 macros. The IHP
 cluster figures add the top and four tiles, because the top netlist holds
 ``snn_tile`` as a black box.
 
@@ -157,12 +158,12 @@ cluster figures add the top and four tiles, because the top netlist holds
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
 IHP tile, routed                25,300     428,677.7       5     618,519.2   1,047,196.9
-IHP top, routed                 13,006     252,211.1       0             0     252,211.1
-IHP cluster, routed            114,206   1,966,921.9      20   2,474,076.8   4,440,998.7
+IHP top, routed                 13,083     253,848.5       0             0     253,848.5
+IHP cluster, routed            114,283   1,968,559.3      20   2,474,076.8   4,442,636.1
 IHP tile, synthesized           20,391     331,853.9       5     618,519.2     950,373.1
-IHP top, synthesized            11,340     201,696.4       0             0     201,696.4
-IHP cluster, synthesized        92,904   1,529,112.0      20   2,474,076.8   4,003,188.8
-sky130 cluster, synthesized     61,818     752,120.1      28   6,841,166.1   7,593,286.1
+IHP top, synthesized            11,400     203,453.5       0             0     203,453.5
+IHP cluster, synthesized        92,964   1,530,869.1      20   2,474,076.8   4,004,945.9
+sky130 cluster, synthesized     62,670     757,209.9      28   6,841,166.1   7,598,376.0
 ===========================  =========  ============  ======  ============  ============
 
 The routed IHP standard-cell counts include the clock trees, the scan
@@ -185,19 +186,19 @@ two kit periods they agree exactly.
 =======  ==========  =============  ===================  =======
 Period   IHP cycles  sky130 cycles  Synapses/cycle/tile  Verdict
 =======  ==========  =============  ===================  =======
-8.5 ns       42,243         42,243                1.200  pass
-12.5 ns      42,046         42,046                1.206  pass
+8.5 ns       42,229         42,229              1.20089  pass
+12.5 ns      42,095         42,095              1.20471  pass
 =======  ==========  =============  ===================  =======
 
-The RTL gives the same counts on both kits' wrappers. The run record of
-the port cycle check gives the runs, the times and the failing cases.
+The run record of the port cycle check gives the runs, the times and the
+failing cases.
 
 6 Sources of the figures
 ========================
 
-Table 9 gives the run behind each figure. Every figure was taken in the
-checkout at commit ``d1c9824``, whose RTL is unchanged since commit
-``d2d5b6b`` (``N_NEURONS`` set to 96).
+Table 9 gives the run behind each figure. Every figure was taken on the RTL
+frozen at commit ``2c8d232``, with the layouts of runs T13 and C20 and the
+testbench of commit ``1a78b6f``.
 
 ======================================  ================================================
 Figure                                  Source

@@ -89,14 +89,35 @@ sky130 reference                     13 to 20 s
 ``make port-cycles``, both periods   32 to 35 s
 ===================================  ==============
 
-5 Not checked
+5 After the ring-node change
+============================
+
+The top's ring node took two input stages at commit ``2c8d232``, and the
+testbench's workload then took its end from the FETCH that returned each
+tile's total. The check ran again on the routed netlists of runs T13 and
+C20 and on the sky130 reference synthesized from the same RTL, with the
+testbench of commit ``1a78b6f``. It now takes the testbench's file list
+from the design description, because the testbench gained a package.
+
+.. code-block:: text
+
+   PORT-CYCLES ihp       8.5 ns  cycles 42229   syn/cycle/tile 1.20089   29 s  BENCH PASS
+   PORT-CYCLES sky130    8.5 ns  cycles 42229   syn/cycle/tile 1.20089   30 s  BENCH PASS
+   PORT-CYCLES PASS: 42229 cycles on both kits
+   PORT-CYCLES ihp      12.5 ns  cycles 42095   syn/cycle/tile 1.20471   25 s  BENCH PASS
+   PORT-CYCLES sky130   12.5 ns  cycles 42095   syn/cycle/tile 1.20471   19 s  BENCH PASS
+   PORT-CYCLES PASS: 42095 cycles on both kits
+
+The bad input of section 3 still fails the sky130 run at cycle 18,507.
+
+6 Not checked
 =============
 
 Only the workload run at seed 1 was run on the port netlists. The other
-eight runs of the testbench were not. The runs are in zero delay, so the
+eleven runs of the testbench were not. The runs are in zero delay, so the
 sky130 reference's timing at 12.5 ns rests on synthesis alone, whose
-report gives a worst slack of -3.31 ns with ideal clocks and wires
-estimated by fan-out. The half-cycle
+report gives a worst slack of -3.30 ns with ideal clocks and wires
+estimated by fan-out (+0.01 ns by its estimate of the layout). The half-cycle
 read of the sky130 SRAMs is exercised only as the kit's functional model
-gives it. The netlists were not run in Verilator, in which the cluster
-netlist simulation is an open sign-off item.
+gives it. Sign-off's gate simulation runs every run on the IHP netlists in
+Verilator and passes.
