@@ -119,8 +119,9 @@ Step  Action
 ====  ======================================================================
 1     Start ``clk`` and ``ring_clk`` with ``scan_en`` and ``test_mode`` low.
       Hold ``rst_n`` and ``ring_rst_n`` low for at least 240 ns.
-2     Release ``ring_rst_n``. Wait two ``ring_clk`` cycles before the
-      first ring byte, and start at a packet boundary.
+2     Release ``ring_rst_n``. The first ring byte may follow at the next
+      ``ring_clk`` edge, at a packet boundary. Bytes sent while
+      ``ring_rst_n`` is low are dropped.
 3     Release ``rst_n``. The ring nodes answer RESET for up to 97 ns more,
       and ``ev_ready`` rises on the 17th ``clk`` edge after the release.
 4     Load the memories and the two tile registers over the ring
