@@ -231,5 +231,14 @@ that keep the diodes, and every net is annotated:
    fast   hold          0.073      0.290
 
 The mutant check left four survivors within its bars (three of 30 over all
-modules, one of 20 in control logic). The kit's extra DRC rules, density
-and the kit's stricter antenna deck were not run on the cluster.
+modules, one of 20 in control logic). The kit's extra DRC rules and density
+were not run on the cluster.
+
+Sign-off's antenna check does not see the diodes that the flow places at
+the tiles' edges, and the kit's antenna deck passes a gate whose net
+reaches a diode only through higher metal. A copy of the kit's deck that
+counts a diode only where the layer being checked already joins it to the
+gate was run once by hand with KLayout on
+the merged cluster GDS of C20 (tiles included). It took 11 minutes and
+reported no marker in any of its 31 rule categories. That copy is not
+part of the project's checks and was not seen to fail on a bad input.
