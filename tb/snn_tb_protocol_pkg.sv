@@ -41,6 +41,9 @@ package snn_tb_protocol_pkg;
 
   localparam int JUMP[2]           = '{5, 9};
 
+  // First step of protocol_update, which sets the refresh base
+  localparam int FIRST_STEP        = 600;
+
   // Words of delay-1 synapses into slot s, two neurons a word
   localparam int TOUCHED_WORDS[4]  = '{12, 24, 4, 1};
 
@@ -50,6 +53,10 @@ package snn_tb_protocol_pkg;
   localparam int          CLAMP_START   = 6000000;
   localparam int          CLAMP_ELAPSED = 300;
   localparam int          CLAMP_NEURON  = 90;
+
+  // P(256) that adds I into V and keeps I, so a large I clamps V in every
+  // pass
+  localparam logic [47:0] CLAMP_EVERY   = {16'hFFFF, 16'hFFFF, 16'hFFFF};
 
   typedef struct {
     string       test;
@@ -890,7 +897,7 @@ package snn_tb_protocol_pkg;
       end
       configure();
 
-      s = 600;
+      s = FIRST_STEP;
       for (int r = 0; r < 4; r++) begin
         send_event(s + 2 * r, row(8, rows[r][0]), row(8, rows[r][1]), row(8, rows[r][2]), row(8, rows[r][3]));
         send_empty(s + 2 * r + 1);
@@ -1298,6 +1305,71 @@ package snn_tb_protocol_pkg;
                      first_spike[0], first_spike[1]));
     endtask
 
+    // A refresh that clamps the last neuron of every tile in each of its
+    // passes must count once in NS_SAT for that neuron, like an update. The
+    // refresh step is picked so that every neuron's last pass uses a loaded
+    // propagator entry.
+    task refresh_clamp();
+      logic [15:0] stamp;
+      int          newest;
+      int          oldest;
+      longint      refresh_step;
+      longint      step;
+      longint      sat_model[N_TILES];
+      logic [31:0] sat_before[N_TILES];
+      logic [31:0] grown;
+
+      // Stamp spread
+      newest = 0;
+      oldest = 1 << 16;
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int n = 0; n < N_NEURONS - 1; n++) begin
+          stamp = {model.tiles[k].ns[2 * n][31:24], model.tiles[k].ns[2 * n + 1][31:24]};
+          newest = stamp > newest ? stamp : newest;
+          oldest = stamp < oldest ? stamp : oldest;
+        end
+      end
+      if (newest - oldest > 127)
+        fail($sformatf("testbench: stamps %0d to %0d reach past the propagator entries loaded", oldest, newest));
+
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_pt_entry(k, 0, CLAMP_EVERY);
+        queue_neuron(k, N_NEURONS - 1, 16'(newest), CLAMP_START, CLAMP_START);
+      end
+      configure();
+      for (int k = 0; k < N_TILES; k++)
+        read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_NS_SAT), 64'd0});
+      ring_read_batch();
+      foreach (sat_before[k]) begin
+        sat_before[k] = read_data[k][31:0];
+        sat_model[k]  = longint'(model.tiles[k].ns_sat);
+      end
+
+      // Empty events up to the first step past the refresh interval
+      refresh_step = FIRST_STEP + REFRESH_STEPS;
+      refresh_step += (newest - refresh_step) & 255;
+      step = queued_step;
+      while (refresh_step + 1 - step >= 8000) begin
+        step += 8000;
+        send_empty(step);
+      end
+      send_empty(refresh_step + 1);
+      wait_quiet();
+
+      for (int k = 0; k < N_TILES; k++)
+        read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_NS_SAT), 64'd0});
+      ring_read_batch();
+      for (int k = 0; k < N_TILES; k++) begin
+        grown = read_data[k][31:0] - sat_before[k];
+        if (longint'(model.tiles[k].ns_sat) - sat_model[k] < 1)
+          fail($sformatf("testbench: the refresh of step %0d clamped no neuron of tile %0d", refresh_step, k));
+        if (longint'(grown) != longint'(model.tiles[k].ns_sat) - sat_model[k])
+          fail($sformatf("refresh_clamp: tile %0d NS_SAT grew by %0d over the refresh of step %0d, expected %0d", k,
+                         grown, refresh_step, longint'(model.tiles[k].ns_sat) - sat_model[k]));
+      end
+      note($sformatf("refresh_clamp: refresh to step %0d counted each clamping neuron once in NS_SAT", refresh_step));
+    endtask
+
     task run_protocol_update();
       setup(STATE_LOWEST, V_RESET_MARK, 127);
       back_to_back_step();
@@ -1307,8 +1379,9 @@ package snn_tb_protocol_pkg;
       long_update();
       forced_reads();
       long_elapsed_clamp();
-      if (queued_step - 600 > 127)
+      if (queued_step - FIRST_STEP > 127)
         fail("testbench: steps ran past the propagator entries loaded");
+      refresh_clamp();
       flush();
     endtask
 
