@@ -242,3 +242,26 @@ gate was run once by hand with KLayout on
 the merged cluster GDS of C20 (tiles included). It took 11 minutes and
 reported no marker in any of its 31 rule categories. That copy is not
 part of the project's checks and was not seen to fail on a bad input.
+
+The cluster's whole run was repeated at commit ``202d64b``, after the
+testbench gained the ring-reset checks, the tighter workload bound and the
+checks for the mutant survivors, and after the tile's fourth whole run. It
+signed the cluster off on the same layout:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 586 s
+           note: each snn_tile counts with the 9.843 mW of its own run
+   PASS  mutants      2 of 2 items passed, 951 s
+           note: survivor 29 (all): rtl/snn_row_fetch.sv:209: u_tile0.u_fetch.skid_valid[1] stuck at 0 ...
+           note: survivor 30 (all): rtl/snn_acc_lane.sv:209: u_tile1.u_lane1.upd_data_valid stuck at 1
+   PASS  lvs          10 of 10 items passed, 1047 s
+   PASS  drc          3 of 3 items passed, 1276 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: bench_syn_per_cycle_per_tile=1.2009 bench_cycles=42229 ... power_mw=42.943
+     setup_slack_ns=2.1213 hold_slack_ns=0.10045
+   SIGNOFF PASS snn_cluster: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The two survivors are argued, not proved, to change no port (testbench
+description, section 5).
+

@@ -87,6 +87,24 @@ modules, three of 20 in control logic). The bench's workload figure then
 read 202,850 synapses in 42,261 cycles, which is 1.19998 and prints as
 1.200. The goal check reads the printed figure.
 
+The fourth whole run, at commit ``202d64b``, read the same layout with the
+testbench that gained the three protocol runs, the ring-reset checks, the
+tighter workload bound and the checks for the mutant survivors. It signed
+the tile off again, in 45 minutes on a busier machine:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 452 s
+           note: survivor 9 (all): rtl/snn_tile.sv:493: syn_read_d stuck at 1
+   PASS  drc          3 of 3 items passed, 2289 s
+   figures: bench_syn_per_cycle_per_tile=1.2009 bench_cycles=42229 ... power_mw=9.843
+     setup_slack_ns=0.52844 hold_slack_ns=0.048846
+   SIGNOFF PASS snn_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The one survivor changes nothing at the ports (testbench description,
+section 5). The run's folder was copied to ``build/signoff/snn_tile``,
+where the cluster's run reads it.
+
 2 ECO stage
 ===========
 
