@@ -54,3 +54,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_syn_per_cycle_per_tile"
 min    = 1.2                   # sustained random workload, synaptic events per cycle per tile
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8475200               # bounding box of the L outline at RTL freeze, 3,570.24 x 2,373.84 um

@@ -207,10 +207,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-[[goal]]
-figure = "die_area_um2"
-max    = 8475200                # the L outline's box, 3,570.24 x 2,373.84 um, at the freeze

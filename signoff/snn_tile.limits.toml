@@ -31,3 +31,7 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_syn_per_cycle_per_tile"
 min    = 1.2                   # sustained random workload, synaptic events per cycle per tile
+
+[[goal]]
+figure = "die_area_um2"
+max    = 1371300               # tile outline at RTL freeze, 1,170.24 x 1,171.80 um, sized for 52% starting utilization

@@ -116,10 +116,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-[[goal]]
-figure = "die_area_um2"
-max    = 1371300                # 1,170.24 x 1,171.80 um, the routed tile at the freeze
