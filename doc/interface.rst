@@ -73,14 +73,18 @@ address (bits 23:16, 15:8, 7:0) and the data (bits 63:56 down to 7:0). The
 top's node delays every byte by three ``ring_clk`` cycles and each tile's
 node by one, so a byte crosses the cluster in seven. The nodes are numbered by
 position from ``ring_in``: the top is 0 and tile ``k`` is ``k + 1``. The
-four-bit hop count reaches 16 nodes, so one ring serves at most three
-clusters in a chain.
+five-bit hop count reaches 32 nodes, so one ring chains the die's four
+clusters (20 nodes) with 12 nodes to spare.
 
-A request header has bit 7 low, the command in bits [6:4] and a hop count in
-bits [3:0]. A node forwards a request with a nonzero hop count after
-decrementing it. A node executes a request whose hop count is zero and
-replaces its header with a response header: bit 7 high, the status in bits
-[6:4], and zero in bits [3:0]. Every node forwards responses unchanged.
+A request header has bit 7 low, the command in bits [6:5] and a hop count in
+bits [4:0]. A node forwards a request with a nonzero hop count after
+decrementing it, with the command and every other byte unchanged. A node
+executes a request whose hop count is zero and replaces its header with a
+response header: bit 7 high, the status in bits [6:4], and zero in bits
+[3:0]. Every node forwards responses unchanged. A request with hop count
+``h`` therefore leaves a cluster's ``ring_out`` with hop count ``h - 5``
+when ``h`` is 5 or more, and is answered by node ``h`` of the cluster
+otherwise.
 
 =====  ======  ===========================================================
 Code   Name    Request
@@ -91,8 +95,7 @@ Code   Name    Request
 3      FETCH   return the outcome and read data of the node's last access
 =====  ======  ===========================================================
 
-Codes 4 to 7 answer ADDRESS and change nothing. NOP answers OK, even while
-the core is in reset.
+NOP answers OK, even while the core is in reset.
 
 WRITE and READ are answered as the header passes: OK when the access has
 been handed to the core, BUSY when the node's previous access is still

@@ -62,7 +62,7 @@ module snn_acc_lane
   logic [HALF-1:0]            mark_hit;
   logic [HALF-1:0]            set_bits;
   logic [HALF-1:0]            clear_bits;
-  logic [HALF-1:0]            issue_row;
+  logic [63:0]                issue_row;
   logic                       issue_touched;
 
   logic                       read_valid;
@@ -112,8 +112,10 @@ module snn_acc_lane
     assign touched[s] = slot_flags;
   end
 
-  // Flag before this synapse sets it
-  assign issue_row     = touched[issue_addr[2:0]];
+  // Flag before this synapse sets it. The row is padded with zeros to all
+  // 64 values of issue_addr[8:3], so no index falls outside it, and a neuron
+  // above HALF reads as never touched.
+  assign issue_row     = 64'(touched[issue_addr[2:0]]);
   assign issue_touched = issue_row[issue_addr[8:3]];
 
   // The update sees its read's clear from the cycle after the grant

@@ -57,11 +57,11 @@ package snn_pkg;
   localparam int RING_ADDR_BITS    = 24;
   localparam int RING_DATA_BITS    = 64;
 
-  // Request commands, header bits [6:4] with bit 7 low
-  localparam logic [2:0] RING_CMD_NOP   = 3'd0;
-  localparam logic [2:0] RING_CMD_WRITE = 3'd1;
-  localparam logic [2:0] RING_CMD_READ  = 3'd2;
-  localparam logic [2:0] RING_CMD_FETCH = 3'd3;
+  // Request commands, header bits [6:5] with bit 7 low
+  localparam logic [1:0] RING_CMD_NOP   = 2'd0;
+  localparam logic [1:0] RING_CMD_WRITE = 2'd1;
+  localparam logic [1:0] RING_CMD_READ  = 2'd2;
+  localparam logic [1:0] RING_CMD_FETCH = 2'd3;
 
   // Response status, header bits [6:4] with bit 7 high
   localparam logic [2:0] RING_ST_OK      = 3'd0;

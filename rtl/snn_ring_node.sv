@@ -32,6 +32,9 @@ module snn_ring_node
 
   localparam int LAST_BYTE  = RING_PACKET_BYTES - 1;
   localparam int FIRST_DATA = 4;
+  localparam int DATA_BYTES = RING_DATA_BITS / 8;
+  localparam int INDEX_BITS = $clog2(DATA_BYTES);
+  localparam int HOP_BITS   = 5;
 
   // --------------------------------------------------------------------------
   // Crossing
@@ -107,8 +110,8 @@ module snn_ring_node
   logic                      header;
   logic                      last_byte;
   logic                      in_request;
-  logic [2:0]                in_command;
-  logic [3:0]                in_hop;
+  logic [1:0]                in_command;
+  logic [HOP_BITS-1:0]       in_hop;
   logic                      execute;
   logic                      access_command;
 
@@ -129,7 +132,7 @@ module snn_ring_node
   logic [RING_ADDR_BITS-1:0] hold_addr;
   logic [RING_DATA_BITS-1:0] hold_wdata;
   logic [RING_DATA_BITS-1:0] result_data;
-  logic [2:0]                data_index;
+  logic [INDEX_BITS-1:0]     data_index;
   logic [7:0]                result_byte;
   logic [7:0]                out_byte;
 
@@ -139,9 +142,9 @@ module snn_ring_node
   assign header         = byte_index == 4'd0;
   assign last_byte      = byte_index == 4'(LAST_BYTE);
   assign in_request     = ~in_data[7];
-  assign in_command     = in_data[6:4];
-  assign in_hop         = in_data[3:0];
-  assign execute        = in_valid & header & in_request & (in_hop == 4'd0);
+  assign in_command     = in_data[6:5];
+  assign in_hop         = in_data[HOP_BITS-1:0];
+  assign execute        = in_valid & header & in_request & (in_hop == '0);
   assign access_command = (in_command == RING_CMD_WRITE) | (in_command == RING_CMD_READ);
 
   // Status chosen as the header passes
@@ -165,9 +168,6 @@ module snn_ring_node
       RING_CMD_FETCH: begin
         header_status = fetch_status;
       end
-      default: begin
-        header_status = RING_ST_ADDRESS;
-      end
     endcase
   end
 
@@ -175,15 +175,18 @@ module snn_ring_node
   assign lost     = pending & ~core_up;
   assign answered = pending & request & acknowledge_ring & core_up;
 
-  // Outgoing byte
-  assign data_index  = 3'(byte_index - 4'(FIRST_DATA));
-  assign result_byte = result_data[RING_DATA_BITS - 1 - 8 * int'(data_index) -: 8];
+  // Outgoing byte, data sent from the most significant byte down
+  logic [DATA_BYTES-1:0][7:0] result_bytes;
+
+  assign data_index   = INDEX_BITS'(4'(LAST_BYTE) - byte_index);
+  assign result_bytes = result_data;
+  assign result_byte  = result_bytes[data_index];
 
   always_comb begin
     out_byte = in_data;
     if (header && in_request) begin
-      if (in_hop != 4'd0) begin
-        out_byte = {1'b0, in_command, in_hop - 4'd1};
+      if (in_hop != '0) begin
+        out_byte = {1'b0, in_command, in_hop - HOP_BITS'(1)};
       end else begin
         out_byte = {1'b1, header_status, 4'h0};
       end
