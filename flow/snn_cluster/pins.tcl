@@ -94,3 +94,50 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   utl::error FLW 131 "ports without a pin: $unplaced"
 }
+
+# ---------------------------------------------------------------------------
+# Outline obstruction opened at the notch pins
+# ---------------------------------------------------------------------------
+# The database stands for the cut-away quarter by an obstruction on every
+# layer, flush with the notch edges, and the router counts a pin that
+# touches it as a short. On each pin's layer the obstruction is cut back
+# by the layer's spacing around the pin, so that the pin stays on the
+# outline and no metal fits outside it. The pieces keep the outline's own
+# mark, so that no DEF holds them.
+set windows 0
+foreach obstruction [$block getObstructions] {
+  if {![$obstruction isSystemReserved]} {
+    continue
+  }
+  set box     [$obstruction getBBox]
+  set layer   [$box getTechLayer]
+  set spacing [$layer getSpacing]
+  set outside [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set opened  0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[$shape getTechLayer] ne $layer} {
+          continue
+        }
+        set window [odb::newSetFromRect [expr {[$shape xMin] - $spacing}] [expr {[$shape yMin] - $spacing}] \
+                      [expr {[$shape xMax] + $spacing}] [expr {[$shape yMax] + $spacing}]]
+        if {[llength [odb::getRectangles [odb::andSet $outside $window]]] > 0} {
+          set outside [odb::subtractSet $outside $window]
+          incr opened
+        }
+      }
+    }
+  }
+  if {$opened == 0} {
+    continue
+  }
+
+  odb::dbObstruction_destroy $obstruction
+  foreach rect [odb::getRectangles $outside] {
+    set piece [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    $piece setIsSystemReserved 1
+  }
+  incr windows $opened
+}
+utl::info FLW 132 "$windows notch pins cleared of the outline obstruction"
