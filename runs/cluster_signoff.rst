@@ -265,3 +265,101 @@ signed the cluster off on the same layout:
 The two survivors are argued, not proved, to change no port (testbench
 description, section 5).
 
+
+8 Worst paths
+=============
+
+The tables below come from ``scripts/worst_paths.py build/so/cl_final``,
+the cluster's whole run at commit ``202d64b`` on the layout of C20. The
+script, its checks and its wire estimate are described in
+``tile_signoff.rst``, section 4. Times are in ns. Cells counts the cells
+after the launch point. Launch and capture are the clock latencies at the
+two ends of the path, taken at the reference register of the input delay
+for a port, and a dash marks a path whose maximum delay ignores clock
+latency. The tiles are timed by their views, so a path into a tile ends at
+its pin.
+
+The worst setup paths at the slow corner, from +2.121 ns, are the 32-bit
+counters of the top's counter block (``u_access``). Each increment runs
+through a ripple chain of 31 or 32 cells, which takes 5.7 ns, while the
+wires take 0.014 ns. The capture clock arrives 0.25 ns before the launch
+clock. At the typical and fast corners the spike link's ``sp_ready`` input
+leads, through seven cells into the merge's output registers, whose enable
+it drives. Table 4 gives the three worst setup paths of functional mode at
+each corner.
+
+======  =======================================  =========================================  =====  ======  ======  =======  =====  =====  =============================================
+Corner  Start                                    End                                        Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =======================================  =========================================  =====  ======  ======  =======  =====  =====  =============================================
+slow    ``u_access.holds_count[0]$_DFF_PP0_/Q``  ``u_access.holds_count[31]$_DFF_PP0_/D``   32     +2.121  2.448   2.195    5.718  0.014  ``u_access.holds_count[0]$_DFF_PP0_/Q`` 0.413
+slow    ``u_access.event_step$_DFF_PP0_/Q``      ``u_access.events_count[31]$_DFF_PP0_/D``  31     +2.124  2.443   2.210    5.752  0.012  ``u_access.event_step$_DFF_PP0_/Q`` 0.390
+slow    ``u_access.event_step$_DFF_PP0_/Q``      ``u_access.events_count[30]$_DFF_PP0_/D``  31     +2.163  2.443   2.210    5.723  0.012  ``u_access.event_step$_DFF_PP0_/Q`` 0.390
+typ     ``sp_ready``                             ``u_merge.out_tile[0]$_DFFE_PP0P_/D``      7      +3.236  1.514   1.359    0.823  0.011  ``_10775_/Y`` 0.190
+typ     ``sp_ready``                             ``u_merge.out_neuron[4]$_DFFE_PP0P_/D``    7      +3.259  1.514   1.357    0.810  0.014  ``_10775_/Y`` 0.190
+typ     ``sp_ready``                             ``u_merge.out_step[12]$_DFFE_PP0P_/D``     7      +3.261  1.514   1.357    0.810  0.014  ``_10775_/Y`` 0.190
+fast    ``sp_ready``                             ``u_merge.out_tile[0]$_DFFE_PP0P_/D``      7      +3.673  1.003   0.901    0.527  0.011  ``_10775_/Y`` 0.129
+fast    ``sp_ready``                             ``u_merge.out_neuron[4]$_DFFE_PP0P_/D``    7      +3.683  1.003   0.900    0.519  0.013  ``_10775_/Y`` 0.129
+fast    ``sp_ready``                             ``u_merge.out_step[12]$_DFFE_PP0P_/D``     7      +3.685  1.003   0.900    0.519  0.014  ``_10775_/Y`` 0.129
+======  =======================================  =========================================  =====  ======  ======  =======  =====  =====  =============================================
+
+Table 5 gives the three worst hold paths of functional mode. They all
+start at input ports: the event link's data into the skid buffer's second
+register, the spike link's ready into the counter block and the ring
+input's valid into the ring node's first stage. The input delay for hold
+is zero, so the margin is what the input buffer and the few cells behind
+it give.
+
+======  =================  ================================================  =====  ======  ======  =======  =====  =====  =====================
+Corner  Start              End                                               Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =================  ================================================  =====  ======  ======  =======  =====  =====  =====================
+slow    ``ev_data[53]``    ``u_skid.second_data[53]$_DFFE_PP_/D``            3      +0.297  2.185   2.425    0.356  0.002  ``_09654_/Y`` 0.138
+slow    ``ev_data[8]``     ``u_skid.second_data[8]$_DFFE_PP_/D``             3      +0.327  2.185   2.444    0.406  0.002  ``input2786/X`` 0.162
+slow    ``sp_ready``       ``u_access.spike_step$_DFF_PP0_/D``               2      +0.337  2.185   2.447    0.381  0.009  ``_17795_/X`` 0.197
+typ     ``ev_data[53]``    ``u_skid.second_data[53]$_DFFE_PP_/D``            3      +0.169  1.369   1.504    0.204  0.002  ``input2764/X`` 0.087
+typ     ``ev_data[8]``     ``u_skid.second_data[8]$_DFFE_PP_/D``             3      +0.184  1.369   1.520    0.234  0.002  ``input2786/X`` 0.105
+typ     ``sp_ready``       ``u_access.spike_step$_DFF_PP0_/D``               2      +0.190  1.369   1.520    0.222  0.008  ``_17795_/X`` 0.117
+fast    ``ev_data[8]``     ``u_skid.second_data[8]$_DFFE_PP_/D``             3      +0.100  0.907   1.002    0.149  0.002  ``input2786/X`` 0.062
+fast    ``ev_data[53]``    ``u_skid.second_data[53]$_DFFE_PP_/D``            3      +0.102  0.907   0.986    0.134  0.002  ``input2764/X`` 0.053
+fast    ``ring_in_valid``  ``u_ring.g_input_delay.delay_valid_1$_DFF_P_/D``  1      +0.107  0.575   0.631    0.099  0.006  ``input2797/X`` 0.094
+======  =================  ================================================  =====  ======  ======  =======  =====  =====  =====================
+
+In shift mode the worst setup paths are the ring node's crossings from
+``ring_clk`` to ``clk`` and back, timed against their maximum delay of
+8.5 ns, as Table 6 gives.
+
+======  ====================================  ===================================  =====  ======  ======  =======  =====  =====  ==========================================
+Corner  Start                                 End                                  Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ====================================  ===================================  =====  ======  ======  =======  =====  =====  ==========================================
+slow    ``u_ring.hold_addr[17]$_DFFE_PP_/Q``  ``u_ring.cmd_addr[17]$_DFF_P_/D``    0      +7.128  --      --       0.851  0.003  ``u_ring.hold_addr[17]$_DFFE_PP_/Q`` 0.851
+slow    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[0]$_DFFE_PP0P_/D``  2      +7.448  --      --       0.694  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.451
+slow    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[1]$_DFFE_PP0P_/D``  2      +7.475  --      --       0.686  0.002  ``u_ring.core_error$_DFF_P_/Q`` 0.447
+typ     ``u_ring.hold_addr[17]$_DFFE_PP_/Q``  ``u_ring.cmd_addr[17]$_DFF_P_/D``    0      +7.702  --      --       0.500  0.003  ``u_ring.hold_addr[17]$_DFFE_PP_/Q`` 0.500
+typ     ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[0]$_DFFE_PP0P_/D``  2      +7.866  --      --       0.423  0.002  ``u_ring.core_error$_DFF_P_/Q`` 0.277
+typ     ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[1]$_DFFE_PP0P_/D``  2      +7.868  --      --       0.420  0.002  ``u_ring.core_error$_DFF_P_/Q`` 0.275
+fast    ``u_ring.hold_addr[17]$_DFFE_PP_/Q``  ``u_ring.cmd_addr[17]$_DFF_P_/D``    0      +8.022  --      --       0.301  0.002  ``u_ring.hold_addr[17]$_DFFE_PP_/Q`` 0.301
+fast    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[0]$_DFFE_PP0P_/D``  2      +8.090  --      --       0.270  0.002  ``u_ring.core_error$_DFF_P_/Q`` 0.181
+fast    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[1]$_DFFE_PP0P_/D``  2      +8.100  --      --       0.267  0.002  ``u_ring.core_error$_DFF_P_/Q`` 0.179
+======  ====================================  ===================================  =====  ======  ======  =======  =====  =====  ==========================================
+
+Table 7 gives the three worst hold paths of shift mode, which are those of
+functional mode.
+
+======  =================  ================================================  =====  ======  ======  =======  =====  =====  =====================
+Corner  Start              End                                               Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =================  ================================================  =====  ======  ======  =======  =====  =====  =====================
+slow    ``ev_data[53]``    ``u_skid.second_data[53]$_DFFE_PP_/D``            3      +0.297  2.185   2.425    0.356  0.002  ``_09654_/Y`` 0.138
+slow    ``ev_data[8]``     ``u_skid.second_data[8]$_DFFE_PP_/D``             3      +0.327  2.185   2.444    0.406  0.002  ``input2786/X`` 0.162
+slow    ``sp_ready``       ``u_access.spike_step$_DFF_PP0_/D``               2      +0.337  2.185   2.447    0.381  0.009  ``_17795_/X`` 0.197
+typ     ``ev_data[53]``    ``u_skid.second_data[53]$_DFFE_PP_/D``            3      +0.169  1.369   1.504    0.204  0.002  ``input2764/X`` 0.087
+typ     ``ev_data[8]``     ``u_skid.second_data[8]$_DFFE_PP_/D``             3      +0.184  1.369   1.520    0.234  0.002  ``input2786/X`` 0.105
+typ     ``sp_ready``       ``u_access.spike_step$_DFF_PP0_/D``               2      +0.190  1.369   1.520    0.222  0.008  ``_17795_/X`` 0.117
+fast    ``ev_data[8]``     ``u_skid.second_data[8]$_DFFE_PP_/D``             3      +0.100  0.907   1.002    0.149  0.002  ``input2786/X`` 0.062
+fast    ``ev_data[53]``    ``u_skid.second_data[53]$_DFFE_PP_/D``            3      +0.102  0.907   0.986    0.134  0.002  ``input2764/X`` 0.053
+fast    ``ring_in_valid``  ``u_ring.g_input_delay.delay_valid_1$_DFF_P_/D``  1      +0.107  0.575   0.631    0.099  0.006  ``input2797/X`` 0.094
+======  =================  ================================================  =====  ======  ======  =======  =====  =====  =====================
+
+To gain setup slack at the top, the counters would get a carry-lookahead
+incrementer, or two 16-bit halves with a registered carry, which would
+halve their chain. Hold at the event and ring inputs would gain from a
+larger repair margin on the input ports alone, at the cost of a few more
+hold buffers beside them.

@@ -138,3 +138,128 @@ slack, electrical, placement and antenna checks then passed:
 =============
 
 The ECO's own layout was not run through DRC, LVS or the routing check.
+
+4 Worst paths
+=============
+
+``scripts/worst_paths.py`` reads the folder of a sign-off run: the slack
+check's path reports under ``timing/``, which hold the five worst paths of
+each path group for every mode and corner, the extracted parasitics of
+each corner and ``report.json``. It prints the three worst setup and hold
+paths of each mode and corner as tables. Recovery and removal paths are
+left out. The script stops when a mode, corner, report or parasitics file
+is missing, and when the worst slack it reads differs from the run's own
+figure in ``report.json``. On the folder of a run that timed nothing it
+stops with exit code 1:
+
+.. code-block:: text
+
+   worst_paths: build/so/cl_bench: no timing folder
+
+The path reports list no input pins between the start and the end, so the
+delay of each stage holds the wire into its cell. The script takes the
+timer's own delay into the endpoint and adds an Elmore estimate for every
+other net of the data path, on the run's extracted parasitics with the
+pin load shared equally between the sinks. On 141 nets into endpoints of
+both levels, where the timer gives the wire delay itself, the estimate came
+within 6 ps, except on four heavily loaded nets into tile pins and output
+ports, where it was up to 55 ps short. The wire column is therefore a
+lower bound, and the cell column an upper one.
+
+The tables below come from ``scripts/worst_paths.py build/so/tile_final``,
+the fourth whole run at commit ``202d64b`` on the layout of T13. Times are
+in ns. Cells counts the cells after the launch point. Launch and capture
+are the clock latencies at the two ends of the path, and a dash marks a
+path whose maximum delay ignores clock latency. The largest stage is the
+pin with the largest delay, the wire into its cell included.
+
+The worst setup path, +0.528 ns at the slow corner in functional mode, is
+the read of the synapse store. The 512x64 single-port macro of ``u_syn``
+drives bit 41 of its read data through a buffer and the hold mux of the
+read-data register's enable (an a22oi and an inverter) into
+``syn_rdata_q[41]``, the register at the macro pins from which the row
+fetch takes each synapse word. The macro's clock-to-output time of 6.76 ns
+is 93% of the 7.29 ns data path, and the wires take about 0.01 ns. The
+capture register's clock arrives 0.19 ns before the macro's, and its setup
+time takes 0.32 ns. The next two paths are the same read at bits 50 and
+30. At the typical and fast corners the macro is faster, and the neuron
+update's path of 35 cells into ``v_total`` and the spike credit input
+``tsp_credit`` lead instead.
+
+Table 2 gives the three worst setup paths of functional mode at each
+corner.
+
+======  =======================================  ======================================  =====  ======  ======  =======  =====  =====  ==================================
+Corner  Start                                    End                                     Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =======================================  ======================================  =====  ======  ======  =======  =====  =====  ==================================
+slow    ``u_syn.u_macro/A_DOUT[41]``             ``syn_rdata_q[41]$_DFFE_PP_/D``         3      +0.528  1.978   1.784    7.277  0.013  ``u_syn.u_macro/A_DOUT[41]`` 6.759
+slow    ``u_syn.u_macro/A_DOUT[50]``             ``syn_rdata_q[50]$_DFFE_PP_/D``         3      +0.533  1.978   1.755    7.245  0.007  ``u_syn.u_macro/A_DOUT[50]`` 6.758
+slow    ``u_syn.u_macro/A_DOUT[30]``             ``syn_rdata_q[30]$_DFFE_PP_/D``         3      +0.540  1.978   1.784    7.252  0.027  ``u_syn.u_macro/A_DOUT[30]`` 6.762
+typ     ``u_update.stage_valid[6]$_DFF_PP0_/Q``  ``u_update.v_total[21]$_DFFE_PP_/D``    35     +3.650  1.219   1.105    4.345  0.036  ``_20598_/Y`` 0.468
+typ     ``u_syn.u_macro/A_DOUT[41]``             ``syn_rdata_q[41]$_DFFE_PP_/D``         3      +3.668  1.203   1.108    4.335  0.012  ``u_syn.u_macro/A_DOUT[41]`` 4.032
+typ     ``u_syn.u_macro/A_DOUT[30]``             ``syn_rdata_q[30]$_DFFE_PP_/D``         3      +3.670  1.203   1.108    4.321  0.024  ``u_syn.u_macro/A_DOUT[30]`` 4.034
+fast    ``tsp_credit``                           ``u_spike_out.credits[4]$_DFF_PP0_/D``  7      +4.418  0.810   0.717    0.599  0.007  ``_32866_/Y`` 0.121
+fast    ``tsp_credit``                           ``u_spike_out.credits[3]$_DFF_PP0_/D``  6      +4.515  0.810   0.717    0.503  0.006  ``_32866_/Y`` 0.121
+fast    ``tsp_credit``                           ``u_spike_out.credits[2]$_DFF_PP0_/D``  5      +4.579  0.810   0.720    0.442  0.005  ``_32866_/Y`` 0.121
+======  =======================================  ======================================  =====  ======  ======  =======  =====  =====  ==================================
+
+Table 3 gives the three worst hold paths of functional mode. They run from
+the ring's write-data registers into the data inputs of the PT and SYN
+macros, and at the slow corner also from an accumulate lane's result
+register into its ring-buffer macro.
+
+======  ====================================  ===========================  =====  ======  ======  =======  =====  =====  ========================================
+Corner  Start                                 End                          Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ====================================  ===========================  =====  ======  ======  =======  =====  =====  ========================================
+slow    ``u_ring.cmd_wdata[35]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[35]``  5      +0.253  1.781   1.978    1.430  0.012  ``hold9063/X`` 0.611
+slow    ``u_ring.cmd_wdata[29]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[29]``  4      +0.257  1.793   1.978    1.402  0.030  ``load_slew8005/X`` 0.353
+slow    ``u_lane0.result_data[6]$_DFF_P_/Q``  ``u_rb0.u_macro/A_DIN[6]``   2      +0.265  1.800   1.855    1.205  0.020  ``rebuffer7269/X`` 0.544
+typ     ``u_ring.cmd_wdata[39]$_DFF_P_/Q``    ``u_pt.u_macro/A_DIN[39]``   4      +0.123  1.107   1.152    0.688  0.031  ``rebuffer7093/Y`` 0.208
+typ     ``u_ring.cmd_wdata[29]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[29]``  4      +0.145  1.106   1.203    0.834  0.027  ``load_slew8005/X`` 0.212
+typ     ``u_ring.cmd_wdata[43]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[43]``  4      +0.157  1.096   1.203    0.803  0.010  ``hold9168/X`` 0.193
+fast    ``u_ring.cmd_wdata[39]$_DFF_P_/Q``    ``u_pt.u_macro/A_DIN[39]``   4      +0.049  0.725   0.752    0.423  0.028  ``u_ring.cmd_wdata[39]$_DFF_P_/Q`` 0.133
+fast    ``u_ring.cmd_wdata[43]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[43]``  4      +0.077  0.717   0.772    0.502  0.009  ``hold9168/X`` 0.129
+fast    ``u_ring.cmd_wdata[29]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[29]``  4      +0.078  0.725   0.772    0.518  0.025  ``u_ring.cmd_wdata[29]$_DFF_P_/Q`` 0.135
+======  ====================================  ===========================  =====  ======  ======  =======  =====  =====  ========================================
+
+In shift mode the worst setup paths are the ring's crossings from
+``ring_clk`` to ``clk``, timed against their maximum delay of 8.5 ns, as
+Table 4 gives.
+
+======  =====================================  ==================================  =====  ======  ======  =======  =====  =====  ===========================================
+Corner  Start                                  End                                 Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =====================================  ==================================  =====  ======  ======  =======  =====  =====  ===========================================
+slow    ``u_ring.hold_wdata[25]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[25]$_DFF_P_/D``  0      +7.269  --      --       0.736  0.002  ``u_ring.hold_wdata[25]$_DFFE_PP_/Q`` 0.736
+slow    ``u_ring.hold_addr[1]$_DFFE_PP_/Q``    ``u_ring.cmd_addr[1]$_DFF_P_/D``    0      +7.351  --      --       0.669  0.003  ``u_ring.hold_addr[1]$_DFFE_PP_/Q`` 0.669
+slow    ``u_ring.hold_wdata[52]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +7.435  --      --       0.608  0.008  ``u_ring.hold_wdata[52]$_DFFE_PP_/Q`` 0.608
+typ     ``u_ring.hold_wdata[25]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[25]$_DFF_P_/D``  0      +7.785  --      --       0.439  0.002  ``u_ring.hold_wdata[25]$_DFFE_PP_/Q`` 0.439
+typ     ``u_ring.hold_addr[1]$_DFFE_PP_/Q``    ``u_ring.cmd_addr[1]$_DFF_P_/D``    0      +7.835  --      --       0.401  0.003  ``u_ring.hold_addr[1]$_DFFE_PP_/Q`` 0.401
+typ     ``u_ring.hold_wdata[52]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +7.877  --      --       0.367  0.007  ``u_ring.hold_wdata[52]$_DFFE_PP_/Q`` 0.367
+fast    ``u_ring.hold_wdata[25]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[25]$_DFF_P_/D``  0      +8.061  --      --       0.272  0.002  ``u_ring.hold_wdata[25]$_DFFE_PP_/Q`` 0.272
+fast    ``u_ring.hold_addr[1]$_DFFE_PP_/Q``    ``u_ring.cmd_addr[1]$_DFF_P_/D``    0      +8.086  --      --       0.251  0.003  ``u_ring.hold_addr[1]$_DFFE_PP_/Q`` 0.251
+fast    ``u_ring.hold_wdata[52]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +8.106  --      --       0.233  0.007  ``u_ring.hold_wdata[52]$_DFFE_PP_/Q`` 0.233
+======  =====================================  ==================================  =====  ======  ======  =======  =====  =====  ===========================================
+
+Table 5 gives the three worst hold paths of shift mode, which are those of
+functional mode.
+
+======  ====================================  ===========================  =====  ======  ======  =======  =====  =====  ========================================
+Corner  Start                                 End                          Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ====================================  ===========================  =====  ======  ======  =======  =====  =====  ========================================
+slow    ``u_ring.cmd_wdata[35]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[35]``  5      +0.253  1.781   1.978    1.430  0.012  ``hold9063/X`` 0.611
+slow    ``u_ring.cmd_wdata[29]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[29]``  4      +0.257  1.793   1.978    1.402  0.030  ``load_slew8005/X`` 0.353
+slow    ``u_lane0.result_data[6]$_DFF_P_/Q``  ``u_rb0.u_macro/A_DIN[6]``   2      +0.265  1.800   1.855    1.205  0.020  ``rebuffer7269/X`` 0.544
+typ     ``u_ring.cmd_wdata[39]$_DFF_P_/Q``    ``u_pt.u_macro/A_DIN[39]``   4      +0.123  1.107   1.152    0.688  0.031  ``rebuffer7093/Y`` 0.208
+typ     ``u_ring.cmd_wdata[29]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[29]``  4      +0.145  1.106   1.203    0.834  0.027  ``load_slew8005/X`` 0.212
+typ     ``u_ring.cmd_wdata[43]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[43]``  4      +0.157  1.096   1.203    0.803  0.010  ``hold9168/X`` 0.193
+fast    ``u_ring.cmd_wdata[39]$_DFF_P_/Q``    ``u_pt.u_macro/A_DIN[39]``   4      +0.049  0.725   0.752    0.423  0.028  ``u_ring.cmd_wdata[39]$_DFF_P_/Q`` 0.133
+fast    ``u_ring.cmd_wdata[43]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[43]``  4      +0.077  0.717   0.772    0.502  0.009  ``hold9168/X`` 0.129
+fast    ``u_ring.cmd_wdata[29]$_DFF_P_/Q``    ``u_syn.u_macro/A_DIN[29]``  4      +0.078  0.725   0.772    0.518  0.025  ``u_ring.cmd_wdata[29]$_DFF_P_/Q`` 0.135
+======  ====================================  ===========================  =====  ======  ======  =======  =====  =====  ========================================
+
+To gain setup slack, the read-data registers of the synapse store would be
+clocked about 0.2 ns later than the macro, which returns what the path
+loses to skew, and their load enable would move into a clock gate, which
+takes the two cells of the hold mux (0.27 ns) off the path. Hold at the
+SRAM data inputs would gain from a larger repair margin on those pins
+alone, at the cost of more hold buffers there.
