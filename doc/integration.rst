@@ -6,14 +6,15 @@
 Silvereye-SNN integration notes
 ===================================
 
-1 Connections
-=============
+1 Design
+========
 
-The cluster is one hard block, L-shaped, placed with its notch around the
-die's spike router. It takes time-ordered events from the router, returns
-spikes in step order, and is loaded and read over a byte-wide register ring
-on its own clock. Table 1 gives what each port group connects to. The pin
-positions are given in the Silvereye-SNN specification, section 7.10.
+The cluster is one hard block, L-shaped, and the die places four of them
+with their notches around its spike router. Each cluster takes
+time-ordered events from the router, returns spikes in step order, and is
+loaded and read over a byte-wide register ring on its own clock. The ring
+runs through all four clusters in turn. Table 1 gives what each port group
+connects to.
 
 =======================================  =============================================
 Ports                                    Connect to
@@ -28,91 +29,301 @@ Ports                                    Connect to
 ``ring_out_*``                           the next node of the die's register ring
 ``scan_en``, ``test_mode``               test control, both low in operation
 ``scan_in``, ``scan_out``                the die's scan access, 14 chains
-``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 9)
+``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 4)
 =======================================  =============================================
 
-2 Port timing
-=============
+The figures below come from the routed layouts of runs C20 (cluster) and
+T13 (tile) and from the whole sign-off runs of both levels on them at
+commit ``202d64b``. Those layouts predate the change of the ring header in
+commit ``58bf3aa`` (section 8.1), so every figure that names a run will be
+renewed from the final layout. The port names, pin places and budgets do
+not change with it.
 
-Table 2 gives the part of each cycle left to the die's side of a port. It
-is counted from the mean arrival of the clock at the cluster's registers
-after its clock tree, and the minimum is zero in every case. The
-die's tree must therefore bring ``clk`` to the router's port registers at
-the cluster's mean arrival, within the uncertainty of 0.25 ns for setup
-and 0.05 ns for hold. The cluster's tree balances the top's registers to
-the tiles' insertion delay, which is 1.89 ns at the slow corner and
-0.80 ns at the fast corner in the routed tile (Silvereye-SNN runs, run
-T13). For an input, the router's clock-to-output and wire must fit in the
-budget. For an output, the wire and the router's setup must fit in it.
+2 Placement
+===========
 
-==============================  ===========  ===========  ===========
-Ports                           Clock        Budget (ns)  Modes
-==============================  ===========  ===========  ===========
-``ev_valid``, ``ev_data``, in   clk          3.4          func, shift
-``ev_ready``, out               clk          3.4          func, shift
-``sp_valid``, ``sp_data``, out  clk          3.8          func, shift
-``sp_ready``, in                clk          3.8          func, shift
-``ring_in_*``, ``ring_out_*``   ring_clk     18.0         func, shift
-``scan_in``, ``scan_out``       chain clock  10.0         shift
-==============================  ===========  ===========  ===========
+2.1 Outline
+-----------
 
-In ``func`` the scan ports are timed like the functional ports of their
-chain's clock. ``scan_en`` and ``test_mode`` are static in each mode. The
-reset pins have no budget, since they assert asynchronously. Inside the
-cluster each reset pin reaches its synchronizers within 8.5 ns.
+The cluster's outline is an L in a box of 3,570.24 x 2,373.84 um, with
+the upper-right quarter of 1,785.12 x 1,172.22 um cut away for the router.
+Its corners, counterclockwise from the origin, are (0, 0), (3,570.24, 0),
+(3,570.24, 1,201.62), (1,785.12, 1,201.62), (1,785.12, 2,373.84) and
+(0, 2,373.84), as the routed DEF of run C20 gives them. The notch's
+vertical inner edge lies at x = 1,785.12 and its horizontal inner edge at
+y = 1,201.62. The outline covers 6,382,625 um2, and the box 8,475,179 um2.
 
-3 Event link
-============
+The notch belongs to the router. The cluster holds no cell, wire or strap
+inside it, which was checked on the DEF of run C20, and the router may use
+every layer there. The die places nothing inside the cluster's outline and
+routes nothing over it, on any layer. The only exception is the TopMetal2
+joins to the supply straps at the notch edge (section 4), which reach
+2.00 um into the outline.
+
+2.2 Four clusters around the router
+-----------------------------------
+
+The four clusters are copies of one block, mirrored so that each notch
+faces the router. Table 2 gives the orientation of each, numbered in the
+order of the register ring (section 8).
+
+=======  ============  ===========  ============  =======================
+Cluster  Die quarter   Orientation  Notch at      Ring and scan pins face
+=======  ============  ===========  ============  =======================
+0        lower left    N (R0)       upper right   the die's bottom edge
+1        lower right   FN (MY)      upper left    the die's bottom edge
+2        upper right   S (R180)     lower left    the die's top edge
+3        upper left    FS (MX)      lower right   the die's top edge
+=======  ============  ===========  ============  =======================
+
+The four notches together leave the router a rectangle of
+3,570.24 x 2,344.44 um, widened by the die's channels between the
+clusters. Each cluster's event and spike pins then sit at one corner of
+that rectangle, and its ring and scan pins on the die's outer edge. A copy
+mirrored about the y axis has x' = 3,570.24 - x, and one mirrored about
+the x axis has y' = 2,373.84 - y, in the cluster's own frame. The notch's
+vertical edge lies at half the width, so it stays 1,785.12 um from the
+cluster's left edge in every orientation.
+
+The cluster must not be turned by 90 degrees. Its pins on each edge sit on
+the layers that run across that edge, and its TopMetal2 straps run
+horizontally to meet the die grid at its sides. No run has placed a
+mirrored copy yet, and the die's own checks must cover the three mirrored
+orientations.
+
+2.3 Pins
+--------
+
+Table 3 gives the pin groups as the DEF of run C20 places them, in the
+cluster's own frame. Each group is placed in the order listed, with the
+buses from bit 0 up, and its layers alternate from pin to pin. Every pin
+is 0.20 um wide and reaches 1.00 um into the outline from its edge.
+
+======  =====================  ======================  =========================  ============  ====
+Group   Ports, in order        Edge                    Pin centres (um)           Layers,       Pins
+                                                                                  pitch (um)
+======  =====================  ======================  =========================  ============  ====
+event   ``clk``, ``rst_n``,    notch, vertical inner   x = 1,784.62,              Metal3 and    76
+        ``ev_ready``,          edge, x = 1,785.12      y = 1,206.66 to 1,269.66   Metal5, 0.84
+        ``ev_valid``,
+        ``ev_data``
+spike   ``sp_ready``,          notch, horizontal       x = 1,789.92 to 1,813.92,  Metal2 and    26
+        ``sp_valid``,          inner edge,             y = 1,201.12               Metal4, 0.96
+        ``sp_data``            y = 1,201.62
+ring    ``ring_clk``,          bottom edge, at the     x = 1,176.00 to 1,194.24,  Metal2 and    20
+        ``ring_rst_n``,        foot of the channel     y = 0.50                   Metal4, 0.96
+        ``ring_in_data``,      between tiles 0 and 1
+        ``ring_in_valid``,
+        ``ring_out_data``,
+        ``ring_out_valid``
+scan    ``scan_en``,           bottom edge, at the     x = 2,371.20 to 2,399.04,  Metal2 and    30
+        ``test_mode``,         foot of the channel     y = 0.50                   Metal4, 0.96
+        ``scan_in``,           between tiles 1 and 2
+        ``scan_out``
+======  =====================  ======================  =========================  ============  ====
+
+``clk`` lies 5.04 um above the notch corner on Metal3, and ``ring_clk``
+at the left end of the ring group on Metal2. The first spike pin lies
+4.80 um right of the notch corner. The supply pins are the TopMetal2
+straps of section 4.
+
+3 Clocks and port timing
+========================
+
+3.1 Clock latency
+-----------------
+
+Table 4 gives the arrival of the rising clock edge at the cluster's sinks,
+counted from its ``clk`` or ``ring_clk`` pin. The sinks are the clock pins
+of every register and SRAM, reached through the cluster's tree and each
+tile's own tree. ``clk`` has 16,529 of them (2,417 registers in the top,
+14,080 in the tiles and 32 SRAM clock pins) and ``ring_clk`` has 859 (135
+in the top and 724 in the tiles). The arrivals carry no OCV derate. The
+corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
+parasitics that the whole sign-off runs at commit ``202d64b`` extracted
+for runs C20 and T13 (capacitance scaled by 1.12 at slow and by 0.88 at
+fast).
+
+======  ========  ========  ========  ========  ========  =============
+Corner  Clock     Mean      Min       Max       Spread    Top registers
+                  (ns)      (ns)      (ns)      (ns)      mean (ns)
+======  ========  ========  ========  ========  ========  =============
+slow    clk       2.345     2.192     2.450     0.259     2.300
+slow    ring_clk  1.326     1.290     1.373     0.083     1.357
+typ     clk       1.463     1.332     1.526     0.194     1.442
+typ     ring_clk  0.849     0.818     0.893     0.075     0.877
+fast    clk       0.967     0.859     1.014     0.155     0.955
+fast    ring_clk  0.585     0.559     0.624     0.066     0.606
+======  ========  ========  ========  ========  ========  =============
+
+The earliest ``clk`` sinks are the SRAM clock pins and the latest are
+registers in the tiles. The die's tree must take each cluster's clock pin
+as one sink with the mean of Table 4 as its insertion delay, and balance
+it at all three corners, because the delay grows 2.4 times from fast to
+slow.
+The port budgets count from the mean of the top's registers, which lies
+within 0.05 ns of the mean over all sinks at every corner.
+
+The figures were read flat with ``scripts/clock_latency.tcl``, one session
+a corner, from the routed netlists of both levels with their antenna
+diodes (``make flat-netlists``) and each tile's parasitics read at its
+instance. The session reads no LEFs and runs in the flow's layout tool,
+as the flat timing does. A session that has read LEFs links the netlist
+flat and the tiles' parasitics then find no instance, so OpenROAD's own
+shell, which reads a netlist only after LEFs, can time one level alone.
+The top's means agree with the cluster's sign-off clock check (2.300 ns
+at slow), and a session of the tile alone reads the tile's own (1.878 ns
+at slow, 0.771 ns at fast).
+
+3.2 Port budgets
+----------------
+
+Each budget is the part of the cycle left to the die's side of a port,
+counted from the mean arrival of the clock at the top's registers, with
+zero as the minimum. Table 5 gives the budgets with the cluster's worst
+slack against them in the sign-off run of run C20, setup at the slow
+corner and hold at the fast corner, worst over both modes. In ``shift``
+both clocks run at 40 ns.
+
+=================================  ========  =====  ===========  ==========  ==========
+Ports                              Clock     Mode   Die's share  Setup       Hold
+                                                    (ns)         slack (ns)  slack (ns)
+=================================  ========  =====  ===========  ==========  ==========
+``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.337      +0.100
+``ev_ready``, out                  clk       both   3.4          +4.017      +0.214
+``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.245      +0.237
+``sp_ready``, in                   clk       both   3.8          +2.460      +0.109
+``ring_in_*``, in                  ring_clk  both   18.0         +20.466     +0.107
+``ring_out_*``, out                ring_clk  both   18.0         +19.242     +0.467
+``scan_in``, ``scan_out``, chains  clk       func   3.4          +2.267      +0.155
+3k, 3k+1 and 12
+``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +16.789     +0.405
+3k+2 and 13
+``scan_in``, ``scan_out``, all     chain's   shift  10.0         +24.789     +0.155
+=================================  ========  =====  ===========  ==========  ==========
+
+The die must meet the following at each port:
+
+* For an input, the die's clock-to-output and wire must bring the data to
+  the pin within the budget after the cluster's mean arrival, and the data
+  must not change before that arrival.
+* For an output, the wire and the die's setup must fit in the budget, and
+  the die's register must need no hold after that arrival.
+* The die's clock reaches the router's port registers at the top
+  registers' mean arrival of Table 4. Any skew between them comes out of
+  the die's share for setup and out of the die's own margin for hold,
+  because the cluster's constraints hold only 0.25 ns of uncertainty for
+  setup and 0.05 ns for hold.
+
+Every output of the cluster comes from a register and every data input
+goes into one. ``sp_ready`` drives only the enable of the spike output
+register, so it may change in any cycle. ``scan_en`` and ``test_mode`` are
+static in each mode. The reset pins have no budget, since they assert
+asynchronously, and inside the cluster each reaches its synchronizers
+within 8.5 ns in func and 20 ns in shift.
+
+Two clusters may be chained directly on the ring. In run C20
+``ring_out`` changes at most 2.51 ns after the sender's mean arrival at
+the slow corner, and ``ring_in`` takes 1.28 ns of the receiver's cycle.
+That leaves about 36 ns of the 40 ns cycle for the wire and for the
+receiver's ``ring_clk`` arriving before the sender's. At the fast corner
+``ring_out`` changes no earlier than 0.52 ns after the sender's mean
+arrival, and ``ring_in`` tolerates a change from 0.11 ns before the
+receiver's. ``ring_clk`` may therefore reach a cluster at most 0.62 ns
+later than the cluster before it, plus the least delay of the wire
+between them. A register on ``ring_clk`` between two clusters is also
+allowed (section 8.1).
+
+4 Power
+=======
+
+The cluster's supply pins are its TopMetal2 straps, and the die grid feeds
+it only where it meets their ends. The straps are horizontal and 4.00 um
+wide, one of each net every 60.00 um, with VSS centred at y = 15.00 + 60k
+and VDD at y = 45.00 + 60k in the cluster's frame. One more VSS strap lies
+at y = 1,194.00, just below the notch edge, from x = 0 to 1,223.30 and from
+x = 2,380.30 to the right edge. Below the notch (y < 1,201.62) the straps
+run from the left edge to the right edge. Above it they run from the left
+edge to x = 1,783.12, 2.00 um short of the notch's vertical edge. Inside
+the cluster signals use the layers up to TopMetal1, and TopMetal2 carries
+only the straps. Below them, TopMetal1 straps 2.20 um wide run vertically
+at 50.40 um a net in the top's area.
+
+The die must join every strap end on TopMetal2 at the same height and
+at least as wide. There are 78 VDD and 82 VSS ends:
+
+* 39 VDD and 41 VSS on the left edge, from y = 15.00 to 2,355.00
+* 20 VDD and 21 VSS on the right edge below the notch, from y = 15.00 to
+  1,194.00
+* 19 VDD and 20 VSS on the notch's vertical edge, from y = 1,215.00 to
+  2,355.00, where the die's join crosses the last 2.00 um to the strap end
+
+The static drop was measured with ideal supplies at exactly these points.
+A die grid that feeds fewer of them must have the top's drop computed
+again. In the copies mirrored about the x axis (FS and S) VSS lies at
+y' = 2,358.84 - 60k, VDD at y' = 2,328.84 - 60k and the extra VSS strap at
+y' = 1,179.84. In the copies mirrored about the y axis (FN and S) the
+left and right edges change places.
+
+The static drop limit of 2.5% per rail is divided between the levels,
+because their drops add along the path from the strap ends to a cell. Each
+tile holds 1.5% from its TopMetal1 pins, and the top holds 1.0% from its
+strap ends (Silvereye-SNN specification, section 7.12). Table 6 gives the
+drops that the whole sign-off runs at commit ``202d64b`` measured on the
+sustained workload at the typical corner. They are preliminary until the
+final layout is signed off.
+
+==============  =======  ===============  ===============  =====
+Level           Limit    VDD              VSS              Run
+==============  =======  ===============  ===============  =====
+tile            1.5%     0.030%, 0.36 mV  0.030%, 0.35 mV  T13
+top             1.0%     0.086%, 1.03 mV  0.087%, 1.05 mV  C20
+both, in sum    2.5%     0.116%           0.117%
+==============  =======  ===============  ===============  =====
+
+The drop of the die grid up to the strap ends lies outside both shares.
+The cluster draws 42.9 mW in that run, 39.4 mW of it in the four tiles.
+
+5 Hand-off views
+================
+
+Table 7 gives the views handed over for the die and the make target that
+builds each.
+
+.. Table 7, the list of views, is drafted separately.
+
+6 Links to the router
+=====================
 
 An event moves on a rising ``clk`` edge at which ``ev_valid`` and
 ``ev_ready`` are both high. ``ev_ready`` comes from a register behind a
-two-entry skid buffer, and it may fall while ``ev_valid`` is high. The
-router then holds the event until it is taken. The word is described in
-the Silvereye-SNN specification, section 2.1. ``ev_ready`` falls when the
-skid buffer fills, which happens while a tile has no queue entry free or
-the event's step is 2^14 or more past a tile's progress. It is also low
-during a core reset and for 17 cycles after it.
-
-Each event's step must equal the previous event's step or follow it by
-less than 2^13, modulo 2^16. The behaviour for an event whose step goes
+two-entry skid buffer and may fall while ``ev_valid`` is high, and the
+router then holds the event until it is taken. ``ev_ready`` falls when
+the skid buffer fills, which happens while a tile has no queue entry free
+or the event's step lies 2^14 or more past a tile's progress. Each
+event's step must equal the previous event's step or follow it by less
+than 2^13, modulo 2^16, and the behaviour for an event whose step goes
 back or jumps further is undefined. The router bridges a longer gap with
-events whose four lengths are all zero, which only advance time. The first
-event after a core reset may carry any step and sets the cluster's step.
-
-4 Spike link
-============
+events whose four lengths are all zero. The words are given in the
+Silvereye-SNN specification, section 2.
 
 A spike moves on a rising ``clk`` edge at which ``sp_valid`` and
-``sp_ready`` are both high. ``sp_valid`` and ``sp_data`` come from a
-register. ``sp_ready`` is not registered inside the cluster and drives only
-the enable of that register. The router may therefore change ``sp_ready``
-in any cycle, and no spike is lost or repeated. Table 3 gives the word.
+``sp_ready`` are both high. Spikes leave in step order, and the order
+within a step is free. The router extends each spike's 15-bit step from
+the step E of the last event that the cluster accepted, to
+E - ((E - s) mod 2^15) in 16-bit arithmetic. A tile marks a step done only
+when an event of a later step arrives, so a router that pauses sends an
+event with all lengths zero, at least eight steps later, to drain the
+cluster. The links of the four clusters are independent of each other.
 
-======  ==========  ===============================
-Bits    Field       Meaning
-======  ==========  ===============================
-[23:9]  step[14:0]  low 15 bits of the spike's step
-[8:7]   tile        tile that produced it
-[6:0]   neuron      neuron within the tile
-======  ==========  ===============================
-
-Spikes leave in step order, and the order within a step is free. The
-router extends the step from the step E of the last event that the cluster
-accepted. The full step is the latest value not after E whose low 15 bits
-match, that is, E - ((E - s) mod 2^15) in 16-bit arithmetic, where s is
-the spike's 15-bit step.
-
-A tile marks a step done only when an event of a later step arrives. The
-spikes of the last steps before a pause in the events therefore leave the
-cluster only after an event at least eight steps later. A router that
-pauses sends such an event with all lengths zero to drain the cluster.
-
-5 Resets
+7 Resets
 ========
 
-Each reset must be held low for at least 240 ns with both clocks running.
-The derivation is in the Silvereye-SNN specification, section 4.4. Table 4
-gives the sequence from power-up.
+Each reset must be held low for at least 240 ns (six ``ring_clk``
+periods) with both clocks running, as the Silvereye-SNN specification
+derives in section 4.4. The die drives ``ring_rst_n`` of all four
+clusters from one net, so that a ring reset never cuts a packet in the
+middle of the ring. Table 8 gives the sequence from power-up.
 
 ====  ======================================================================
 Step  Action
@@ -123,61 +334,100 @@ Step  Action
       ``ring_clk`` edge, at a packet boundary. Bytes sent while
       ``ring_rst_n`` is low are dropped.
 3     Release ``rst_n``. The ring nodes answer RESET for up to 97 ns more,
-      and ``ev_ready`` rises on the 17th ``clk`` edge after the release.
-4     Load the memories and the two tile registers over the ring
-      (section 6).
+      and each cluster raises ``ev_ready`` on the 17th ``clk`` edge after
+      the release.
+4     Load the memories and the two tile registers of every tile over the
+      ring (section 8.3).
 5     Send events.
 ====  ======================================================================
 
-Either reset may be asserted alone at any time. A core reset discards
-every event and spike inside the cluster, returns THRESHOLD and V_RESET to
-their reset values and clears the counters, and keeps the memories. The
-router restarts the event stream after ``ev_ready`` rises, and the two
-registers must be written again. Where exact state matters NS is reloaded
-too, because a neuron whose update the reset cut short may keep a new I
-with its old V. Because the reset asserts asynchronously, a transfer in the cycle
-in which ``rst_n`` falls may count on one side of a link and not on the
-other, and the router's end of both links is best reset with it. A ring
-reset alone drops a pending ring access and leaves the core running.
+Either reset may be asserted alone at any time, at one cluster or at all.
+A core reset discards every event and spike inside the cluster, returns
+THRESHOLD and V_RESET to their reset values and clears the counters, and
+keeps the memories. The router restarts that cluster's events after
+``ev_ready`` rises, and the two registers of its tiles must be written
+again. Where exact state matters NS is loaded again too, because a neuron
+whose update the reset cut short may keep a new I with its old V. A
+transfer in the cycle in which ``rst_n`` falls may count on one side of a
+link and not on the other, so the router's end of both links is best
+reset with it. A ring reset alone drops a pending ring access and leaves
+the core running.
 
-6 Register ring
+8 Register ring
 ===============
 
-6.1 Packets
------------
+8.1 Chain of four clusters
+--------------------------
 
-A packet is twelve bytes: a header, three address bytes and eight data
-bytes. The format, the commands, the statuses and the address map are
-given in the Silvereye-SNN interface, section 3. Inside a cluster the top's
-node is node 0 and tile k is node k + 1, and a request's hop count is the
-number of the node that executes it. Each node delays every byte by one
-``ring_clk`` cycle, and a byte leaves ``ring_out_data`` five cycles after
-it entered. The four-bit hop count reaches 16 nodes, which limits one ring
-to three clusters (15 nodes).
+The ring carries packets of twelve bytes, whose format, commands, statuses
+and address map the Silvereye-SNN interface gives in section 3. Each
+cluster holds five nodes, its top and then tiles 0 to 3. With the four
+clusters alone on the ring, cluster c's top is node 5c and its tile k is
+node 5c + k + 1, counted from the ring's source. A request header is
+{0, command[1:0], hop[4:0]}, and its hop count is the number of the node
+that executes it. Every node before that one decrements the count, so a
+request leaves each cluster it passes with its count reduced by 5. The
+five-bit count reaches 32 nodes, which leaves 12 for other nodes of the
+die. Table 9 gives the header bytes.
 
-6.2 Worked example
+==========  ====================  =========================================
+Header      Byte                  Meaning
+==========  ====================  =========================================
+NOP         0x00 + h              answers OK, even in a core reset
+WRITE       0x20 + h              write the data to the address
+READ        0x40 + h              read the address
+FETCH       0x60 + h              outcome and read data of the last access
+response    0x80, 0x90, 0xA0,     OK, BUSY, RESET, ADDRESS, EMPTY, LOST
+            0xB0, 0xC0, 0xD0
+==========  ====================  =========================================
+
+Here h is the number of the node that is to execute the request.
+
+The top's node delays every byte by three ``ring_clk`` cycles and each
+tile's node by one, so a byte crosses a cluster in seven cycles and the
+four clusters in 28. A register that the die places on ``ring_clk``
+between two clusters adds one cycle to that and nothing to the hop count.
+The sender therefore sees each byte again on the last cluster's
+``ring_out`` 28 cycles after it sent it, plus one for each such register.
+
+8.2 Worked example
 ------------------
 
-Table 5 writes word 5 of tile 2's synapse store with 0x0123456789ABCDEF
-and reads it back. Tile 2 is node 3. The request header is {0, command,
-hop}, so 0x13 is a WRITE, 0x23 a READ and 0x33 a FETCH to node 3. The
-address bytes 00 00 05 select region 0 (SYN) in bits [23:20] and word 5.
-A response header is {1, status, 0000}, which reads 80 for OK, 90 for
-BUSY, A0 for RESET, B0 for ADDRESS, C0 for EMPTY and D0 for LOST.
+Table 10 writes word 5 of tile 2's synapse store in cluster 3 with
+0x0123456789ABCDEF and reads it back. Tile 2 of cluster 3 is node
+15 + 3 = 18 (0x12), so its headers are 0x32 for WRITE, 0x52 for READ and
+0x72 for FETCH. The address bytes 00 00 05 select region 0 (SYN) in bits
+[23:20] and word 5. Each packet returns from cluster 3's ``ring_out``
+with its header answered and its other bytes as sent, except that FETCH
+carries the read data.
 
 ======  ========================================  =========================
 Packet  Bytes sent on ``ring_in_data``, in order  Returned
 ======  ========================================  =========================
-WRITE   13 00 00 05 01 23 45 67 89 AB CD EF       header 80, 90 or A0
-FETCH   33, then eleven bytes 00                  header 80 and data all 00
+WRITE   32 00 00 05 01 23 45 67 89 AB CD EF       header 80, 90 or A0
+FETCH   72, then eleven bytes 00                  header 80 and data all 00
                                                   once written, 90 while
                                                   pending
-READ    23 00 00 05, then eight bytes 00          header 80, 90 or A0
-FETCH   33, then eleven bytes 00                  header 80 and data 01 23
+READ    52 00 00 05, then eight bytes 00          header 80, 90 or A0
+FETCH   72, then eleven bytes 00                  header 80 and data 01 23
                                                   45 67 89 AB CD EF
 ======  ========================================  =========================
 
-Table 6 gives the action for each answer.
+Table 11 gives the header as each packet leaves each cluster. In cluster
+3 the top (node 15) takes the count from 3 to
+2, tile 0 to 1 and tile 1 to 0, and tile 2 executes the request and puts
+its answer in the header. Tile 3 passes the answer unchanged.
+
+======  ====  =========  =========  =========  ==============================
+Packet  Sent  Leaving    Leaving    Leaving    Leaving cluster 3
+              cluster 0  cluster 1  cluster 2
+======  ====  =========  =========  =========  ==============================
+WRITE   0x32  0x2D       0x28       0x23       answer, 0x80 when OK
+READ    0x52  0x4D       0x48       0x43       answer, 0x80 when OK
+FETCH   0x72  0x6D       0x68       0x63       answer, 0x80 when OK
+======  ====  =========  =========  =========  ==============================
+
+Table 12 gives the action for each answer.
 
 ===============  ==========================================================
 Answer           Action
@@ -198,91 +448,73 @@ LOST             From FETCH only. A core reset dropped the access, which
 
 A FETCH sent directly behind its request usually answers BUSY, and so does
 a second request to the same node in the next packet. FETCH reports only
-the node's last access. An access whose address may be wrong is therefore
-fetched before the next access to that node.
+the node's last access, so an access whose address may be wrong is fetched
+before the next access to that node.
 
-6.3 Loading
+8.3 Loading
 -----------
 
 A tile takes 962 writes: 512 SYN words, 256 PT entries, 192 NS words (two
-for each of its 96 neurons) and THRESHOLD and V_RESET. The cluster takes
-3,848, or 46,176 ``ring_clk`` cycles (1.85 ms) when no packet has to be
-sent again. Writes that rotate over the four tiles give each node 48
+for each of its 96 neurons) and THRESHOLD and V_RESET. The four clusters
+take 15,392, or 184,704 ``ring_clk`` cycles (7.39 ms) when no packet has
+to be sent again. Writes that rotate over the 16 tiles give each node 192
 cycles between its requests, which is ample for an access to finish. A
-FETCH to each node at the end confirms that its last write completed. The
-stamps loaded with NS are replaced by the first event's step, and the
-loaded V and I are taken as the state at that step (Silvereye-SNN
-specification, section 3.3). Until THRESHOLD is written it holds 0x7FFFFF,
-and no neuron spikes.
+FETCH to each tile node at the end confirms that its last write completed.
+The stamps loaded with NS are replaced by the first event's step, and the
+loaded V and I are taken as the state at that step. Until THRESHOLD is
+written it holds 0x7FFFFF, and no neuron spikes.
 
-7 Scan
+9 Scan
 ======
 
-Scan is full, with 14 chains that each hold flops of one clock. Chains
-3k and 3k+1 are tile k's ``clk`` chains and 3k+2 its ``ring_clk`` chain.
-Chain 12 is the top's ``clk`` chain and chain 13 its ``ring_clk`` chain.
-The longest is chain 12, with 2,417 flops (Silvereye-SNN specification,
-section 4.5). While shifting, both clocks run at 40 ns, ``scan_en`` and
-``test_mode`` are high and both resets are held high. ``scan_en`` opens
-every clock gate, and ``test_mode`` bypasses the reset synchronizers. The
-tester has 10 ns of each shift cycle at the scan ports. The order of the
-flops in each chain is written beside each layout as its chain list.
+Scan is full, with 14 chains in each cluster that each hold flops of one
+clock. Table 13 gives them, with the lengths that the chain lists of runs
+T13 and C20 record. They are preliminary, because the final layout is
+stitched again.
 
-8 Deliverables
-==============
+=================  ==============================  ==========  =====
+Chain              ``scan_in``, ``scan_out`` bit   Shifts on   Flops
+=================  ==============================  ==========  =====
+tile k, first      3k                              clk         1,760
+tile k, second     3k+1                            clk         1,760
+tile k, ring       3k+2                            ring_clk    181
+top                12                              clk         2,417
+top, ring          13                              ring_clk    135
+=================  ==============================  ==========  =====
 
-Table 7 gives the views handed over and the make target that builds each.
-Files of a level stand under ``build/pnr/<level>/results/ihp-sg13g2/<level>/base``
-unless another place is named.
-
-=========================  =======  =================  ============================================
-View                       Level    Make target        File
-=========================  =======  =================  ============================================
-GDS                        tile     ``tile-final``     ``6_final.gds``
-GDS                        cluster  ``cluster-final``  ``6_final.gds``
-LEF                        tile     ``tile-abstract``  ``snn_tile.lef``
-Liberty, slow, fast, typ   tile     ``tile-abstract``  ``snn_tile_slow.lib``,
-                                                       ``snn_tile_fast.lib``,
-                                                       ``snn_tile_typ.lib``
-netlist, routed            both     ``tile-final``,    ``6_final.v``
-                                    ``cluster-final``
-netlist, synthesized       both     ``synth-tile``,    ``build/synth/<level>/netlist.v``
-                                    ``synth-cluster``
-netlist, sky130 reference  cluster  ``synth-sky130``   ``build/synth/snn_cluster_sky130/netlist.v``
-SPEF                       both     ``tile-final``,    ``6_final.spef``
-                                    ``cluster-final``
-SDC, func and shift        both     none, kept in the  ``constraints/<level>.func.sdc``,
-                                    repository         ``constraints/<level>.shift.sdc``
-=========================  =======  =================  ============================================
-
-The cluster's GDS includes the four tiles. The SPEF is the layout flow's
-extraction at nominal RC, and sign-off extracts again with minimum and
-maximum RC. The constraints source the sign-off command's SDC helper,
-which refers the port delays to the mean clock arrival. The cluster's LEF
-and Liberty have no make target yet.
-
-9 Power
-=======
-
-The cluster's supply pins are its TopMetal2 straps, and the die grid feeds
-it only where it meets them. The straps are horizontal, 4.00 um wide, one
-of each net every 60.00 um, with VSS at y = 15.00 + 60k um and VDD at
-y = 45.00 + 60k um from the cluster's origin. Below the notch
-(y < 1,201.62 um) they run from the left edge to the right edge. Above it
-they run from the left edge to 2.0 um short of the notch's vertical edge.
-The die grid therefore joins them on TopMetal2 at the left edge, the right
-edge and the notch edge, at the same heights. Inside the cluster signals
-use the layers up to TopMetal1, and TopMetal2 carries only the straps.
-
-The cluster holds 1.0% of the 2.5% static drop budget from the strap ends
-inward, and each tile 1.5% inside it (Silvereye-SNN specification, section
-7.12). The drop of the die grid up to the strap ends is outside both
-shares.
+A cluster holds 17,356 scan flops, and a full load takes the 2,417 shift
+cycles of chain 12, 96.7 us at 40 ns. While shifting, both clocks run at
+40 ns, ``scan_en`` and ``test_mode`` are high and both resets are held
+high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the
+reset synchronizers. The tester has 10 ns of each shift cycle at the scan
+ports (Table 5). The die may join chains end to end only where both shift
+on the same clock. The order of the flops in each chain is
+written beside each layout as its chain list.
 
 10 Open items
 =============
 
-The README at the top of the repository gives the current state of both
-levels, the sign-off verdicts and every item still open. Views taken
-before both levels pass sign-off are preliminary, and the README says
-which checks they have not yet passed.
+Table 14 gives what is still open for the die, with its figure. The README
+at the top of the repository gives the state of both levels and their
+sign-off verdicts.
+
+==========================  ========================================  ================================
+Item                        Figure                                    State
+==========================  ========================================  ================================
+ring header change          RTL changed after runs T13 and C20        both levels to be built and
+                            (commit ``58bf3aa``)                      signed off again
+cell count                  92,964 synthesized, 114,283 routed,       accepted at 96 neurons
+                            against about 76,000                      (Silvereye-SNN specification,
+                                                                      section 1.1)
+throughput at other seeds   1.19388 (seed 2), 1.19557 (seed 3),       margin over the goal not shown
+                            against 1.2
+cluster DRC                 kit's extra rules and density not run     tiles checked by their own runs
+antenna                     kit's stricter deck not run in sign-off   a copy run once by hand found
+                                                                      no marker
+mutant survivors            one in the tile, two in the cluster       argued, not proved, to change
+                                                                      no port
+cluster views               no LEF or Liberty of the cluster built    needed for the die's placement
+                                                                      and timing
+die-level checks            mirrored copies, the ring of four         not run
+                            clusters, the die grid's drop
+==========================  ========================================  ================================

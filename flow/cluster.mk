@@ -34,6 +34,7 @@ cluster-final: cluster-route
 CLUSTER_TILES      = u_tile0 u_tile1 u_tile2 u_tile3
 CLUSTER_SPEF_slow ?= $(CLUSTER_RESULTS)/6_final.spef
 CLUSTER_SPEF_fast ?= $(CLUSTER_RESULTS)/6_final.spef
+CLUSTER_SPEF_typ  ?= $(CLUSTER_RESULTS)/6_final.spef
 FLAT_BUILD        ?= $(PNR_BUILD)/flat
 
 # $(call flat_spefs,CORNER,TILES) lists the top's file and one INSTANCE=FILE
@@ -49,7 +50,7 @@ flat_timing = FLAT_TOP=snn_cluster FLAT_CORNERS="slow fast" FLAT_BLOCKS="$(CLUST
   FLAT_REPORT=$(FLAT_BUILD)/$(2).rpt \
   $(LAYOUT_EXE) -threads $(PNR_CORES) -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1
 
-.PHONY: cluster-flat-timing cluster-flat-timing-broken flat-netlists
+.PHONY: cluster-flat-timing cluster-flat-timing-broken flat-netlists cluster-clock-latency
 
 # Netlists of both levels with the antenna diodes kept
 flat-netlists: cluster-final
@@ -80,6 +81,21 @@ cluster-flat-timing-broken: flat-netlists
 	  else \
 	    echo "cluster-flat-timing-broken: the run should have stopped on tile 2"; exit 1; \
 	  fi
+
+# Clock arrival at every sink of clk and ring_clk across both levels, one
+# corner a session, since a session with several corners mixes latencies
+cluster-clock-latency: flat-netlists
+	@mkdir -p $(FLAT_BUILD)
+	@for corner in slow typ fast; do \
+	  LATENCY_CORNER=$$corner LATENCY_TOP=snn_cluster LATENCY_BLOCKS="$(CLUSTER_TILES)" \
+	  LATENCY_LIBS="$$(case $$corner in slow) echo "$(TILE_LIBS_slow)";; typ) echo "$(TILE_LIBS_typ)";; fast) echo "$(TILE_LIBS_fast)";; esac)" \
+	  LATENCY_SPEF="$$(case $$corner in slow) echo "$(call flat_spefs,slow,$(CLUSTER_TILES))";; typ) echo "$(call flat_spefs,typ,$(CLUSTER_TILES))";; fast) echo "$(call flat_spefs,fast,$(CLUSTER_TILES))";; esac)" \
+	  LATENCY_NETLISTS="$(FLAT_BUILD)/snn_cluster_timing.v $(FLAT_BUILD)/snn_tile_timing.v" \
+	  LATENCY_SDC=constraints/snn_cluster.func.sdc LATENCY_REPORT=$(FLAT_BUILD)/latency_$$corner.rpt \
+	    $(LAYOUT_EXE) -threads $(PNR_CORES) -exit scripts/clock_latency.tcl > $(FLAT_BUILD)/latency_$$corner.log 2>&1 \
+	    || { tail -n 5 $(FLAT_BUILD)/latency_$$corner.log; exit 1; }; \
+	  cat $(FLAT_BUILD)/latency_$$corner.rpt; \
+	done
 
 # ============================================================================
 # Picture of the routed cluster

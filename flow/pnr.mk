@@ -178,6 +178,7 @@ libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
        $(foreach m,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_$(2).lib)
 TILE_LIBS_slow = $(call libs,slow_1p08V_125C,slow_1p08V_125C)
 TILE_LIBS_fast = $(call libs,fast_1p32V_m40C,fast_1p32V_m55C)
+TILE_LIBS_typ  = $(call libs,typ_1p20V_25C,typ_1p20V_25C)
 
 # ============================================================================
 # Clock report of a routed level
@@ -186,6 +187,7 @@ TILE_LIBS_fast = $(call libs,fast_1p32V_m40C,fast_1p32V_m55C)
 # sign-off run's own files are named
 TILE_SPEF_slow ?= $(TILE_RESULTS)/6_final.spef
 TILE_SPEF_fast ?= $(TILE_RESULTS)/6_final.spef
+TILE_SPEF_typ  ?= $(TILE_RESULTS)/6_final.spef
 
 tile-clocks: tile-final
 	@mkdir -p $(PNR_BUILD)/clocks
