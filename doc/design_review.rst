@@ -126,3 +126,91 @@ the model description.
      - The node answers BUSY and changes nothing, and the sender repeats
        the request.
      - bench run ring
+
+2 Changes after the RTL freeze
+==============================
+
+Three changes to the plan after the RTL freeze were reviewed the same way,
+by reviewers who took no part in them and were given only the
+requirements, the plan and the text of the change: the event queue of
+thirteen entries, the update reads' wait of fifteen cycles, the ring
+header with a five-bit hop count, and array indexes held inside their
+arrays. Table 2 lists the faults that were shown, with the answer to each.
+Cases C1 and C2 described the change's text, which left out the store's
+count and the point where a credit returns; the RTL had both.
+
+.. list-table:: Review findings on the changes after the freeze
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first event after reset holds the head through the stamp sweep
+       while the top sends twelve more. Pointers that wrap at 11 without a
+       phase bit then read a full store as empty, and the cluster stops.
+     - high
+     - None needed in the RTL: a count of 0 to 12 decides empty and full,
+       and the pointers only address. Stated in the specification,
+       section 3.1.
+     - bench run workload (every seed starts with exactly this fill)
+   * - C2
+     - A credit returned when an event moves from the store into the head
+       lets a fourteenth event land in a full store.
+     - medium
+     - None needed in the RTL: the credit returns when the event leaves
+       the head. Stated in the specification, section 3.1.
+     - bench runs workload and merge; ``merge_first`` counts the edges
+       to ``ev_ready``
+   * - C3
+     - The testbench drew each tile's rows from 64 random words, so a
+       tile's share of same-bank words is fixed by 64 draws and differs
+       between tiles by up to 68% relative. About one seed in sixteen
+       then misses 1.2 on the draw alone, and ten seeds do not show the
+       random workload's figure.
+     - medium
+     - The workload draws rows over all 512 words of each tile's store.
+     - ``make workload-seeds`` (seeds 1 to 10)
+   * - C4
+     - A forced read's wait counter that passes its limit without
+       saturating waits another 16 cycles.
+     - low
+     - None needed: the counter stops at fifteen.
+     - bench run protocol_update (``forced_reads`` measures the wait)
+   * - C5
+     - With the tiles of equal speed, the lock-step loss with thirteen
+       entries is about 2.1%, not the 0 to 1.5% measured, because the
+       testbench's busiest tile hid it inside the imbalance.
+     - low
+     - The loss table of the specification, section 6, is taken from the
+       workload over all 512 words.
+     - ``make workload-seeds``
+   * - C6
+     - A request with hop count 20 to 31 leaves the last cluster of a
+       four-cluster chain still a request, and a master that closes the
+       ring would execute it at node ``h - 20``.
+     - medium
+     - The integration notes tell the master to take any request that
+       comes back as "no such node" and never to send it on.
+     - bench run ring (hop counts 5 and 31 leave with ``h - 5``)
+   * - C7
+     - Old headers are read in the new layout: an old READ to node 2
+       (0x22) is a WRITE to node 2, and a data byte taken as a header is a
+       valid command now that no code answers ADDRESS.
+     - medium
+     - None. The format changes before any sender exists, and the ring
+       has no re-framing: a sender starts at a packet boundary after each
+       ring reset (interface, section 3.1).
+     - bench run resets (a WRITE sent during ring reset is dropped)
+   * - C8
+     - Two clusters chained on 18 ns ring budgets each way use 43.5 ns of
+       the 40 ns ``ring_clk`` cycle.
+     - medium
+     - None in the design: the budgets are the requirement's, and each
+       ring output leaves a register. The integration notes give the
+       ring ports' real slack, from which the die wiring between two
+       clusters has about 36 ns.
+     - sign-off slack check (ring ports); integration notes, section 3

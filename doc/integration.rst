@@ -334,7 +334,7 @@ Step  Action
       ``ring_clk`` edge, at a packet boundary. Bytes sent while
       ``ring_rst_n`` is low are dropped.
 3     Release ``rst_n``. The ring nodes answer RESET for up to 97 ns more,
-      and each cluster raises ``ev_ready`` on the 17th ``clk`` edge after
+      and each cluster raises ``ev_ready`` on the 22nd ``clk`` edge after
       the release.
 4     Load the memories and the two tile registers of every tile over the
       ring (section 8.3).

@@ -57,10 +57,15 @@ throughput does not depend on the neuron count.
 1.2 RTL freeze
 --------------
 
-The RTL is frozen at commit ``2c8d232``, whose last change gave the top's
+The RTL was frozen at commit ``2c8d232``, whose last change gave the top's
 ring node its two input stages (section 4.4). From then on a change to the
 RTL needs a reason from a report, a review finding or a failing test, and
-the change names it.
+the change names it. Three changes were made after the freeze, each
+reviewed as Silvereye-SNN plan review, section 2, records: the ring
+header's five-bit hop count (interface, section 3.1), the event queue of
+thirteen entries and the update reads' wait of fifteen cycles (sections
+3.1 and 3.4, for the throughput of section 6), and array indexes that
+cannot pass the end of their array.
 
 The outlines measured on the routed databases at the freeze stand as
 ceilings in each level's sign-off configuration. The tile measures
@@ -143,9 +148,12 @@ Entry ``e`` from 1 to 255 holds the factors for ``e`` elapsed steps, and entry
 3.1 Data flow
 -------------
 
-Events enter an eight-entry event queue. The queue returns one credit on
-``tev_credit`` for each entry that it pops. After its core reset ends, the
-tile waits four cycles and then grants eight credits, one a cycle.
+Events enter a thirteen-entry event queue, a head register and a store of
+twelve. The queue returns one credit on ``tev_credit`` for each event that
+leaves its head. After its core reset ends, the tile waits four cycles and
+then grants thirteen credits, one a cycle. A count of the stored events
+(0 to 12) tells an empty store from a full one, and the store's entries
+are selected only among the twelve that exist.
 
 The row fetch takes the head event once step control allows its step
 (section 3.3), reads ``len`` words of SYN starting at ``addr`` (wrapping
@@ -199,7 +207,7 @@ initialization. A core reset clears every flag.
 
 The lane's read port also serves the update's reads. A lane cycle with no
 synapse issued is free, and the update takes such cycles. An update read that
-has waited four cycles stalls the decode for one cycle and takes the port.
+has waited fifteen cycles stalls the decode for one cycle and takes the port.
 The grant clears the entry's flag, and its data reaches the update two
 cycles later.
 
@@ -240,7 +248,7 @@ than 2^14 + 2^13 + 8 steps behind ``cur``.
 Each touched neuron costs two cycles. The update does not walk the neurons
 in index order. It takes, from a look-ahead of up to eight touched neurons
 across both banks, one whose lane is free, and forces a lane cycle only for
-a read that has waited four cycles. Spike order within a step is free.
+a read that has waited fifteen cycles. Spike order within a step is free.
 
 For a neuron with input ``x`` (the RB entry, signed 32-bit) at step ``s``:
 
@@ -416,10 +424,10 @@ reset. No port accepts a transfer then.
 =========================  ===================================  =======================
 Port                       Core reset                           Ring reset
 =========================  ===================================  =======================
-``ev_ready``               low. It rises on the 17th rising     unchanged
+``ev_ready``               low. It rises on the 22nd rising     unchanged
                            ``clk`` edge after ``rst_n`` rises,
                            once all tiles have granted their
-                           eight event credits.
+                           thirteen event credits.
 ``ev_valid``, ``ev_data``  ignored                              unchanged
 ``sp_valid``               low                                  unchanged
 ``sp_data``                zero                                 unchanged
@@ -435,10 +443,13 @@ Port                       Core reset                           Ring reset
 =========================  ===================================  =======================
 
 Inside the cluster, a tile in core reset holds ``tev_credit`` and
-``tsp_valid`` low and ignores ``tev_valid`` and ``tsp_credit``. The 17
+``tsp_valid`` low and ignores ``tev_valid`` and ``tsp_credit``. The 22
 edges of ``ev_ready`` are two for the synchronizer, four up to a tile's
-first credit, seven more credits, and one each for tile 2's link stage, the
-top's credit counter, its all-granted register and ``ev_ready`` itself. The
+first credit, twelve more credits, and one each for tile 2's link stage, the
+top's credit counter, its all-granted register and ``ev_ready`` itself.
+Each level releases its reset through its own synchronizer, so on silicon a
+tile can leave reset one edge after the top, and ``ev_ready`` then rises
+on the 23rd edge. The
 top grants each tile its 16 spike credits four cycles after its release.
 
 4.4 Reset length
@@ -566,6 +577,8 @@ round robin, and it is free within a step.
 
 Random targets put both synapses of a word in one bank half the time, so a
 tile streams at most 2 / 1.5 = 1.33 synapses a cycle. The target is 1.2.
+The figure counts the window of the slowest tile, so the busiest tile's
+share of same-bank words bounds it.
 
 The sustained random workload is: the router always valid, the spike sink
 always ready, every tile given a row of 1 to 31 words (uniform) in every

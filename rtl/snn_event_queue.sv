@@ -21,6 +21,12 @@ module snn_event_queue
 
   localparam int CREDIT_DELAY = 4;
 
+  // The head register takes one entry, so the store holds the rest
+  localparam int STORE_DEPTH  = EV_QUEUE_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS   = $clog2(STORE_DEPTH + 1);
+  localparam int OWED_BITS    = $clog2(EV_QUEUE_DEPTH + 1);
+
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
@@ -42,8 +48,6 @@ module snn_event_queue
   // --------------------------------------------------------------------------
   // Head register and store
   // --------------------------------------------------------------------------
-  localparam int STORE_DEPTH = EV_QUEUE_DEPTH - 1;
-
   logic [TEV_BITS-1:0] head_data;
   logic                take;
   logic                head_free;
@@ -53,30 +57,42 @@ module snn_event_queue
   logic                store_pull;
 
   logic [STORE_DEPTH-1:0][TEV_BITS-1:0] store;
-  logic [2:0]                           store_count;
-  logic [2:0]                           write_ptr;
-  logic [2:0]                           read_ptr;
-  logic [2:0]                           write_ptr_next;
-  logic [2:0]                           read_ptr_next;
+  logic [COUNT_BITS-1:0]                store_count;
+  logic [POINTER_BITS-1:0]              write_ptr;
+  logic [POINTER_BITS-1:0]              read_ptr;
+  logic [POINTER_BITS-1:0]              write_ptr_next;
+  logic [POINTER_BITS-1:0]              read_ptr_next;
+  logic [TEV_BITS-1:0]                  store_head;
 
   // pop arrives late from the row fetch. It steers only the head register
   // and the pointers, and the store entries are written from registers.
   assign take        = pop & head_valid;
   assign head_free   = ~head_valid | take;
-  assign store_empty = store_count == 3'd0;
+  assign store_empty = store_count == '0;
   assign bypass      = head_free & store_empty;
   assign store_push  = in_valid & ~bypass;
   assign store_pull  = head_free & ~store_empty;
 
-  assign write_ptr_next = (write_ptr == 3'(STORE_DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
-  assign read_ptr_next  = (read_ptr == 3'(STORE_DEPTH - 1)) ? 3'd0 : read_ptr + 3'd1;
+  assign write_ptr_next = (write_ptr == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+  assign read_ptr_next  = (read_ptr == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
-  // Credits keep eight events at most in the queue, so the entry at
-  // write_ptr is always free and is written whether or not it is kept
+  // Credits keep EV_QUEUE_DEPTH events at most in the queue, so the entry
+  // at write_ptr is always free and is written whether or not it is kept
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE_DEPTH; i++) begin
-      if (in_valid & (write_ptr == 3'(i))) begin
+      if (in_valid & (write_ptr == POINTER_BITS'(i))) begin
         store[i] <= in_data;
+      end
+    end
+  end
+
+  // Read select over the entries only, because the pointers can encode
+  // more values than the store has
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (read_ptr == POINTER_BITS'(i)) begin
+        store_head = store[i];
       end
     end
   end
@@ -84,9 +100,9 @@ module snn_event_queue
   // Pointers and count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_count <= 3'd0;
-      write_ptr   <= 3'd0;
-      read_ptr    <= 3'd0;
+      store_count <= '0;
+      write_ptr   <= '0;
+      read_ptr    <= '0;
     end else begin
       if (store_push) begin
         write_ptr <= write_ptr_next;
@@ -94,7 +110,7 @@ module snn_event_queue
       if (store_pull) begin
         read_ptr <= read_ptr_next;
       end
-      store_count <= store_count + 3'(store_push) - 3'(store_pull);
+      store_count <= store_count + COUNT_BITS'(store_push) - COUNT_BITS'(store_pull);
     end
   end
 
@@ -109,7 +125,7 @@ module snn_event_queue
 
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head_data <= store_empty ? in_data : store[read_ptr];
+      head_data <= store_empty ? in_data : store_head;
     end
   end
 
@@ -120,30 +136,30 @@ module snn_event_queue
   // --------------------------------------------------------------------------
   // Credits
   // --------------------------------------------------------------------------
-  logic [2:0] wait_count;
-  logic       grant_start;
-  logic [3:0] credits_owed;
-  logic [3:0] owed_total;
-  logic       send;
+  logic [2:0]           wait_count;
+  logic                 grant_start;
+  logic [OWED_BITS-1:0] credits_owed;
+  logic [OWED_BITS-1:0] owed_total;
+  logic                 send;
 
-  // The first eight credits follow the reset after CREDIT_DELAY cycles
+  // The first credits follow the reset after CREDIT_DELAY cycles
   assign grant_start = wait_count == 3'(CREDIT_DELAY - 1);
   assign owed_total  = credits_owed
-                     + 4'(take)
-                     + (grant_start ? 4'(EV_QUEUE_DEPTH) : 4'd0);
-  assign send        = owed_total != 4'd0;
+                     + OWED_BITS'(take)
+                     + (grant_start ? OWED_BITS'(EV_QUEUE_DEPTH) : '0);
+  assign send        = owed_total != '0;
 
   // One credit a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_count   <= 3'd0;
-      credits_owed <= 4'd0;
+      credits_owed <= '0;
       tev_credit   <= 1'b0;
     end else begin
       if (wait_count != 3'(CREDIT_DELAY)) begin
         wait_count <= wait_count + 3'd1;
       end
-      credits_owed <= owed_total - 4'(send);
+      credits_owed <= owed_total - OWED_BITS'(send);
       tev_credit   <= send;
     end
   end

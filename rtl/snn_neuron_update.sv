@@ -51,7 +51,7 @@ module snn_neuron_update
   localparam int COUNT_BITS  = NEURON_BITS + 1;
   localparam int POOL        = 8;
   localparam int POOL_BITS   = 3;
-  localparam int WAIT_LIMIT  = 4;
+  localparam int WAIT_LIMIT  = 15;
   localparam int SETTLE      = 2;
 
   localparam logic [1:0] KIND_NORMAL = 2'd0;
@@ -307,7 +307,7 @@ module snn_neuron_update
   // Lane requests
   // --------------------------------------------------------------------------
   logic [1:0]                     request;
-  logic [1:0][2:0]                wait_count;
+  logic [1:0][3:0]                wait_count;
   logic                           prefer_odd;
   logic [1:0][POOL-1:0]           bank_entry;
   logic [1:0][1:0]                landing_valid;
@@ -338,7 +338,7 @@ module snn_neuron_update
 
   for (genvar b = 0; b < 2; b++) begin : g_request
     assign rb_req[b]   = request[b];
-    assign rb_force[b] = request[b] && wait_count[b] == 3'(WAIT_LIMIT);
+    assign rb_force[b] = request[b] && wait_count[b] == 4'(WAIT_LIMIT);
     assign rb_addr[b]  = {candidate_index[b], flag_slot};
   end
 
@@ -350,8 +350,8 @@ module snn_neuron_update
       for (int b = 0; b < 2; b++) begin
         if (granted[b]) begin
           wait_count[b] <= '0;
-        end else if (request[b] && wait_count[b] != 3'(WAIT_LIMIT)) begin
-          wait_count[b] <= wait_count[b] + 3'd1;
+        end else if (request[b] && wait_count[b] != 4'(WAIT_LIMIT)) begin
+          wait_count[b] <= wait_count[b] + 4'd1;
         end
         landing_valid[b] <= {landing_valid[b][0], granted[b]};
       end

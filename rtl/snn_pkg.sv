@@ -22,7 +22,7 @@ package snn_pkg;
   localparam int TSP_BITS      = 24;   // {marker, step[15:0], neuron[6:0]}
   localparam int SP_BITS       = 24;   // {step[14:0], tile[1:0], neuron[6:0]}
 
-  localparam int EV_QUEUE_DEPTH = 8;
+  localparam int EV_QUEUE_DEPTH = 13;
   localparam int SP_FIFO_DEPTH  = 16;
 
   // Steps in flight stay inside this distance of the lowest watermark
