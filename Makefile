@@ -61,6 +61,17 @@ reset-x-netlist: tile-final cluster-final
 model:
 	$(MAKE) -C model/murphi
 
+# Workload figure at stimulus seeds 1 to 10, outside CI. The sign-off
+# command's design check writes the kit's simulation models that the
+# testbench build takes.
+SEEDS_BUILD := $(BUILD_DIR)/workload_seeds
+
+.PHONY: workload-seeds
+
+workload-seeds:
+	$(SIGNOFF) run signoff/snn_cluster.toml --only design --out $(SEEDS_BUILD)/design
+	scripts/workload_seeds.sh $(SEEDS_BUILD)/design/design/models.sv $(SEEDS_BUILD)
+
 include flow/port.mk
 
 # ============================================================================
@@ -68,7 +79,11 @@ include flow/port.mk
 # ============================================================================
 # Every level from its sources to GDS, then the sign-off command on the tile
 # and the cluster, one after the other, and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two runs
+SIGNOFF_FLAGS ?=
+
 signoff: tile-abstract cluster-final
-	$(SIGNOFF) run signoff/snn_tile.toml
-	$(SIGNOFF) run signoff/snn_cluster.toml
-	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing check-floorplan port-cycles
+	$(SIGNOFF) run signoff/snn_tile.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing \
+	  cluster-clock-latency check-floorplan port-cycles workload-seeds

@@ -582,7 +582,8 @@ share of same-bank words bounds it.
 
 The sustained random workload is: the router always valid, the spike sink
 always ready, every tile given a row of 1 to 31 words (uniform) in every
-event, targets, delays (1 to 7) and weights uniform, and the step advanced
+event, at a uniform place among all 512 words of its synapse store,
+targets, delays (1 to 7) and weights uniform, and the step advanced
 every 16 events. The workload run prints ``FIGURE syn_per_cycle_per_tile X``,
 the synapses accumulated in all tiles divided by four times the cycles from
 the first accepted event to the last retired word.

@@ -52,8 +52,18 @@ package snn_tb_pkg;
     return tile + 1;
   endfunction
 
-  function automatic logic [7:0] request_header(logic [2:0] command, int hops);
-    return {1'b0, command, 4'(hops)};
+  localparam int HOP_BITS = 5;
+
+  function automatic logic [7:0] request_header(logic [1:0] command, int hops);
+    return {1'b0, command, HOP_BITS'(hops)};
+  endfunction
+
+  function automatic logic [1:0] request_command(logic [7:0] header);
+    return header[6:5];
+  endfunction
+
+  function automatic int request_hops(logic [7:0] header);
+    return int'(header[HOP_BITS-1:0]);
   endfunction
 
   function automatic logic [7:0] packet_byte(ring_packet_t packet, int index);
@@ -315,12 +325,19 @@ package snn_tb_pkg;
   // ==========================================================================
 
   // Cycles after rst_n rises in which ev_ready must stay low: two synchronizer
-  // stages, four waiting cycles and eight credits one a cycle
-  localparam int CREDIT_CYCLES = 14;
+  // stages, four waiting cycles and thirteen credits one a cycle
+  localparam int CREDIT_CYCLES = 19;
 
   localparam int RING_TRIES = 400;
 
   localparam real RESET_MIN_NS = 240.0;
+
+  // Memories are loaded, and read back once every event has been taken,
+  // with clk at this multiple of its period (136 ns), because the ring paces
+  // that work and the core cycles in between only cost simulation time.
+  // Traffic and every reset run at the nominal period, from which the reset
+  // lengths are derived.
+  localparam real QUIET_CLOCK_SCALE = 16.0;
 
   class snn_bench;
 
@@ -422,6 +439,7 @@ package snn_tb_pkg;
     int                 stall_cycles;
     longint             core_release_cycle;
     bit                 core_released;
+    bit                 cluster_quiet;
 
     function void pull_model_spikes();
       model_spike_t spike;
@@ -520,8 +538,9 @@ package snn_tb_pkg;
         fail($sformatf("testbench: step %0d after %0d breaks the event step rule", step, queued_step));
       event_queue.push_back(event_word(step, row0, row1, row2, row3));
       event_step_queue.push_back(step);
-      queued_step = step;
-      queued_any  = 1'b1;
+      queued_step   = step;
+      queued_any    = 1'b1;
+      cluster_quiet = 1'b0;
     endtask
 
     task send_empty(longint step);
@@ -567,7 +586,7 @@ package snn_tb_pkg;
       int          node;
 
       if (ring_rx_bytes.size() == 0 && ring_requests.exists(ring_answered)) begin
-        node = int'(ring_requests[ring_answered].header[3:0]);
+        node = request_hops(ring_requests[ring_answered].header);
         if (node <= N_TILES)
           ring_decided[ring_answered] = ring_rise_time[(ring_rise - ring_cycles_after(node)) % EDGE_HISTORY];
       end
@@ -677,11 +696,11 @@ package snn_tb_pkg;
         fail($sformatf("ring answer header %02h to request %02h is not a response", answer.header, request.header));
       if (answer.address !== request.address)
         fail($sformatf("ring answer address %06h to request address %06h", answer.address, request.address));
-      if (request.header[6:4] != RING_CMD_FETCH && answer.data !== request.data)
+      if (request_command(request.header) != RING_CMD_FETCH && answer.data !== request.data)
         fail($sformatf("ring answer data %016h to request data %016h", answer.data, request.data));
     endfunction
 
-    task ring_access(int node, logic [2:0] command, logic [23:0] address, logic [63:0] data,
+    task ring_access(int node, logic [1:0] command, logic [23:0] address, logic [63:0] data,
                      output logic [2:0] status, output logic [63:0] read_data, output bit lost);
       ring_packet_t request;
       ring_packet_t answer;
@@ -848,7 +867,9 @@ package snn_tb_pkg;
       end
     endtask
 
-    // Reads of read_list come back in read_data and read_status
+    // Reads of read_list come back in read_data and read_status. With
+    // 'write' set the items are written instead, and read_status holds the
+    // outcome of the FETCH after each WRITE.
     ring_request_t read_list[$];
     logic [63:0]   read_data[$];
     logic [2:0]    read_status[$];
@@ -856,7 +877,8 @@ package snn_tb_pkg;
 
     // A node is asked for its next item only after the answer to its last
     // packet, so a FETCH follows its READ and items of a node keep order
-    task ring_read_batch();
+    task ring_read_batch(bit write = 1'b0);
+      real           scale;
       int            phase[$];
       int            in_flight[$];
       int            ids[$];
@@ -881,6 +903,9 @@ package snn_tb_pkg;
       end
       busy    = '{default: 1'b0};
       retries = 0;
+      scale   = vif.clock_scale;
+      if (cluster_quiet)
+        vif.clock_scale = QUIET_CLOCK_SCALE;
 
       forever begin
         for (int n = 0; n <= N_TILES; n++) begin
@@ -889,9 +914,9 @@ package snn_tb_pkg;
             if (read_list[i].node == n && phase[i] < 2)
               item = i;
           if (item >= 0) begin
-            packet.header  = request_header(phase[item] == 0 ? RING_CMD_READ : RING_CMD_FETCH, n);
+            packet.header  = request_header(phase[item] > 0 ? RING_CMD_FETCH : write ? RING_CMD_WRITE : RING_CMD_READ, n);
             packet.address = phase[item] == 0 ? read_list[item].address : '0;
-            packet.data    = '0;
+            packet.data    = phase[item] == 0 && write ? read_list[item].data : '0;
             ring_post(packet, id);
             in_flight.push_back(item);
             ids.push_back(id);
@@ -934,6 +959,7 @@ package snn_tb_pkg;
         if (retries > 20 * RING_TRIES)
           fail("ring reads keep answering BUSY or RESET");
       end
+      vif.clock_scale = scale;
       read_list.delete();
     endtask
 
@@ -953,6 +979,7 @@ package snn_tb_pkg;
       scoreboard.clear();
       model_taken   = '{default: 0};
       core_released = 1'b0;
+      cluster_quiet = 1'b0;
     endfunction
 
     real core_reset_time;
@@ -1254,6 +1281,7 @@ package snn_tb_pkg;
             note(lines[i]);
         fail($sformatf("%0d spikes missing through step %0d", lines.size(), last_sent_step - 1));
       end
+      cluster_quiet = 1'b1;
     endtask
 
     // Ends the traffic with an event eight steps on, so every held spike leaves
@@ -1514,11 +1542,8 @@ package snn_tb_pkg;
       ring_judged      = 1'b0;
     endfunction
 
-    // Memories are loaded with clk at four times its period, because the
-    // ring paces the loads and the core cycles in between cost simulation
-    // time. Traffic always runs at the nominal period.
     task configure();
-      vif.clock_scale = 4.0;
+      vif.clock_scale = QUIET_CLOCK_SCALE;
       ring_load();
       vif.clock_scale = 1.0;
     endtask

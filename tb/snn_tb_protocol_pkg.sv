@@ -19,6 +19,9 @@ package snn_tb_protocol_pkg;
 
   localparam int V_RESET_MARK      = -1234;
 
+  // Rising clk edge after the release of rst_n on which ev_ready rises
+  localparam int EV_READY_EDGE     = 22;
+
   // Longest wait between two accepted events that still counts as flowing
   localparam int FLOW_GAP          = 600;
 
@@ -34,15 +37,17 @@ package snn_tb_protocol_pkg;
 
   localparam int FORCED_NEURONS    = 6;
   localparam int FORCED_NEURON     = 40;
-  localparam int FORCED_WAIT       = 4;
+  localparam int FORCED_WAIT       = 15;
 
   localparam int LANES_FULL_EVENTS = 96;
   localparam int LANES_FULL_TOUCH  = 14;
 
   localparam int JUMP[2]           = '{5, 9};
 
-  // First step of protocol_update, which sets the refresh base
+  // First step of protocol_update, which sets the refresh base, and its
+  // last propagator entry loaded
   localparam int FIRST_STEP        = 600;
+  localparam int UPDATE_PT_LAST    = 255;
 
   // Words of delay-1 synapses into slot s, two neurons a word
   localparam int TOUCHED_WORDS[4]  = '{12, 24, 4, 1};
@@ -367,10 +372,10 @@ package snn_tb_protocol_pkg;
       end
       @(negedge vif.clk);
       core_reset_pulse(RESET_MIN_NS);
-      for (int rising = 1; rising <= 17; rising++) begin
+      for (int rising = 1; rising <= EV_READY_EDGE; rising++) begin
         @(posedge vif.clk);
         @(negedge vif.clk);
-        if (vif.ev_ready !== (rising == 17))
+        if (vif.ev_ready !== (rising == EV_READY_EDGE))
           fail($sformatf("merge_first: ev_ready is %b after the rising edge %0d that follows the release of rst_n",
                          vif.ev_ready, rising));
       end
@@ -1249,60 +1254,72 @@ package snn_tb_protocol_pkg;
       note("long_elapsed_clamp: a clamp in the P(256) pass alone counted once in NS_SAT for each update");
     endtask
 
-    // Tile 0 takes inputs to three neurons of each bank at s - 1 behind a
+    // A tile takes inputs to three neurons of each bank at s - 1 behind a
     // long row of null words, and then streams two rows at s: null words in
     // the first round, words that keep both lanes busy in the second. The
     // other tiles' watermarks pass s first, so the spikes of update(s) leave
     // as they are made. A read is granted at once on a free lane and forced
-    // after four waiting cycles on a busy one, so the first spike of the
-    // second round must come exactly four cycles later.
+    // after fifteen waiting cycles on a busy one, so the first spike of the
+    // second round must come exactly fifteen cycles later.
     task forced_reads();
       logic [63:0] words[$];
-      int          touch_row;
-      int          stream_rows[2];
+      int          touch_row[N_TILES];
+      int          stream_rows[N_TILES][2];
       longint      s;
       int          first;
-      longint      first_spike[2];
+      longint      first_spike[N_TILES][2];
+      logic [13:0] rows[N_TILES];
 
-      words.delete();
-      for (int j = 0; j < FORCED_NEURONS / 2; j++)
-        words.push_back(pair(FORCED_NEURON + 2 * j, 1, test_weight(100, 9000), FORCED_NEURON + 2 * j + 1, 1,
-                             test_weight(100, 9000)));
-      while (words.size() < 31)
-        words.push_back(synapse_word(null_synapse(0), null_synapse(0)));
-      touch_row = place_row(0, words);
-      for (int round = 0; round < 2; round++) begin
+      // Every tile, because each has its own wait counters, with the
+      // threshold that long_update raised in tiles 2 and 3 lowered again
+      for (int k = 0; k < N_TILES; k++) begin
+        queue_registers(k, STATE_LOWEST, V_RESET_MARK);
         words.delete();
-        for (int j = 0; j < 31; j++)
-          words.push_back(round == 0 ? synapse_word(null_synapse(0), null_synapse(0)) : busy_word(64, 1, 7));
-        stream_rows[round] = place_row(0, words);
+        for (int j = 0; j < FORCED_NEURONS / 2; j++)
+          words.push_back(pair(FORCED_NEURON + 2 * j, 1, test_weight(100, 9000), FORCED_NEURON + 2 * j + 1, 1,
+                               test_weight(100, 9000)));
+        while (words.size() < 31)
+          words.push_back(synapse_word(null_synapse(0), null_synapse(0)));
+        touch_row[k] = place_row(k, words);
+        for (int round = 0; round < 2; round++) begin
+          words.delete();
+          for (int j = 0; j < 31; j++)
+            words.push_back(round == 0 ? synapse_word(null_synapse(0), null_synapse(0)) : busy_word(64, 1, 7));
+          stream_rows[k][round] = place_row(k, words);
+        end
       end
       configure();
 
-      for (int round = 0; round < 2; round++) begin
-        s     = next_step() + 1;
-        first = accept_log.size();
-        send_event(s - 1, row(31, touch_row), no_row(), no_row(), no_row());
-        repeat (2)
-          send_event(s, row(31, stream_rows[round]), no_row(), no_row(), no_row());
-        send_empty(s + 1);
-        settle();
+      // One tile at a time, so that the other tiles' watermarks pass s first
+      for (int k = 0; k < N_TILES; k++) begin
+        for (int round = 0; round < 2; round++) begin
+          s     = next_step() + 1;
+          first = accept_log.size();
+          rows  = '{default: no_row()};
+          rows[k] = row(31, touch_row[k]);
+          send_event(s - 1, rows[0], rows[1], rows[2], rows[3]);
+          rows[k] = row(31, stream_rows[k][round]);
+          repeat (2)
+            send_event(s, rows[0], rows[1], rows[2], rows[3]);
+          send_empty(s + 1);
+          settle();
 
-        first_spike[round] = -1;
-        foreach (spike_log[j])
-          if (spike_log[j].tile == 0 && spike_log[j].step == s && first_spike[round] < 0)
-            first_spike[round] = spike_log[j].cycle - accept_log[first];
-        for (int n = 0; n < FORCED_NEURONS; n++) begin
-          watch_spikes(0, FORCED_NEURON + n);
-          expect_spike_at(s, 0, FORCED_NEURON + n);
+          first_spike[k][round] = -1;
+          foreach (spike_log[j])
+            if (spike_log[j].tile == k && spike_log[j].step == s && first_spike[k][round] < 0)
+              first_spike[k][round] = spike_log[j].cycle - accept_log[first];
+          for (int n = 0; n < FORCED_NEURONS; n++) begin
+            watch_spikes(k, FORCED_NEURON + n);
+            expect_spike_at(s, k, FORCED_NEURON + n);
+          end
+          check_spikes("forced_reads", s - 1, queued_step);
         end
-        check_spikes("forced_reads", s - 1, queued_step);
+        if (first_spike[k][1] - first_spike[k][0] != FORCED_WAIT)
+          fail($sformatf("forced_reads: tile %0d's first spike of update(s) %0d cycles after the event of s - 1 with free lanes, %0d with busy lanes; the forced read should add %0d",
+                         k, first_spike[k][0], first_spike[k][1], FORCED_WAIT));
+        note($sformatf("forced_reads: tile %0d's first spike %0d cycles after the first event with free lanes, %0d with busy lanes",
+                       k, first_spike[k][0], first_spike[k][1]));
       end
-      if (first_spike[1] - first_spike[0] != FORCED_WAIT)
-        fail($sformatf("forced_reads: first spike of update(s) %0d cycles after the event of s - 1 with free lanes, %0d with busy lanes; the forced read should add %0d",
-                       first_spike[0], first_spike[1], FORCED_WAIT));
-      note($sformatf("forced_reads: first spike %0d cycles after the first event with free lanes, %0d with busy lanes",
-                     first_spike[0], first_spike[1]));
     endtask
 
     // A refresh that clamps the last neuron of every tile in each of its
@@ -1329,7 +1346,7 @@ package snn_tb_protocol_pkg;
           oldest = stamp < oldest ? stamp : oldest;
         end
       end
-      if (newest - oldest > 127)
+      if (newest - oldest > UPDATE_PT_LAST)
         fail($sformatf("testbench: stamps %0d to %0d reach past the propagator entries loaded", oldest, newest));
 
       for (int k = 0; k < N_TILES; k++) begin
@@ -1367,11 +1384,13 @@ package snn_tb_protocol_pkg;
           fail($sformatf("refresh_clamp: tile %0d NS_SAT grew by %0d over the refresh of step %0d, expected %0d", k,
                          grown, refresh_step, longint'(model.tiles[k].ns_sat) - sat_model[k]));
       end
-      note($sformatf("refresh_clamp: refresh to step %0d counted each clamping neuron once in NS_SAT", refresh_step));
+      note($sformatf("refresh_clamp: refresh to step %0d counted each clamping neuron once in NS_SAT (%0d, %0d, %0d and %0d)",
+                     refresh_step, longint'(model.tiles[0].ns_sat) - sat_model[0], longint'(model.tiles[1].ns_sat) - sat_model[1],
+                     longint'(model.tiles[2].ns_sat) - sat_model[2], longint'(model.tiles[3].ns_sat) - sat_model[3]));
     endtask
 
     task run_protocol_update();
-      setup(STATE_LOWEST, V_RESET_MARK, 127);
+      setup(STATE_LOWEST, V_RESET_MARK, UPDATE_PT_LAST);
       back_to_back_step();
       jump_inputs();
       update_all();
@@ -1379,7 +1398,7 @@ package snn_tb_protocol_pkg;
       long_update();
       forced_reads();
       long_elapsed_clamp();
-      if (queued_step - FIRST_STEP > 127)
+      if (queued_step - FIRST_STEP > UPDATE_PT_LAST)
         fail("testbench: steps ran past the propagator entries loaded");
       refresh_clamp();
       flush();

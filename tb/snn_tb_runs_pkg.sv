@@ -13,7 +13,7 @@ package snn_tb_runs_pkg;
 
   localparam int WORKLOAD_EVENTS = 1600;
 
-  localparam int WORKLOAD_WORDS  = 64;
+  localparam int WORKLOAD_WORDS  = 512;
 
   // Propagators that keep I as an integrator, so every accumulate shows in
   // the neuron state
@@ -34,7 +34,9 @@ package snn_tb_runs_pkg;
 
   localparam logic [3:0] UNMAPPED[6] = '{4'h0, 4'h2, 4'h3, 4'h5, 4'h9, 4'hF};
 
-  localparam int         FAR_HOPS[3] = '{5, 9, 15};
+  // Hop counts past the cluster's last node: the first, one whose count
+  // borrows from bit 4 on its way through, and the largest
+  localparam int         FAR_HOPS[3] = '{5, 16, 31};
 
   localparam int RESET_NEURONS = 16;
 
@@ -129,10 +131,13 @@ package snn_tb_runs_pkg;
     endfunction
 
     // Polls SYN_EVENTS of each tile until it reaches its total, from the
-    // first event on. The snapshot that a FETCH returns with OK was taken
-    // before the tile's node put that FETCH's answer header on its output,
-    // so the last clk edge at or before that ring edge is no earlier than
-    // the tile's last retired word.
+    // first event on. A FETCH that answers OK finds the result of its READ
+    // already taken by the ring side, which takes a result two ring_clk
+    // edges after the acknowledge arrives, and the core loads the snapshot
+    // before it raises the acknowledge. The last clk edge at or before one
+    // ring period ahead of the edge at which the tile's node put that
+    // FETCH's answer header on its output is therefore no earlier than the
+    // tile's last retired word.
     task stream_end(output longint end_cycle);
       longint unsigned total[N_TILES];
       bit              done[N_TILES];
@@ -184,12 +189,12 @@ package snn_tb_runs_pkg;
           check_answer(packet, answer);
           status = answer.header[6:4];
           if (status != RING_ST_OK && status != RING_ST_BUSY)
-            fail($sformatf("%s of tile %0d SYN_EVENTS answered %s", packet.header[6:4] == RING_CMD_READ ? "READ" : "FETCH",
-                           tile, status_name(status)));
+            fail($sformatf("%s of tile %0d SYN_EVENTS answered %s",
+                           request_command(packet.header) == RING_CMD_READ ? "READ" : "FETCH", tile, status_name(status)));
           if (status == RING_ST_BUSY)
             busy++;
 
-          if (packet.header[6:4] == RING_CMD_READ) begin
+          if (request_command(packet.header) == RING_CMD_READ) begin
             read_ok[tile] = status == RING_ST_OK;
           end else if (!read_ok[tile]) begin
             polling[tile] = 1'b0;
@@ -204,8 +209,8 @@ package snn_tb_runs_pkg;
             if (answer.data[31:0] == total[tile][31:0]) begin
               done[tile] = 1'b1;
               remaining--;
-              if (cycle_at(ring_decided[answered]) > end_cycle)
-                end_cycle = cycle_at(ring_decided[answered]);
+              if (cycle_at(ring_decided[answered] - RING_PERIOD_NS) > end_cycle)
+                end_cycle = cycle_at(ring_decided[answered] - RING_PERIOD_NS);
             end else begin
               left      = longint'(total[tile][31:0]) - longint'(answer.data[31:0]);
               due[tile] = read_fall[tile] + longint'(real'(left) * clk_period_ns / (POLL_RATE * RING_PERIOD_NS));
@@ -310,9 +315,10 @@ package snn_tb_runs_pkg;
     // ========================================================================
 
     // Events of full rows in one step, and those taken before the tiles'
-    // queues are full
-    localparam int RATE_EVENTS = 24;
-    localparam int RATE_FILL   = 12;
+    // queues are full: thirteen in each queue, two in the skid buffer, one
+    // in tile 2's link stage and one streaming, with one to spare
+    localparam int RATE_EVENTS = 30;
+    localparam int RATE_FILL   = 18;
 
     // A row streams one word a cycle, or one word in two cycles when both
     // synapses share a bank, and a tile pops an event as its row starts. Once
@@ -1028,12 +1034,18 @@ package snn_tb_runs_pkg;
         end
         ring_load();
         for (int k = 0; k < N_TILES; k++) begin
-          ring_read_ok(tile_node(k), ring_address(REGION_SYN, 200 + 4 * round + k % 4), value);
-          if (value !== model.tiles[k].syn[200 + 4 * round + k % 4])
-            fail($sformatf("tile %0d SYN[%0d] reads %016h after its write", k, 200 + 4 * round + k % 4, value));
-          ring_read_ok(tile_node(k), ring_address(REGION_PT, 200 + 4 * round + k % 4), value);
-          if (value !== 64'(model.tiles[k].pt[200 + 4 * round + k % 4]))
-            fail($sformatf("tile %0d PT[%0d] reads %016h after its write", k, 200 + 4 * round + k % 4, value));
+          read_list.push_back('{tile_node(k), ring_address(REGION_SYN, 200 + 4 * round + k % 4), 64'd0});
+          read_list.push_back('{tile_node(k), ring_address(REGION_PT, 200 + 4 * round + k % 4), 64'd0});
+        end
+        ring_read_batch();
+        for (int k = 0; k < N_TILES; k++) begin
+          word = 200 + 4 * round + k % 4;
+          if (read_status[2 * k] != RING_ST_OK || read_data[2 * k] !== model.tiles[k].syn[word])
+            fail($sformatf("tile %0d SYN[%0d] reads %016h (%s) after its write", k, word, read_data[2 * k],
+                           status_name(read_status[2 * k])));
+          if (read_status[2 * k + 1] != RING_ST_OK || read_data[2 * k + 1] !== 64'(model.tiles[k].pt[word]))
+            fail($sformatf("tile %0d PT[%0d] reads %016h (%s) after its write", k, word, read_data[2 * k + 1],
+                           status_name(read_status[2 * k + 1])));
         end
 
         // Neurons under update: every word read is one the model passed through
@@ -1052,19 +1064,25 @@ package snn_tb_runs_pkg;
         check_counters_running();
       end
 
-      // Writes to counters and unmapped addresses change nothing
-      for (int n = 0; n <= N_TILES; n++) begin
-        ring_access(n, RING_CMD_WRITE, ring_address(REGION_COUNTERS, 1), 64'd12345, status, data, lost);
-        if (status != RING_ST_OK)
-          fail($sformatf("WRITE to a counter of node %0d answered %s", n, status_name(status)));
-        expect_fetch(n, RING_ST_ADDRESS, "write to a counter");
-        foreach (UNMAPPED[j]) begin
-          if (n > 0 && UNMAPPED[j] < REGION_COUNTERS)
-            continue;
-          ring_access(n, RING_CMD_READ, ring_address(UNMAPPED[j], 3), 64'd0, status, data, lost);
-          expect_fetch(n, RING_ST_ADDRESS, $sformatf("read of region %0d", UNMAPPED[j]));
-          ring_access(n, RING_CMD_WRITE, ring_address(UNMAPPED[j], 3), {random.next()}, status, data, lost);
-          expect_fetch(n, RING_ST_ADDRESS, $sformatf("write to region %0d", UNMAPPED[j]));
+      // Writes to counters and unmapped addresses change nothing, and reads
+      // of unmapped addresses answer ADDRESS as well
+      for (int write = 1; write >= 0; write--) begin
+        for (int n = 0; n <= N_TILES; n++) begin
+          if (write)
+            read_list.push_back('{n, ring_address(REGION_COUNTERS, 1), 64'd12345});
+          foreach (UNMAPPED[j])
+            if (n == 0 || UNMAPPED[j] > REGION_COUNTERS)
+              read_list.push_back('{n, ring_address(UNMAPPED[j], 3), write ? {random.next()} : 64'd0});
+        end
+        begin
+          ring_request_t asked[$];
+
+          asked = read_list;
+          ring_read_batch(write);
+          foreach (asked[i])
+            if (read_status[i] != RING_ST_ADDRESS)
+              fail($sformatf("%s of node %0d address %06h: FETCH answered %s", write ? "WRITE" : "READ", asked[i].node,
+                             asked[i].address, status_name(read_status[i])));
         end
       end
       check_counters_running();
@@ -1134,6 +1152,9 @@ package snn_tb_runs_pkg;
       bit           lost;
       ring_packet_t packet;
       ring_packet_t answer;
+      ring_packet_t expected;
+      ring_packet_t far_requests[$];
+      int           far_ids[$];
       int           id;
       logic [63:0]  value;
 
@@ -1150,16 +1171,23 @@ package snn_tb_runs_pkg;
           fail($sformatf("NOP to node %0d answered %s", n, status_name(status)));
       end
 
-      // Requests past the last node leave the ring as requests
+      // Requests past the last node leave the ring with their hop count
+      // lowered by the cluster's five nodes and every other byte unchanged
       foreach (FAR_HOPS[j]) begin
-        value  = {random.next()};
-        packet = '{request_header(RING_CMD_READ, FAR_HOPS[j]), 24'(random.next()), value};
-        ring_post(packet, id);
-        ring_collect(id, answer, lost);
-        if (answer.header !== request_header(RING_CMD_READ, FAR_HOPS[j] - N_TILES - 1) ||
-            answer.address !== packet.address || answer.data !== packet.data)
-          fail($sformatf("request with %0d hops left the ring as %02h %06h %016h", FAR_HOPS[j], answer.header,
-                         answer.address, answer.data));
+        for (int c = 0; c < 4; c++) begin
+          value  = {random.next()};
+          packet = '{request_header(2'(c), FAR_HOPS[j]), 24'(random.next()), value};
+          ring_post(packet, id);
+          far_requests.push_back(packet);
+          far_ids.push_back(id);
+        end
+      end
+      foreach (far_ids[i]) begin
+        ring_collect(far_ids[i], answer, lost);
+        expected        = far_requests[i];
+        expected.header = request_header(request_command(expected.header), request_hops(expected.header) - N_TILES - 1);
+        if (lost || answer !== expected)
+          fail($sformatf("request %024h left the ring as %024h, expected %024h", far_requests[i], answer, expected));
       end
 
       for (int k = 0; k < N_TILES; k++) begin
@@ -1168,7 +1196,9 @@ package snn_tb_runs_pkg;
       end
       load_random_rows(64, 2500);
       load_all_neurons(2000, 2000);
+      ring_gap_percent = 0;
       configure();
+      ring_gap_percent = 25;
       wait_ev_ready();
 
       for (int k = 0; k < N_TILES; k++)
@@ -1257,9 +1287,12 @@ package snn_tb_runs_pkg;
       real          delay;
       string        outcome;
 
+      // Only the transfer and the reset run at the nominal period, and the
+      // reads around them with the slow clock of the loads
       for (int offset = first_offset; offset <= last_offset; offset++) begin
         old_value = model.tiles[1].syn[400];
         new_value = {random.next()};
+        vif.clock_scale = QUIET_CLOCK_SCALE;
         if (!write) begin
           ring_read_ok(tile_node(1), ring_address(REGION_SYN, 401), value);
           if (value !== model.tiles[1].syn[401])
@@ -1267,6 +1300,8 @@ package snn_tb_runs_pkg;
         end
 
         // The last byte of the packet enters ring_in 480 ns after the post
+        vif.clock_scale = 1.0;
+        repeat (2) @(negedge vif.clk);
         @(negedge vif.ring_clk);
         #1;
         packet = '{request_header(write ? RING_CMD_WRITE : RING_CMD_READ, tile_node(1)), ring_address(REGION_SYN, 400),
@@ -1281,6 +1316,7 @@ package snn_tb_runs_pkg;
           ring_reset_pulse(RESET_MIN_NS);
         wait_ring_ready();
         ring_collect(id, answer, lost);
+        vif.clock_scale = QUIET_CLOCK_SCALE;
 
         // Outcome as FETCH tells it once the core is out of reset
         status = RING_ST_RESET;
@@ -1317,6 +1353,7 @@ package snn_tb_runs_pkg;
         else
           sweep_outcome[outcome] = 1;
       end
+      vif.clock_scale = 1.0;
     endtask
 
     task run_resets();
