@@ -73,6 +73,7 @@ workload-seeds:
 	scripts/workload_seeds.sh $(SEEDS_BUILD)/design/design/models.sv $(SEEDS_BUILD)
 
 include flow/port.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Sign-off of both levels, outside CI
