@@ -287,10 +287,36 @@ The cluster draws 42.9 mW in that run, 39.4 mW of it in the four tiles.
 5 Hand-off views
 ================
 
-Table 7 gives the views handed over for the die and the make target that
-builds each.
+Table 7 gives the views handed over for the die. ``make handoff`` builds
+all of them into ``build/handoff/LEVEL/``, checks each, and lists them with
+the run and commit that built them and their checksums in
+``build/handoff/MANIFEST.tsv``. The run record of the hand-off views gives
+the checks and the comparisons of the views with the layout.
 
-.. Table 7, the list of views, is drafted separately.
+======================================  =======  ================  ==============================================
+View                                    Level    Target            File
+======================================  =======  ================  ==============================================
+GDS                                     tile     ``handoff``       ``snn_tile/snn_tile.gds``
+GDS, four tiles merged                  cluster  ``handoff``       ``snn_cluster/snn_cluster.gds``
+LEF abstract                            tile     ``handoff``       ``snn_tile/snn_tile.lef``
+LEF abstract, L outline as OVERLAP      cluster  ``handoff``       ``snn_cluster/snn_cluster.lef``
+Liberty, slow, typical, fast            both     ``handoff``       ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``,
+                                                                   ``_fast.lib``
+netlist, synthesized                    both     ``handoff``       ``LEVEL/LEVEL_synth.v``
+netlist, routed                         both     ``handoff``       ``LEVEL/LEVEL_routed.v``
+netlist, routed, with fill and diodes   both     ``handoff``       ``LEVEL/LEVEL_routed_physical.v``
+SPEF, maximum, typical, minimum RC      both     ``handoff``       ``LEVEL/LEVEL_rc_max.spef``, ``_rc_typ.spef``,
+                                                                   ``_rc_min.spef``
+SDC, func and shift, by corner          both     ``handoff``       ``LEVEL/LEVEL_MODE_CORNER.sdc``
+sky130 reference netlist                cluster  ``synth-sky130``  ``build/synth/snn_cluster_sky130/netlist.v``
+======================================  =======  ================  ==============================================
+
+The SPEF holds the antenna diodes' pins, so it is read with the routed
+netlist that keeps the physical cells. The standalone SDC gives every port
+delay as a number counted from the clock edge at the port, including the
+cluster's clock arrival at that corner, so there is one file a corner. The
+Liberty models are written from the flow's nominal extraction at each
+corner, one corner a session.
 
 6 Links to the router
 =====================
@@ -381,7 +407,12 @@ response    0x80, 0x90, 0xA0,     OK, BUSY, RESET, ADDRESS, EMPTY, LOST
             0xB0, 0xC0, 0xD0
 ==========  ====================  =========================================
 
-Here h is the number of the node that is to execute the request.
+Here h is the number of the node that is to execute the request. A
+request whose count names no node of the chain (20 to 31 with four
+clusters alone) leaves the last cluster still a request, with its count
+reduced by 20. The master must take any request that comes back to it as
+"no such node" and must never send it on, because a ring closed through
+the master would execute it at node ``h - 20``.
 
 The top's node delays every byte by three ``ring_clk`` cycles and each
 tile's node by one, so a byte crosses a cluster in seven cycles and the
