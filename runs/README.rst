@@ -68,6 +68,8 @@ C17    snn_cluster  Metal2 derated to 0.15                grt       +1.856    0.
 C18    snn_cluster  soft blockage in channel 0-1          grt       +2.034    0.000     +0.100    0          --   --
 C19    snn_cluster  tile of T13, top chains stitched      GDS       +2.035    0.000     +0.099    0          102  253,218
 C20    snn_cluster  top ring node with two input stages   GDS       +2.121    0.000     +0.100    9          102  254,903
+T14    snn_tile     queue of 13, wait of 15, hop header   GDS       +0.342    0.000     +0.038    8          0    441,698
+C21    snn_cluster  tile of T14, notch pins cleared       GDS       +1.983    0.000     +0.095    20         0    253,869
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
