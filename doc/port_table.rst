@@ -11,7 +11,7 @@ Silvereye-SNN port table, sky130 to IHP
 
 The cluster is built from one RTL on both kits. Each logical memory and the
 clock gate sit behind a thin wrapper per kit, and the rest of the RTL is
-shared. The IHP SG13G2 netlists are the delivered ones, routed at 8.5 ns.
+common to both. The IHP SG13G2 netlists are the delivered ones, routed at 8.5 ns.
 The sky130 netlist is the first source's reference, synthesized flat at
 12.5 ns and never placed. Every two-port memory is used as one write port
 and one read port on both kits, and every read is registered at the first
@@ -127,20 +127,20 @@ in the routed netlists.
 ========================  =====  =======  =========  ========
 Level                     Cells  Buffers  Inverters  Area um2
 ========================  =====  =======  =========  ========
-tile                        842      295        547  12,154.7
-top                         464      209        255   6,742.3
-cluster, 4 tiles and top  3,832    1,389      2,443  55,361.1
+tile                        859      296        563  12,301.6
+top                         439      181        258   6,470.2
+cluster, 4 tiles and top  3,875    1,365      2,510  55,676.7
 ========================  =====  =======  =========  ========
 
 The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` and the inverters
 ``sg13g2_inv_1`` to ``sg13g2_inv_16``.
 
 The sky130 reference is synthesized only and has no clock tree. Its ports
-``clk`` (6,085 clock pins) and ``ring_clk`` (859) and the outputs of its
-90 clock gates drive the clock pins straight. A tree on sky130 would be
-built from the kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1`` to
-``_16`` and clock inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note
-that synthesis also used 135 ``clkbuf`` cells and 9 ``clkinv`` cells of
+``clk`` (6,697 clock pins) and ``ring_clk`` (859) and the outputs of its
+90 clock gates (10,566) drive the clock pins straight. A tree on sky130
+would be built from the kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1``
+to ``_16`` and clock inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note
+that synthesis also used 133 ``clkbuf`` cells and 3 ``clkinv`` cells of
 that netlist as data buffers on nets of high fanout, none of them on a
 clock net.
 
@@ -148,22 +148,23 @@ clock net.
 ===========
 
 Table 7 gives each netlist's cell count and area, with standard cells and
-macros apart. IHP figures sum the Liberty areas over the instances of the
-netlist. The sky130 figures are those of the synthesis report, whose
-62,698 cells include the 28 macros. The IHP
-cluster figures add the top and four tiles, because the top netlist holds
-``snn_tile`` as a black box.
+macros apart. Every figure sums the Liberty areas of the typical corner
+(IHP 1.20 V and 25 C, sky130 1.80 V and 25 C) over the instances of the
+netlist. The sky130 figures agree with the synthesis report's 63,562
+cells, which include the 28 macros, and with its 7,621,022.7 um2 to
+within 0.2 um2 of rounding. The IHP cluster figures add the top and four
+tiles, because the top netlist holds ``snn_tile`` as a black box.
 
 ===========================  =========  ============  ======  ============  ============
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
-IHP tile, routed                25,300     428,677.7       5     618,519.2   1,047,196.9
-IHP top, routed                 13,083     253,848.5       0             0     253,848.5
-IHP cluster, routed            114,283   1,968,559.3      20   2,474,076.8   4,442,636.1
-IHP tile, synthesized           20,391     331,853.9       5     618,519.2     950,373.1
-IHP top, synthesized            11,400     203,453.5       0             0     203,453.5
-IHP cluster, synthesized        92,964   1,530,869.1      20   2,474,076.8   4,004,945.9
-sky130 cluster, synthesized     62,670     757,209.9      28   6,841,166.1   7,598,376.0
+IHP tile, routed                25,922     441,742.7       5     618,519.2   1,060,261.9
+IHP top, routed                 12,976     252,741.2       0             0     252,741.2
+IHP cluster, routed            116,664   2,019,712.0      20   2,474,076.8   4,493,788.8
+IHP tile, synthesized           21,181     344,602.3       5     618,519.2     963,121.5
+IHP top, synthesized            11,388     203,331.5       0             0     203,331.5
+IHP cluster, synthesized        96,112   1,581,740.8      20   2,474,076.8   4,055,817.6
+sky130 cluster, synthesized     63,534     779,856.7      28   6,841,166.2   7,621,022.9
 ===========================  =========  ============  ======  ============  ============
 
 The routed IHP standard-cell counts include the clock trees, the scan
@@ -186,8 +187,8 @@ two kit periods they agree exactly.
 =======  ==========  =============  ===================  =======
 Period   IHP cycles  sky130 cycles  Synapses/cycle/tile  Verdict
 =======  ==========  =============  ===================  =======
-8.5 ns       42,229         42,229              1.20089  pass
-12.5 ns      42,095         42,095              1.20471  pass
+8.5 ns       40,657         40,657              1.26327  pass
+12.5 ns      40,476         40,476              1.26892  pass
 =======  ==========  =============  ===================  =======
 
 The run record of the port cycle check gives the runs, the times and the
@@ -197,16 +198,37 @@ failing cases.
 ========================
 
 Table 9 gives the run behind each figure. Every figure was taken on the RTL
-frozen at commit ``2c8d232``, with the layouts of runs T13 and C20 and the
-testbench of commit ``1a78b6f``.
+of commit ``4d5100d``, which holds the three changes made after the freeze
+(specification, section 1.2), with the layouts of runs T14 and C21 and the
+testbench of commit ``fb7d382``. ``scripts/port_table_figures.py`` reads
+the five netlists and the typical Liberty views and generates every count
+and area of sections 3 and 4.
 
 ======================================  ================================================
 Figure                                  Source
 ======================================  ================================================
-IHP synthesized cells and areas         ``make synth-tile`` and ``make synth-cluster``
-sky130 cells and areas                  ``make synth-sky130``, its cell and area report
-IHP routed cells, areas, clock trees    the routed netlists of ``make tile-final`` and
-                                        ``make cluster-final``, with the Liberty areas
-                                        of the typical corner
+IHP synthesized netlists                ``make synth-tile`` and ``make synth-cluster``,
+                                        the netlists that runs T14 and C21 took
+sky130 netlist                          ``make synth-sky130``
+IHP routed netlists                     ``make tile-final`` (run T14) and
+                                        ``make cluster-final`` (run C21)
+cells, areas, clock gates,              ``scripts/port_table_figures.py`` on the
+synchronizers, clock trees, clock pins  netlists above
 workload cycle counts                   ``make port-cycles``
 ======================================  ================================================
+
+The sky130 reference is timed by synthesis alone. The figure that stands
+for it at the first source's 80 MHz is synthesis's estimate of the layout,
+which meets 12.5 ns with 0.01 ns to spare on the neuron update of tile 0
+(``stage_valid[6]`` to ``i_total[15]``). As the run record *sky130
+reference timing at 12.5 ns* concludes in its section 4, this is an
+estimate with no margin, not a demonstrated pass. The same synthesis
+reports -4.05 ns (TNS -4,699.2 ns) with ideal clocks, where the frozen RTL
+gave -3.30 ns. That figure stands for no layout, because it loads every
+sink with about 3.9 fF of wire on a netlist that is neither sized nor
+buffered. Its worst path now runs from the spike merge's ``next_first[0]``
+to the read pointer of FIFO 2, and one ``a21oi_1`` on it drives 28 pins
+and 0.198 pF and takes 5.23 ns alone. The record's views V10 and V4, run
+again on this netlist with every net of more than 16 loads buffered, read
+-3.82 ns on the top's event counter under the same 3.9 fF per sink and
++0.75 ns under the slow library's own wire-load table.

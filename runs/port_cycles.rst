@@ -110,14 +110,64 @@ from the design description, because the testbench gained a package.
 
 The bad input of section 3 still fails the sky130 run at cycle 18,507.
 
-6 Not checked
+6 Final RTL
+===========
+
+Three changes to the RTL followed the freeze (specification, section
+1.2). The ring header took a five-bit hop count, and commit ``4d5100d``
+gave each tile an event queue of thirteen entries and let an update read
+wait fifteen cycles before it is forced. The testbench of commit ``fb7d382``
+draws each tile's rows over all 512 synapse words. The check ran again at
+commit ``5b7ad4e``, whose RTL and testbench are those of ``fb7d382``, on
+the routed netlists of runs T14 and C21. ``make synth-sky130`` first
+synthesized the sky130 reference again, because its stamp no longer
+matched the RTL. ``make -n port-cycles`` named no layout target, so the
+routed netlists were taken as they stood.
+
+.. code-block:: text
+
+   PORT-CYCLES ihp       8.5 ns  cycles 40657   syn/cycle/tile 1.26327   25 s  BENCH PASS
+   PORT-CYCLES sky130    8.5 ns  cycles 40657   syn/cycle/tile 1.26327   21 s  BENCH PASS
+   PORT-CYCLES PASS: 40657 cycles on both kits
+   PORT-CYCLES ihp      12.5 ns  cycles 40476   syn/cycle/tile 1.26892   19 s  BENCH PASS
+   PORT-CYCLES sky130   12.5 ns  cycles 40476   syn/cycle/tile 1.26892   22 s  BENCH PASS
+   PORT-CYCLES PASS: 40476 cycles on both kits
+
+Both kits agree at both periods, and the figure at 8.5 ns equals the one
+that the testbench gives on the RTL at seed 1 in the log of
+``make workload-seeds``. Table 3 compares the runs before and after the
+change.
+
+=================  ========  =========  ==============  ===============  =================
+RTL                Layouts   Testbench  Cycles, 8.5 ns  Cycles, 12.5 ns  Figure at 8.5 ns
+=================  ========  =========  ==============  ===============  =================
+frozen, 2c8d232    T13, C20  1a78b6f            42,229           42,095            1.20089
+final, 4d5100d     T14, C21  fb7d382            40,657           40,476            1.26327
+=================  ========  =========  ==============  ===============  =================
+
+``make port-cycles`` took 48 s of wall time for both periods, with two
+simulator threads per kit and both kits side by side. The synthesized IHP
+netlists of the same RTL, run through ``scripts/port_cycles.sh`` in place
+of the routed ones, give the same counts at both periods in 12 to 16 s a
+run. The bad input of section 3 still fails the
+sky130 run, now at cycle 11,190:
+
+.. code-block:: text
+
+   PORT-CYCLES ihp       8.5 ns  cycles 40657   syn/cycle/tile 1.26327   18 s  BENCH PASS
+   PORT-CYCLES sky130    8.5 ns  cycles none    syn/cycle/tile none      5 s  BENCH FAIL workload seed 1: ev_ready or sp_valid unknown after reset (at 1481422.5 ns, cycle 11190)
+   port-cycles-broken: the sky130 run failed as it must
+
+7 Not checked
 =============
 
 Only the workload run at seed 1 was run on the port netlists. The other
 eleven runs of the testbench were not. The runs are in zero delay, so the
 sky130 reference's timing at 12.5 ns rests on synthesis alone, whose
-report gives a worst slack of -3.30 ns with ideal clocks and wires
-estimated by fan-out (+0.01 ns by its estimate of the layout). The half-cycle
-read of the sky130 SRAMs is exercised only as the kit's functional model
-gives it. Sign-off's gate simulation runs every run on the IHP netlists in
-Verilator and passes.
+report gives a worst slack of -4.05 ns with ideal clocks and wires
+estimated by fan-out (+0.01 ns by its estimate of the layout, against
+-3.30 ns and +0.01 ns on the frozen RTL). The half-cycle read of the
+sky130 SRAMs is exercised only as the kit's functional model gives it.
+Sign-off's gate simulation runs every run on the IHP netlists in
+Verilator. It passed at the freeze, and its result on runs T14 and C21 is
+not part of this record.
