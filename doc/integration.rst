@@ -136,28 +136,28 @@ straps of section 4.
 Table 4 gives the arrival of the rising clock edge at the cluster's sinks,
 counted from its ``clk`` or ``ring_clk`` pin. The sinks are the clock pins
 of every register and SRAM, reached through the cluster's tree and each
-tile's own tree. ``clk`` has 16,529 of them (2,417 registers in the top,
-14,080 in the tiles and 32 SRAM clock pins) and ``ring_clk`` has 859 (135
+tile's own tree. ``clk`` has 17,149 of them (2,417 registers in the top,
+14,700 in the tiles and 32 SRAM clock pins) and ``ring_clk`` has 859 (135
 in the top and 724 in the tiles). The arrivals carry no OCV derate. The
 corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
-parasitics that the whole sign-off runs at commit ``202d64b`` extracted
-for runs C20 and T13 (capacitance scaled by 1.12 at slow and by 0.88 at
-fast).
+parasitics that sign-off extracted for runs C21 and T14 (capacitance
+scaled by 1.12 at slow and by 0.88 at fast), read by ``make
+cluster-clock-latency``.
 
 ======  ========  ========  ========  ========  ========  =============
 Corner  Clock     Mean      Min       Max       Spread    Top registers
                   (ns)      (ns)      (ns)      (ns)      mean (ns)
 ======  ========  ========  ========  ========  ========  =============
-slow    clk       2.345     2.192     2.450     0.259     2.300
-slow    ring_clk  1.326     1.290     1.373     0.083     1.357
-typ     clk       1.463     1.332     1.526     0.194     1.442
-typ     ring_clk  0.849     0.818     0.893     0.075     0.877
-fast    clk       0.967     0.859     1.014     0.155     0.955
-fast    ring_clk  0.585     0.559     0.624     0.066     0.606
+slow    clk       2.186     2.016     2.316     0.300     2.154
+slow    ring_clk  1.375     1.315     1.400     0.085     1.338
+typ     clk       1.373     1.254     1.432     0.179     1.342
+typ     ring_clk  0.920     0.853     0.941     0.089     0.869
+fast    clk       0.919     0.834     0.957     0.123     0.882
+fast    ring_clk  0.660     0.588     0.684     0.096     0.602
 ======  ========  ========  ========  ========  ========  =============
 
-The earliest ``clk`` sinks are the SRAM clock pins and the latest are
-registers in the tiles. The die's tree must take each cluster's clock pin
+The SRAM clock pins spread the widest, from the earliest ``clk`` arrival
+to the latest at the slow corner. The die's tree must take each cluster's clock pin
 as one sink with the mean of Table 4 as its insertion delay, and balance
 it at all three corners, because the delay grows 2.4 times from fast to
 slow.
@@ -171,9 +171,9 @@ instance. The session reads no LEFs and runs in the flow's layout tool,
 as the flat timing does. A session that has read LEFs links the netlist
 flat and the tiles' parasitics then find no instance, so OpenROAD's own
 shell, which reads a netlist only after LEFs, can time one level alone.
-The top's means agree with the cluster's sign-off clock check (2.300 ns
-at slow), and a session of the tile alone reads the tile's own (1.878 ns
-at slow, 0.771 ns at fast).
+On runs C20 and T13 the top's means agreed with the cluster's sign-off
+clock check (2.300 ns at slow), and a session of the tile alone read the
+tile's own (1.878 ns at slow, 0.771 ns at fast).
 
 3.2 Port budgets
 ----------------

@@ -174,7 +174,20 @@ the trial placement by 1.38 ns, timed from the falling edge as the macros'
 Liberty states. The constraints need no change for them. A half-cycle
 exception would only repeat what the Liberty arc already says.
 
-5 Not checked
+5 Final RTL
+===========
+
+The reference was synthesized again from the RTL of commit ``4d5100d``
+(63,562 cells, 17,976 registers). Synthesis's layout estimate still meets
+12.5 ns with 0.01 ns to spare, and its ideal-clock figure reads -4.05 ns
+(TNS -4,699.2 ns) against -3.30 ns before. Its worst path now runs through
+the spike merge to the read pointer of merge FIFO 2, where one unsized
+``a21oi_1`` drives 28 pins and 0.198 pF and takes 5.23 ns alone, the same
+unsized wire load as in section 2. Views V10 and V4 of section 2 read
+-3.82 ns (on the event counter) and +0.75 ns. The layout estimate stays
+the figure for the reference at 80 MHz, with no margin.
+
+6 Not checked
 =============
 
 * No figure here rests on a layout of record. P1 and P2 are trial
