@@ -93,4 +93,5 @@ Record                                Runs        Decision
 ``tile_signoff.rst``                  T13         tile sign-off, ECO stage tried on a bad input
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
 ``cluster_signoff.rst``               C19, C20    whole sign-off runs of the routed cluster
+``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================
