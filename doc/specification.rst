@@ -51,8 +51,9 @@ N_NEURONS      Tile cells  Tile flops  Four tiles and top (synthesized)
 planned 76,000 cells, so the planned sizes are corrected to about 20,400
 cells a tile and 11,300 in the top. The neuron update alone takes about
 8,000 cells, twice its share of the plan's estimate. The locked ceilings
-(32,000 and 24,000 cells) still hold with room to spare, and per-tile
-throughput does not depend on the neuron count.
+(32,000 and 24,000 cells) still hold with room to spare. The workload
+at 128 neurons reads 0.06 to 0.78% below 96 at seeds 1 to 10, from the
+larger update, and stays above the goal at every seed.
 
 1.2 RTL freeze
 --------------
