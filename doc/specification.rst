@@ -619,6 +619,12 @@ the column (Silvereye-SNN runs, runs T1 and T2). The other three sides keep
 cells. After routing, the cells fill 58.0% by the first count and 77.1% by
 sign-off's (428,574 um2, run T13).
 
+The outline stays as frozen for the RTL changed after the freeze (section
+1.2). Its cells, scan flops included, fill 425,619 um2 after the floorplan
+stage of run T14, 57.6% of the core less the macros and 76.9% by
+sign-off's count. After routing they fill 441,698 um2, 59.7% by the first
+count and 78.1% by sign-off's (run T14).
+
 The plan's tile of about 1,130 um rested on 16,000 cells. The first
 synthesis gave 20,396 (section 1.1), which made the tile about 40 um
 larger each way. The plan allowed the tile 60 um of extra height for its bands, and
