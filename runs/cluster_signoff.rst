@@ -363,3 +363,105 @@ incrementer, or two 16-bit halves with a registered carry, which would
 halve their chain. Hold at the event and ring inputs would gain from a
 larger repair margin on the input ports alone, at the cost of a few more
 hold buffers beside them.
+
+9 Whole run on the changed RTL (C21)
+====================================
+
+The same ``make signoff`` (section 5 of the tile's record) placed and
+routed the top again as run C21 with the tile of T14 and the notch pins
+cleared of the outline obstruction, so the router reports no marker. The
+cluster's run, after the tile's, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS snn_cluster: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Table 8 compares the main figures with run C20.
+
+=========================  ============  ============
+Figure                     C20           C21
+=========================  ============  ============
+setup slack, slow (ns)     +2.121        +1.983
+hold slack, fast (ns)      +0.100        +0.095
+shift setup, slow (ns)     +7.128        +7.438
+cell area (um2)            254,903       253,869
+router markers             102           0
+IR drop, VDD               0.086%        0.049%
+power, workload (mW)       42.9          23.0
+clock skew (ns)            0.101         0.078
+=========================  ============  ============
+
+The project's own checks in the same run passed: scan shift on all 14
+chains (tile chains of 1,837, 1,838 and 181 flops, top chains of 2,417 and
+135), the four-state reset on the RTL and both netlists, flat timing
+(+0.383 ns setup at slow, +0.056 ns hold at fast, on the flow's
+extraction), the floorplan checks, port result 1 (40,657 cycles on both
+kits at 8.5 ns, 40,476 at 12.5 ns) and the workload at seeds 1 to 10. The
+worst setup path is still the 32-bit event counter's incrementer, and the
+worst hold path the event input into the skid buffer. The tables below
+come from ``scripts/worst_paths.py`` on the run's folder. What would be
+tried next is unchanged from section 8.
+
+The three worst setup paths of mode func at each corner are these.
+
+======  ========================================  =========================================  =====  ======  ======  =======  =====  =====  ==============================================
+Corner  Start                                     End                                        Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ========================================  =========================================  =====  ======  ======  =======  =====  =====  ==============================================
+slow    ``u_access.events_count[0]$_DFF_PP0_/Q``  ``u_access.events_count[31]$_DFF_PP0_/D``  31     +1.983  2.268   2.053    5.878  0.015  ``u_access.events_count[0]$_DFF_PP0_/Q`` 0.429
+slow    ``u_access.spikes_count[0]$_DFF_PP0_/Q``  ``u_access.spikes_count[31]$_DFF_PP0_/D``  32     +2.073  2.263   2.052    5.753  0.014  ``u_access.spikes_count[0]$_DFF_PP0_/Q`` 0.421
+slow    ``u_access.hold_step$_DFF_PP0_/Q``        ``u_access.holds_count[31]$_DFF_PP0_/D``   32     +2.093  2.263   2.050    5.730  0.014  ``u_access.hold_step$_DFF_PP0_/Q`` 0.393
+typ     ``sp_ready``                              ``u_merge.out_neuron[5]$_DFFE_PP0P_/D``    7      +3.268  1.409   1.254    0.793  0.016  ``_10726_/Y`` 0.170
+typ     ``sp_ready``                              ``u_merge.out_neuron[2]$_DFFE_PP0P_/D``    7      +3.276  1.409   1.254    0.784  0.017  ``_10726_/Y`` 0.170
+typ     ``sp_ready``                              ``u_merge.out_step[0]$_DFFE_PP0P_/D``      7      +3.282  1.409   1.279    0.810  0.015  ``_10726_/Y`` 0.170
+fast    ``sp_ready``                              ``u_merge.out_neuron[5]$_DFFE_PP0P_/D``    7      +3.689  0.926   0.823    0.509  0.015  ``_10726_/Y`` 0.116
+fast    ``sp_ready``                              ``u_merge.out_neuron[2]$_DFFE_PP0P_/D``    7      +3.693  0.926   0.823    0.504  0.016  ``_10726_/Y`` 0.116
+fast    ``sp_ready``                              ``u_merge.out_step[7]$_DFFE_PP0P_/D``      7      +3.698  0.926   0.834    0.514  0.014  ``_10726_/Y`` 0.116
+======  ========================================  =========================================  =====  ======  ======  =======  =====  =====  ==============================================
+
+The three worst hold paths of mode func at each corner are these.
+
+======  ===============  ======================================  =====  ======  ======  =======  =====  =====  =====================
+Corner  Start            End                                     Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ===============  ======================================  =====  ======  ======  =======  =====  =====  =====================
+slow    ``ev_data[20]``  ``u_skid.head_data[20]$_DFFE_PP_/D``    3      +0.304  2.046   2.288    0.366  0.002  ``_09205_/Y`` 0.127
+slow    ``ev_data[20]``  ``u_skid.second_data[20]$_DFFE_PP_/D``  4      +0.324  2.046   2.287    0.377  0.002  ``input2684/X`` 0.126
+slow    ``ev_data[36]``  ``u_skid.head_data[36]$_DFFE_PP_/D``    3      +0.325  2.046   2.288    0.386  0.001  ``_09312_/Y`` 0.134
+typ     ``ev_data[20]``  ``u_skid.head_data[20]$_DFFE_PP_/D``    3      +0.177  1.275   1.419    0.223  0.002  ``_09205_/Y`` 0.078
+typ     ``ev_data[20]``  ``u_skid.second_data[20]$_DFFE_PP_/D``  4      +0.181  1.275   1.419    0.229  0.002  ``input2684/X`` 0.077
+typ     ``ev_data[52]``  ``u_skid.second_data[52]$_DFFE_PP_/D``  3      +0.183  1.275   1.415    0.222  0.003  ``input2719/X`` 0.096
+fast    ``ev_data[20]``  ``u_skid.head_data[20]$_DFFE_PP_/D``    3      +0.095  0.838   0.933    0.145  0.002  ``_09205_/Y`` 0.050
+fast    ``ev_data[17]``  ``u_skid.second_data[17]$_DFFE_PP_/D``  3      +0.096  0.838   0.930    0.142  0.003  ``input2680/X`` 0.061
+fast    ``ev_data[52]``  ``u_skid.second_data[52]$_DFFE_PP_/D``  3      +0.097  0.838   0.930    0.144  0.003  ``input2719/X`` 0.057
+======  ===============  ======================================  =====  ======  ======  =======  =====  =====  =====================
+
+The three worst setup paths of mode shift at each corner are these.
+
+======  ===================================  ======================================  =====  ======  ======  =======  =====  =====  =========================================
+Corner  Start                                End                                     Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ===================================  ======================================  =====  ======  ======  =======  =====  =====  =========================================
+slow    ``u_ring.core_error$_DFF_P_/Q``      ``u_ring.outcome[1]$_DFFE_PP0P_/D``     2      +7.438  --      --       0.724  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.474
+slow    ``u_ring.core_error$_DFF_P_/Q``      ``u_ring.outcome[0]$_DFFE_PP0P_/D``     2      +7.454  --      --       0.703  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.481
+slow    ``u_ring.core_rdata[43]$_DFF_P_/Q``  ``u_ring.result_data[43]$_DFFE_PP_/D``  2      +7.489  --      --       0.672  0.001  ``u_ring.core_rdata[43]$_DFF_P_/Q`` 0.442
+typ     ``u_ring.core_error$_DFF_P_/Q``      ``u_ring.outcome[1]$_DFFE_PP0P_/D``     2      +7.849  --      --       0.439  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.290
+typ     ``u_ring.core_error$_DFF_P_/Q``      ``u_ring.outcome[0]$_DFFE_PP0P_/D``     2      +7.868  --      --       0.428  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.294
+typ     ``u_ring.core_rdata[43]$_DFF_P_/Q``  ``u_ring.result_data[43]$_DFFE_PP_/D``  2      +7.878  --      --       0.411  0.001  ``u_ring.core_rdata[43]$_DFF_P_/Q`` 0.272
+fast    ``u_ring.core_error$_DFF_P_/Q``      ``u_ring.outcome[1]$_DFFE_PP0P_/D``     2      +8.086  --      --       0.282  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.190
+fast    ``u_ring.core_error$_DFF_P_/Q``      ``u_ring.outcome[0]$_DFFE_PP0P_/D``     2      +8.090  --      --       0.272  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.190
+fast    ``u_ring.core_rdata[43]$_DFF_P_/Q``  ``u_ring.result_data[43]$_DFFE_PP_/D``  2      +8.107  --      --       0.261  0.001  ``u_ring.core_rdata[43]$_DFF_P_/Q`` 0.175
+======  ===================================  ======================================  =====  ======  ======  =======  =====  =====  =========================================
+
+The three worst hold paths of mode shift at each corner are these.
+
+======  ===============  ======================================  =====  ======  ======  =======  =====  =====  =====================
+Corner  Start            End                                     Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ===============  ======================================  =====  ======  ======  =======  =====  =====  =====================
+slow    ``ev_data[20]``  ``u_skid.head_data[20]$_DFFE_PP_/D``    3      +0.304  2.046   2.288    0.366  0.002  ``_09205_/Y`` 0.127
+slow    ``ev_data[20]``  ``u_skid.second_data[20]$_DFFE_PP_/D``  4      +0.324  2.046   2.287    0.377  0.002  ``input2684/X`` 0.126
+slow    ``ev_data[36]``  ``u_skid.head_data[36]$_DFFE_PP_/D``    3      +0.325  2.046   2.288    0.386  0.001  ``_09312_/Y`` 0.134
+typ     ``ev_data[20]``  ``u_skid.head_data[20]$_DFFE_PP_/D``    3      +0.177  1.275   1.419    0.223  0.002  ``_09205_/Y`` 0.078
+typ     ``ev_data[20]``  ``u_skid.second_data[20]$_DFFE_PP_/D``  4      +0.181  1.275   1.419    0.229  0.002  ``input2684/X`` 0.077
+typ     ``ev_data[52]``  ``u_skid.second_data[52]$_DFFE_PP_/D``  3      +0.183  1.275   1.415    0.222  0.003  ``input2719/X`` 0.096
+fast    ``ev_data[20]``  ``u_skid.head_data[20]$_DFFE_PP_/D``    3      +0.095  0.838   0.933    0.145  0.002  ``_09205_/Y`` 0.050
+fast    ``ev_data[17]``  ``u_skid.second_data[17]$_DFFE_PP_/D``  3      +0.096  0.838   0.930    0.142  0.003  ``input2680/X`` 0.061
+fast    ``ev_data[52]``  ``u_skid.second_data[52]$_DFFE_PP_/D``  3      +0.097  0.838   0.930    0.144  0.003  ``input2719/X`` 0.057
+======  ===============  ======================================  =====  ======  ======  =======  =====  =====  =====================

@@ -263,3 +263,111 @@ loses to skew, and their load enable would move into a clock gate, which
 takes the two cells of the hold mux (0.27 ns) off the path. Hold at the
 SRAM data inputs would gain from a larger repair margin on those pins
 alone, at the cost of more hold buffers there.
+
+5 Whole run on the changed RTL (T14)
+====================================
+
+The RTL changed after the freeze (event queue of thirteen, update reads
+forced after fifteen cycles, five-bit ring header, indexes inside their
+arrays), and the tile was synthesized, placed and routed again as run T14
+in the same frozen outline. ``make signoff SIGNOFF_FLAGS=--record
+PNR_CORES=8`` on a clean checkout of commit ``fb7d382`` built both levels
+from the sources and ran the whole sign-off of the tile and then of the
+cluster, followed by the project's own checks. It took 62 minutes for
+both levels. The tile's run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS snn_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Table 6 compares the main figures with the fourth whole run (T13).
+
+=========================  ============  ============
+Figure                     T13           T14
+=========================  ============  ============
+setup slack, slow (ns)     +0.528        +0.342
+hold slack, fast (ns)      +0.049        +0.038
+shift setup, slow (ns)     +7.269        +7.239
+cell area (um2)            428,574       441,698
+utilization, sign-off      77.1%         78.1%
+synthesized cells          20,396        21,181
+IR drop, VDD               0.030%        0.015%
+power, workload (mW)       9.84          5.32
+clock skew (ns)            0.142         0.153
+=========================  ============  ============
+
+The worst setup path is still the synapse store's read into
+``syn_rdata_q``, now at bit 4, 0.19 ns worse than in T13 because the
+capture clock arrives earlier. The worst hold path at the fast corner runs
+from the ring's write-data register into the PT macro's data input and
+rests on the kit's fast SRAM view, which is characterized at -55 C. The
+power figure is an average over the whole workload run, whose loads now
+run at a sixteenth of the core clock, so it fell although the traffic did
+not. The tables below come from ``scripts/worst_paths.py`` on the run's
+folder. What would be tried next is unchanged from section 4: a later
+clock at the read registers for setup, a larger repair margin on the SRAM
+data inputs for hold.
+
+The three worst setup paths of mode func at each corner are these.
+
+======  ============================  ======================================  =====  ======  ======  =======  =====  =====  ==================================
+Corner  Start                         End                                     Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ============================  ======================================  =====  ======  ======  =======  =====  =====  ==================================
+slow    ``u_syn.u_macro/A_DOUT[4]``   ``syn_rdata_q[4]$_DFFE_PP_/D``          4      +0.342  1.975   1.670    7.328  0.025  ``u_syn.u_macro/A_DOUT[4]`` 6.815
+slow    ``u_syn.u_macro/A_DOUT[42]``  ``syn_rdata_q[42]$_DFFE_PP_/D``         3      +0.346  1.975   1.653    7.321  0.009  ``u_syn.u_macro/A_DOUT[42]`` 6.817
+slow    ``u_syn.u_macro/A_DOUT[41]``  ``syn_rdata_q[41]$_DFFE_PP_/D``         3      +0.385  1.975   1.665    7.293  0.010  ``u_syn.u_macro/A_DOUT[41]`` 6.771
+typ     ``u_syn.u_macro/A_DOUT[4]``   ``syn_rdata_q[4]$_DFFE_PP_/D``          4      +3.555  1.205   1.046    4.366  0.024  ``u_syn.u_macro/A_DOUT[4]`` 4.066
+typ     ``u_syn.u_macro/A_DOUT[42]``  ``syn_rdata_q[42]$_DFFE_PP_/D``         3      +3.570  1.205   1.035    4.353  0.008  ``u_syn.u_macro/A_DOUT[42]`` 4.062
+typ     ``u_syn.u_macro/A_DOUT[41]``  ``syn_rdata_q[41]$_DFFE_PP_/D``         3      +3.588  1.205   1.043    4.343  0.010  ``u_syn.u_macro/A_DOUT[41]`` 4.037
+fast    ``tsp_credit``                ``u_spike_out.credits[4]$_DFF_PP0_/D``  7      +4.425  0.777   0.691    0.599  0.008  ``_34108_/Y`` 0.106
+fast    ``tsp_credit``                ``u_spike_out.credits[3]$_DFF_PP0_/D``  6      +4.526  0.777   0.691    0.498  0.007  ``_34108_/Y`` 0.106
+fast    ``tsp_credit``                ``u_spike_out.credits[2]$_DFF_PP0_/D``  5      +4.590  0.777   0.691    0.435  0.007  ``_34108_/Y`` 0.106
+======  ============================  ======================================  =====  ======  ======  =======  =====  =====  ==================================
+
+The three worst hold paths of mode func at each corner are these.
+
+======  =====================================  ===========================  =====  ======  ======  =======  =====  =====  ===========================================
+Corner  Start                                  End                          Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =====================================  ===========================  =====  ======  ======  =======  =====  =====  ===========================================
+slow    ``u_ring.cmd_wdata[1]$_DFF_P_/Q``      ``u_syn.u_macro/A_DIN[1]``   4      +0.160  1.687   1.975    1.380  0.084  ``rebuffer7375/X`` 0.492
+slow    ``u_ring.cmd_wdata[38]$_DFF_P_/Q``     ``u_syn.u_macro/A_DIN[38]``  5      +0.179  1.684   1.975    1.465  0.022  ``hold9373/X`` 0.630
+slow    ``u_ring.cmd_wdata[51]$_DFF_P_/Q``     ``u_syn.u_macro/A_DIN[51]``  3      +0.192  1.683   1.975    1.467  0.004  ``hold9438/X`` 0.545
+typ     ``u_ring.cmd_wdata[1]$_DFF_P_/Q``      ``u_syn.u_macro/A_DIN[1]``   4      +0.085  1.054   1.205    0.795  0.075  ``rebuffer7375/X`` 0.264
+typ     ``u_ring.cmd_wdata[37]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[37]``   3      +0.092  1.055   1.103    0.678  0.026  ``rebuffer7548/Y`` 0.222
+typ     ``u_lane0.result_data[14]$_DFF_P_/Q``  ``u_rb0.u_macro/A_DIN[14]``  4      +0.108  1.058   1.102    0.761  0.007  ``u_lane0.result_data[14]$_DFF_P_/Q`` 0.253
+fast    ``u_ring.cmd_wdata[37]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[37]``   3      +0.038  0.706   0.723    0.414  0.024  ``u_ring.cmd_wdata[37]$_DFF_P_/Q`` 0.138
+fast    ``u_ring.cmd_wdata[38]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[38]``   3      +0.053  0.701   0.723    0.431  0.051  ``rebuffer5137/X`` 0.171
+fast    ``u_ring.cmd_wdata[41]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[41]``   3      +0.054  0.705   0.723    0.427  0.027  ``rebuffer5152/Y`` 0.156
+======  =====================================  ===========================  =====  ======  ======  =======  =====  =====  ===========================================
+
+The three worst setup paths of mode shift at each corner are these.
+
+======  =====================================  ==================================  =====  ======  ======  =======  =====  =====  ===========================================
+Corner  Start                                  End                                 Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =====================================  ==================================  =====  ======  ======  =======  =====  =====  ===========================================
+slow    ``u_ring.hold_wdata[43]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[43]$_DFF_P_/D``  0      +7.239  --      --       0.757  0.003  ``u_ring.hold_wdata[43]$_DFFE_PP_/Q`` 0.757
+slow    ``u_ring.hold_wdata[53]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[53]$_DFF_P_/D``  0      +7.298  --      --       0.702  0.014  ``u_ring.hold_wdata[53]$_DFFE_PP_/Q`` 0.702
+slow    ``u_ring.hold_wdata[52]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +7.354  --      --       0.659  0.014  ``u_ring.hold_wdata[52]$_DFFE_PP_/Q`` 0.659
+typ     ``u_ring.hold_wdata[43]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[43]$_DFF_P_/D``  0      +7.766  --      --       0.452  0.003  ``u_ring.hold_wdata[43]$_DFFE_PP_/Q`` 0.452
+typ     ``u_ring.hold_wdata[53]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[53]$_DFF_P_/D``  0      +7.799  --      --       0.420  0.013  ``u_ring.hold_wdata[53]$_DFFE_PP_/Q`` 0.420
+typ     ``u_ring.hold_wdata[52]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +7.833  --      --       0.395  0.013  ``u_ring.hold_wdata[52]$_DFFE_PP_/Q`` 0.395
+fast    ``u_ring.hold_wdata[43]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[43]$_DFF_P_/D``  0      +8.050  --      --       0.279  0.003  ``u_ring.hold_wdata[43]$_DFFE_PP_/Q`` 0.279
+fast    ``u_ring.hold_wdata[53]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[53]$_DFF_P_/D``  0      +8.066  --      --       0.261  0.011  ``u_ring.hold_wdata[53]$_DFFE_PP_/Q`` 0.262
+fast    ``u_ring.hold_wdata[52]$_DFFE_PP_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +8.082  --      --       0.247  0.012  ``u_ring.hold_wdata[52]$_DFFE_PP_/Q`` 0.247
+======  =====================================  ==================================  =====  ======  ======  =======  =====  =====  ===========================================
+
+The three worst hold paths of mode shift at each corner are these.
+
+======  =====================================  ===========================  =====  ======  ======  =======  =====  =====  ===========================================
+Corner  Start                                  End                          Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =====================================  ===========================  =====  ======  ======  =======  =====  =====  ===========================================
+slow    ``u_ring.cmd_wdata[1]$_DFF_P_/Q``      ``u_syn.u_macro/A_DIN[1]``   4      +0.160  1.687   1.975    1.380  0.084  ``rebuffer7375/X`` 0.492
+slow    ``u_ring.cmd_wdata[38]$_DFF_P_/Q``     ``u_syn.u_macro/A_DIN[38]``  5      +0.179  1.684   1.975    1.465  0.022  ``hold9373/X`` 0.630
+slow    ``u_ring.cmd_wdata[51]$_DFF_P_/Q``     ``u_syn.u_macro/A_DIN[51]``  3      +0.192  1.683   1.975    1.467  0.004  ``hold9438/X`` 0.545
+typ     ``u_ring.cmd_wdata[1]$_DFF_P_/Q``      ``u_syn.u_macro/A_DIN[1]``   4      +0.085  1.054   1.205    0.795  0.075  ``rebuffer7375/X`` 0.264
+typ     ``u_ring.cmd_wdata[37]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[37]``   3      +0.092  1.055   1.103    0.678  0.026  ``rebuffer7548/Y`` 0.222
+typ     ``u_lane0.result_data[14]$_DFF_P_/Q``  ``u_rb0.u_macro/A_DIN[14]``  4      +0.108  1.058   1.102    0.761  0.007  ``u_lane0.result_data[14]$_DFF_P_/Q`` 0.253
+fast    ``u_ring.cmd_wdata[37]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[37]``   3      +0.038  0.706   0.723    0.414  0.024  ``u_ring.cmd_wdata[37]$_DFF_P_/Q`` 0.138
+fast    ``u_ring.cmd_wdata[38]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[38]``   3      +0.053  0.701   0.723    0.431  0.051  ``rebuffer5137/X`` 0.171
+fast    ``u_ring.cmd_wdata[41]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[41]``   3      +0.054  0.705   0.723    0.427  0.027  ``rebuffer5152/Y`` 0.156
+======  =====================================  ===========================  =====  ======  ======  =======  =====  =====  ===========================================
