@@ -32,12 +32,11 @@ Ports                                    Connect to
 ``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 4)
 =======================================  =============================================
 
-The figures below come from the routed layouts of runs C20 (cluster) and
-T13 (tile) and from the whole sign-off runs of both levels on them at
-commit ``202d64b``. Those layouts predate the change of the ring header in
-commit ``58bf3aa`` (section 8.1), so every figure that names a run will be
-renewed from the final layout. The port names, pin places and budgets do
-not change with it.
+The figures below come from the routed layouts of runs C21 (cluster) and
+T14 (tile) and from sign-off runs on them at commit ``fb7d382``, whose RTL
+is that of commit ``4d5100d``.
+The cluster's outline, pins and straps are those of run C20, its layout
+at the RTL freeze, and the port budgets have not changed.
 
 2 Placement
 ===========
@@ -49,12 +48,12 @@ The cluster's outline is an L in a box of 3,570.24 x 2,373.84 um, with
 the upper-right quarter of 1,785.12 x 1,172.22 um cut away for the router.
 Its corners, counterclockwise from the origin, are (0, 0), (3,570.24, 0),
 (3,570.24, 1,201.62), (1,785.12, 1,201.62), (1,785.12, 2,373.84) and
-(0, 2,373.84), as the routed DEF of run C20 gives them. The notch's
+(0, 2,373.84), as the routed DEF of run C21 gives them. The notch's
 vertical inner edge lies at x = 1,785.12 and its horizontal inner edge at
 y = 1,201.62. The outline covers 6,382,625 um2, and the box 8,475,179 um2.
 
 The notch belongs to the router. The cluster holds no cell, wire or strap
-inside it, which was checked on the DEF of run C20, and the router may use
+inside it, which was checked on the DEF of run C21, and the router may use
 every layer there. The die places nothing inside the cluster's outline and
 routes nothing over it, on any layer. The only exception is the TopMetal2
 joins to the supply straps at the notch edge (section 4), which reach
@@ -94,7 +93,7 @@ orientations.
 2.3 Pins
 --------
 
-Table 3 gives the pin groups as the DEF of run C20 places them, in the
+Table 3 gives the pin groups as the DEF of run C21 places them, in the
 cluster's own frame. Each group is placed in the order listed, with the
 buses from bit 0 up, and its layers alternate from pin to pin. Every pin
 is 0.20 um wide and reaches 1.00 um into the outline from its edge.
@@ -181,7 +180,7 @@ tile's own (1.878 ns at slow, 0.771 ns at fast).
 Each budget is the part of the cycle left to the die's side of a port,
 counted from the mean arrival of the clock at the top's registers, with
 zero as the minimum. Table 5 gives the budgets with the cluster's worst
-slack against them in the sign-off run of run C20, setup at the slow
+slack against them in sign-off's slack check of run C21, setup at the slow
 corner and hold at the fast corner, worst over both modes. In ``shift``
 both clocks run at 40 ns.
 
@@ -189,17 +188,17 @@ both clocks run at 40 ns.
 Ports                              Clock     Mode   Die's share  Setup       Hold
                                                     (ns)         slack (ns)  slack (ns)
 =================================  ========  =====  ===========  ==========  ==========
-``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.337      +0.100
-``ev_ready``, out                  clk       both   3.4          +4.017      +0.214
-``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.245      +0.237
-``sp_ready``, in                   clk       both   3.8          +2.460      +0.109
-``ring_in_*``, in                  ring_clk  both   18.0         +20.466     +0.107
-``ring_out_*``, out                ring_clk  both   18.0         +19.242     +0.467
-``scan_in``, ``scan_out``, chains  clk       func   3.4          +2.267      +0.155
+``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.452      +0.095
+``ev_ready``, out                  clk       both   3.4          +4.220      +0.168
+``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.058      +0.248
+``sp_ready``, in                   clk       both   3.8          +2.531      +0.121
+``ring_in_*``, in                  ring_clk  both   18.0         +20.551     +0.125
+``ring_out_*``, out                ring_clk  both   18.0         +19.109     +0.664
+``scan_in``, ``scan_out``, chains  clk       func   3.4          +2.295      +0.155
 3k, 3k+1 and 12
-``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +16.789     +0.405
+``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +17.618     +0.350
 3k+2 and 13
-``scan_in``, ``scan_out``, all     chain's   shift  10.0         +24.789     +0.155
+``scan_in``, ``scan_out``, all     chain's   shift  10.0         +25.618     +0.155
 =================================  ========  =====  ===========  ==========  ==========
 
 The die must meet the following at each port:
@@ -222,14 +221,17 @@ static in each mode. The reset pins have no budget, since they assert
 asynchronously, and inside the cluster each reaches its synchronizers
 within 8.5 ns in func and 20 ns in shift.
 
-Two clusters may be chained directly on the ring. In run C20
-``ring_out`` changes at most 2.51 ns after the sender's mean arrival at
-the slow corner, and ``ring_in`` takes 1.28 ns of the receiver's cycle.
-That leaves about 36 ns of the 40 ns cycle for the wire and for the
-receiver's ``ring_clk`` arriving before the sender's. At the fast corner
-``ring_out`` changes no earlier than 0.52 ns after the sender's mean
-arrival, and ``ring_in`` tolerates a change from 0.11 ns before the
-receiver's. ``ring_clk`` may therefore reach a cluster at most 0.62 ns
+Two clusters may be chained directly on the ring, although their budgets
+alone do not meet across the link. Each budget leaves the cluster 22 ns of
+the 40 ns cycle, so the sender's output and the receiver's input may
+together take 44 ns. The layout of run C21 takes far less. ``ring_out``
+changes at most 2.64 ns after the sender's mean arrival at the slow
+corner, and ``ring_in`` takes 1.20 ns of the receiver's cycle. That
+leaves about 36 ns of the cycle for the wire and for the receiver's
+``ring_clk`` arriving before the sender's. At the fast corner
+``ring_out`` changes no earlier than 0.71 ns after the sender's mean
+arrival, and ``ring_in`` tolerates a change from 0.13 ns before the
+receiver's. ``ring_clk`` may therefore reach a cluster at most 0.84 ns
 later than the cluster before it, plus the least delay of the wire
 between them. A register on ``ring_clk`` between two clusters is also
 allowed (section 8.1).
@@ -269,20 +271,19 @@ The static drop limit of 2.5% per rail is divided between the levels,
 because their drops add along the path from the strap ends to a cell. Each
 tile holds 1.5% from its TopMetal1 pins, and the top holds 1.0% from its
 strap ends (Silvereye-SNN specification, section 7.12). Table 6 gives the
-drops that the whole sign-off runs at commit ``202d64b`` measured on the
-sustained workload at the typical corner. They are preliminary until the
-final layout is signed off.
+drops that the whole sign-off runs at commit ``fb7d382`` measured on the
+sustained workload at the typical corner.
 
 ==============  =======  ===============  ===============  =====
 Level           Limit    VDD              VSS              Run
 ==============  =======  ===============  ===============  =====
-tile            1.5%     0.030%, 0.36 mV  0.030%, 0.35 mV  T13
-top             1.0%     0.086%, 1.03 mV  0.087%, 1.05 mV  C20
-both, in sum    2.5%     0.116%           0.117%
+tile            1.5%     0.015%, 0.18 mV  0.013%, 0.15 mV  T14
+top             1.0%     0.049%, 0.59 mV  0.044%, 0.53 mV  C21
+both, in sum    2.5%     0.064%           0.057%
 ==============  =======  ===============  ===============  =====
 
 The drop of the die grid up to the strap ends lies outside both shares.
-The cluster draws 42.9 mW in that run, 39.4 mW of it in the four tiles.
+The cluster draws 23.0 mW in that run, 21.3 mW of it in the four tiles.
 
 5 Hand-off views
 ================
@@ -500,20 +501,19 @@ written it holds 0x7FFFFF, and no neuron spikes.
 
 Scan is full, with 14 chains in each cluster that each hold flops of one
 clock. Table 13 gives them, with the lengths that the chain lists of runs
-T13 and C20 record. They are preliminary, because the final layout is
-stitched again.
+T14 and C21 record.
 
 =================  ==============================  ==========  =====
 Chain              ``scan_in``, ``scan_out`` bit   Shifts on   Flops
 =================  ==============================  ==========  =====
-tile k, first      3k                              clk         1,760
-tile k, second     3k+1                            clk         1,760
+tile k, first      3k                              clk         1,837
+tile k, second     3k+1                            clk         1,838
 tile k, ring       3k+2                            ring_clk    181
 top                12                              clk         2,417
 top, ring          13                              ring_clk    135
 =================  ==============================  ==========  =====
 
-A cluster holds 17,356 scan flops, and a full load takes the 2,417 shift
+A cluster holds 17,976 scan flops, and a full load takes the 2,417 shift
 cycles of chain 12, 96.7 us at 40 ns. While shifting, both clocks run at
 40 ns, ``scan_en`` and ``test_mode`` are high and both resets are held
 high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the
@@ -532,20 +532,29 @@ sign-off verdicts.
 ==========================  ========================================  ================================
 Item                        Figure                                    State
 ==========================  ========================================  ================================
-ring header change          RTL changed after runs T13 and C20        both levels to be built and
-                            (commit ``58bf3aa``)                      signed off again
-cell count                  92,964 synthesized, 114,283 routed,       accepted at 96 neurons
+cell count                  96,112 synthesized, 116,664 routed,       accepted at 96 neurons
                             against about 76,000                      (Silvereye-SNN specification,
                                                                       section 1.1)
-throughput at other seeds   1.19388 (seed 2), 1.19557 (seed 3),       margin over the goal not shown
-                            against 1.2
-cluster DRC                 kit's extra rules and density not run     tiles checked by their own runs
-antenna                     kit's stricter deck not run in sign-off   a copy run once by hand found
-                                                                      no marker
 mutant survivors            one in the tile, two in the cluster       argued, not proved, to change
                                                                       no port
-cluster views               no LEF or Liberty of the cluster built    needed for the die's placement
-                                                                      and timing
+tile hold at fast           +0.038 ns in run T14, into an SRAM data   rests on the kit's SRAM fast
+                            input                                     views, characterized at -55 C
+                                                                      against the cells' -40 C
+hand-off Liberty models     nominal extraction at every corner,       compared with the layout in the
+                            cluster scan-input hold read up to        run record of the hand-off views
+                            0.08 ns better than flat timing
+ring between two clusters   budgets of 18 ns each way leave the two   about 36 ns left by the slacks
+                            clusters 44 ns of the 40 ns cycle         of run C21 (section 3.2)
+cluster DRC                 kit's extra rules not run on the          the tile's own run checks the
+                            cluster, density not checked at either    extra rules
+                            level
+antenna                     kit's stricter deck not run in sign-off   a copy run once by hand on the
+                                                                      GDS of run C20 found no marker,
+                                                                      not run on run C21
 die-level checks            mirrored copies, the ring of four         not run
                             clusters, the die grid's drop
 ==========================  ========================================  ================================
+
+The workload figure is no longer open. It meets the goal of 1.2 at every
+seed from 1 to 10, with 1.26327 at seed 1 (40,657 cycles) and a minimum of
+1.25403 at seed 9.
