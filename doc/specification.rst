@@ -68,6 +68,18 @@ thirteen entries and the update reads' wait of fifteen cycles (sections
 3.1 and 3.4, for the throughput of section 6), and array indexes that
 cannot pass the end of their array.
 
+Every array read and write of the RTL was searched for an index that can
+exceed its array, in the source and in a full elaboration of the cluster
+that lists the selects padded with unknown values. Three were found: the
+event queue's seven-entry store read by a three-bit pointer, the lane's
+48-entry issue row read by a six-bit address, and the ring node's data
+byte taken by a computed part-select. The store now has twelve entries
+selected only among themselves, the issue row is padded with zeros to 64
+entries, and the data byte is read from an eight-entry byte array by a
+three-bit index. Every other index is exactly as wide as its array. The
+merge FIFO's four-bit pointer fits its 16 entries only while
+``SP_FIFO_DEPTH`` is a power of two.
+
 The outlines measured on the routed databases at the freeze stand as
 ceilings in each level's sign-off configuration. The tile measures
 1,170.24 x 1,171.80 um, a die area of 1,371,287 um2. The cluster is an L
