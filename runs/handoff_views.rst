@@ -17,21 +17,22 @@ second call with unchanged databases keeps every view and took 24 s. The
 first build took 12 minutes, most of it in the 24 timing sessions of the
 constraints.
 
-The figures below come from ``make handoff`` with ``HANDOFF_DIR`` set to
-a scratch folder and the layout targets held back (``-o tile-abstract
--o cluster-final``), so that nothing of the layout was run again. They
-are preliminary, because both layouts will be rebuilt on changed RTL.
+The figures below come from ``make handoff`` on the databases of runs T14
+(tile) and C21 (cluster), the layouts of the changed RTL (commit
+``4d5100d``). It was first run with ``HANDOFF_DIR`` set to a scratch folder
+and the layout targets held back (``-o tile-abstract -o cluster-final``),
+and then on a clean checkout, where it built both levels from the sources
+first. Table 1 names the two layouts by the checksum of their DEF. The
+whole sign-off runs of ``make signoff`` at commit ``fb7d382``, on a clean
+checkout, built and read the same two DEFs, and so did the sign-off slack
+runs in ``build/so/t_slack`` and ``build/so/c_slack``.
 
-The work started on the databases of runs T13 and C20 (RTL freeze,
-commit ``0378bc1``). Both levels were placed and routed again during it,
-the tile between 18:52 and 18:54 UTC and the cluster between 18:58 and
-19:00, from the RTL of commit ``4d5100d`` (thirteen-entry event queue),
-which is also the RTL of the checkout ``f46025c`` that the views were
-built in. Both synthesis stamps match that checkout, and each layout's
-netlist is its synthesized one. These databases have no run name in the
-runs table yet. The views and every figure here come from them. Table 1
-names them by the checksum of their DEF. The sign-off slack runs in
-``build/so/t_slack`` and ``build/so/c_slack`` read the same two DEFs.
+On the clean checkout of commit ``b9c8b29`` (``make handoff PNR_CORES=4
+HANDOFF_RUN=T14-C21``), synthesis, layout and views took 14 minutes and
+wrote 34 views. Of them, 26 equal the first build's byte for byte. The two
+GDS files and the six SPEF files differ only in their date stamps: with
+the BGNLIB and BGNSTR dates cleared and the SPEF date line left out, they
+are equal too.
 
 ====================  ==================================================================
 Level                 ``6_final.def`` (sha256)
