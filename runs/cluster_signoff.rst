@@ -402,6 +402,11 @@ worst hold path the event input into the skid buffer. The tables below
 come from ``scripts/worst_paths.py`` on the run's folder. What would be
 tried next is unchanged from section 8.
 
+The same checkout then ran ``signoff run signoff/snn_cluster.toml
+--release`` on the same layout. It took 19 minutes and ended ``SIGNOFF
+PASS snn_cluster: 31 passed``. A release run leaves the kit's extra DRC
+rules out above 10,000 cells, and density was not checked.
+
 The three worst setup paths of mode func at each corner are these.
 
 ======  ========================================  =========================================  =====  ======  ======  =======  =====  =====  ==============================================

@@ -308,6 +308,11 @@ folder. What would be tried next is unchanged from section 4: a later
 clock at the read registers for setup, a larger repair margin on the SRAM
 data inputs for hold.
 
+The same checkout then ran ``signoff run signoff/snn_tile.toml --release`` on
+the same layout. It took 19 minutes and ended ``SIGNOFF PASS snn_tile: 30
+passed``. A release run leaves the kit's extra DRC rules out above 10,000
+cells, and density was not checked.
+
 The three worst setup paths of mode func at each corner are these.
 
 ======  ============================  ======================================  =====  ======  ======  =======  =====  =====  ==================================
