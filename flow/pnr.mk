@@ -43,7 +43,7 @@ config_sections = awk -v dir=$(call stamps,$(1)) \
    { print > (dir "/config." name) }' \
   flow/$(1)/config.mk
 
-COMMON_TCL = flow/common/tracks.tcl flow/common/scan_swap.tcl
+COMMON_TCL = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/common/tie_share.tcl flow/common/post_floorplan.tcl
 
 .PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-abstract tile-clocks
 .PHONY: cluster-floorplan cluster-place check-floorplan layout-images

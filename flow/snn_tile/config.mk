@@ -45,7 +45,12 @@ export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 
-export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
+# Synthesis buffers go, and placement buffers what it needs. Tied pins
+# share a tie cell in groups (tie_share.tcl) in place of the stock repair,
+# which gives every register without a reset a tie of its own.
+export REMOVE_ABC_BUFFERS     = 1
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL     = $(COMMON_DIR)/post_floorplan.tcl
 
 export MACRO_PLACEMENT_TCL  = $(TILE_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO     = 10 3.78
