@@ -44,8 +44,14 @@ foreach tie $ties {
     lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
   }
 
-  # Each port gets a tie of its own, as scan stitching expects
-  foreach bterm [$net getBTerms] {
+  # The port that the net is named after keeps it, and its loads move to
+  # new groups; further ports get a tie of their own
+  set bterms [$net getBTerms]
+  set keeper [lsearch -exact [lmap bterm $bterms {$bterm getName}] [$net getName]]
+  if {$keeper < 0} {
+    set keeper 0
+  }
+  foreach bterm [lreplace $bterms $keeper $keeper] {
     set name "tie_share_$created"
     set inst [odb::dbInst_create $block $master $name]
     set port_net [odb::dbNet_create $block "${name}_net"]
@@ -55,10 +61,10 @@ foreach tie $ties {
     $bterm connect $port_net
     incr created
   }
-  set loads [lsort -index 0 $loads]
 
-  # The first group stays on the existing tie
-  for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+  set loads [lsort -index 0 $loads]
+  set first [expr {[llength $bterms] > 0 ? 0 : $tie_fanout}]
+  for {} {$first < [llength $loads]} {incr first $tie_fanout} {
     set name "tie_share_$created"
     set inst [odb::dbInst_create $block $master $name]
     set group_net [odb::dbNet_create $block "${name}_net"]
