@@ -214,3 +214,61 @@ count and the point where a credit returns; the RTL had both.
        ring ports' real slack, from which the die wiring between two
        clusters has about 36 ns.
      - sign-off slack check (ring ports); integration notes, section 3
+
+3 Clock gates on storage words
+==============================
+
+The change that brought the tile's starting utilization back under 52%
+(specification, sections 1.2 and 4.2) was reviewed in the same way, by a
+reviewer given only the requirements, the plan and the text of the
+change. The reviewer compared each new register block with the old one
+bit for bit, proved the new tile and cluster netlists equal to the old RTL
+with scan held off, and ran the old and new tiles side by side from the
+same stimulus over eight seeds of 20 ms each, with both resets applied
+about 150 times a seed, with identical port logs. Both checks were seen to
+fail on a planted fault. The cases that showed no fault were a write and
+a read of one entry in the same cycle, the gate behind the update's own
+gate, late or glitching enables (the gate enables met with at least
+5.4 ns at the slow corner on ideal clocks), registers without reset, the
+ring side's holding registers while the core copies them, the crossing at
+the ring node's result register, scan shift and capture, and the sky130
+gate. Table 3 lists the faults that were shown.
+
+.. list-table:: Review findings on the clock gates on storage words
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The change alters both levels' netlists, while the records, the
+       hand-off views, the port table and the README describe release
+       1.0, and an ECO cannot carry it.
+     - medium
+     - Both levels are built again from the sources and signed off as
+       release 1.1, with the record, views and port table renewed.
+     - ``make signoff`` (levels and record checks), ``make handoff``,
+       ``make port-cycles``
+   * - G2
+     - The specification's list of clock gates and the port table's gate
+       counts leave out the new gates.
+     - low
+     - Table 5 of the specification lists them, and the port table is
+       written again from both kits' netlists.
+     - port table figures run on both kits
+   * - G3
+     - Each entry written from an always block of its own clock makes the
+       linter report three arrays with several drivers.
+     - low
+     - Each entry is a register of its own generate block, and the array
+       is assigned from it.
+     - lint of the tile, no warning above the old RTL's count
+   * - G4
+     - The pool comment describes two banks landing on one entry, which
+       the grants never allow (none in 534,740 landings).
+     - low
+     - The comment states that the grants take different entries.
+     - none needed

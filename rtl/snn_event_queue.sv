@@ -7,6 +7,7 @@ module snn_event_queue
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 tev_valid,
   input  logic [TEV_BITS-1:0]  tev_data,
@@ -77,13 +78,25 @@ module snn_event_queue
   assign read_ptr_next  = (read_ptr == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
   // Credits keep EV_QUEUE_DEPTH events at most in the queue, so the entry
-  // at write_ptr is always free and is written whether or not it is kept
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < STORE_DEPTH; i++) begin
-      if (in_valid & (write_ptr == POINTER_BITS'(i))) begin
-        store[i] <= in_data;
-      end
+  // at write_ptr is always free and is written whether or not it is kept.
+  // Each entry has a clock gate of its own in place of a hold multiplexer
+  // on every bit.
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
+    logic                entry_clk;
+    logic [TEV_BITS-1:0] word;
+
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid & (write_ptr == POINTER_BITS'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= in_data;
     end
+
+    assign store[i] = word;
   end
 
   // Read select over the entries only, because the pointers can encode

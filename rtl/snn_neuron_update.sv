@@ -290,7 +290,7 @@ module snn_neuron_update
   logic [POOL-1:0]        pool_spike;
   logic [POOL-1:0]        pool_clamped;
   logic [NEURON_BITS-1:0] pool_id [POOL];
-  logic [ACC_BITS-1:0]    pool_x  [POOL];
+  logic [POOL-1:0][ACC_BITS-1:0] pool_x;
 
   logic [POOL-1:0]        pool_free;
   logic [POOL-1:0]        free_first;
@@ -524,13 +524,29 @@ module snn_neuron_update
     end
   end
 
-  // Input landing
-  always_ff @(posedge gclk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (landing_valid[b][1] && rb_data_valid[b]) begin
-        pool_x[landing_entry[b][1]] <= rb_data[b];
-      end
+  // Input landing, a clock gate for each entry. The banks' grants take
+  // different entries, so at most one bank lands on an entry at a time.
+  for (genvar e = 0; e < POOL; e++) begin : g_landing
+    logic [1:0]          land;
+    logic                land_clk;
+    logic [ACC_BITS-1:0] word;
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign land[b] = landing_valid[b][1] && rb_data_valid[b] && (landing_entry[b][1] == POOL_BITS'(e));
     end
+
+    snn_clock_gate u_gate (
+      .clk         (gclk),
+      .enable      (|land),
+      .test_enable (scan_en),
+      .gclk        (land_clk)
+    );
+
+    always_ff @(posedge land_clk) begin
+      word <= land[1] ? rb_data[1] : rb_data[0];
+    end
+
+    assign pool_x[e] = word;
   end
 
   // --------------------------------------------------------------------------

@@ -228,18 +228,42 @@ module snn_ring_node
   end
 
   // The holding registers have no reset, so a ring reset cannot change an
-  // address or word that the core is still copying
+  // address or word that the core is still copying. Address and data shift
+  // behind clock gates of their own.
+  logic address_byte;
+  logic data_byte;
+  logic address_clk;
+  logic data_clk;
+
+  assign address_byte = in_valid & capture_packet & (byte_index < 4'(FIRST_DATA));
+  assign data_byte    = in_valid & capture_packet & (byte_index >= 4'(FIRST_DATA));
+
+  snn_clock_gate u_address_gate (
+    .clk         (ring_clk),
+    .enable      (address_byte),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  snn_clock_gate u_data_gate (
+    .clk         (ring_clk),
+    .enable      (data_byte),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       hold_write <= in_command == RING_CMD_WRITE;
     end
-    if (in_valid && capture_packet) begin
-      if (byte_index < 4'(FIRST_DATA)) begin
-        hold_addr <= {hold_addr[RING_ADDR_BITS-9:0], in_data};
-      end else begin
-        hold_wdata <= {hold_wdata[RING_DATA_BITS-9:0], in_data};
-      end
-    end
+  end
+
+  always_ff @(posedge address_clk) begin
+    hold_addr <= {hold_addr[RING_ADDR_BITS-9:0], in_data};
+  end
+
+  always_ff @(posedge data_clk) begin
+    hold_wdata <= {hold_wdata[RING_DATA_BITS-9:0], in_data};
   end
 
   // Access state and outcome
@@ -272,10 +296,17 @@ module snn_ring_node
   end
 
   // Core result, held stable by the acknowledge while sampled here
-  always_ff @(posedge ring_clk) begin
-    if (answered) begin
-      result_data <= core_rdata;
-    end
+  logic answer_clk;
+
+  snn_clock_gate u_answer_gate (
+    .clk         (ring_clk),
+    .enable      (answered),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    result_data <= core_rdata;
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module snn_spike_out
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   spike_valid,
   input  logic [15:0]            spike_step,
@@ -31,14 +32,14 @@ module snn_spike_out
   // --------------------------------------------------------------------------
   // FIFO
   // --------------------------------------------------------------------------
-  logic [TSP_BITS-1:0] entries [DEPTH];
-  logic [PTR_BITS-1:0] write_ptr;
-  logic [PTR_BITS-1:0] read_ptr;
-  logic [PTR_BITS:0]   count;
-  logic                full;
-  logic                push;
-  logic                pop;
-  logic [TSP_BITS-1:0] push_word;
+  logic [DEPTH-1:0][TSP_BITS-1:0] entries;
+  logic [PTR_BITS-1:0]            write_ptr;
+  logic [PTR_BITS-1:0]            read_ptr;
+  logic [PTR_BITS:0]              count;
+  logic                           full;
+  logic                           push;
+  logic                           pop;
+  logic [TSP_BITS-1:0]            push_word;
 
   assign full         = count == (PTR_BITS + 1)'(DEPTH);
   assign spike_ready  = !full;
@@ -56,10 +57,23 @@ module snn_spike_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_ptr] <= push_word;
+  // A clock gate for each entry in place of a hold multiplexer on every bit
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                entry_clk;
+    logic [TSP_BITS-1:0] word;
+
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_ptr == PTR_BITS'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_word;
     end
+
+    assign entries[i] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

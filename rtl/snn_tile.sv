@@ -83,6 +83,7 @@ module snn_tile
   snn_event_queue u_queue (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .tev_valid  (tev_valid),
     .tev_data   (tev_data),
     .tev_credit (tev_credit),
@@ -329,6 +330,7 @@ module snn_tile
   snn_spike_out u_spike_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .spike_valid  (spike_valid),
     .spike_step   (spike_step),
     .spike_neuron (spike_neuron),
@@ -502,16 +504,42 @@ module snn_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (syn_read_d) begin
-      syn_rdata_q <= syn_rdata;
-    end
-    if (pt_read_d) begin
-      pt_rdata_q <= pt_rdata;
-    end
-    if (ns_read_d) begin
-      ns_rdata_q <= ns_rdata;
-    end
+  // Read registers behind clock gates, in place of hold multiplexers
+  logic syn_read_clk;
+  logic pt_read_clk;
+  logic ns_read_clk;
+
+  snn_clock_gate u_syn_read_gate (
+    .clk         (clk),
+    .enable      (syn_read_d),
+    .test_enable (scan_en),
+    .gclk        (syn_read_clk)
+  );
+
+  snn_clock_gate u_pt_read_gate (
+    .clk         (clk),
+    .enable      (pt_read_d),
+    .test_enable (scan_en),
+    .gclk        (pt_read_clk)
+  );
+
+  snn_clock_gate u_ns_read_gate (
+    .clk         (clk),
+    .enable      (ns_read_d),
+    .test_enable (scan_en),
+    .gclk        (ns_read_clk)
+  );
+
+  always_ff @(posedge syn_read_clk) begin
+    syn_rdata_q <= syn_rdata;
+  end
+
+  always_ff @(posedge pt_read_clk) begin
+    pt_rdata_q <= pt_rdata;
+  end
+
+  always_ff @(posedge ns_read_clk) begin
+    ns_rdata_q <= ns_rdata;
   end
 
 endmodule
