@@ -48,7 +48,7 @@ ci-early: tile-place synth-cluster
 	$(SIGNOFF) run signoff/snn_cluster.toml --early $(SYNTH_CLUSTER_DIR)/netlist.v --out $(CI_OUT)/ci-cluster-early
 
 ci-floorplan: tile-place
-	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS))
+	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_RESULTS)/2_floorplan.def)
 
 reset-x:
 	tools/reset_x.sh rtl

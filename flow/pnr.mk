@@ -211,7 +211,7 @@ check = mkdir -p $(PNR_BUILD)/check && \
   status=$$?; grep -v "^\[INFO" $(PNR_BUILD)/check/$(1).log; exit $$status
 
 check-floorplan: tile-place cluster-place
-	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS))
+	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_RESULTS)/2_floorplan.def)
 	@$(call check,snn_cluster,$(CLUSTER_RESULTS)/3_place.def,$(CLUSTER_LEFS),CHECK_TILE_DEF=$(TILE_RESULTS)/3_place.def)
 
 # Drawn offscreen from the DEF at three times the size, so that cells

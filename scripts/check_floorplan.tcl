@@ -259,6 +259,30 @@ proc check_level {} {
     require {$utilization >= 0.50 && $utilization <= $density} utilization \
       "[format %.1f [expr {100 * $utilization}]]% of [format %.0f $free] um2, from 50% to [expr {100 * $density}]%"
 
+    # Starting utilization, from the layout after the floorplan stage
+    set start_area 0.0
+    set handle [open $::env(CHECK_FLOORPLAN_DEF)]
+    set in_components 0
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^COMPONENTS } $line]} {
+        set in_components 1
+      } elseif {[regexp {^END COMPONENTS} $line]} {
+        set in_components 0
+      } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+          error "$::env(CHECK_FLOORPLAN_DEF) places $name, which no LEF holds"
+        }
+        if {![$master isBlock] && ![$master isFiller]} {
+          set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+      }
+    }
+    close $handle
+    set start [expr {$start_area / $free}]
+    require {$start_area > 0 && $start <= 0.52} start_utilization \
+      "[format %.1f [expr {100 * $start}]]% ([format %.0f $start_area] um2) after the floorplan stage, at most 52%"
+
     # -------------------------------------------------------------------------
     # Macro column, top to bottom
     # -------------------------------------------------------------------------
