@@ -15,7 +15,7 @@ cluster-floorplan: tile-abstract synth-cluster
 	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/fastroute.tcl flow/snn_cluster/pins.tcl)
 
 cluster-place: cluster-floorplan
-	$(call place_steps,snn_cluster,flow/common/scan_stitch.tcl)
+	$(call place_steps,snn_cluster,flow/common/scan_stitch.tcl flow/snn_cluster/scan_buffers.tcl)
 
 cluster-cts: cluster-place
 	$(call cts_steps,snn_cluster,flow/common/post_cts.tcl flow/common/report_timing.tcl)

@@ -75,6 +75,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(CLUSTER_DIR)/scan_buffers.tcl
 
 # ============================================================================
 # Clock tree
