@@ -36,21 +36,37 @@ CLUSTER_SPEF_slow ?= $(CLUSTER_RESULTS)/6_final.spef
 CLUSTER_SPEF_fast ?= $(CLUSTER_RESULTS)/6_final.spef
 CLUSTER_SPEF_typ  ?= $(CLUSTER_RESULTS)/6_final.spef
 FLAT_BUILD        ?= $(PNR_BUILD)/flat
+FLAT_MODES        ?= func shift
 
 # $(call flat_spefs,CORNER,TILES) lists the top's file and one INSTANCE=FILE
 # for each tile named
 flat_spefs = $(CLUSTER_SPEF_$(1)) $(foreach t,$(2),$(t)=$(TILE_SPEF_$(1)))
 
-# $(call flat_timing,TILES WITH PARASITICS,REPORT)
+# The same at sign-off's RC corners: each level's hand-off SPEF, maximum RC
+# at slow and minimum at fast
+flat_spefs_rc = $(call handoff_spef,snn_cluster,$(1)) $(foreach t,$(2),$(t)=$(call handoff_spef,snn_tile,$(1)))
+
+# $(call flat_timing,TILES WITH PARASITICS,REPORT,MODE,PARASITICS)
 flat_timing = FLAT_TOP=snn_cluster FLAT_CORNERS="slow fast" FLAT_BLOCKS="$(CLUSTER_TILES)" \
   FLAT_LIBS_slow="$(TILE_LIBS_slow)" FLAT_LIBS_fast="$(TILE_LIBS_fast)" \
   FLAT_NETLISTS="$(FLAT_BUILD)/snn_cluster_timing.v $(FLAT_BUILD)/snn_tile_timing.v" \
-  FLAT_SDC=constraints/snn_cluster.func.sdc \
-  FLAT_SPEF_slow="$(call flat_spefs,slow,$(1))" FLAT_SPEF_fast="$(call flat_spefs,fast,$(1))" \
+  FLAT_SDC=constraints/snn_cluster.$(3).sdc \
+  FLAT_SPEF_slow="$(call $(4),slow,$(1))" FLAT_SPEF_fast="$(call $(4),fast,$(1))" \
   FLAT_REPORT=$(FLAT_BUILD)/$(2).rpt \
   $(LAYOUT_EXE) -threads $(PNR_CORES) -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).log 2>&1
 
-.PHONY: cluster-flat-timing cluster-flat-timing-broken flat-netlists cluster-clock-latency
+# $(call flat_modes,REPORT STEM,PARASITICS) times every mode, prints each
+# summary, and fails once all have run if any failed
+flat_modes = failed=0; \
+  $(foreach mode,$(FLAT_MODES), \
+    rm -f $(FLAT_BUILD)/$(1)_$(mode).rpt; \
+    $(call flat_timing,$(CLUSTER_TILES),$(1)_$(mode),$(mode),$(2)) || failed=1; \
+    echo "$(mode) mode:"; \
+    grep -E "FLW-01[78]" $(FLAT_BUILD)/$(1)_$(mode).log; \
+    if [ -f $(FLAT_BUILD)/$(1)_$(mode).rpt ]; then cat $(FLAT_BUILD)/$(1)_$(mode).rpt; fi; ) \
+  exit $$failed
+
+.PHONY: cluster-flat-timing cluster-flat-timing-rc cluster-flat-timing-broken flat-netlists cluster-clock-latency
 
 # Netlists of both levels with the antenna diodes kept
 flat-netlists: cluster-final
@@ -64,16 +80,17 @@ flat-netlists: cluster-final
 
 cluster-flat-timing: flat-netlists
 	@mkdir -p $(FLAT_BUILD)
-	@$(call flat_timing,$(CLUSTER_TILES),snn_cluster); status=$$?; \
-	  grep -E "FLW-01[78]" $(FLAT_BUILD)/snn_cluster.log; \
-	  if [ -f $(FLAT_BUILD)/snn_cluster.rpt ]; then cat $(FLAT_BUILD)/snn_cluster.rpt; fi; \
-	  exit $$status
+	@$(call flat_modes,snn_cluster,flat_spefs)
+
+cluster-flat-timing-rc: flat-netlists handoff-spef
+	@mkdir -p $(FLAT_BUILD)
+	@$(call flat_modes,snn_cluster_rc,flat_spefs_rc)
 
 # Bad input: tile 2's parasitics are left out, and the run must stop on it
 cluster-flat-timing-broken: flat-netlists
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(FLAT_BUILD)/snn_cluster_broken.rpt
-	@$(call flat_timing,$(filter-out u_tile2,$(CLUSTER_TILES)),snn_cluster_broken); status=$$?; \
+	@$(call flat_timing,$(filter-out u_tile2,$(CLUSTER_TILES)),snn_cluster_broken,func,flat_spefs); status=$$?; \
 	  grep -E "FLW-01[78]" $(FLAT_BUILD)/snn_cluster_broken.log; \
 	  if [ $$status -ne 0 ] && grep -q "no parasitics for u_tile2" $(FLAT_BUILD)/snn_cluster_broken.log \
 	     && [ ! -f $(FLAT_BUILD)/snn_cluster_broken.rpt ]; then \

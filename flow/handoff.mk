@@ -113,26 +113,29 @@ handoff-spef: $(HANDOFF_LAYOUTS) handoff-dirs
 # ============================================================================
 # Liberty
 # ============================================================================
-# The tile's views are those the cluster was built and signed off with.
-# The cluster's are written the same way, one corner a session, on the
-# flow's extraction, from its final constraints without driving cells.
-CLUSTER_ABSTRACT_SDC = $(HANDOFF_WORK)/snn_cluster_abstract.sdc
+# Each level's model is written one corner a session from its routed
+# database and final constraints without driving cells, on the hand-off
+# SPEF of the corner's RC (maximum at slow, minimum at fast). The cluster's
+# models read the tile's hand-off models of the same corner, so that both
+# levels rest on one extraction.
+handoff_abstract_sdc = $(HANDOFF_WORK)/$(1)_abstract.sdc
 
-handoff-liberty: $(HANDOFF_LAYOUTS) handoff-dirs
-	@$(STAGE) $(HANDOFF_STAMPS)/snn_tile_liberty.hash $(call handoff_file,snn_tile,_fast.lib) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_RESULTS)/snn_tile_$(corner).lib) $(HANDOFF_MK) -- \
-	  sh -c '$(foreach corner,$(HANDOFF_CORNERS),cp $(TILE_RESULTS)/snn_tile_$(corner).lib $(call handoff_file,snn_tile,_$(corner).lib) && ) true'
-	@grep -v "^set_driving_cell" $(CLUSTER_RESULTS)/6_final.sdc > $(CLUSTER_ABSTRACT_SDC)
-	@$(STAGE) $(HANDOFF_STAMPS)/snn_cluster_liberty.hash $(call handoff_file,snn_cluster,_fast.lib) \
-	  $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.spef $(CLUSTER_ABSTRACT_SDC) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,snn_cluster,$(corner))) \
-	  scripts/handoff_liberty.tcl $(HANDOFF_MK) -- \
-	  sh -c '$(foreach corner,$(HANDOFF_CORNERS), \
-	    $(call logged,$(HANDOFF_WORK)/snn_cluster_liberty_$(corner).log, \
-	      env HANDOFF_LIBS="$(call handoff_libs,snn_cluster,$(corner))" HANDOFF_ODB=$(CLUSTER_RESULTS)/6_final.odb \
-	        HANDOFF_SDC=$(CLUSTER_ABSTRACT_SDC) HANDOFF_SPEF=$(CLUSTER_RESULTS)/6_final.spef \
-	        HANDOFF_LIB_OUT=$(call handoff_file,snn_cluster,_$(corner).lib) \
-	        $(LAYOUT_BATCH) scripts/handoff_liberty.tcl) && ) true'
+# $(call handoff_model_libs,LEVEL,CORNER)
+handoff_model_libs = $(if $(filter snn_tile,$(1)),$(call handoff_libs,snn_tile,$(2)),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(2)).lib $(call handoff_file,snn_tile,_$(2).lib))
+
+handoff-liberty: $(HANDOFF_LAYOUTS) handoff-dirs handoff-spef
+	@$(foreach level,$(HANDOFF_LEVELS), \
+	  grep -v "^set_driving_cell" $(call results,$(level))/6_final.sdc > $(call handoff_abstract_sdc,$(level)) && \
+	  $(STAGE) $(HANDOFF_STAMPS)/$(level)_liberty.hash $(call handoff_file,$(level),_fast.lib) \
+	    $(call results,$(level))/6_final.odb $(call handoff_abstract_sdc,$(level)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner)) $(call handoff_model_libs,$(level),$(corner))) \
+	    scripts/handoff_liberty.tcl scripts/handoff_annotation.tcl $(HANDOFF_MK) -- \
+	    sh -c '$(foreach corner,$(HANDOFF_CORNERS), \
+	      $(call logged,$(HANDOFF_WORK)/$(level)_liberty_$(corner).log, \
+	        env HANDOFF_LIBS="$(call handoff_model_libs,$(level),$(corner))" HANDOFF_ODB=$(call results,$(level))/6_final.odb \
+	          HANDOFF_SDC=$(call handoff_abstract_sdc,$(level)) HANDOFF_SPEF=$(call handoff_spef,$(level),$(corner)) \
+	          HANDOFF_LIB_OUT=$(call handoff_file,$(level),_$(corner).lib) \
+	          $(LAYOUT_BATCH) scripts/handoff_liberty.tcl) && ) true' && ) true
 
 # ============================================================================
 # LEF
@@ -231,13 +234,14 @@ handoff-sdc: $(HANDOFF_SDC_STEPS)
 # Models against flat timing
 # ============================================================================
 # Port slack of each level's model in a wrapper, against the routed
-# netlists linked flat as the flow's flat timing links them, on the flow's
-# extraction with the tiles' read by instance. Both take the standalone
-# functional constraints, so that the port delays are the same numbers.
+# netlists linked flat as the flow's flat timing links them, on the
+# hand-off SPEF of the corner's RC that the model was written on, with the
+# tiles' read by instance. Both take the standalone functional constraints,
+# so that the port delays are the same numbers.
 HANDOFF_MODEL_CORNERS = slow fast
 
-# $(call handoff_spefs,LEVEL)
-handoff_spefs = $(call results,$(1))/6_final.spef $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(block)=$(TILE_RESULTS)/6_final.spef)
+# $(call handoff_spefs,LEVEL,CORNER)
+handoff_spefs = $(call handoff_spef,$(1),$(2)) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(block)=$(call handoff_spef,snn_tile,$(2)))
 
 define handoff_model_rule
 .PHONY: handoff-model-$(1)-$(2)
@@ -245,7 +249,7 @@ handoff-model-$(1)-$(2): $(HANDOFF_LAYOUTS) handoff-dirs handoff-liberty handoff
 	@$(call logged,$(HANDOFF_WORK)/$(1)_model_flat_$(2).log, \
 	  env HANDOFF_ROLE=flat HANDOFF_TOP=$(1) HANDOFF_LIBS="$(call handoff_libs,snn_tile,$(2))" \
 	    HANDOFF_NETLISTS="$(HANDOFF_WORK)/$(1)_timing.v $(if $(HANDOFF_BLOCKS_$(1)),$(HANDOFF_WORK)/snn_tile_timing.v)" \
-	    HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_$(1))" HANDOFF_SPEF="$(call handoff_spefs,$(1))" \
+	    HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_$(1))" HANDOFF_SPEF="$(call handoff_spefs,$(1),$(2))" \
 	    HANDOFF_SDC=$(call handoff_sdc,$(1),func,$(2)) HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_$(2).flat.slacks \
 	    $(LAYOUT_BATCH) scripts/handoff_model.tcl)
 	@$(call logged,$(HANDOFF_WORK)/$(1)_model_lib_$(2).log, \
@@ -256,7 +260,7 @@ handoff-model-$(1)-$(2): $(HANDOFF_LAYOUTS) handoff-dirs handoff-liberty handoff
 	    $(LAYOUT_BATCH) scripts/handoff_model.tcl)
 	@scripts/handoff_compare.py "$(1), func mode, $(2) corner: flat (A) and the level's model (B)" \
 	  flat $(HANDOFF_WORK)/$(1)_$(2).flat.slacks model $(HANDOFF_WORK)/$(1)_$(2).model.slacks \
-	  --skip clk ring_clk > $(HANDOFF_REPORTS)/$(1)_model_$(2).txt
+	  --margin $(HANDOFF_REPORTS)/$(1)_margin_$(2).tsv --skip clk ring_clk > $(HANDOFF_REPORTS)/$(1)_model_$(2).txt
 	@cat $(HANDOFF_REPORTS)/$(1)_model_$(2).txt
 endef
 
@@ -277,11 +281,12 @@ handoff-models: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_MOD
 # Bad input
 # ============================================================================
 # The abstract as the writer leaves it blocks the notch and has no OVERLAP
-# shapes, and one input delay moved by 0.1 ns changes a slack: both
-# checks must stop on them.
+# shapes, one input delay moved by 0.1 ns changes a slack, and a SPEF
+# without its first net leaves a driver unannotated: each check must stop
+# on its case.
 HANDOFF_BROKEN = $(HANDOFF_WORK)/broken
 
-handoff-broken: handoff-lef handoff-sdc
+handoff-broken: handoff-lef handoff-sdc handoff-liberty
 	@mkdir -p $(HANDOFF_BROKEN)
 	@env HANDOFF_LEFS="$(CLUSTER_LEFS)" HANDOFF_DEF=$(CLUSTER_RESULTS)/6_final.def \
 	  HANDOFF_LEF=$(HANDOFF_WORK)/snn_cluster_raw.lef HANDOFF_LIBS="$(call handoff_libs_out,snn_cluster)" \
@@ -306,4 +311,18 @@ handoff-broken: handoff-lef handoff-sdc
 	    echo "handoff-broken: the moved input delay failed as it must"; \
 	  else \
 	    echo "handoff-broken: the moved input delay should have failed"; exit 1; \
+	  fi
+	@awk '/^\*D_NET/ && !cut { skip = 1 } skip { if (/^\*END/) { skip = 0; cut = 1 }; next } { print }' \
+	  $(call handoff_spef,snn_cluster,slow) > $(HANDOFF_BROKEN)/snn_cluster_rc_max.spef
+	@rm -f $(HANDOFF_BROKEN)/snn_cluster_slow.lib
+	@env HANDOFF_LIBS="$(call handoff_model_libs,snn_cluster,slow)" HANDOFF_ODB=$(CLUSTER_RESULTS)/6_final.odb \
+	  HANDOFF_SDC=$(call handoff_abstract_sdc,snn_cluster) HANDOFF_SPEF=$(HANDOFF_BROKEN)/snn_cluster_rc_max.spef \
+	  HANDOFF_LIB_OUT=$(HANDOFF_BROKEN)/snn_cluster_slow.lib \
+	  $(LAYOUT_BATCH) scripts/handoff_liberty.tcl > $(HANDOFF_BROKEN)/liberty.log 2>&1; \
+	  status=$$?; grep "FLW-0335" $(HANDOFF_BROKEN)/liberty.log | head -n 1; \
+	  if [ $$status -ne 0 ] && grep -q "FLW-0335" $(HANDOFF_BROKEN)/liberty.log \
+	     && [ ! -f $(HANDOFF_BROKEN)/snn_cluster_slow.lib ]; then \
+	    echo "handoff-broken: the model stopped on the net without parasitics as it must"; \
+	  else \
+	    echo "handoff-broken: the model should have stopped on the net without parasitics"; exit 1; \
 	  fi

@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Links the routed netlists of both levels flat, reads the parasitics of
-# each level (a tile's by its instance path), and times the design in
-# functional mode at each corner. Every tile must have parasitics at every
-# corner and every net must be annotated, or the run stops with an error.
+# each level (a tile's by its instance path), and times the design in the
+# mode of the constraints at each corner. Every tile must have parasitics at
+# every corner and every net must be annotated, or the run stops with an
+# error.
 
 proc required {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -108,11 +109,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
 set unannotated {}
 foreach line [lrange [split $annotation "\n"] 1 end] {
   set name [string trim $line]
-  if {$name eq "" || [set pin [get_pins -quiet $name]] eq ""} {
+  if {$name eq ""} {
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  if {$ends > 1} {
     lappend unannotated $name
   }
 }

@@ -4,7 +4,7 @@
 
 # One corner a session: with several loaded, the fast model takes the slow
 # clock-to-output. The constraints come without set_driving_cell, which the
-# model would count into every arc.
+# model would count into every arc. The SPEF is that of the corner's RC.
 
 proc required {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -19,6 +19,8 @@ proc need_file {path} {
   }
   return $path
 }
+
+source [file join [file dirname [info script]] handoff_annotation.tcl]
 
 # ---------------------------------------------------------------------------
 # Routed level at one corner
@@ -37,6 +39,8 @@ if {[regexp -line {^\s*set_driving_cell} $text]} {
 }
 read_sdc $sdc
 read_spef [need_file [required HANDOFF_SPEF]]
+
+check_annotation handoff_liberty 334
 
 set_propagated_clock [all_clocks]
 

@@ -22,6 +22,8 @@ proc need_file {path} {
   return $path
 }
 
+source [file join [file dirname [info script]] handoff_annotation.tcl]
+
 # Port declarations of the first module of a netlist, as
 # {direction range name} triples
 proc port_declarations {netlist} {
@@ -114,6 +116,7 @@ if {$role eq "flat"} {
       utl::error FLW 345 "handoff_model: no parasitics for $block"
     }
   }
+  check_annotation handoff_model 346
 }
 
 # ---------------------------------------------------------------------------
