@@ -63,6 +63,16 @@ input_ns  = [0.0, 14.0]         # the cluster's 10 ns tester share and its wires
 output_ns = [0.0, 14.0]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Power of the workload's traffic alone, from the clk edge that takes the
+# first event to the end bound of the throughput figure 40,657 cycles later.
+# The ring loads and reads at the slow clock stay outside the window.
+[power]
+from_ns = 1479471.75
+to_ns   = 1825056.25
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
