@@ -45,7 +45,7 @@ config_sections = awk -v dir=$(call stamps,$(1)) \
 
 COMMON_TCL = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/common/tie_share.tcl flow/common/post_floorplan.tcl
 
-.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-abstract tile-clocks
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clocks
 .PHONY: cluster-floorplan cluster-place check-floorplan layout-images
 
 # ============================================================================
@@ -132,8 +132,21 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(call route_steps,snn_tile,flow/snn_tile/global_route.tcl flow/common/post_global_route.tcl flow/common/report_timing.tcl)
 
+# The tile's finishing ends with a hold and setup repair on the routed
+# database, timed on the flow's own extraction (flow/common/eco.tcl), and
+# a second final report. The global-route estimate times the gated clock
+# branches late, so paths from them into the SRAM data inputs lose up to
+# 0.17 ns of hold once extracted, which only a repair after routing sees.
 tile-final: tile-route
-	$(call finish_steps,snn_tile,flow/common/post_final_report.tcl flow/common/report_timing.tcl)
+	@$(call config_sections,snn_tile)
+	@$(STAGE) $(call stamps,snn_tile)/final.hash $(TILE_RESULTS)/6_final.gds \
+	  $(call stamps,snn_tile)/route.hash $(call stamps,snn_tile)/config.finishing \
+	  $(call stamps,snn_tile)/config.eco flow/common/eco.tcl \
+	  flow/common/post_final_report.tcl flow/common/report_timing.tcl -- \
+	  sh -c '$(call flow,snn_tile,do-finish) && \
+	         $(call flow,snn_tile,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	           RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=6_final) && \
+	         $(call flow,snn_tile,do-6_report) && $(call flow,snn_tile,do-gds)'
 
 # Views of the routed tile, on its extracted wires. Each corner's timing
 # view comes from a session of its own, because a session with several
@@ -151,17 +164,6 @@ tile-abstract: tile-final
 	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=slow) && \
 	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=fast) && \
 	         $(call flow,snn_tile,do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=typ)'
-
-# ECO on the routed tile, a flow variant of its own beside base
-TILE_ECO_RESULTS = $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/eco
-
-tile-eco: tile-final
-	@$(call config_sections,snn_tile)
-	@$(STAGE) $(call stamps,snn_tile)/eco.hash $(TILE_ECO_RESULTS)/6_final.gds \
-	  $(call stamps,snn_tile)/final.hash $(call stamps,snn_tile)/config.eco flow/common/eco.tcl -- \
-	  sh -c '$(call flow,snn_tile,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-	           RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco ECO_SOURCE=../base/6_final) && \
-	         $(call flow,snn_tile,do-6_report do-gds FLOW_VARIANT=eco)'
 
 # ============================================================================
 # Views of the kit

@@ -119,8 +119,10 @@ export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/post_final_report.tcl
 # ============================================================================
 # ECO
 # ============================================================================
-# The repair on the routed database reads the flow's nominal extraction,
-# which read 0.024 ns more hold than sign-off's minimum RC at the fast
-# corner in runs T10 and T13
+# The repair on the routed database, the last step of the tile's
+# finishing, reads the flow's nominal extraction. That read 0.024 ns more
+# hold than sign-off's minimum RC at the fast corner in runs T10 and T13,
+# and 0.098 ns less than sign-off's maximum RC at the slow corner before
+# the repair of run T16.
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN  = 0.05
