@@ -470,3 +470,108 @@ fast    ``ev_data[20]``  ``u_skid.head_data[20]$_DFFE_PP_/D``    3      +0.095  
 fast    ``ev_data[17]``  ``u_skid.second_data[17]$_DFFE_PP_/D``  3      +0.096  0.838   0.930    0.142  0.003  ``input2680/X`` 0.061
 fast    ``ev_data[52]``  ``u_skid.second_data[52]$_DFFE_PP_/D``  3      +0.097  0.838   0.930    0.144  0.003  ``input2719/X`` 0.057
 ======  ===============  ======================================  =====  ======  ======  =======  =====  =====  =====================
+
+
+10 Flat timing at the RC corners (C21, C22)
+===========================================
+
+Sign-off extracts at maximum RC for the slow corner and at minimum RC for
+the fast one, while ``make cluster-flat-timing`` reads the flow's own
+extraction at both. ``make cluster-flat-timing-rc`` links the same routed
+netlists of both levels and reads each level's hand-off SPEF instead, the
+maximum RC file at slow and the minimum RC file at fast (hand-off views
+record, section 4), each tile's by instance. Both targets time functional
+and shift mode, one session a mode.
+
+The first runs read the layouts of T14 and C21 on a checkout of commit
+``ca00ca5`` with this change. Both targets then read the layouts of T16
+and C22, with the same netlists and hand-off SPEF files as the hand-off
+views record (section 1), and wrote their reports to ``build/pnr/flat``. Every net was annotated in each
+session, and every check met. No whole sign-off run of C22 is recorded
+here.
+
+Table 9 gives the worst slack over all paths, in ns, on the flow's
+extraction and at the RC corners, with the figures of C21 before those of
+C22.
+
+=====  ======  =====  =======  =======  =======  =======  =======
+Mode   Corner  Check  C21,     C21, RC  C22,     C22, RC  C22, RC
+                      flow's            flow's            - flow's
+=====  ======  =====  =======  =======  =======  =======  =======
+func   slow    setup  +0.383   +0.333   +0.705   +0.667   -0.038
+func   slow    hold   +0.127   +0.160   +0.185   +0.247   +0.062
+func   fast    setup  +3.679   +3.671   +3.488   +3.482   -0.006
+func   fast    hold   +0.056   +0.038   +0.070   +0.099   +0.029
+shift  slow    setup  +7.287   +7.239   +7.198   +7.122   -0.076
+shift  slow    hold   +0.127   +0.160   +0.185   +0.247   +0.062
+shift  fast    setup  +8.027   +8.050   +7.988   +8.008   +0.020
+shift  fast    hold   +0.056   +0.038   +0.070   +0.099   +0.029
+=====  ======  =====  =======  =======  =======  =======  =======
+
+Table 10 gives the same over the paths that cross a tile boundary.
+
+=====  ======  =====  =======  =======  =======  =======  =======
+Mode   Corner  Check  C21,     C21, RC  C22,     C22, RC  C22, RC
+                      flow's            flow's            - flow's
+=====  ======  =====  =======  =======  =======  =======  =======
+func   slow    setup  +2.431   +2.177   +1.969   +1.684   -0.285
+func   slow    hold   +0.803   +0.827   +0.766   +0.796   +0.030
+func   fast    setup  +3.790   +3.716   +3.597   +3.573   -0.024
+func   fast    hold   +0.299   +0.268   +0.291   +0.270   -0.021
+shift  slow    setup  +13.052  +12.860  +14.102  +13.914  -0.188
+shift  slow    hold   +0.803   +0.827   +0.766   +0.796   +0.030
+shift  fast    setup  +17.148  +17.245  +17.584  +17.647  +0.063
+shift  fast    hold   +0.299   +0.268   +0.291   +0.270   -0.021
+=====  ======  =====  =======  =======  =======  =======  =======
+
+On C22 the worst setup at slow over all paths, +0.667 ns at the RC
+corners in functional mode and +7.122 ns in shift mode, equals the tile's
+own worst setup at the same corner and mode in the constraint step of the
+hand-off (hand-off views record, section 7). It therefore lies inside a
+tile, as on C21, and stands 0.334 ns above C21's. The flat targets
+print only paths across a boundary, so the path itself was not reported.
+The worst hold at fast rose from +0.038 to +0.099 ns at the RC corners
+and from +0.056 to +0.070 ns on the flow's extraction, after T16's hold
+repair on the routed database.
+
+Across the tile boundaries, setup at slow fell from +2.177 to +1.684 ns
+at the RC corners and from +2.431 to +1.969 ns on the flow's extraction.
+The worst such path now starts at ``scan_in[3]``, whose new pin buffer
+drives the 1.8 mm wire to the scan input's first cell (hand-off views
+record, section 5.3). These lines of ``snn_cluster_rc_func_slow_max.rpt``
+show its first stages:
+
+.. code-block:: text
+
+       Cap    Slew   Delay    Time   Description
+      0.00    0.03    0.00    5.89 ^ scan_in[3] (in)
+      0.47    1.49    1.00    6.89 ^ scan_in_buffer4764/X (sg13g2_buf_2)
+      0.01    0.13    0.75    7.63 ^ input2807/X (sg13g2_buf_1)
+                              1.68   slack (MET)
+
+This path reads 0.285 ns less at the RC corners than on the flow's
+extraction, the largest such difference in Table 10.
+
+On C21 the worst setup path at slow ran from the SYN store's read data to
+``syn_rdata_q[4]`` inside a tile, and the worst hold path at fast from
+``u_ring.cmd_wdata[37]`` into the PT store inside a tile. At the RC
+corners they read +0.333 and +0.038 ns, against the tile's own sign-off
+at the same corners in T14 (+0.342 and +0.038 ns). Part of the change
+from the flow's extraction is the extractor itself. Read by hand with the
+typical hand-off SPEF at both corners, the same check gave +0.397 ns of
+setup at slow and +0.064 ns of hold at fast in functional mode, and the
+maximum and minimum RC then took 0.064 and 0.026 ns off these.
+
+The check that every driver has parasitics skipped drivers that are
+ports, so a net driven from an input had no check. A copy of the
+cluster's SPEF of C21 without the net of the clock port passed ``make
+cluster-flat-timing`` before the fix and now stops:
+
+.. code-block:: text
+
+   [ERROR FLW-0178] flat_timing: 1 drivers without parasitics
+
+Flat timing at the typical corner was not run on either layout. The
+hand-off models of T16 and C22 are compared with flat timing in the
+hand-off views record, section 5, under the standalone constraints in
+place of the project's.
