@@ -66,7 +66,11 @@ reviewed as Silvereye-SNN plan review, section 2, records: the ring
 header's five-bit hop count (interface, section 3.1), the event queue of
 thirteen entries and the update reads' wait of fifteen cycles (sections
 3.1 and 3.4, for the throughput of section 6), and array indexes that
-cannot pass the end of their array.
+cannot pass the end of their array. A fourth change recovered the tile's
+starting utilization (section 7.1): the words with the most bits behind
+one enable moved behind clock gates of their own, so that their bits need
+no hold multiplexer (section 4.2). It was reviewed the same way (plan
+review, section 3) and changes no port's cycle timing.
 
 Every array read and write of the RTL was searched for an index that can
 exceed its array, in the source and in a full elaboration of the cluster
@@ -382,13 +386,28 @@ accumulate lane, each of two        1      a synapse, update read or result
 touched flags, each lane            8      that slot's flags are set or
                                            cleared, one gate a slot
 neuron update                       1      an update starts, runs or ends
+pool input words, behind the        8      a lane's sum lands in that entry
+update's gate
+event queue store                   12     the entry at the write pointer
+                                           takes an event
+spike FIFO                          4      the entry at the write pointer
+                                           takes a spike or marker
+SRAM read registers                 3      the SYN, PT or NS read of the
+                                           cycle before returns its data
 ring node, core side                2      a request is copied, a result is
                                            taken
+ring node, ring side                3      an address or data byte is
+                                           shifted in, a result is taken
 spike merge FIFO, each of four      1      a word is pushed
 ==================================  =====  ===================================
 
-A tile holds 21 gates, and the top holds 6 (its four FIFOs and its ring
-node).
+A tile holds 51 gates, and the top's netlist holds 9 (its four FIFOs and
+its ring node). The top's registers are read-only from the ring, so its
+ring node's data gate drives nothing, and the layout's floorplan stage
+removes it with its unread holding register. The routed top holds 8. The gates from the pool input words down to the ring side were
+added after the RTL freeze (section 1.2). Each replaces a hold multiplexer
+on every bit of a word that is written under an enable, because the kit
+has no flip-flop with an enable pin.
 
 4.3 Resets
 ----------
@@ -632,10 +651,17 @@ cells. After routing, the cells fill 58.0% by the first count and 77.1% by
 sign-off's (428,574 um2, run T13).
 
 The outline stays as frozen for the RTL changed after the freeze (section
-1.2). Its cells, scan flops included, fill 425,619 um2 after the floorplan
-stage of run T14, 57.6% of the core less the macros and 76.9% by
-sign-off's count. After routing they fill 441,698 um2, 59.7% by the first
-count and 78.1% by sign-off's (run T14).
+1.2). The sizing above left out the tie cells, one for each tied pin, that
+the floorplan stage then placed, so the freeze's own layout filled
+409,675 um2 after that stage (55.4%, run T13), and the first three changes
+after the freeze raised it to 425,619 um2 (57.6%, run T14). Tie cells
+shared by groups of eight pins, synthesis buffers removed at the floorplan
+stage and clock gates on the largest stored words (section 4.2) bring the
+cells, scan flops included, to 379,248 um2 after the floorplan stage of
+run T16, 51.3% of the core less the macros and 73.5% by sign-off's count.
+After routing, the repair on the routed database included, they fill
+428,966 um2, 58.0% by the first count and 77.1% by sign-off's (run T16). ``make check-floorplan`` fails above 52% after the
+floorplan stage.
 
 The plan's tile of about 1,130 um rested on 16,000 cells. The first
 synthesis gave 20,396 (section 1.1), which made the tile about 40 um
@@ -880,6 +906,96 @@ own cells. The tile takes the larger share because it draws most of the
 current and brings it down to Metal1 rails, while the top carries it on
 4 um straps of the kit's thickest layer (0.0145 ohm a square).
 
+7.13 Power window
+-----------------
+
+Sign-off takes the activity for power and static IR drop from the
+testbench's workload run at seed 1, simulated on the final netlist of each
+level. Most of that run is spent on the register ring. Before the traffic
+it loads SYN, PT, NS and the registers with ``clk`` at 136 ns, and after
+it reads the counters and neuron states at 136 ns again (testbench
+description, section 1). Both levels therefore count activity only over
+the traffic, from 1,479,471.75 ns to 1,825,056.25 ns of the run's
+1,931,723.1 ns (``power.from_ns`` and ``power.to_ns``). The tile is judged
+at its instance ``dut.u_tile0`` in the same run, and the cluster counts
+each of its four tiles with the tile's own figure.
+
+The window is the interval of the throughput figure (section 6). It opens
+at the ``clk`` rising edge that takes the first event and closes at the
+figure's end bound, the ``clk`` edge by which every tile has retired its
+last row word (testbench description, section 3). The run's log prints the
+window's length as ``FIGURE cycles 40657`` (40,657 cycles of 8.5 ns, or
+345,584.5 ns) and the run's end as ``54472 cycles, 1931723 ns``, but
+neither end of the window as a time. Both ends were placed with a probe
+bound to the cluster's ports in a local build of the same testbench, kept
+out of the repository, that numbers the ``clk`` edges as the testbench
+does. That build printed the same lines as the sign-off run on the RTL, on
+the tile's final netlist and on the cluster's. The times hold only for this
+stimulus. A change to the testbench, the reference model or the cycle
+timing of the RTL that alters either printed line moves the window, which
+must then be placed again.
+
+Table 19 gives the phases of the workload run at seed 1 and what marks
+the end of each.
+
+=======================  ============  ============  =====  ======================================
+Phase                    Start (ns)    End (ns)      clk    End marked by
+                                                     (ns)
+=======================  ============  ============  =====  ======================================
+power-up, both resets    0             726.75        8.5    edge 86, the last before ``clk``
+                                                            slows to 136 ns
+loads over the ring      726.75        1,479,454.75  136    edge 10,959, the last before ``clk``
+                                                            returns to 8.5 ns
+wait for ``ev_ready``    1,479,454.75  1,479,471.75  8.5    edge 10,961, which takes the first
+                                                            event
+traffic (the window)     1,479,471.75  1,825,056.25  8.5    edge 51,618, the end bound,
+                                                            ``FIGURE cycles 40657`` after
+                                                            edge 10,961
+flush and quiet wait     1,825,056.25  1,843,824.25  8.5    edge 53,826, the last before ``clk``
+                                                            slows to 136 ns
+counter and state reads  1,843,824.25  1,931,723.1   136    the run's end, ``54472 cycles,
+                                                            1931723 ns``
+=======================  ============  ============  =====  ======================================
+
+The last of the 1,600 workload events is taken at 1,819,709.75 ns. The
+``SYN_EVENTS`` counters stop between 1,820,925.25 ns (tile 0) and
+1,822,650.75 ns (tile 2), so the window ends 283 cycles after the
+cluster's last synapse and 486 cycles after tile 0's. The testbench's
+counter polls run inside the window and send 364 bytes into the ring,
+against 36,960 bytes for the loads before it.
+
+Table 20 compares the whole run with the window on the layouts of runs
+T14 and C21 (commit ``ca00ca5``), at the typical corner in the functional
+mode. The
+figures come from ``signoff run`` with ``--only power,ir`` at each level,
+the tile first. The tile's runs also ran ``lvs``, because the cluster takes
+a tile's power only from a run that has read the tile's GDS, and it passed
+in both. The whole run is the configuration without ``power.from_ns`` and
+``power.to_ns``. Each drop is the worst on its rail, against 1.5% for the
+tile and 1.0% for the top (section 7.12).
+
+=======  ============================  =============  ==============
+Level    Figure                        Whole run      Window
+=======  ============================  =============  ==============
+tile     power (mW)                    5.324          35.57
+tile     SRAMs' share (mW)             0.209          13.63
+tile     energy (nJ)                   10,284         12,291
+tile     drop on VDD (%, mV)           0.0153, 0.183  0.0647, 0.776
+tile     drop on VSS (%, mV)           0.0128, 0.153  0.0494, 0.593
+cluster  power (mW)                    22.98          148.0
+cluster  four tiles' share (mW)        21.29          142.27
+cluster  top cells' share (mW)         1.69           5.74
+cluster  energy (nJ)                   44,400         51,147
+cluster  drop on VDD (%, mV)           0.0491, 0.589  0.311, 3.73
+cluster  drop on VSS (%, mV)           0.0443, 0.532  0.276, 3.31
+=======  ============================  =============  ==============
+
+The drops of the two levels add to 0.375% on VDD in the window, against the
+rail's 2.5%. The traffic draws 6.7 times the whole run's average at the
+tile, more than the ratio of the lengths (5.59) gives, because 75% of the
+run's ``clk`` edges and nearly every SRAM access fall in the window. The
+figures of the released layouts are in the README.
+
 8 Timing budgets
 ================
 
@@ -887,7 +1003,7 @@ current and brings it down to Metal1 rails, while the top carries it on
 -------------------
 
 The macros' clock-to-output at the slow corner leaves little of the cycle.
-Table 19 gives the range in the kit's slow Liberty over clock slew and
+Table 21 gives the range in the kit's slow Liberty over clock slew and
 load, and what remains for the wire to the read register and its setup of
 about 0.35 ns, after 0.25 ns of uncertainty and 5% derate on the access at
 0.11 ns of clock slew and 5 fF.
@@ -904,8 +1020,9 @@ PT        RM_IHPSG13_1P_256x48_c2_bm_bist     5.26 to 5.57    2.32       +1.34
 ========  ==================================  ==============  =========  ==========
 
 Each read output therefore goes straight into a register at the macro
-pins. SYN, NS and PT have only the register's load enable in front of it,
-and the ring-buffer banks have nothing. The slack column times the routed
+pins, with nothing in front of it. The SYN, NS and PT read registers take
+their load enable as a clock gate (section 4.2), and the ring-buffer
+banks' registers load every cycle. The slack column times the routed
 tile of run T13 with the flow's extraction at the slow corner. The SRAM
 clock pins sit on leaves of the register tree and arrive up to 0.11 ns
 ahead of the registers' mean, which adds to these paths and takes from
@@ -930,7 +1047,7 @@ cannot take another stage, because the address-to-write distance is fixed
 The cluster's port budgets are locked with its limits. Each is the part of
 the cycle left to the router's side of the port, counted from the mean
 arrival of the clock at the cluster's registers, with zero as the minimum.
-Table 20 gives them with the part left inside the cluster after 0.25 ns of
+Table 22 gives them with the part left inside the cluster after 0.25 ns of
 uncertainty.
 
 =================================  ========  ============  ============
@@ -970,7 +1087,7 @@ The ring bytes pass from tile to tile with no register between. A tile
 gives the outside 22 ns each way and keeps 18 ns, so that the neighbour's
 18 ns and 4 ns of wire fit the outside part. In ``shift`` a tile's scan
 pins get 14 ns each way, the cluster's 10 ns for the tester and 4 ns for
-the wire from the cluster's scan pins to the tile. Table 21 gives the
+the wire from the cluster's scan pins to the tile. Table 23 gives the
 tile's budgets.
 
 =====================================  ========  ==========  ============
@@ -988,7 +1105,7 @@ Ports                                  Mode      Clock       Outside (ns)
 
 Hold is signed off and repaired at both corners in both modes (design
 review, case R7). The SRAM inputs need far more hold than a register next
-to them provides, as Table 22 gives from the kit's Liberty over slew.
+to them provides, as Table 24 gives from the kit's Liberty over slew.
 
 ====================  ==================  ==================
 Macro inputs          Hold at slow (ns)   Hold at fast (ns)
@@ -1018,7 +1135,7 @@ that run the SRAM inputs keep at least +0.18 ns at the slow corner and
 ------------------------
 
 The only paths between ``clk`` and ``ring_clk`` are the ring node's
-crossing. They have no hold check and carry the bounds of Table 23, with
+crossing. They have no hold check and carry the bounds of Table 25, with
 clock latency left out.
 
 ===========================  ==============================  ===========
@@ -1043,7 +1160,7 @@ removal checks from each synchronizer's output.
 ==========================
 
 Sign-off finds the design, its modes, its crossings and its figure by the
-names in Table 24. The locked limits and the sign-off configurations use
+names in Table 26. The locked limits and the sign-off configurations use
 them, and they must not change.
 
 =========================  ====================================================
