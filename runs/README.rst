@@ -70,6 +70,11 @@ C19    snn_cluster  tile of T13, top chains stitched      GDS       +2.035    0.
 C20    snn_cluster  top ring node with two input stages   GDS       +2.121    0.000     +0.100    9          102  254,903
 T14    snn_tile     queue of 13, wait of 15, hop header   GDS       +0.342    0.000     +0.038    8          0    441,698
 C21    snn_cluster  tile of T14, notch pins cleared       GDS       +1.983    0.000     +0.095    20         0    253,869
+T15    snn_tile     ties shared by eight, no synthesis    placed    +0.005    0.000     --        --         --   425,558
+                    buffers at the floorplan
+T16    snn_tile     clock gates on stored words, repair   GDS       +0.667    0.000     +0.132    7          0    428,966
+                    on the routed database
+C22    snn_cluster  tile of T16, scan-input pin buffers   GDS       +1.542    0.000     +0.084    4          0    254,548
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
@@ -90,8 +95,11 @@ Record                                Runs        Decision
 ``cluster_corner_free.rst``           C5 to C10   strip and channel top free, full capacity
 ``check_floorplan_flipped.rst``       T9          the floorplan check seen to fail
 ``tile_route.rst``                    T10 to T13  tile clock tree, hold margin, route capacity
-``tile_signoff.rst``                  T13         tile sign-off, ECO stage tried on a bad input
+``tile_signoff.rst``                  T13 to T16  tile sign-off, repair on the routed database
+``tile_area.rst``                     T13, T14    where the tile's standard-cell area went
+``tile_recovery.rst``                 T14 to T16  tile back under 52% starting utilization
+``handoff_views.rst``                 T14 to C22  hand-off views against the layout
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
-``cluster_signoff.rst``               C19, C20    whole sign-off runs of the routed cluster
+``cluster_signoff.rst``               C19 to C22  whole sign-off runs of the routed cluster
 ``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================

@@ -575,3 +575,111 @@ Flat timing at the typical corner was not run on either layout. The
 hand-off models of T16 and C22 are compared with flat timing in the
 hand-off views record, section 5, under the standalone constraints in
 place of the project's.
+
+11 Whole run on release 1.1 (C22)
+=================================
+
+The same ``make signoff`` (section 6 of the tile's record) placed and
+routed the top again as run C22 with the tile of T16 and a buffer beside
+each scan input pin. The cluster's run, after the tile's, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS snn_cluster: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Table 11 compares the main figures with run C21. Power and drop are taken
+over the workload's traffic only; C21's come from a run of the power and
+drop checks alone on its layout.
+
+=========================  ============  ============
+Figure                     C21           C22
+=========================  ============  ============
+setup slack, slow (ns)     +1.983        +1.542
+hold slack, fast (ns)      +0.095        +0.084
+shift setup, slow (ns)     +7.438        +7.495
+cell area (um2)            253,869       254,548
+router markers             0             0
+IR drop, VDD, traffic      0.311%        0.287%
+power, traffic (mW)        148.0         137.3
+clock skew (ns)            0.078         0.100
+=========================  ============  ============
+
+The worst setup path now runs from ``scan_in[3]`` through its new pin
+buffer to tile 1's scan input in the functional mode, where the scan ports
+keep the event ports' budget of 3.4 ns. The small pin buffer drives the
+1.8 mm wire to the tile, 1.0 ns of the path, which the cluster's timing
+model no longer hides (hand-off record, section 5.3). The project's own
+checks in the same run passed: scan shift on all 14 chains, the four-state
+reset on the RTL and both netlists, flat timing across both levels
+(+0.705 ns setup at slow and +0.070 ns hold at fast on the flow's
+extraction, +0.667 and +0.099 ns at the RC corners), the floorplan checks
+with the tile's starting utilization, port result 1 (40,657 cycles on
+both kits at 8.5 ns, 40,476 at 12.5 ns) and the workload at seeds 1 to 10
+(minimum 1.25403 at seed 9). The tables below come from
+``scripts/worst_paths.py`` on the run's folder.
+
+RELEASE_CLUSTER
+
+The three worst setup paths of mode func at each corner are these.
+
+======  ==============  =======================================  =====  ======  ======  =======  =====  =====  ==============================
+Corner  Start           End                                      Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ==============  =======================================  =====  ======  ======  =======  =====  =====  ==============================
+slow    ``scan_in[3]``  ``u_tile1/scan_in[0]``                   3      +1.542  2.568   0.447    1.819  0.166  ``scan_in_buffer4764/X`` 0.999
+slow    ``scan_in[4]``  ``u_tile1/scan_in[1]``                   4      +1.784  2.568   0.447    1.588  0.166  ``scan_in_buffer4765/X`` 0.855
+slow    ``scan_in[1]``  ``u_tile0/scan_in[1]``                   3      +1.817  2.568   0.470    1.522  0.208  ``scan_in_buffer4762/X`` 0.793
+typ     ``scan_in[3]``  ``u_tile1/scan_in[0]``                   3      +2.867  1.586   0.277    1.036  0.148  ``input2807/X`` 0.517
+typ     ``sp_ready``    ``u_merge.out_step[5]$_DFFE_PP0P_/D``    8      +2.960  1.586   1.428    1.103  0.017  ``_10404_/Y`` 0.240
+typ     ``sp_ready``    ``u_merge.out_step[1]$_DFFE_PP0P_/D``    8      +2.967  1.586   1.425    1.097  0.019  ``_10404_/Y`` 0.240
+fast    ``sp_ready``    ``u_merge.out_step[5]$_DFFE_PP0P_/D``    8      +3.485  1.037   0.937    0.709  0.017  ``_10404_/Y`` 0.154
+fast    ``sp_ready``    ``u_merge.out_step[1]$_DFFE_PP0P_/D``    8      +3.489  1.037   0.934    0.704  0.018  ``_10404_/Y`` 0.154
+fast    ``sp_ready``    ``u_merge.out_neuron[4]$_DFFE_PP0P_/D``  8      +3.490  1.037   0.933    0.702  0.018  ``_10404_/Y`` 0.154
+======  ==============  =======================================  =====  ======  ======  =======  =====  =====  ==============================
+
+The three worst hold paths of mode func at each corner are these.
+
+======  ===================  ==================================================  =====  ======  ======  =======  =====  =====  =====================
+Corner  Start                End                                                 Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ===================  ==================================================  =====  ======  ======  =======  =====  =====  =====================
+slow    ``ring_in_data[6]``  ``u_ring.g_input_delay.delay_data_1[6]$_DFF_P_/D``  1      +0.306  1.891   2.076    0.249  0.006  ``input2796/X`` 0.232
+slow    ``ev_data[23]``      ``u_skid.head_data[23]$_DFFE_PP_/D``                3      +0.326  2.323   2.594    0.410  0.002  ``_09049_/Y`` 0.140
+slow    ``ev_data[21]``      ``u_skid.second_data[21]$_DFFE_PP_/D``              4      +0.340  2.323   2.594    0.441  0.002  ``input2730/X`` 0.141
+typ     ``ring_in_data[6]``  ``u_ring.g_input_delay.delay_data_1[6]$_DFF_P_/D``  1      +0.157  1.187   1.298    0.142  0.006  ``input2796/X`` 0.132
+typ     ``ev_data[23]``      ``u_skid.head_data[23]$_DFFE_PP_/D``                3      +0.179  1.435   1.605    0.247  0.002  ``_09049_/Y`` 0.086
+typ     ``ev_data[28]``      ``u_skid.second_data[28]$_DFFE_PP_/D``              4      +0.185  1.435   1.598    0.248  0.002  ``input2737/X`` 0.079
+fast    ``ring_in_data[6]``  ``u_ring.g_input_delay.delay_data_1[6]$_DFF_P_/D``  1      +0.084  0.793   0.857    0.087  0.005  ``input2796/X`` 0.082
+fast    ``ev_data[23]``      ``u_skid.head_data[23]$_DFFE_PP_/D``                3      +0.097  0.938   1.046    0.158  0.002  ``_09049_/Y`` 0.054
+fast    ``ev_data[63]``      ``u_skid.head_data[63]$_DFFE_PP_/D``                3      +0.102  0.938   1.042    0.158  0.003  ``_09174_/Y`` 0.055
+======  ===================  ==================================================  =====  ======  ======  =======  =====  =====  =====================
+
+The three worst setup paths of mode shift at each corner are these.
+
+======  ====================================  ================================================  =====  ======  ======  =======  =====  =====  ==========================================
+Corner  Start                                 End                                               Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ====================================  ================================================  =====  ======  ======  =======  =====  =====  ==========================================
+slow    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[0]$_DFFE_PP0P_/D``               2      +7.495  --      --       0.663  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.448
+slow    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[1]$_DFFE_PP0P_/D``               2      +7.496  --      --       0.673  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.449
+slow    ``u_ring.acknowledge$_DFFE_PP0P_/Q``  ``u_ring.u_acknowledge_sync.stage1$_DFF_PP0_/D``  0      +7.612  --      --       0.502  0.004  ``u_ring.acknowledge$_DFFE_PP0P_/Q`` 0.502
+typ     ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[1]$_DFFE_PP0P_/D``               2      +7.875  --      --       0.415  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.279
+typ     ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[0]$_DFFE_PP0P_/D``               2      +7.888  --      --       0.394  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.279
+typ     ``u_ring.acknowledge$_DFFE_PP0P_/Q``  ``u_ring.u_acknowledge_sync.stage1$_DFF_PP0_/D``  0      +7.966  --      --       0.301  0.004  ``u_ring.acknowledge$_DFFE_PP0P_/Q`` 0.301
+fast    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[0]$_DFFE_PP0P_/D``               2      +8.101  --      --       0.262  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.181
+fast    ``u_ring.core_error$_DFF_P_/Q``       ``u_ring.outcome[1]$_DFFE_PP0P_/D``               2      +8.103  --      --       0.265  0.003  ``u_ring.core_error$_DFF_P_/Q`` 0.181
+fast    ``u_ring.acknowledge$_DFFE_PP0P_/Q``  ``u_ring.u_acknowledge_sync.stage1$_DFF_PP0_/D``  0      +8.156  --      --       0.198  0.003  ``u_ring.acknowledge$_DFFE_PP0P_/Q`` 0.198
+======  ====================================  ================================================  =====  ======  ======  =======  =====  =====  ==========================================
+
+The three worst hold paths of mode shift at each corner are these.
+
+======  ===================  ==================================================  =====  ======  ======  =======  =====  =====  =====================
+Corner  Start                End                                                 Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ===================  ==================================================  =====  ======  ======  =======  =====  =====  =====================
+slow    ``ring_in_data[6]``  ``u_ring.g_input_delay.delay_data_1[6]$_DFF_P_/D``  1      +0.306  1.891   2.076    0.249  0.006  ``input2796/X`` 0.232
+slow    ``ev_data[23]``      ``u_skid.head_data[23]$_DFFE_PP_/D``                3      +0.326  2.323   2.594    0.410  0.002  ``_09049_/Y`` 0.140
+slow    ``ev_data[21]``      ``u_skid.second_data[21]$_DFFE_PP_/D``              4      +0.340  2.323   2.594    0.441  0.002  ``input2730/X`` 0.141
+typ     ``ring_in_data[6]``  ``u_ring.g_input_delay.delay_data_1[6]$_DFF_P_/D``  1      +0.157  1.187   1.298    0.142  0.006  ``input2796/X`` 0.132
+typ     ``ev_data[23]``      ``u_skid.head_data[23]$_DFFE_PP_/D``                3      +0.179  1.435   1.605    0.247  0.002  ``_09049_/Y`` 0.086
+typ     ``ev_data[28]``      ``u_skid.second_data[28]$_DFFE_PP_/D``              4      +0.185  1.435   1.598    0.248  0.002  ``input2737/X`` 0.079
+fast    ``ring_in_data[6]``  ``u_ring.g_input_delay.delay_data_1[6]$_DFF_P_/D``  1      +0.084  0.793   0.857    0.087  0.005  ``input2796/X`` 0.082
+fast    ``ev_data[23]``      ``u_skid.head_data[23]$_DFFE_PP_/D``                3      +0.097  0.938   1.046    0.158  0.002  ``_09049_/Y`` 0.054
+fast    ``ev_data[63]``      ``u_skid.head_data[63]$_DFFE_PP_/D``                3      +0.102  0.938   1.042    0.158  0.003  ``_09174_/Y`` 0.055
+======  ===================  ==================================================  =====  ======  ======  =======  =====  =====  =====================

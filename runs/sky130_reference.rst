@@ -187,7 +187,21 @@ unsized wire load as in section 2. Views V10 and V4 of section 2 read
 -3.82 ns (on the event counter) and +0.75 ns. The layout estimate stays
 the figure for the reference at 80 MHz, with no margin.
 
-6 Not checked
+6 Release 1.1
+=============
+
+The clock gates on storage words (specification, section 1.2) reach the
+reference through its own gate wrapper. Synthesized from the RTL of
+commit ``2080119``, it holds 63,848 cells and 7,583,061.3 um2 by the
+synthesis report, with 213 clock gates. Synthesis's layout estimate meets
+12.5 ns with 0.05 ns to spare, on tile 2's update from ``stage_valid[6]``
+to ``i_total[13]``. The ideal-clock figure reads -4.14 ns (TNS
+-2,059.4 ns), now on the top's 32-bit event counter from
+``u_access.events_count[0]`` to bit 29. Views V10 and V4 of section 2
+read -4.138 ns on the same counter and +0.792 ns on tile 2's update. The
+layout estimate stays the figure for the reference at 80 MHz.
+
+7 Not checked
 =============
 
 * No figure here rests on a layout of record. P1 and P2 are trial

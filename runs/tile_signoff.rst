@@ -108,11 +108,13 @@ where the cluster's run reads it.
 2 ECO stage
 ===========
 
-``make tile-eco`` repairs timing on the routed database from the flow's
+The ECO stage repairs timing on the routed database from the flow's
 own extraction, takes the wires off every net whose pins, cells or places
 changed, routes those nets again and refills the rows, then writes the
 report, netlist, parasitics and GDS as the flow variant ``eco``. The tile
-of T13 needs no ECO, so the stage is not part of the tile's hand-off.
+of T13 needs no ECO, so the stage was not then part of the tile's
+hand-off. From release 1.1 it is the last step of ``make tile-final``
+(section 6).
 
 It was tried on a tile built with a hold margin of -0.1 ns, which left
 hold misses by design. The sign-off slack check read on that layout:
@@ -376,3 +378,127 @@ fast    ``u_ring.cmd_wdata[37]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[37]``   3   
 fast    ``u_ring.cmd_wdata[38]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[38]``   3      +0.053  0.701   0.723    0.431  0.051  ``rebuffer5137/X`` 0.171
 fast    ``u_ring.cmd_wdata[41]$_DFF_P_/Q``     ``u_pt.u_macro/A_DIN[41]``   3      +0.054  0.705   0.723    0.427  0.027  ``rebuffer5152/Y`` 0.156
 ======  =====================================  ===========================  =====  ======  ======  =======  =====  =====  ===========================================
+
+6 Release 1.1 (T16)
+===================
+
+The tile was built again for release 1.1 with shared tie cells, synthesis
+buffers removed at the floorplan stage and clock gates on its largest
+stored words, which bring its starting utilization to 51.3% (tile
+starting utilization record). The first routed layout of that RTL met
+sign-off's hold by +0.036 ns, but the flow's own extraction read
+-0.027 ns of hold at the slow corner into ``u_syn.u_macro/A_DIN[4]`` from
+``u_ring.cmd_wdata[4]``, and flat timing across both levels failed on it.
+The global-route estimate had timed the launching branch behind the ring
+node's command gate 0.17 ns later than extraction did (1.93 against
+1.76 ns), so the repair at global route saw 0.26 ns of hold where the
+routed path had none. A repair margin of 0.20 ns in place of 0.15 ns
+added 20,668 um2 of hold buffers and moved the final figure only to
++0.045 ns, so the repair of section 2 became the tile's last finishing
+step instead (``make tile-final``). On this layout it found three
+endpoints under its margin of 0.05 ns, put in 62 hold buffers and routed
+135 nets again with no router marker.
+
+``make signoff SIGNOFF_FLAGS=--record PNR_CORES=8`` on a clean checkout of
+commit ``35d718a`` built both levels and ran both sign-offs and the
+project's own checks in 29.5 minutes on 15 cores. The tile's run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS snn_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Table 7 compares the main figures with run T14. Power and drop are taken
+over the workload's traffic only (specification, section 7.13). T14's
+figures over that window come from a run of the power, drop and LVS checks
+alone on its layout.
+
+=========================  ============  ============
+Figure                     T14           T16
+=========================  ============  ============
+setup slack, slow (ns)     +0.342        +0.667
+hold slack, fast (ns)      +0.038        +0.132
+shift setup, slow (ns)     +7.239        +7.122
+cells after floorplan      425,619       379,248
+stage (um2)
+cell area, routed (um2)    441,698       428,966
+utilization, sign-off      78.1%         77.1%
+synthesized cells          21,181        19,058
+clock gates                21            51
+IR drop, VDD, traffic      0.065%        0.071%
+power, traffic (mW)        35.57         32.91
+clock skew (ns)            0.153         0.224
+=========================  ============  ============
+
+The worst setup path is now an RB0 read into ``u_lane0.rb_data_q``, because
+the SYN read register's hold multiplexer left the path when its enable
+became a clock gate, as section 4 proposed. The worst hold path at the
+fast corner still runs from the ring's write data into an SRAM data
+input. Clock skew grew with the thirty new gated branches; the port
+registers stay within 0.091 ns of their mean arrival. The tables below
+come from ``scripts/worst_paths.py`` on the run's folder.
+
+RELEASE_TILE
+
+The three worst setup paths of mode func at each corner are these.
+
+======  ================================  ======================================  =====  ======  ======  =======  =====  =====  ======================================
+Corner  Start                             End                                     Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ================================  ======================================  =====  ======  ======  =======  =====  =====  ======================================
+slow    ``u_syn.u_macro/A_DOUT[28]``      ``syn_rdata_q[28]$_DFF_P_/D``           1      +0.667  2.100   1.980    7.084  0.029  ``u_syn.u_macro/A_DOUT[28]`` 6.757
+slow    ``u_syn.u_macro/A_DOUT[19]``      ``syn_rdata_q[19]$_DFF_P_/D``           1      +0.680  2.100   1.937    7.048  0.026  ``u_syn.u_macro/A_DOUT[19]`` 6.759
+slow    ``u_syn.u_macro/A_DOUT[34]``      ``syn_rdata_q[34]$_DFF_P_/D``           1      +0.697  2.100   1.973    7.071  0.018  ``u_syn.u_macro/A_DOUT[34]`` 6.757
+typ     ``u_lane1.take_older$_DFF_P_/Q``  ``u_lane1.result_data[30]$_DFF_P_/D``   39     +3.666  1.254   1.147    4.345  0.023  ``u_lane1.take_older$_DFF_P_/Q`` 0.296
+typ     ``u_lane1.take_older$_DFF_P_/Q``  ``u_lane1.result_data[31]$_DFF_P_/D``   39     +3.729  1.254   1.146    4.292  0.023  ``u_lane1.take_older$_DFF_P_/Q`` 0.296
+typ     ``u_lane1.take_older$_DFF_P_/Q``  ``u_lane1.result_data[20]$_DFF_P_/D``   37     +3.743  1.254   1.133    4.245  0.025  ``u_lane1.take_older$_DFF_P_/Q`` 0.296
+fast    ``tsp_credit``                    ``u_spike_out.credits[4]$_DFF_PP0_/D``  7      +4.324  0.848   0.747    0.663  0.029  ``input45/X`` 0.172
+fast    ``tsp_credit``                    ``u_spike_out.credits[3]$_DFF_PP0_/D``  6      +4.427  0.848   0.747    0.560  0.028  ``input45/X`` 0.172
+fast    ``tsp_credit``                    ``u_spike_out.credits[2]$_DFF_PP0_/D``  5      +4.498  0.848   0.747    0.489  0.028  ``input45/X`` 0.200
+======  ================================  ======================================  =====  ======  ======  =======  =====  =====  ======================================
+
+The three worst hold paths of mode func at each corner are these.
+
+======  =========================================  =====================================  =====  ======  ======  =======  =====  =====  ===============================================
+Corner  Start                                      End                                    Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =========================================  =====================================  =====  ======  ======  =======  =====  =====  ===============================================
+slow    ``u_ring.cmd_wdata[57]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[57]``            3      +0.294  1.819   2.100    1.580  0.002  ``hold5761/X`` 0.560
+slow    ``u_ring.cmd_wdata[60]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[60]``            3      +0.303  1.819   2.100    1.584  0.003  ``hold5759/X`` 0.571
+slow    ``u_ring.cmd_wdata[61]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[61]``            3      +0.304  1.810   2.100    1.623  0.001  ``hold5757/X`` 0.596
+typ     ``u_ring.cmd_wdata[57]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[57]``            3      +0.208  1.131   1.278    0.985  0.002  ``hold5761/X`` 0.351
+typ     ``u_ring.cmd_wdata[60]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[60]``            3      +0.213  1.131   1.278    0.987  0.003  ``hold5759/X`` 0.358
+typ     ``u_ring.cmd_wdata[61]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[61]``            3      +0.214  1.126   1.278    1.009  0.001  ``hold5757/X`` 0.373
+fast    ``scan_in[2]``                             ``u_ring.hold_wdata[59]$_DFF_P_/SCD``  1      +0.132  0.487   0.552    0.140  0.006  ``hold5784/X`` 0.122
+fast    ``u_ring.cmd_wdata[45]$_DFF_P_/Q``         ``u_pt.u_macro/A_DIN[45]``             5      +0.135  0.750   0.782    0.552  0.031  ``rebuffer753/Y`` 0.172
+fast    ``u_decode.issue_weight[27]$_DFFE_PP_/Q``  ``u_lane0.add_weight[2]$_DFF_P_/SCD``  0      +0.136  0.751   0.859    0.173  0.002  ``u_decode.issue_weight[27]$_DFFE_PP_/Q`` 0.173
+======  =========================================  =====================================  =====  ======  ======  =======  =====  =====  ===============================================
+
+The three worst setup paths of mode shift at each corner are these.
+
+======  ===================================  ==================================  =====  ======  ======  =======  =====  =====  =========================================
+Corner  Start                                End                                 Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  ===================================  ==================================  =====  ======  ======  =======  =====  =====  =========================================
+slow    ``u_ring.hold_wdata[42]$_DFF_P_/Q``  ``u_ring.cmd_wdata[42]$_DFF_P_/D``  0      +7.122  --      --       0.836  0.026  ``u_ring.hold_wdata[42]$_DFF_P_/Q`` 0.836
+slow    ``u_ring.hold_wdata[53]$_DFF_P_/Q``  ``u_ring.cmd_wdata[53]$_DFF_P_/D``  0      +7.192  --      --       0.782  0.018  ``u_ring.hold_wdata[53]$_DFF_P_/Q`` 0.782
+slow    ``u_ring.hold_wdata[52]$_DFF_P_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +7.211  --      --       0.758  0.030  ``u_ring.hold_wdata[52]$_DFF_P_/Q`` 0.758
+typ     ``u_ring.hold_wdata[42]$_DFF_P_/Q``  ``u_ring.cmd_wdata[42]$_DFF_P_/D``  0      +7.691  --      --       0.491  0.024  ``u_ring.hold_wdata[42]$_DFF_P_/Q`` 0.491
+typ     ``u_ring.hold_wdata[53]$_DFF_P_/Q``  ``u_ring.cmd_wdata[53]$_DFF_P_/D``  0      +7.735  --      --       0.463  0.017  ``u_ring.hold_wdata[53]$_DFF_P_/Q`` 0.463
+typ     ``u_ring.hold_wdata[52]$_DFF_P_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +7.744  --      --       0.448  0.027  ``u_ring.hold_wdata[52]$_DFF_P_/Q`` 0.448
+fast    ``u_ring.hold_wdata[42]$_DFF_P_/Q``  ``u_ring.cmd_wdata[42]$_DFF_P_/D``  0      +8.008  --      --       0.296  0.021  ``u_ring.hold_wdata[42]$_DFF_P_/Q`` 0.296
+fast    ``u_ring.hold_wdata[53]$_DFF_P_/Q``  ``u_ring.cmd_wdata[53]$_DFF_P_/D``  0      +8.031  --      --       0.283  0.015  ``u_ring.hold_wdata[53]$_DFF_P_/Q`` 0.283
+fast    ``u_ring.hold_wdata[52]$_DFF_P_/Q``  ``u_ring.cmd_wdata[52]$_DFF_P_/D``  0      +8.034  --      --       0.274  0.024  ``u_ring.hold_wdata[52]$_DFF_P_/Q`` 0.274
+======  ===================================  ==================================  =====  ======  ======  =======  =====  =====  =========================================
+
+The three worst hold paths of mode shift at each corner are these.
+
+======  =========================================  =====================================  =====  ======  ======  =======  =====  =====  ===============================================
+Corner  Start                                      End                                    Cells  Slack   Launch  Capture  Cell   Wire   Largest stage
+======  =========================================  =====================================  =====  ======  ======  =======  =====  =====  ===============================================
+slow    ``u_ring.cmd_wdata[57]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[57]``            3      +0.294  1.819   2.100    1.580  0.002  ``hold5761/X`` 0.560
+slow    ``u_ring.cmd_wdata[60]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[60]``            3      +0.303  1.819   2.100    1.584  0.003  ``hold5759/X`` 0.571
+slow    ``u_ring.cmd_wdata[61]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[61]``            3      +0.304  1.810   2.100    1.623  0.001  ``hold5757/X`` 0.596
+typ     ``u_ring.cmd_wdata[57]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[57]``            3      +0.208  1.131   1.278    0.985  0.002  ``hold5761/X`` 0.351
+typ     ``u_ring.cmd_wdata[60]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[60]``            3      +0.213  1.131   1.278    0.987  0.003  ``hold5759/X`` 0.358
+typ     ``u_ring.cmd_wdata[61]$_DFF_P_/Q``         ``u_syn.u_macro/A_DIN[61]``            3      +0.214  1.126   1.278    1.009  0.001  ``hold5757/X`` 0.373
+fast    ``scan_in[2]``                             ``u_ring.hold_wdata[59]$_DFF_P_/SCD``  1      +0.132  0.487   0.552    0.140  0.006  ``hold5784/X`` 0.122
+fast    ``u_ring.cmd_wdata[45]$_DFF_P_/Q``         ``u_pt.u_macro/A_DIN[45]``             5      +0.135  0.750   0.782    0.552  0.031  ``rebuffer753/Y`` 0.172
+fast    ``u_decode.issue_weight[27]$_DFFE_PP_/Q``  ``u_lane0.add_weight[2]$_DFF_P_/SCD``  0      +0.136  0.751   0.859    0.173  0.002  ``u_decode.issue_weight[27]$_DFFE_PP_/Q`` 0.173
+======  =========================================  =====================================  =====  ======  ======  =======  =====  =====  ===============================================
