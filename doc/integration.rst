@@ -32,9 +32,11 @@ Ports                                    Connect to
 ``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 4)
 =======================================  =============================================
 
-The figures below come from the routed layouts of runs C21 (cluster) and
-T14 (tile) and from sign-off runs on them at commit ``fb7d382``, whose RTL
-is that of commit ``4d5100d``.
+The figures below come from the routed layouts of runs C22 (cluster) and
+T16 (tile) and from the sign-off runs on them, made from a clean checkout
+of commit ``35d718a``. Its design is that of commit ``2080119``, which
+changes only the tools description, and its RTL that of commit
+``3a91423``.
 The cluster's outline, pins and straps are those of run C20, its layout
 at the RTL freeze, and the port budgets have not changed.
 
@@ -48,12 +50,12 @@ The cluster's outline is an L in a box of 3,570.24 x 2,373.84 um, with
 the upper-right quarter of 1,785.12 x 1,172.22 um cut away for the router.
 Its corners, counterclockwise from the origin, are (0, 0), (3,570.24, 0),
 (3,570.24, 1,201.62), (1,785.12, 1,201.62), (1,785.12, 2,373.84) and
-(0, 2,373.84), as the routed DEF of run C21 gives them. The notch's
+(0, 2,373.84), as the routed DEF of run C22 gives them. The notch's
 vertical inner edge lies at x = 1,785.12 and its horizontal inner edge at
 y = 1,201.62. The outline covers 6,382,625 um2, and the box 8,475,179 um2.
 
 The notch belongs to the router. The cluster holds no cell, wire or strap
-inside it, which was checked on the DEF of run C21, and the router may use
+inside it, which was checked on the DEF of run C22, and the router may use
 every layer there. The die places nothing inside the cluster's outline and
 routes nothing over it, on any layer. The only exception is the TopMetal2
 joins to the supply straps at the notch edge (section 4), which reach
@@ -93,7 +95,7 @@ orientations.
 2.3 Pins
 --------
 
-Table 3 gives the pin groups as the DEF of run C21 places them, in the
+Table 3 gives the pin groups as the DEF of run C22 places them, in the
 cluster's own frame. Each group is placed in the order listed, with the
 buses from bit 0 up, and its layers alternate from pin to pin. Every pin
 is 0.20 um wide and reaches 1.00 um into the outline from its edge.
@@ -138,30 +140,38 @@ of every register and SRAM, reached through the cluster's tree and each
 tile's own tree. ``clk`` has 17,149 of them (2,417 registers in the top,
 14,700 in the tiles and 32 SRAM clock pins) and ``ring_clk`` has 859 (135
 in the top and 724 in the tiles). The arrivals carry no OCV derate. The
-corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
-parasitics that sign-off extracted for runs C21 and T14 (capacitance
-scaled by 1.12 at slow and by 0.88 at fast), read by ``make
-cluster-clock-latency``.
+corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+arrivals come from ``make cluster-clock-latency`` in the sign-off run of
+both levels, which read the flow's own extraction of runs C22 and T16
+(each level's ``6_final.spef``), one file for all three corners, not
+scaled to sign-off's RC corners.
 
 ======  ========  ========  ========  ========  ========  =============
 Corner  Clock     Mean      Min       Max       Spread    Top registers
                   (ns)      (ns)      (ns)      (ns)      mean (ns)
 ======  ========  ========  ========  ========  ========  =============
-slow    clk       2.186     2.016     2.316     0.300     2.154
-slow    ring_clk  1.375     1.315     1.400     0.085     1.338
-typ     clk       1.373     1.254     1.432     0.179     1.342
-typ     ring_clk  0.920     0.853     0.941     0.089     0.869
-fast    clk       0.919     0.834     0.957     0.123     0.882
-fast    ring_clk  0.660     0.588     0.684     0.096     0.602
+slow    clk       2.291     2.136     2.456     0.320     2.411
+slow    ring_clk  1.886     1.853     1.910     0.057     1.897
+typ     clk       1.459     1.349     1.564     0.215     1.518
+typ     ring_clk  1.220     1.191     1.235     0.044     1.219
+fast    clk       0.979     0.895     1.047     0.153     1.001
+fast    ring_clk  0.836     0.800     0.850     0.049     0.822
 ======  ========  ========  ========  ========  ========  =============
 
-The SRAM clock pins spread the widest, from the earliest ``clk`` arrival
-to the latest at the slow corner. The die's tree must take each cluster's clock pin
-as one sink with the mean of Table 4 as its insertion delay, and balance
-it at all three corners, because the delay grows 2.4 times from fast to
-slow.
-The port budgets count from the mean of the top's registers, which lies
-within 0.05 ns of the mean over all sinks at every corner.
+The earliest ``clk`` arrival is at an SRAM clock pin and the latest at a
+tile's register, at every corner. The die's tree must take each cluster's
+clock pin as one sink with the mean of Table 4 as its insertion delay, and
+balance it at all three corners, because the delay grows 2.3 times from
+fast to slow.
+The port budgets count from the mean of the top's registers. For ``clk``
+it lies 0.12 ns after the mean over all sinks at slow and 0.02 ns after
+it at fast, and for ``ring_clk`` within 0.02 ns of it at every corner.
+Sign-off's timing of run C22, on its own extraction at maximum RC for
+slow, typical RC for typ and minimum RC for fast, puts the top registers'
+mean at 2.445, 1.510 and 0.987 ns for ``clk`` and at 1.991, 1.251 and
+0.831 ns for ``ring_clk``. These lie from 0.014 ns before to 0.094 ns
+after the last column of Table 4, and the slacks of Table 5 count from
+them.
 
 The figures were read flat with ``scripts/clock_latency.tcl``, one session
 a corner, from the routed netlists of both levels with their antenna
@@ -180,25 +190,29 @@ tile's own (1.878 ns at slow, 0.771 ns at fast).
 Each budget is the part of the cycle left to the die's side of a port,
 counted from the mean arrival of the clock at the top's registers, with
 zero as the minimum. Table 5 gives the budgets with the cluster's worst
-slack against them in sign-off's slack check of run C21, setup at the slow
-corner and hold at the fast corner, worst over both modes. In ``shift``
-both clocks run at 40 ns.
+slack against them in sign-off's timing of run C22, setup at the slow
+corner and hold at the fast corner, worst over both modes. Sign-off's
+reports keep only the worst path into each endpoint, so each port's own
+worst slack was read from the timing session of the hand-off constraints
+(section 5). That session reads the same layout and the same extracted
+files, and its worst slack equals sign-off's in every mode and at every
+corner. In ``shift`` both clocks run at 40 ns.
 
 =================================  ========  =====  ===========  ==========  ==========
 Ports                              Clock     Mode   Die's share  Setup       Hold
                                                     (ns)         slack (ns)  slack (ns)
 =================================  ========  =====  ===========  ==========  ==========
-``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.452      +0.095
-``ev_ready``, out                  clk       both   3.4          +4.220      +0.168
-``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.058      +0.248
-``sp_ready``, in                   clk       both   3.8          +2.531      +0.121
-``ring_in_*``, in                  ring_clk  both   18.0         +20.551     +0.125
-``ring_out_*``, out                ring_clk  both   18.0         +19.109     +0.664
-``scan_in``, ``scan_out``, chains  clk       func   3.4          +2.295      +0.155
+``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.241      +0.097
+``ev_ready``, out                  clk       both   3.4          +3.946      +0.253
+``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.323      +0.237
+``sp_ready``, in                   clk       both   3.8          +2.002      +0.125
+``ring_in_*``, in                  ring_clk  both   18.0         +20.574     +0.084
+``ring_out_*``, out                ring_clk  both   18.0         +19.045     +0.619
+``scan_in``, ``scan_out``, chains  clk       func   3.4          +1.542      +0.134
 3k, 3k+1 and 12
-``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +17.618     +0.350
+``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +17.182     +0.463
 3k+2 and 13
-``scan_in``, ``scan_out``, all     chain's   shift  10.0         +25.618     +0.155
+``scan_in``, ``scan_out``, all     chain's   shift  10.0         +25.182     +0.134
 =================================  ========  =====  ===========  ==========  ==========
 
 The die must meet the following at each port:
@@ -224,14 +238,14 @@ within 8.5 ns in func and 20 ns in shift.
 Two clusters may be chained directly on the ring, although their budgets
 alone do not meet across the link. Each budget leaves the cluster 22 ns of
 the 40 ns cycle, so the sender's output and the receiver's input may
-together take 44 ns. The layout of run C21 takes far less. ``ring_out``
-changes at most 2.64 ns after the sender's mean arrival at the slow
-corner, and ``ring_in`` takes 1.20 ns of the receiver's cycle. That
+together take 44 ns. The layout of run C22 takes far less. ``ring_out``
+changes at most 2.71 ns after the sender's mean arrival at the slow
+corner, and ``ring_in`` takes 1.18 ns of the receiver's cycle. That
 leaves about 36 ns of the cycle for the wire and for the receiver's
 ``ring_clk`` arriving before the sender's. At the fast corner
-``ring_out`` changes no earlier than 0.71 ns after the sender's mean
-arrival, and ``ring_in`` tolerates a change from 0.13 ns before the
-receiver's. ``ring_clk`` may therefore reach a cluster at most 0.84 ns
+``ring_out`` changes no earlier than 0.67 ns after the sender's mean
+arrival, and ``ring_in`` tolerates a change from 0.08 ns before the
+receiver's. ``ring_clk`` may therefore reach a cluster at most 0.75 ns
 later than the cluster before it, plus the least delay of the wire
 between them. A register on ``ring_clk`` between two clusters is also
 allowed (section 8.1).
@@ -271,19 +285,22 @@ The static drop limit of 2.5% per rail is divided between the levels,
 because their drops add along the path from the strap ends to a cell. Each
 tile holds 1.5% from its TopMetal1 pins, and the top holds 1.0% from its
 strap ends (Silvereye-SNN specification, section 7.12). Table 6 gives the
-drops that the whole sign-off runs at commit ``fb7d382`` measured on the
-sustained workload at the typical corner.
+drops that the sign-off runs of T16 and C22 measured at the typical
+corner. Both count activity only over the workload's traffic, from the
+``clk`` edge that takes the first event to the end bound of the
+throughput figure (Silvereye-SNN specification, section 7.13).
 
 ==============  =======  ===============  ===============  =====
 Level           Limit    VDD              VSS              Run
 ==============  =======  ===============  ===============  =====
-tile            1.5%     0.015%, 0.18 mV  0.013%, 0.15 mV  T14
-top             1.0%     0.049%, 0.59 mV  0.044%, 0.53 mV  C21
-both, in sum    2.5%     0.064%           0.057%
+tile            1.5%     0.071%, 0.85 mV  0.045%, 0.54 mV  T16
+top             1.0%     0.287%, 3.45 mV  0.255%, 3.06 mV  C22
+both, in sum    2.5%     0.358%           0.300%
 ==============  =======  ===============  ===============  =====
 
 The drop of the die grid up to the strap ends lies outside both shares.
-The cluster draws 23.0 mW in that run, 21.3 mW of it in the four tiles.
+Over the same window the cluster draws 137.3 mW, 131.6 mW of it in the
+four tiles (32.9 mW each).
 
 5 Hand-off views
 ================
@@ -315,9 +332,43 @@ sky130 reference netlist                cluster  ``synth-sky130``  ``build/synth
 The SPEF holds the antenna diodes' pins, so it is read with the routed
 netlist that keeps the physical cells. The standalone SDC gives every port
 delay as a number counted from the clock edge at the port, including the
-cluster's clock arrival at that corner, so there is one file a corner. The
-Liberty models are written from the flow's nominal extraction at each
-corner, one corner a session.
+cluster's clock arrival at that corner, so there is one file a corner.
+
+The Liberty models are written one corner a session, each from the SPEF
+of its corner as sign-off extracts it: maximum RC at slow, typical at
+typical and minimum RC at fast. The cluster's models read the tile's
+models of the same corner. Each model was compared with flat timing of
+the routed netlists on the same SPEF, in functional mode, with the level's
+standalone constraints and ``sg13g2_buf_4`` driving every input.
+Where a model reads more slack than flat timing, the die's timing on the
+model must add the difference to the requirement at that pin. Table 8
+gives these margins for the cluster's models, from ``make handoff`` on
+the layouts of T16 and C22, each rounded up to the picosecond. A row of
+several pins gives the largest of them.
+
+=====================================  ======  =====  =====
+Pins                                   Check   Slow   Fast
+                                               (ns)   (ns)
+=====================================  ======  =====  =====
+``ring_rst_n``                         setup   0.849  0.380
+``scan_in[*]``                         setup   0.010  0.009
+``ev_data[*]``, ``ev_valid``           setup   0.009  0.007
+``sp_ready``                           setup   0.007  0.006
+``scan_out[*]``                        setup   --     0.002
+``scan_out[*]``, ``sp_data[*]``,       hold    0.009  0.006
+``sp_valid``
+``ev_ready``                           hold    0.007  0.006
+``ring_out_data[*]``,                  hold    0.003  0.002
+``ring_out_valid``
+=====================================  ======  =====  =====
+
+At every other pin the model reads at most 1 ps more than flat timing.
+``ring_rst_n`` is bound by a maximum delay to its synchronizers, which the
+model turns into a setup arc against ``ring_clk`` with the clock latency
+inside. Flat timing meets that bound by +6.645 ns at slow and +7.720 ns
+at fast. ``rst_n`` needs no margin, because its model reads less slack
+than flat timing. The tile's models need 0.076 ns at slow and 0.043 ns at
+fast on ``ring_rst_n`` and at most 0.006 ns at any other pin.
 
 6 Links to the router
 =====================
@@ -350,7 +401,7 @@ Each reset must be held low for at least 240 ns (six ``ring_clk``
 periods) with both clocks running, as the Silvereye-SNN specification
 derives in section 4.4. The die drives ``ring_rst_n`` of all four
 clusters from one net, so that a ring reset never cuts a packet in the
-middle of the ring. Table 8 gives the sequence from power-up.
+middle of the ring. Table 9 gives the sequence from power-up.
 
 ====  ======================================================================
 Step  Action
@@ -395,7 +446,7 @@ node 5c + k + 1, counted from the ring's source. A request header is
 that executes it. Every node before that one decrements the count, so a
 request leaves each cluster it passes with its count reduced by 5. The
 five-bit count reaches 32 nodes, which leaves 12 for other nodes of the
-die. Table 9 gives the header bytes.
+die. Table 10 gives the header bytes.
 
 ==========  ====================  =========================================
 Header      Byte                  Meaning
@@ -425,7 +476,7 @@ The sender therefore sees each byte again on the last cluster's
 8.2 Worked example
 ------------------
 
-Table 10 writes word 5 of tile 2's synapse store in cluster 3 with
+Table 11 writes word 5 of tile 2's synapse store in cluster 3 with
 0x0123456789ABCDEF and reads it back. Tile 2 of cluster 3 is node
 15 + 3 = 18 (0x12), so its headers are 0x32 for WRITE, 0x52 for READ and
 0x72 for FETCH. The address bytes 00 00 05 select region 0 (SYN) in bits
@@ -445,7 +496,7 @@ FETCH   72, then eleven bytes 00                  header 80 and data 01 23
                                                   45 67 89 AB CD EF
 ======  ========================================  =========================
 
-Table 11 gives the header as each packet leaves each cluster. In cluster
+Table 12 gives the header as each packet leaves each cluster. In cluster
 3 the top (node 15) takes the count from 3 to
 2, tile 0 to 1 and tile 1 to 0, and tile 2 executes the request and puts
 its answer in the header. Tile 3 passes the answer unchanged.
@@ -459,7 +510,7 @@ READ    0x52  0x4D       0x48       0x43       answer, 0x80 when OK
 FETCH   0x72  0x6D       0x68       0x63       answer, 0x80 when OK
 ======  ====  =========  =========  =========  ==============================
 
-Table 12 gives the action for each answer.
+Table 13 gives the action for each answer.
 
 ===============  ==========================================================
 Answer           Action
@@ -500,8 +551,8 @@ written it holds 0x7FFFFF, and no neuron spikes.
 ======
 
 Scan is full, with 14 chains in each cluster that each hold flops of one
-clock. Table 13 gives them, with the lengths that the chain lists of runs
-T14 and C21 record.
+clock. Table 14 gives them, with the lengths that the chain lists of runs
+T16 and C22 record.
 
 =================  ==============================  ==========  =====
 Chain              ``scan_in``, ``scan_out`` bit   Shifts on   Flops
@@ -525,35 +576,37 @@ written beside each layout as its chain list.
 10 Open items
 =============
 
-Table 14 gives what is still open for the die, with its figure. The README
+Table 15 gives what is still open for the die, with its figure. The README
 at the top of the repository gives the state of both levels and their
 sign-off verdicts.
 
-==========================  ========================================  ================================
-Item                        Figure                                    State
-==========================  ========================================  ================================
-cell count                  96,112 synthesized, 116,664 routed,       accepted at 96 neurons
-                            against about 76,000                      (Silvereye-SNN specification,
-                                                                      section 1.1)
-mutant survivors            one in the tile, two in the cluster       argued, not proved, to change
-                                                                      no port
-tile hold at fast           +0.038 ns in run T14, into an SRAM data   rests on the kit's SRAM fast
-                            input                                     views, characterized at -55 C
-                                                                      against the cells' -40 C
-hand-off Liberty models     nominal extraction at every corner,       compared with the layout in the
-                            cluster scan-input hold read up to        run record of the hand-off views
-                            0.08 ns better than flat timing
-ring between two clusters   budgets of 18 ns each way leave the two   about 36 ns left by the slacks
-                            clusters 44 ns of the 40 ns cycle         of run C21 (section 3.2)
-cluster DRC                 kit's extra rules not run on the          the tile's own run checks the
-                            cluster, density not checked at either    extra rules
-                            level
-antenna                     kit's stricter deck not run in sign-off   a copy run once by hand on the
-                                                                      GDS of run C20 found no marker,
-                                                                      not run on run C21
-die-level checks            mirrored copies, the ring of four         not run
-                            clusters, the die grid's drop
-==========================  ========================================  ================================
+==========================  ============================================  ====================================
+Item                        Figure                                        State
+==========================  ============================================  ====================================
+cell count                  87,375 synthesized, 109,825 routed, against   accepted at 96 neurons
+                            about 76,000                                  (Silvereye-SNN specification,
+                                                                          section 1.1)
+mutant survivors            two in the tile (``syn_read_d`` stuck at 1,   argued, not proved, to change no
+                            ``free_one`` never reset), two in the         port (testbench description,
+                            cluster (tile 0's skid tag, tile 1's          section 5)
+                            ``upd_data_valid`` stuck at 1)
+tile hold at fast           +0.132 ns in run T16, +0.135 ns into an SRAM  rests on the kit's SRAM fast views,
+                            data input                                    characterized at -55 C against the
+                                                                          cells' -40 C
+hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 8,
+                            models read up to 0.849 ns more slack than    compared in functional mode only
+                            flat timing at ``ring_rst_n`` and up to
+                            0.010 ns at other pins
+ring between two clusters   budgets of 18 ns each way leave the two       about 36 ns left by the slacks of
+                            clusters 44 ns of the 40 ns cycle             run C22 (section 3.2)
+cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra
+                            density not checked at either level           rules
+antenna                     kit's stricter deck not run in sign-off       a copy run once by hand on the GDS
+                                                                          of run C20 found no marker, not run
+                                                                          on runs C21 and C22
+die-level checks            mirrored copies, the ring of four clusters,   not run
+                            the die grid's drop
+==========================  ============================================  ====================================
 
 The workload figure is no longer open. It meets the goal of 1.2 at every
 seed from 1 to 10, with 1.26327 at seed 1 (40,657 cycles) and a minimum of

@@ -67,23 +67,33 @@ edge registers it on both kits.
 3.1 Clock gates
 ---------------
 
-The cluster contains 90 clock gates on each kit, one per ``snn_clock_gate``
-instance, 21 in each tile and 6 in the top. Both kit cells latch the
-enable while the clock is low and take the test enable (``scan_en``) on
-``SCE``. Table 3 compares them.
+The cluster's RTL contains 213 clock gates, one per ``snn_clock_gate``
+instance, 51 in each tile and 9 in the top (specification, section 4.2).
+Both kit cells latch the enable while the clock is low and take the test
+enable (``scan_en``) on ``SCE``. The synthesized netlists of both kits keep
+all 213. The top's gate of the ring node's data word
+(``u_ring.u_data_gate``) drives no register. The top's counters are
+read-only, so its register access block takes no write data and synthesis
+removes the word behind the gate. The floorplan stage removes the unused
+gate, so the routed top holds 8 gates and the routed cluster 212. Table 3
+compares the cells.
 
 ===========================  ================================  ========  =========  =========
 Netlist                      Cell                              Area um2  Instances  Total um2
 ===========================  ================================  ========  =========  =========
-IHP synthesized and routed   ``sg13g2_slgcp_1``                    30.8         90    2,776.0
-sky130 synthesized           ``sky130_fd_sc_hd__sdlclkp_1``        18.8         90    1,689.1
+IHP synthesized              ``sg13g2_slgcp_1``                    30.8        213    6,569.9
+IHP routed                   ``sg13g2_slgcp_1``                    30.8        212    6,539.1
+sky130 synthesized           ``sky130_fd_sc_hd__sdlclkp_1``        18.8        213    3,997.6
 ===========================  ================================  ========  =========  =========
 
 The gates of a tile are 16 slot gates and 2 lane gates in the accumulate
-lanes (``u_lane0``, ``u_lane1``), the command and result gates of the ring
-node (``u_ring``) and one gate in the neuron update (``u_update``). The top
-holds one storage gate per merge FIFO (``u_merge``) and the command and
-result gates of its own ring node.
+lanes (``u_lane0``, ``u_lane1``), one gate for the neuron update and 8 for
+its pool input words (``u_update``), 12 in the event queue store
+(``u_queue``), 4 in the spike FIFO (``u_spike_out``), one for each of the
+SYN, PT and NS read registers and 5 in the ring node (``u_ring``). The ring
+node gates its command and result words on ``clk`` and its address, data
+and answer words on ``ring_clk``. The top holds one storage gate per merge
+FIFO (``u_merge``) and the 5 gates of its own ring node.
 
 3.2 Synchronizer flip-flops
 ---------------------------
@@ -127,20 +137,21 @@ in the routed netlists.
 ========================  =====  =======  =========  ========
 Level                     Cells  Buffers  Inverters  Area um2
 ========================  =====  =======  =========  ========
-tile                        859      296        563  12,301.6
-top                         439      181        258   6,470.2
-cluster, 4 tiles and top  3,875    1,365      2,510  55,676.7
+tile                      1,055      453        602  15,072.2
+top                         528      528          0   7,898.1
+cluster, 4 tiles and top  4,748    2,340      2,408  68,187.0
 ========================  =====  =======  =========  ========
 
-The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` and the inverters
-``sg13g2_inv_1`` to ``sg13g2_inv_16``.
+The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at both levels and
+the tile's inverters ``sg13g2_inv_1`` to ``sg13g2_inv_16``. The top's trees
+of run C22 hold no inverter.
 
 The sky130 reference is synthesized only and has no clock tree. Its ports
-``clk`` (6,697 clock pins) and ``ring_clk`` (859) and the outputs of its
-90 clock gates (10,566) drive the clock pins straight. A tree on sky130
-would be built from the kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1``
-to ``_16`` and clock inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note
-that synthesis also used 133 ``clkbuf`` cells and 3 ``clkinv`` cells of
+``clk`` (4,373 clock pins) and ``ring_clk`` (178) and the outputs of its
+213 clock gates (13,694) drive the clock pins straight. The top's unused
+data gate drives none of them. A tree on sky130 would be built from the
+kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1`` to ``_16`` and clock
+inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note that synthesis also used 107 ``clkbuf`` cells and 9 ``clkinv`` cells of
 that netlist as data buffers on nets of high fanout, none of them on a
 clock net.
 
@@ -150,26 +161,28 @@ clock net.
 Table 7 gives each netlist's cell count and area, with standard cells and
 macros apart. Every figure sums the Liberty areas of the typical corner
 (IHP 1.20 V and 25 C, sky130 1.80 V and 25 C) over the instances of the
-netlist. The sky130 figures agree with the synthesis report's 63,562
-cells, which include the 28 macros, and with its 7,621,022.7 um2 to
+netlist. The sky130 figures agree with the synthesis report's 63,848
+cells, which include the 28 macros, and with its 7,583,061.3 um2 to
 within 0.2 um2 of rounding. The IHP cluster figures add the top and four
 tiles, because the top netlist holds ``snn_tile`` as a black box.
 
 ===========================  =========  ============  ======  ============  ============
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
-IHP tile, routed                25,922     441,742.7       5     618,519.2   1,060,261.9
-IHP top, routed                 12,976     252,741.2       0             0     252,741.2
-IHP cluster, routed            116,664   2,019,712.0      20   2,474,076.8   4,493,788.8
-IHP tile, synthesized           21,181     344,602.3       5     618,519.2     963,121.5
-IHP top, synthesized            11,388     203,331.5       0             0     203,331.5
-IHP cluster, synthesized        96,112   1,581,740.8      20   2,474,076.8   4,055,817.6
-sky130 cluster, synthesized     63,534     779,856.7      28   6,841,166.2   7,621,022.9
+IHP tile, routed                24,220     429,303.6       5     618,519.2   1,047,822.8
+IHP top, routed                 12,945     253,549.2       0             0     253,549.2
+IHP cluster, routed            109,825   1,970,763.6      20   2,474,076.8   4,444,840.4
+IHP tile, synthesized           19,058     327,183.8       5     618,519.2     945,703.0
+IHP top, synthesized            11,143     201,570.3       0             0     201,570.3
+IHP cluster, synthesized        87,375   1,510,305.7      20   2,474,076.8   3,984,382.4
+sky130 cluster, synthesized     63,820     741,895.3      28   6,841,166.2   7,583,061.5
 ===========================  =========  ============  ======  ============  ============
 
 The routed IHP standard-cell counts include the clock trees, the scan
 flip-flops, the tie cells and the buffers and hold delay cells of the
-router's repair, and exclude filler cells. Between the synthesized
+router's repair, and exclude filler cells. The tile's count also holds
+the 62 hold buffers of the repair on the routed database, and the top's
+the 14 buffers beside its scan input pins. Between the synthesized
 netlists the sky130 reference holds about half the standard-cell area of
 IHP and 2.8 times the macro area.
 
@@ -197,38 +210,41 @@ failing cases.
 6 Sources of the figures
 ========================
 
-Table 9 gives the run behind each figure. Every figure was taken on the RTL
-of commit ``4d5100d``, which holds the three changes made after the freeze
-(specification, section 1.2), with the layouts of runs T14 and C21 and the
-testbench of commit ``fb7d382``. ``scripts/port_table_figures.py`` reads
-the five netlists and the typical Liberty views and generates every count
-and area of sections 3 and 4.
+Table 9 gives the run behind each figure. Every figure was taken at
+commit ``2080119``, whose RTL holds the four changes made after the freeze
+(specification, section 1.2), with the layouts of runs T16 and C22.
+``scripts/port_table_figures.py`` reads the five netlists and the typical
+Liberty views and generates every count and area of sections 3 and 4.
 
 ======================================  ================================================
 Figure                                  Source
 ======================================  ================================================
 IHP synthesized netlists                ``make synth-tile`` and ``make synth-cluster``,
-                                        the netlists that runs T14 and C21 took
+                                        the netlists that runs T16 and C22 took
 sky130 netlist                          ``make synth-sky130``
-IHP routed netlists                     ``make tile-final`` (run T14) and
-                                        ``make cluster-final`` (run C21)
+IHP routed netlists                     ``make tile-final`` (run T16) and
+                                        ``make cluster-final`` (run C22)
 cells, areas, clock gates,              ``scripts/port_table_figures.py`` on the
 synchronizers, clock trees, clock pins  netlists above
 workload cycle counts                   ``make port-cycles``
+sky130 views V10 and V4                 ``scripts/sky130_timing.tcl`` on the sky130
+                                        netlist
 ======================================  ================================================
 
 The sky130 reference is timed by synthesis alone. The figure that stands
 for it at the first source's 80 MHz is synthesis's estimate of the layout,
-which meets 12.5 ns with 0.01 ns to spare on the neuron update of tile 0
-(``stage_valid[6]`` to ``i_total[15]``). As the run record *sky130
+which meets 12.5 ns with 0.05 ns to spare on the neuron update of tile 2
+(``stage_valid[6]`` to ``i_total[13]``). As the run record *sky130
 reference timing at 12.5 ns* concludes in its section 4, this is an
 estimate with no margin, not a demonstrated pass. The same synthesis
-reports -4.05 ns (TNS -4,699.2 ns) with ideal clocks, where the frozen RTL
-gave -3.30 ns. That figure stands for no layout, because it loads every
-sink with about 3.9 fF of wire on a netlist that is neither sized nor
-buffered. Its worst path now runs from the spike merge's ``next_first[0]``
-to the read pointer of FIFO 2, and one ``a21oi_1`` on it drives 28 pins
-and 0.198 pF and takes 5.23 ns alone. The record's views V10 and V4, run
-again on this netlist with every net of more than 16 loads buffered, read
--3.82 ns on the top's event counter under the same 3.9 fF per sink and
-+0.75 ns under the slow library's own wire-load table.
+reports -4.14 ns (TNS -2,059.4 ns) with ideal clocks, against -4.05 ns on
+the RTL of commit ``4d5100d`` and -3.30 ns on the frozen RTL. That figure
+stands for no layout, because it loads every sink with about 3.9 fF of
+wire on a netlist that is neither sized nor buffered. Its worst path is
+the top's event counter (``u_access.events_count[0]`` to
+``events_count[29]``), as on the frozen RTL, and the next is the product sum of tile 3's neuron
+update (``stage_valid[6]`` to ``v_total[23]``, -4.09 ns). The record's
+views V10 and V4, run again on this netlist with every net of more than 16
+loads buffered, read -4.14 ns on the same counter path under the same
+3.9 fF per sink and +0.79 ns on tile 2's neuron update under the slow
+library's own wire-load table.
