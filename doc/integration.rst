@@ -601,9 +601,10 @@ ring between two clusters   budgets of 18 ns each way leave the two       about 
                             clusters 44 ns of the 40 ns cycle             run C22 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra
                             density not checked at either level           rules
-antenna                     kit's stricter deck not run in sign-off       a copy run once by hand on the GDS
-                                                                          of run C20 found no marker, not run
-                                                                          on runs C21 and C22
+antenna                     kit's stricter deck not run in sign-off       a copy run once by hand on the
+                                                                          merged GDS of run C22 found no
+                                                                          marker (C20 likewise), not a make
+                                                                          target
 die-level checks            mirrored copies, the ring of four clusters,   not run
                             the die grid's drop
 ==========================  ============================================  ====================================

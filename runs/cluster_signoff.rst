@@ -618,7 +618,15 @@ both kits at 8.5 ns, 40,476 at 12.5 ns) and the workload at seeds 1 to 10
 (minimum 1.25403 at seed 9). The tables below come from
 ``scripts/worst_paths.py`` on the run's folder.
 
-RELEASE_CLUSTER
+The same checkout then ran ``signoff run signoff/snn_cluster.toml
+--release`` on the same layout. It took 8.1 minutes and ended ``SIGNOFF
+PASS snn_cluster: 31 passed``, with the kit's extra DRC rules left out and
+density not checked.
+
+The copy of the kit's antenna deck that counts a diode only where the
+checked layer joins it (section 7) was run once by hand on the merged GDS
+of run C22, as ``make handoff`` writes it. It ran in 14 minutes and
+reported no marker.
 
 The three worst setup paths of mode func at each corner are these.
 

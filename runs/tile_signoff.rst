@@ -437,7 +437,10 @@ input. Clock skew grew with the thirty new gated branches; the port
 registers stay within 0.091 ns of their mean arrival. The tables below
 come from ``scripts/worst_paths.py`` on the run's folder.
 
-RELEASE_TILE
+The same checkout then ran ``signoff run signoff/snn_tile.toml --release``
+on the same layout. It took 7.4 minutes and ended ``SIGNOFF PASS
+snn_tile: 30 passed``. A release run leaves the kit's extra DRC rules out
+above 10,000 cells, and density was not checked.
 
 The three worst setup paths of mode func at each corner are these.
 
