@@ -85,3 +85,32 @@ equiv-placed: synth-tile
 	@$(call logged,$(EQUIV_PLACED_DIR)/netlist.log,env PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) $(LAYOUT_TOOL) -exit tools/placed_netlist.tcl)
 	@$(call stamped,$(EQUIV_PLACED_DIR)/stamp,$(EQUIV_SCRIPT) tools/drop_ports.py $(SYNTH_TILE_DIR)/stamp $(PLACED_NETLIST) $(RTL_IHP),$(call logged,$(EQUIV_PLACED_DIR)/equiv.log,$(EQUIV_PLACED_COMMAND)))
 	@tail -n 1 $(EQUIV_PLACED_DIR)/equiv.log
+
+# ----------------------------------------------------------------------------
+# Netlists of the counter-clear ECO
+# ----------------------------------------------------------------------------
+# The patched copy of the RTL, from eco.mk's eco-source
+ECO_RTL_IHP    = $(addprefix $(ECO_SRC)/,$(RTL_IHP))
+ECO_RTL_SKY130 = $(addprefix $(ECO_SRC)/,$(RTL_SKY130))
+
+SYNTH_TILE_ECO_DIR    := $(BUILD_DIR)/synth/snn_tile_eco
+SYNTH_CLUSTER_ECO_DIR := $(BUILD_DIR)/synth/snn_cluster_eco
+SYNTH_SKY130_ECO_DIR  := $(BUILD_DIR)/synth/snn_cluster_sky130_eco
+
+SYNTH_TILE_ECO_COMMAND    = $(SYNTH_TOOL) $(SYNTH_SCRIPT) snn_tile ihp constraints/snn_tile.func.sdc $(SYNTH_TILE_ECO_DIR) $(ECO_RTL_IHP)
+SYNTH_CLUSTER_ECO_COMMAND = $(SYNTH_TOOL) $(SYNTH_SCRIPT) snn_cluster ihp constraints/snn_cluster.func.sdc $(SYNTH_CLUSTER_ECO_DIR) $(ECO_RTL_IHP)
+SYNTH_SKY130_ECO_COMMAND  = $(SYNTH_TOOL) $(SYNTH_SCRIPT) snn_cluster sky130 constraints/sky130/snn_cluster.sdc $(SYNTH_SKY130_ECO_DIR) $(ECO_RTL_SKY130)
+
+.PHONY: synth-eco synth-tile-eco synth-cluster-eco synth-sky130-eco
+
+synth-eco: synth-tile-eco synth-cluster-eco synth-sky130-eco
+	@tools/synth_table.sh $(SYNTH_TILE_ECO_DIR) $(SYNTH_CLUSTER_ECO_DIR) $(SYNTH_SKY130_ECO_DIR)
+
+synth-tile-eco: eco-source
+	@$(call stamped,$(SYNTH_TILE_ECO_DIR)/stamp,$(SYNTH_SCRIPT) constraints/snn_tile.func.sdc $(SIGNOFF_SDC_HELPER) $(ECO_RTL_IHP),$(call logged,$(SYNTH_TILE_ECO_DIR)/synth.log,$(SYNTH_TILE_ECO_COMMAND)))
+
+synth-cluster-eco: eco-source
+	@$(call stamped,$(SYNTH_CLUSTER_ECO_DIR)/stamp,$(SYNTH_SCRIPT) constraints/snn_cluster.func.sdc $(SIGNOFF_SDC_HELPER) $(ECO_RTL_IHP),$(call logged,$(SYNTH_CLUSTER_ECO_DIR)/synth.log,$(SYNTH_CLUSTER_ECO_COMMAND)))
+
+synth-sky130-eco: eco-source
+	@$(call stamped,$(SYNTH_SKY130_ECO_DIR)/stamp,$(SYNTH_SCRIPT) constraints/sky130/snn_cluster.sdc $(SIGNOFF_SDC_HELPER) $(ECO_RTL_SKY130),$(call logged,$(SYNTH_SKY130_ECO_DIR)/synth.log,$(SYNTH_SKY130_ECO_COMMAND)))
