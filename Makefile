@@ -74,6 +74,7 @@ workload-seeds:
 
 include flow/port.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ============================================================================
 # Sign-off of both levels, outside CI

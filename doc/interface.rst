@@ -113,7 +113,8 @@ Code   Name     Outcome of the last WRITE or READ
 0      OK       done; data valid for a READ
 1      BUSY     still pending
 2      RESET    the core is in reset now
-3      ADDRESS  unmapped address or write to a counter; nothing changed
+3      ADDRESS  unmapped address, or a write to a counter in release
+                1.1; nothing changed
 4      EMPTY    no access since the ring reset
 5      LOST     dropped by a core reset; it may or may not have acted
 =====  =======  =========================================================
@@ -149,12 +150,14 @@ Region  Name       Word address                Bits   Access
 1       PT         [7:0], propagator entry     48     read, write
 2       NS         [7:0], 2n or 2n+1           32     read, write
 3       REGS       [3:0], register             24     read, write
-4       COUNTERS   [3:0], counter              32     read
+4       COUNTERS   [3:0], counter              32     read, write clears
 ======  =========  ==========================  =====  ====================
 
 The top node has only the COUNTERS region. Registers other than 3.0 and
 3.1, tile counters above 4.5 and top counters above 4.2 answer ADDRESS, as
-does any other unmapped address.
+does any other unmapped address. In release 1.1 every write to the COUNTERS
+region answers ADDRESS and changes nothing. From release 1.2 a write to a
+counter clears it (section 3.5).
 
 3.3 Tile registers
 ------------------
@@ -187,3 +190,65 @@ Top 4.0    EVENTS       events accepted on ev_valid/ev_ready
 Top 4.1    SPIKES       spikes sent on sp_valid/sp_ready
 Top 4.2    HOLDS        cycles the head event waited on the window
 =========  ===========  ==========================================
+
+3.5 Counter clear (release 1.2)
+-------------------------------
+
+A WRITE to a counter address (tile 4.0 to 4.5, top 4.0 to 4.2) sets that
+counter to zero and ignores its data bytes. Its FETCH answers OK with zero
+data, as for any WRITE. A WRITE to another counter address (tile 4.6 to
+4.15, top 4.3 to 4.15), or with a nonzero bit between the region and the
+word address, answers ADDRESS and changes nothing, for READ and WRITE
+alike.
+
+The clear acts in the ``clk`` cycle in which the node's access unit executes
+the write, the cycle in which a register write acts. In that cycle the
+counter loads the increment of the same cycle, so it holds 0, 1 or 2
+afterwards and no counted event is lost. The clear never acts at the cycle
+in which the core takes the request. Seen at the ports, the clear falls
+after the WRITE's last byte enters ``ring_in`` and before a FETCH of the
+node answers OK at ``ring_out``. The WRITE's response header is no lower
+bound, because it still crosses the nodes after the target while the core
+executes the write.
+
+Table 3 gives the outcome wherever the clear meets another request or a
+reset.
+
+.. list-table:: Counter clear against other requests and resets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An event counted in the clearing cycle
+     - kept: the counter holds that cycle's increment
+   * - A counter at 0xFFFFFFFF, or 0xFFFFFFFE with an increment of 2
+     - the clear loads the increment; without a clear the counter wraps
+   * - READ of the counter issued after the clear's FETCH answered OK
+     - the count since the clearing cycle, that cycle's increment included
+   * - READ or WRITE to the node while the clear is pending
+     - BUSY, as for any pending access; nothing changes
+   * - WRITE to 3.0 or 3.1
+     - loads THRESHOLD or V_RESET and clears no counter
+   * - WRITE to a counter, whatever its data
+     - leaves THRESHOLD and V_RESET as they are
+   * - ``rst_n`` asserted while the clear is pending
+     - FETCH answers RESET and then LOST; every counter is zero after the
+       reset whether the clear acted or not
+   * - ``ring_rst_n`` alone asserted while the clear is pending
+     - the clear may or may not have acted; FETCH answers EMPTY
+
+Each clear acts on one counter of one node, so the counters' relations
+hold only for clears made while the cluster is idle: the top's EVENTS
+equals each tile's EVENTS, and the top's SPIKES equals the sum of the
+tiles' SPIKES. The cluster is idle once every event accepted has been processed and every
+spike has left. After its last event of step ``T`` the sender makes it so
+with one event of step ``T + 8`` or later whose row lengths are all zero.
+It then holds ``ev_valid`` low and ``sp_ready`` high for 20,000 ``clk``
+cycles before the first clear and until the last clear's FETCH has
+answered OK. A tile holds at most ten events, and each takes at most 31
+row words and seven step updates of 128 neurons, which is under 19,000
+cycles in all. The closing event is needed because the delayed input of an
+event reaches its neurons up to seven steps later, and a tile updates those
+steps only when a later event arrives. Without it a later update produces
+spikes whose synapses were counted before the clear.

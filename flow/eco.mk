@@ -1,0 +1,104 @@
+# ============================================================================
+# eco.mk : counter-clear ECO on the routed tile and cluster
+# ============================================================================
+
+ECO_PATCH := eco/counter_clear.patch
+ECO_BUILD := $(BUILD_DIR)/eco
+ECO_SRC   := $(ECO_BUILD)/src
+
+# Files that the patch may touch, copied before it is applied
+ECO_COPIED = $(RTL_IHP) $(sort $(wildcard rtl/sky130/*.sv)) model/snn_model_pkg.sv $(sort $(wildcard tb/*.sv))
+
+TILE_ECO_RESULTS    := $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/eco
+CLUSTER_ECO_RESULTS := $(PNR_BUILD)/snn_cluster/results/ihp-sg13g2/snn_cluster/eco
+
+.PHONY: eco-source eco-plan-tile eco-plan-cluster tile-eco tile-eco-abstract cluster-eco eco
+
+eco: tile-eco-abstract cluster-eco
+
+# ============================================================================
+# Patched copy of the sources
+# ============================================================================
+eco-source:
+	@mkdir -p $(ECO_SRC)
+	@$(STAGE) $(ECO_BUILD)/source.hash $(ECO_SRC)/rtl/snn_tile_access.sv $(ECO_PATCH) $(ECO_COPIED) -- \
+	  sh -c 'rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb && \
+	         tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC) && \
+	         patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)'
+
+# ============================================================================
+# Plans: the changed registers' cones, cut where the routed netlist has
+# the same logic
+# ============================================================================
+ECO_STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# $(call eco_plan,LEVEL,ROUTED RESULTS,NEW NETLIST,MACRO LEFS)
+eco_plan = mkdir -p $(ECO_BUILD)/$(1) && \
+  $(STAGE) $(ECO_BUILD)/$(1)/plan.hash $(ECO_BUILD)/$(1)/plan.tcl \
+    scripts/eco_cones.py $(2)/6_final.v $(2)/6_final.def $(3) -- \
+    python3 scripts/eco_cones.py --liberty $(ECO_STDCELL_LIB) --lef $(4) \
+      --routed $(2)/6_final.v --def $(2)/6_final.def --new $(3) --top $(1) \
+      --hold scan_en=0 test_mode=0 --prefix eco_ --registers 'u_access.*' \
+      --plan $(ECO_BUILD)/$(1)/plan.tcl --report $(ECO_BUILD)/$(1)/plan.rpt
+
+eco-plan-tile: synth-tile-eco tile-final
+	@$(call eco_plan,snn_tile,$(TILE_RESULTS),$(SYNTH_TILE_ECO_DIR)/netlist.v,$(SRAM_LEFS))
+	@cat $(ECO_BUILD)/snn_tile/plan.rpt | sed -n '1,12p'
+
+eco-plan-cluster: synth-cluster-eco cluster-final
+	@$(call eco_plan,snn_cluster,$(CLUSTER_RESULTS),$(SYNTH_CLUSTER_ECO_DIR)/netlist.v,$(TILE_RESULTS)/snn_tile.lef)
+	@cat $(ECO_BUILD)/snn_cluster/plan.rpt | sed -n '1,12p'
+
+# ============================================================================
+# ECO stages
+# ============================================================================
+# Antenna repair of the rerouted nets
+ECO_DIODE = sg13g2_antennanp
+
+# $(call eco_layout,LEVEL,START RESULTS,ECO RESULTS,EXTRA VARIABLES): the
+# start's routed database is copied into the ECO's own flow variant, the
+# plan is put in, and the flow's final report and GDS follow.
+eco_layout = mkdir -p $(3) && \
+  cp $(2)/6_final.odb $(3)/6_0_start.odb && cp $(2)/6_final.sdc $(3)/6_0_start.sdc && \
+  $(call flow,$(1),FLOW_VARIANT=eco $(4) run RUN_SCRIPT=$(CURDIR)/flow/common/functional_eco.tcl \
+    ECO_DIODE=$(ECO_DIODE) ECO_PLAN=$(CURDIR)/$(ECO_BUILD)/$(1)/plan.tcl RUN_LOG_NAME_STEM=6_0_functional_eco) && \
+  cp $(3)/6_1_fill.sdc $(3)/6_final.sdc && \
+  $(call flow,$(1),FLOW_VARIANT=eco $(4) do-6_report) && \
+  $(call flow,$(1),FLOW_VARIANT=eco $(4) do-gds)
+
+tile-eco: eco-plan-tile
+	@$(call config_sections,snn_tile)
+	@$(STAGE) $(call stamps,snn_tile)/eco.hash $(TILE_ECO_RESULTS)/6_final.gds \
+	  $(call stamps,snn_tile)/final.hash $(ECO_BUILD)/snn_tile/plan.tcl flow/eco.mk \
+	  flow/common/functional_eco.tcl flow/common/post_final_report.tcl flow/common/report_timing.tcl -- \
+	  sh -c '$(call eco_layout,snn_tile,$(TILE_RESULTS),$(TILE_ECO_RESULTS))'
+
+# Views of the changed tile, one corner a session as for the frozen tile
+tile-eco-abstract: tile-eco
+	@$(STAGE) $(call stamps,snn_tile)/eco_abstract.hash $(TILE_ECO_RESULTS)/snn_tile_typ.lib \
+	  $(call stamps,snn_tile)/eco.hash -- \
+	  sh -c 'ln -sf 6_final.odb $(TILE_ECO_RESULTS)/6_9_abstract.odb && \
+	         ln -sf 6_final.spef $(TILE_ECO_RESULTS)/6_9_abstract.spef && \
+	         grep -v "^set_driving_cell" $(TILE_ECO_RESULTS)/6_final.sdc > $(TILE_ECO_RESULTS)/6_9_abstract.sdc && \
+	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=slow) && \
+	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=fast) && \
+	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=typ)'
+	@if cmp -s $(TILE_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_tile.lef; then \
+	  echo "tile-eco-abstract: LEF abstract equal to the frozen tile's"; \
+	else \
+	  echo "tile-eco-abstract: LEF abstract differs from the frozen tile's"; \
+	fi
+
+TILE_ECO_VIEW_FILES = $(TILE_ECO_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_tile_slow.lib \
+                      $(TILE_ECO_RESULTS)/snn_tile_fast.lib $(TILE_ECO_RESULTS)/snn_tile_typ.lib \
+                      $(TILE_ECO_RESULTS)/6_final.gds
+
+# The cluster's ECO starts from the frozen top and takes the changed
+# tile's views
+cluster-eco: eco-plan-cluster tile-eco-abstract
+	@$(call config_sections,snn_cluster)
+	@$(STAGE) $(call stamps,snn_cluster)/eco.hash $(CLUSTER_ECO_RESULTS)/6_final.gds \
+	  $(call stamps,snn_cluster)/final.hash $(ECO_BUILD)/snn_cluster/plan.tcl flow/eco.mk \
+	  $(TILE_ECO_VIEW_FILES) flow/common/functional_eco.tcl flow/common/post_final_report.tcl \
+	  flow/common/report_timing.tcl -- \
+	  sh -c '$(call eco_layout,snn_cluster,$(CLUSTER_RESULTS),$(CLUSTER_ECO_RESULTS),TILE_VIEWS=$(CURDIR)/$(TILE_ECO_RESULTS))'
