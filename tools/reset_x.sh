@@ -2,7 +2,7 @@
 # ============================================================================
 # reset_x.sh : four-state reset check of RTL or netlist
 # ============================================================================
-# usage: tools/reset_x.sh rtl|NETLIST.v [TILE_NETLIST.v]
+# usage: tools/reset_x.sh RTL_DIR|NETLIST.v [TILE_NETLIST.v]
 # RESET_X_ARGS=+no_reset runs without reset, which must fail
 set -euo pipefail
 
@@ -14,8 +14,9 @@ macros="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm
         $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
         $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 
-if [ "$1" = rtl ]; then
-  design="$root/rtl/snn_pkg.sv $(ls "$root"/rtl/*.sv | grep -v snn_pkg.sv) $(ls "$root"/rtl/ihp/*.sv)"
+if [ -d "$1" ]; then
+  rtl=$(cd "$1" && pwd)
+  design="$rtl/snn_pkg.sv $(ls "$rtl"/*.sv | grep -v snn_pkg.sv) $(ls "$rtl"/ihp/*.sv)"
 else
   design="$*"
 fi
