@@ -19,9 +19,9 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
                  $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: ci ci-function ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
+.PHONY: ci ci-function ci-eco ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
 
-CI_STEPS = ci-function tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
+CI_STEPS = ci-function ci-eco tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
 
 ci: $(CI_STEPS)
 	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
@@ -32,6 +32,12 @@ ci: $(CI_STEPS)
 ci-function:
 	$(SIGNOFF) run signoff/snn_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-cluster-function
 	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-function
+
+# The counter-clear ECO's patched copy: its locked limits, design and
+# bench at both levels
+ci-eco: eco-source
+	$(SIGNOFF) run signoff/snn_cluster_eco.toml --only lock,design,bench --out $(CI_OUT)/ci-cluster-eco
+	$(SIGNOFF) run signoff/snn_tile_eco.toml --only lock,design,bench --out $(CI_OUT)/ci-tile-eco
 
 # The placed tile: constraints that match nothing, unconstrained
 # endpoints, illegal macros and unconnected supplies
@@ -50,8 +56,11 @@ ci-early: tile-place synth-cluster
 ci-floorplan: tile-place
 	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_RESULTS)/2_floorplan.def)
 
+# The RTL folder, or the ECO's patched copy (eco.mk)
+RESET_X_RTL ?= rtl
+
 reset-x:
-	tools/reset_x.sh rtl
+	tools/reset_x.sh $(RESET_X_RTL)
 
 # The same on the routed netlists of both levels
 reset-x-netlist: tile-final cluster-final
@@ -64,13 +73,15 @@ model:
 # Workload figure at stimulus seeds 1 to 10, outside CI. The sign-off
 # command's design check writes the kit's simulation models that the
 # testbench build takes.
-SEEDS_BUILD := $(BUILD_DIR)/workload_seeds
+SEEDS_BUILD  ?= $(BUILD_DIR)/workload_seeds
+SEEDS_CONFIG ?= signoff/snn_cluster.toml
+SEEDS_DESIGN ?= designs/snn_cluster.json
 
 .PHONY: workload-seeds
 
 workload-seeds:
-	$(SIGNOFF) run signoff/snn_cluster.toml --only design --out $(SEEDS_BUILD)/design
-	scripts/workload_seeds.sh $(SEEDS_BUILD)/design/design/models.sv $(SEEDS_BUILD)
+	$(SIGNOFF) run $(SEEDS_CONFIG) --only design --out $(SEEDS_BUILD)/design
+	SEEDS_DESIGN=$(SEEDS_DESIGN) scripts/workload_seeds.sh $(SEEDS_BUILD)/design/design/models.sv $(SEEDS_BUILD)
 
 include flow/port.mk
 include flow/handoff.mk

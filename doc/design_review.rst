@@ -272,3 +272,120 @@ gate. Table 3 lists the faults that were shown.
      - low
      - The comment states that the grants take different entries.
      - none needed
+
+4 Counter clear
+===============
+
+Release 1.2 lets a ring WRITE clear a counter, made as an ECO on the routed
+databases of release 1.1 (specification, section 10; interface, section
+3.5). Before any RTL was patched, the change was reviewed by a reviewer
+given only the requirements, the plan and the text of the change, who
+worked cases through it: a clear racing a count in the same cycle, a clear
+at the wrap value and with a step of two, counter WRITEs against
+THRESHOLD and V_RESET, READ, BUSY, both resets during a pending clear, the
+crossings, the address decode of both levels, the counters' relations,
+scan, and the ECO itself. No fault was found in the race, the register
+protection, the decode, READ and BUSY, the reset answers, the crossings,
+scan or the clear nets' timing. The reviewer's gate count was about 235 a
+tile and 117 at the top. Table 4 lists the faults that were shown (C1 to
+C6) and the plan's own findings on the change (E1 to E4).
+
+.. list-table:: Review findings on the counter clear
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A counter whose flops sit behind a clock gate that is off when the
+       clear executes keeps its old count, while FETCH answers OK.
+     - high, if any counter were gated
+     - None needed. Every counter of both levels is a register of the
+       access unit on the free-running ``clk``, and the ECO leaves the
+       clock tree as it is.
+     - the sign-off equivalence check (each register's clock source and
+       edge); bench run ``ring`` (clears while idle)
+   * - C2
+     - The WRITE's response header leaves ``ring_out`` after the nodes
+       behind the target, while the core clears about 40 ns after the
+       last byte, so a bound taken from the response is up to ten counts
+       too tight.
+     - medium
+     - The clear is bounded from the WRITE's last byte at ``ring_in`` to
+       the FETCH that answers OK (interface, section 3.5).
+     - bench run ``ring`` (each counter cleared under traffic)
+   * - C3
+     - Spikes held in the merge, and delayed input still in the ring
+       buffer, break the counters' relations after a clear that looks
+       idle at the ports.
+     - medium
+     - The interface defines idle and the procedure that reaches it: an
+       event eight steps later with empty rows, then 20,000 cycles with
+       ``ev_valid`` low and ``sp_ready`` high.
+     - bench run ``ring`` (all nine cleared while idle, relations checked)
+   * - C4
+     - A routed database has no free site, and legalization moves any
+       cell that is not fixed.
+     - medium
+     - The ECO stage takes the fillers out, locks every start cell,
+       places the new cells, and puts the start fillers back where no new
+       cell stands.
+     - sign-off's frozen check (placement, clock tree) and the goal
+       ``cells_moved`` at most 0
+   * - C5
+     - The test plan cannot reach the wrap value through the ports, does
+       not move RB_SAT under the sustained workload, may write the same
+       value to a counter as to the registers, leaves out the reset cases
+       of the requirements, and cannot see a lost count at the ports.
+     - medium
+     - A unit testbench of both access units forces the counters to
+       their wrap values. The clear cases use traffic that moves each
+       counter where it can, counter data that is the complement of the
+       registers' values, and the resets run's sweeps. The equivalence
+       proof of each ECO netlist against the patched RTL covers the lost
+       count on the netlists.
+     - ``make eco-unit``; bench runs ``ring`` and ``resets``; sign-off's
+       equivalence check of both ECO configurations
+   * - C6
+     - The plan says a READ after the clear sees the cleared count and
+       that only the counters' next state changes, while the access
+       unit's decode changes too.
+     - low
+     - The interface gives the count since the clearing cycle, and the
+       specification names the three groups of logic.
+     - none needed
+   * - E1
+     - The register write picks THRESHOLD or V_RESET by address bit 0
+       alone, so a counter WRITE let through by the fault term would load
+       a register.
+     - high
+     - The register write is qualified by region REGS, the clear by region
+       COUNTERS and the word address, and the fault term lets a counter
+       WRITE through, in both nodes.
+     - bench run ``ring`` (registers loaded, every counter cleared with
+       their complements, both read back; writes to 3.0 and 3.1 clear
+       nothing)
+   * - E2
+     - A clear decoded at the core's take reads the ring side's holding
+       register, a new crossing.
+     - low
+     - The clear acts in the access unit's LOCAL phase, where a register
+       write acts.
+     - sign-off's crossings check of both ECO configurations
+   * - E3
+     - Counters cleared one after another under traffic no longer keep
+       their relations.
+     - low
+     - The relations are promised only for clears made while idle.
+     - bench run ``ring`` (all nine cleared while idle)
+   * - E4
+     - A clear that loads zero instead of the step is invisible at the
+       ports.
+     - low
+     - The clear is bounded at the ports, and assertions in the RTL hold
+       the rule that the clearing cycle loads its step.
+     - assertions ``clear_keeps_*``, seen to fail on a copy that loads
+       zero (``make eco-assert-broken``)

@@ -302,10 +302,58 @@ The drop of the die grid up to the strap ends lies outside both shares.
 Over the same window the cluster draws 137.3 mW, 131.6 mW of it in the
 four tiles (32.9 mW each).
 
+4.1 SRAM power
+--------------
+
+The sign-off power analysis of release 1.1 gave the tile's five SRAMs
+13.6 mW in the traffic window. That figure is low. The kit's Liberty
+charges each access to the clock pin of its port, in ``internal_power``
+groups conditioned on the port's enable pins together (``MEN & !WEN &
+REN`` for a read, ``MEN & WEN & !REN`` for a write, with scalar energies
+that no slew or load changes). The analysis evaluates such a condition
+from each pin's duty as if the pins were independent. Each wrapper drives a
+port's enables from one signal, so a port enabled on a fraction p of the
+edges is charged p squared of its access energy instead of p, and a few
+tenths of a picojoule more for enable states that never occur.
+
+The access counts of Table 7 were counted in the window (1,479,471.75 to
+1,825,056.25 ns, 40,657 ``clk`` edges) on tile 0, whose pins the analysis
+annotates, by a monitor on the four wrappers in an RTL run of the
+workload. They equal the duties that the analysis was given times the edge
+count, to the cycle. Each port's power is (writes x write energy + reads
+x read energy) / 345,584.5 ns, from the typical 1.20 V, 25 C tables that
+the analysis uses. The address, data and enable pins, the outputs and
+leakage add 0.39 mW. Computed the independent way from the same tables
+and duties, the figures equal the analysis' per instance to the fourth
+decimal, so the product of probabilities is the whole difference.
+
+==========  =====================  =============  =============  =============
+Macro       Accesses in window     Energy (pJ)    Analysis (mW)  Counted (mW)
+==========  =====================  =============  =============  =============
+SYN         25,151 reads           68.90          3.148          5.050
+RB0         24,860 writes,         42.32, 36.01   4.238          6.245
+            29,447 reads
+RB1         25,442 writes,         42.32, 36.01   4.430          6.388
+            30,098 reads
+NS          18,678 writes,         33.45, 26.01   1.582          3.296
+            18,678 reads
+PT          9,243 reads            37.82          0.241          1.016
+all five                                          13.638         21.994
+==========  =====================  =============  =============  =============
+
+The counted figure, 22.0 mW, is the right one, and the earlier estimate of
+21.6 mW outside sign-off covered the clock pins alone. From release 1.2
+the sign-off configurations of the tile add the difference to each SRAM
+instance (``[power] macro_mw``: 1.902 mW for SYN, 1.983 mW for each RB,
+the mean of RB0 and RB1, 1.714 mW for NS and 0.775 mW for PT), so the
+tile's and the cluster's power and drop in Table 6 include it. The
+figures rest on tile 0's accesses; the other tiles' ring buffers take up to
+10% more or fewer writes in the same run.
+
 5 Hand-off views
 ================
 
-Table 7 gives the views handed over for the die. ``make handoff`` builds
+Table 8 gives the views handed over for the die. ``make handoff`` builds
 all of them into ``build/handoff/LEVEL/``, checks each, and lists them with
 the run and commit that built them and their checksums in
 ``build/handoff/MANIFEST.tsv``. The run record of the hand-off views gives
@@ -341,7 +389,7 @@ models of the same corner. Each model was compared with flat timing of
 the routed netlists on the same SPEF, in functional mode, with the level's
 standalone constraints and ``sg13g2_buf_4`` driving every input.
 Where a model reads more slack than flat timing, the die's timing on the
-model must add the difference to the requirement at that pin. Table 8
+model must add the difference to the requirement at that pin. Table 9
 gives these margins for the cluster's models, from ``make handoff`` on
 the layouts of T16 and C22, each rounded up to the picosecond. A row of
 several pins gives the largest of them.
@@ -401,7 +449,7 @@ Each reset must be held low for at least 240 ns (six ``ring_clk``
 periods) with both clocks running, as the Silvereye-SNN specification
 derives in section 4.4. The die drives ``ring_rst_n`` of all four
 clusters from one net, so that a ring reset never cuts a packet in the
-middle of the ring. Table 9 gives the sequence from power-up.
+middle of the ring. Table 10 gives the sequence from power-up.
 
 ====  ======================================================================
 Step  Action
@@ -446,7 +494,7 @@ node 5c + k + 1, counted from the ring's source. A request header is
 that executes it. Every node before that one decrements the count, so a
 request leaves each cluster it passes with its count reduced by 5. The
 five-bit count reaches 32 nodes, which leaves 12 for other nodes of the
-die. Table 10 gives the header bytes.
+die. Table 11 gives the header bytes.
 
 ==========  ====================  =========================================
 Header      Byte                  Meaning
@@ -476,7 +524,7 @@ The sender therefore sees each byte again on the last cluster's
 8.2 Worked example
 ------------------
 
-Table 11 writes word 5 of tile 2's synapse store in cluster 3 with
+Table 12 writes word 5 of tile 2's synapse store in cluster 3 with
 0x0123456789ABCDEF and reads it back. Tile 2 of cluster 3 is node
 15 + 3 = 18 (0x12), so its headers are 0x32 for WRITE, 0x52 for READ and
 0x72 for FETCH. The address bytes 00 00 05 select region 0 (SYN) in bits
@@ -496,7 +544,7 @@ FETCH   72, then eleven bytes 00                  header 80 and data 01 23
                                                   45 67 89 AB CD EF
 ======  ========================================  =========================
 
-Table 12 gives the header as each packet leaves each cluster. In cluster
+Table 13 gives the header as each packet leaves each cluster. In cluster
 3 the top (node 15) takes the count from 3 to
 2, tile 0 to 1 and tile 1 to 0, and tile 2 executes the request and puts
 its answer in the header. Tile 3 passes the answer unchanged.
@@ -510,7 +558,7 @@ READ    0x52  0x4D       0x48       0x43       answer, 0x80 when OK
 FETCH   0x72  0x6D       0x68       0x63       answer, 0x80 when OK
 ======  ====  =========  =========  =========  ==============================
 
-Table 13 gives the action for each answer.
+Table 14 gives the action for each answer.
 
 ===============  ==========================================================
 Answer           Action
@@ -551,7 +599,7 @@ written it holds 0x7FFFFF, and no neuron spikes.
 ======
 
 Scan is full, with 14 chains in each cluster that each hold flops of one
-clock. Table 14 gives them, with the lengths that the chain lists of runs
+clock. Table 15 gives them, with the lengths that the chain lists of runs
 T16 and C22 record.
 
 =================  ==============================  ==========  =====
@@ -576,7 +624,7 @@ written beside each layout as its chain list.
 10 Open items
 =============
 
-Table 15 gives what is still open for the die, with its figure. The README
+Table 16 gives what is still open for the die, with its figure. The README
 at the top of the repository gives the state of both levels and their
 sign-off verdicts.
 
@@ -593,7 +641,7 @@ mutant survivors            two in the tile (``syn_read_d`` stuck at 1,   argued
 tile hold at fast           +0.132 ns in run T16, +0.135 ns into an SRAM  rests on the kit's SRAM fast views,
                             data input                                    characterized at -55 C against the
                                                                           cells' -40 C
-hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 8,
+hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
                             models read up to 0.849 ns more slack than    compared in functional mode only
                             flat timing at ``ring_rst_n`` and up to
                             0.010 ns at other pins

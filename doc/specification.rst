@@ -1207,3 +1207,103 @@ layouts                    ``6_final.def`` and ``6_final.gds`` under
                            with the tile's views ``snn_tile.lef`` and
                            ``snn_tile_{slow,fast,typ}.lib`` beside them
 =========================  ====================================================
+
+10 Counter-clear ECO (release 1.2)
+==================================
+
+10.1 Change
+-----------
+
+Release 1.2 lets a ring WRITE clear a counter (interface, section 3.5).
+It is made as a functional ECO on the routed databases of release 1.1:
+the RTL, constraints and layout scripts of release 1.1 stay as they are,
+make rebuilds runs T16 and C22 from them, and the ECO is a scripted stage
+on those databases. ``eco/counter_clear.patch`` holds every change of the
+RTL, the reference model and the testbench, and make applies it with
+``patch -p1`` to a copy under ``build/eco/src``, from which the patched
+netlists of both levels and the sky130 reference are synthesized.
+
+The change needs no new register and no new port. It touches three groups
+of logic in each access unit:
+
+1. The fault term lets a WRITE to a mapped counter through, so that it
+   reaches the LOCAL phase.
+2. The tile's register write is qualified by region REGS, so that a
+   counter WRITE never loads THRESHOLD or V_RESET, which the write picks
+   by address bit 0 alone.
+3. Each counter loads its step alone when a WRITE to its address executes
+   in the LOCAL phase (region COUNTERS and the word address), and its sum
+   otherwise. Assertions in the RTL hold this rule.
+
+Table 27 gives the registers whose next state changes, as the ECO's plan
+proves them.
+
+=========  ==========================================  =========
+Level      Registers                                   Count
+=========  ==========================================  =========
+tile       six counters, THRESHOLD, V_RESET,           242
+           ``fault``, ``select_local``
+top        three counters, ``fault``                   97
+=========  ==========================================  =========
+
+10.2 ECO flow
+-------------
+
+The plan (``scripts/eco_cones.py``) compares the patched netlist with the
+routed one. Both are simulated on the same random words, with every
+register output, port and macro output a shared input, and every change
+and every cut is then proved by an SMT solver, because random words miss
+logic that acts only under one address of one region. A changed register
+whose new next state equals its routed one under a condition, and is a
+constant or another net otherwise, gets one gate on its routed D net.
+Any other takes its fan-in cone from the patched netlist, cut at every net
+that is proved equal to a routed one. The conditions are copied once and
+shared. A routed net that the new cells would load past the fanout limit
+of 8 feeds them through a buffer of its own. Routed gates left without
+loads are swept.
+
+The layout stage (``flow/common/functional_eco.tcl``, ``make tile-eco``,
+``make cluster-eco``) runs in its own flow variant, ``eco``:
+
+1. The routed database and its constraints are copied in, and the fillers
+   are taken out and remembered.
+2. The plan's nets and cells go in, the changed registers' D pins move to
+   the new nets, and the swept cells go out.
+3. Every start cell is locked, the new cells are legalized into the free
+   sites near their loads, and the repair buffers the new nets alone, with
+   every start net and cell held.
+4. Each net whose pins changed loses its wires, and the router draws the
+   changed nets incrementally, with antenna repair, then detailed routing.
+5. The start fillers go back wherever no new cell stands, and new fillers
+   close the gaps.
+6. The flow's final report, extraction, GDS and, for the tile, one timing
+   view per corner in a session of its own follow.
+
+The cluster's ECO starts from C22's routed database and takes the changed
+tile's views. Its own change is the top's counters.
+
+10.3 Spare cells
+----------------
+
+Release 1.1 holds no spare cells, so every new cell takes free sites in
+the base layers and the ECO is an all-layer one. A base meant for a
+metal-only ECO of this size would need, near each access unit, about 200
+two-input AND-type gates, 60 two-input multiplexers, 25 gates of two to
+four inputs and 40 buffers in the tile, and a third of that at the top,
+with their inputs tied, their outputs open and a margin of a third:
+about 430 cells (about 5,000 um2, 0.7% of the tile's core) in each tile
+and 170 at the top.
+
+10.4 Views
+----------
+
+The ECO changes each level's GDS, netlist, parasitics and timing models.
+The tile's LEF abstract keeps its size, pins and obstructions. Only the
+antenna figures of one pin can change, where the router moved a
+neighbouring net. The ECO's configurations,
+``signoff/snn_tile_eco.toml`` and ``signoff/snn_cluster_eco.toml``, include
+the locked limits of the same names, which equal the frozen levels'. Each
+compares its layout with the start database in a ``[frozen]`` table
+(ports, pins, pin order, outline, clock tree, placement), and its goals
+hold ``cells_moved`` at 0 and ``cells_added`` at twice the written
+estimate.

@@ -72,7 +72,7 @@ flat_modes = failed=0; \
 flat-netlists: cluster-final
 	@mkdir -p $(FLAT_BUILD)
 	@for level in snn_cluster snn_tile; do \
-	  results=$(PNR_BUILD)/$$level/results/ihp-sg13g2/$$level/base; \
+	  results=$(PNR_BUILD)/$$level/results/ihp-sg13g2/$$level/$(LAYOUT_VARIANT); \
 	  TIMING_NETLIST_ODB=$$results/6_final.odb TIMING_NETLIST_OUT=$(FLAT_BUILD)/$${level}_timing.v \
 	    $(LAYOUT_EXE) -threads 1 -exit scripts/timing_netlist.tcl > $(FLAT_BUILD)/$${level}_timing.log 2>&1 \
 	    || { echo "flat-netlists: $$level failed, see $(FLAT_BUILD)/$${level}_timing.log"; exit 1; }; \

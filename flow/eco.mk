@@ -9,8 +9,11 @@ ECO_SRC   := $(ECO_BUILD)/src
 # Files that the patch may touch, copied before it is applied
 ECO_COPIED = $(RTL_IHP) $(sort $(wildcard rtl/sky130/*.sv)) model/snn_model_pkg.sv $(sort $(wildcard tb/*.sv))
 
-TILE_ECO_RESULTS    := $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/eco
-CLUSTER_ECO_RESULTS := $(PNR_BUILD)/snn_cluster/results/ihp-sg13g2/snn_cluster/eco
+# The frozen layouts that the ECO starts from, and its own
+TILE_BASE_RESULTS    := $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/base
+CLUSTER_BASE_RESULTS := $(PNR_BUILD)/snn_cluster/results/ihp-sg13g2/snn_cluster/base
+TILE_ECO_RESULTS     := $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/eco
+CLUSTER_ECO_RESULTS  := $(PNR_BUILD)/snn_cluster/results/ihp-sg13g2/snn_cluster/eco
 
 .PHONY: eco-source eco-plan-tile eco-plan-cluster tile-eco tile-eco-abstract cluster-eco eco
 
@@ -42,11 +45,11 @@ eco_plan = mkdir -p $(ECO_BUILD)/$(1) && \
       --plan $(ECO_BUILD)/$(1)/plan.tcl --report $(ECO_BUILD)/$(1)/plan.rpt
 
 eco-plan-tile: synth-tile-eco tile-final
-	@$(call eco_plan,snn_tile,$(TILE_RESULTS),$(SYNTH_TILE_ECO_DIR)/netlist.v,$(SRAM_LEFS))
+	@$(call eco_plan,snn_tile,$(TILE_BASE_RESULTS),$(SYNTH_TILE_ECO_DIR)/netlist.v,$(SRAM_LEFS))
 	@cat $(ECO_BUILD)/snn_tile/plan.rpt | sed -n '1,12p'
 
 eco-plan-cluster: synth-cluster-eco cluster-final
-	@$(call eco_plan,snn_cluster,$(CLUSTER_RESULTS),$(SYNTH_CLUSTER_ECO_DIR)/netlist.v,$(TILE_RESULTS)/snn_tile.lef)
+	@$(call eco_plan,snn_cluster,$(CLUSTER_BASE_RESULTS),$(SYNTH_CLUSTER_ECO_DIR)/netlist.v,$(TILE_BASE_RESULTS)/snn_tile.lef)
 	@cat $(ECO_BUILD)/snn_cluster/plan.rpt | sed -n '1,12p'
 
 # ============================================================================
@@ -60,6 +63,7 @@ ECO_DIODE = sg13g2_antennanp
 # plan is put in, and the flow's final report and GDS follow.
 eco_layout = mkdir -p $(3) && \
   cp $(2)/6_final.odb $(3)/6_0_start.odb && cp $(2)/6_final.sdc $(3)/6_0_start.sdc && \
+  cp $(2)/scan_chains.txt $(3)/scan_chains.txt && \
   $(call flow,$(1),FLOW_VARIANT=eco $(4) run RUN_SCRIPT=$(CURDIR)/flow/common/functional_eco.tcl \
     ECO_DIODE=$(ECO_DIODE) ECO_PLAN=$(CURDIR)/$(ECO_BUILD)/$(1)/plan.tcl RUN_LOG_NAME_STEM=6_0_functional_eco) && \
   cp $(3)/6_1_fill.sdc $(3)/6_final.sdc && \
@@ -71,7 +75,7 @@ tile-eco: eco-plan-tile
 	@$(STAGE) $(call stamps,snn_tile)/eco.hash $(TILE_ECO_RESULTS)/6_final.gds \
 	  $(call stamps,snn_tile)/final.hash $(ECO_BUILD)/snn_tile/plan.tcl flow/eco.mk \
 	  flow/common/functional_eco.tcl flow/common/post_final_report.tcl flow/common/report_timing.tcl -- \
-	  sh -c '$(call eco_layout,snn_tile,$(TILE_RESULTS),$(TILE_ECO_RESULTS))'
+	  sh -c '$(call eco_layout,snn_tile,$(TILE_BASE_RESULTS),$(TILE_ECO_RESULTS))'
 
 # Views of the changed tile, one corner a session as for the frozen tile
 tile-eco-abstract: tile-eco
@@ -83,7 +87,7 @@ tile-eco-abstract: tile-eco
 	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=slow) && \
 	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=fast) && \
 	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=typ)'
-	@if cmp -s $(TILE_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_tile.lef; then \
+	@if cmp -s $(TILE_BASE_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_tile.lef; then \
 	  echo "tile-eco-abstract: LEF abstract equal to the frozen tile's"; \
 	else \
 	  echo "tile-eco-abstract: LEF abstract differs from the frozen tile's"; \
@@ -101,4 +105,41 @@ cluster-eco: eco-plan-cluster tile-eco-abstract
 	  $(call stamps,snn_cluster)/final.hash $(ECO_BUILD)/snn_cluster/plan.tcl flow/eco.mk \
 	  $(TILE_ECO_VIEW_FILES) flow/common/functional_eco.tcl flow/common/post_final_report.tcl \
 	  flow/common/report_timing.tcl -- \
-	  sh -c '$(call eco_layout,snn_cluster,$(CLUSTER_RESULTS),$(CLUSTER_ECO_RESULTS),TILE_VIEWS=$(CURDIR)/$(TILE_ECO_RESULTS))'
+	  sh -c '$(call eco_layout,snn_cluster,$(CLUSTER_BASE_RESULTS),$(CLUSTER_ECO_RESULTS),TILE_VIEWS=$(CURDIR)/$(TILE_ECO_RESULTS))'
+
+# ============================================================================
+# The project's own checks on the changed design
+# ============================================================================
+# The same targets as for release 1.1, on the ECO's layouts, netlists,
+# patched RTL and patched testbench. The frozen layouts and netlists are
+# held as they are.
+ECO_MODE = LAYOUT_VARIANT=eco \
+  SYNTH_TILE_DIR=$(SYNTH_TILE_ECO_DIR) SYNTH_CLUSTER_DIR=$(SYNTH_CLUSTER_ECO_DIR) \
+  SYNTH_SKY130_DIR=$(SYNTH_SKY130_ECO_DIR) RESET_X_RTL=$(ECO_SRC)/rtl \
+  PORT_DESIGN=designs/snn_cluster_eco.json PORT_BUILD=$(BUILD_DIR)/port_eco \
+  SEEDS_CONFIG=signoff/snn_cluster_eco.toml SEEDS_DESIGN=designs/snn_cluster_eco.json \
+  SEEDS_BUILD=$(BUILD_DIR)/workload_seeds_eco SCAN_STAGE=6_final SCAN_BUILD=$(PNR_BUILD)/scan_eco \
+  FLAT_BUILD=$(PNR_BUILD)/flat_eco HANDOFF_LAYOUTS="tile-eco-abstract cluster-eco"
+
+ECO_HELD = $(foreach target,synth-tile synth-cluster synth-sky130 tile-place cluster-place \
+             tile-final tile-abstract cluster-final,-o $(target))
+
+.PHONY: eco-checks eco-check-floorplan
+
+eco-checks: eco synth-sky130-eco
+	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_MODE) scan-shift reset-x reset-x-netlist tile-clocks \
+	  cluster-flat-timing cluster-flat-timing-rc cluster-clock-latency eco-check-floorplan port-cycles workload-seeds
+
+# The routed layouts, against the frozen floorplan's starting utilization
+eco-check-floorplan: eco
+	@$(call check,snn_tile,$(TILE_ECO_RESULTS)/6_final.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_BASE_RESULTS)/2_floorplan.def)
+	@$(call check,snn_cluster,$(CLUSTER_ECO_RESULTS)/6_final.def,$(PLATFORM_LEFS) $(TILE_ECO_RESULTS)/snn_tile.lef,CHECK_TILE_DEF=$(TILE_ECO_RESULTS)/6_final.def)
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+# Release 1.2's views are the ECO's
+.PHONY: handoff
+
+handoff: eco synth-eco
+	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_MODE) handoff-views

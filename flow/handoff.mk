@@ -66,11 +66,12 @@ handoff_libs_out = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(1),
 # builds its views again
 HANDOFF_MK = flow/handoff.mk
 
-.PHONY: handoff handoff-dirs handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists
+.PHONY: handoff-views handoff-dirs handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists
 .PHONY: handoff-sdc handoff-models handoff-broken
 
-# The manifest lists what the steps before it left, with checksums
-handoff: handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists handoff-sdc handoff-models
+# The manifest lists what the steps before it left, with checksums.
+# make handoff (eco.mk) runs this on the release's layouts.
+handoff-views: handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists handoff-sdc handoff-models
 	@scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(HANDOFF_LEVELS)
 
 handoff-dirs:

@@ -16,7 +16,11 @@ CLUSTER_SDC     ?= constraints/snn_cluster.func.sdc
 
 STAGE := flow/common/stage.sh
 
-results = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+# Layouts of release 1.1 are the flow variant base. The checks and views
+# read the counter-clear ECO's layouts with LAYOUT_VARIANT=eco (eco.mk).
+LAYOUT_VARIANT ?= base
+
+results = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(LAYOUT_VARIANT)
 stamps  = $(PNR_BUILD)/$(1)/stamps
 
 TILE_RESULTS    := $(call results,snn_tile)
@@ -25,7 +29,7 @@ CLUSTER_RESULTS := $(call results,snn_cluster)
 # One call of the stock flow: $(call flow,LEVEL,TARGETS AND VARIABLES)
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-         WORK_HOME=$(CURDIR)/$(PNR_BUILD)/$(1) FLOW_VARIANT=base \
+         WORK_HOME=$(CURDIR)/$(PNR_BUILD)/$(1) FLOW_VARIANT=$(LAYOUT_VARIANT) \
          OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(PNR_CORES) \
          TILE_VIEWS=$(CURDIR)/$(TILE_RESULTS) $(2)
 

@@ -16,7 +16,8 @@ PORT_SYNTH_TARGETS := synth-sky130 \
   $(if $(filter $(SYNTH_TILE_DIR)/%,$(PORT_TILE_NETLIST)),synth-tile) \
   $(if $(filter $(SYNTH_CLUSTER_DIR)/%,$(PORT_CLUSTER_NETLIST)),synth-cluster)
 
-PORT_CYCLES = PORT_CYCLES_SIMULATOR="$(PORT_CYCLES_SIMULATOR)" scripts/port_cycles.sh
+PORT_DESIGN ?= designs/snn_cluster.json
+PORT_CYCLES  = PORT_CYCLES_SIMULATOR="$(PORT_CYCLES_SIMULATOR)" PORT_DESIGN=$(PORT_DESIGN) scripts/port_cycles.sh
 PORT_NETLISTS = $(PORT_TILE_NETLIST) $(PORT_CLUSTER_NETLIST) $(PORT_SKY130_NETLIST)
 
 .PHONY: port-cycles port-cycles-broken

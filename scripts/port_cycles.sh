@@ -39,23 +39,27 @@ ihp_cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sky130_cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sky130_sram=${SKY130_SRAM_MODELS:-$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog}
 
-# The testbench's own file list, as the design description gives it
+# The testbench's own file list and the package, as the design description
+# gives them (the ECO's patched copy with PORT_DESIGN)
+design=$root/${PORT_DESIGN:-designs/snn_cluster.json}
 bench=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["bench"]["files"]))' \
-  "$root/designs/snn_cluster.json" "$root") || { echo "PORT-CYCLES FAIL: no testbench file list"; exit 1; }
+  "$design" "$root") || { echo "PORT-CYCLES FAIL: no testbench file list"; exit 1; }
+package=$root/$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["files"][0])' "$design") \
+  || { echo "PORT-CYCLES FAIL: no package in $design"; exit 1; }
 if [ -z "$bench" ]; then
   echo "PORT-CYCLES FAIL: the testbench file list is empty"
   exit 1
 fi
 
 # File lists
-printf '%s\n' "$root/rtl/snn_pkg.sv" "$2" "$1" \
+printf '%s\n' "$package" "$2" "$1" \
   "$ihp_cells/sg13g2_udp.v" "$ihp_cells/sg13g2_stdcell.v" \
   "$ihp_sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$ihp_sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$ihp_sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$ihp_sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$ihp_sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$ihp_sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   $bench > "$logs/ihp.f"
 
-printf '%s\n' "$root/rtl/snn_pkg.sv" "$3" \
+printf '%s\n' "$package" "$3" \
   "$sky130_cells/primitives.v" "$sky130_cells/sky130_fd_sc_hd.v" \
   "$sky130_sram/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$sky130_sram/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
   $bench > "$logs/sky130.f"

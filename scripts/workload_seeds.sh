@@ -27,15 +27,16 @@ fi
 command -v verilator > /dev/null || fail "verilator is not on the path"
 
 # Design and testbench files and the core period, as the design
-# description gives them
+# description gives them (the ECO's patched copy with SEEDS_DESIGN)
 cd "$root"
+design=${SEEDS_DESIGN:-designs/snn_cluster.json}
 files=$(python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
-print(" ".join(design["files"] + design["bench"]["files"]))' designs/snn_cluster.json) \
-  || fail "no file list in designs/snn_cluster.json"
+print(" ".join(design["files"] + design["bench"]["files"]))' "$design") \
+  || fail "no file list in $design"
 period=$(python3 -c 'import json, sys
-print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/snn_cluster.json) \
-  || fail "no core period in designs/snn_cluster.json"
+print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+  || fail "no core period in $design"
 
 # ----------------------------------------------------------------------------
 # Build
