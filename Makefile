@@ -34,10 +34,12 @@ ci-function:
 	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-function
 
 # The counter-clear ECO's patched copy: its locked limits, design and
-# bench at both levels
-ci-eco: eco-source
+# bench at both levels, and the early constraint check on its netlists
+ci-eco: eco-source synth-tile-eco synth-cluster-eco
 	$(SIGNOFF) run signoff/snn_cluster_eco.toml --only lock,design,bench --out $(CI_OUT)/ci-cluster-eco
 	$(SIGNOFF) run signoff/snn_tile_eco.toml --only lock,design,bench --out $(CI_OUT)/ci-tile-eco
+	$(SIGNOFF) run signoff/snn_tile_eco.toml --early $(SYNTH_TILE_ECO_DIR)/netlist.v --out $(CI_OUT)/ci-tile-eco-early
+	$(SIGNOFF) run signoff/snn_cluster_eco.toml --early $(SYNTH_CLUSTER_ECO_DIR)/netlist.v --out $(CI_OUT)/ci-cluster-eco-early
 
 # The placed tile: constraints that match nothing, unconstrained
 # endpoints, illegal macros and unconnected supplies
@@ -91,8 +93,9 @@ include flow/eco.mk
 # Sign-off of both levels, outside CI
 # ============================================================================
 # Every level from its sources to GDS, then the sign-off command on the tile
-# and the cluster, one after the other, and the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two runs
+# and the cluster of release 1.1, one after the other, and the project's own
+# checks; then the same for the counter-clear ECO of release 1.2 on them
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the four runs
 SIGNOFF_FLAGS ?=
 
 signoff: tile-abstract cluster-final
@@ -100,3 +103,7 @@ signoff: tile-abstract cluster-final
 	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing cluster-flat-timing-rc \
 	  cluster-clock-latency check-floorplan port-cycles workload-seeds
+	$(MAKE) --no-print-directory eco synth-sky130-eco
+	$(SIGNOFF) run signoff/snn_tile_eco.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/snn_cluster_eco.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-unit eco-assert-broken eco-checks

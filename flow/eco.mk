@@ -73,7 +73,7 @@ eco_layout = mkdir -p $(3) && \
 tile-eco: eco-plan-tile
 	@$(call config_sections,snn_tile)
 	@$(STAGE) $(call stamps,snn_tile)/eco.hash $(TILE_ECO_RESULTS)/6_final.gds \
-	  $(call stamps,snn_tile)/final.hash $(ECO_BUILD)/snn_tile/plan.tcl flow/eco.mk \
+	  $(call stamps,snn_tile)/final.hash $(ECO_BUILD)/snn_tile/plan.tcl \
 	  flow/common/functional_eco.tcl flow/common/post_final_report.tcl flow/common/report_timing.tcl -- \
 	  sh -c '$(call eco_layout,snn_tile,$(TILE_BASE_RESULTS),$(TILE_ECO_RESULTS))'
 
@@ -102,7 +102,7 @@ TILE_ECO_VIEW_FILES = $(TILE_ECO_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_t
 cluster-eco: eco-plan-cluster tile-eco-abstract
 	@$(call config_sections,snn_cluster)
 	@$(STAGE) $(call stamps,snn_cluster)/eco.hash $(CLUSTER_ECO_RESULTS)/6_final.gds \
-	  $(call stamps,snn_cluster)/final.hash $(ECO_BUILD)/snn_cluster/plan.tcl flow/eco.mk \
+	  $(call stamps,snn_cluster)/final.hash $(ECO_BUILD)/snn_cluster/plan.tcl \
 	  $(TILE_ECO_VIEW_FILES) flow/common/functional_eco.tcl flow/common/post_final_report.tcl \
 	  flow/common/report_timing.tcl -- \
 	  sh -c '$(call eco_layout,snn_cluster,$(CLUSTER_BASE_RESULTS),$(CLUSTER_ECO_RESULTS),TILE_VIEWS=$(CURDIR)/$(TILE_ECO_RESULTS))'
@@ -143,3 +143,52 @@ eco-check-floorplan: eco
 
 handoff: eco synth-eco
 	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_MODE) handoff-views
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# Each level's routed layout with its new cells marked in red
+ECO_IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=2400 openroad -exit -no_splash flow/common/save_eco_image.tcl
+
+# $(call eco_image,LEVEL,LEFS,START RESULTS,ECO RESULTS)
+eco_image = IMAGE_LEFS="$(2)" IMAGE_DEF=$(4)/6_final.def IMAGE_START=$(3)/6_final.def \
+    IMAGE_FILE=$(PNR_BUILD)/images/$(1)_eco.png IMAGE_MARKS=$(PNR_BUILD)/images/$(1)_eco.marks \
+    $(ECO_IMAGE) > $(PNR_BUILD)/images/$(1)_eco.log 2>&1 && \
+  scripts/eco_marks.py $(PNR_BUILD)/images/$(1)_eco.png $(PNR_BUILD)/images/$(1)_eco.marks \
+    $(PNR_BUILD)/images/$(1)_eco_marked.png && \
+  $(SHRINK) $(PNR_BUILD)/images/$(1)_eco_marked.png PNG8:doc/images/$(1)_eco.png
+
+.PHONY: eco-images
+
+eco-images: eco
+	@mkdir -p doc/images $(PNR_BUILD)/images
+	@$(call eco_image,snn_tile,$(TILE_LEFS),$(TILE_BASE_RESULTS),$(TILE_ECO_RESULTS))
+	@$(call eco_image,snn_cluster,$(PLATFORM_LEFS) $(TILE_ECO_RESULTS)/snn_tile.lef,$(CLUSTER_BASE_RESULTS),$(CLUSTER_ECO_RESULTS))
+
+# ============================================================================
+# Unit testbench of the clear
+# ============================================================================
+# Both access units alone, with counters forced to their wrap values, which
+# no run through the ports reaches. The RTL's assertions that a clearing
+# cycle loads its step must fail on a copy that loads zero.
+ECO_UNIT_FILES  = rtl/snn_pkg.sv rtl/snn_tile_access.sv rtl/snn_cluster_access.sv tb/snn_counter_clear_tb.sv
+ECO_BROKEN      = $(ECO_BUILD)/loads_zero
+
+.PHONY: eco-unit eco-assert-broken
+
+eco-unit: eco-source
+	@cd $(ECO_SRC) && $(ECO_UNIT_SIMULATOR) $(ECO_UNIT_FILES) > ../unit.log 2>&1; \
+	  status=$$?; grep "COUNTER-CLEAR" ../unit.log || echo "eco-unit: no verdict, see $(ECO_BUILD)/unit.log"; \
+	  if [ $$status -ne 0 ] || ! grep -q "COUNTER-CLEAR PASS" ../unit.log; then exit 1; fi
+
+eco-assert-broken: eco-source
+	@rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_BROKEN)/
+	@sed -i "s/clear_events ? COUNT_BITS'(event_step)/clear_events ? '0/" $(ECO_BROKEN)/rtl/snn_tile_access.sv
+	@grep -q "clear_events ? '0" $(ECO_BROKEN)/rtl/snn_tile_access.sv || { echo "eco-assert-broken: the copy was not changed"; exit 1; }
+	@cd $(ECO_BROKEN) && $(ECO_UNIT_SIMULATOR) $(ECO_UNIT_FILES) > unit.log 2>&1; \
+	  status=$$?; grep -m 3 "clear lost its step\|COUNTER-CLEAR" unit.log; \
+	  if [ $$status -ne 0 ] && grep -q "EVENTS clear lost its step" unit.log; then \
+	    echo "eco-assert-broken: the assertion failed on the copy that loads zero, as it must"; \
+	  else \
+	    echo "eco-assert-broken: the assertion should have failed"; exit 1; \
+	  fi
