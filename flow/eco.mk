@@ -192,3 +192,29 @@ eco-assert-broken: eco-source
 	  else \
 	    echo "eco-assert-broken: the assertion should have failed"; exit 1; \
 	  fi
+
+# ============================================================================
+# Bad input of the plan
+# ============================================================================
+# A copy of the patched tile netlist with PT's write enable on its macro
+# enable's net differs beyond register next states, and the plan must stop.
+ECO_BROKEN_PLAN = $(ECO_BUILD)/broken_plan
+
+.PHONY: eco-plan-broken
+
+eco-plan-broken: synth-tile-eco tile-final
+	@mkdir -p $(ECO_BROKEN_PLAN)
+	@awk '/u_pt.u_macro  \(/ { inside = 1 } inside && /\.A_WEN\(/ { sub(/\.A_WEN\([^)]*\)/, ".A_WEN(" men ")"); inside = 0 } \
+	      { print }' men=$$(awk '/u_pt.u_macro  \(/ { inside = 1 } inside && /\.A_MEN\(/ { match($$0, /\.A_MEN\([^)]*\)/); print substr($$0, RSTART + 7, RLENGTH - 8); exit }' $(SYNTH_TILE_ECO_DIR)/netlist.v) \
+	  $(SYNTH_TILE_ECO_DIR)/netlist.v > $(ECO_BROKEN_PLAN)/netlist.v
+	@if cmp -s $(SYNTH_TILE_ECO_DIR)/netlist.v $(ECO_BROKEN_PLAN)/netlist.v; then echo "eco-plan-broken: the copy was not changed"; exit 1; fi
+	@python3 scripts/eco_cones.py --liberty $(ECO_STDCELL_LIB) --lef $(SRAM_LEFS) \
+	  --routed $(TILE_BASE_RESULTS)/6_final.v --def $(TILE_BASE_RESULTS)/6_final.def --new $(ECO_BROKEN_PLAN)/netlist.v \
+	  --top snn_tile --hold scan_en=0 test_mode=0 --registers 'u_access.*' \
+	  --plan $(ECO_BROKEN_PLAN)/plan.tcl --report $(ECO_BROKEN_PLAN)/plan.rpt > $(ECO_BROKEN_PLAN)/plan.log 2>&1; \
+	  status=$$?; grep "differs" $(ECO_BROKEN_PLAN)/plan.rpt; \
+	  if [ $$status -ne 0 ] && grep -q "differs u_pt.u_macro/A_WEN" $(ECO_BROKEN_PLAN)/plan.rpt; then \
+	    echo "eco-plan-broken: the plan stopped on the changed macro pin, as it must"; \
+	  else \
+	    echo "eco-plan-broken: the plan should have stopped"; exit 1; \
+	  fi
