@@ -142,7 +142,7 @@ tile's own tree. ``clk`` has 17,149 of them (2,417 registers in the top,
 in the top and 724 in the tiles). The arrivals carry no OCV derate. The
 corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 arrivals come from ``make cluster-clock-latency`` in the sign-off run of
-both levels, which read the flow's own extraction of runs C22 and T16
+both levels, which read the flow's own extraction of runs CE1 and TE1
 (each level's ``6_final.spef``), one file for all three corners, not
 scaled to sign-off's RC corners.
 
@@ -150,12 +150,12 @@ scaled to sign-off's RC corners.
 Corner  Clock     Mean      Min       Max       Spread    Top registers
                   (ns)      (ns)      (ns)      (ns)      mean (ns)
 ======  ========  ========  ========  ========  ========  =============
-slow    clk       2.291     2.136     2.456     0.320     2.411
-slow    ring_clk  1.886     1.853     1.910     0.057     1.897
-typ     clk       1.459     1.349     1.564     0.215     1.518
-typ     ring_clk  1.220     1.191     1.235     0.044     1.219
-fast    clk       0.979     0.895     1.047     0.153     1.001
-fast    ring_clk  0.836     0.800     0.850     0.049     0.822
+slow    clk       2.297     2.138     2.458     0.319     2.414
+slow    ring_clk  1.887     1.853     1.910     0.057     1.897
+typ     clk       1.462     1.351     1.565     0.214     1.519
+typ     ring_clk  1.220     1.191     1.235     0.044     1.220
+fast    clk       0.981     0.896     1.048     0.152     1.002
+fast    ring_clk  0.836     0.801     0.850     0.049     0.822
 ======  ========  ========  ========  ========  ========  =============
 
 The earliest ``clk`` arrival is at an SRAM clock pin and the latest at a
@@ -166,10 +166,10 @@ fast to slow.
 The port budgets count from the mean of the top's registers. For ``clk``
 it lies 0.12 ns after the mean over all sinks at slow and 0.02 ns after
 it at fast, and for ``ring_clk`` within 0.02 ns of it at every corner.
-Sign-off's timing of run C22, on its own extraction at maximum RC for
+Sign-off's timing of run CE1, on its own extraction at maximum RC for
 slow, typical RC for typ and minimum RC for fast, puts the top registers'
-mean at 2.445, 1.510 and 0.987 ns for ``clk`` and at 1.991, 1.251 and
-0.831 ns for ``ring_clk``. These lie from 0.014 ns before to 0.094 ns
+mean at 2.448, 1.512 and 0.988 ns for ``clk`` and at 1.992, 1.251 and
+0.831 ns for ``ring_clk``. These lie from 0.014 ns before to 0.095 ns
 after the last column of Table 4, and the slacks of Table 5 count from
 them.
 
@@ -180,9 +180,10 @@ instance. The session reads no LEFs and runs in the flow's layout tool,
 as the flat timing does. A session that has read LEFs links the netlist
 flat and the tiles' parasitics then find no instance, so OpenROAD's own
 shell, which reads a netlist only after LEFs, can time one level alone.
-On runs C20 and T13 the top's means agreed with the cluster's sign-off
-clock check (2.300 ns at slow), and a session of the tile alone read the
-tile's own (1.878 ns at slow, 0.771 ns at fast).
+A session of the tile alone (``make tile-clocks``, on the flow's
+extraction of run TE1) reads the tile's registers at a mean of 1.950 ns at
+slow and 0.834 ns at fast, against 1.942 and 0.809 ns in the tile's
+sign-off clock check at its RC corners.
 
 3.2 Port budgets
 ----------------
@@ -190,7 +191,7 @@ tile's own (1.878 ns at slow, 0.771 ns at fast).
 Each budget is the part of the cycle left to the die's side of a port,
 counted from the mean arrival of the clock at the top's registers, with
 zero as the minimum. Table 5 gives the budgets with the cluster's worst
-slack against them in sign-off's timing of run C22, setup at the slow
+slack against them in sign-off's timing of run CE1, setup at the slow
 corner and hold at the fast corner, worst over both modes. Sign-off's
 reports keep only the worst path into each endpoint, so each port's own
 worst slack was read from the timing session of the hand-off constraints
@@ -203,16 +204,16 @@ Ports                              Clock     Mode   Die's share  Setup       Hol
                                                     (ns)         slack (ns)  slack (ns)
 =================================  ========  =====  ===========  ==========  ==========
 ``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.241      +0.097
-``ev_ready``, out                  clk       both   3.4          +3.946      +0.253
+``ev_ready``, out                  clk       both   3.4          +3.945      +0.253
 ``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.323      +0.237
-``sp_ready``, in                   clk       both   3.8          +2.002      +0.125
+``sp_ready``, in                   clk       both   3.8          +2.001      +0.120
 ``ring_in_*``, in                  ring_clk  both   18.0         +20.574     +0.084
-``ring_out_*``, out                ring_clk  both   18.0         +19.045     +0.619
+``ring_out_*``, out                ring_clk  both   18.0         +19.046     +0.619
 ``scan_in``, ``scan_out``, chains  clk       func   3.4          +1.542      +0.134
 3k, 3k+1 and 12
 ``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +17.182     +0.463
 3k+2 and 13
-``scan_in``, ``scan_out``, all     chain's   shift  10.0         +25.182     +0.134
+``scan_in``, ``scan_out``, all     chain's   shift  10.0         +25.183     +0.134
 =================================  ========  =====  ===========  ==========  ==========
 
 The die must meet the following at each port:
@@ -238,7 +239,7 @@ within 8.5 ns in func and 20 ns in shift.
 Two clusters may be chained directly on the ring, although their budgets
 alone do not meet across the link. Each budget leaves the cluster 22 ns of
 the 40 ns cycle, so the sender's output and the receiver's input may
-together take 44 ns. The layout of run C22 takes far less. ``ring_out``
+together take 44 ns. The layout of run CE1 takes far less. ``ring_out``
 changes at most 2.71 ns after the sender's mean arrival at the slow
 corner, and ``ring_in`` takes 1.18 ns of the receiver's cycle. That
 leaves about 36 ns of the cycle for the wire and for the receiver's
@@ -391,22 +392,22 @@ standalone constraints and ``sg13g2_buf_4`` driving every input.
 Where a model reads more slack than flat timing, the die's timing on the
 model must add the difference to the requirement at that pin. Table 9
 gives these margins for the cluster's models, from ``make handoff`` on
-the layouts of T16 and C22, each rounded up to the picosecond. A row of
+the layouts of TE1 and CE1, each rounded up to the picosecond. A row of
 several pins gives the largest of them.
 
 =====================================  ======  =====  =====
 Pins                                   Check   Slow   Fast
                                                (ns)   (ns)
 =====================================  ======  =====  =====
-``ring_rst_n``                         setup   0.849  0.380
+``ring_rst_n``                         setup   0.848  0.379
 ``scan_in[*]``                         setup   0.010  0.009
-``ev_data[*]``, ``ev_valid``           setup   0.009  0.007
+``ev_data[*]``, ``ev_valid``           setup   0.008  0.006
 ``sp_ready``                           setup   0.007  0.006
 ``scan_out[*]``                        setup   --     0.002
 ``scan_out[*]``, ``sp_data[*]``,       hold    0.009  0.006
 ``sp_valid``
 ``ev_ready``                           hold    0.007  0.006
-``ring_out_data[*]``,                  hold    0.003  0.002
+``ring_out_data[*]``,                  hold    0.002  0.001
 ``ring_out_valid``
 =====================================  ======  =====  =====
 
@@ -416,7 +417,39 @@ model turns into a setup arc against ``ring_clk`` with the clock latency
 inside. Flat timing meets that bound by +6.645 ns at slow and +7.720 ns
 at fast. ``rst_n`` needs no margin, because its model reads less slack
 than flat timing. The tile's models need 0.076 ns at slow and 0.043 ns at
-fast on ``ring_rst_n`` and at most 0.006 ns at any other pin.
+fast on ``ring_rst_n`` and at most 0.009 ns at any other pin.
+
+5.1 Release 1.2
+---------------
+
+Release 1.2 is the counter-clear ECO on the layouts of release 1.1
+(Silvereye-SNN specification, section 10). Its views come from the
+layouts of runs TE1 and CE1, which change the tile's and the top's access
+units and leave every pin, the outlines and the clock trees in place. The
+integrator takes again every view of both levels except the cluster's LEF
+abstract, which is the same file as release 1.1's. Table 10 gives each
+view against release 1.1's, as ``make handoff`` writes them.
+
+===============================  ============================================
+View                             Against release 1.1
+===============================  ============================================
+cluster LEF abstract             the same file
+tile LEF abstract                the same size, pins, layers and
+                                 obstructions; only ``scan_in[1]``'s antenna
+                                 figures on Metal5 differ (partial metal area
+                                 16.757 to 12.447 um2, ratio 194.9 to 155.5),
+                                 because the router drew that net again
+                                 beside the new cells
+GDS, both levels                 changed: 333 cells more in each tile and 136
+                                 at the top, wires of the touched nets
+netlists, synthesized and        changed: the new counter logic
+routed, both levels
+SPEF, both levels                changed with the wires
+Liberty, both levels             changed by at most 0.017 ns at any port
+                                 (Table 5)
+SDC, both levels                 the same constraints, with the port delays
+                                 moved by the new clock arrivals
+===============================  ============================================
 
 6 Links to the router
 =====================
@@ -449,7 +482,7 @@ Each reset must be held low for at least 240 ns (six ``ring_clk``
 periods) with both clocks running, as the Silvereye-SNN specification
 derives in section 4.4. The die drives ``ring_rst_n`` of all four
 clusters from one net, so that a ring reset never cuts a packet in the
-middle of the ring. Table 10 gives the sequence from power-up.
+middle of the ring. Table 11 gives the sequence from power-up.
 
 ====  ======================================================================
 Step  Action
@@ -494,7 +527,7 @@ node 5c + k + 1, counted from the ring's source. A request header is
 that executes it. Every node before that one decrements the count, so a
 request leaves each cluster it passes with its count reduced by 5. The
 five-bit count reaches 32 nodes, which leaves 12 for other nodes of the
-die. Table 11 gives the header bytes.
+die. Table 12 gives the header bytes.
 
 ==========  ====================  =========================================
 Header      Byte                  Meaning
@@ -524,7 +557,7 @@ The sender therefore sees each byte again on the last cluster's
 8.2 Worked example
 ------------------
 
-Table 12 writes word 5 of tile 2's synapse store in cluster 3 with
+Table 13 writes word 5 of tile 2's synapse store in cluster 3 with
 0x0123456789ABCDEF and reads it back. Tile 2 of cluster 3 is node
 15 + 3 = 18 (0x12), so its headers are 0x32 for WRITE, 0x52 for READ and
 0x72 for FETCH. The address bytes 00 00 05 select region 0 (SYN) in bits
@@ -544,7 +577,7 @@ FETCH   72, then eleven bytes 00                  header 80 and data 01 23
                                                   45 67 89 AB CD EF
 ======  ========================================  =========================
 
-Table 13 gives the header as each packet leaves each cluster. In cluster
+Table 14 gives the header as each packet leaves each cluster. In cluster
 3 the top (node 15) takes the count from 3 to
 2, tile 0 to 1 and tile 1 to 0, and tile 2 executes the request and puts
 its answer in the header. Tile 3 passes the answer unchanged.
@@ -558,7 +591,7 @@ READ    0x52  0x4D       0x48       0x43       answer, 0x80 when OK
 FETCH   0x72  0x6D       0x68       0x63       answer, 0x80 when OK
 ======  ====  =========  =========  =========  ==============================
 
-Table 14 gives the action for each answer.
+Table 15 gives the action for each answer.
 
 ===============  ==========================================================
 Answer           Action
@@ -599,7 +632,7 @@ written it holds 0x7FFFFF, and no neuron spikes.
 ======
 
 Scan is full, with 14 chains in each cluster that each hold flops of one
-clock. Table 15 gives them, with the lengths that the chain lists of runs
+clock. Table 16 gives them, with the lengths that the chain lists of runs
 T16 and C22 record.
 
 =================  ==============================  ==========  =====
@@ -624,7 +657,7 @@ written beside each layout as its chain list.
 10 Open items
 =============
 
-Table 16 gives what is still open for the die, with its figure. The README
+Table 17 gives what is still open for the die, with its figure. The README
 at the top of the repository gives the state of both levels and their
 sign-off verdicts.
 
