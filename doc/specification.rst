@@ -996,6 +996,16 @@ tile, more than the ratio of the lengths (5.59) gives, because 75% of the
 run's ``clk`` edges and nearly every SRAM access fall in the window. The
 figures of the released layouts are in the README.
 
+The SRAMs' share above is low. The power analysis evaluates each access
+group of an SRAM's clock pin, conditioned on the port's enables together,
+as a product of the enables' duties, while each wrapper drives them from
+one signal, so a port enabled on a fraction p of the edges is charged p
+squared of its access energy. Counted per access in the window, the five
+SRAMs draw 22.0 mW (integration notes, section 4.1). From release 1.2 the
+tile's sign-off configurations add the difference to each SRAM instance
+(``[power] macro_mw``), so the tile's and the cluster's power and drop
+include it.
+
 8 Timing budgets
 ================
 

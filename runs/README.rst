@@ -75,10 +75,16 @@ T15    snn_tile     ties shared by eight, no synthesis    placed    +0.005    0.
 T16    snn_tile     clock gates on stored words, repair   GDS       +0.667    0.000     +0.132    7          0    428,966
                     on the routed database
 C22    snn_cluster  tile of T16, scan-input pin buffers   GDS       +1.542    0.000     +0.084    4          0    254,548
+TE1    snn_tile     counter-clear ECO on T16's routed     GDS       +0.667    0.000     +0.132    6          0    432,350
+                    database
+CE1    snn_cluster  counter-clear ECO on C22's routed     GDS       +1.542    0.000     +0.084    0          0    255,769
+                    database, tile of TE1
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
-and the DRC column of placed runs.
+and the DRC column of placed runs. The overflow of the ECO runs is that of
+the incremental global route over the derated capacity, with free tracks
+on every edge.
 
 2 Records
 =========
@@ -101,5 +107,6 @@ Record                                Runs        Decision
 ``handoff_views.rst``                 T14 to C22  hand-off views against the layout
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
 ``cluster_signoff.rst``               C19 to C22  whole sign-off runs of the routed cluster
+``eco_counter_clear.rst``             TE1, CE1    counter clear as an ECO on the routed levels
 ``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================

@@ -70,3 +70,112 @@ The tile's estimate was computed by its plan before the tile's first ECO
 run, and written down here after that run. The top's was written before
 its first run. The goals of the ECO configurations are twice these
 estimates.
+
+4 Plans
+=======
+
+Table 2 gives what each plan found on the patched netlists
+(``build/eco/LEVEL/plan.rpt``). Every register of the access units was
+proved against its routed counterpart, and every other register, macro pin
+and port was compared on the random words.
+
+==========================  ==================================  ==================
+Figure                      Tile                                Top
+==========================  ==================================  ==================
+points compared             9,275                               5,355
+changed registers           242: six counters, THRESHOLD,       97: three
+                            V_RESET, ``fault``,                 counters,
+                            ``select_local``                    ``fault``
+one gate on the routed D    183 AND (counter bits above the     94 AND, 3
+                            step), 57 multiplexers (step bits,  multiplexers
+                            THRESHOLD, V_RESET), 1 OR
+whole cone                  1 (``fault``)                       none
+cuts proved equal           90                                  36
+solver proofs               6,138                               814
+cells planned               298, one of them a tap buffer       124
+cells swept                 2                                   0
+==========================  ==================================  ==================
+
+The top's plan also notes the ring node's data gate, which the patched
+netlist holds and the routed top does not: it drives nothing, and the
+frozen floorplan stage removed it from release 1.1 too (specification,
+section 4.2).
+
+5 Results
+=========
+
+Table 3 gives sign-off's frozen figures of runs TE1 and CE1 against the
+estimate. No start cell moved or was resized, and the clock trees kept
+their cells, places and sinks. The cells removed are the two gates of the
+tile's old ``fault`` next state, which the tile's configuration lists
+under ``except`` with that reason.
+
+==================  ========  ======  =======  ========  =====  ==============
+Level               Estimate  Added   Removed  Resized   Moved  Nets rerouted
+==================  ========  ======  =======  ========  =====  ==============
+tile (TE1)          340       333     2        0         0      842
+top (CE1)           140       136     0        0         0      319
+==================  ========  ======  =======  ========  =====  ==============
+
+The repair added 35 buffers on 10 new nets in the tile (the six clear
+nets, the two register-select nets and two decode nets) and 12 on the
+top's three clear nets. The incremental global route of the tile's 665
+touched nets also moved neighbouring nets through the crowded rows around
+the access unit, which is why 842 nets were rerouted; the top's route
+touched 269. Antenna repair after the global route put in 41 jumpers in
+the tile and 21 at the top, and detailed routing ended with no violation
+and no antenna marker at either level. Figures 1 and 2 show the new cells
+in red. They stand next to the access units, beside the tile's NS and PT
+macros and at the bottom of the top's logic; the legalizer placed 90 of
+the tile's up to 85 um from their planned place, because the rows around
+the counters are full.
+
+.. image:: ../doc/images/snn_tile_eco.png
+   :width: 400
+
+.. image:: ../doc/images/snn_cluster_eco.png
+   :width: 480
+
+Table 4 compares timing, area and power with release 1.1. Timing is
+sign-off's slack, worst over both modes and all corners at its RC corners.
+The flow's own extraction read the tile's hold at +0.291 ns (slow) and
++0.124 ns (fast), against +0.282 and +0.129 ns on T16. The new gate on
+each counter bit adds about 0.26 ns to the counters' carry paths, which
+now set the top's functional setup slack at +1.54 ns beside
+``scan_in[3]``.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 T16         TE1         C22         CE1
+=====================================  ==========  ==========  ==========  ==========
+setup slack                            +0.667 ns   +0.667 ns   +1.542 ns   +1.542 ns
+hold slack                             +0.132 ns   +0.132 ns   +0.084 ns   +0.084 ns
+placed cells                           24,222      24,553      13,146      13,282
+cell area                              428,966     432,352     254,548     255,769
+                                       um2         um2         um2         um2
+synthesized cells                      19,058      19,213      11,143      11,283
+power, traffic, typical                see note    41.3 mW     see note    see note
+=====================================  ==========  ==========  ==========  ==========
+
+6 What failed on the way
+========================
+
+* The first plan compared registers on random words alone and found only
+  THRESHOLD and V_RESET changed. A clear needs one address of one region
+  in the LOCAL phase, which random words never set, so 194 changed
+  registers looked unchanged. Every register of the access units is now
+  proved, and every cut too.
+* Taking each changed register's whole cone from the patched netlist gave
+  581 cells to add and 225 to sweep, because synthesis folds the clear
+  into the adders' sum gates. The one-gate forms on the routed D nets
+  brought that to 298 and 2.
+* In the first layout run the repair split the routed net
+  ``u_ring.cmd_addr[4]`` to buffer a new load, which took 0.17 pF off its
+  driver and cut the fast hold into NS's address from +0.24 to +0.06 ns.
+  Routed nets now feed new loads past the fanout limit through a tap
+  buffer, and every start net is held in the repair. Fast hold came back
+  to +0.124 ns on the flow's extraction.
+* The flow's final report wants ``6_final.sdc``, which it copies from the
+  route stage's file. The ECO variant has none, so the stage copies its own.
+* The release 1.1 testbench fails its ``ring`` run on the patched RTL and
+  on both ECO netlists, where a WRITE to 4.1 now answers OK. The patched
+  testbench replaces that check (testbench description, section 6).
