@@ -344,7 +344,9 @@ C6) and the plan's own findings on the change (E1 to E4).
      - A unit testbench of both access units forces the counters to
        their wrap values. The clear cases use traffic that moves each
        counter where it can, counter data that is the complement of the
-       registers' values, and the resets run's sweeps. The equivalence
+       registers' values, and the resets run's sweeps, with both resets
+       together, a clear on the first ring edge after the ring reset and a
+       clear whose request is up across a core reset. The equivalence
        proof of each ECO netlist against the patched RTL covers the lost
        count on the netlists.
      - ``make eco-unit``; bench runs ``ring`` and ``resets``; sign-off's
