@@ -32,13 +32,14 @@ Ports                                    Connect to
 ``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 4)
 =======================================  =============================================
 
-The figures below come from the routed layouts of runs C22 (cluster) and
-T16 (tile) and from the sign-off runs on them, made from a clean checkout
-of commit ``35d718a``. Its design is that of commit ``2080119``, which
-changes only the tools description, and its RTL that of commit
-``3a91423``.
-The cluster's outline, pins and straps are those of run C20, its layout
-at the RTL freeze, and the port budgets have not changed.
+The figures below are those of release 1.2. They come from the routed
+layouts of runs CE1 (cluster) and TE1 (tile), the counter-clear ECO on the
+layouts of runs C22 and T16 of release 1.1, and from the sign-off runs on
+them, made by ``make signoff`` on a clean checkout of commit ``55e847b``.
+The ECO leaves every pin, the outlines and the straps in place, so the
+placement figures of section 2 hold for both releases. The cluster's
+outline, pins and straps are those of run C20, its layout at the RTL
+freeze, and the port budgets have not changed.
 
 2 Placement
 ===========
@@ -286,22 +287,24 @@ The static drop limit of 2.5% per rail is divided between the levels,
 because their drops add along the path from the strap ends to a cell. Each
 tile holds 1.5% from its TopMetal1 pins, and the top holds 1.0% from its
 strap ends (Silvereye-SNN specification, section 7.12). Table 6 gives the
-drops that the sign-off runs of T16 and C22 measured at the typical
-corner. Both count activity only over the workload's traffic, from the
+drops that the sign-off runs of TE1 and CE1 measured at the typical
+corner, with the SRAM power of section 4.1. Both count activity only over the workload's traffic, from the
 ``clk`` edge that takes the first event to the end bound of the
 throughput figure (Silvereye-SNN specification, section 7.13).
 
 ==============  =======  ===============  ===============  =====
 Level           Limit    VDD              VSS              Run
 ==============  =======  ===============  ===============  =====
-tile            1.5%     0.071%, 0.85 mV  0.045%, 0.54 mV  T16
-top             1.0%     0.287%, 3.45 mV  0.255%, 3.06 mV  C22
-both, in sum    2.5%     0.358%           0.300%
+tile            1.5%     0.071%, 0.85 mV  0.045%, 0.54 mV  TE1
+top             1.0%     0.360%, 4.32 mV  0.320%, 3.84 mV  CE1
+both, in sum    2.5%     0.431%           0.365%
 ==============  =======  ===============  ===============  =====
 
 The drop of the die grid up to the strap ends lies outside both shares.
-Over the same window the cluster draws 137.3 mW, 131.6 mW of it in the
-four tiles (32.9 mW each).
+Over the same window the cluster draws 170.9 mW, 165.2 mW of it in the
+four tiles (41.3 mW each). Release 1.1's layouts read 170.7 mW and the same
+drops with the same correction, and 137.3 mW and a top drop of 0.287% as
+released without it.
 
 4.1 SRAM power
 --------------
@@ -664,28 +667,32 @@ sign-off verdicts.
 ==========================  ============================================  ====================================
 Item                        Figure                                        State
 ==========================  ============================================  ====================================
-cell count                  87,375 synthesized, 109,825 routed, against   accepted at 96 neurons
+cell count                  88,135 synthesized, 111,285 routed, against   accepted at 96 neurons
                             about 76,000                                  (Silvereye-SNN specification,
                                                                           section 1.1)
-mutant survivors            two in the tile (``syn_read_d`` stuck at 1,   argued, not proved, to change no
-                            ``free_one`` never reset), two in the         port (testbench description,
-                            cluster (tile 0's skid tag, tile 1's          section 5)
-                            ``upd_data_valid`` stuck at 1)
-tile hold at fast           +0.132 ns in run T16, +0.135 ns into an SRAM  rests on the kit's SRAM fast views,
-                            data input                                    characterized at -55 C against the
+mutant survivors            one in the tile (``syn_read_d`` stuck at      argued, not proved, to change no
+                            1), two in the cluster (tile 0's skid tag,    port (testbench description,
+                            tile 1's ``upd_data_valid`` stuck at 1), all  sections 5 and 6)
+                            from release 1.1
+tile hold at fast           +0.132 ns in runs T16 and TE1, on paths       rests on the kit's SRAM fast views,
+                            into and out of the SRAMs                     characterized at -55 C against the
                                                                           cells' -40 C
 hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
-                            models read up to 0.849 ns more slack than    compared in functional mode only
+                            models read up to 0.848 ns more slack than    compared in functional mode only
                             flat timing at ``ring_rst_n`` and up to
                             0.010 ns at other pins
 ring between two clusters   budgets of 18 ns each way leave the two       about 36 ns left by the slacks of
-                            clusters 44 ns of the 40 ns cycle             run C22 (section 3.2)
+                            clusters 44 ns of the 40 ns cycle             run CE1 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra
                             density not checked at either level           rules
 antenna                     kit's stricter deck not run in sign-off       a copy run once by hand on the
                                                                           merged GDS of run C22 found no
                                                                           marker (C20 likewise), not a make
-                                                                          target
+                                                                          target, not run on CE1
+counter relations           hold only for clears made while the cluster   procedure in the interface,
+                            is idle                                       section 3.5
+SRAM power                  corrected from tile 0's accesses; other       sign-off adds the difference
+                            tiles' ring buffers differ by up to 10%       (section 4.1)
 die-level checks            mirrored copies, the ring of four clusters,   not run
                             the die grid's drop
 ==========================  ============================================  ====================================

@@ -151,9 +151,10 @@ The sky130 reference is synthesized only and has no clock tree. Its ports
 213 clock gates (13,694) drive the clock pins straight. The top's unused
 data gate drives none of them. A tree on sky130 would be built from the
 kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1`` to ``_16`` and clock
-inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note that synthesis also used 107 ``clkbuf`` cells and 9 ``clkinv`` cells of
-that netlist as data buffers on nets of high fanout, none of them on a
-clock net.
+inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note that synthesis
+also used 152 ``clkbuf`` cells and 13 ``clkinv`` cells of that netlist
+(107 and 9 in release 1.1) as data buffers on nets of high fanout, none of
+them on a clock net.
 
 4 Cell area
 ===========
@@ -161,22 +162,29 @@ clock net.
 Table 7 gives each netlist's cell count and area, with standard cells and
 macros apart. Every figure sums the Liberty areas of the typical corner
 (IHP 1.20 V and 25 C, sky130 1.80 V and 25 C) over the instances of the
-netlist. The sky130 figures agree with the synthesis report's 63,848
-cells, which include the 28 macros, and with its 7,583,061.3 um2 to
+netlist. The figures are those of release 1.2, whose netlists come from
+the patched RTL of the counter-clear ECO and, for IHP, from the ECO's
+routed layouts. The sky130 figures agree with the synthesis report's 65,730
+cells, which include the 28 macros, and with its 7,589,601.4 um2 to
 within 0.2 um2 of rounding. The IHP cluster figures add the top and four
 tiles, because the top netlist holds ``snn_tile`` as a black box.
 
 ===========================  =========  ============  ======  ============  ============
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
-IHP tile, routed                24,220     429,303.6       5     618,519.2   1,047,822.8
-IHP top, routed                 12,945     253,549.2       0             0     253,549.2
-IHP cluster, routed            109,825   1,970,763.6      20   2,474,076.8   4,444,840.4
-IHP tile, synthesized           19,058     327,183.8       5     618,519.2     945,703.0
-IHP top, synthesized            11,143     201,570.3       0             0     201,570.3
-IHP cluster, synthesized        87,375   1,510,305.7      20   2,474,076.8   3,984,382.4
-sky130 cluster, synthesized     63,820     741,895.3      28   6,841,166.2   7,583,061.5
+IHP tile, routed                24,551     432,689.3       5     618,519.2   1,051,208.5
+IHP top, routed                 13,081     254,770.3       0             0     254,770.3
+IHP cluster, routed            111,285   1,985,527.6      20   2,474,076.8   4,459,604.3
+IHP tile, synthesized           19,213     328,084.9       5     618,519.2     946,604.1
+IHP top, synthesized            11,283     202,282.1       0             0     202,282.1
+IHP cluster, synthesized        88,135   1,514,621.6      20   2,474,076.8   3,988,698.4
+sky130 cluster, synthesized     65,702     748,435.3      28   6,841,166.2   7,589,601.5
 ===========================  =========  ============  ======  ============  ============
+
+Release 1.1 held 109,825 standard cells (1,970,763.6 um2) in the routed
+IHP cluster, 87,375 (1,510,305.7 um2) in the synthesized one and 63,820
+(741,895.3 um2) in the sky130 netlist. The ECO adds 331 cells to each
+routed tile and 136 to the routed top.
 
 The routed IHP standard-cell counts include the clock trees, the scan
 flip-flops, the tie cells and the buffers and hold delay cells of the
@@ -210,25 +218,29 @@ failing cases.
 6 Sources of the figures
 ========================
 
-Table 9 gives the run behind each figure. Every figure was taken at
-commit ``2080119``, whose RTL holds the four changes made after the freeze
-(specification, section 1.2), with the layouts of runs T16 and C22.
+Table 9 gives the run behind each figure. The figures of section 4 were
+taken from the ``make signoff`` at commit ``55e847b`` (release 1.2), with
+the ECO's layouts of runs TE1 and CE1 and the netlists of the patched RTL.
+The clock gates, synchronizers and clock trees of section 3 are the same
+in both releases, because the ECO adds no register and leaves the trees as
+they are, except the sky130 netlist's data buffers noted there.
 ``scripts/port_table_figures.py`` reads the five netlists and the typical
 Liberty views and generates every count and area of sections 3 and 4.
 
 ======================================  ================================================
 Figure                                  Source
 ======================================  ================================================
-IHP synthesized netlists                ``make synth-tile`` and ``make synth-cluster``,
-                                        the netlists that runs T16 and C22 took
-sky130 netlist                          ``make synth-sky130``
-IHP routed netlists                     ``make tile-final`` (run T16) and
-                                        ``make cluster-final`` (run C22)
+IHP synthesized netlists                ``make synth-tile-eco`` and
+                                        ``make synth-cluster-eco``, the netlists
+                                        that runs TE1 and CE1 took
+sky130 netlist                          ``make synth-sky130-eco``
+IHP routed netlists                     ``make eco`` (runs TE1 and CE1)
 cells, areas, clock gates,              ``scripts/port_table_figures.py`` on the
 synchronizers, clock trees, clock pins  netlists above
-workload cycle counts                   ``make port-cycles``
-sky130 views V10 and V4                 ``scripts/sky130_timing.tcl`` on the sky130
-                                        netlist
+workload cycle counts                   ``make signoff`` (its ``port-cycles`` on the
+                                        ECO's netlists)
+sky130 views V10 and V4                 ``scripts/sky130_timing.tcl`` on release
+                                        1.1's sky130 netlist
 ======================================  ================================================
 
 The sky130 reference is timed by synthesis alone. The figure that stands

@@ -105,7 +105,7 @@ section 4.2).
 =========
 
 Table 3 gives sign-off's frozen figures of runs TE1 and CE1 against the
-estimate. No start cell moved or was resized, and the clock trees kept
+estimate and the goals of twice the estimate. No start cell moved or was resized, and the clock trees kept
 their cells, places and sinks. The cells removed are the two gates of the
 tile's old ``fault`` next state, which the tile's configuration lists
 under ``except`` with that reason.
@@ -153,8 +153,16 @@ placed cells                           24,222      24,553      13,146      13,28
 cell area                              428,966     432,352     254,548     255,769
                                        um2         um2         um2         um2
 synthesized cells                      19,058      19,213      11,143      11,283
-power, traffic, typical                see note    41.3 mW     see note    see note
+power, traffic, typical                41.26 mW    41.30 mW    170.73 mW   170.87 mW
+static IR drop, VDD                    0.071%      0.071%      0.360%      0.360%
 =====================================  ==========  ==========  ==========  ==========
+
+Every figure of Table 4 comes from one ``make signoff
+SIGNOFF_FLAGS=--record PNR_CORES=8`` on a clean checkout of commit
+``55e847b``, which made T16 and C22 again from the frozen sources and then
+the ECO on them. Power counts the SRAMs with the correction of the
+integration notes, section 4.1, in all four runs. The ECO adds 0.04 mW to
+each tile and 0.14 mW to the cluster.
 
 6 What failed on the way
 ========================
@@ -179,3 +187,31 @@ power, traffic, typical                see note    41.3 mW     see note    see n
 * The release 1.1 testbench fails its ``ring`` run on the patched RTL and
   on both ECO netlists, where a WRITE to 4.1 now answers OK. The patched
   testbench replaces that check (testbench description, section 6).
+
+7 Sign-off
+==========
+
+The same ``make signoff`` ended ``SIGNOFF PASS`` at all four
+configurations: ``snn_tile`` (29 checks passed), ``snn_cluster`` (30),
+``snn_tile_eco`` (30, with ``frozen`` and ``goals``) and
+``snn_cluster_eco`` (31), with ``levels`` at the cluster reading the
+ECO's tile run. The project's own checks passed on the ECO as on release
+1.1: scan shift through all 14 chains of the changed netlists, the
+four-state reset check on the patched RTL and on both routed netlists,
+flat timing (+0.705 / +0.070 ns on the flow's extraction, +0.667 /
++0.099 ns at sign-off's RC corners, both modes), the floorplan check of
+both routed layouts, the clock report of the tile, port result 1 (40,657
+cycles on both kits' netlists of the patched RTL at 8.5 ns, 40,476 at
+12.5 ns), the workload at seeds 1 to 10 (minimum 1.25403 at seed 9), the
+unit testbench and the assertion seen failing on the copy that loads zero.
+The whole run took 71.7 minutes on 15 cores. Lines of the tile's report:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 119 s
+           note: placement: frozen.except allows 2 changes
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS snn_tile_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run --release`` on the ECO's configurations and layouts ended
+RELEASE_TILE at the tile and RELEASE_CLUSTER at the cluster.
