@@ -213,5 +213,8 @@ The whole run took 71.7 minutes on 15 cores. Lines of the tile's report:
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS snn_tile_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-``signoff run --release`` on the ECO's configurations and layouts ended
-RELEASE_TILE at the tile and RELEASE_CLUSTER at the cluster.
+``signoff run --release`` on the ECO's configurations and layouts of the
+same checkout ended ``SIGNOFF PASS`` at the tile (31 checks passed, 9.7
+minutes) and at the cluster (32, 11.4 minutes). The release run leaves
+the kit's extra DRC rules out at the cluster, as every run there does, and
+density was checked at neither level.
