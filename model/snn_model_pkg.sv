@@ -363,6 +363,35 @@ package snn_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Counters by address
+    // ------------------------------------------------------------------------
+
+    // Count of counter 4.index at this point of the event stream
+    function longint unsigned counter(int index);
+      case (index)
+        CNT_EVENTS:     return events;
+        CNT_SYN_EVENTS: return syn_events;
+        CNT_DROPPED:    return dropped;
+        CNT_RB_SAT:     return rb_sat;
+        CNT_NS_SAT:     return ns_sat;
+        default:        return spikes;
+      endcase
+    endfunction
+
+    // A clear restarts the count from the given value, which is zero for a
+    // clear while the tile is idle
+    function void set_counter(int index, longint unsigned value);
+      case (index)
+        CNT_EVENTS:     events     = value;
+        CNT_SYN_EVENTS: syn_events = value;
+        CNT_DROPPED:    dropped    = value;
+        CNT_RB_SAT:     rb_sat     = value;
+        CNT_NS_SAT:     ns_sat     = value;
+        default:        spikes     = value;
+      endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Register ring
     // ------------------------------------------------------------------------
 
@@ -394,6 +423,12 @@ package snn_model_pkg;
             v_reset = data[23:0];
           else
             return 1'b0;
+        end
+        // A write clears the counter and ignores its data
+        REGION_COUNTERS: begin
+          if (address[19:4] != '0 || address[3:0] > CNT_SPIKES)
+            return 1'b0;
+          set_counter(int'(address[3:0]), 0);
         end
         default:
           return 1'b0;
@@ -461,7 +496,8 @@ package snn_model_pkg;
 
     snn_tile_model tiles[4];
 
-    // Top counters, HOLDS depends on timing and is left out
+    // Top counters, HOLDS depends on timing and is left out. SPIKES counts
+    // the tiles' spikes, which equal those sent once the cluster is idle.
     longint unsigned events;
     longint unsigned spikes;
 
@@ -479,16 +515,42 @@ package snn_model_pkg;
       spikes = 0;
     endfunction
 
+    // Each tile's new spikes are added, so a clear of a tile's SPIKES leaves
+    // the top's count as it is
     function void event_in(logic [71:0] ev_data);
-      logic [13:0] row;
+      logic [13:0]     row;
+      longint unsigned prior;
 
       events++;
-      spikes = 0;
       foreach (tiles[k]) begin
-        row = ev_data[ROW_BITS * k +: ROW_BITS];
+        row    = ev_data[ROW_BITS * k +: ROW_BITS];
+        prior = tiles[k].spikes;
         tiles[k].event_in(ev_data[71:56], row[13:9], row[8:0]);
-        spikes += tiles[k].spikes;
+        spikes += tiles[k].spikes - prior;
       end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Top counters by address
+    // ------------------------------------------------------------------------
+
+    function longint unsigned counter(int index);
+      return index == int'(CNT_TOP_EVENTS) ? events : spikes;
+    endfunction
+
+    function void set_counter(int index, longint unsigned value);
+      if (index == int'(CNT_TOP_EVENTS))
+        events = value;
+      else if (index == int'(CNT_TOP_SPIKES))
+        spikes = value;
+    endfunction
+
+    // The top maps only its three counters, and a write clears one
+    function bit ring_write(logic [23:0] address);
+      if (address[23:20] != REGION_COUNTERS || address[19:4] != '0 || address[3:0] > CNT_TOP_HOLDS)
+        return 1'b0;
+      set_counter(int'(address[3:0]), 0);
+      return 1'b1;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -11,7 +11,7 @@ module snn_cluster_access
   input  logic                      cmd_valid,
   input  logic                      cmd_write,
   input  logic [RING_ADDR_BITS-1:0] cmd_addr,
-  // Write data goes nowhere, as every write here is an address fault
+  // Write data goes nowhere, as a write here only clears a counter
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [RING_DATA_BITS-1:0] cmd_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -42,9 +42,9 @@ module snn_cluster_access
   logic [COUNT_BITS-1:0] snapshot;
   logic [COUNT_BITS-1:0] local_value;
 
-  // Only the counters are mapped here, and they are read-only
+  // Only the counters are mapped here, and a write clears one
   assign count_hit = (cmd_addr[23:20] == REGION_COUNTERS) & (cmd_addr[19:4] == '0)
-                   & (cmd_addr[3:0] <= CNT_TOP_HOLDS) & ~cmd_write;
+                   & (cmd_addr[3:0] <= CNT_TOP_HOLDS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,6 +85,18 @@ module snn_cluster_access
   logic [COUNT_BITS-1:0] spikes_count;
   logic [COUNT_BITS-1:0] holds_count;
 
+  // A write to a counter clears it in the access's local cycle. That
+  // cycle's step is loaded, so no counted event is lost.
+  logic clear_step;
+  logic clear_events;
+  logic clear_spikes;
+  logic clear_holds;
+
+  assign clear_step   = local_step & cmd_write & (cmd_addr[23:20] == REGION_COUNTERS);
+  assign clear_events = clear_step & (cmd_addr[3:0] == CNT_TOP_EVENTS);
+  assign clear_spikes = clear_step & (cmd_addr[3:0] == CNT_TOP_SPIKES);
+  assign clear_holds  = clear_step & (cmd_addr[3:0] == CNT_TOP_HOLDS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_step   <= 1'b0;
@@ -97,11 +109,22 @@ module snn_cluster_access
       event_step   <= event_inc;
       spike_step   <= spike_inc;
       hold_step    <= hold_inc;
-      events_count <= events_count + COUNT_BITS'(event_step);
-      spikes_count <= spikes_count + COUNT_BITS'(spike_step);
-      holds_count  <= holds_count + COUNT_BITS'(hold_step);
+      events_count <= clear_events ? COUNT_BITS'(event_step) : events_count + COUNT_BITS'(event_step);
+      spikes_count <= clear_spikes ? COUNT_BITS'(spike_step) : spikes_count + COUNT_BITS'(spike_step);
+      holds_count  <= clear_holds ? COUNT_BITS'(hold_step) : holds_count + COUNT_BITS'(hold_step);
     end
   end
+
+  // Clearing cycle keeps its step
+  clear_keeps_events: assert property (@(posedge clk) disable iff (!rst_n)
+    clear_events |=> events_count == COUNT_BITS'($past(event_step)))
+    else $error("top EVENTS clear lost its step");
+  clear_keeps_spikes: assert property (@(posedge clk) disable iff (!rst_n)
+    clear_spikes |=> spikes_count == COUNT_BITS'($past(spike_step)))
+    else $error("top SPIKES clear lost its step");
+  clear_keeps_holds: assert property (@(posedge clk) disable iff (!rst_n)
+    clear_holds |=> holds_count == COUNT_BITS'($past(hold_step)))
+    else $error("top HOLDS clear lost its step");
 
   always_comb begin
     case (cmd_addr[3:0])

@@ -29,6 +29,18 @@ package snn_tb_pkg;
 
   localparam int TOP_NODE = 0;
 
+  // Counts by node and counter address, the top at node 0
+  typedef longint unsigned count_table_t[N_TILES + 1][6];
+
+  // A counter cleared under traffic, settled at the next quiet point
+  typedef struct {
+    int              node;
+    int              index;
+    longint unsigned prior;
+    longint unsigned upper;
+    longint          lower_cycle;
+  } clear_window_t;
+
   // Ring cycles that a byte spends in the top's node and in each tile's node
   localparam int RING_TOP_CYCLES     = 3;
   localparam int RING_TILE_CYCLES    = 1;
@@ -339,6 +351,10 @@ package snn_tb_pkg;
   // lengths are derived.
   localparam real QUIET_CLOCK_SCALE = 16.0;
 
+  // Cycles with ev_valid low and sp_ready high after the closing event
+  // before a clear that keeps the relations between counters
+  localparam int IDLE_CYCLES = 20000;
+
   class snn_bench;
 
     virtual snn_tb_if vif;
@@ -572,6 +588,12 @@ package snn_tb_pkg;
     // header on its output, by packet
     real          ring_decided[int];
 
+    // Packets whose last byte on ring_in takes the counts of that moment
+    int           ring_tx_done;
+    bit           ring_watch[int];
+    count_table_t ring_last_counts[int];
+    longint       ring_last_cycle[int];
+
     // Bytes put on ring_in by falling edge, and bytes to drive while
     // ring_rst_n is low
     localparam int RING_HISTORY = 16;
@@ -580,6 +602,11 @@ package snn_tb_pkg;
     bit           ring_sent_valid[RING_HISTORY];
     real          ring_sent_time[RING_HISTORY];
     logic [7:0]   ring_reset_bytes[$];
+
+    // Packet and byte at which the transmitter waits, until the packet is
+    // set back to -1
+    int           ring_hold_packet;
+    int           ring_hold_byte;
 
     function void ring_receive(logic [7:0] data);
       logic [95:0] bytes;
@@ -642,7 +669,8 @@ package snn_tb_pkg;
       if (!vif.ring_rst_n) begin
         vif.ring_in_valid = ring_reset_bytes.size() > 0;
         vif.ring_in_data  = ring_reset_bytes.size() > 0 ? ring_reset_bytes.pop_front() : 8'(gap_random.next());
-      end else if (ring_tx_queue.size() == 0 || gap_random.chance(ring_gap_percent)) begin
+      end else if (ring_tx_queue.size() == 0 || (ring_tx_done == ring_hold_packet && ring_tx_index == ring_hold_byte) ||
+                   gap_random.chance(ring_gap_percent)) begin
         vif.ring_in_valid = 1'b0;
         vif.ring_in_data  = 8'(gap_random.next());
       end else begin
@@ -652,6 +680,12 @@ package snn_tb_pkg;
         if (ring_tx_index == RING_PACKET_BYTES) begin
           void'(ring_tx_queue.pop_front());
           ring_tx_index = 0;
+          if (ring_watch.exists(ring_tx_done)) begin
+            ring_last_counts[ring_tx_done] = take_counts();
+            ring_last_cycle[ring_tx_done]  = cycle;
+            ring_watch.delete(ring_tx_done);
+          end
+          ring_tx_done++;
         end
       end
       ring_sent_valid[ring_fall % RING_HISTORY] = vif.ring_in_valid && vif.ring_rst_n;
@@ -662,6 +696,8 @@ package snn_tb_pkg;
     function void ring_abandon();
       ring_tx_queue.delete();
       ring_tx_index = 0;
+      ring_tx_done  = ring_posted;
+      ring_watch.delete();
       ring_rx_bytes.delete();
       while (ring_answered < ring_posted) begin
         ring_lost[ring_answered] = 1'b1;
@@ -724,9 +760,14 @@ package snn_tb_pkg;
     // Model mirror of ring writes
     // ------------------------------------------------------------------------
 
+    // A counter clear is mirrored exactly only while the cluster is idle
     function void mirror_write(int node, logic [23:0] address, logic [63:0] data);
       int k;
 
+      if (address[23:20] == REGION_COUNTERS) begin
+        set_reference(node, int'(address[3:0]), 0, cycle);
+        return;
+      end
       if (node < 1 || node > N_TILES)
         return;
       k = node - 1;
@@ -980,6 +1021,9 @@ package snn_tb_pkg;
       model_taken   = '{default: 0};
       core_released = 1'b0;
       cluster_quiet = 1'b0;
+      top_base      = '{default: 0};
+      holds_start   = 0;
+      clear_windows.delete();
     endfunction
 
     real core_reset_time;
@@ -1191,18 +1235,21 @@ package snn_tb_pkg;
           end
         end
       end
-      if (counter_value[0][CNT_TOP_EVENTS] != 32'(events_accepted)) begin
-        note($sformatf("top EVENTS reads %0d, %0d events accepted", counter_value[0][CNT_TOP_EVENTS], events_accepted));
+      if (counter_value[0][CNT_TOP_EVENTS] != 32'(reference_count(TOP_NODE, CNT_TOP_EVENTS))) begin
+        note($sformatf("top EVENTS reads %0d, %0d events accepted since reset or clear", counter_value[0][CNT_TOP_EVENTS],
+                       reference_count(TOP_NODE, CNT_TOP_EVENTS)));
         mismatches++;
       end
-      if (counter_value[0][CNT_TOP_SPIKES] != 32'(spikes_received)) begin
-        note($sformatf("top SPIKES reads %0d, %0d spikes taken", counter_value[0][CNT_TOP_SPIKES], spikes_received));
+      if (counter_value[0][CNT_TOP_SPIKES] != 32'(reference_count(TOP_NODE, CNT_TOP_SPIKES))) begin
+        note($sformatf("top SPIKES reads %0d, %0d spikes taken since reset or clear", counter_value[0][CNT_TOP_SPIKES],
+                       reference_count(TOP_NODE, CNT_TOP_SPIKES)));
         mismatches++;
       end
-      // HOLDS depends on timing, but counts cycles since the core reset
-      if (counter_value[0][CNT_TOP_HOLDS] > 32'(cycle - core_release_cycle)) begin
-        note($sformatf("top HOLDS reads %0d, only %0d cycles since rst_n rose", counter_value[0][CNT_TOP_HOLDS],
-                       cycle - core_release_cycle));
+      // HOLDS depends on timing, but counts cycles since the core reset or
+      // its clear
+      if (counter_value[0][CNT_TOP_HOLDS] > 32'(reference_count(TOP_NODE, CNT_TOP_HOLDS))) begin
+        note($sformatf("top HOLDS reads %0d, only %0d cycles since rst_n rose or its clear", counter_value[0][CNT_TOP_HOLDS],
+                       reference_count(TOP_NODE, CNT_TOP_HOLDS)));
         mismatches++;
       end
       if (mismatches > 0)
@@ -1250,10 +1297,18 @@ package snn_tb_pkg;
 
     // Every tile has popped every event once its EVENTS counter matches the
     // model, and every spike of the steps before the last event is then out.
+    // A tile whose EVENTS was cleared under traffic is given the idle time
+    // instead, since its count is known only within the clear's bounds.
     task wait_quiet();
       longint start;
       bit     done;
+      bit     unknown[N_TILES];
       string  lines[$];
+
+      unknown = '{default: 1'b0};
+      foreach (clear_windows[i])
+        if (clear_windows[i].node != TOP_NODE && clear_windows[i].index == CNT_EVENTS)
+          unknown[clear_windows[i].node - 1] = 1'b1;
 
       wait_sent();
       start = cycle;
@@ -1264,12 +1319,14 @@ package snn_tb_pkg;
         ring_read_batch();
         done = 1'b1;
         for (int k = 0; k < N_TILES; k++) begin
-          if (read_data[k][31:0] != model.tiles[k].events[31:0])
+          if (read_data[k][31:0] != model.tiles[k].events[31:0] && !unknown[k])
             done = 1'b0;
         end
         if (!done && cycle - start > 200000)
           fail("tiles never popped every event");
       end
+      if (unknown.or())
+        repeat (IDLE_CYCLES) @(negedge vif.clk);
 
       start = cycle;
       while (scoreboard.outstanding > 0 && cycle - start < 20000)
@@ -1288,7 +1345,224 @@ package snn_tb_pkg;
     task flush();
       send_empty(queued_step + 8);
       wait_quiet();
+      settle_clears();
       check_counters();
+    endtask
+
+    // ========================================================================
+    // Counter clears
+    // ========================================================================
+
+    longint         top_base[2];
+    longint         holds_start;
+    clear_window_t  clear_windows[$];
+
+    // Count that a counter never cleared since the core reset or its last
+    // settled clear would reach: the model's for a tile, the ports' for the
+    // top, and for HOLDS the cycles it can at most have counted
+    function longint unsigned reference_count(int node, int index);
+      longint since;
+
+      if (node != TOP_NODE)
+        return model.tiles[node - 1].counter(index);
+      case (index)
+        CNT_TOP_EVENTS: return longint'(events_accepted) - top_base[0];
+        CNT_TOP_SPIKES: return longint'(spikes_received) - top_base[1];
+        default: begin
+          since = holds_start > core_release_cycle ? holds_start : core_release_cycle;
+          return cycle - since;
+        end
+      endcase
+    endfunction
+
+    function void set_reference(int node, int index, longint unsigned value, longint since_cycle);
+      if (node != TOP_NODE) begin
+        model.tiles[node - 1].set_counter(index, value);
+        return;
+      end
+      model.set_counter(index, value);
+      case (index)
+        CNT_TOP_EVENTS: top_base[0] = longint'(events_accepted) - longint'(value);
+        CNT_TOP_SPIKES: top_base[1] = longint'(spikes_received) - longint'(value);
+        default:        holds_start = since_cycle;
+      endcase
+    endfunction
+
+    function count_table_t take_counts();
+      count_table_t counts;
+
+      for (int n = 0; n <= N_TILES; n++)
+        for (int c = 0; c < 6; c++)
+          counts[n][c] = (n == TOP_NODE && c > CNT_TOP_HOLDS) ? 0 : reference_count(n, c);
+      return counts;
+    endfunction
+
+    function string node_counter_name(int node, int index);
+      if (node != TOP_NODE)
+        return $sformatf("tile %0d %s", node - 1, counter_name(index));
+      case (index)
+        CNT_TOP_EVENTS: return "top EVENTS";
+        CNT_TOP_SPIKES: return "top SPIKES";
+        default:        return "top HOLDS";
+      endcase
+    endfunction
+
+    // The complement of the register that the word address would pick in
+    // REGS, so that a clear which also wrote a register shows in its value
+    function logic [63:0] clear_data(int node, int index);
+      logic [23:0] value;
+
+      if (node == TOP_NODE)
+        return {random.next()} | 64'd1;
+      value = (index % 2 == 0) ? model.tiles[node - 1].threshold : model.tiles[node - 1].v_reset;
+      if (~value == model.tiles[node - 1].threshold || ~value == model.tiles[node - 1].v_reset)
+        fail("testbench: clear data equals a register");
+      return ~{40'd0, value};
+    endfunction
+
+    // Sends the clear until it is taken, and returns the counts of the
+    // moment its last byte was driven on ring_in
+    task clear_write(int node, int index, output count_table_t lower, output longint lower_cycle);
+      ring_packet_t packet;
+      ring_packet_t answer;
+      bit           lost;
+      int           id;
+
+      for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
+        packet = '{request_header(RING_CMD_WRITE, node), ring_address(REGION_COUNTERS, index), clear_data(node, index)};
+        ring_post(packet, id);
+        ring_watch[id] = 1'b1;
+        ring_collect(id, answer, lost);
+        if (lost)
+          fail($sformatf("clear of %s lost on the ring", node_counter_name(node, index)));
+        check_answer(packet, answer);
+        if (answer.header[6:4] == RING_ST_OK) begin
+          lower       = ring_last_counts[id];
+          lower_cycle = ring_last_cycle[id];
+          ring_last_counts.delete(id);
+          ring_last_cycle.delete(id);
+          return;
+        end
+        if (answer.header[6:4] != RING_ST_BUSY)
+          fail($sformatf("clear of %s answered %s", node_counter_name(node, index), status_name(answer.header[6:4])));
+        ring_last_counts.delete(id);
+        ring_last_cycle.delete(id);
+        repeat (2) @(negedge vif.ring_clk);
+      end
+      fail($sformatf("clear of %s never taken", node_counter_name(node, index)));
+    endtask
+
+    task clear_fetch(int node, int index);
+      logic [2:0]  status;
+      logic [63:0] data;
+
+      ring_fetch(node, status, data);
+      if (status != RING_ST_OK || data !== 64'd0)
+        fail($sformatf("FETCH after the clear of %s answered %s with %016h", node_counter_name(node, index),
+                       status_name(status), data));
+    endtask
+
+    // A clear while the cluster is quiet leaves exactly zero
+    task clear_quiet(int node, int index, output longint unsigned prior);
+      logic [63:0]  data;
+      count_table_t lower;
+      longint       lower_cycle;
+
+      if (clear_windows.size() > 0)
+        fail("testbench: quiet clear with a clear under traffic not yet settled");
+      ring_read_ok(node, ring_address(REGION_COUNTERS, index), data);
+      prior = data[31:0];
+      clear_write(node, index, lower, lower_cycle);
+      clear_fetch(node, index);
+      ring_read_ok(node, ring_address(REGION_COUNTERS, index), data);
+      if (data !== 64'd0)
+        fail($sformatf("%s reads %0d right after a clear at a quiet point", node_counter_name(node, index), data));
+      set_reference(node, index, 0, cycle);
+    endtask
+
+    // A clear under traffic acts between the last byte of its WRITE on
+    // ring_in and the FETCH that answers OK. The count that it removes is at
+    // least the value read before the WRITE and at most the reference at
+    // the FETCH, since the counter trails the model and the ports. The first
+    // READ after the FETCH may therefore hold at most what the reference
+    // gained since that earlier read. The exact bounds are settled at the
+    // next quiet point.
+    task clear_running(int node, int index, output longint unsigned after);
+      logic [63:0]     data;
+      count_table_t    lower;
+      longint          lower_cycle;
+      longint unsigned prior;
+      longint unsigned upper;
+      longint unsigned limit;
+
+      foreach (clear_windows[i])
+        if (clear_windows[i].node == node && clear_windows[i].index == index)
+          fail("testbench: second clear of a counter before the first was settled");
+      ring_read_ok(node, ring_address(REGION_COUNTERS, index), data);
+      prior = data[31:0];
+      if (prior > reference_count(node, index))
+        fail($sformatf("%s reads %0d before its clear, ahead of the %0d possible", node_counter_name(node, index),
+                       prior, reference_count(node, index)));
+
+      clear_write(node, index, lower, lower_cycle);
+      clear_fetch(node, index);
+      upper = reference_count(node, index);
+
+      ring_read_ok(node, ring_address(REGION_COUNTERS, index), data);
+      after = data[31:0];
+      if (node == TOP_NODE && index == CNT_TOP_HOLDS)
+        limit = cycle - lower_cycle;
+      else
+        limit = reference_count(node, index) - prior;
+      if (after > limit)
+        fail($sformatf("%s reads %0d right after its clear, more than the %0d %s", node_counter_name(node, index),
+                       after, limit, (node == TOP_NODE && index == CNT_TOP_HOLDS) ? "cycles since its WRITE"
+                                                                                  : "counted since the read before it"));
+      clear_windows.push_back('{node, index, prior, upper, lower_cycle});
+      if (node == TOP_NODE && index == CNT_TOP_HOLDS)
+        note($sformatf("top HOLDS cleared under traffic from %0d, %0d after", prior, after));
+      else
+        note($sformatf("%s cleared under traffic from %0d (model %0d at the last byte, %0d at the FETCH), %0d after",
+                       node_counter_name(node, index), prior, lower[node][index], upper, after));
+    endtask
+
+    // At a quiet point the count left by a clear under traffic is the final
+    // reference less the count removed, which lies between the read before
+    // the clear and the reference at its FETCH
+    task settle_clears();
+      longint unsigned total;
+      longint unsigned value;
+
+      if (clear_windows.size() == 0)
+        return;
+      foreach (clear_windows[i])
+        read_list.push_back('{clear_windows[i].node, ring_address(REGION_COUNTERS, clear_windows[i].index), 64'd0});
+      ring_read_batch();
+      foreach (clear_windows[i]) begin
+        if (read_status[i] != RING_ST_OK)
+          fail($sformatf("READ of %s answered %s", node_counter_name(clear_windows[i].node, clear_windows[i].index),
+                         status_name(read_status[i])));
+        value = read_data[i][31:0];
+        total = reference_count(clear_windows[i].node, clear_windows[i].index);
+        if (clear_windows[i].node == TOP_NODE && clear_windows[i].index == CNT_TOP_HOLDS) begin
+          if (value > cycle - clear_windows[i].lower_cycle)
+            fail($sformatf("top HOLDS reads %0d, more than the %0d cycles since its clear", value,
+                           cycle - clear_windows[i].lower_cycle));
+          set_reference(TOP_NODE, CNT_TOP_HOLDS, value, clear_windows[i].lower_cycle);
+          note($sformatf("top HOLDS settled at %0d after its clear, at most %0d cycles, %0d before it", value,
+                         cycle - clear_windows[i].lower_cycle, clear_windows[i].prior));
+        end else begin
+          if (value + clear_windows[i].upper < total || value + clear_windows[i].prior > total)
+            fail($sformatf("%s reads %0d at a quiet point after its clear, expected %0d to %0d",
+                           node_counter_name(clear_windows[i].node, clear_windows[i].index), value,
+                           total - clear_windows[i].upper, total - clear_windows[i].prior));
+          set_reference(clear_windows[i].node, clear_windows[i].index, value, cycle);
+          note($sformatf("%s settled at %0d after its clear (bounds %0d to %0d), %0d before it",
+                         node_counter_name(clear_windows[i].node, clear_windows[i].index), value,
+                         total - clear_windows[i].upper, total - clear_windows[i].prior, clear_windows[i].prior));
+        end
+      end
+      clear_windows.delete();
     endtask
 
     // ========================================================================
@@ -1537,6 +1811,8 @@ package snn_tb_pkg;
       ready_percent    = 100;
       ready_hold       = 1'b0;
       ring_gap_percent = 0;
+      ring_hold_packet = -1;
+      ring_hold_byte   = 0;
       stall_limit      = 20000;
       outputs_judged   = 1'b0;
       ring_judged      = 1'b0;

@@ -34,6 +34,9 @@ package snn_tb_runs_pkg;
 
   localparam logic [3:0] UNMAPPED[6] = '{4'h0, 4'h2, 4'h3, 4'h5, 4'h9, 4'hF};
 
+  // Counter addresses with a bit set between the region and the word
+  localparam logic [23:0] COUNTER_GAP[2] = '{24'h400010, 24'h480000};
+
   // Hop counts past the cluster's last node: the first, one whose count
   // borrows from bit 4 on its way through, and the largest
   localparam int         FAR_HOPS[3] = '{5, 16, 31};
@@ -47,6 +50,14 @@ package snn_tb_runs_pkg;
   localparam int         DROPPED_WRITE_TILE[2]   = '{3, 0};
   localparam logic [3:0] DROPPED_WRITE_REGION[2] = '{REGION_SYN, REGION_REGS};
   localparam int         DROPPED_WRITE_WORD[2]   = '{400, int'(REG_THRESHOLD)};
+
+  // Empty events sent after a core reset, and the cycles given to pop them.
+  // The first event after the reset waits for the stamp sweep, two cycles a
+  // neuron.
+  localparam int RECOUNT_EVENTS = 3;
+  localparam int RECOUNT_CYCLES = 2 * N_NEURONS + 64;
+
+  localparam int PHASE_BINS = 4;
 
   class snn_runs extends snn_bench;
 
@@ -524,7 +535,13 @@ package snn_tb_runs_pkg;
     // Run: saturate
     // ========================================================================
 
+    // Cycles into the second round at which the later clears start, once
+    // the entry of tiles 0 and 1 has clamped
+    localparam int SATURATE_LATE_CLEAR = 1200;
+
     task run_saturate();
+      longint unsigned prior;
+      longint unsigned after;
       logic [63:0] words[$];
       int          row_address[N_TILES];
       longint      step;
@@ -573,6 +590,30 @@ package snn_tb_runs_pkg;
       flush();
       if (model.tiles[0].rb_sat == 0 || model.tiles[1].rb_sat == 0 || model.tiles[2].ns_sat == 0 || model.tiles[3].ns_sat == 0)
         fail("testbench: the saturation rows did not clamp in the model");
+
+      // The clamp counts cleared from what the rows left, then the rows once
+      // more with a clear of each early in the traffic and one later on
+      for (int k = 0; k < N_TILES; k++) begin
+        clear_quiet(tile_node(k), k < 2 ? CNT_RB_SAT : CNT_NS_SAT, prior);
+        if (prior == 0)
+          fail($sformatf("tile %0d clamp count was zero before its clear", k));
+        note($sformatf("tile %0d %s cleared while quiet from %0d", k, counter_name(k < 2 ? CNT_RB_SAT : CNT_NS_SAT), prior));
+      end
+      step = queued_step + 1;
+      repeat (17)
+        send_event(step, row(31, row_address[0]), row(31, row_address[1]), row(31, row_address[2]), row(31, row_address[3]));
+      for (int s = 1; s <= 4; s++) begin
+        step++;
+        repeat (2)
+          send_event(step, row(31, row_address[0]), row(31, row_address[1]), row(31, row_address[2]), row(31, row_address[3]));
+      end
+      clear_running(tile_node(0), CNT_RB_SAT, after);
+      clear_running(tile_node(2), CNT_NS_SAT, after);
+      repeat (SATURATE_LATE_CLEAR) @(negedge vif.clk);
+      clear_running(tile_node(1), CNT_RB_SAT, after);
+      clear_running(tile_node(3), CNT_NS_SAT, after);
+      flush();
+
       watch_neuron(0, 10);
       watch_neuron(1, 10);
       for (int n = 20; n < 24; n++) begin
@@ -586,7 +627,12 @@ package snn_tb_runs_pkg;
     // Run: jumps
     // ========================================================================
 
+    // Cycles into the jumps at which HOLDS is cleared
+    localparam int JUMPS_HOLDS_CLEAR = 3000;
+
     task run_jumps();
+      longint unsigned prior;
+      longint unsigned after;
       logic [63:0] words[$];
       int          long_rows[$];
       longint      step;
@@ -627,6 +673,10 @@ package snn_tb_runs_pkg;
         step += JUMPS[j];
       end
 
+      // HOLDS moves while the jumps wait on the window
+      repeat (JUMPS_HOLDS_CLEAR) @(negedge vif.clk);
+      clear_running(TOP_NODE, CNT_TOP_HOLDS, after);
+
       // A jump of 20,000 bridged by events with no rows
       send_empty(step + 7000);
       send_empty(step + 14000);
@@ -638,6 +688,10 @@ package snn_tb_runs_pkg;
         step += 1 + j;
       end
       flush();
+      clear_quiet(TOP_NODE, CNT_TOP_HOLDS, prior);
+      note($sformatf("top HOLDS cleared while quiet from %0d", prior));
+      if (prior == 0)
+        fail("top HOLDS was zero before its clear, so the jumps never waited on the window");
       for (int k = 0; k < N_TILES; k++)
         for (int n = 0; n < 6; n++)
           watch_neuron(k, random.range(0, N_NEURONS - 1));
@@ -986,6 +1040,7 @@ package snn_tb_runs_pkg;
     endtask
 
     task ring_checks_during_traffic();
+      longint unsigned after;
       logic [63:0]  value;
       logic [63:0]  data;
       logic [2:0]   status;
@@ -1064,12 +1119,14 @@ package snn_tb_runs_pkg;
         check_counters_running();
       end
 
-      // Writes to counters and unmapped addresses change nothing, and reads
-      // of unmapped addresses answer ADDRESS as well
+      // Writes to unmapped counters and addresses change nothing, and reads
+      // of them answer ADDRESS as well
       for (int write = 1; write >= 0; write--) begin
         for (int n = 0; n <= N_TILES; n++) begin
-          if (write)
-            read_list.push_back('{n, ring_address(REGION_COUNTERS, 1), 64'd12345});
+          for (int c = (n == TOP_NODE ? CNT_TOP_HOLDS : CNT_SPIKES) + 1; c < 16; c++)
+            read_list.push_back('{n, ring_address(REGION_COUNTERS, c), write ? {random.next()} : 64'd0});
+          foreach (COUNTER_GAP[j])
+            read_list.push_back('{n, COUNTER_GAP[j], write ? {random.next()} : 64'd0});
           foreach (UNMAPPED[j])
             if (n == 0 || UNMAPPED[j] > REGION_COUNTERS)
               read_list.push_back('{n, ring_address(UNMAPPED[j], 3), write ? {random.next()} : 64'd0});
@@ -1084,6 +1141,24 @@ package snn_tb_runs_pkg;
               fail($sformatf("%s of node %0d address %06h: FETCH answered %s", write ? "WRITE" : "READ", asked[i].node,
                              asked[i].address, status_name(read_status[i])));
         end
+      end
+      check_counters_running();
+
+      // Register writes clear no counter. The values stay as loaded, so the
+      // model needs no point at which they change.
+      for (int k = 0; k < N_TILES; k++)
+        queue_registers(k, model.tiles[k].threshold, model.tiles[k].v_reset);
+      ring_load();
+      check_counters_running();
+
+      // Every counter of the last node and of the first
+      for (int c = 0; c < 6; c++) begin
+        clear_running(tile_node(N_TILES - 1), c, after);
+        counter_seen[tile_node(N_TILES - 1)][c] = after;
+      end
+      for (int c = 0; c <= CNT_TOP_HOLDS; c++) begin
+        clear_running(TOP_NODE, c, after);
+        counter_seen[TOP_NODE][c] = after;
       end
       check_counters_running();
 
@@ -1195,6 +1270,14 @@ package snn_tb_runs_pkg;
         queue_pt(k, 0, 63, 30.0, 8.0);
       end
       load_random_rows(64, 2500);
+
+      // Every sixteenth word has a target past the neurons, so that DROPPED
+      // moves under traffic too
+      if (N_NEURONS < 128)
+        for (int k = 0; k < N_TILES; k++)
+          for (int w = 5; w < 64; w += 16)
+            queue_write(k, REGION_SYN, (SYN_BASE[k] + w) % SYN_WORDS,
+                        pair(random.range(0, N_NEURONS - 1), 2, 100, random.range(N_NEURONS, 127), 3, 100));
       load_all_neurons(2000, 2000);
       ring_gap_percent = 0;
       configure();
@@ -1218,6 +1301,7 @@ package snn_tb_runs_pkg;
         for (int n = 0; n < 8; n++)
           watch_neuron(k, n);
       check_neurons();
+      clear_idle_all();
 
       // Writes at a quiet point take effect in the following updates
       for (int k = 0; k < N_TILES; k++) begin
@@ -1241,10 +1325,62 @@ package snn_tb_runs_pkg;
       for (int e = 0; e < 40; e++)
         random_event(queued_step + (e % 4 == 0), 64, 1, 8);
       flush();
+      check_relations();
       for (int k = 0; k < N_TILES; k++)
         for (int n = 0; n < 8; n++)
           watch_neuron(k, n);
       check_neurons();
+    endtask
+
+    // All nine counters cleared while the cluster is idle: the closing event
+    // of the last flush, then the idle time with no event and the sink
+    // ready. Every clear writes the complement of a register, and both
+    // registers must read back as loaded, away from their reset values.
+    task clear_idle_all();
+      longint unsigned prior;
+      logic [63:0]     value;
+      string           moved;
+
+      repeat (IDLE_CYCLES) @(negedge vif.clk);
+      moved = "";
+      for (int n = 0; n <= N_TILES; n++) begin
+        for (int c = 0; c < (n == TOP_NODE ? CNT_TOP_HOLDS + 1 : 6); c++) begin
+          clear_quiet(n, c, prior);
+          moved = {moved, $sformatf(" %0d", prior)};
+        end
+      end
+      note($sformatf("all nine counters of every node cleared while idle, from%s", moved));
+
+      for (int k = 0; k < N_TILES; k++) begin
+        if (model.tiles[k].threshold == 24'h7FFFFF || model.tiles[k].v_reset == 24'h000000)
+          fail("testbench: registers at their reset values during the clears");
+        ring_read_ok(tile_node(k), ring_address(REGION_REGS, REG_THRESHOLD), value);
+        if (value !== {40'd0, model.tiles[k].threshold})
+          fail($sformatf("tile %0d THRESHOLD reads %06h after the counter clears, loaded %06h", k, value[23:0],
+                         model.tiles[k].threshold));
+        ring_read_ok(tile_node(k), ring_address(REGION_REGS, REG_V_RESET), value);
+        if (value !== {40'd0, model.tiles[k].v_reset})
+          fail($sformatf("tile %0d V_RESET reads %06h after the counter clears, loaded %06h", k, value[23:0],
+                         model.tiles[k].v_reset));
+      end
+    endtask
+
+    // Relations that hold since a clear of every counter while idle, on the
+    // counts of the last check
+    task check_relations();
+      longint unsigned spikes;
+
+      spikes = 0;
+      for (int k = 0; k < N_TILES; k++) begin
+        if (counter_value[tile_node(k)][CNT_EVENTS] != counter_value[TOP_NODE][CNT_TOP_EVENTS])
+          fail($sformatf("tile %0d EVENTS reads %0d, top EVENTS %0d", k, counter_value[tile_node(k)][CNT_EVENTS],
+                         counter_value[TOP_NODE][CNT_TOP_EVENTS]));
+        spikes += counter_value[tile_node(k)][CNT_SPIKES];
+      end
+      if (spikes != longint'(counter_value[TOP_NODE][CNT_TOP_SPIKES]))
+        fail($sformatf("tiles' SPIKES add up to %0d, top SPIKES %0d", spikes, counter_value[TOP_NODE][CNT_TOP_SPIKES]));
+      note($sformatf("since the idle clear: %0d events in every node, %0d spikes in the tiles and the top",
+                     counter_value[TOP_NODE][CNT_TOP_EVENTS], spikes));
     endtask
 
     // ========================================================================
@@ -1353,6 +1489,432 @@ package snn_tb_runs_pkg;
         else
           sweep_outcome[outcome] = 1;
       end
+      vif.clock_scale = 1.0;
+    endtask
+
+    // A clear of tile 1's EVENTS with a reset in each cycle of its transfer.
+    // Each pass first gives EVENTS a count with an event without rows at the
+    // current step, which moves no other counter.
+    task sweep_clear(bit core, int first_offset, int last_offset);
+      ring_packet_t packet;
+      ring_packet_t answer;
+      bit           lost;
+      int           id;
+      logic [63:0]  value;
+      logic [63:0]  data;
+      logic [2:0]   status;
+      real          delay;
+      string        outcome;
+      logic [31:0]  prior;
+      bit           taken;
+
+      // The event runs at the nominal period, because after a core reset it
+      // first stamps every neuron, and the reads after the reset run with
+      // the slow clock of the loads
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        vif.clock_scale = 1.0;
+        send_empty(queued_any ? queued_step : 31000);
+        wait_sent();
+        value = '1;
+        for (int attempt = 0; value[31:0] != model.tiles[1].events[31:0]; attempt++) begin
+          if (attempt > RING_TRIES)
+            fail("tile 1 never popped the event before the clear");
+          ring_read_ok(tile_node(1), ring_address(REGION_COUNTERS, CNT_EVENTS), value);
+        end
+        prior = value[31:0];
+
+        repeat (2) @(negedge vif.clk);
+        @(negedge vif.ring_clk);
+        #1;
+        packet = '{request_header(RING_CMD_WRITE, tile_node(1)), ring_address(REGION_COUNTERS, CNT_EVENTS),
+                   clear_data(tile_node(1), CNT_EVENTS)};
+        ring_post(packet, id);
+        delay = 479.0 + real'(offset) * clk_period_ns;
+        if (delay > 0.0)
+          #(delay);
+        if (core)
+          core_reset_pulse(RESET_MIN_NS);
+        else
+          ring_reset_pulse(RESET_MIN_NS);
+        wait_ring_ready();
+        ring_collect(id, answer, lost);
+        vif.clock_scale = QUIET_CLOCK_SCALE;
+        taken = !lost && answer.header[6:4] == RING_ST_OK;
+
+        status = RING_ST_RESET;
+        for (int attempt = 0; attempt < RING_TRIES && status == RING_ST_RESET; attempt++)
+          ring_fetch(tile_node(1), status, data);
+        outcome = $sformatf("%s clear header %s fetch %s", core ? "core" : "ring",
+                            lost ? "lost" : status_name(answer.header[6:4]), status_name(status));
+        if (!core && status != RING_ST_EMPTY)
+          fail($sformatf("%s at offset %0d: FETCH after a ring reset answered %s", outcome, offset, status_name(status)));
+        if (core && status != RING_ST_OK && status != RING_ST_LOST)
+          fail($sformatf("%s at offset %0d: FETCH after a core reset answered %s", outcome, offset, status_name(status)));
+        if (core && taken && status == RING_ST_OK && data !== 64'd0)
+          fail($sformatf("%s at offset %0d: FETCH OK after the clear returned %016h", outcome, offset, data));
+
+        // EVENTS is zero after a core reset, and a ring reset leaves the
+        // clear done or not. The empty events move no other counter.
+        ring_read_ok(tile_node(1), ring_address(REGION_COUNTERS, CNT_EVENTS), value);
+        if (core && value !== 64'd0)
+          fail($sformatf("%s at offset %0d: EVENTS reads %0d after the core reset", outcome, offset, value));
+        if (!core && value !== 64'(prior) && value !== 64'd0)
+          fail($sformatf("%s at offset %0d: EVENTS reads %0d after the ring reset, neither %0d nor zero", outcome,
+                         offset, value, prior));
+        if (!core)
+          outcome = {outcome, value == 0 ? " cleared" : " kept"};
+        model.tiles[1].set_counter(CNT_EVENTS, value[31:0]);
+        if (sweep_outcome.exists(outcome))
+          sweep_outcome[outcome] += 1;
+        else
+          sweep_outcome[outcome] = 1;
+      end
+
+      // The other counters as the model has them
+      for (int c = 0; c < 6; c++)
+        read_list.push_back('{tile_node(1), ring_address(REGION_COUNTERS, c), 64'd0});
+      ring_read_batch();
+      for (int c = 0; c < 6; c++)
+        if (read_status[c] != RING_ST_OK || read_data[c][31:0] != model.tiles[1].counter(c))
+          fail($sformatf("tile 1 %s reads %0d (%s) after the %s reset sweep of a clear, model %0d", counter_name(c),
+                         read_data[c], status_name(read_status[c]), core ? "core" : "ring", model.tiles[1].counter(c)));
+      vif.clock_scale = 1.0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Clears against both resets and against the end of each reset
+    // ------------------------------------------------------------------------
+
+    function void tally(string outcome);
+      if (sweep_outcome.exists(outcome))
+        sweep_outcome[outcome] += 1;
+      else
+        sweep_outcome[outcome] = 1;
+    endfunction
+
+    // An event without rows, and the node's EVENTS once it has counted it.
+    // The event and the given cycles run at the nominal period, and the
+    // reads with the slow clock.
+    task count_empty_event(int node, int settle_cycles, output logic [31:0] count);
+      logic [63:0] value;
+
+      vif.clock_scale = 1.0;
+      send_empty(queued_any ? queued_step : 31000);
+      wait_sent();
+      repeat (settle_cycles) @(negedge vif.clk);
+      vif.clock_scale = QUIET_CLOCK_SCALE;
+      value = '1;
+      for (int attempt = 0; value[31:0] != 32'(reference_count(node, CNT_EVENTS)); attempt++) begin
+        if (attempt > RING_TRIES)
+          fail($sformatf("%s never counted the event before the clear", node_counter_name(node, CNT_EVENTS)));
+        ring_read_ok(node, ring_address(REGION_COUNTERS, CNT_EVENTS), value);
+      end
+      count = value[31:0];
+      vif.clock_scale = 1.0;
+    endtask
+
+    // Posts a clear of the node's EVENTS and returns offset clk periods after
+    // its last byte is driven on ring_in
+    task post_clear_at(int node, int offset, output ring_packet_t packet, output int id);
+      real delay;
+
+      repeat (2) @(negedge vif.clk);
+      @(negedge vif.ring_clk);
+      #1;
+      packet = '{request_header(RING_CMD_WRITE, node), ring_address(REGION_COUNTERS, CNT_EVENTS),
+                 clear_data(node, CNT_EVENTS)};
+      ring_post(packet, id);
+      delay = real'(RING_PACKET_BYTES) * RING_PERIOD_NS - 1.0 + real'(offset) * clk_period_ns;
+      if (delay > 0.0)
+        #(delay);
+    endtask
+
+    // FETCH once the core is out of reset
+    task fetch_after_reset(int node, output logic [2:0] status, output logic [63:0] data);
+      status = RING_ST_RESET;
+      for (int attempt = 0; attempt < RING_TRIES && status == RING_ST_RESET; attempt++)
+        ring_fetch(node, status, data);
+    endtask
+
+    // The first access after a reset must be taken at once and complete
+    task read_first_access(int node, int index, string what, output logic [63:0] value);
+      logic [2:0]  status;
+      logic [63:0] unused;
+      bit          lost;
+
+      ring_access(node, RING_CMD_READ, ring_address(REGION_COUNTERS, index), '0, status, unused, lost);
+      if (lost || status != RING_ST_OK)
+        fail($sformatf("READ of %s %s answered %s", node_counter_name(node, index), what,
+                       lost ? "nothing" : status_name(status)));
+      ring_fetch(node, status, value);
+      if (status != RING_ST_OK)
+        fail($sformatf("FETCH after the READ of %s %s answered %s", node_counter_name(node, index), what,
+                       status_name(status)));
+    endtask
+
+    // Both resets together, each at its minimum length, while a clear of
+    // tile 1's EVENTS is in flight. Below fine_offset the offset moves by
+    // four clk periods, less than one ring_clk period, so every ring cycle
+    // of the packet is struck. From there on every clk cycle of the crossing
+    // is struck.
+    task sweep_clear_both(int first_offset, int fine_offset, int last_offset);
+      ring_packet_t packet;
+      ring_packet_t answer;
+      bit           lost;
+      int           id;
+      int           node;
+      logic [63:0]  value;
+      logic [63:0]  data;
+      logic [2:0]   status;
+      logic [31:0]  prior;
+      string        outcome;
+      string        header;
+      bit           all;
+
+      // Rows in every tile give SYN_EVENTS a count for the first pass
+      node = tile_node(1);
+      vif.clock_scale = 1.0;
+      random_event(queued_any ? queued_step : 31000, 64, 1, 6);
+      wait_sent();
+      repeat (RECOUNT_CYCLES) @(negedge vif.clk);
+      for (int c = 0; c < 6; c++)
+        read_list.push_back('{node, ring_address(REGION_COUNTERS, c), 64'd0});
+      ring_read_batch();
+      for (int c = 0; c < 6; c++)
+        if (read_status[c] != RING_ST_OK || read_data[c][31:0] != model.tiles[1].counter(c))
+          fail($sformatf("tile 1 %s reads %0d before the sweep of both resets, model %0d", counter_name(c),
+                         read_data[c], model.tiles[1].counter(c)));
+      note($sformatf("tile 1 EVENTS %0d and SYN_EVENTS %0d before both resets", read_data[CNT_EVENTS],
+                     read_data[CNT_SYN_EVENTS]));
+
+      for (int offset = first_offset; offset <= last_offset; offset += (offset < fine_offset) ? 4 : 1) begin
+        vif.clock_scale = 1.0;
+        all = offset == first_offset || offset == last_offset;
+        if (offset != first_offset)
+          count_empty_event(node, RECOUNT_CYCLES, prior);
+        post_clear_at(node, offset, packet, id);
+        fork
+          core_reset_pulse(RESET_MIN_NS);
+          ring_reset_pulse(RESET_MIN_NS);
+        join
+        wait_ring_ready();
+        ring_collect(id, answer, lost);
+        vif.clock_scale = QUIET_CLOCK_SCALE;
+        if (!lost) begin
+          check_answer(packet, answer);
+          if (answer.header[6:4] != RING_ST_OK)
+            fail($sformatf("clear at offset %0d before both resets answered %s", offset,
+                           status_name(answer.header[6:4])));
+        end
+
+        fetch_after_reset(node, status, data);
+        header = "OK";
+        if (lost)
+          header = "lost";
+        outcome = $sformatf("both clear header %s fetch %s", header, status_name(status));
+        if (status != RING_ST_EMPTY || data !== 64'd0)
+          fail($sformatf("%s at offset %0d: FETCH after both resets answered %s with %016h", outcome, offset,
+                         status_name(status), data));
+
+        // A new access first, then every counter of the node
+        read_first_access(node, CNT_EVENTS, "after both resets", value);
+        if (value !== 64'd0)
+          fail($sformatf("%s at offset %0d: EVENTS reads %0d after both resets", outcome, offset, value));
+        if (all) begin
+          for (int c = 1; c < 6; c++)
+            read_list.push_back('{node, ring_address(REGION_COUNTERS, c), 64'd0});
+          ring_read_batch();
+          for (int c = 1; c < 6; c++)
+            if (read_status[c - 1] != RING_ST_OK || read_data[c - 1] !== 64'd0)
+              fail($sformatf("%s at offset %0d: %s reads %0d (%s) after both resets", outcome, offset,
+                             counter_name(c), read_data[c - 1], status_name(read_status[c - 1])));
+        end
+        tally(outcome);
+      end
+      vif.clock_scale = 1.0;
+    endtask
+
+    // A clear whose first byte is driven for the first ring_clk edge after
+    // ring_rst_n rises, at every node and with that edge in each quarter of
+    // the clk period. The cluster is quiet, so the counter reads zero.
+    task clear_first_ring_cycle();
+      ring_packet_t packet;
+      ring_packet_t answer;
+      bit           arrived;
+      int           id;
+      logic [63:0]  value;
+      logic [31:0]  prior;
+      real          lead_ns;
+      real          phase;
+      real          planned;
+      int           bin;
+      logic [7:0]   no_bytes[$];
+
+      // From the edge found below, ring_reset_aligned waits one edge, holds
+      // the reset for its cycles, and the byte is taken one edge later
+      lead_ns = real'(RESET_RING_CYCLES + 2) * RING_PERIOD_NS;
+      for (int node = 0; node <= N_TILES; node++) begin
+        for (int quarter = 0; quarter < PHASE_BINS; quarter++) begin
+          vif.clock_scale = 1.0;
+          count_empty_event(node, 0, prior);
+          if (prior == 0)
+            fail($sformatf("testbench: %s has no count to clear", node_counter_name(node, CNT_EVENTS)));
+          repeat (2) @(negedge vif.clk);
+          bin = -1;
+          while (bin != quarter) begin
+            @(posedge vif.ring_clk);
+            planned = $realtime + lead_ns - clk_rise_time[cycle % EDGE_HISTORY];
+            planned -= clk_period_ns * $floor(planned / clk_period_ns);
+            bin = int'($floor(planned * real'(PHASE_BINS) / clk_period_ns));
+          end
+          ring_reset_aligned(RESET_RING_CYCLES, no_bytes);
+          packet = '{request_header(RING_CMD_WRITE, node), ring_address(REGION_COUNTERS, CNT_EVENTS),
+                     clear_data(node, CNT_EVENTS)};
+          ring_post(packet, id);
+          @(posedge vif.ring_clk);
+          phase = $realtime - clk_rise_time[cycle % EDGE_HISTORY];
+          if (phase - planned > 0.01 || planned - phase > 0.01)
+            fail($sformatf("testbench: clk phase %0.2f ns at the first ring edge, %0.2f planned", phase, planned));
+
+          ring_collect_within(id, RING_CLUSTER_CYCLES + RING_PACKET_BYTES + 2, answer, arrived);
+          if (!arrived)
+            fail($sformatf("clear of %s from the first ring cycle after ring_rst_n rose was not answered",
+                           node_counter_name(node, CNT_EVENTS)));
+          check_answer(packet, answer);
+          if (answer.header[6:4] != RING_ST_OK)
+            fail($sformatf("clear of %s from the first ring cycle after ring_rst_n rose answered %s",
+                           node_counter_name(node, CNT_EVENTS), status_name(answer.header[6:4])));
+          vif.clock_scale = QUIET_CLOCK_SCALE;
+          clear_fetch(node, CNT_EVENTS);
+          ring_read_ok(node, ring_address(REGION_COUNTERS, CNT_EVENTS), value);
+          if (value !== 64'd0)
+            fail($sformatf("%s reads %0d after its clear from the first ring cycle, %0d before it",
+                           node_counter_name(node, CNT_EVENTS), value, prior));
+          set_reference(node, CNT_EVENTS, 0, cycle);
+          tally($sformatf("first-cycle clear node %0d header OK fetch OK cleared", node));
+        end
+      end
+      vif.clock_scale = 1.0;
+    endtask
+
+    // After a core reset that dropped a clear of tile 1's EVENTS, events are
+    // counted and EVENTS must hold exactly them, so the clear did not run
+    // once the core was up again
+    task recount_after_reset(string outcome);
+      logic [63:0] value;
+
+      vif.clock_scale = 1.0;
+      wait_ev_ready();
+      repeat (RECOUNT_EVENTS)
+        send_empty(queued_any ? queued_step : 31000);
+      wait_sent();
+      repeat (RECOUNT_CYCLES) @(negedge vif.clk);
+      vif.clock_scale = QUIET_CLOCK_SCALE;
+      read_first_access(tile_node(1), CNT_EVENTS, "after the core reset", value);
+      if (value !== 64'(model.tiles[1].events))
+        fail($sformatf("%s: EVENTS reads %0d, %0d events counted since the core reset", outcome, value,
+                       model.tiles[1].events));
+    endtask
+
+    // A core reset in each clk cycle from just before the request reaches
+    // tile 1's node until after the ring side can have seen the acknowledge.
+    // The acknowledge rises after the request and passes two ring_clk
+    // stages, so a reset before the third ring edge after the request's
+    // arrival must leave LOST.
+    task sweep_clear_recount(int first_offset, int last_offset);
+      ring_packet_t packet;
+      ring_packet_t answer;
+      bit           lost;
+      int           id;
+      logic [63:0]  data;
+      logic [2:0]   status;
+      string        outcome;
+      real          lost_before_ns;
+
+      lost_before_ns = ring_output_ns(tile_node(1)) + 3.0 * RING_PERIOD_NS;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        vif.clock_scale = 1.0;
+        post_clear_at(tile_node(1), offset, packet, id);
+        core_reset_pulse(RESET_MIN_NS);
+        wait_ring_ready();
+        ring_collect(id, answer, lost);
+        if (lost)
+          fail($sformatf("clear at offset %0d lost on the ring by a core reset", offset));
+        check_answer(packet, answer);
+        if (answer.header[6:4] != RING_ST_OK)
+          fail($sformatf("clear at offset %0d before the core reset answered %s", offset,
+                         status_name(answer.header[6:4])));
+
+        vif.clock_scale = QUIET_CLOCK_SCALE;
+        fetch_after_reset(tile_node(1), status, data);
+        outcome = $sformatf("core clear recount fetch %s", status_name(status));
+        if (real'(offset) * clk_period_ns < lost_before_ns && status != RING_ST_LOST)
+          fail($sformatf("%s at offset %0d: a core reset before the acknowledge can have crossed left %s", outcome,
+                         offset, status_name(status)));
+        if ((status != RING_ST_LOST && status != RING_ST_OK) || data !== 64'd0)
+          fail($sformatf("%s at offset %0d: FETCH after the core reset answered %s with %016h", outcome, offset,
+                         status_name(status), data));
+        recount_after_reset($sformatf("%s at offset %0d", outcome, offset));
+        tally(outcome);
+      end
+    endtask
+
+    // A clear whose header tile 1's node has taken, with the transmitter
+    // holding the packet before one of its later bytes. The core reset and
+    // the events after it fall in that gap, and the rest of the packet
+    // follows once the events have had time to be counted.
+    task clear_held_over_reset();
+      ring_packet_t packet;
+      ring_packet_t answer;
+      bit           lost;
+      int           id;
+      logic [63:0]  data;
+      logic [2:0]   status;
+      string        outcome;
+
+      for (int held = 1; held < RING_PACKET_BYTES; held++) begin
+        vif.clock_scale = 1.0;
+        packet = '{request_header(RING_CMD_WRITE, tile_node(1)), ring_address(REGION_COUNTERS, CNT_EVENTS),
+                   clear_data(tile_node(1), CNT_EVENTS)};
+        ring_hold_packet = ring_posted;
+        ring_hold_byte   = held;
+        ring_post(packet, id);
+        while (ring_tx_done == id && ring_tx_index < held)
+          @(negedge vif.ring_clk);
+        #(ring_output_ns(tile_node(1)) + 1.0);
+        core_reset_pulse(RESET_MIN_NS);
+
+        wait_ev_ready();
+        repeat (RECOUNT_EVENTS)
+          send_empty(queued_any ? queued_step : 31000);
+        wait_sent();
+        repeat (RECOUNT_CYCLES) @(negedge vif.clk);
+        ring_hold_packet = -1;
+        ring_collect(id, answer, lost);
+        if (lost)
+          fail($sformatf("clear held at byte %0d lost on the ring", held));
+        check_answer(packet, answer);
+        if (answer.header[6:4] != RING_ST_OK)
+          fail($sformatf("clear held at byte %0d answered %s", held, status_name(answer.header[6:4])));
+
+        vif.clock_scale = QUIET_CLOCK_SCALE;
+        fetch_after_reset(tile_node(1), status, data);
+        outcome = $sformatf("core clear held fetch %s", status_name(status));
+        if (status != RING_ST_LOST || data !== 64'd0)
+          fail($sformatf("clear held at byte %0d over a core reset: FETCH answered %s with %016h", held,
+                         status_name(status), data));
+        recount_after_reset($sformatf("clear held at byte %0d", held));
+        tally(outcome);
+      end
+
+      // The other counters as the model has them
+      for (int c = 0; c < 6; c++)
+        read_list.push_back('{tile_node(1), ring_address(REGION_COUNTERS, c), 64'd0});
+      ring_read_batch();
+      for (int c = 0; c < 6; c++)
+        if (read_status[c] != RING_ST_OK || read_data[c][31:0] != model.tiles[1].counter(c))
+          fail($sformatf("tile 1 %s reads %0d (%s) after the clears over core resets, model %0d", counter_name(c),
+                         read_data[c], status_name(read_status[c]), model.tiles[1].counter(c)));
       vif.clock_scale = 1.0;
     endtask
 
@@ -1522,6 +2084,16 @@ package snn_tb_runs_pkg;
       sweep_transfer(1'b1, 1'b0, -56, 63);
       sweep_transfer(1'b0, 1'b1, -56, 63);
       sweep_transfer(1'b0, 1'b0, -56, 63);
+      sweep_clear(1'b1, -56, 63);
+      sweep_clear(1'b0, -56, 63);
+
+      // ----------------------------------------------------------------------
+      // Clears against both resets and against the end of each reset
+      // ----------------------------------------------------------------------
+      sweep_clear_both(-30, 14, 44);
+      clear_first_ring_cycle();
+      sweep_clear_recount(14, 44);
+      clear_held_over_reset();
       foreach (sweep_outcome[outcome])
         note($sformatf("%s: %0d", outcome, sweep_outcome[outcome]));
 
