@@ -6,6 +6,5 @@
 # The check appends its sources and plusargs.
 SCAN_SHIFT_SIMULATOR ?= poppy sim -DFUNCTIONAL -nospecify --seed 1 --top scan_shift_tb
 
-# Unit testbench of the counter clear on the ECO's patched copy. The
-# check appends its sources.
-ECO_UNIT_SIMULATOR ?= poppy sim --seed 1 --top snn_counter_clear_tb
+# Unit testbench of the counter clear. The check appends its sources.
+CLEAR_UNIT_SIMULATOR ?= poppy sim --seed 1 --top snn_counter_clear_tb
