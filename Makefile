@@ -19,9 +19,9 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
                  $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: ci ci-function ci-eco ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
+.PHONY: ci ci-function clear-unit clear-assert-broken ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
 
-CI_STEPS = ci-function ci-eco tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
+CI_STEPS = ci-function clear-unit clear-assert-broken tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
 
 ci: $(CI_STEPS)
 	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
@@ -33,13 +33,30 @@ ci-function:
 	$(SIGNOFF) run signoff/snn_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-cluster-function
 	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-function
 
-# The counter-clear ECO's patched copy: its locked limits, design and
-# bench at both levels, and the early constraint check on its netlists
-ci-eco: eco-source synth-tile-eco synth-cluster-eco
-	$(SIGNOFF) run signoff/snn_cluster_eco.toml --only lock,design,bench --out $(CI_OUT)/ci-cluster-eco
-	$(SIGNOFF) run signoff/snn_tile_eco.toml --only lock,design,bench --out $(CI_OUT)/ci-tile-eco
-	$(SIGNOFF) run signoff/snn_tile_eco.toml --early $(SYNTH_TILE_ECO_DIR)/netlist.v --out $(CI_OUT)/ci-tile-eco-early
-	$(SIGNOFF) run signoff/snn_cluster_eco.toml --early $(SYNTH_CLUSTER_ECO_DIR)/netlist.v --out $(CI_OUT)/ci-cluster-eco-early
+# The counter clear's unit testbench: both access units alone, with
+# counters forced to their wrap values, which no run through the ports
+# reaches. The RTL's assertions that a clearing cycle loads its step must
+# fail on a copy that loads zero.
+CLEAR_BUILD      = $(BUILD_DIR)/clear_unit
+CLEAR_UNIT_FILES = rtl/snn_pkg.sv rtl/snn_tile_access.sv rtl/snn_cluster_access.sv tb/snn_counter_clear_tb.sv
+
+clear-unit:
+	@mkdir -p $(CLEAR_BUILD)
+	@$(CLEAR_UNIT_SIMULATOR) $(CLEAR_UNIT_FILES) > $(CLEAR_BUILD)/unit.log 2>&1; \
+	  status=$$?; grep "COUNTER-CLEAR" $(CLEAR_BUILD)/unit.log || echo "clear-unit: no verdict, see $(CLEAR_BUILD)/unit.log"; \
+	  if [ $$status -ne 0 ] || ! grep -q "COUNTER-CLEAR PASS" $(CLEAR_BUILD)/unit.log; then exit 1; fi
+
+clear-assert-broken:
+	@rm -rf $(CLEAR_BUILD)/loads_zero && mkdir -p $(CLEAR_BUILD)/loads_zero && cp -r rtl tb $(CLEAR_BUILD)/loads_zero/
+	@sed -i "s/clear_events ? COUNT_BITS'(event_step)/clear_events ? '0/" $(CLEAR_BUILD)/loads_zero/rtl/snn_tile_access.sv
+	@grep -q "clear_events ? '0" $(CLEAR_BUILD)/loads_zero/rtl/snn_tile_access.sv || { echo "clear-assert-broken: the copy was not changed"; exit 1; }
+	@cd $(CLEAR_BUILD)/loads_zero && $(CLEAR_UNIT_SIMULATOR) $(CLEAR_UNIT_FILES) > unit.log 2>&1; \
+	  status=$$?; grep -m 3 "clear lost its step\|COUNTER-CLEAR" unit.log; \
+	  if [ $$status -ne 0 ] && grep -q "EVENTS clear lost its step" unit.log; then \
+	    echo "clear-assert-broken: the assertion failed on the copy that loads zero, as it must"; \
+	  else \
+	    echo "clear-assert-broken: the assertion should have failed"; exit 1; \
+	  fi
 
 # The placed tile: constraints that match nothing, unconstrained
 # endpoints, illegal macros and unconnected supplies
@@ -58,7 +75,7 @@ ci-early: tile-place synth-cluster
 ci-floorplan: tile-place
 	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_RESULTS)/2_floorplan.def)
 
-# The RTL folder, or the ECO's patched copy (eco.mk)
+# The RTL folder, or an ECO's patched copy (eco.mk)
 RESET_X_RTL ?= rtl
 
 reset-x:
@@ -93,17 +110,12 @@ include flow/eco.mk
 # Sign-off of both levels, outside CI
 # ============================================================================
 # Every level from its sources to GDS, then the sign-off command on the tile
-# and the cluster of release 1.1, one after the other, and the project's own
-# checks; then the same for the counter-clear ECO of release 1.2 on them
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the four runs
+# and the cluster, one after the other, and the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two runs
 SIGNOFF_FLAGS ?=
 
 signoff: tile-abstract cluster-final
 	$(SIGNOFF) run signoff/snn_tile.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing cluster-flat-timing-rc \
-	  cluster-clock-latency check-floorplan port-cycles workload-seeds
-	$(MAKE) --no-print-directory eco synth-sky130-eco
-	$(SIGNOFF) run signoff/snn_tile_eco.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/snn_cluster_eco.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-unit eco-assert-broken eco-checks
+	  cluster-clock-latency check-floorplan port-cycles workload-seeds clear-unit clear-assert-broken

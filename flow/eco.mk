@@ -1,8 +1,17 @@
 # ============================================================================
-# eco.mk : counter-clear ECO on the routed tile and cluster
+# eco.mk : functional ECO on the routed tile and cluster
 # ============================================================================
-
-ECO_PATCH := eco/counter_clear.patch
+# Release 1.2 made the counter clear this way on release 1.1's routed
+# databases (its own commit builds it). Since release 2.0 the clear is in
+# the sources, and the stage takes the next change as a patch of rtl/,
+# model/ and tb/ against the current sources and the current layouts:
+#
+#   make tile-eco cluster-eco ECO_PATCH=FILE
+#
+# It is not part of make signoff. Only the plan's bad-input check
+# (eco-plan-broken) runs without a patch.
+ECO_PATCH     ?=
+ECO_REGISTERS ?= u_access.*
 ECO_BUILD := $(BUILD_DIR)/eco
 ECO_SRC   := $(ECO_BUILD)/src
 
@@ -23,6 +32,8 @@ eco: tile-eco-abstract cluster-eco
 # Patched copy of the sources
 # ============================================================================
 eco-source:
+	@if [ -z "$(ECO_PATCH)" ] || [ ! -f "$(ECO_PATCH)" ]; then \
+	  echo "eco-source: give the change as ECO_PATCH=FILE (a patch of rtl/, model/ and tb/)"; exit 1; fi
 	@mkdir -p $(ECO_SRC)
 	@$(STAGE) $(ECO_BUILD)/source.hash $(ECO_SRC)/rtl/snn_tile_access.sv $(ECO_PATCH) $(ECO_COPIED) -- \
 	  sh -c 'rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb && \
@@ -41,7 +52,7 @@ eco_plan = mkdir -p $(ECO_BUILD)/$(1) && \
     scripts/eco_cones.py $(2)/6_final.v $(2)/6_final.def $(3) -- \
     python3 scripts/eco_cones.py --liberty $(ECO_STDCELL_LIB) --lef $(4) \
       --routed $(2)/6_final.v --def $(2)/6_final.def --new $(3) --top $(1) \
-      --hold scan_en=0 test_mode=0 --prefix eco_ --registers 'u_access.*' \
+      --hold scan_en=0 test_mode=0 --prefix eco_ --registers '$(ECO_REGISTERS)' \
       --plan $(ECO_BUILD)/$(1)/plan.tcl --report $(ECO_BUILD)/$(1)/plan.rpt
 
 eco-plan-tile: synth-tile-eco tile-final
@@ -108,41 +119,17 @@ cluster-eco: eco-plan-cluster tile-eco-abstract
 	  sh -c '$(call eco_layout,snn_cluster,$(CLUSTER_BASE_RESULTS),$(CLUSTER_ECO_RESULTS),TILE_VIEWS=$(CURDIR)/$(TILE_ECO_RESULTS))'
 
 # ============================================================================
-# The project's own checks on the changed design
+# Floorplan check of the changed layouts
 # ============================================================================
-# The same targets as for release 1.1, on the ECO's layouts, netlists,
-# patched RTL and patched testbench. The frozen layouts and netlists are
-# held as they are.
-ECO_MODE = LAYOUT_VARIANT=eco \
-  SYNTH_TILE_DIR=$(SYNTH_TILE_ECO_DIR) SYNTH_CLUSTER_DIR=$(SYNTH_CLUSTER_ECO_DIR) \
-  SYNTH_SKY130_DIR=$(SYNTH_SKY130_ECO_DIR) RESET_X_RTL=$(ECO_SRC)/rtl \
-  PORT_DESIGN=designs/snn_cluster_eco.json PORT_BUILD=$(BUILD_DIR)/port_eco \
-  SEEDS_CONFIG=signoff/snn_cluster_eco.toml SEEDS_DESIGN=designs/snn_cluster_eco.json \
-  SEEDS_BUILD=$(BUILD_DIR)/workload_seeds_eco SCAN_STAGE=6_final SCAN_BUILD=$(PNR_BUILD)/scan_eco \
-  FLAT_BUILD=$(PNR_BUILD)/flat_eco HANDOFF_LAYOUTS="tile-eco-abstract cluster-eco"
+# The routed layouts, against the base floorplan's starting utilization.
+# The rest of the project's checks take the ECO's layouts with
+# LAYOUT_VARIANT=eco and the patched netlists' folders (SYNTH_*_DIR); the
+# sign-off configurations of a change are written with the change.
+.PHONY: eco-check-floorplan
 
-ECO_HELD = $(foreach target,synth-tile synth-cluster synth-sky130 tile-place cluster-place \
-             tile-final tile-abstract cluster-final,-o $(target))
-
-.PHONY: eco-checks eco-check-floorplan
-
-eco-checks: eco synth-sky130-eco
-	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_MODE) scan-shift reset-x reset-x-netlist tile-clocks \
-	  cluster-flat-timing cluster-flat-timing-rc cluster-clock-latency eco-check-floorplan port-cycles workload-seeds
-
-# The routed layouts, against the frozen floorplan's starting utilization
 eco-check-floorplan: eco
 	@$(call check,snn_tile,$(TILE_ECO_RESULTS)/6_final.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_BASE_RESULTS)/2_floorplan.def)
 	@$(call check,snn_cluster,$(CLUSTER_ECO_RESULTS)/6_final.def,$(PLATFORM_LEFS) $(TILE_ECO_RESULTS)/snn_tile.lef,CHECK_TILE_DEF=$(TILE_ECO_RESULTS)/6_final.def)
-
-# ============================================================================
-# Hand-off
-# ============================================================================
-# Release 1.2's views are the ECO's
-.PHONY: handoff
-
-handoff: eco synth-eco
-	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_MODE) handoff-views
 
 # ============================================================================
 # Pictures
@@ -166,51 +153,24 @@ eco-images: eco
 	@$(call eco_image,snn_cluster,$(PLATFORM_LEFS) $(TILE_ECO_RESULTS)/snn_tile.lef,$(CLUSTER_BASE_RESULTS),$(CLUSTER_ECO_RESULTS))
 
 # ============================================================================
-# Unit testbench of the clear
-# ============================================================================
-# Both access units alone, with counters forced to their wrap values, which
-# no run through the ports reaches. The RTL's assertions that a clearing
-# cycle loads its step must fail on a copy that loads zero.
-ECO_UNIT_FILES  = rtl/snn_pkg.sv rtl/snn_tile_access.sv rtl/snn_cluster_access.sv tb/snn_counter_clear_tb.sv
-ECO_BROKEN      = $(ECO_BUILD)/loads_zero
-
-.PHONY: eco-unit eco-assert-broken
-
-eco-unit: eco-source
-	@cd $(ECO_SRC) && $(ECO_UNIT_SIMULATOR) $(ECO_UNIT_FILES) > ../unit.log 2>&1; \
-	  status=$$?; grep "COUNTER-CLEAR" ../unit.log || echo "eco-unit: no verdict, see $(ECO_BUILD)/unit.log"; \
-	  if [ $$status -ne 0 ] || ! grep -q "COUNTER-CLEAR PASS" ../unit.log; then exit 1; fi
-
-eco-assert-broken: eco-source
-	@rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_BROKEN)/
-	@sed -i "s/clear_events ? COUNT_BITS'(event_step)/clear_events ? '0/" $(ECO_BROKEN)/rtl/snn_tile_access.sv
-	@grep -q "clear_events ? '0" $(ECO_BROKEN)/rtl/snn_tile_access.sv || { echo "eco-assert-broken: the copy was not changed"; exit 1; }
-	@cd $(ECO_BROKEN) && $(ECO_UNIT_SIMULATOR) $(ECO_UNIT_FILES) > unit.log 2>&1; \
-	  status=$$?; grep -m 3 "clear lost its step\|COUNTER-CLEAR" unit.log; \
-	  if [ $$status -ne 0 ] && grep -q "EVENTS clear lost its step" unit.log; then \
-	    echo "eco-assert-broken: the assertion failed on the copy that loads zero, as it must"; \
-	  else \
-	    echo "eco-assert-broken: the assertion should have failed"; exit 1; \
-	  fi
-
-# ============================================================================
 # Bad input of the plan
 # ============================================================================
-# A copy of the patched tile netlist with PT's write enable on its macro
-# enable's net differs beyond register next states, and the plan must stop.
+# The plan from the routed tile to a copy of its own synthesized netlist
+# with PT's write enable on its macro enable's net differs beyond register
+# next states, and the plan must stop.
 ECO_BROKEN_PLAN = $(ECO_BUILD)/broken_plan
 
 .PHONY: eco-plan-broken
 
-eco-plan-broken: synth-tile-eco tile-final
+eco-plan-broken: synth-tile tile-final
 	@mkdir -p $(ECO_BROKEN_PLAN)
 	@awk '/u_pt.u_macro  \(/ { inside = 1 } inside && /\.A_WEN\(/ { sub(/\.A_WEN\([^)]*\)/, ".A_WEN(" men ")"); inside = 0 } \
-	      { print }' men=$$(awk '/u_pt.u_macro  \(/ { inside = 1 } inside && /\.A_MEN\(/ { match($$0, /\.A_MEN\([^)]*\)/); print substr($$0, RSTART + 7, RLENGTH - 8); exit }' $(SYNTH_TILE_ECO_DIR)/netlist.v) \
-	  $(SYNTH_TILE_ECO_DIR)/netlist.v > $(ECO_BROKEN_PLAN)/netlist.v
-	@if cmp -s $(SYNTH_TILE_ECO_DIR)/netlist.v $(ECO_BROKEN_PLAN)/netlist.v; then echo "eco-plan-broken: the copy was not changed"; exit 1; fi
+	      { print }' men=$$(awk '/u_pt.u_macro  \(/ { inside = 1 } inside && /\.A_MEN\(/ { match($$0, /\.A_MEN\([^)]*\)/); print substr($$0, RSTART + 7, RLENGTH - 8); exit }' $(SYNTH_TILE_DIR)/netlist.v) \
+	  $(SYNTH_TILE_DIR)/netlist.v > $(ECO_BROKEN_PLAN)/netlist.v
+	@if cmp -s $(SYNTH_TILE_DIR)/netlist.v $(ECO_BROKEN_PLAN)/netlist.v; then echo "eco-plan-broken: the copy was not changed"; exit 1; fi
 	@python3 scripts/eco_cones.py --liberty $(ECO_STDCELL_LIB) --lef $(SRAM_LEFS) \
 	  --routed $(TILE_BASE_RESULTS)/6_final.v --def $(TILE_BASE_RESULTS)/6_final.def --new $(ECO_BROKEN_PLAN)/netlist.v \
-	  --top snn_tile --hold scan_en=0 test_mode=0 --registers 'u_access.*' \
+	  --top snn_tile --hold scan_en=0 test_mode=0 --registers '$(ECO_REGISTERS)' \
 	  --plan $(ECO_BROKEN_PLAN)/plan.tcl --report $(ECO_BROKEN_PLAN)/plan.rpt > $(ECO_BROKEN_PLAN)/plan.log 2>&1; \
 	  status=$$?; grep "differs" $(ECO_BROKEN_PLAN)/plan.rpt; \
 	  if [ $$status -ne 0 ] && grep -q "differs u_pt.u_macro/A_WEN" $(ECO_BROKEN_PLAN)/plan.rpt; then \
