@@ -118,4 +118,4 @@ signoff: tile-abstract cluster-final
 	$(SIGNOFF) run signoff/snn_tile.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing cluster-flat-timing-rc \
-	  cluster-clock-latency check-floorplan port-cycles workload-seeds clear-unit clear-assert-broken
+	  cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds clear-unit clear-assert-broken

@@ -12,7 +12,7 @@ TILE_VIEW_FILES = $(TILE_RESULTS)/snn_tile.lef $(TILE_RESULTS)/snn_tile_slow.lib
 .PHONY: cluster-cts cluster-route cluster-final
 
 cluster-floorplan: tile-abstract synth-cluster
-	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/fastroute.tcl flow/snn_cluster/pins.tcl)
+	$(call floorplan_steps,snn_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(TILE_VIEW_FILES),flow/snn_cluster/fastroute.tcl flow/snn_cluster/pins.tcl flow/snn_cluster/post_floorplan.tcl)
 
 cluster-place: cluster-floorplan
 	$(call place_steps,snn_cluster,flow/common/scan_stitch.tcl flow/snn_cluster/scan_buffers.tcl)

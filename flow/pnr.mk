@@ -16,8 +16,9 @@ CLUSTER_SDC     ?= constraints/snn_cluster.func.sdc
 
 STAGE := flow/common/stage.sh
 
-# Layouts of release 1.1 are the flow variant base. The checks and views
-# read the counter-clear ECO's layouts with LAYOUT_VARIANT=eco (eco.mk).
+# The release's layouts are the flow variant base. A functional ECO's
+# layouts are the variant eco (eco.mk), which the checks and views read
+# with LAYOUT_VARIANT=eco.
 LAYOUT_VARIANT ?= base
 
 results = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(LAYOUT_VARIANT)
@@ -65,7 +66,8 @@ define floorplan_steps
 	         cp $(3) $(call results,$(1))/1_2_yosys.sdc && \
 	         $(call flow,$(1),do-1_synth)'
 	@$(STAGE) $(call stamps,$(1))/floorplan.hash $(call results,$(1))/2_1_floorplan.odb \
-	  $(call stamps,$(1))/synth.hash $(call stamps,$(1))/config.floorplan $(COMMON_TCL) $(5) -- \
+	  $(call stamps,$(1))/synth.hash $(call stamps,$(1))/config.floorplan \
+	  $(call stamps,$(1))/config.spare_cells flow/common/spares.tcl $(COMMON_TCL) $(5) -- \
 	  $(call flow,$(1),do-2_1_floorplan)
 	@$(STAGE) $(call stamps,$(1))/macro.hash $(call results,$(1))/2_2_floorplan_macro.odb \
 	  $(call stamps,$(1))/floorplan.hash flow/$(1)/macro_place.tcl -- \
@@ -219,6 +221,44 @@ check = mkdir -p $(PNR_BUILD)/check && \
 check-floorplan: tile-place cluster-place
 	@$(call check,snn_tile,$(TILE_RESULTS)/3_place.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_RESULTS)/2_floorplan.def)
 	@$(call check,snn_cluster,$(CLUSTER_RESULTS)/3_place.def,$(CLUSTER_LEFS),CHECK_TILE_DEF=$(TILE_RESULTS)/3_place.def)
+
+# Spare cells of each level: against the level's data in the floorplan
+# database and in the routed one, which must hold the same spares at the
+# same places; the routed pass writes each group's distance to its unit
+SPARE_BUILD = $(PNR_BUILD)/spares
+
+# $(call spare_check,LEVEL,DATABASE,PASS,EXTRA VARIABLES)
+spare_check = ( mkdir -p $(SPARE_BUILD) && \
+  SPARE_ODB=$(2) SPARE_CONFIG=flow/$(1)/config.mk SPARE_TABLE=$(SPARE_BUILD)/$(1)_$(3).txt $(4) \
+  $(LAYOUT_EXE) -exit scripts/check_spares.tcl > $(SPARE_BUILD)/$(1)_$(3).log 2>&1; \
+  status=$$?; grep "^PASS\|^FAIL\|^NOTE\|^check_spares\|Error" $(SPARE_BUILD)/$(1)_$(3).log; exit $$status )
+
+spare_levels = $(call spare_check,$(1),$(2)/2_floorplan.odb,floorplan) && \
+  $(call spare_check,$(1),$(2)/6_final.odb,routed,SPARE_BASELINE=$(SPARE_BUILD)/$(1)_floorplan.txt SPARE_REPORT=$(SPARE_BUILD)/$(1)_groups.txt)
+
+.PHONY: check-spares check-spares-broken
+
+check-spares: tile-final cluster-final
+	@echo "== snn_tile floorplan, then routed"; $(call spare_levels,snn_tile,$(TILE_RESULTS))
+	@echo "== snn_cluster floorplan, then routed"; $(call spare_levels,snn_cluster,$(CLUSTER_RESULTS))
+
+# The routed tile, spoiled in memory, must fail at the item named
+SPARE_BREAKS = missing:spares_present changed:spare_cells untied:spare_ties driven:spare_outputs moved:spares_unchanged
+
+check-spares-broken: tile-final
+	@$(call spare_check,snn_tile,$(TILE_RESULTS)/2_floorplan.odb,floorplan) > /dev/null
+	@for entry in $(SPARE_BREAKS); do \
+	  mode=$${entry%%:*}; item=$${entry#*:}; \
+	  SPARE_BREAK=$$mode SPARE_ODB=$(TILE_RESULTS)/6_final.odb SPARE_CONFIG=flow/snn_tile/config.mk \
+	    SPARE_TABLE=$(SPARE_BUILD)/broken_$$mode.txt SPARE_BASELINE=$(SPARE_BUILD)/snn_tile_floorplan.txt \
+	    $(LAYOUT_EXE) -exit scripts/check_spares.tcl > $(SPARE_BUILD)/broken_$$mode.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL $$item " $(SPARE_BUILD)/broken_$$mode.log; then \
+	    echo "check-spares-broken: $$mode failed at $$item, as it must"; \
+	  else \
+	    echo "check-spares-broken: $$mode should have failed at $$item"; exit 1; \
+	  fi; \
+	done
 
 # Drawn offscreen from the DEF at three times the size, so that cells
 # show as grey once scaled down, then cut to 32 colours to stay small

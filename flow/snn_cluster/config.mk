@@ -10,6 +10,47 @@ CLUSTER_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 COMMON_DIR  := $(abspath $(CLUSTER_DIR)/../common)
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# The tile's kinds and site layout (flow/snn_tile/config.mk), inserted at
+# the end of the floorplan hook and set at their sites after the row cuts
+# and free stretches (flow/common/spares.tcl). No flip-flops.
+export SPARE_KINDS = \
+  and   {sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_nand2_1} \
+  mux   {sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_and2_1} \
+  wide  {sg13g2_nand3_1 sg13g2_and4_1 sg13g2_inv_1} \
+  drive {sg13g2_a21oi_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_1 sg13g2_dlygate4sd3_1}
+export SPARE_SITE_GROUPS = {and low} {mux high} {wide low} {drive high}
+export SPARE_SITE_WIDTH  = 2
+
+# Three rows kept free beyond each tile's pin faces
+export SPARE_PIN_CLEARANCE = 11.34
+
+# Sites: name, unit, lower-left x and y (um). Thirteen sites of fifteen
+# spares. The top's logic stands in the region right of tile 3 and left
+# of the notch (x 1170 to 1785, y 1202 to 2374), where the placement of
+# the merged netlist without spares put the access unit's registers at
+# x 1358 to 1475, y 1240 to 1368, the broadcast's along the region's foot
+# (y 1179 to 1251) with its skid at x 1609 to 1750, and the spike merge
+# above them (x 1233 to 1678, y 1459 to 1984).
+export SPARE_SITES = \
+  access0 access    1380 1290   access1 access    1450 1340 \
+  access2 access    1340 1230   bcast0  broadcast 1250 1240 \
+  bcast1  broadcast 1560 1230   bcast2  broadcast 1690 1300 \
+  merge0  merge     1300 1550   merge1  merge     1520 1650 \
+  merge2  merge     1350 1850   merge3  merge     1600 1950 \
+  ring0   ring      1230 1320   spread0 merge     1260 2200 \
+  spread1 merge     1650 2250
+
+# ============================================================================
+# Spare check
+# ============================================================================
+# Registers of each unit that a site serves, for the spare check's
+# distances (scripts/check_spares.tcl)
+export SPARE_UNITS = \
+  access {u_access.*} broadcast {u_broadcast.* u_skid.*} merge {u_merge.*} ring {u_ring.*}
+
+# ============================================================================
 # Inputs
 # ============================================================================
 # Netlist, constraints and the tile's views come from the make fragment
@@ -58,7 +99,7 @@ export MIN_ROUTING_LAYER    = Metal1
 export MAX_ROUTING_LAYER    = TopMetal1
 
 export FOOTPRINT_TCL        = $(CLUSTER_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL   = $(CLUSTER_DIR)/post_floorplan.tcl
 
 export MACRO_PLACEMENT_TCL  = $(CLUSTER_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO     = 2.4 3.78

@@ -95,3 +95,12 @@ foreach mterm [$tile_master getMTerms] {
   }
 }
 keep_free $block $tile_width [expr {$lowest_pin - 200.0}] [expr {$tile_width + $channel_x}] $strip_bottom soft
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The spares inserted by the floorplan hook go to their sites, clear of
+# the tiles, their pin rows and the free stretches above
+source [file join [file dirname [info script]] .. common spares.tcl]
+spares::keep_blockages
+spares::place

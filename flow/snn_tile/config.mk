@@ -10,6 +10,64 @@ TILE_DIR   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 COMMON_DIR := $(abspath $(TILE_DIR)/../common)
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Inserted at the end of the floorplan hook and set at their sites after
+# the macros (flow/common/spares.tcl). A kind is the cells that share one
+# tie, eight inputs at most. The mix follows release 1.2's counter clear,
+# which took two-input AND gates and multiplexers, a few wider gates,
+# buffers and, for hold, delay cells. No flip-flops: a fix that needs a
+# register is an all-layer ECO (specification, section 10.4).
+export SPARE_KINDS = \
+  and   {sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_nand2_1} \
+  mux   {sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_and2_1} \
+  wide  {sg13g2_nand3_1 sg13g2_and4_1 sg13g2_inv_1} \
+  drive {sg13g2_a21oi_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_1 sg13g2_dlygate4sd3_1}
+
+# A site holds one group of each kind, two groups a row; every second site
+# swaps low and high, so that each kind is found on either constant
+export SPARE_SITE_GROUPS = {and low} {mux high} {wide low} {drive high}
+export SPARE_SITE_WIDTH  = 2
+
+# Three rows kept free beyond each macro pin face, where the SRAM pins'
+# own cells stand
+export SPARE_PIN_CLEARANCE = 11.34
+
+# Sites: name, unit, lower-left x and y (um), or y in the middle of the
+# band between two macros. Twenty sites of fifteen spares each (3,810 um2
+# with their ties) fit under the 52% start: the merged netlist without
+# spares started at 379,703 um2 against a bound of 384,514 um2. Units
+# stand where the placement of that netlist put their registers: the
+# access unit at the spine's foot right of PT (x 645 to 834, y 15 to 170),
+# the neuron update above it (x 767 to 1042, y 117 to 525), the lanes up
+# the spine (lane 1 y 329 to 627, lane 0 y 658 to 835), whose loops close
+# through the RB read registers on band A's pin rows; band B carries the
+# update's NS and PT pins. Bands are filled to 7 to 9% there, so two
+# sites stand in each, clear of pin rows and band mouths.
+export SPARE_SITES = \
+  access0 access  650  30    access1 access  760  70 \
+  access2 access  690 160    access3 access  820 140 \
+  update0 update  800 250    update1 update  950 200 \
+  update2 update  900 400    update3 update 1040 470 \
+  lanes0  lanes  1080 560    lanes1  lanes   880 620 \
+  lanes2  lanes  1060 720    lanes3  lanes   860 800 \
+  bandA0  lanes   200 band:u_rb1:u_rb0     bandA1  lanes   450 band:u_rb1:u_rb0 \
+  bandB0  update  200 band:u_pt:u_ns       bandB1  update  450 band:u_pt:u_ns \
+  queue0  queue   980 1060   fetch0  fetch   880 900 \
+  step0   step   1080 960    bandT0  fetch   400 1137
+
+# ============================================================================
+# Spare check
+# ============================================================================
+# Registers of each unit that a site serves, for the spare check's
+# distances (scripts/check_spares.tcl). The lanes' accumulate loops close
+# through the RB read registers, the update's reads through NS and PT's.
+export SPARE_UNITS = \
+  access {u_access.*} update {u_update.* u_ns.* u_pt.*} \
+  lanes {u_lane0.* u_lane1.* u_rb0.* u_rb1.*} queue {u_queue.*} \
+  fetch {u_fetch.* u_syn.* u_decode.*} step {u_step.* u_spike_out.*}
+
+# ============================================================================
 # Inputs
 # ============================================================================
 # Netlist and constraints come from the make fragment (flow/pnr.mk)

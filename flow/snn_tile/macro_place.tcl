@@ -206,3 +206,11 @@ utl::info FLW 115 "band T [format %.2f [expr {$core_top - $y}]] um at the top"
 # beside it, so that the buses find free tracks there.
 band_mouth $rb1 $rb0
 band_mouth $pt  $ns
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The band mouths are the floorplan's own blockages, which the spares keep
+# clear of when the tapcell step sets them (tapcell.tcl)
+source [file join [file dirname [info script]] .. common spares.tcl]
+spares::keep_blockages
