@@ -236,11 +236,19 @@ spare_check = ( mkdir -p $(SPARE_BUILD) && \
 spare_levels = $(call spare_check,$(1),$(2)/2_floorplan.odb,floorplan) && \
   $(call spare_check,$(1),$(2)/6_final.odb,routed,SPARE_BASELINE=$(SPARE_BUILD)/$(1)_floorplan.txt SPARE_REPORT=$(SPARE_BUILD)/$(1)_groups.txt)
 
-.PHONY: check-spares check-spares-broken
+.PHONY: check-spares check-spares-broken spare-report
 
 check-spares: tile-final cluster-final
 	@echo "== snn_tile floorplan, then routed"; $(call spare_levels,snn_tile,$(TILE_RESULTS))
 	@echo "== snn_cluster floorplan, then routed"; $(call spare_levels,snn_cluster,$(CLUSTER_RESULTS))
+
+# runs/spare_groups.rst from the routed pass's reports; SPARE_RUN names the
+# runs that made them
+SPARE_RUN ?= this build
+
+spare-report: check-spares
+	python3 scripts/spare_report.py --tile $(SPARE_BUILD)/snn_tile_groups.txt \
+	  --cluster $(SPARE_BUILD)/snn_cluster_groups.txt --run "$(SPARE_RUN)" --out runs/spare_groups.rst
 
 # The routed tile, spoiled in memory, must fail at the item named
 SPARE_BREAKS = missing:spares_present changed:spare_cells untied:spare_ties driven:spare_outputs moved:spares_unchanged

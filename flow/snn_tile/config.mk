@@ -17,7 +17,7 @@ COMMON_DIR := $(abspath $(TILE_DIR)/../common)
 # tie, eight inputs at most. The mix follows release 1.2's counter clear,
 # which took two-input AND gates and multiplexers, a few wider gates,
 # buffers and, for hold, delay cells. No flip-flops: a fix that needs a
-# register is an all-layer ECO (specification, section 10.4).
+# register is an all-layer ECO (specification, section 11.1).
 export SPARE_KINDS = \
   and   {sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_nand2_1} \
   mux   {sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_and2_1} \
