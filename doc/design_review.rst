@@ -349,7 +349,7 @@ C6) and the plan's own findings on the change (E1 to E4).
        clear whose request is up across a core reset. The equivalence
        proof of each ECO netlist against the patched RTL covers the lost
        count on the netlists.
-     - ``make eco-unit``; bench runs ``ring`` and ``resets``; sign-off's
+     - ``make eco-unit`` (``make clear-unit`` since 2.0); bench runs ``ring`` and ``resets``; sign-off's
        equivalence check of both ECO configurations
    * - C6
      - The plan says a READ after the clear sees the cleared count and
@@ -390,4 +390,96 @@ C6) and the plan's own findings on the change (E1 to E4).
      - The clear is bounded at the ports, and assertions in the RTL hold
        the rule that the clearing cycle loads its step.
      - assertions ``clear_keeps_*``, seen to fail on a copy that loads
-       zero (``make eco-assert-broken``)
+       zero (``make eco-assert-broken`` in release 1.2, ``make clear-assert-broken`` since 2.0)
+
+5 Release 2.0: spare cells
+==========================
+
+Release 2.0 is a new implementation of both levels with the counter clear
+in the sources and spare cells in both layouts (specification, section
+11). The plan's section for it was reviewed by one reviewer given the
+requirements and the plan; the plan review's section "Release 2.0" gives
+findings S1 to S6, and Table 5 carries each with what was done and the
+test or run that covers it.
+
+.. list-table:: Review findings on release 2.0
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Release 1.2's change replayed through the cone planner and the
+       ECO layout stage adds 333 cells (ties, a tap buffer, 35 repair
+       buffers), sweeps two gates and replaces the fillers, so a frozen
+       table that keeps the base layers fails.
+     - serious
+     - Not fixed in release 2.0, which needs no metal-only change: the
+       binding step onto spares, jumpers-only antenna repair and kept
+       fillers belong to the next release's metal-only change. Release
+       2.0 chooses its mix and tie groups for that binding (specification,
+       section 11.4), and keeps the ECO stage buildable (``ECO_PATCH``).
+     - not covered in release 2.0. It is to be covered by the next
+       release's metal-only configuration (base layers kept, cells
+       added, removed and moved all at zero) and a binding report that
+       fails on an unbound gate; neither exists yet.
+   * - S2
+     - The spare budget took the clear's routed growth (3,386 um2) where
+       the 52% check reads the floorplan database, and one tie a spare
+       left room for about 100 spares.
+     - serious
+     - The count was set from a floorplan-stage run of the merged
+       netlist without spares: 379,703 um2 against the bound of 384,514
+       um2. Ties are shared by up to eight inputs of one group; 300
+       spares with 80 ties add 3,810 um2 and start the tile at 51.9%.
+     - ``make check-floorplan`` (start utilization, at most 52%); run
+       record ``runs/release_2_0.rst`` (floorplan-stage area without and
+       with spares)
+   * - S3
+     - With no group inside a band, the nearest spare to the accumulate
+       loop's band part would be about 690 um away.
+     - serious
+     - Two sites stand in band A and two in band B, at the band's middle,
+       clear of the pin rows (three rows beyond each pin face) and of the
+       band mouths; one more in band T. They stand inside the macro
+       placer's soft blockages over the band halves, which bind no fixed
+       cell (specification, section 11.1). Every band took its groups.
+     - ``make check-spares``: each group's distance to the nearest
+       register of its unit on the routed database
+       (``runs/spare_groups.rst``)
+   * - S4
+     - A spare flip-flop tied off stops scan stitching, one clocked in
+       the base joins a chain and the tree, and one clocked later adds a
+       tree sink that a frozen clock tree forbids.
+     - serious
+     - No spare flip-flops. A fix that needs a register is an all-layer
+       ECO (specification, section 11.1).
+     - the spare check's mix (no flop among the spares); the floorplan
+       check's scan flop count and sign-off's scan items
+   * - S5
+     - Spares inserted before the floorplan stage's removals vanish,
+       spare buffers without dont_touch go at placement, and spares
+       inserted after the floorplan database escape the 52% count.
+     - serious
+     - Inserted at the end of the floorplan hook, after dead-logic and
+       buffer removal, tie sharing and scan swap, with dont_touch on the
+       spares, ties and tie nets, and fixed at their sites in the tapcell
+       step, before the floorplan database is written.
+     - ``make check-spares``: the same spares, cells and places in the
+       floorplan and routed databases, seen to fail on five spoiled
+       inputs (``make check-spares-broken``)
+   * - S6
+     - make signoff and CI still applied the counter-clear patch, which
+       fails on the merged sources; the mix held no delay cells, though
+       one load added in release 1.2 cost 0.18 ns of hold; every group
+       was tied low.
+     - minor
+     - The patch, the ECO's configurations and their make and CI steps
+       are retired. The drive kind holds a delay cell (20 in a tile, 13
+       at the top). Two kinds of each site are tied low and two high,
+       swapped on every second site.
+     - ``make ci`` and ``make signoff`` on the merged sources; the spare
+       check's mix and tie polarity per group

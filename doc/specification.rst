@@ -1221,6 +1221,14 @@ layouts                    ``6_final.def`` and ``6_final.gds`` under
 10 Counter-clear ECO (release 1.2)
 ==================================
 
+This section describes release 1.2 as it was built, from its own commit
+(README, releases). Since release 2.0 the counter clear is in the
+sources: the patch, the ECO's configurations and the make and CI steps
+that applied the patch are gone, and the layout stage of section 10.2
+takes the next change as a patch (``make tile-eco cluster-eco
+ECO_PATCH=FILE``) on the current layouts. It is not part of ``make
+signoff``.
+
 10.1 Change
 -----------
 
@@ -1296,7 +1304,8 @@ tile's views. Its own change is the top's counters.
 ----------------
 
 Release 1.1 holds no spare cells, so every new cell takes free sites in
-the base layers and the ECO is an all-layer one. A base meant for a
+the base layers and the ECO is an all-layer one. Release 2.0 carries
+spare cells (section 11). A base meant for a
 metal-only ECO of this size would need, near each access unit, about 200
 two-input AND-type gates, 60 two-input multiplexers, 25 gates of two to
 four inputs and 40 buffers in the tile, and a third of that at the top,
@@ -1317,3 +1326,159 @@ compares its layout with the start database in a ``[frozen]`` table
 (ports, pins, pin order, outline, clock tree, placement), and its goals
 hold ``cells_moved`` at 0 and ``cells_added`` at twice the written
 estimate.
+
+11 Spare cells (release 2.0)
+============================
+
+11.1 Insertion
+--------------
+
+Both levels carry spare cells so that a later fix of moderate size can be
+made in metal alone. The layout flow inserts them; the RTL, the
+synthesized netlists and the sky130 reference hold none. A spare is a kit
+cell whose inputs all hang on a tie cell of its own group and whose output
+drives nothing. The hook ``flow/common/spares.tcl`` finds the cells,
+macros, rows, pins and blockages by query, and takes its data from the
+level's settings (``flow/<level>/config.mk``, section "Spare cells"):
+
+* ``SPARE_KINDS``: a kind is the cells that share one tie, eight inputs at
+  most, the kit's fanout limit.
+* ``SPARE_SITE_GROUPS`` and ``SPARE_SITE_WIDTH``: a site holds one group of
+  each kind, two groups a row, two tied low and two tied high; every
+  second site swaps low and high, so that each kind stands on either
+  constant.
+* ``SPARE_SITES``: name, unit served, and the site's lower left corner,
+  or in a tile band the middle of the gap between the band's two macros.
+* ``SPARE_PIN_CLEARANCE``: 11.34 um (three rows) kept free beyond each
+  macro's pin faces, where the SRAM pins' own cells stand.
+
+The spares go in at the end of the floorplan hook, after the floorplan
+stage's dead-logic and buffer removal, tie sharing and scan swap, and
+before the floorplan database is written, so that the starting
+utilization counts them. The spares, their ties and the tie nets are
+marked dont_touch there, so no later removal, buffering, resizing,
+clock-tree or scan step touches them. They are set at their sites in the
+tapcell step, once the rows are cut, because the row cutter leaves whole
+any row that holds a placed cell, and they are fixed (FIRM in the
+database, FIXED in DEF). Each stands on whole rows and sites, clear of
+every macro and its halo, of the pin rows, of every hard blockage, of the
+floorplan's own soft blockages (the tile's band mouths, the cluster's
+free stretch beside tile 1) and of each other. The macro placer lays soft
+blockages of its own over each tile macro's halo and the halves of every
+band, after the tile's floorplan script; they keep the global placer's
+cells out (the bands hold 7 to 9% of cells), bind no fixed cell, and the
+band sites stand in them. Spares placed before the macro placer ran made
+it leave those blockages out, and the global placer then filled the bands
+to 54 to 65% and overflowed the trial route, so the sites are set after
+it.
+
+Names: ``spare_SITE_KIND_N`` for the spares, ``spare_SITE_KIND_tie`` for
+each tie and ``spare_SITE_KIND_tie_net`` for its net.
+
+There are no spare flip-flops. A flop tied off would stop scan stitching
+or break full scan once used, and one clocked in the base would join a
+chain and the clock tree, whose sinks a metal-only change must keep. A
+fix that needs a new register is therefore an all-layer ECO.
+
+11.2 Mix and counts
+-------------------
+
+The mix follows release 1.2's counter clear (section 10.3): mostly
+two-input AND-type gates and multiplexers, some gates of three and four
+inputs, inverters, buffers of two drive strengths and delay cells for
+hold. Table 28 gives the kinds, and Table 29 the counts per level, from
+the check on the routed databases (``make check-spares``).
+
+=======  ==========================================================  ======
+Kind     Cells on one tie                                             Inputs
+=======  ==========================================================  ======
+and      ``and2_1`` x3, ``nand2_1``                                   8
+mux      ``mux2_1`` x2, ``and2_1``                                    8
+wide     ``nand3_1``, ``and4_1``, ``inv_1``                           8
+drive    ``a21oi_1``, ``buf_1``, ``buf_4``, ``inv_1``,                7
+         ``dlygate4sd3_1``
+=======  ==========================================================  ======
+
+=====================  ======  ======
+Cell                   Tile    Top
+=====================  ======  ======
+``and2_1``             80      52
+``nand2_1``            20      13
+``mux2_1``             40      26
+``a21oi_1``            20      13
+``nand3_1``            20      13
+``and4_1``             20      13
+``inv_1``              40      26
+``buf_1``              20      13
+``buf_4``              20      13
+``dlygate4sd3_1``      20      13
+spares                 300     195
+ties, low / high       40/40   26/26
+sites / groups         20/80   13/52
+area with ties (um2)   3,810   2,477
+=====================  ======  ======
+
+The tile's count is set by its starting utilization. The merged netlist
+without spares started at 379,703 um2 after the floorplan stage (run T17,
+runs/release_2_0.rst), against the bound of 52% of the core less the
+macros, 384,514 um2. Twenty sites of fifteen spares with their ties add
+3,810 um2 and start the tile at 383,513 um2 (51.9%). The top has no
+utilization target and takes thirteen sites.
+
+11.3 Sites
+----------
+
+In a tile the sites stand beside the units that a fix is likeliest to
+touch, where the placement of the merged netlist without spares put
+their registers: four beside the access unit at the spine's foot right of
+PT, four in the neuron update above it, four along the lanes up the
+spine, two in band A between RB1's and RB0's pin faces, where the
+accumulate loops close through the RB read registers, two in band B
+between PT's and NS's, where the update's reads arrive, and one each at
+the queue, the fetch, the step control and in band T. At the top: three
+beside the access unit, three along the broadcast and its skid, four in
+the spike merge, one at the ring node and two spread over the rest of the
+top's region. The spare check's report gives each group's place and its
+distance to the nearest register of its unit (``runs/spare_groups.rst``).
+
+11.4 Size of fix
+----------------
+
+The spares near one unit take a fix of about their own number of gates.
+At the tile's access unit that is 60 spares: 16 two-input AND gates, 4
+NAND gates, 8 multiplexers, 4 AND-OR gates, 8 wider gates, 8 inverters,
+8 buffers and 4 delay cells; the update and the lanes each have the same
+in the spine and 30 more in their band. The whole tile's 300 spares hold
+100 two-input AND-type gates and 40 multiplexers, against release 1.2's
+clear, which took 183 AND gates and 57 multiplexers with 35 repair
+buffers in each tile: about one 32-bit counter's clear (33 gates and four
+buffers) fits the access unit's sites, and two thirds of release 1.2's
+whole change the tile. The top's 195 spares, 45 of them beside the
+access unit, take the top's share of such a change.
+
+A fix needs an all-layer ECO when it needs a register (no spare
+flip-flops, section 11.1), when it needs more gates of a kind than the
+sites within reach of its unit hold, or a tie's constant that no nearby
+group offers. Inside a band a fix has the band's two sites, 30 spares; a
+larger fix inside the accumulate loop or the update's read paths needs an
+all-layer ECO.
+
+The next release's metal-only change binds each planned gate onto a free
+spare of the same function nearby, leaves swept gates in place, repairs
+antennas with jumpers alone and leaves the fillers (plan, section 11);
+release 2.0's mix and tie groups are chosen for that binding, which is
+not built yet.
+
+11.5 Checks
+-----------
+
+``make check-spares`` (``scripts/check_spares.tcl``) reads each level's
+floorplan database and then its routed one, against the level's data. It
+fails on a spare or tie missing, of another cell or named but not in the
+data; on one that is not fixed or not dont_touch; on a spare input off its
+own group's tie, a tie with more than eight loads or any other load, or a
+connected spare output; and on any spare whose cell, place or orientation
+differs between the two databases. ``make check-spares-broken`` spoils the
+routed tile in memory five ways (a spare removed, swapped for another
+cell, tied to another group, its output connected, moved) and must see
+each fail at its item.
