@@ -242,6 +242,25 @@ check-spares: tile-final cluster-final
 	@echo "== snn_tile floorplan, then routed"; $(call spare_levels,snn_tile,$(TILE_RESULTS))
 	@echo "== snn_cluster floorplan, then routed"; $(call spare_levels,snn_cluster,$(CLUSTER_RESULTS))
 
+# Each level's routed layout with its spare cells marked in red
+SPARE_IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=2400 IMAGE_PREFIX=spare_ \
+  openroad -exit -no_splash flow/common/save_eco_image.tcl
+
+# $(call spare_image,LEVEL,LEFS,RESULTS)
+spare_image = IMAGE_LEFS="$(2)" IMAGE_DEF=$(3)/6_final.def \
+    IMAGE_FILE=$(PNR_BUILD)/images/$(1)_spares.png IMAGE_MARKS=$(PNR_BUILD)/images/$(1)_spares.marks \
+    $(SPARE_IMAGE) > $(PNR_BUILD)/images/$(1)_spares.log 2>&1 && \
+  scripts/eco_marks.py $(PNR_BUILD)/images/$(1)_spares.png $(PNR_BUILD)/images/$(1)_spares.marks \
+    $(PNR_BUILD)/images/$(1)_spares_marked.png && \
+  $(SHRINK) $(PNR_BUILD)/images/$(1)_spares_marked.png PNG8:doc/images/$(1)_spares.png
+
+.PHONY: spare-images
+
+spare-images: tile-final cluster-final
+	@mkdir -p doc/images $(PNR_BUILD)/images
+	@$(call spare_image,snn_tile,$(TILE_LEFS),$(TILE_RESULTS))
+	@$(call spare_image,snn_cluster,$(CLUSTER_LEFS),$(CLUSTER_RESULTS))
+
 # runs/spare_groups.rst from the routed pass's reports; SPARE_RUN names the
 # runs that made them
 SPARE_RUN ?= this build
