@@ -6,6 +6,11 @@
 Counter-clear ECO (runs TE1, CE1, release 1.2)
 ==============================================
 
+This is release 1.2's record. Its patch, configurations and make steps
+are in release 1.2's commit (README, releases); since release 2.0 the
+clear is in the sources and the ECO stage takes the next change as a
+patch (specification, section 10).
+
 1 Change
 ========
 
