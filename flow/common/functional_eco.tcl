@@ -114,7 +114,21 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Start nets keep their buffering: new loads past the fanout limit come
-# through a tap buffer of the plan, so the repair only buffers new nets
+# through a tap buffer of the plan, so the repair only buffers new nets.
+# Cells and nets that were dont_touch before, such as the spare cells and
+# their ties, stay so after the repair.
+set kept_insts {}
+set kept_nets {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
+  }
+}
 foreach net [$block getNets] {
   if {[dict exists $before [$net getName]]} {
     $net setDoNotTouch 1
@@ -133,6 +147,12 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+foreach inst $kept_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
 }
 
 # Every start cell in its place, with its master
