@@ -32,12 +32,12 @@ Ports                                    Connect to
 ``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 4)
 =======================================  =============================================
 
-The figures below are those of release 1.2. They come from the routed
-layouts of runs CE1 (cluster) and TE1 (tile), the counter-clear ECO on the
-layouts of runs C22 and T16 of release 1.1, and from the sign-off runs on
-them, made by ``make signoff`` on a clean checkout of commit ``55e847b``.
-The ECO leaves every pin, the outlines and the straps in place, so the
-placement figures of section 2 hold for both releases. The cluster's
+The figures below are those of release 2.0. They come from the routed
+layouts of runs C23 (cluster) and T19 (tile) and from the sign-off runs on
+them, made by ``make signoff`` on a clean checkout of commit ``97a1639``,
+and from ``make handoff`` on the same checkout. Release 2.0 keeps every
+pin, the outlines and the straps of releases 1.1 and 1.2, so the
+placement figures of section 2 hold for all three. The cluster's
 outline, pins and straps are those of run C20, its layout at the RTL
 freeze, and the port budgets have not changed.
 
@@ -140,39 +140,38 @@ counted from its ``clk`` or ``ring_clk`` pin. The sinks are the clock pins
 of every register and SRAM, reached through the cluster's tree and each
 tile's own tree. ``clk`` has 17,149 of them (2,417 registers in the top,
 14,700 in the tiles and 32 SRAM clock pins) and ``ring_clk`` has 859 (135
-in the top and 724 in the tiles). The arrivals carry no OCV derate. The
-corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
-arrivals come from ``make cluster-clock-latency`` in the sign-off run of
-both levels, which read the flow's own extraction of runs CE1 and TE1
-(each level's ``6_final.spef``), one file for all three corners, not
-scaled to sign-off's RC corners.
+in the top and 724 in the tiles). The spare cells hold no clock pin. The
+arrivals carry no OCV derate. The corners are slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C. The arrivals come from ``make
+cluster-clock-latency`` in the sign-off run of both levels, which read the
+flow's own extraction of runs C23 and T19 (each level's ``6_final.spef``),
+one file for all three corners, not scaled to sign-off's RC corners.
 
 ======  ========  ========  ========  ========  ========  =============
 Corner  Clock     Mean      Min       Max       Spread    Top registers
                   (ns)      (ns)      (ns)      (ns)      mean (ns)
 ======  ========  ========  ========  ========  ========  =============
-slow    clk       2.297     2.138     2.458     0.319     2.414
-slow    ring_clk  1.887     1.853     1.910     0.057     1.897
-typ     clk       1.462     1.351     1.565     0.214     1.519
-typ     ring_clk  1.220     1.191     1.235     0.044     1.220
-fast    clk       0.981     0.896     1.048     0.152     1.002
-fast    ring_clk  0.836     0.801     0.850     0.049     0.822
+slow    clk       2.084     1.995     2.185     0.190     2.078
+slow    ring_clk  1.807     1.745     1.864     0.119     1.843
+typ     clk       1.321     1.258     1.385     0.127     1.319
+typ     ring_clk  1.161     1.116     1.195     0.078     1.180
+fast    clk       0.891     0.843     0.934     0.091     0.880
+fast    ring_clk  0.797     0.764     0.811     0.048     0.795
 ======  ========  ========  ========  ========  ========  =============
 
-The earliest ``clk`` arrival is at an SRAM clock pin and the latest at a
-tile's register, at every corner. The die's tree must take each cluster's
-clock pin as one sink with the mean of Table 4 as its insertion delay, and
-balance it at all three corners, because the delay grows 2.3 times from
-fast to slow.
+The earliest ``clk`` arrival is at a tile's register at slow and typ and
+at an SRAM clock pin at fast, and the latest at a tile's register at
+every corner. The die's tree must take each cluster's clock pin as one
+sink with the mean of Table 4 as its insertion delay, and balance it at
+all three corners, because the delay grows 2.3 times from fast to slow.
 The port budgets count from the mean of the top's registers. For ``clk``
-it lies 0.12 ns after the mean over all sinks at slow and 0.02 ns after
-it at fast, and for ``ring_clk`` within 0.02 ns of it at every corner.
-Sign-off's timing of run CE1, on its own extraction at maximum RC for
-slow, typical RC for typ and minimum RC for fast, puts the top registers'
-mean at 2.448, 1.512 and 0.988 ns for ``clk`` and at 1.992, 1.251 and
-0.831 ns for ``ring_clk``. These lie from 0.014 ns before to 0.095 ns
-after the last column of Table 4, and the slacks of Table 5 count from
-them.
+it lies within 0.011 ns of the mean over all sinks at every corner, and
+for ``ring_clk`` up to 0.036 ns after it. Sign-off's timing of run C23,
+on its own extraction at maximum RC for slow, typical RC for typ and
+minimum RC for fast, puts the top registers' mean at 2.140, 1.344 and
+0.897 ns for ``clk`` and at 1.929, 1.211 and 0.804 ns for ``ring_clk``.
+These lie from 0.009 to 0.086 ns after the last column of Table 4, and
+the slacks of Table 5 count from them.
 
 The figures were read flat with ``scripts/clock_latency.tcl``, one session
 a corner, from the routed netlists of both levels with their antenna
@@ -182,9 +181,9 @@ as the flat timing does. A session that has read LEFs links the netlist
 flat and the tiles' parasitics then find no instance, so OpenROAD's own
 shell, which reads a netlist only after LEFs, can time one level alone.
 A session of the tile alone (``make tile-clocks``, on the flow's
-extraction of run TE1) reads the tile's registers at a mean of 1.950 ns at
-slow and 0.834 ns at fast, against 1.942 and 0.809 ns in the tile's
-sign-off clock check at its RC corners.
+extraction of run T19) reads the tile's registers at a mean of 1.813 ns at
+slow and 0.772 ns at fast, with a spread of 0.158 and 0.068 ns, against
+1.797 and 0.746 ns in the tile's sign-off clock check at its RC corners.
 
 3.2 Port budgets
 ----------------
@@ -287,7 +286,7 @@ The static drop limit of 2.5% per rail is divided between the levels,
 because their drops add along the path from the strap ends to a cell. Each
 tile holds 1.5% from its TopMetal1 pins, and the top holds 1.0% from its
 strap ends (Silvereye-SNN specification, section 7.12). Table 6 gives the
-drops that the sign-off runs of TE1 and CE1 measured at the typical
+drops that the sign-off runs of T19 and C23 measured at the typical
 corner, with the SRAM power of section 4.1. Both count activity only over the workload's traffic, from the
 ``clk`` edge that takes the first event to the end bound of the
 throughput figure (Silvereye-SNN specification, section 7.13).
@@ -295,16 +294,15 @@ throughput figure (Silvereye-SNN specification, section 7.13).
 ==============  =======  ===============  ===============  =====
 Level           Limit    VDD              VSS              Run
 ==============  =======  ===============  ===============  =====
-tile            1.5%     0.071%, 0.85 mV  0.045%, 0.54 mV  TE1
-top             1.0%     0.360%, 4.32 mV  0.320%, 3.84 mV  CE1
-both, in sum    2.5%     0.431%           0.365%
+tile            1.5%     0.059%, 0.71 mV  0.046%, 0.56 mV  T19
+top             1.0%     0.356%, 4.27 mV  0.316%, 3.79 mV  C23
+both, in sum    2.5%     0.415%           0.362%
 ==============  =======  ===============  ===============  =====
 
 The drop of the die grid up to the strap ends lies outside both shares.
-Over the same window the cluster draws 170.9 mW, 165.2 mW of it in the
-four tiles (41.3 mW each). Release 1.1's layouts read 170.7 mW and the same
-drops with the same correction, and 137.3 mW and a top drop of 0.287% as
-released without it.
+Over the same window the cluster draws 168.9 mW, 163.2 mW of it in the
+four tiles (40.8 mW each). Release 1.2 read 170.9 mW with drops of 0.071%
+in the tile and 0.360% at the top; the spare cells do not switch.
 
 4.1 SRAM power
 --------------
@@ -453,6 +451,29 @@ Liberty, both levels             changed by at most 0.017 ns at any port
 SDC, both levels                 the same constraints, with the port delays
                                  moved by the new clock arrivals
 ===============================  ============================================
+
+5.2 Release 2.0
+---------------
+
+Release 2.0 is a new implementation of both levels from the sources with
+the counter clear, with spare cells in both layouts (Silvereye-SNN
+specification, section 11), and its views come from runs T19 and C23.
+The integrator takes again every view of both levels. The pins, outlines,
+obstructions and straps are release 1.2's, and the function and cycle
+behaviour at the ports are release 1.2's (interface, section 3.5).
+
+The spare cells stand in the views as follows:
+
+* GDS, routed netlists (with and without physical cells) and SPEF: 300
+  spares and 80 ties in each tile and 195 spares and 52 ties at the top,
+  named ``spare_SITE_KIND_N``, with ties ``spare_SITE_KIND_tie`` driving
+  the nets ``spare_SITE_KIND_tie_net``. Every spare input is on its
+  group's tie, every spare output is unconnected. A die-level netlist
+  check must accept these unloaded outputs, and a die-level ECO may use
+  the spares of either level.
+* Synthesized netlists and the sky130 reference: none.
+* LEF abstracts and Liberty models: nothing of the spares shows; they
+  add no pin, arc or obstruction, and they hold no clock pin.
 
 6 Links to the router
 =====================
@@ -636,7 +657,7 @@ written it holds 0x7FFFFF, and no neuron spikes.
 
 Scan is full, with 14 chains in each cluster that each hold flops of one
 clock. Table 16 gives them, with the lengths that the chain lists of runs
-T16 and C22 record.
+T19 and C23 record, the same as those of runs T16 and C22.
 
 =================  ==============================  ==========  =====
 Chain              ``scan_in``, ``scan_out`` bit   Shifts on   Flops
@@ -667,14 +688,14 @@ sign-off verdicts.
 ==========================  ============================================  ====================================
 Item                        Figure                                        State
 ==========================  ============================================  ====================================
-cell count                  88,135 synthesized, 111,285 routed, against   accepted at 96 neurons
+cell count                  88,135 synthesized, 112,548 routed, against   accepted at 96 neurons
                             about 76,000                                  (Silvereye-SNN specification,
                                                                           section 1.1)
 mutant survivors            one in the tile (``syn_read_d`` stuck at      argued, not proved, to change no
                             1), two in the cluster (tile 0's skid tag,    port (testbench description,
                             tile 1's ``upd_data_valid`` stuck at 1), all  sections 5 and 6)
                             from release 1.1
-tile hold at fast           +0.132 ns in runs T16 and TE1, on paths       rests on the kit's SRAM fast views,
+tile hold at fast           +0.115 ns in run T19, on paths                rests on the kit's SRAM fast views,
                             into and out of the SRAMs                     characterized at -55 C against the
                                                                           cells' -40 C
 hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
@@ -682,13 +703,12 @@ hand-off Liberty models     at sign-off's RC corners, the cluster's       the di
                             flat timing at ``ring_rst_n`` and up to
                             0.010 ns at other pins
 ring between two clusters   budgets of 18 ns each way leave the two       about 36 ns left by the slacks of
-                            clusters 44 ns of the 40 ns cycle             run CE1 (section 3.2)
+                            clusters 44 ns of the 40 ns cycle             run C23 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra
                             density not checked at either level           rules
-antenna                     kit's stricter deck not run in sign-off       a copy run once by hand on the
-                                                                          merged GDS of run C22 found no
-                                                                          marker (C20 likewise), not a make
-                                                                          target, not run on CE1
+metal-only change           the ECO stage binds no gate onto a spare      the next release's change (plan
+                            yet, so a change made with it is              review, S1); specification,
+                            all-layer                                     section 11.4
 counter relations           hold only for clears made while the cluster   procedure in the interface,
                             is idle                                       section 3.5
 SRAM power                  corrected from tile 0's accesses; other       sign-off adds the difference

@@ -137,14 +137,15 @@ in the routed netlists.
 ========================  =====  =======  =========  ========
 Level                     Cells  Buffers  Inverters  Area um2
 ========================  =====  =======  =========  ========
-tile                      1,055      453        602  15,072.2
-top                         528      528          0   7,898.1
-cluster, 4 tiles and top  4,748    2,340      2,408  68,187.0
+tile                        944      398        546  14,208.6
+top                         455      183        272   6,620.7
+cluster, 4 tiles and top  4,231    1,775      2,456  63,455.0
 ========================  =====  =======  =========  ========
 
-The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at both levels and
-the tile's inverters ``sg13g2_inv_1`` to ``sg13g2_inv_16``. The top's trees
-of run C22 hold no inverter.
+The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` and the inverters
+``sg13g2_inv_1`` to ``sg13g2_inv_16`` at both levels. Release 1.2's top
+(run C22) held no inverter in its trees; release 2.0's (run C23) holds
+272.
 
 The sky130 reference is synthesized only and has no clock tree. Its ports
 ``clk`` (4,373 clock pins) and ``ring_clk`` (178) and the outputs of its
@@ -162,9 +163,9 @@ them on a clock net.
 Table 7 gives each netlist's cell count and area, with standard cells and
 macros apart. Every figure sums the Liberty areas of the typical corner
 (IHP 1.20 V and 25 C, sky130 1.80 V and 25 C) over the instances of the
-netlist. The figures are those of release 1.2, whose netlists come from
-the patched RTL of the counter-clear ECO and, for IHP, from the ECO's
-routed layouts. The sky130 figures agree with the synthesis report's 65,730
+netlist. The figures are those of release 2.0, whose netlists come from
+the sources with the counter clear and, for IHP, from the routed layouts
+of runs T19 and C23, which hold the spare cells. The sky130 figures agree with the synthesis report's 65,730
 cells, which include the 28 macros, and with its 7,589,601.4 um2 to
 within 0.2 um2 of rounding. The IHP cluster figures add the top and four
 tiles, because the top netlist holds ``snn_tile`` as a black box.
@@ -172,25 +173,29 @@ tiles, because the top netlist holds ``snn_tile`` as a black box.
 ===========================  =========  ============  ======  ============  ============
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
-IHP tile, routed                24,551     432,689.3       5     618,519.2   1,051,208.5
-IHP top, routed                 13,081     254,770.3       0             0     254,770.3
-IHP cluster, routed            111,285   1,985,527.6      20   2,474,076.8   4,459,604.3
+IHP tile, routed                24,835     434,528.2       5     618,519.2   1,053,047.4
+IHP top, routed                 13,208     255,670.8       0             0     255,670.8
+IHP cluster, routed            112,548   1,993,783.5      20   2,474,076.8   4,467,860.2
 IHP tile, synthesized           19,213     328,084.9       5     618,519.2     946,604.1
 IHP top, synthesized            11,283     202,282.1       0             0     202,282.1
 IHP cluster, synthesized        88,135   1,514,621.6      20   2,474,076.8   3,988,698.4
 sky130 cluster, synthesized     65,702     748,435.3      28   6,841,166.2   7,589,601.5
 ===========================  =========  ============  ======  ============  ============
 
-Release 1.1 held 109,825 standard cells (1,970,763.6 um2) in the routed
-IHP cluster, 87,375 (1,510,305.7 um2) in the synthesized one and 63,820
-(741,895.3 um2) in the sky130 netlist. The ECO adds 331 cells to each
-routed tile and 136 to the routed top.
+Release 1.2 held 111,285 standard cells (1,985,527.6 um2) in the routed
+IHP cluster; its synthesized and sky130 netlists came from the same
+sources as release 2.0's and equal them. Release 1.1 held 109,825
+(1,970,763.6 um2) routed, 87,375 (1,510,305.7 um2) synthesized and 63,820
+(741,895.3 um2) in the sky130 netlist. The routed counts of release 2.0
+hold the spare cells and their ties, 380 in each tile (3,810.2 um2) and
+247 at the top (2,476.7 um2), 1,767 in the cluster.
 
 The routed IHP standard-cell counts include the clock trees, the scan
 flip-flops, the tie cells and the buffers and hold delay cells of the
-router's repair, and exclude filler cells. The tile's count also holds
-the 62 hold buffers of the repair on the routed database, and the top's
-the 14 buffers beside its scan input pins. Between the synthesized
+router's repair and the spare cells with their ties, and exclude filler
+cells. The tile's count also holds the 53 hold buffers of the repair on
+the routed database (62 in release 1.1), and the top's the 14 buffers
+beside its scan input pins. Between the synthesized
 netlists the sky130 reference holds about half the standard-cell area of
 IHP and 2.8 times the macro area.
 
@@ -218,27 +223,27 @@ failing cases.
 6 Sources of the figures
 ========================
 
-Table 9 gives the run behind each figure. The figures of section 4 were
-taken from the ``make signoff`` at commit ``55e847b`` (release 1.2), with
-the ECO's layouts of runs TE1 and CE1 and the netlists of the patched RTL.
-The clock gates, synchronizers and clock trees of section 3 are the same
-in both releases, because the ECO adds no register and leaves the trees as
-they are, except the sky130 netlist's data buffers noted there.
+Table 9 gives the run behind each figure. The figures of sections 3 and
+4 were taken from the ``make signoff`` at commit ``97a1639`` (release
+2.0), with the layouts of runs T19 and C23 and the netlists synthesized
+from the sources with the counter clear. The sky130 netlist is the same
+as release 1.2's, which came from the same sources.
 ``scripts/port_table_figures.py`` reads the five netlists and the typical
 Liberty views and generates every count and area of sections 3 and 4.
 
 ======================================  ================================================
 Figure                                  Source
 ======================================  ================================================
-IHP synthesized netlists                ``make synth-tile-eco`` and
-                                        ``make synth-cluster-eco``, the netlists
-                                        that runs TE1 and CE1 took
-sky130 netlist                          ``make synth-sky130-eco``
-IHP routed netlists                     ``make eco`` (runs TE1 and CE1)
+IHP synthesized netlists                ``make synth-tile`` and
+                                        ``make synth-cluster``, the netlists
+                                        that runs T19 and C23 took
+sky130 netlist                          ``make synth-sky130``
+IHP routed netlists                     ``make tile-final`` and
+                                        ``make cluster-final`` (runs T19 and C23)
 cells, areas, clock gates,              ``scripts/port_table_figures.py`` on the
 synchronizers, clock trees, clock pins  netlists above
 workload cycle counts                   ``make signoff`` (its ``port-cycles`` on the
-                                        ECO's netlists)
+                                        routed netlists)
 sky130 views V10 and V4                 ``scripts/sky130_timing.tcl`` on release
                                         1.1's sky130 netlist
 ======================================  ================================================

@@ -1227,7 +1227,11 @@ sources: the patch, the ECO's configurations and the make and CI steps
 that applied the patch are gone, and the layout stage of section 10.2
 takes the next change as a patch (``make tile-eco cluster-eco
 ECO_PATCH=FILE``) on the current layouts. It is not part of ``make
-signoff``.
+signoff``. On release 2.0's layouts a patch that takes the clear back out
+gave plans of 327 cells in the tile and 133 at the top and both GDS, with
+the spare cells in place and still dont_touch; like release 1.2's, that
+change was an all-layer one, because the stage does not bind gates onto
+spares (section 11.4).
 
 10.1 Change
 -----------

@@ -79,6 +79,10 @@ TE1    snn_tile     counter-clear ECO on T16's routed     GDS       +0.667    0.
                     database
 CE1    snn_cluster  counter-clear ECO on C22's routed     GDS       +1.542    0.000     +0.084    0          0    255,769
                     database, tile of TE1
+T17    snn_tile     sources with the clear, no spares     placed    +0.403    0.000     -0.502    4          --   410,122
+T18    snn_tile     spares set in the macro step          placed    --        --        --        4,239      --   --
+T19    snn_tile     spares set in the tapcell step        GDS       +0.507    0.000     +0.115    7          0    434,380
+C23    snn_cluster  tile of T19, spares                   GDS       +2.521    0.000     +0.097    18         0    256,449
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
@@ -108,5 +112,7 @@ Record                                Runs        Decision
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
 ``cluster_signoff.rst``               C19 to C22  whole sign-off runs of the routed cluster
 ``eco_counter_clear.rst``             TE1, CE1    counter clear as an ECO on the routed levels
+``release_2_0.rst``                   T17 to C23  release 2.0: clear in the sources, spare cells
+``spare_groups.rst``                  T19, C23    spare sites and their distance to their units
 ``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================
