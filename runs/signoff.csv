@@ -1,31 +1,31 @@
 name,figure,value
 snn_cluster,bench_cycles,40657
 snn_cluster,bench_syn_per_cycle_per_tile,1.26327
-snn_cluster,cell_area_um2,254548
+snn_cluster,cell_area_um2,256449
 snn_cluster,core_area_um2,8.46168e+06
 snn_cluster,die_area_um2,8.47518e+06
 snn_cluster,excepted_endpoints,1198
 snn_cluster,exceptions,16
-snn_cluster,hold_slack_ns,0.084282
+snn_cluster,hold_slack_ns,0.096612
 snn_cluster,max_delays_ns,28.5
 snn_cluster,period_ns,8.5
-snn_cluster,power_mw,170.733
-snn_cluster,setup_slack_ns,1.54222
-snn_cluster,synth_cells,11143
+snn_cluster,power_mw,168.882
+snn_cluster,setup_slack_ns,2.52122
+snn_cluster,synth_cells,11283
 snn_cluster,timed_endpoints,11335
-snn_cluster,wire_length_um,841731
+snn_cluster,wire_length_um,845427
 snn_tile,bench_cycles,40657
 snn_tile,bench_syn_per_cycle_per_tile,1.26327
-snn_tile,cell_area_um2,428966
+snn_tile,cell_area_um2,434380
 snn_tile,core_area_um2,1.35797e+06
 snn_tile,die_area_um2,1.37129e+06
 snn_tile,excepted_endpoints,3564
 snn_tile,exceptions,16
-snn_tile,hold_slack_ns,0.131953
+snn_tile,hold_slack_ns,0.115223
 snn_tile,max_delays_ns,28.5
 snn_tile,period_ns,8.5
-snn_tile,power_mw,41.2647
-snn_tile,setup_slack_ns,0.667171
-snn_tile,synth_cells,19058
+snn_tile,power_mw,40.7979
+snn_tile,setup_slack_ns,0.507008
+snn_tile,synth_cells,19213
 snn_tile,timed_endpoints,19108
-snn_tile,wire_length_um,1.38663e+06
+snn_tile,wire_length_um,1.37518e+06
