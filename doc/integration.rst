@@ -97,7 +97,8 @@ orientations.
 --------
 
 Table 3 gives the pin groups as the DEF of run C22 places them, in the
-cluster's own frame. Each group is placed in the order listed, with the
+cluster's own frame; the DEF of run C23 (release 2.0) places each group's
+first and last pin at the same centres on the same layers. Each group is placed in the order listed, with the
 buses from bit 0 up, and its layers alternate from pin to pin. Every pin
 is 0.20 um wide and reaches 1.00 um into the outline from its edge.
 
@@ -191,7 +192,7 @@ slow and 0.772 ns at fast, with a spread of 0.158 and 0.068 ns, against
 Each budget is the part of the cycle left to the die's side of a port,
 counted from the mean arrival of the clock at the top's registers, with
 zero as the minimum. Table 5 gives the budgets with the cluster's worst
-slack against them in sign-off's timing of run CE1, setup at the slow
+slack against them in sign-off's timing of run C23, setup at the slow
 corner and hold at the fast corner, worst over both modes. Sign-off's
 reports keep only the worst path into each endpoint, so each port's own
 worst slack was read from the timing session of the hand-off constraints
@@ -203,17 +204,17 @@ corner. In ``shift`` both clocks run at 40 ns.
 Ports                              Clock     Mode   Die's share  Setup       Hold
                                                     (ns)         slack (ns)  slack (ns)
 =================================  ========  =====  ===========  ==========  ==========
-``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.241      +0.097
-``ev_ready``, out                  clk       both   3.4          +3.945      +0.253
-``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.323      +0.237
-``sp_ready``, in                   clk       both   3.8          +2.001      +0.120
-``ring_in_*``, in                  ring_clk  both   18.0         +20.574     +0.084
-``ring_out_*``, out                ring_clk  both   18.0         +19.046     +0.619
-``scan_in``, ``scan_out``, chains  clk       func   3.4          +1.542      +0.134
+``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.700      +0.097
+``ev_ready``, out                  clk       both   3.4          +4.131      +0.194
+``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.433      +0.222
+``sp_ready``, in                   clk       both   3.8          +2.690      +0.113
+``ring_in_*``, in                  ring_clk  both   18.0         +20.290     +0.099
+``ring_out_*``, out                ring_clk  both   18.0         +19.228     +0.567
+``scan_in``, ``scan_out``, chains  clk       func   3.4          +2.743      +0.234
 3k, 3k+1 and 12
-``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +17.182     +0.463
+``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +18.143     +0.395
 3k+2 and 13
-``scan_in``, ``scan_out``, all     chain's   shift  10.0         +25.183     +0.134
+``scan_in``, ``scan_out``, all     chain's   shift  10.0         +26.143     +0.234
 =================================  ========  =====  ===========  ==========  ==========
 
 The die must meet the following at each port:
@@ -239,14 +240,14 @@ within 8.5 ns in func and 20 ns in shift.
 Two clusters may be chained directly on the ring, although their budgets
 alone do not meet across the link. Each budget leaves the cluster 22 ns of
 the 40 ns cycle, so the sender's output and the receiver's input may
-together take 44 ns. The layout of run CE1 takes far less. ``ring_out``
-changes at most 2.71 ns after the sender's mean arrival at the slow
-corner, and ``ring_in`` takes 1.18 ns of the receiver's cycle. That
+together take 44 ns. The layout of run C23 takes far less. ``ring_out``
+changes at most 2.52 ns after the sender's mean arrival at the slow
+corner, and ``ring_in`` takes 1.46 ns of the receiver's cycle. That
 leaves about 36 ns of the cycle for the wire and for the receiver's
 ``ring_clk`` arriving before the sender's. At the fast corner
-``ring_out`` changes no earlier than 0.67 ns after the sender's mean
-arrival, and ``ring_in`` tolerates a change from 0.08 ns before the
-receiver's. ``ring_clk`` may therefore reach a cluster at most 0.75 ns
+``ring_out`` changes no earlier than 0.62 ns after the sender's mean
+arrival, and ``ring_in`` tolerates a change from 0.10 ns before the
+receiver's. ``ring_clk`` may therefore reach a cluster at most 0.72 ns
 later than the cluster before it, plus the least delay of the wire
 between them. A register on ``ring_clk`` between two clusters is also
 allowed (section 8.1).
@@ -393,32 +394,34 @@ standalone constraints and ``sg13g2_buf_4`` driving every input.
 Where a model reads more slack than flat timing, the die's timing on the
 model must add the difference to the requirement at that pin. Table 9
 gives these margins for the cluster's models, from ``make handoff`` on
-the layouts of TE1 and CE1, each rounded up to the picosecond. A row of
-several pins gives the largest of them.
+the layouts of T19 and C23 (a clean checkout of commit ``97a1639``), each
+rounded up to the picosecond. A row of several pins gives the largest of
+them.
 
 =====================================  ======  =====  =====
 Pins                                   Check   Slow   Fast
                                                (ns)   (ns)
 =====================================  ======  =====  =====
-``ring_rst_n``                         setup   0.848  0.379
-``scan_in[*]``                         setup   0.010  0.009
-``ev_data[*]``, ``ev_valid``           setup   0.008  0.006
-``sp_ready``                           setup   0.007  0.006
-``scan_out[*]``                        setup   --     0.002
-``scan_out[*]``, ``sp_data[*]``,       hold    0.009  0.006
-``sp_valid``
-``ev_ready``                           hold    0.007  0.006
-``ring_out_data[*]``,                  hold    0.002  0.001
+``ring_rst_n``                         setup   0.732  0.326
+``scan_in[*]``                         setup   0.004  0.003
+``ev_data[*]``                         setup   0.004  0.002
+``ring_in_data[*]``,                   setup   0.002  0.001
+``ring_in_valid``
+``sp_ready``                           hold    0.004  0.003
+``ring_out_data[*]``,                  hold    0.004  0.002
 ``ring_out_valid``
+``sp_data[*]``, ``scan_out[*]``        hold    0.004  0.002
+``sp_valid``, ``ev_ready``             hold    0.002  0.002
 =====================================  ======  =====  =====
 
-At every other pin the model reads at most 1 ps more than flat timing.
+At every other pin the model reads no more slack than flat timing.
 ``ring_rst_n`` is bound by a maximum delay to its synchronizers, which the
 model turns into a setup arc against ``ring_clk`` with the clock latency
-inside. Flat timing meets that bound by +6.645 ns at slow and +7.720 ns
+inside. Flat timing meets that bound by +6.045 ns at slow and +7.536 ns
 at fast. ``rst_n`` needs no margin, because its model reads less slack
-than flat timing. The tile's models need 0.076 ns at slow and 0.043 ns at
-fast on ``ring_rst_n`` and at most 0.009 ns at any other pin.
+than flat timing. The tile's models need 0.171 ns at slow and 0.059 ns at
+fast on ``ring_rst_n``, 0.010 ns at slow and 0.008 ns at fast on the hold
+of ``scan_in[*]``, and at most 0.003 ns at any other pin.
 
 5.1 Release 1.2
 ---------------
@@ -699,9 +702,9 @@ tile hold at fast           +0.115 ns in run T19, on paths                rests 
                             into and out of the SRAMs                     characterized at -55 C against the
                                                                           cells' -40 C
 hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
-                            models read up to 0.848 ns more slack than    compared in functional mode only
+                            models read up to 0.732 ns more slack than    compared in functional mode only
                             flat timing at ``ring_rst_n`` and up to
-                            0.010 ns at other pins
+                            0.004 ns at other pins
 ring between two clusters   budgets of 18 ns each way leave the two       about 36 ns left by the slacks of
                             clusters 44 ns of the 40 ns cycle             run C23 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra

@@ -108,7 +108,7 @@ Record                                Runs        Decision
 ``tile_signoff.rst``                  T13 to T16  tile sign-off, repair on the routed database
 ``tile_area.rst``                     T13, T14    where the tile's standard-cell area went
 ``tile_recovery.rst``                 T14 to T16  tile back under 52% starting utilization
-``handoff_views.rst``                 T14 to C22  hand-off views against the layout
+``handoff_views.rst``                 T14 to C23  hand-off views against the layout
 ``cluster_route.rst``                 C11 to C19  balanced trees, Metal1 in the strip, flat timing
 ``cluster_signoff.rst``               C19 to C22  whole sign-off runs of the routed cluster
 ``eco_counter_clear.rst``             TE1, CE1    counter clear as an ECO on the routed levels

@@ -515,3 +515,31 @@ routed netlist with one clock buffer removed (``links 12979 instances,
   tool. No other timer has read them, nor the LEF or the models.
 - Shapes up to 0.24 um outside C21's outline (section 2) are not in its
   abstract, and C22 was not measured.
+
+10 Release 2.0
+==============
+
+``make handoff`` on a clean checkout of commit ``97a1639``, after its
+``make signoff``, built the 34 views of release 2.0 from runs T19 and C23
+in 7.2 minutes, and the manifest names the commit as ``97a1639``. Every
+check of sections 2 to 7 passed:
+
+.. code-block:: text
+
+   CHECK pass  snn_tile and the 451 cells below it equal .../snn_tile/base/6_final.gds
+   CHECK pass  4 placements of snn_tile in the GDS, 4 in the DEF, at the same places and orientations
+   CHECK pass  90 pins in the abstract, 90 in the DEF
+   CHECK pass  154 pins in the abstract, 154 in the DEF
+   CHECK pass  OVERLAP covers exactly the outline (2 rectangles)
+   [INFO FLW-0386] handoff_netlist_check: snn_tile_routed.v links with 24840 instances
+   [INFO FLW-0386] handoff_netlist_check: snn_cluster_routed.v links with 13212 instances
+   snn_cluster func slow: [INFO FLW-0317] handoff_sdc: 156 slacks agree within 0.000001 ns
+
+The routed netlists with and without physical cells hold the 380 spare
+cells and ties of the tile and the 247 of the top, the synthesized
+netlists none, the tile's SPEF the 80 tie nets, and the LEF abstracts and
+Liberty models no trace of them (counted by name in the built views). The
+models' margins against flat timing are in the integration notes, Table
+9: at most 0.004 ns at any cluster port but ``ring_rst_n`` (0.732 ns at
+slow, 0.326 ns at fast), and at the tile 0.171 and 0.059 ns at
+``ring_rst_n`` and 0.010 ns at most elsewhere.
