@@ -71,10 +71,6 @@ HANDOFF_MK = flow/handoff.mk
 
 # The manifest lists what the steps before it left, with checksums.
 # make handoff (eco.mk) runs this on the release's layouts.
-.PHONY: handoff
-
-handoff: handoff-views
-
 handoff-views: handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists handoff-sdc handoff-models
 	@scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(HANDOFF_LEVELS)
 

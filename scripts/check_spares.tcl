@@ -9,13 +9,16 @@
 #   - every spare input hangs on the tie of its own group, whose polarity
 #     the data gives, and each tie drives its group's inputs and nothing
 #     else, eight at most; every spare output is unconnected;
+#   - with SPARE_BOUND (an ECO's binding), each bound spare's bound pins
+#     are on their planned nets and its other pins as above;
 #   - with SPARE_BASELINE (the table written from the floorplan database),
 #     the same spares and ties stand at the same places with the same
 #     cells.
 # It writes its own table to SPARE_TABLE and, with SPARE_REPORT, each
 # group's place and its distance to the registers of the unit it serves
 # (SPARE_UNITS in the settings). SPARE_BREAK spoils the database in memory
-# first (missing, changed, untied, driven or moved), to see the check fail.
+# first (missing, changed, untied, driven, moved, or misbound with
+# SPARE_BOUND), to see the check fail.
 
 set failures 0
 
@@ -121,6 +124,16 @@ if {[info exists ::env(SPARE_BREAK)] && $::env(SPARE_BREAK) ne ""} {
       $victim setPlacementStatus PLACED
       $victim setLocation [expr {$x + 10 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
     }
+    misbound {
+      source $::env(SPARE_BOUND)
+      lassign [lindex $bind_cells 0] victim_name master tie pins
+      set victim [$block findInst $victim_name]
+      $victim setDoNotTouch 0
+      set iterm [$victim findITerm [lindex $pins 0]]
+      $iterm disconnect
+      [$block findNet $tie] setDoNotTouch 0
+      $iterm connect [$block findNet $tie]
+    }
     default {
       error "check_spares: unknown SPARE_BREAK $::env(SPARE_BREAK)"
     }
@@ -181,9 +194,22 @@ require {[llength $touchable] == 0} spares_dont_touch \
 # ---------------------------------------------------------------------------
 # Ties and outputs
 # ---------------------------------------------------------------------------
+# Spares that an ECO's binding (SPARE_BOUND) uses: their bound pins are on
+# the planned nets, and the rest of their pins as for a free spare
+set bound {}
+if {[info exists ::env(SPARE_BOUND)] && $::env(SPARE_BOUND) ne ""} {
+  source $::env(SPARE_BOUND)
+  foreach cell $bind_cells {
+    lassign $cell name master tie pins
+    dict set bound $name $pins
+    record NOTE spare_bound "$name $master: [join [lmap {pin net} $pins {expr {"$pin $net"}}] {, }]"
+  }
+}
+
 set untied {}
 set driven {}
 set crowded {}
+set misbound {}
 dict for {name inst} $found {
   if {![dict exists $expected $name]} {
     continue
@@ -217,6 +243,13 @@ dict for {name inst} $found {
       continue
     }
     set net [$iterm getNet]
+    if {[dict exists $bound $name] && [dict exists [dict get $bound $name] [$mterm getName]]} {
+      set want [dict get [dict get $bound $name] [$mterm getName]]
+      if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne $want} {
+        lappend misbound "$name/[$mterm getName]"
+      }
+      continue
+    }
     if {[$mterm getIoType] eq "INPUT"} {
       if {$net eq "NULL" || [$net getName] ne "${stem}_tie_net"} {
         lappend untied "$name/[$mterm getName]"
@@ -230,6 +263,8 @@ require {[llength $untied] == 0} spare_ties \
   "[llength $untied] inputs or ties off their own group's tie[expr {[llength $untied] ? ", such as [lindex $untied 0]" : ""}]"
 require {[llength $crowded] == 0} spare_tie_loads \
   "[llength $crowded] ties above eight loads or on a port[expr {[llength $crowded] ? ", such as [lindex $crowded 0]" : ""}]"
+require {[llength $misbound] == 0} spare_bindings \
+  "[dict size $bound] bound, [llength $misbound] pins off their planned nets[expr {[llength $misbound] ? ", such as [lindex $misbound 0]" : ""}]"
 require {[llength $driven] == 0} spare_outputs \
   "[llength $driven] outputs connected[expr {[llength $driven] ? ", such as [lindex $driven 0]" : ""}]"
 

@@ -4,7 +4,8 @@
 # ============================================================================
 # IMAGE_START names the start layout's DEF, whose components are not
 # marked; IMAGE_PREFIX in its place marks the cells whose names start
-# with it (spare_ for the spare cells).
+# with it (spare_ for the spare cells), and IMAGE_NAMES the cells named
+# (the spares that a metal-only ECO binds).
 
 foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
@@ -15,7 +16,10 @@ read_def $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 set start [dict create]
 set prefix ""
-if {[info exists ::env(IMAGE_PREFIX)] && $::env(IMAGE_PREFIX) ne ""} {
+set names  {}
+if {[info exists ::env(IMAGE_NAMES)] && $::env(IMAGE_NAMES) ne ""} {
+  set names $::env(IMAGE_NAMES)
+} elseif {[info exists ::env(IMAGE_PREFIX)] && $::env(IMAGE_PREFIX) ne ""} {
   set prefix $::env(IMAGE_PREFIX)
 } else {
   set handle [open $::env(IMAGE_START)]
@@ -44,6 +48,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$prefix ne "" && ![string match ${prefix}* [$inst getName]]} {
+    continue
+  }
+  if {[llength $names] > 0 && [$inst getName] ni $names} {
     continue
   }
   set box [$inst getBBox]

@@ -2,37 +2,7 @@
 # spares.tcl : spare cells, inserted in the floorplan stage
 # ============================================================================
 
-# A spare is a kit cell whose inputs all hang on a tie cell of its own
-# group and whose output drives nothing, kept for a later metal-only fix.
-# The level's settings (config.mk) give the data:
-#
-#   SPARE_KINDS        kind name and its cells, which share one tie; no
-#                      more than eight inputs a kind (the kit's fanout
-#                      limit)
-#   SPARE_SITE_GROUPS  the groups of one site: kind and tie (low or high),
-#                      in rows of SPARE_SITE_WIDTH groups; every second
-#                      site swaps low and high
-#   SPARE_SITES        site name, the unit it serves, x in um and y in um
-#                      or band:LOWER:UPPER, the middle of the gap between
-#                      the macros whose names match *LOWER* and *UPPER*
-#   SPARE_PIN_CLEARANCE  um kept free beyond each macro's pin face
-#
-# spares::insert runs last in the floorplan hook, after dead-logic and
-# buffer removal, tie sharing and scan swap, and before the floorplan
-# database is written, so that the starting utilization counts the spares.
-# Every spare, tie and tie net is marked dont_touch there, so that no
-# removal, buffering, resizing, clock-tree or scan step touches them.
-# spares::place sets them at their sites, fixed (FIRM, FIXED in DEF), in
-# the tapcell step once the rows are cut (the row cutter leaves whole any
-# row that holds a placed cell): on whole rows and sites, clear of each
-# macro and its halo, of the pin rows beside its pin faces, of every hard
-# blockage, of the soft blockages that the level's own floorplan scripts
-# drew (recorded by spares::keep_blockages after them) and of each other.
-# The macro placer's own soft blockages, which it lays over each macro's
-# halo and the channels between macros after the level's script, keep the
-# global placer's cells out and bind no fixed cell, so spares may stand
-# in them. Names: spare_SITE_KIND_N for the spares,
-# spare_SITE_KIND_tie for the tie and spare_SITE_KIND_tie_net for its net.
+# Names: spare_SITE_KIND_N, spare_SITE_KIND_tie and spare_SITE_KIND_tie_net
 
 namespace eval spares {
   variable prefix spare_
