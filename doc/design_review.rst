@@ -422,10 +422,12 @@ test or run that covers it.
        fillers belong to the next release's metal-only change. Release
        2.0 chooses its mix and tie groups for that binding (specification,
        section 11.4), and keeps the ECO stage buildable (``ECO_PATCH``).
-     - not covered in release 2.0. It is to be covered by the next
-       release's metal-only configuration (base layers kept, cells
-       added, removed and moved all at zero) and a binding report that
-       fails on an unbound gate; neither exists yet.
+       Release 2.1 adds them (specification, section 12).
+     - not covered in release 2.0. Release 2.1 makes the first metal-only
+       change, covered by its configurations (base layers kept, cells
+       added, removed, moved and resized all at zero) and a binding
+       report that fails on an unbound gate. The run record of release
+       2.1 gives the result.
    * - S2
      - The spare budget took the clear's routed growth (3,386 um2) where
        the 52% check reads the floorplan database, and one tie a spare
@@ -483,3 +485,85 @@ test or run that covers it.
        swapped on every second site.
      - ``make ci`` and ``make signoff`` on the merged sources; the spare
        check's mix and tie polarity per group
+
+6 Release 2.1: read-and-clear in metal only (plan section 12, one reviewer)
+===========================================================================
+
+Release 2.1 adds a read-and-clear view of the counters, made as a
+metal-only ECO on release 2.0's spare cells (specification, section 12;
+interface, section 3.6). The plan's section for it was reviewed by one
+reviewer given the requirements and the plan, and the plan review's
+section "Release 2.1" gives findings M1 to M4. Table 6 carries each with
+its fix and the check or run that covers it. The results of those checks
+and runs are given in the run record of release 2.1.
+
+.. list-table:: Review findings on release 2.1
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - The first plan patched each counter's clear condition in the
+       access units. The cone planner gives a gate to the D net of every
+       register whose next state changes, and the wider clear changes all
+       192 counter bits of a tile: about 183 two-input gates, 9
+       multiplexers and 30 buffers in each tile and about 110 cells at
+       the top. Only 60 spares stand beside the tile's access unit and 45
+       beside the top's, and the mix has no or2, nor2b or nand2b cells.
+     - serious
+     - The change moves to the ring node's command copy, where a READ of
+       region 5 is copied to the core as a WRITE of region 4 at the same
+       word address. Only ``cmd_write`` and ``cmd_addr[20]`` change, about
+       six to ten gates a node, and the existing clear, snapshot and
+       FETCH logic give the function. If the planner's count does not fit
+       the spares within reach, the planner gains patch points at routed
+       nets, and the RTL change stays where it is.
+     - the planner's report, committed before layout; the binding
+       report; the ECO configurations' frozen figures (cells added,
+       removed, moved and resized at zero)
+   * - M2
+     - The frozen start is a rebuild of release 2.0. If a tool or script
+       has changed since, or one placement decision comes out
+       differently, the ECO binds onto a base that is not the released
+       one. The frozen check passes against that rebuild, all four
+       configurations pass, and the metal layers no longer fit the
+       released base layers.
+     - serious
+     - The first step compares the rebuilt routed DEF and GDS of both
+       levels with checksums recorded from a clean build of release
+       2.0's commit, and stops on any difference. The kept items and the
+       zero goals are fixed in the specification, and the ECO
+       configurations include the base levels' locked limits.
+     - the base comparison (``make eco-base``), seen to stop on a copy of
+       the tile's database with one cell moved (``make
+       eco-base-broken``); the frozen table's figures in the sign-off
+       record
+   * - M3
+     - A cone mapped freely onto the spare cells can ask for more a21oi
+       or nand2 than stand within reach (four of each beside a tile's
+       access unit) while and2 stay free. Binding then fails or reaches
+       sites about 100 um away.
+     - minor
+     - The mapping takes the number of each cell free within reach as a
+       limit, or maps again with an exhausted cell barred (specification,
+       section 12.3).
+     - the binding reports: each mapping attempt's cells against the
+       free spares within reach, and each gate's spare and distance
+   * - M4
+     - A read-and-clear completes and clears the counter, its FETCH's
+       response leaves the node with the snapshot, and ``ring_rst_n`` is
+       asserted before the response reaches the sender. The outcome
+       returns to EMPTY, FETCH cannot be repeated, and the counts are
+       lost with nothing pending.
+     - minor
+     - The interface states the window, from the clearing cycle until the
+       sender has received the FETCH that answers OK, and tells software
+       not to assert ``ring_rst_n`` while a read-and-clear's FETCH is
+       outstanding (interface, section 3.6).
+     - testbench cases with the ring reset in each part of the window
+       (request pending, completed before its FETCH, FETCH in flight),
+       and one with the core reset while the read-and-clear is pending

@@ -113,8 +113,8 @@ Code   Name     Outcome of the last WRITE or READ
 0      OK       done; data valid for a READ
 1      BUSY     still pending
 2      RESET    the core is in reset now
-3      ADDRESS  unmapped address, or a write to a counter in release
-                1.1; nothing changed
+3      ADDRESS  unmapped address, a write to a counter in release 1.1,
+                or a WRITE to region 5; nothing changed
 4      EMPTY    no access since the ring reset
 5      LOST     dropped by a core reset; it may or may not have acted
 =====  =======  =========================================================
@@ -143,21 +143,24 @@ word address must be zero, or the access answers ADDRESS. Data sits in the
 low bits of the data field. Unused bits read as zero and are ignored on
 writes, and the signed registers read back zero-extended.
 
-======  =========  ==========================  =====  ====================
-Region  Name       Word address                Bits   Access
-======  =========  ==========================  =====  ====================
-0       SYN        [8:0], synapse word         64     read, write
-1       PT         [7:0], propagator entry     48     read, write
-2       NS         [7:0], 2n or 2n+1           32     read, write
-3       REGS       [3:0], register             24     read, write
-4       COUNTERS   [3:0], counter              32     read, write clears
-======  =========  ==========================  =====  ====================
+======  ==========  ==========================  =====  ====================
+Region  Name        Word address                Bits   Access
+======  ==========  ==========================  =====  ====================
+0       SYN         [8:0], synapse word         64     read, write
+1       PT          [7:0], propagator entry     48     read, write
+2       NS          [7:0], 2n or 2n+1           32     read, write
+3       REGS        [3:0], register             24     read, write
+4       COUNTERS    [3:0], counter              32     read, write clears
+5       READ_CLEAR  [3:0], counter              32     read clears
+======  ==========  ==========================  =====  ====================
 
-The top node has only the COUNTERS region. Registers other than 3.0 and
-3.1, tile counters above 4.5 and top counters above 4.2 answer ADDRESS, as
-does any other unmapped address. In release 1.1 every write to the COUNTERS
-region answers ADDRESS and changes nothing. From release 1.2 a write to a
-counter clears it (section 3.5).
+The top node has only the COUNTERS and READ_CLEAR regions. Registers other
+than 3.0 and 3.1, tile counters above 4.5 and 5.5 and top counters above
+4.2 and 5.2 answer ADDRESS, as does any other unmapped address. In release
+1.1 every write to the COUNTERS region answers ADDRESS and changes nothing.
+From release 1.2 a write to a counter clears it (section 3.5). From release
+2.1 a READ of region 5 reads and clears a counter (section 3.6), and before
+it region 5 is unmapped.
 
 3.3 Tile registers
 ------------------
@@ -252,3 +255,88 @@ cycles in all. The closing event is needed because the delayed input of an
 event reaches its neurons up to seven steps later, and a tile updates those
 steps only when a later event arrives. Without it a later update produces
 spikes whose synapses were counted before the clear.
+
+3.6 Read-and-clear (release 2.1)
+--------------------------------
+
+Region 5 (READ_CLEAR) is a second view of the counters of section 3.4, at
+the same word addresses: tile 5.0 to 5.5 and top 5.0 to 5.2. A READ of 5.k
+returns counter k's snapshot, exactly as a READ of 4.k would in the same
+cycle, and clears counter k in that cycle.
+
+The clear follows the rule of section 3.5. It acts in the ``clk`` cycle in
+which the node's access unit executes the access. The snapshot holds the
+counter's value before that cycle, and the counter loads the increment of
+the same cycle. Every event counted since the last reset or clear is
+therefore in exactly one snapshot of the successive read-and-clears of a
+counter or in its final value, and together they sum to the count. Seen at
+the ports, the clearing cycle falls after the READ's last byte enters
+``ring_in`` and before a FETCH of the node answers OK at ``ring_out``.
+
+The READ itself is answered as any READ, with OK, BUSY or RESET as the
+header passes. A FETCH then answers OK with the snapshot in the data bytes,
+and repeats it until the next access to the node.
+
+The following accesses answer ADDRESS at their FETCH, with zero data, and
+change no counter and no register:
+
+* a WRITE to any address of region 5,
+* a READ of 5.6 to 5.15 at a tile, or of 5.3 to 5.15 at the top,
+* a READ or WRITE of region 5 with a nonzero bit between the region and the
+  word address (bits [19:4]).
+
+Table 4 gives the outcome wherever a read-and-clear meets another request
+or a reset.
+
+.. list-table:: Read-and-clear against other requests and resets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An event counted in the clearing cycle
+     - kept in the counter, which holds that cycle's increment, and not in
+       the snapshot
+   * - A counter at 0xFFFFFFFF, or 0xFFFFFFFE with an increment of 2
+     - the snapshot holds that value and the counter loads the increment
+   * - READ, WRITE or FETCH of the node while the read-and-clear is pending
+     - BUSY, as for any pending access, and nothing changes
+   * - READ of 4.k or 5.k issued after the FETCH answered OK
+     - the count since the clearing cycle, that cycle's increment included
+   * - ``rst_n`` asserted while the read-and-clear is pending
+     - FETCH answers RESET and then LOST. The clear may or may not have
+       acted, and every counter is zero after the reset.
+   * - ``rst_n`` asserted after the outcome has turned OK
+     - FETCH answers RESET during the reset and then OK with the snapshot,
+       which the ring side keeps. Every counter is zero after the reset.
+   * - ``ring_rst_n`` alone asserted while the read-and-clear is pending
+     - the clear may or may not have acted. FETCH answers EMPTY, and the
+       snapshot is lost.
+   * - ``ring_rst_n`` alone asserted after the clearing cycle and before the
+       sender has received the FETCH that answers OK (the access completed
+       but not yet fetched, or the FETCH's response still on the ring)
+     - the counter has been cleared. The outcome returns to EMPTY, no
+       FETCH can return the snapshot, and the counts from the last clear
+       up to the clearing cycle are lost.
+   * - READ of 5.k reaching the node in the first cycle after ``rst_n``
+       ends
+     - answered RESET, with nothing changed, until the ring side sees the
+       release (specification, section 4.3). The first READ answered OK returns the count since the reset and
+       clears it.
+   * - READ of 5.k from the first ``ring_clk`` edge after ``ring_rst_n``
+       rises
+     - taken and executed as at any other time. Its snapshot holds the
+       count since the last clear, where a clear or read-and-clear dropped
+       by the ring reset may or may not have acted.
+   * - Read-and-clears of several counters or nodes
+     - the counters' relations of section 3.5 hold between their snapshots
+       only for read-and-clears made while the cluster is idle, reached by
+       that section's procedure
+
+The loss window runs from the clearing cycle until the sender has
+received the FETCH that answers OK, because in that time the snapshot
+exists only in the node's ring side and in the FETCH's response. The
+clearing cycle cannot be seen at the ports, so software must count the
+window from the moment it sends the READ. To avoid the loss, ``ring_rst_n``
+must not be asserted while a read-and-clear's FETCH is outstanding. A core
+reset loses no more than it clears anyway.

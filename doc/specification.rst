@@ -1224,14 +1224,13 @@ layouts                    ``6_final.def`` and ``6_final.gds`` under
 This section describes release 1.2 as it was built, from its own commit
 (README, releases). Since release 2.0 the counter clear is in the
 sources: the patch, the ECO's configurations and the make and CI steps
-that applied the patch are gone, and the layout stage of section 10.2
-takes the next change as a patch (``make tile-eco cluster-eco
-ECO_PATCH=FILE``) on the current layouts. It is not part of ``make
-signoff``. On release 2.0's layouts a patch that takes the clear back out
-gave plans of 327 cells in the tile and 133 at the top and both GDS, with
-the spare cells in place and still dont_touch; like release 1.2's, that
-change was an all-layer one, because the stage does not bind gates onto
-spares (section 11.4).
+that applied the patch are gone. On release 2.0's layouts a patch that
+takes the clear back out gave plans of 327 cells in the tile and 133 at
+the top and both GDS, with the spare cells in place and still dont_touch.
+Like release 1.2's, that change was an all-layer one, because the layout
+stage of section 10.2 does not bind gates onto spares. From release 2.1
+the targets ``tile-eco`` and ``cluster-eco`` run the metal-only stage of
+section 12 in its place.
 
 10.1 Change
 -----------
@@ -1467,11 +1466,10 @@ group offers. Inside a band a fix has the band's two sites, 30 spares; a
 larger fix inside the accumulate loop or the update's read paths needs an
 all-layer ECO.
 
-The next release's metal-only change binds each planned gate onto a free
-spare of the same function nearby, leaves swept gates in place, repairs
-antennas with jumpers alone and leaves the fillers (plan, section 11);
-release 2.0's mix and tie groups are chosen for that binding, which is
-not built yet.
+Release 2.1's metal-only change binds each planned gate onto a free spare
+of the same cell nearby, leaves swept gates in place, repairs antennas by
+layer change alone and leaves the fillers (section 12.3). Release 2.0's
+mix and tie groups are chosen for that binding.
 
 11.5 Checks
 -----------
@@ -1486,3 +1484,202 @@ differs between the two databases. ``make check-spares-broken`` spoils the
 routed tile in memory five ways (a spare removed, swapped for another
 cell, tied to another group, its output connected, moved) and must see
 each fail at its item.
+
+12 Read-and-clear ECO in metal only (release 2.1)
+=================================================
+
+12.1 Change
+-----------
+
+Release 1.2's clear is not atomic. To take the count of an interval,
+software reads a counter and then writes to clear it, and every event
+counted between the two accesses is lost. The two requests are separate
+packets, and the WRITE is refused as BUSY until the READ has completed, so
+the gap is more than 100 core cycles under traffic. Release 2.1 adds the
+read-and-clear view of the counters, region 5 (interface, section 3.6).
+Every other address keeps release 2.0's behaviour, and the sustained
+workload's cycle count is unchanged.
+
+The change is a metal-only ECO on the routed databases of release 2.0 at
+both levels. Every cell, its master and its place, fillers included, stays
+as in release 2.0, and only signal wires and vias change. It is the first
+use of the spare cells of section 11.
+
+12.2 Patch point
+----------------
+
+The change is made in each ring node's command copy, the registers that
+take the ring side's held request into the core domain. A READ whose
+region is 5 is copied to the core as a WRITE of region 4 at the same word
+address. The core then executes a counter write. It clears the counter in
+the LOCAL phase, and in the same cycle the snapshot register takes the
+counter's value, as on every local access. The ring side recorded a READ, so its FETCH
+returns the snapshot. A WRITE of region 5 is copied unchanged and answers
+ADDRESS as an unmapped address. A READ of 5.6 and above (top 5.3 and
+above), or one with a nonzero bit between the region and the word
+address, becomes the same faulting WRITE of region 4 and answers ADDRESS
+too. The copied WRITE never loads THRESHOLD or V_RESET, because the
+register write is qualified by region REGS (section 10.1).
+
+Table 30 gives the registers whose next state changes. The estimate is six
+to ten gates in each node.
+
+=========  =============================================  =====
+Level      Registers                                      Bits
+=========  =============================================  =====
+tile       ``u_ring.cmd_write``, ``u_ring.cmd_addr[20]``  2
+top        ``u_ring.cmd_write``, ``u_ring.cmd_addr[20]``  2
+=========  =============================================  =====
+
+The cone planner patches at registers: every register whose next state
+changes gets a gate on its D net (section 10.2). A change in the access
+units' clear decode would change the next state of all 192 counter bits of
+a tile, about 225 gates in each tile and 110 at the top. That is far more
+than the 60 spares beside the tile's access unit and the 45 beside the
+top's (section 11.4), and it needs or2, nor2b and nand2b cells, which the
+mix lacks. At the command copy only two bits change.
+
+The command copy is the capture side of the qualified crossing from the
+ring side's holding registers (section 8.5). Logic between the holding
+registers and the command copy keeps that crossing's scheme, because its
+source is stable while the core takes it. The new gates lie on paths that
+carry the crossing's bound of Table 25, and sign-off's crossings check
+must pass on the changed netlists as on release 2.0's.
+
+12.3 Metal-only flow
+--------------------
+
+``eco/read_clear.patch`` holds the change of the RTL, the reference model
+and the testbench. make applies it to a copy under ``build/``, from which
+the patched netlists of both levels and the sky130 reference are
+synthesized. The functional ECO stage of section 10.2 adds cells, sweeps
+gates, legalizes, buffers and replaces fillers, and none of that may
+happen here. The metal-only stage works on release 2.0's routed databases,
+rebuilt by make from release 2.0's sources and scripts, in five steps:
+
+1. Base. The rebuilt routed databases must be release 2.0's. Their DEF and
+   GDS are compared with checksums recorded from a clean build of release
+   2.0's commit, and any difference stops the ECO, because metal drawn on
+   another base does not fit the released masks. The GDS checksum leaves
+   out the date stamps in the file's headers, which differ between two
+   builds of one database.
+2. Plan. The cone planner compares the patched netlist with the routed
+   one and proves each change and cut, as in release 1.2. The cone that
+   remains is mapped by synthesis onto the spare cells alone. The number
+   of each cell free within reach of the cone's loads is a limit of the
+   mapping, and where a cell runs out the cone is mapped again with that
+   cell barred, so that each planned gate has a spare of its own cell.
+3. Bind. Each planned gate takes the nearest free spare of its cell within
+   reach of its loads and drivers. The spare keeps its instance name,
+   master and place. Its used inputs leave the group's tie and join the
+   planned nets, its unused inputs stay tied, and its output drives the
+   planned net. An input that the plan holds at a constant stays on a tie
+   of that constant, which is why each site carries groups tied low and
+   groups tied high. A gate that the plan sweeps stays in place with its
+   output unloaded.
+4. Route. Only the changed nets lose their wires and are routed again,
+   with incremental global routing and then detailed routing. No cell is
+   added, removed, moved or resized, so no diode, tie, buffer or filler
+   changes. Antennas are repaired by layer change only. A timing or hold
+   repair, if one is needed, uses spare buffers and delay cells through
+   the same binding.
+5. Finish. Parasitics, GDS and views are written again from the changed
+   database.
+
+The tile is changed and signed off first. The cluster's ECO takes the
+changed tile's views, and the top's own change binds the top's spares in
+the same way. The tile's LEF abstract is expected to equal release 2.0's,
+and its GDS, netlists, parasitics and timing models change.
+
+Table 31 gives the make targets of the stage.
+
+======================  ====================================================
+Target                  Step
+======================  ====================================================
+``eco-base``            base comparison of both levels (step 1)
+``eco-plan-tile``,      plan of each level's change (step 2)
+``eco-plan-cluster``
+``eco-bind-tile``,      mapping onto the spares and binding (steps 2 and 3)
+``eco-bind-cluster``
+``tile-eco``            the tile's routing and finish (steps 4 and 5)
+``cluster-eco``         the cluster's routing and finish on the changed
+                        tile's views (steps 4 and 5)
+======================  ====================================================
+
+Reach is 150 um, Manhattan, from the mean place of the changed registers.
+Synthesis cannot map without an inverter and a two-input NAND, so where
+one of those runs out the mapping is made again with each other cell of
+the first mapping barred in turn, then with pairs of them, and the first
+mapping that fits every limit is taken. Each gate's place is the mean of
+its drivers' and loads' places, and gates with the fewest free spares of
+their cell are bound first.
+
+The planner's reports of both levels give the gate count by cell, the
+reach and the distance from the command copy to the nearest free spares.
+They are recorded in the run folder and committed before any layout. If a
+count does not fit the spares within reach, the planner gains patch points
+at routed nets proved equal to a term of the change, and the RTL change
+does not move. The run folder also keeps the base checksums of release
+2.0, the binding reports and the run record of release 2.1, which gives
+the change's gate counts, distances and slacks.
+
+12.4 Checks and sign-off
+------------------------
+
+The stage has three checks of its own:
+
+* The base comparison stops on any difference in either level's DEF or
+  GDS. It must be seen to stop once on a copy of the database with one
+  cell moved.
+* The binding report lists each planned gate, its spare and the distance,
+  and fails on a gate left unbound.
+* The spare check of section 11.5 runs on the changed databases. It lists
+  the spares that the binding report names as bound and holds every other
+  spare to its tie, with cells and places equal to release 2.0's.
+
+The configurations are ``signoff/snn_tile_eco.toml`` and
+``signoff/snn_cluster_eco.toml``. Unlike release 1.2's configurations of
+the same names, they include the base levels' locked limits
+(``signoff/snn_tile.limits.toml``, ``signoff/snn_cluster.limits.toml``),
+with the same clocks, modes, corners and port budgets. Each adds a
+``[frozen]`` table against release 2.0's routed database of its level,
+which Table 32 gives. Any ``except`` entry carries a written reason.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+start                    release 2.0's routed database of the level, after
+                         the base comparison
+kept                     ports, pins, pin order, outline, clock tree, base
+                         layers
+frozen layers, tile      TopVia1, TopMetal1, TopVia2, TopMetal2
+frozen layers, cluster   TopVia2, TopMetal2
+goals at zero            ``cells_added``, ``cells_removed``,
+                         ``cells_moved``, ``cells_resized``
+=======================  ==================================================
+
+The sign-off command's ``layers`` item names the layers that must not
+change, so each level's signal routing layers and their vias, where a
+metal-only change is drawn, are left out of it: Metal1 to Metal5 with
+Via1 to Via4 in the tile (Metal1 holds the landings of new Via1 cuts on
+the spares' pins) and Metal1 to TopMetal1 with their vias at the top. The
+base layers, cells and fill included, are held by ``base_layers``.
+
+``make signoff`` rebuilds release 2.0's layouts, makes the metal-only
+change on them and signs off all four configurations. SIGNOFF PASS at all
+four is the release. Both port results are renewed from the patched copy,
+and the workload figure at seeds 1 to 10 stays at or above 1.2.
+
+12.5 What needs an all-layer ECO
+--------------------------------
+
+A later change does not fit in metal when it needs any of the following:
+
+* a new register, since there are no spare flip-flops (section 11.1),
+* more gates, or more of one cell, than the spares within reach of its
+  loads hold,
+* a cell that the mix lacks,
+* a timing or hold repair beyond the spare buffers and delay cells within
+  reach,
+* logic inside the accumulate loop or the update's read paths where no
+  spare stands close enough (section 11.4).

@@ -120,6 +120,13 @@ eco-bind-tile: eco-plan-tile
 eco-bind-cluster: eco-plan-cluster
 	@$(call eco_bind,snn_cluster,$(CLUSTER_BASE_RESULTS),$(TILE_BASE_RESULTS)/snn_tile.lef)
 
+# The binding reports of both levels into runs/
+.PHONY: eco-binding-report
+
+eco-binding-report: eco-bind-tile eco-bind-cluster
+	cp $(ECO_BUILD)/snn_tile/binding.rst runs/read_clear_binding_tile.rst
+	cp $(ECO_BUILD)/snn_cluster/binding.rst runs/read_clear_binding_cluster.rst
+
 # The tile's binding with every inverter spare taken away must fail on
 # the gates left unbound
 ECO_BIND_BROKEN = $(ECO_BUILD)/bind_broken
