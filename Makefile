@@ -19,9 +19,9 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
                  $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: ci ci-function clear-unit clear-assert-broken ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
+.PHONY: ci ci-function ci-eco clear-unit clear-assert-broken ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
 
-CI_STEPS = ci-function clear-unit clear-assert-broken tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
+CI_STEPS = ci-function ci-eco clear-unit clear-assert-broken tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
 
 ci: $(CI_STEPS)
 	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
@@ -32,6 +32,13 @@ ci: $(CI_STEPS)
 ci-function:
 	$(SIGNOFF) run signoff/snn_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-cluster-function
 	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-function
+
+# Release 2.1's patched copy: the same function checks on its
+# configurations
+ci-eco: eco-source
+	$(SIGNOFF) run signoff/snn_cluster_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-cluster-eco
+	$(SIGNOFF) run signoff/snn_tile_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-eco
+	$(MAKE) --no-print-directory eco-unit
 
 # The counter clear's unit testbench: both access units alone, with
 # counters forced to their wrap values, which no run through the ports
@@ -109,9 +116,11 @@ include flow/eco.mk
 # ============================================================================
 # Sign-off of both levels, outside CI
 # ============================================================================
-# Every level from its sources to GDS, then the sign-off command on the tile
-# and the cluster, one after the other, and the project's own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two runs
+# Every level of release 2.0 from its sources to GDS, the sign-off command
+# on the tile and the cluster, one after the other, and the project's own
+# checks; then release 2.1's metal-only change on those layouts, the
+# command on its two configurations and the same checks on the changed
+# design. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the four runs
 SIGNOFF_FLAGS ?=
 
 signoff: tile-abstract cluster-final
@@ -119,3 +128,7 @@ signoff: tile-abstract cluster-final
 	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing cluster-flat-timing-rc \
 	  cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds clear-unit clear-assert-broken
+	$(MAKE) --no-print-directory eco-base eco-base-broken eco eco-bind-broken synth-sky130-eco
+	$(SIGNOFF) run signoff/snn_tile_eco.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/snn_cluster_eco.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-checks eco-check-spares-broken eco-unit eco-assert-broken

@@ -44,6 +44,7 @@
       "build/eco/src/tb/snn_tb_pkg.sv",
       "build/eco/src/tb/snn_tb_runs_pkg.sv",
       "build/eco/src/tb/snn_tb_protocol_pkg.sv",
+      "build/eco/src/tb/snn_tb_read_clear_pkg.sv",
       "build/eco/src/tb/snn_tb.sv"
     ],
     "inc": [],

@@ -153,8 +153,8 @@ The sky130 reference is synthesized only and has no clock tree. Its ports
 data gate drives none of them. A tree on sky130 would be built from the
 kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1`` to ``_16`` and clock
 inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note that synthesis
-also used 152 ``clkbuf`` cells and 13 ``clkinv`` cells of that netlist
-(107 and 9 in release 1.1) as data buffers on nets of high fanout, none of
+also used 145 ``clkbuf`` cells and 9 ``clkinv`` cells of that netlist
+(152 and 13 in release 2.0, 107 and 9 in release 1.1) as data buffers on nets of high fanout, none of
 them on a clock net.
 
 4 Cell area
@@ -163,11 +163,14 @@ them on a clock net.
 Table 7 gives each netlist's cell count and area, with standard cells and
 macros apart. Every figure sums the Liberty areas of the typical corner
 (IHP 1.20 V and 25 C, sky130 1.80 V and 25 C) over the instances of the
-netlist. The figures are those of release 2.0, whose netlists come from
-the sources with the counter clear and, for IHP, from the routed layouts
-of runs T19 and C23, which hold the spare cells. The sky130 figures agree with the synthesis report's 65,730
-cells, which include the 28 macros, and with its 7,589,601.4 um2 to
-within 0.2 um2 of rounding. The IHP cluster figures add the top and four
+netlist. The figures are those of release 2.1. Its synthesized and
+sky130 netlists come from the copy patched with the read-and-clear, and
+its routed IHP netlists from the metal-only ECO on release 2.0's layouts
+(runs TE2 and CE2), which binds 8 spare cells at each level and adds,
+removes and resizes none, so the routed counts and areas are release
+2.0's. The sky130 figures agree with the synthesis report's 65,176 cells,
+which include the 28 macros, and with its 7,588,466.5 um2 to within 0.2
+um2 of rounding. The IHP cluster figures add the top and four
 tiles, because the top netlist holds ``snn_tile`` as a black box.
 
 ===========================  =========  ============  ======  ============  ============
@@ -176,15 +179,18 @@ Netlist                      Std cells  Std cell um2  Macros  Macro um2     Tota
 IHP tile, routed                24,835     434,528.2       5     618,519.2   1,053,047.4
 IHP top, routed                 13,208     255,670.8       0             0     255,670.8
 IHP cluster, routed            112,548   1,993,783.5      20   2,474,076.8   4,467,860.2
-IHP tile, synthesized           19,213     328,084.9       5     618,519.2     946,604.1
-IHP top, synthesized            11,283     202,282.1       0             0     202,282.1
-IHP cluster, synthesized        88,135   1,514,621.6      20   2,474,076.8   3,988,698.4
-sky130 cluster, synthesized     65,702     748,435.3      28   6,841,166.2   7,589,601.5
+IHP tile, synthesized           19,240     328,038.2       5     618,519.2     946,557.3
+IHP top, synthesized            11,292     201,839.0       0             0     201,839.0
+IHP cluster, synthesized        88,252   1,513,991.6      20   2,474,076.8   3,988,068.4
+sky130 cluster, synthesized     65,148     747,300.5      28   6,841,166.2   7,588,466.7
 ===========================  =========  ============  ======  ============  ============
 
-Release 1.2 held 111,285 standard cells (1,985,527.6 um2) in the routed
-IHP cluster; its synthesized and sky130 netlists came from the same
-sources as release 2.0's and equal them. Release 1.1 held 109,825
+Release 2.0's netlists, synthesized from the sources with the counter
+clear, held 19,213 (328,084.9 um2) in the tile, 11,283 (202,282.1 um2) in
+the top, 88,135 (1,514,621.6 um2) in the cluster and 65,702 (748,435.3
+um2) in the sky130 reference. Release 1.2 held 111,285 standard cells
+(1,985,527.6 um2) in the routed IHP cluster; its synthesized and sky130
+netlists came from the same sources as release 2.0's and equal them. Release 1.1 held 109,825
 (1,970,763.6 um2) routed, 87,375 (1,510,305.7 um2) synthesized and 63,820
 (741,895.3 um2) in the sky130 netlist. The routed counts of release 2.0
 hold the spare cells and their ties, 380 in each tile (3,810.2 um2) and
@@ -224,26 +230,27 @@ failing cases.
 ========================
 
 Table 9 gives the run behind each figure. The figures of sections 3 and
-4 were taken from the ``make signoff`` at commit ``97a1639`` (release
-2.0), with the layouts of runs T19 and C23 and the netlists synthesized
-from the sources with the counter clear. The sky130 netlist is the same
-as release 1.2's, which came from the same sources.
-``scripts/port_table_figures.py`` reads the five netlists and the typical
-Liberty views and generates every count and area of sections 3 and 4.
+4 are release 2.1's, from the build of its ``make signoff``: the layouts
+of runs TE2 and CE2 (the metal-only ECO on the layouts of runs T19 and
+C23) and the netlists synthesized from the copy patched with the
+read-and-clear. ``scripts/port_table_figures.py`` reads the five
+netlists and the typical Liberty views and generates every count and area
+of sections 3 and 4.
 
 ======================================  ================================================
 Figure                                  Source
 ======================================  ================================================
-IHP synthesized netlists                ``make synth-tile`` and
-                                        ``make synth-cluster``, the netlists
-                                        that runs T19 and C23 took
-sky130 netlist                          ``make synth-sky130``
-IHP routed netlists                     ``make tile-final`` and
-                                        ``make cluster-final`` (runs T19 and C23)
+IHP synthesized netlists                ``make synth-tile-eco`` and
+                                        ``make synth-cluster-eco``, the netlists
+                                        that runs TE2 and CE2 took
+sky130 netlist                          ``make synth-sky130-eco``
+IHP routed netlists                     ``make tile-eco`` and
+                                        ``make cluster-eco`` (runs TE2 and CE2)
 cells, areas, clock gates,              ``scripts/port_table_figures.py`` on the
-synchronizers, clock trees, clock pins  netlists above
+synchronizers, clock trees, clock pins  netlists above, with each netlist's path
+                                        given
 workload cycle counts                   ``make signoff`` (its ``port-cycles`` on the
-                                        routed netlists)
+                                        routed netlists of the ECO)
 sky130 views V10 and V4                 ``scripts/sky130_timing.tcl`` on release
                                         1.1's sky130 netlist
 ======================================  ================================================

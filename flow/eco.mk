@@ -264,6 +264,40 @@ eco-check-spares-broken: tile-eco
 	  fi
 
 # ============================================================================
+# Unit testbench and the clearing cycle's assertion on the patched copy
+# ============================================================================
+# The counter clear's unit testbench as the patch leaves it. Then the
+# cluster testbench's workload run, whose read-and-clears meet counted
+# events, on a copy whose clear loads zero: the RTL's assertion that a
+# clearing cycle keeps its step must fail.
+ECO_BROKEN        = $(ECO_BUILD)/loads_zero
+ECO_BROKEN_DESIGN = $(ECO_BUILD)/design
+
+.PHONY: eco-unit eco-assert-broken
+
+eco-unit: eco-source
+	@cd $(ECO_SRC) && $(CLEAR_UNIT_SIMULATOR) $(CLEAR_UNIT_FILES) > ../unit.log 2>&1; \
+	  status=$$?; grep "COUNTER-CLEAR" ../unit.log || echo "eco-unit: no verdict, see $(ECO_BUILD)/unit.log"; \
+	  if [ $$status -ne 0 ] || ! grep -q "COUNTER-CLEAR PASS" ../unit.log; then exit 1; fi
+
+eco-assert-broken: eco-source
+	@$(SIGNOFF) run signoff/snn_cluster_eco.toml --only design --out $(ECO_BROKEN_DESIGN) > /dev/null
+	@rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_BROKEN)/
+	@sed -i "s/clear_events ? COUNT_BITS'(event_step)/clear_events ? '0/" $(ECO_BROKEN)/rtl/snn_tile_access.sv
+	@grep -q "clear_events ? '0" $(ECO_BROKEN)/rtl/snn_tile_access.sv || { echo "eco-assert-broken: the copy was not changed"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  designs/snn_cluster_eco.json | sed "s|^$(ECO_SRC)/|$(CURDIR)/$(ECO_BROKEN)/|" > $(ECO_BROKEN)/files.f
+	@echo $(CURDIR)/$(ECO_BROKEN_DESIGN)/design/models.sv >> $(ECO_BROKEN)/files.f
+	@if grep -q "$(ECO_SRC)" $(ECO_BROKEN)/files.f; then echo "eco-assert-broken: the file list names the patched copy"; exit 1; fi
+	@cd $(ECO_BROKEN) && $(ECO_BENCH_SIMULATOR) -f files.f +test=workload +seed=1 +period_ns=8.5 > bench.log 2>&1; \
+	  status=$$?; grep -m 3 "clear lost its step" bench.log; \
+	  if [ $$status -ne 0 ] && grep -q "EVENTS clear lost its step" bench.log; then \
+	    echo "eco-assert-broken: the assertion failed on the copy that loads zero, as it must"; \
+	  else \
+	    echo "eco-assert-broken: the assertion should have failed, see $(ECO_BROKEN)/bench.log"; exit 1; \
+	  fi
+
+# ============================================================================
 # Pictures
 # ============================================================================
 # Each level's routed layout with its bound spares marked in red
