@@ -35,7 +35,10 @@ Ports                                    Connect to
 The figures below are those of release 2.0. They come from the routed
 layouts of runs C23 (cluster) and T19 (tile) and from the sign-off runs on
 them, made by ``make signoff`` on a clean checkout of commit ``97a1639``,
-and from ``make handoff`` on the same checkout. Release 2.0 keeps every
+and from ``make handoff`` on the same checkout. Release 2.1 changes only
+signal wires and vias of those layouts (section 5.3); its sign-off
+figures of timing, power and drop equal release 2.0's (the run record of
+release 2.1). Release 2.0 keeps every
 pin, the outlines and the straps of releases 1.1 and 1.2, so the
 placement figures of section 2 hold for all three. The cluster's
 outline, pins and straps are those of run C20, its layout at the RTL
@@ -478,6 +481,41 @@ The spare cells stand in the views as follows:
 * LEF abstracts and Liberty models: nothing of the spares shows; they
   add no pin, arc or obstruction, and they hold no clock pin.
 
+5.3 Release 2.1
+---------------
+
+Release 2.1 is the read-and-clear of the counters, made as a metal-only
+ECO on release 2.0's layouts (Silvereye-SNN specification, section 12;
+interface, section 3.6). Its views come from runs TE2 and CE2. Every cell,
+filler and place of both levels is release 2.0's, and only signal wires
+and vias changed, so the pins, outlines, obstructions, straps and clock
+trees are release 2.0's. The tile's LEF abstract is the same file as
+release 2.0's. The integrator takes again the GDS, netlists, SPEF and
+Liberty models of both levels, and the die's register ring gains region 5
+and its loss window (section 8.3).
+
+The spare cells stand in the views as in release 2.0, except for the
+eight that the change binds at each level:
+
+* GDS, routed netlists and SPEF: each tile binds
+  ``spare_update0_and_0``, ``_and_3``, ``_wide_0``, ``_wide_2``,
+  ``_drive_0`` and ``_drive_3`` and ``spare_access2_wide_2`` and
+  ``_drive_3``; the top binds ``spare_access2_and_3``, ``_wide_1``,
+  ``_wide_2``, ``_drive_0`` and ``_drive_3``, ``spare_bcast0_wide_2`` and
+  ``_drive_3`` and ``spare_access0_wide_2``. A bound spare keeps its name
+  and its unused inputs on its group's tie, and drives the nets
+  ``eco_rc_1`` to ``eco_rc_8`` of its level. 292 spares stay free in each
+  tile and 187 at the top.
+* Synthesized netlists: the patched copy's, which holds the change as
+  synthesis made it and no spare.
+* LEF abstracts and Liberty models: nothing of the spares shows.
+
+``make handoff`` on the working build of the release's design inputs
+built the 34 views. The models' margins against flat timing are at most
+those of Table 9: at the cluster 0.731 ns at slow and 0.325 ns at fast on
+``ring_rst_n`` and at most 0.004 ns elsewhere, and at the tile 0.170 ns
+and 0.059 ns on ``ring_rst_n`` and at most 0.009 ns elsewhere.
+
 6 Links to the router
 =====================
 
@@ -629,8 +667,8 @@ BUSY             The node's previous access is still pending and nothing
                  has changed. Send the packet again.
 RESET            The core is in reset and nothing has changed. Send the
                  packet again after ``rst_n`` has risen.
-ADDRESS          From FETCH only. The address was unmapped or named a
-                 counter in a write, and nothing changed.
+ADDRESS          From FETCH only. The address was unmapped, or a WRITE
+                 named region 5, and nothing changed.
 EMPTY            From FETCH only. No access since the ring reset. Send the
                  access again.
 LOST             From FETCH only. A core reset dropped the access, which
@@ -642,7 +680,21 @@ a second request to the same node in the next packet. FETCH reports only
 the node's last access, so an access whose address may be wrong is fetched
 before the next access to that node.
 
-8.3 Loading
+8.3 Counters and read-and-clear
+-------------------------------
+
+Each node's counters read at 4.k, a WRITE to 4.k clears counter k, and a
+READ of 5.k returns the counter and clears it in one ``clk`` cycle
+(interface, sections 3.4 to 3.6; release 2.1). The read-and-clear loses no
+count when its FETCH comes back. Its loss window runs from the clearing
+cycle until the sender has received the FETCH that answers OK: a
+``ring_rst_n`` asserted in that time returns the node's outcome to EMPTY,
+and the counts since the previous clear are gone. The die's ring master
+must therefore not assert ``ring_rst_n`` while a read-and-clear's FETCH is
+outstanding. A read-and-clear to tile 2 of cluster 3 (node 18) of its
+EVENTS counter sends 52 50 00 00 and eight bytes 00, then FETCH 72.
+
+8.4 Loading
 -----------
 
 A tile takes 962 writes: 512 SYN words, 256 PT entries, 192 NS words (two

@@ -83,12 +83,17 @@ T17    snn_tile     sources with the clear, no spares     placed    +0.403    0.
 T18    snn_tile     spares set in the macro step          placed    --        --        --        4,239      --   --
 T19    snn_tile     spares set in the tapcell step        GDS       +0.507    0.000     +0.115    7          0    434,380
 C23    snn_cluster  tile of T19, spares                   GDS       +2.521    0.000     +0.097    18         0    256,449
+TE2    snn_tile     read-and-clear in metal only on T19,  GDS       +0.507    0.000     +0.115    --         0    434,380
+                    8 spares bound
+CE2    snn_cluster  read-and-clear in metal only on C23,  GDS       +2.521    0.000     +0.097    --         0    256,449
+                    8 spares bound, tile of TE2
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Dashes mark figures that the run's report held but that were not kept,
-and the DRC column of placed runs. The overflow of the ECO runs is that of
-the incremental global route over the derated capacity, with free tracks
-on every edge.
+and the DRC column of placed runs. The overflow of runs TE1 and CE1 is
+that of the incremental global route over the derated capacity, with free
+tracks on every edge. The incremental global route of runs TE2 and CE2
+printed no overflow figure and stored no congestion marker.
 
 2 Records
 =========
@@ -113,6 +118,10 @@ Record                                Runs        Decision
 ``cluster_signoff.rst``               C19 to C22  whole sign-off runs of the routed cluster
 ``eco_counter_clear.rst``             TE1, CE1    counter clear as an ECO on the routed levels
 ``release_2_0.rst``                   T17 to C23  release 2.0: clear in the sources, spare cells
+``read_clear_plan.rst``               T19, C23    the cone planner's count before layout
+``read_clear_binding_tile.rst``,      TE2, CE2    mapping onto the spares and binding
+``read_clear_binding_cluster.rst``
+``release_2_1.rst``                   TE2, CE2    release 2.1: read-and-clear in metal only
 ``spare_groups.rst``                  T19, C23    spare sites and their distance to their units
 ``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================
