@@ -540,8 +540,8 @@ and runs are given in the run record of release 2.1.
        configurations include the base levels' locked limits.
      - the base comparison (``make eco-base``), seen to stop on a copy of
        the tile's database with one cell moved (``make
-       eco-base-broken``); the frozen table's figures in the sign-off
-       record
+       eco-base-broken``); the frozen table's figures in the run record of
+       release 2.1
    * - M3
      - A cone mapped freely onto the spare cells can ask for more a21oi
        or nand2 than stand within reach (four of each beside a tile's

@@ -166,7 +166,8 @@ Figure                           2.0 (T19, C23)      2.1 (TE2, CE2)
 tile, setup / hold slack         +0.507 / +0.115 ns  +0.507 / +0.115 ns
 cluster, setup / hold slack      +2.521 / +0.097 ns  +2.521 / +0.097 ns
 flat timing, setup / hold        +0.554 / +0.106 ns  +0.554 / +0.106 ns
-power, traffic, tile             40.8 mW             40.8 mW
+power, traffic, tile / cluster   40.8 / 168.9 mW     40.8 / 168.9 mW
+static IR drop, tile / cluster   0.059% / 0.356%     0.059% / 0.356%
 workload, seed 1 / minimum       1.26327 / 1.25403   1.26327 / 1.25403
 of seeds 1 to 10
 port result 1                    40,657 both kits    40,657 both kits
@@ -174,6 +175,20 @@ port result 1                    40,657 both kits    40,657 both kits
 
 7 Checks
 ========
+
+Both ECO configurations ended ``SIGNOFF PASS`` with ``--record`` on the
+working build:
+
+.. code-block:: text
+
+   SIGNOFF PASS snn_tile_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS snn_cluster_eco: 31 passed; not applicable: rebuilt, faults, record
+   frozen (both): cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 20
+
+The tile's run took 41.7 minutes and the cluster's 18.9, beside other
+jobs. Of the mutants that the cluster configuration drew on the patched
+copy, the one in the read-and-clear's logic (``read_clear`` stuck at 0)
+was caught by the workload run, and the two survivors are release 1.1's.
 
 Both levels' sign-off configurations, ``snn_tile_eco`` and
 ``snn_cluster_eco``, include the base levels' locked limits and a frozen
