@@ -186,7 +186,10 @@ working build:
    frozen (both): cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 20
 
 The tile's run took 41.7 minutes and the cluster's 18.9, beside other
-jobs. Of the mutants that the cluster configuration drew on the patched
+jobs. ``make signoff SIGNOFF_FLAGS=--release PNR_CORES=8`` on a clean
+checkout of the release commit ``7a7bce7`` repeated every figure and
+ended ``SIGNOFF PASS`` at all four configurations in 81.8 minutes; its
+changed DEFs equal the working build's byte for byte. Of the mutants that the cluster configuration drew on the patched
 copy, the one in the read-and-clear's logic (``read_clear`` stuck at 0)
 was caught by the workload run, and the two survivors are release 1.1's.
 
