@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk      -period 8.5  [get_ports clk]
+create_clock -name clk      -period 7.5  [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -83,7 +83,7 @@ set_output_delay {*}$ring -min 0.0  $ring_chains_out
 # ----------------------------------------------------------------------------
 # Resets assert asynchronously and are released through the synchronizers of
 # each partition, so only a delay bound applies.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Reset inputs have no clock, so their hold check is meaningless.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -93,9 +93,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Request and acknowledge cross through two-flop synchronizers, and address and
 # data are held while the request is up. The bound keeps their skew under one
 # clk cycle.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Read data and acknowledge return on the same scheme toward the ring side.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation across the ring node crossing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous clocks have no hold relation across the ring node crossing.

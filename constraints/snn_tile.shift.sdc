@@ -83,9 +83,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ----------------------------------------------------------------------------
 # The chains stay inside one clock domain, so the ring node crossing keeps its
 # functional bound of one clk cycle in shift too.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Read data and acknowledge return on the same scheme toward the ring side.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation across the ring node crossing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous clocks have no hold relation across the ring node crossing.

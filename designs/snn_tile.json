@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5},
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
     {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -44,6 +44,7 @@
       "tb/snn_tb_pkg.sv",
       "tb/snn_tb_runs_pkg.sv",
       "tb/snn_tb_protocol_pkg.sv",
+      "tb/snn_tb_read_clear_pkg.sv",
       "tb/snn_tb.sv"
     ],
     "inc": [],

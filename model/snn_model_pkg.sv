@@ -12,6 +12,9 @@ package snn_model_pkg;
     logic [6:0]  neuron;
   } model_spike_t;
 
+  // Read-and-clear view of the counters, from release 2.1
+  localparam logic [3:0] REGION_READ_CLEAR = 4'h5;
+
   // ==========================================================================
   // Arithmetic
   // ==========================================================================
@@ -430,6 +433,9 @@ package snn_model_pkg;
             return 1'b0;
           set_counter(int'(address[3:0]), 0);
         end
+        // READ_CLEAR takes reads only
+        REGION_READ_CLEAR:
+          return 1'b0;
         default:
           return 1'b0;
       endcase
@@ -479,6 +485,14 @@ package snn_model_pkg;
             default:        return 1'b0;
           endcase
           data[31:0] = count[31:0];
+        end
+        // The count up to this point of the event stream, and zero after it
+        REGION_READ_CLEAR: begin
+          if (address[19:4] != '0 || address[3:0] > CNT_SPIKES)
+            return 1'b0;
+          count      = counter(int'(address[3:0]));
+          data[31:0] = count[31:0];
+          set_counter(int'(address[3:0]), 0);
         end
         default:
           return 1'b0;
@@ -545,11 +559,33 @@ package snn_model_pkg;
         spikes = value;
     endfunction
 
-    // The top maps only its three counters, and a write clears one
+    // The top maps only its three counters, in COUNTERS and READ_CLEAR
+    function bit top_counter(logic [23:0] address);
+      return (address[23:20] == REGION_COUNTERS || address[23:20] == REGION_READ_CLEAR) &&
+             address[19:4] == '0 && address[3:0] <= CNT_TOP_HOLDS;
+    endfunction
+
+    // A write clears a counter, and READ_CLEAR takes no write
     function bit ring_write(logic [23:0] address);
-      if (address[23:20] != REGION_COUNTERS || address[19:4] != '0 || address[3:0] > CNT_TOP_HOLDS)
+      if (address[23:20] != REGION_COUNTERS || !top_counter(address))
         return 1'b0;
       set_counter(int'(address[3:0]), 0);
+      return 1'b1;
+    endfunction
+
+    // HOLDS reads as zero here, since the model leaves it out
+    function bit ring_read(logic [23:0] address, output logic [63:0] data);
+      longint unsigned count;
+
+      data = '0;
+      if (!top_counter(address))
+        return 1'b0;
+      if (address[3:0] != CNT_TOP_HOLDS) begin
+        count      = counter(int'(address[3:0]));
+        data[31:0] = count[31:0];
+      end
+      if (address[23:20] == REGION_READ_CLEAR)
+        set_counter(int'(address[3:0]), 0);
       return 1'b1;
     endfunction
 

@@ -349,9 +349,20 @@ module snn_ring_node
     .gclk        (command_clk)
   );
 
+  // Read-and-clear (release 2.1): a READ of region 5 is copied to the core
+  // as a WRITE of region 4 at the same word address. The core then clears
+  // the counter and loads its snapshot as for a counter write, and the ring
+  // side, which holds the request as a READ, returns the snapshot. A WRITE
+  // of region 5 is copied unchanged and answers ADDRESS.
+  localparam logic [3:0] REGION_READ_CLEAR = 4'h5;
+
+  logic read_clear;
+
+  assign read_clear = !hold_write && (hold_addr[23:20] == REGION_READ_CLEAR);
+
   always_ff @(posedge command_clk) begin
-    cmd_write <= hold_write;
-    cmd_addr  <= hold_addr;
+    cmd_write <= hold_write | read_clear;
+    cmd_addr  <= {hold_addr[23:21], hold_addr[20] & !read_clear, hold_addr[19:0]};
     cmd_wdata <= hold_wdata;
   end
 

@@ -58,3 +58,7 @@ min    = 1.2                   # sustained random workload, synaptic events per 
 [[goal]]
 figure = "die_area_um2"
 max    = 8475200               # bounding box of the L outline at RTL freeze, 3,570.24 x 2,373.84 um
+
+[[goal]]
+figure = "period_ns"
+max    = 7.5                   # 133.3 MHz speed grade; the 8.5 ns clk limit above stays

@@ -35,3 +35,7 @@ min    = 1.2                   # sustained random workload, synaptic events per 
 [[goal]]
 figure = "die_area_um2"
 max    = 1371300               # tile outline at RTL freeze, 1,170.24 x 1,171.80 um, sized for 52% starting utilization
+
+[[goal]]
+figure = "period_ns"
+max    = 7.5                   # 133.3 MHz speed grade; the 8.5 ns clk limit above stays

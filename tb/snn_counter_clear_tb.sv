@@ -196,6 +196,14 @@ module snn_counter_clear_tb;
     end
   endtask
 
+  function automatic logic snapshot_done(bit at_top);
+    return at_top ? top_cmd_done : tile_cmd_done;
+  endfunction
+
+  function automatic logic [63:0] snapshot_data(bit at_top);
+    return at_top ? top_cmd_rdata : tile_cmd_rdata;
+  endfunction
+
   function automatic string counter_label(bit at_top, int index);
     return $sformatf("%s counter %0d", at_top ? "top" : "tile", index);
   endfunction
@@ -234,6 +242,13 @@ module snn_counter_clear_tb;
     if (value !== expected) begin
       $display("  %s from %08h, step %0d, %s: %08h, expected %08h", counter_label(at_top, index), start, step,
                clear ? "cleared" : "not cleared", value, expected);
+      failures++;
+    end
+    // A read-and-clear reaches the unit as this WRITE, and its snapshot is
+    // the count before the clearing cycle
+    if (clear && (snapshot_done(at_top) !== 1'b1 || snapshot_data(at_top) !== 64'(start))) begin
+      $display("  %s from %08h, step %0d: clearing WRITE done %b with %016h, expected the start", counter_label(at_top, index),
+               start, step, snapshot_done(at_top), snapshot_data(at_top));
       failures++;
     end
     for (int c = 0; c < limit; c++) begin

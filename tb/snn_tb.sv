@@ -7,7 +7,7 @@ module snn_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  import snn_tb_protocol_pkg::*;
+  import snn_tb_read_clear_pkg::*;
 
   snn_tb_if bus ();
 
@@ -70,7 +70,7 @@ module snn_tb;
   // Clocks and run
   // ==========================================================================
 
-  snn_protocol_runs bench;
+  snn_read_clear_runs bench;
   real     clk_period_ns;
 
   // The core clock is driven from the module, not from the bench class, so

@@ -910,7 +910,8 @@ package snn_tb_pkg;
 
     // Reads of read_list come back in read_data and read_status. With
     // 'write' set the items are written instead, and read_status holds the
-    // outcome of the FETCH after each WRITE.
+    // outcome of the FETCH after each WRITE. With 'read_bytes' set a READ
+    // carries the item's data too, which the node must ignore.
     ring_request_t read_list[$];
     logic [63:0]   read_data[$];
     logic [2:0]    read_status[$];
@@ -918,7 +919,7 @@ package snn_tb_pkg;
 
     // A node is asked for its next item only after the answer to its last
     // packet, so a FETCH follows its READ and items of a node keep order
-    task ring_read_batch(bit write = 1'b0);
+    task ring_read_batch(bit write = 1'b0, bit read_bytes = 1'b0);
       real           scale;
       int            phase[$];
       int            in_flight[$];
@@ -957,7 +958,7 @@ package snn_tb_pkg;
           if (item >= 0) begin
             packet.header  = request_header(phase[item] > 0 ? RING_CMD_FETCH : write ? RING_CMD_WRITE : RING_CMD_READ, n);
             packet.address = phase[item] == 0 ? read_list[item].address : '0;
-            packet.data    = phase[item] == 0 && write ? read_list[item].data : '0;
+            packet.data    = phase[item] == 0 && (write || read_bytes) ? read_list[item].data : '0;
             ring_post(packet, id);
             in_flight.push_back(item);
             ids.push_back(id);
@@ -1299,11 +1300,14 @@ package snn_tb_pkg;
     // model, and every spike of the steps before the last event is then out.
     // A tile whose EVENTS was cleared under traffic is given the idle time
     // instead, since its count is known only within the clear's bounds.
+    // EVENTS never passes the model and never goes back between polls, so a
+    // read that clears or a count that runs ahead fails at once.
     task wait_quiet();
-      longint start;
-      bit     done;
-      bit     unknown[N_TILES];
-      string  lines[$];
+      longint      start;
+      bit          done;
+      bit          unknown[N_TILES];
+      logic [31:0] polled[N_TILES];
+      string       lines[$];
 
       unknown = '{default: 1'b0};
       foreach (clear_windows[i])
@@ -1311,8 +1315,9 @@ package snn_tb_pkg;
           unknown[clear_windows[i].node - 1] = 1'b1;
 
       wait_sent();
-      start = cycle;
-      done  = 1'b0;
+      start  = cycle;
+      done   = 1'b0;
+      polled = '{default: '0};
       while (!done) begin
         for (int k = 0; k < N_TILES; k++)
           read_list.push_back('{tile_node(k), ring_address(REGION_COUNTERS, CNT_EVENTS), 64'd0});
@@ -1321,6 +1326,13 @@ package snn_tb_pkg;
         for (int k = 0; k < N_TILES; k++) begin
           if (read_data[k][31:0] != model.tiles[k].events[31:0] && !unknown[k])
             done = 1'b0;
+          if (!unknown[k] && read_data[k][31:0] > model.tiles[k].events[31:0])
+            fail($sformatf("tile %0d EVENTS reads %0d, ahead of the model's %0d", k, read_data[k][31:0],
+                           model.tiles[k].events[31:0]));
+          if (!unknown[k] && read_data[k][31:0] < polled[k])
+            fail($sformatf("tile %0d EVENTS went back from %0d to %0d while the tiles settled", k, polled[k],
+                           read_data[k][31:0]));
+          polled[k] = read_data[k][31:0];
         end
         if (!done && cycle - start > 200000)
           fail("tiles never popped every event");

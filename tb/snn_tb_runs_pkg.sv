@@ -32,7 +32,9 @@ package snn_tb_runs_pkg;
 
   localparam int REFRESH_E[8]  = '{1, 255, 256, 257, 512, 1000, 8000, 16000};
 
-  localparam logic [3:0] UNMAPPED[6] = '{4'h0, 4'h2, 4'h3, 4'h5, 4'h9, 4'hF};
+  // Unmapped regions, those below COUNTERS at the top only. Region 5 is
+  // READ_CLEAR from release 2.1.
+  localparam logic [3:0] UNMAPPED[6] = '{4'h0, 4'h2, 4'h3, 4'h6, 4'h9, 4'hF};
 
   // Counter addresses with a bit set between the region and the word
   localparam logic [23:0] COUNTER_GAP[2] = '{24'h400010, 24'h480000};
@@ -148,7 +150,8 @@ package snn_tb_runs_pkg;
     // before it raises the acknowledge. The last clk edge at or before one
     // ring period ahead of the edge at which the tile's node put that
     // FETCH's answer header on its output is therefore no earlier than the
-    // tile's last retired word.
+    // tile's last retired word. A count that goes back or passes the total
+    // fails at once.
     task stream_end(output longint end_cycle);
       longint unsigned total[N_TILES];
       bit              done[N_TILES];
@@ -157,6 +160,7 @@ package snn_tb_runs_pkg;
       bit              fetch_due[N_TILES];
       longint          due[N_TILES];
       longint          read_fall[N_TILES];
+      logic [31:0]     polled[N_TILES];
       int              poll_tile[int];
       int              remaining;
       int              answered;
@@ -183,6 +187,7 @@ package snn_tb_runs_pkg;
       fetch_due = '{default: 1'b0};
       due       = '{default: 0};
       read_fall = '{default: 0};
+      polled    = '{default: '0};
       remaining = N_TILES;
       answered  = ring_posted;
       polls     = 0;
@@ -217,6 +222,10 @@ package snn_tb_runs_pkg;
             polls++;
             polling[tile] = 1'b0;
             read_ok[tile] = 1'b0;
+            if (answer.data[31:0] > total[tile][31:0] || answer.data[31:0] < polled[tile])
+              fail($sformatf("tile %0d SYN_EVENTS reads %0d after %0d, with %0d in all", tile, answer.data[31:0],
+                             polled[tile], total[tile][31:0]));
+            polled[tile] = answer.data[31:0];
             if (answer.data[31:0] == total[tile][31:0]) begin
               done[tile] = 1'b1;
               remaining--;
@@ -953,8 +962,12 @@ package snn_tb_runs_pkg;
       send_empty(step + 8);
       step += 8;
       wait_sent();
-      while (scoreboard.outstanding > 0)
+      hold_start = cycle;
+      while (scoreboard.outstanding > 0) begin
+        if (cycle - hold_start > 20000)
+          fail($sformatf("%0d spikes still expected 20,000 cycles after the drain", scoreboard.outstanding));
         @(negedge vif.clk);
+      end
       ready_hold = 1'b1;
       send_event(step + 1, row_at(0, 1, 0), row(0, 0), row(0, 0), row(0, 0));
       send_empty(step + 9);
