@@ -103,7 +103,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $gate_cell" *]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -stages $out/stages
+# High effort also builds at medium effort and keeps the better netlist. At
+# the 7.5 ns clock it gave the tile 2,568 um2 less logic than medium effort,
+# which the 52% starting utilization needs, with the clock still met by the
+# estimate.
+synthesize -effort high -stages $out/stages
 
 report_results
 report_results > $out/results.rpt
