@@ -9,6 +9,14 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 
+# SRAM clock branches, then the constraints again for the derates that
+# the branches were judged without
+if {[info exists ::env(MACRO_CLOCK_ADVANCE)] && $::env(MACRO_CLOCK_ADVANCE) ne ""} {
+  macro_clock_attach
+  read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
