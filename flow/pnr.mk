@@ -130,10 +130,10 @@ tile-floorplan: synth-tile
 	$(call floorplan_steps,snn_tile,$(TILE_NETLIST),$(TILE_SDC),,flow/common/fastroute.tcl)
 
 tile-place: tile-floorplan
-	$(call place_steps,snn_tile,flow/snn_tile/pins.tcl flow/common/scan_stitch.tcl)
+	$(call place_steps,snn_tile,flow/snn_tile/pins.tcl flow/common/scan_stitch.tcl flow/common/reset_tree.tcl flow/common/reset_hold.tcl flow/common/post_global_place.tcl)
 
 tile-cts: tile-place
-	$(call cts_steps,snn_tile,flow/common/post_cts.tcl)
+	$(call cts_steps,snn_tile,flow/common/pre_cts.tcl flow/common/macro_clock.tcl flow/common/post_cts.tcl)
 
 tile-route: tile-cts
 	$(call route_steps,snn_tile,flow/snn_tile/global_route.tcl flow/common/post_global_route.tcl flow/common/report_timing.tcl)
@@ -207,6 +207,40 @@ tile-clocks: tile-final
 	  $(LAYOUT_EXE) -threads $(PNR_CORES) -exit scripts/clock_report.tcl > $(PNR_BUILD)/clocks/snn_tile.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/clocks/snn_tile.log; exit 1; }
 	@cat $(PNR_BUILD)/clocks/snn_tile.rpt
+
+# ============================================================================
+# SRAM clock advance
+# ============================================================================
+# Least nominal advance of each SYN and RB macro's clock over its read
+# registers (specification, section 13.2). NS and PT are reported without
+# a bound.
+MACRO_ADVANCE_MIN ?= RM_IHPSG13_2P_512x32 0.41 RM_IHPSG13_1P_512x64 0.30
+MACRO_BUILD = $(PNR_BUILD)/macro_clocks
+
+# $(call macro_clocks,STAGE,BOUNDS,NAME) writes $(MACRO_BUILD)/NAME.rpt
+macro_clocks = mkdir -p $(MACRO_BUILD) && \
+  $(call flow,snn_tile,run RUN_SCRIPT=$(CURDIR)/scripts/macro_clocks.tcl RUN_LOG_NAME_STEM=$(3) \
+    MACRO_STAGE=$(1) MACRO_ADVANCE_MIN="$(2)" MACRO_REPORT=$(CURDIR)/$(MACRO_BUILD)/$(3).rpt) \
+    > $(MACRO_BUILD)/$(3).log 2>&1
+
+.PHONY: tile-macro-clocks tile-macro-clocks-broken
+
+# On the built tree and on the routed tile, both reported before either fails
+tile-macro-clocks: tile-final
+	@failed=0; \
+	for stage in 4_cts 6_final; do \
+	  $(call macro_clocks,$$stage,$(MACRO_ADVANCE_MIN),macro_clocks_$$stage) || failed=1; \
+	  cat $(MACRO_BUILD)/macro_clocks_$$stage.rpt || tail -n 20 $(MACRO_BUILD)/macro_clocks_$$stage.log; \
+	done; \
+	exit $$failed
+
+# A bound that no layout meets must fail the check
+tile-macro-clocks-broken: tile-final
+	@if $(call macro_clocks,6_final,RM_IHPSG13_1P_512x64 5.0,macro_clocks_broken); then \
+	  echo "tile-macro-clocks-broken: the check should have failed"; exit 1; \
+	fi; \
+	grep "below 5.000 ns" $(MACRO_BUILD)/macro_clocks_broken.rpt && \
+	  echo "tile-macro-clocks-broken: failed on the bound, as it must"
 
 # ============================================================================
 # Floorplan check and pictures

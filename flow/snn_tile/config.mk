@@ -18,11 +18,16 @@ COMMON_DIR := $(abspath $(TILE_DIR)/../common)
 # which took two-input AND gates and multiplexers, a few wider gates,
 # buffers and, for hold, delay cells. No flip-flops: a fix that needs a
 # register is an all-layer ECO (specification, section 11.1).
+# Release 2.1's read-and-clear ran out of inverters near the ring node
+# while 79 and2_1 stayed free, so two and2_1 a site are now inverters.
+# Every inverter is inv_2, because four of them take the width of the two
+# and2_1 and two inv_1 they replace, and because the ECO mapper counts
+# each master apart.
 export SPARE_KINDS = \
-  and   {sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_nand2_1} \
+  and   {sg13g2_and2_1 sg13g2_nand2_1 sg13g2_inv_2 sg13g2_inv_2} \
   mux   {sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_and2_1} \
-  wide  {sg13g2_nand3_1 sg13g2_and4_1 sg13g2_inv_1} \
-  drive {sg13g2_a21oi_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_1 sg13g2_dlygate4sd3_1}
+  wide  {sg13g2_nand3_1 sg13g2_and4_1 sg13g2_inv_2} \
+  drive {sg13g2_a21oi_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_2 sg13g2_dlygate4sd3_1}
 
 # A site holds one group of each kind, two groups a row; every second site
 # swaps low and high, so that each kind is found on either constant
@@ -35,7 +40,7 @@ export SPARE_PIN_CLEARANCE = 11.34
 
 # Sites: name, unit, lower-left x and y (um), or y in the middle of the
 # band between two macros. Twenty sites of fifteen spares each (3,810 um2
-# with their ties) fit under the 52% start: the merged netlist without
+# with their ties) fit under the 52% start: release 2.0's netlist without
 # spares started at 379,703 um2 against a bound of 384,514 um2. Units
 # stand where the placement of that netlist put their registers: the
 # access unit at the spine's foot right of PT (x 645 to 834, y 15 to 170),
@@ -44,8 +49,17 @@ export SPARE_PIN_CLEARANCE = 11.34
 # through the RB read registers on band A's pin rows; band B carries the
 # update's NS and PT pins. Bands are filled to 7 to 9% there, so two
 # sites stand in each, clear of pin rows and band mouths.
+#
+# ring0 sits on the ring node's command copy (cmd_write, cmd_addr), in
+# place of access0. Release 2.1's read-and-clear changed those registers
+# and was bound onto spares 94 to 149 um from them. Release 3.0's
+# placement moved the access unit to the spine's right edge (x 932 to
+# 1150, y 4 to 340), 360 um from access0. The command copy's place
+# follows the netlist (x 715 to 800, y 265 to 318 in release 2.0, x 937
+# to 1038, y 246 to 306 in release 3.0's first placement), so the spare
+# check reports ring0's distance to it.
 export SPARE_SITES = \
-  access0 access  650  30    access1 access  760  70 \
+  ring0   ring    972 274    access1 access  760  70 \
   access2 access  690 160    access3 access  820 140 \
   update0 update  800 250    update1 update  950 200 \
   update2 update  900 400    update3 update 1040 470 \
@@ -61,11 +75,13 @@ export SPARE_SITES = \
 # ============================================================================
 # Registers of each unit that a site serves, for the spare check's
 # distances (scripts/check_spares.tcl). The lanes' accumulate loops close
-# through the RB read registers, the update's reads through NS and PT's.
+# through the RB read registers, the update's reads through NS and PT's,
+# and ring0 serves the ring node's command copy.
 export SPARE_UNITS = \
   access {u_access.*} update {u_update.* u_ns.* u_pt.*} \
   lanes {u_lane0.* u_lane1.* u_rb0.* u_rb1.*} queue {u_queue.*} \
-  fetch {u_fetch.* u_syn.* u_decode.*} step {u_step.* u_spike_out.*}
+  fetch {u_fetch.* u_syn.* u_decode.*} step {u_step.* u_spike_out.*} \
+  ring {u_ring.cmd_*}
 
 # ============================================================================
 # Inputs
@@ -124,8 +140,16 @@ export IO_PLACER_H          = Metal3
 export IO_PLACER_V          = Metal4
 export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 
-# Scan chains are stitched by location once the cells have a first place
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+# Scan chains are stitched by location once the cells have a first place,
+# and the synchronized resets get their buffer trees there. The reset nets
+# are held through the timing-driven placement, whose repair would buffer
+# them as chains along the recovery paths. Leaves drive eight loads at
+# most, the kit's fanout limit.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/reset_hold.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/post_global_place.tcl
+export RESET_TREE_SOURCES            = u_core_reset.stage2* u_ring_reset.stage2*
+export RESET_TREE_FANOUT             = 8
+export RESET_TREE_BUFFERS            = sg13g2_buf_8
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
@@ -146,6 +170,17 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                           -distance_between_buffers $(CTS_BUF_DISTANCE) \
                           -max_skew $(CTS_MAX_SKEW)
+
+# SYN and RB clock pins get their own branch, 0.45 ns ahead of their read
+# registers, because their reads take all but 0.11 ns of the cycle. NS and
+# PT have time to spare and stay on the register tree. The trim adds a
+# buffer in front while the advance exceeds the plan by more than 0.1 ns.
+export PRE_CTS_TCL             = $(COMMON_DIR)/pre_cts.tcl
+export MACRO_CLOCK_ADVANCE     = RM_IHPSG13_1P_512x64_c2_bm_bist 0.45 \
+                                 RM_IHPSG13_2P_512x32_c2_bm_bist 0.45
+export MACRO_CLOCK_BUFFER      = sg13g2_buf_8
+export MACRO_CLOCK_TRIM_BUFFER = sg13g2_buf_4
+export MACRO_CLOCK_TRIM        = 0.1
 
 # Port budgets follow the built tree, so timing is repaired in the hook
 # after the constraints are read again
