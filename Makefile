@@ -19,9 +19,10 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
                  $(foreach m,1P_512x64 2P_512x32 2P_256x32 1P_256x48, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: ci ci-function ci-eco clear-unit clear-assert-broken ci-gate ci-early ci-floorplan reset-x reset-x-netlist model signoff
+.PHONY: ci ci-function clear-unit clear-assert-broken clear-bench-broken ci-gate ci-early ci-floorplan reset-x reset-x-netlist
+.PHONY: model signoff
 
-CI_STEPS = ci-function ci-eco clear-unit clear-assert-broken tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
+CI_STEPS = ci-function clear-unit clear-assert-broken tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
 
 ci: $(CI_STEPS)
 	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
@@ -32,13 +33,6 @@ ci: $(CI_STEPS)
 ci-function:
 	$(SIGNOFF) run signoff/snn_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-cluster-function
 	$(SIGNOFF) run signoff/snn_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-function
-
-# Release 2.1's patched copy: the same function checks on its
-# configurations
-ci-eco: eco-source
-	$(SIGNOFF) run signoff/snn_cluster_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-cluster-eco
-	$(SIGNOFF) run signoff/snn_tile_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-tile-eco
-	$(MAKE) --no-print-directory eco-unit
 
 # The counter clear's unit testbench: both access units alone, with
 # counters forced to their wrap values, which no run through the ports
@@ -63,6 +57,25 @@ clear-assert-broken:
 	    echo "clear-assert-broken: the assertion failed on the copy that loads zero, as it must"; \
 	  else \
 	    echo "clear-assert-broken: the assertion should have failed"; exit 1; \
+	  fi
+
+# The cluster testbench's workload run, whose read-and-clears meet counted
+# events, on the same spoiled copy must fail the assertion too. The design
+# check writes the kit's simulation models that the bench takes, and the
+# design description gives the files and the clock period.
+clear-bench-broken: clear-assert-broken
+	@$(SIGNOFF) run signoff/snn_cluster.toml --only design --out $(CLEAR_BUILD)/design > /dev/null
+	@cp -r model $(CLEAR_BUILD)/loads_zero/
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  designs/snn_cluster.json > $(CLEAR_BUILD)/loads_zero/files.f
+	@echo $(abspath $(CLEAR_BUILD))/design/design/models.sv >> $(CLEAR_BUILD)/loads_zero/files.f
+	@period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/snn_cluster.json); \
+	  cd $(CLEAR_BUILD)/loads_zero && $(BENCH_SIMULATOR) -f files.f +test=workload +seed=1 +period_ns=$$period > bench.log 2>&1; \
+	  status=$$?; grep -m 3 "clear lost its step" bench.log; \
+	  if [ $$status -ne 0 ] && grep -q "EVENTS clear lost its step" bench.log; then \
+	    echo "clear-bench-broken: the assertion failed in the workload run, as it must"; \
+	  else \
+	    echo "clear-bench-broken: the assertion should have failed, see $(CLEAR_BUILD)/loads_zero/bench.log"; exit 1; \
 	  fi
 
 # The placed tile: constraints that match nothing, unconstrained
@@ -116,19 +129,14 @@ include flow/eco.mk
 # ============================================================================
 # Sign-off of both levels, outside CI
 # ============================================================================
-# Every level of release 2.0 from its sources to GDS, the sign-off command
-# on the tile and the cluster, one after the other, and the project's own
-# checks; then release 2.1's metal-only change on those layouts, the
-# command on its two configurations and the same checks on the changed
-# design. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the four runs
+# Every level from its sources to GDS, then the sign-off command on the tile
+# and the cluster, one after the other, and the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two runs
 SIGNOFF_FLAGS ?=
 
 signoff: tile-abstract cluster-final
 	$(SIGNOFF) run signoff/snn_tile.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing cluster-flat-timing-rc \
-	  cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds clear-unit clear-assert-broken
-	$(MAKE) --no-print-directory eco-base eco-base-broken eco eco-bind-broken synth-sky130-eco
-	$(SIGNOFF) run signoff/snn_tile_eco.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/snn_cluster_eco.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-checks eco-check-spares-broken eco-unit eco-assert-broken
+	  cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds clear-unit clear-assert-broken \
+	  clear-bench-broken

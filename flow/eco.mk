@@ -1,10 +1,18 @@
 # ============================================================================
-# eco.mk : metal-only ECO on release 2.0's routed tile and cluster
+# eco.mk : metal-only ECO on the routed tile and cluster
 # ============================================================================
-# Release 2.1's read-and-clear is the default patch. Another change of
-# rtl/, model/ and tb/ is given as ECO_PATCH=FILE; the stage binds it
-# onto release 2.0's spare cells or stops.
-ECO_PATCH     ?= eco/read_clear.patch
+# Release 2.1 made its read-and-clear this way on release 2.0's layouts,
+# and its own commit builds it. Since release 3.0 the read-and-clear is in
+# the sources. The next change is given as a patch of rtl/, model/ and tb/
+# against the current sources and is bound onto the current release's
+# spares:
+#
+#   make eco ECO_PATCH=FILE
+#
+# It is not part of make signoff. The targets that write into runs/ and
+# doc/images/ also take ECO_NAME=NAME, which names their files.
+ECO_PATCH     ?=
+ECO_NAME      ?=
 ECO_REGISTERS ?= u_ring.*
 ECO_REACH_UM  ?= 150
 ECO_BUILD := $(BUILD_DIR)/eco
@@ -13,13 +21,13 @@ ECO_SRC   := $(ECO_BUILD)/src
 # Files that the patch may touch, copied before it is applied
 ECO_COPIED = $(RTL_IHP) $(sort $(wildcard rtl/sky130/*.sv)) model/snn_model_pkg.sv $(sort $(wildcard tb/*.sv))
 
-# Release 2.0's routed layouts, as make rebuilds them, and the ECO's
+# The current release's routed layouts, as make rebuilds them, and the ECO's
 TILE_BASE_RESULTS    := $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/base
 CLUSTER_BASE_RESULTS := $(PNR_BUILD)/snn_cluster/results/ihp-sg13g2/snn_cluster/base
 TILE_ECO_RESULTS     := $(PNR_BUILD)/snn_tile/results/ihp-sg13g2/snn_tile/eco
 CLUSTER_ECO_RESULTS  := $(PNR_BUILD)/snn_cluster/results/ihp-sg13g2/snn_cluster/eco
 
-.PHONY: eco-source eco-base eco-base-broken eco-plan-tile eco-plan-cluster eco-bind-tile eco-bind-cluster
+.PHONY: eco-source eco-name eco-base eco-base-record eco-base-broken eco-plan-tile eco-plan-cluster eco-bind-tile eco-bind-cluster
 .PHONY: eco-bind-broken tile-eco tile-eco-abstract cluster-eco eco
 
 eco: tile-eco-abstract cluster-eco
@@ -36,16 +44,26 @@ eco-source:
 	         tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC) && \
 	         patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)'
 
+# Records in runs/ and pictures take their names from the change
+eco-name:
+	@if ! [[ "$(ECO_NAME)" =~ ^[a-z][a-z0-9_]*$$ ]]; then \
+	  echo "eco-name: give the change a name as ECO_NAME=NAME (lower case, digits, underscores)"; exit 1; fi
+
 # ============================================================================
-# Base: the rebuilt layouts against release 2.0's checksums
+# Base: the rebuilt layouts against release 3.0's checksums
 # ============================================================================
 # A metal change drawn on another base would not fit the released masks,
-# so any difference stops the ECO.
-ECO_BASE_RECORD = runs/release_2_0_base.sha256
+# so any difference stops the ECO. The record is written once, at the
+# release, from the release's own build.
+ECO_BASE_RECORD = runs/release_3_0_base.sha256
 ECO_BASE_BROKEN = $(ECO_BUILD)/base_broken
+ECO_BASE_LEVELS = snn_tile=$(TILE_BASE_RESULTS) snn_cluster=$(CLUSTER_BASE_RESULTS)
 
 eco-base: tile-final cluster-final
-	@scripts/eco_base.sh $(ECO_BASE_RECORD) snn_tile=$(TILE_BASE_RESULTS) snn_cluster=$(CLUSTER_BASE_RESULTS)
+	@scripts/eco_base.sh $(ECO_BASE_RECORD) $(ECO_BASE_LEVELS)
+
+eco-base-record: tile-final cluster-final
+	@scripts/eco_base.sh --record $(ECO_BASE_RECORD) $(ECO_BASE_LEVELS)
 
 # The rebuilt tile with one cell moved by a site must stop the ECO
 eco-base-broken: tile-final
@@ -89,12 +107,12 @@ eco-plan-cluster: synth-cluster-eco eco-base
 	@$(call eco_plan,snn_cluster,$(CLUSTER_BASE_RESULTS),$(SYNTH_CLUSTER_ECO_DIR)/netlist.v,$(TILE_BASE_RESULTS)/snn_tile.lef)
 	@cat $(ECO_BUILD)/snn_cluster/plan.rpt
 
-# runs/read_clear_plan.rst from both plans; ECO_PLAN_RUN names the build
+# runs/NAME_plan.rst from both plans; ECO_PLAN_RUN names the build
 ECO_PLAN_RUN ?= this build
 .PHONY: eco-plan-report
 
-eco-plan-report: eco-plan-tile eco-plan-cluster
-	python3 scripts/eco_plan_report.py --out runs/read_clear_plan.rst --run "$(ECO_PLAN_RUN)" \
+eco-plan-report: eco-name eco-plan-tile eco-plan-cluster
+	python3 scripts/eco_plan_report.py --out runs/$(ECO_NAME)_plan.rst --run "$(ECO_PLAN_RUN)" \
 	  snn_tile:$(ECO_BUILD)/snn_tile/plan.rpt:$(TILE_BASE_RESULTS)/6_final.def \
 	  snn_cluster:$(ECO_BUILD)/snn_cluster/plan.rpt:$(CLUSTER_BASE_RESULTS)/6_final.def
 
@@ -123,19 +141,23 @@ eco-bind-cluster: eco-plan-cluster
 # The binding reports of both levels into runs/
 .PHONY: eco-binding-report
 
-eco-binding-report: eco-bind-tile eco-bind-cluster
-	cp $(ECO_BUILD)/snn_tile/binding.rst runs/read_clear_binding_tile.rst
-	cp $(ECO_BUILD)/snn_cluster/binding.rst runs/read_clear_binding_cluster.rst
+eco-binding-report: eco-name eco-bind-tile eco-bind-cluster
+	cp $(ECO_BUILD)/snn_tile/binding.rst runs/$(ECO_NAME)_binding_tile.rst
+	cp $(ECO_BUILD)/snn_cluster/binding.rst runs/$(ECO_NAME)_binding_cluster.rst
 
 # The tile's binding with every inverter spare taken away must fail on
-# the gates left unbound
+# the gates left unbound. The spares are found by master, so that the
+# check follows the spare mix.
 ECO_BIND_BROKEN = $(ECO_BUILD)/bind_broken
 
 eco-bind-broken: eco-plan-tile
 	@rm -rf $(ECO_BIND_BROKEN) && mkdir -p $(ECO_BIND_BROKEN)
+	@awk '$$1 == "-" && $$2 ~ /^spare_/ && $$3 ~ /^sg13g2_inv_/ { print $$2 }' $(TILE_BASE_RESULTS)/6_final.def \
+	  > $(ECO_BIND_BROKEN)/inverters.txt
+	@test -s $(ECO_BIND_BROKEN)/inverters.txt || { echo "eco-bind-broken: the tile holds no inverter spare"; exit 1; }
 	@$(ECO_MAP) --lef $(SRAM_LEFS) --routed $(TILE_BASE_RESULTS)/6_final.v --def $(TILE_BASE_RESULTS)/6_final.def \
 	  --top snn_tile --plan $(ECO_BUILD)/snn_tile/plan.tcl --work $(ECO_BIND_BROKEN)/map \
-	  --taken 'spare_*_wide_2' 'spare_*_drive_3' \
+	  --taken $$(cat $(ECO_BIND_BROKEN)/inverters.txt) \
 	  --bind $(ECO_BIND_BROKEN)/bind.tcl --report $(ECO_BIND_BROKEN)/binding.rst > $(ECO_BIND_BROKEN)/bind.log 2>&1; \
 	  status=$$?; cat $(ECO_BIND_BROKEN)/bind.log; \
 	  if [ $$status -ne 0 ] && grep -q "^Unbound gates" $(ECO_BIND_BROKEN)/binding.rst && [ ! -f $(ECO_BIND_BROKEN)/bind.tcl ]; then \
@@ -166,7 +188,7 @@ tile-eco: eco-bind-tile
 	  flow/common/metal_eco.tcl flow/common/post_final_report.tcl flow/common/report_timing.tcl -- \
 	  sh -c '$(call eco_layout,snn_tile,$(TILE_BASE_RESULTS),$(TILE_ECO_RESULTS))'
 
-# Views of the changed tile, one corner a session as for release 2.0's
+# Views of the changed tile, one corner a session as for the base tile
 tile-eco-abstract: tile-eco
 	@$(STAGE) $(call stamps,snn_tile)/eco_abstract.hash $(TILE_ECO_RESULTS)/snn_tile_typ.lib \
 	  $(call stamps,snn_tile)/eco.hash -- \
@@ -177,24 +199,24 @@ tile-eco-abstract: tile-eco
 	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=fast) && \
 	         $(call flow,snn_tile,FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=typ)'
 
-# The changed tile's LEF abstract must equal release 2.0's, since the
+# The changed tile's LEF abstract must equal the base tile's, since the
 # cluster's routing rests on it
 .PHONY: eco-lef
 
 eco-lef: tile-eco-abstract
 	@if cmp $(TILE_BASE_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_tile.lef; then \
-	  echo "eco-lef: the changed tile's LEF abstract equals release 2.0's"; \
+	  echo "eco-lef: the changed tile's LEF abstract equals the base tile's"; \
 	else \
 	  diff $(TILE_BASE_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_tile.lef | head -n 20; \
-	  echo "eco-lef: the changed tile's LEF abstract differs from release 2.0's"; exit 1; \
+	  echo "eco-lef: the changed tile's LEF abstract differs from the base tile's"; exit 1; \
 	fi
 
 TILE_ECO_VIEW_FILES = $(TILE_ECO_RESULTS)/snn_tile.lef $(TILE_ECO_RESULTS)/snn_tile_slow.lib \
                       $(TILE_ECO_RESULTS)/snn_tile_fast.lib $(TILE_ECO_RESULTS)/snn_tile_typ.lib \
                       $(TILE_ECO_RESULTS)/6_final.gds
 
-# The cluster's ECO starts from release 2.0's top and takes the changed
-# tile's views
+# The cluster's ECO starts from the base top and takes the changed tile's
+# views
 cluster-eco: eco-bind-cluster tile-eco-abstract
 	@$(call config_sections,snn_cluster)
 	@$(STAGE) $(call stamps,snn_cluster)/eco.hash $(CLUSTER_ECO_RESULTS)/6_final.gds \
@@ -206,39 +228,39 @@ cluster-eco: eco-bind-cluster tile-eco-abstract
 # ============================================================================
 # The project's own checks on the changed design
 # ============================================================================
-# The same targets as for release 2.0, on the ECO's layouts, netlists,
-# patched RTL and patched testbench. Release 2.0's layouts and netlists
-# are held as they are.
+# The layout checks of make signoff on the ECO's layouts, netlists and
+# patched RTL, with the base layouts and netlists held as they are. The
+# port cycles and workload seeds need the patched testbench's own design
+# description, and the sign-off configurations of a change are written
+# with the change.
 ECO_MODE = LAYOUT_VARIANT=eco \
   SYNTH_TILE_DIR=$(SYNTH_TILE_ECO_DIR) SYNTH_CLUSTER_DIR=$(SYNTH_CLUSTER_ECO_DIR) \
   SYNTH_SKY130_DIR=$(SYNTH_SKY130_ECO_DIR) RESET_X_RTL=$(ECO_SRC)/rtl \
-  PORT_DESIGN=designs/snn_cluster_eco.json PORT_BUILD=$(BUILD_DIR)/port_eco \
-  SEEDS_CONFIG=signoff/snn_cluster_eco.toml SEEDS_DESIGN=designs/snn_cluster_eco.json \
-  SEEDS_BUILD=$(BUILD_DIR)/workload_seeds_eco SCAN_STAGE=6_final SCAN_BUILD=$(PNR_BUILD)/scan_eco \
-  FLAT_BUILD=$(PNR_BUILD)/flat_eco HANDOFF_LAYOUTS="tile-eco-abstract cluster-eco"
+  SCAN_STAGE=6_final SCAN_BUILD=$(PNR_BUILD)/scan_eco FLAT_BUILD=$(PNR_BUILD)/flat_eco \
+  HANDOFF_LAYOUTS="tile-eco-abstract cluster-eco" HANDOFF_DIR=$(BUILD_DIR)/handoff_eco
 
 ECO_HELD = $(foreach target,synth-tile synth-cluster synth-sky130 tile-place cluster-place \
              tile-final tile-abstract cluster-final,-o $(target))
 
-.PHONY: eco-checks eco-check-floorplan handoff
+.PHONY: eco-checks eco-check-floorplan eco-handoff
 
-eco-checks: eco synth-sky130-eco
+eco-checks: eco
 	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_MODE) scan-shift reset-x reset-x-netlist tile-clocks \
-	  cluster-flat-timing cluster-flat-timing-rc cluster-clock-latency eco-check-floorplan port-cycles workload-seeds
+	  cluster-flat-timing cluster-flat-timing-rc cluster-clock-latency eco-check-floorplan
 	$(MAKE) --no-print-directory eco-lef eco-check-spares
 
-# The routed layouts, against release 2.0's floorplan and its starting
+# The routed layouts, against the base floorplan and its starting
 # utilization
 eco-check-floorplan: eco
 	@$(call check,snn_tile,$(TILE_ECO_RESULTS)/6_final.def,$(TILE_LEFS),CHECK_FLOORPLAN_DEF=$(TILE_BASE_RESULTS)/2_floorplan.def)
 	@$(call check,snn_cluster,$(CLUSTER_ECO_RESULTS)/6_final.def,$(PLATFORM_LEFS) $(TILE_ECO_RESULTS)/snn_tile.lef,CHECK_TILE_DEF=$(TILE_ECO_RESULTS)/6_final.def)
 
-# Release 2.1's views are the ECO's
-handoff: eco synth-eco
+# Views of the changed design, beside the base release's of make handoff
+eco-handoff: eco synth-eco
 	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_MODE) handoff-views
 
 # Spares of the changed layouts: the bound ones on their planned nets,
-# the rest free as in release 2.0, all where the floorplan put them
+# the rest free as in the base, all where the floorplan put them
 .PHONY: eco-check-spares eco-check-spares-broken
 
 eco_spares = $(call spare_check,$(1),$(2)/2_floorplan.odb,floorplan) && \
@@ -264,57 +286,24 @@ eco-check-spares-broken: tile-eco
 	  fi
 
 # ============================================================================
-# Unit testbench and the clearing cycle's assertion on the patched copy
-# ============================================================================
-# The counter clear's unit testbench as the patch leaves it. Then the
-# cluster testbench's workload run, whose read-and-clears meet counted
-# events, on a copy whose clear loads zero: the RTL's assertion that a
-# clearing cycle keeps its step must fail.
-ECO_BROKEN        = $(ECO_BUILD)/loads_zero
-ECO_BROKEN_DESIGN = $(ECO_BUILD)/design
-
-.PHONY: eco-unit eco-assert-broken
-
-eco-unit: eco-source
-	@cd $(ECO_SRC) && $(CLEAR_UNIT_SIMULATOR) $(CLEAR_UNIT_FILES) > ../unit.log 2>&1; \
-	  status=$$?; grep "COUNTER-CLEAR" ../unit.log || echo "eco-unit: no verdict, see $(ECO_BUILD)/unit.log"; \
-	  if [ $$status -ne 0 ] || ! grep -q "COUNTER-CLEAR PASS" ../unit.log; then exit 1; fi
-
-eco-assert-broken: eco-source
-	@$(SIGNOFF) run signoff/snn_cluster_eco.toml --only design --out $(ECO_BROKEN_DESIGN) > /dev/null
-	@rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_BROKEN)/
-	@sed -i "s/clear_events ? COUNT_BITS'(event_step)/clear_events ? '0/" $(ECO_BROKEN)/rtl/snn_tile_access.sv
-	@grep -q "clear_events ? '0" $(ECO_BROKEN)/rtl/snn_tile_access.sv || { echo "eco-assert-broken: the copy was not changed"; exit 1; }
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
-	  designs/snn_cluster_eco.json | sed "s|^$(ECO_SRC)/|$(CURDIR)/$(ECO_BROKEN)/|" > $(ECO_BROKEN)/files.f
-	@echo $(CURDIR)/$(ECO_BROKEN_DESIGN)/design/models.sv >> $(ECO_BROKEN)/files.f
-	@if grep -q "$(ECO_SRC)" $(ECO_BROKEN)/files.f; then echo "eco-assert-broken: the file list names the patched copy"; exit 1; fi
-	@cd $(ECO_BROKEN) && $(ECO_BENCH_SIMULATOR) -f files.f +test=workload +seed=1 +period_ns=8.5 > bench.log 2>&1; \
-	  status=$$?; grep -m 3 "clear lost its step" bench.log; \
-	  if [ $$status -ne 0 ] && grep -q "EVENTS clear lost its step" bench.log; then \
-	    echo "eco-assert-broken: the assertion failed on the copy that loads zero, as it must"; \
-	  else \
-	    echo "eco-assert-broken: the assertion should have failed, see $(ECO_BROKEN)/bench.log"; exit 1; \
-	  fi
-
-# ============================================================================
 # Pictures
 # ============================================================================
 # Each level's routed layout with its bound spares marked in red
 ECO_IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=2400 openroad -exit -no_splash flow/common/save_eco_image.tcl
 
-# $(call eco_image,LEVEL,LEFS,ECO RESULTS)
+# $(call eco_image,LEVEL,LEFS,ECO RESULTS): doc/images/LEVEL_NAME.png, so
+# that the pictures of earlier changes stay
 eco_image = IMAGE_LEFS="$(2)" IMAGE_DEF=$(3)/6_final.def \
     IMAGE_NAMES="$$(sed -n 's/^ *\[list {\(spare_[^}]*\)}.*/\1/p' $(ECO_BUILD)/$(1)/bind.tcl)" \
     IMAGE_FILE=$(PNR_BUILD)/images/$(1)_eco.png IMAGE_MARKS=$(PNR_BUILD)/images/$(1)_eco.marks \
     $(ECO_IMAGE) > $(PNR_BUILD)/images/$(1)_eco.log 2>&1 && \
   scripts/eco_marks.py $(PNR_BUILD)/images/$(1)_eco.png $(PNR_BUILD)/images/$(1)_eco.marks \
     $(PNR_BUILD)/images/$(1)_eco_marked.png && \
-  $(SHRINK) $(PNR_BUILD)/images/$(1)_eco_marked.png PNG8:doc/images/$(1)_eco.png
+  $(SHRINK) $(PNR_BUILD)/images/$(1)_eco_marked.png PNG8:doc/images/$(1)_$(ECO_NAME).png
 
 .PHONY: eco-images
 
-eco-images: eco
+eco-images: eco-name eco
 	@mkdir -p doc/images $(PNR_BUILD)/images
 	@$(call eco_image,snn_tile,$(TILE_LEFS),$(TILE_ECO_RESULTS))
 	@$(call eco_image,snn_cluster,$(PLATFORM_LEFS) $(TILE_ECO_RESULTS)/snn_tile.lef,$(CLUSTER_ECO_RESULTS))

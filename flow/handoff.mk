@@ -69,8 +69,13 @@ HANDOFF_MK = flow/handoff.mk
 .PHONY: handoff-views handoff-dirs handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists
 .PHONY: handoff-sdc handoff-models handoff-broken
 
-# The manifest lists what the steps before it left, with checksums.
-# make handoff (eco.mk) runs this on the release's layouts.
+# The manifest lists what the steps before it left, with checksums. make
+# handoff writes the base release's views, and eco.mk's eco-handoff those
+# of a metal-only change.
+.PHONY: handoff
+
+handoff: handoff-views
+
 handoff-views: handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists handoff-sdc handoff-models
 	@scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(HANDOFF_LEVELS)
 

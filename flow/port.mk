@@ -25,27 +25,33 @@ PORT_NETLISTS = $(PORT_TILE_NETLIST) $(PORT_CLUSTER_NETLIST) $(PORT_SKY130_NETLI
 # ============================================================================
 # Both kits at either kit's period
 # ============================================================================
+# IHP's clk and the sky130 reference's 80 MHz
+PORT_IHP_PERIOD_NS    = 7.5
+PORT_SKY130_PERIOD_NS = 12.5
+
 port-cycles: $(PORT_SYNTH_TARGETS)
 	@echo "port cycles, IHP netlists $(PORT_TILE_NETLIST) $(PORT_CLUSTER_NETLIST)"
-	@IHP_PERIOD_NS=8.5 SKY130_PERIOD_NS=8.5 PORT_CYCLES_LOGS=$(PORT_BUILD)/period_8.5 \
-	  $(PORT_CYCLES) $(PORT_NETLISTS)
-	@IHP_PERIOD_NS=12.5 SKY130_PERIOD_NS=12.5 PORT_CYCLES_LOGS=$(PORT_BUILD)/period_12.5 \
-	  $(PORT_CYCLES) $(PORT_NETLISTS)
+	@IHP_PERIOD_NS=$(PORT_IHP_PERIOD_NS) SKY130_PERIOD_NS=$(PORT_IHP_PERIOD_NS) \
+	  PORT_CYCLES_LOGS=$(PORT_BUILD)/period_$(PORT_IHP_PERIOD_NS) $(PORT_CYCLES) $(PORT_NETLISTS)
+	@IHP_PERIOD_NS=$(PORT_SKY130_PERIOD_NS) SKY130_PERIOD_NS=$(PORT_SKY130_PERIOD_NS) \
+	  PORT_CYCLES_LOGS=$(PORT_BUILD)/period_$(PORT_SKY130_PERIOD_NS) $(PORT_CYCLES) $(PORT_NETLISTS)
 
 # ============================================================================
 # Bad input
 # ============================================================================
-# Copies of the sky130 SRAM models return read data one clock period
-# (8.5 ns) later than the kit's. The check must then fail on sky130.
+# Copies of the sky130 SRAM models return read data one IHP clock period
+# (7.5 ns) later than the kit's, and the check runs at that period. It must
+# then fail on sky130.
 PORT_LATE_SRAM := $(PORT_BUILD)/late_sram
 
 port-cycles-broken: $(PORT_SYNTH_TARGETS)
 	@mkdir -p $(PORT_LATE_SRAM)
 	@for model in $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_*kbyte_1rw1r_32x*_8.v; do \
-	  sed 's/parameter DELAY = 3 ;/parameter DELAY = 11.5 ;/' $$model > $(PORT_LATE_SRAM)/$$(basename $$model); \
+	  sed 's/parameter DELAY = 3 ;/parameter DELAY = 10.5 ;/' $$model > $(PORT_LATE_SRAM)/$$(basename $$model); \
 	done
-	@grep -q "DELAY = 11.5" $(PORT_LATE_SRAM)/sky130_sram_2kbyte_1rw1r_32x512_8.v
+	@grep -q "DELAY = 10.5" $(PORT_LATE_SRAM)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 	@SKY130_SRAM_MODELS=$(PORT_LATE_SRAM) PORT_CYCLES_LOGS=$(PORT_BUILD)/late_sram_run \
+	  IHP_PERIOD_NS=$(PORT_IHP_PERIOD_NS) SKY130_PERIOD_NS=$(PORT_IHP_PERIOD_NS) \
 	  $(PORT_CYCLES) $(PORT_NETLISTS) > $(PORT_BUILD)/late_sram.log; \
 	  status=$$?; cat $(PORT_BUILD)/late_sram.log; \
 	  if [ $$status -ne 0 ] && grep -q "^PORT-CYCLES sky130 .*BENCH FAIL\|^PORT-CYCLES sky130 .*no verdict" $(PORT_BUILD)/late_sram.log; then \

@@ -27,8 +27,8 @@ done
 # The end of the workload is observed over the ring, whose clock is fixed
 # at 40 ns, so the count moves with the core period. Both kits must run at
 # the same period for their counts to be compared.
-ihp_period=${IHP_PERIOD_NS:-8.5}
-sky130_period=${SKY130_PERIOD_NS:-8.5}
+ihp_period=${IHP_PERIOD_NS:-7.5}
+sky130_period=${SKY130_PERIOD_NS:-7.5}
 
 logs=${PORT_CYCLES_LOGS:-$(mktemp -d)}
 mkdir -p "$logs"
@@ -40,7 +40,7 @@ sky130_cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sky130_sram=${SKY130_SRAM_MODELS:-$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog}
 
 # The testbench's own file list and the package, as the design description
-# gives them (the ECO's patched copy with PORT_DESIGN)
+# gives them (another description with PORT_DESIGN)
 design=$root/${PORT_DESIGN:-designs/snn_cluster.json}
 bench=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["bench"]["files"]))' \
   "$design" "$root") || { echo "PORT-CYCLES FAIL: no testbench file list"; exit 1; }

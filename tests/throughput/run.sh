@@ -45,6 +45,7 @@ design = json.load(open(sys.argv[1]))
 for name in design["files"] + design["bench"]["files"]:
     print(name)
 ' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 cd "$source_dir"
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -60,7 +61,7 @@ make -s -C "$out_dir/obj" -f Vprobe.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 >>
 # ----------------------------------------------------------------------------
 running=0
 for seed in "${seeds[@]}"; do
-  "$out_dir/obj/probe" +verilator+seed+1 +test=workload +period_ns=8.5 "+seed=$seed" \
+  "$out_dir/obj/probe" +verilator+seed+1 +test=workload "+period_ns=$period" "+seed=$seed" \
     > "$out_dir/seed$seed.log" 2>&1 &
   running=$((running + 1))
   if [ "$running" -ge "$jobs" ]; then

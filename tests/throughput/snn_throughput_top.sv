@@ -13,9 +13,13 @@ module snn_throughput_top;
   // Measurement window
   // --------------------------------------------------------------------------
   // The bench counts from the second rising edge after the falling edge
-  // that saw the first event handshake
+  // that saw the first event handshake. The window closes for good when
+  // the bench first slows clk for its quiet reads after the figure, because
+  // the workload run goes on with read-and-clear traffic that the figure
+  // does not count.
   logic accepted = 1'b0;
   logic window   = 1'b0;
+  logic closed   = 1'b0;
 
   always @(negedge tb.bus.clk) begin
     if (tb.rst_n && tb.ev_valid && tb.bus.ev_ready)
@@ -23,8 +27,12 @@ module snn_throughput_top;
   end
 
   always @(posedge tb.bus.clk) begin
-    if (accepted)
+    if (window && tb.bus.clock_scale != 1.0) begin
+      window <= 1'b0;
+      closed <= 1'b1;
+    end else if (accepted && !closed) begin
       window <= 1'b1;
+    end
   end
 
   // --------------------------------------------------------------------------

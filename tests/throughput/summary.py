@@ -44,6 +44,8 @@ def parse(path):
     if figure is None or cycles is None or len(tiles) != 4 or failed:
         sys.exit(f"summary.py: {path} has no complete workload result")
     last = max(fields["last_word"] for fields in tiles.values())
+    if last > cycles:
+        sys.exit(f"summary.py: {path} retires a word at cycle {last}, after the end bound at {cycles}")
     for fields in tiles.values():
         counted = sum(fields[name] for name, _ in LOSSES if name in fields) + fields["word"]
         if counted != fields["last_word"]:
