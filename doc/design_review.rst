@@ -567,3 +567,70 @@ and runs are given in the run record of release 2.1.
      - testbench cases with the ring reset in each part of the window
        (request pending, completed before its FETCH, FETCH in flight),
        and one with the core reset while the read-and-clear is pending
+
+7 Release 3.0: the 133 MHz speed grade (plan section 13, one reviewer)
+======================================================================
+
+Release 3.0 runs ``clk`` at 7.5 ns as a new all-layer implementation of
+both levels from the sources with read-and-clear merged (specification,
+section 13). The plan's section for it was reviewed by one reviewer given
+the requirements and the plan, and the plan review's section "Release
+3.0" gives findings G1 to G3. They keep the plan review's names and are
+unrelated to cases G1 to G4 of section 3. Table 7 carries each with its
+fix and the check or run that covers it.
+
+.. list-table:: Review findings on release 3.0
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - RB0's read access in the slow Liberty is 6.606 ns at 0.11 ns of
+       clock slew and 5 fF, 6.937 ns with 5% derate, so
+       7.5 - 0.25 - 0.35 - 6.937 = -0.037 ns before the clock tree. Run
+       T19 lost a further 0.375 ns on the SYN read beyond the budget's
+       terms and its 0.227 ns late macro clock. A macro clock advance of
+       0.3 ns leaves the ring-buffer read near -0.11 ns. The plan also
+       credited low clock slew with 0.3 ns of access, where the table
+       gives 0.036 ns, and low slew raises the enable setup by up to
+       0.09 ns.
+     - serious
+     - The advance is planned at 0.45 ns for SYN and RB, at least
+       0.41 ns for RB and 0.30 ns for SYN. The macro branch leaves the
+       register tree as late as the advance allows, clock slew is held
+       to the limit and not lowered further, and the macro input budgets
+       are derived at that advance (5.80 ns for the memory enable). The
+       advance is judged on placed layouts with the tree built and
+       propagated (specification, sections 13.2 to 13.4).
+     - the macro clock report on release 3.0's placed tile with the
+       clock tree built and propagated, which fails below each macro's
+       floor and gives each macro's clock arrival at its pin and its read
+       registers, its read slack and its worst input slack, before and
+       after, in the run record; then the routed sign-off of both levels
+       at 7.5 ns (``make signoff``)
+   * - G2
+     - From the plan's tile pitch of 1,160 um and 30 um channels a tile
+       is at most 1,130 x 1,130 um, and 52% of that core less the macros
+       is 342,358 um2, against release 2.0's start of 383,513 um2.
+     - none (not a fault of the plan's section 13)
+     - None to the release. The frozen core is 1,166.40 x 1,164.24 um,
+       so the bound is 384,514 um2 and release 2.0 starts at 51.9%. Only
+       1,001 um2 is free, so synthesis at 7.5 ns must stay within it
+       with release 1.1's recovery kept, and the spares keep their area.
+     - ``make check-floorplan`` on release 3.0's build, which fails above
+       52% after the floorplan stage
+   * - G3
+     - The fast corner runs the cells at -40 C and the SRAMs at their
+       only fast view, -55 C. The kit has no cells made for clocks.
+     - minor
+     - Both stand as in every earlier release and are stated again
+       (specification, sections 4.1 and 13.1). The clock trees of both
+       levels are built from ``sg13g2_buf_*`` and ``sg13g2_inv_*``.
+     - sign-off's hold check at the fast corner with those views, at
+       both levels; the clock trees of both routed levels, built by the
+       clock-tree script from ``sg13g2_buf_*`` and ``sg13g2_inv_*``
+       alone

@@ -16,7 +16,7 @@ output register.
 =========================  ===  ==========  ==============================
 Port                       Dir  Clock       Function
 =========================  ===  ==========  ==============================
-clk                        in               core clock, 8.5 ns
+clk                        in               core clock, 7.5 ns
 rst_n                      in   async       core reset, active low
 ev_valid                   in   clk         event valid
 ev_data[71:0]              in   clk         event word
@@ -35,6 +35,9 @@ test_mode                  in   static      reset synchronizer bypass
 scan_in[13:0]              in   shift       chain inputs
 scan_out[13:0]             out  shift       chain outputs
 =========================  ===  ==========  ==============================
+
+``clk`` runs at 7.5 ns (133.3 MHz) from release 3.0. Releases 1.0 to 2.1
+ran it at 8.5 ns (117.6 MHz).
 
 Chains ``3k`` and ``3k+1`` are tile ``k``'s ``clk`` chains and ``3k+2`` its
 ``ring_clk`` chain. Chain 12 is the top's ``clk`` chain and chain 13 its

@@ -16,9 +16,11 @@ die's spike router, broadcasts each event to the four tiles, and merges the
 spikes that the tiles produce into one stream in step order. A byte-wide
 register ring on its own clock loads the memories and reads the counters.
 
-The cluster is built for IHP SG13G2 at 117.6 MHz (8.5 ns). A sky130 netlist
-at 80 MHz is kept as the synthesized reference of the first source. The two
-differ only in the memory and clock-gate wrappers.
+The cluster is built for IHP SG13G2 at 133.3 MHz (7.5 ns), the speed grade
+of release 3.0 (section 13). Releases 1.0 to 2.1 closed at 117.6 MHz
+(8.5 ns). A sky130 netlist at 80 MHz is kept as the synthesized reference
+of the first source. The two differ only in the memory and clock-gate
+wrappers.
 
 Table 1 lists the two levels with the sizes of the first synthesis at
 ``N_NEURONS = 96`` (cells include the macros as one cell each).
@@ -359,11 +361,12 @@ constraints, as Table 4 gives.
 ======  ======  ===================  =======  =========  ======================
 Mode    clk     ring_clk             scan_en  test_mode  Use
 ======  ======  ===================  =======  =========  ======================
-func    8.5 ns  40 ns, asynchronous  0        0          operation
+func    7.5 ns  40 ns, asynchronous  0        0          operation
 shift   40 ns   40 ns                1        1          scan load and unload
 ======  ======  ===================  =======  =========  ======================
 
-Each clock carries 0.25 ns of setup uncertainty and 0.05 ns of hold
+Releases 1.0 to 2.1 ran ``clk`` at 8.5 ns in ``func`` (section 13). Each
+clock carries 0.25 ns of setup uncertainty and 0.05 ns of hold
 uncertainty in both modes. Setup and hold are signed off at
 slow_1p08V_125C with maximum RC and at fast_1p32V_m40C with minimum RC,
 with 5% OCV early and late on cells and nets. The kit characterizes its
@@ -468,7 +471,7 @@ Port                       Core reset                           Ring reset
                            OK. WRITE, READ and FETCH answer
                            RESET until the ring side sees the
                            release, at most 2 ``clk`` and 2
-                           ``ring_clk`` periods (97 ns) after
+                           ``ring_clk`` periods (95 ns) after
                            ``rst_n`` rises.
 ``ring_out_*``             bytes as usual                       ``ring_out_valid`` low,
                                                                 data zero
@@ -491,14 +494,15 @@ Both resets must be held low for at least 240 ns (six ``ring_clk``
 periods) with both clocks running. Because assertion is asynchronous, no
 register needs a clock edge to clear. The length is set instead by the two
 crossings, where the domain that stays up must see the other's reset before
-that domain starts again. Table 8 derives each need from the RTL.
+that domain starts again. Table 8 derives each need from the RTL, with
+``clk`` at 7.5 ns (section 13.9).
 
 =====================  ====================================  =======================
 Mechanism              Need                                  Length
 =====================  ====================================  =======================
 synchronizers          Two stages on each clock, cleared at  none
                        assertion and released on the second
-                       edge after the pin rises (17 ns on
+                       edge after the pin rises (15 ns on
                        ``clk``, 80 ns on ``ring_clk``).
 core reset, ring side  The core-up synchronizer (two stages  ``rst_n`` at least
                        on ``ring_clk``) clears at once. At   40 ns, one ``ring_clk``
@@ -509,7 +513,7 @@ core reset, ring side  The core-up synchronizer (two stages  ``rst_n`` at least
                        sampling the request through two
                        more, must then find it low.
 ring reset, core side  The request falls at once. The core   ``ring_rst_n`` at least
-                       sees it after two ``clk`` edges, and  34 ns, four ``clk``
+                       sees it after two ``clk`` edges, and  30 ns, four ``clk``
                        it has dropped or finished the        periods
                        access and lowered its acknowledge
                        by the fourth (four-phase
@@ -935,8 +939,11 @@ stimulus. A change to the testbench, the reference model or the cycle
 timing of the RTL that alters either printed line moves the window, which
 must then be placed again.
 
-Table 19 gives the phases of the workload run at seed 1 and what marks
-the end of each.
+The times in this section were placed for releases 2.0 and 2.1, which
+ran ``clk`` at 8.5 ns, and at 136 ns during the ring loads. At 7.5 ns
+every time moves while the method stays, and release 3.0's window is
+given in section 13's run tables. Table 19 gives the phases of the
+workload run at seed 1 and what marks the end of each.
 
 =======================  ============  ============  =====  ======================================
 Phase                    Start (ns)    End (ns)      clk    End marked by
@@ -1009,35 +1016,41 @@ include it.
 8 Timing budgets
 ================
 
+The budgets hold at the 7.5 ns ``clk`` of release 3.0, and section 13
+derives them from the kit's Liberty views. Releases 1.0 to 2.1 used the
+same terms at 8.5 ns. Release 3.0's measured figures are given in
+section 13's run tables.
+
 8.1 SRAM read paths
 -------------------
 
 The macros' clock-to-output at the slow corner leaves little of the cycle.
 Table 21 gives the range in the kit's slow Liberty over clock slew and
-load, and what remains for the wire to the read register and its setup of
-about 0.35 ns, after 0.25 ns of uncertainty and 5% derate on the access at
-0.11 ns of clock slew and 5 fF.
+load, and what remains of the 7.5 ns cycle for the wire to the read
+register, after 0.35 ns of register setup, 0.25 ns of uncertainty and 5%
+derate on the access at 0.11 ns of clock slew and 5 fF (section 13.2).
 
-========  ==================================  ==============  =========  ==========
-Memory    Macro                               Access (ns)     Left (ns)  Slack, run
-                                                                         T13 (ns)
-========  ==================================  ==============  =========  ==========
-SYN       RM_IHPSG13_1P_512x64_c2_bm_bist     6.42 to 6.73    1.11       +0.56
-RB0, RB1  RM_IHPSG13_2P_512x32_c2_bm_bist     6.56 to 6.86    0.96       +0.75,
-                                                                         +0.71
-NS        RM_IHPSG13_2P_256x32_c2_bm_bist     5.26 to 5.57    2.33       +1.43
-PT        RM_IHPSG13_1P_256x48_c2_bm_bist     5.26 to 5.57    2.32       +1.34
-========  ==================================  ==============  =========  ==========
+========  ==================================  ==============  =========
+Memory    Macro                               Access (ns)     Left (ns)
+========  ==================================  ==============  =========
+SYN       RM_IHPSG13_1P_512x64_c2_bm_bist     6.42 to 6.73    +0.11
+RB0, RB1  RM_IHPSG13_2P_512x32_c2_bm_bist     6.56 to 6.86    -0.04
+NS        RM_IHPSG13_2P_256x32_c2_bm_bist     5.26 to 5.57    +1.33
+PT        RM_IHPSG13_1P_256x48_c2_bm_bist     5.26 to 5.57    +1.32
+========  ==================================  ==============  =========
 
 Each read output therefore goes straight into a register at the macro
 pins, with nothing in front of it. The SYN, NS and PT read registers take
 their load enable as a clock gate (section 4.2), and the ring-buffer
-banks' registers load every cycle. The slack column times the routed
-tile of run T13 with the flow's extraction at the slow corner. The SRAM
-clock pins sit on leaves of the register tree and arrive up to 0.11 ns
-ahead of the registers' mean, which adds to these paths and takes from
-hold at the macro inputs. At placement with ideal clocks the same paths
-met with +0.13 ns (SYN) to +1.26 ns (run T9).
+banks' registers load every cycle.
+
+With the clock-OCV term that release 2.0 showed, the SYN and ring-buffer
+reads do not close at 7.5 ns when the macro is clocked with its
+registers. Each of those macros therefore takes its clock a designed
+amount ahead of its read registers, derived in section 13.2. The advance
+adds to the read path and to hold at the macro's inputs, and takes from
+setup at those inputs and from hold at the read registers (sections 13.2
+to 13.4). The NS and PT macros are clocked with their registers.
 
 8.2 Accumulate loop
 -------------------
@@ -1045,11 +1058,10 @@ met with +0.13 ns (SYN) to +1.26 ns (run T9).
 The loop runs from a lane's result register through a four-way operand
 select, whose selects are registered a cycle ahead, a 32-bit adder with the
 sign-extended 22-bit weight and the saturation clamp, back to the result
-register. With 0.25 ns of uncertainty, about 0.38 ns of clock-to-output and
-0.36 ns of setup, 7.51 ns of the cycle is left for that logic. The loop
-cannot take another stage, because the address-to-write distance is fixed
-(section 3.2). In the routed tile of run T13 the worst loop path met with
-+1.86 ns in lane 0 and +2.20 ns in lane 1 at the slow corner.
+register. With 0.25 ns of uncertainty, about 0.40 ns of clock-to-output and
+0.34 ns of setup, 6.51 ns of the 7.5 ns cycle is left for that logic
+(section 13.5). The loop cannot take another stage, because the
+address-to-write distance is fixed (section 3.2).
 
 8.3 Port budgets
 ----------------
@@ -1058,40 +1070,38 @@ The cluster's port budgets are locked with its limits. Each is the part of
 the cycle left to the router's side of the port, counted from the mean
 arrival of the clock at the cluster's registers, with zero as the minimum.
 Table 22 gives them with the part left inside the cluster after 0.25 ns of
-uncertainty.
+uncertainty. The outside parts are the router's own, so the faster clock
+of release 3.0 comes wholly out of the inside (section 13.6).
 
 =================================  ========  ============  ============
 Ports                              Clock     Outside (ns)  Inside (ns)
 =================================  ========  ============  ============
-``ev_valid``, ``ev_data``, in      clk       3.4           4.85
-``ev_ready``, out                  clk       3.4           4.85
-``sp_valid``, ``sp_data``, out     clk       3.8           4.45
-``sp_ready``, in                   clk       3.8           4.45
+``ev_valid``, ``ev_data``, in      clk       3.4           3.85
+``ev_ready``, out                  clk       3.4           3.85
+``sp_valid``, ``sp_data``, out     clk       3.8           3.45
+``sp_ready``, in                   clk       3.8           3.45
 ``ring_in_*``, in                  ring_clk  18.0          21.75
 ``ring_out_*``, out                ring_clk  18.0          21.75
 =================================  ========  ============  ============
 
 All outputs come from registers and all data inputs go into registers.
 ``sp_ready`` is not registered. It drives only the enable of the spike
-output register, and its 4.45 ns inside is the smallest of the set. That
-path met with +3.04 ns at placement in run C4, as the cluster's worst. The
+output register, and its 3.45 ns inside is the smallest of the set. The
 scan ports are timed like the functional ports of their clock in
 ``func``, and the tester takes 10 ns each way of the 40 ns cycle in
 ``shift``.
 
 The tile's budgets follow from the channel between the top and the
 tile. A link runs from a register in the top over at most 1.5 mm of
-channel wire to a register at the tile's pins, or back, in 8.25 ns. The
-tile gives the outside 3.0 ns each way and keeps 5.25 ns. The flow's wire
-model for the kit (2.07 ohm and 0.173 fF a micron) with a buf_8 repeater
-each 500 um gives about 0.22 ns a segment at the slow corner, 0.7 ns for
-1.5 mm, and about 1.3 ns with the launching register's clock-to-output and
-5% derate. The rest of the 3.0 ns covers detours round the notch corner,
+channel wire to a register at the tile's pins, or back, in 7.25 ns, the
+period less the uncertainty. The tile gives the outside 3.0 ns each way
+and keeps 4.25 ns. The flow's wire model for the kit (2.07 ohm and
+0.173 fF a micron) with a buf_8 repeater each 500 um gives about 0.22 ns a
+segment at the slow corner, 0.7 ns for 1.5 mm, and about 1.3 ns with the
+launching register's clock-to-output and 5% derate. The rest of the 3.0 ns covers detours round the notch corner,
 slew and the skew between the two levels' trees. Inside, the tile
 registers all link inputs at its pins except ``tsp_credit``, which feeds
-the spike credit counter, and drives all link outputs from registers. In
-run T13 these paths met with +3.15 ns (``tsp_credit``) and +4.32 ns (the
-outputs) at slow.
+the spike credit counter, and drives all link outputs from registers.
 
 The ring bytes pass from tile to tile with no register between. A tile
 gives the outside 22 ns each way and keeps 18 ns, so that the neighbour's
@@ -1129,9 +1139,11 @@ A register at the macro gives about 0.35 ns at slow, and the worst SRAM
 input missed hold by 0.62 ns at placement with ideal clocks (run T9).
 Padding sized at the fast corner has about twice its delay at slow and
 still falls about 0.2 ns short there, which is why the repair runs at both
-corners. The macros' setup times are small or negative, and the paths into
-them keep more than 3.5 ns of setup slack after padding (run T13), which
-leaves the cycle untouched.
+corners. The macros' setup times are small or negative, so padding costs
+the cycle nothing. With the clock advance of section 8.1 counted, more
+than 5 ns is left for the logic and wire in front of every macro input
+(section 13.3). The advance also lowers the hold that the SYN and
+ring-buffer inputs need by its own amount.
 
 The repair keeps 0.15 ns in hand. In run T10, repaired with 0.10 ns, the
 worst SRAM input lost 0.08 ns between the global-route estimate and the
@@ -1146,25 +1158,27 @@ that run the SRAM inputs keep at least +0.18 ns at the slow corner and
 
 The only paths between ``clk`` and ``ring_clk`` are the ring node's
 crossing. They have no hold check and carry the bounds of Table 25, with
-clock latency left out.
+clock latency left out. Each bound is one ``clk`` period of ``func``,
+except the reset inputs' bound in ``shift``.
 
 ===========================  ==============================  ===========
 From                         To                              Bound (ns)
 ===========================  ==============================  ===========
-``ring_clk`` registers       ``clk`` registers               8.5
-``clk`` registers            ``ring_clk`` registers          8.5
-``rst_n``, ``ring_rst_n``    all reset pins and              8.5 in func,
+``ring_clk`` registers       ``clk`` registers               7.5
+``clk`` registers            ``ring_clk`` registers          7.5
+``rst_n``, ``ring_rst_n``    all reset pins and              7.5 in func,
                              synchronizers                   20 in shift
 ===========================  ==============================  ===========
 
 The request and its held address and data leave the ring side on one
 ``ring_clk`` edge. The core copies them two ``clk`` edges after the request
-reaches the first synchronizer stage, at least 17 ns later, and the bound
-keeps the held bits stable with more than 8 ns in hand. The result goes the
+reaches the first synchronizer stage, at least 15 ns later, and the bound
+keeps the held bits stable with 7.5 ns in hand. The result goes the
 other way in the same manner, and the ring side takes it two ``ring_clk``
 edges after the acknowledge arrives. The reset pins have only a delay bound,
 because assertion is asynchronous. Release is timed by the recovery and
-removal checks from each synchronizer's output.
+removal checks from each synchronizer's output (section 13.7), and the
+synchronizers' MTBF is given in section 13.8.
 
 9 Names fixed for sign-off
 ==========================
@@ -1333,6 +1347,12 @@ estimate.
 11 Spare cells (release 2.0)
 ============================
 
+This section describes the spares as release 2.0 placed them. Release 3.0
+keeps their count and area in each tile, moves one tile site beside the
+ring node's command copy, where release 2.1's binding reached 149 um, and
+puts inverters in the place of some AND gates, because 79 of those stayed
+free while the inverters within reach ran out.
+
 11.1 Insertion
 --------------
 
@@ -1487,6 +1507,13 @@ each fail at its item.
 
 12 Read-and-clear ECO in metal only (release 2.1)
 =================================================
+
+This section describes release 2.1 as it was built, from its own commit.
+From release 3.0 the read-and-clear is in the sources, and the patch, the
+ECO's configurations and their make and CI steps are gone. The
+metal-only stage of section 12.3 stays buildable for the next change,
+with its patch named by ``ECO_PATCH`` and release 3.0's routed layouts as
+the base, whose DEF and GDS checksums are recorded at release.
 
 12.1 Change
 -----------
@@ -1683,3 +1710,316 @@ A later change does not fit in metal when it needs any of the following:
   reach,
 * logic inside the accumulate loop or the update's read paths where no
   spare stands close enough (section 11.4).
+
+13 Speed grade 133.3 MHz (release 3.0)
+======================================
+
+Release 3.0 runs ``clk`` at 7.5 ns (133.3 MHz) and closes both levels
+there at slow_1p08V_125C with 5% OCV, with hold met at both corners. It is
+a new all-layer implementation of both levels from the sources, which now
+hold release 2.1's read-and-clear, in the frozen outlines. Everything else
+is as in release 2.0: the uncertainty, ``ring_clk`` and scan shift at
+40 ns, the modes and corners, the port budgets in ns, the outlines, pins,
+layers and grid, the IR-drop shares, the twenty macros, ``N_NEURONS`` of
+96, the starting utilization of at most 52% with the spares counted, and
+the workload figure of 1.2 at every seed. The locked limits keep 8.5 ns as
+the limit on ``clk`` and carry 7.5 ns as a goal on ``period_ns``, so a
+design that meets the grade also meets the limit.
+
+Sections 4.4 and 8 are given at 7.5 ns. This section derives their
+figures again from the kit's Liberty views, so that each one can be
+checked against its table.
+
+13.1 Sources and conditions
+---------------------------
+
+Every figure is read from the kit's Liberty views and interpolated
+linearly along each axis between the two nearest index points. Table 33
+gives the views and the conditions at which they are read.
+
+=====================  ===================================================
+Item                   Value
+=====================  ===================================================
+SRAM views             ``RM_IHPSG13_<macro>_slow_1p08V_125C.lib`` and
+                       ``_fast_1p32V_m55C.lib`` of the four macros, in the
+                       PDK's ``sg13g2_sram/lib``
+cell views             ``sg13g2_stdcell_slow_1p08V_125C.lib`` and
+                       ``sg13g2_stdcell_fast_1p32V_m40C.lib`` of the flow's
+                       IHP platform
+register               ``sg13g2_sdfrbpq_1``, the scan flop that the flops
+                       of both levels become at the floorplan stage (a
+                       few take its larger size)
+clock slew             0.11 ns at macro and register clock pins
+macro output load      5 fF (one register pin and a short wire)
+data slew into a       the macro's own output slew at 5 fF, 0.069 ns rise
+read register          and 0.054 ns fall at slow
+derate                 1.05 late and 0.95 early, on cells and nets
+uncertainty            0.25 ns setup, 0.05 ns hold
+=====================  ===================================================
+
+The SRAMs have fast views only at -55 C, so they stand beside the cells'
+-40 C views at the fast corner, as in every earlier release.
+
+Table 34 gives the register's figures. Setup, hold, recovery and removal
+are read at 0.11 ns on both pins, between the index points 0.0186 and
+0.51636 ns of both axes. Clock to output is read at 0.11 ns of clock slew
+(index 0.0966 to 0.174 ns) and at the load named, between 0.001 and
+0.0234 pF. Each value is the larger of rise and fall.
+
+==========================  ==================  ========  ========
+Figure                      Arc                 Slow      Fast
+                                                (ns)      (ns)
+==========================  ==================  ========  ========
+setup, ``D``                setup_rising        0.342     0.138
+hold, ``D``                 hold_rising         -0.236    -0.098
+clock to output, 5 fF       ``CLK`` to ``Q``    0.352     0.163
+clock to output, 10 fF      ``CLK`` to ``Q``    0.376     0.173
+recovery, ``RESET_B``       recovery_rising     0.220     0.093
+removal, ``RESET_B``        removal_rising      -0.185    -0.078
+low pulse, ``RESET_B``      min_pulse_width     0.300     0.222
+==========================  ==================  ========  ========
+
+The budgets take 0.35 ns of register setup, the slow setup rounded up, and
+0.37 ns of clock to output, the 5 fF figure with 5% derate.
+
+13.2 Read paths
+---------------
+
+A read path runs from the macro's clock pin through its access to its read
+register at the pins. With the macro and the register clocked together,
+what is left of the cycle is 7.5 - 0.25 - 0.35 - 1.05 x access.
+
+Table 35 gives each macro's access from the ``cell_rise`` and
+``cell_fall`` tables of its read data bus (timing_type rising_edge,
+related to the port's clock pin) in the slow view. They are read at
+0.11 ns of clock slew, between the index points 0.1072 and 0.1920 ns, and
+at 5 fF, between 0.0014 and 0.0051 pF. The rise is the larger in every
+macro.
+
+========  ==========  ============  ========  ========  ========  =========
+Memory    Read pins   Access rise,  Derated   Left      Less      Advance
+                      fall (ns)     (ns)      (ns)      0.375 ns  needed
+                                                        (ns)      (ns)
+========  ==========  ============  ========  ========  ========  =========
+SYN       ``A_DOUT``  6.468, 6.355  6.791     +0.109    -0.266    0.27
+RB0, RB1  ``B_DOUT``  6.606, 6.493  6.937     -0.037    -0.412    0.41
+NS        ``B_DOUT``  5.308, 5.195  5.573     +1.327    +0.952    none
+PT        ``A_DOUT``  5.311, 5.198  5.576     +1.324    +0.949    none
+========  ==========  ============  ========  ========  ========  =========
+
+The column "Less 0.375 ns" carries the clock-OCV term that release 2.0
+showed. In run T19, at 8.5 ns, the SYN read into ``syn_rdata_q[26]`` met
+with +0.507 ns while the macro's clock arrived 0.227 ns after its
+register's. The same budget at 8.5 ns leaves 1.109 ns, so
+1.109 - 0.227 - 0.507 = 0.375 ns went beyond the terms above. It covers
+OCV on the clock branches that the macro and its register do not share,
+the real clock slew and load, and the wire. Every read path has the same structure, so each
+carries the term.
+
+The SYN and ring-buffer reads therefore do not close at 7.5 ns with the
+macro clocked with its registers. Each of those macros gets its clock a
+designed amount ahead of its read registers. The needs are 0.27 ns for SYN
+and 0.41 ns for RB0 and RB1, and the floors are 0.30 ns and 0.41 ns. Both
+are planned at 0.45 ns, which leaves +0.18 ns (SYN) and +0.04 ns (RB) of
+the budget above. The macro's branch leaves the register tree as late as
+the advance allows, so that the two share as much insertion as possible,
+because the OCV term grows with the insertion that they do not share. NS
+and PT keep their clocks with their registers.
+
+Clock slew at the macro pins is worth little. From 0.11 ns down to the
+table's lowest index of 0.008 ns the RB access falls by only 0.036 ns
+(6.606 to 6.571 ns), while the enable setup rises by up to 0.09 ns
+(section 13.3). The slew is held within sign-off's clock slew limit and
+not lowered further. The advance is judged on the placed layout with the
+clock tree built and propagated, never with ideal clocks, and the macro
+clock report holds each macro to its floor.
+
+13.3 Macro inputs under the advance
+-----------------------------------
+
+The advance moves each macro's capture edge ahead by the same amount, so
+every path into an advanced macro (address, write data, enables) loses
+it. The launching register and the macro sit on the same unshared clock
+branches as the read path, so these paths carry the clock-OCV term too.
+What is left for the launching register's clock to output, its logic and
+the wire is 7.5 - 0.25 - 0.45 - 0.375 - setup.
+
+Table 36 gives the setup of each input group from the macros'
+``setup_rising`` tables (index_1 the clock slew, index_2 the data slew,
+seven points from 0.008 to 0.5952 ns). The first column is read at 0.11 ns
+on both pins. The worst is taken over clock slews from 0.008 to 0.11 ns
+and data slews up to 0.2 ns, which a register at the pin face, or one
+gate after it, keeps. Where the four macros differ, the worst is given.
+
+=============  ======================  ========  ========  ========  ========
+Inputs         Pins                    Setup at  Worst     Left      Less
+                                       0.11 ns   setup     (ns)      clock to
+                                       (ns)      (ns)                output
+                                                                     (ns)
+=============  ======================  ========  ========  ========  ========
+address        ``A_ADDR``, ``B_ADDR``  -0.597    -0.418    6.84      6.47
+write data     ``A_DIN``               -0.765    -0.646    7.07      6.70
+memory enable  ``A_MEN``, ``B_MEN``    0.447     0.621     5.80      5.43
+write enable   ``A_WEN``               0.439     0.609     5.82      5.45
+read enable    ``A_REN``, ``B_REN``    0.122     0.289     6.14      5.77
+=============  ======================  ========  ========  ========  ========
+
+The memory enable sets the budget: 5.80 ns, of which 5.43 ns is left
+after the launching register. The registers that drive these pins stand
+at the macro's pin face (section 7.3), so the paths are short.
+
+The SYN, NS and PT read registers take their load enable through a clock
+gate (``sg13g2_slgcp_1``). Its enable setup at slow is 0.196 ns
+(``GATE`` to ``CLK``, 0.11 ns on both pins), so the enable path has
+7.5 - 0.25 - 0.37 - 0.20 = 6.68 ns, less the insertion between the gate
+and its registers.
+
+The advance adds to hold at the same inputs. The slow view asks for
+0.85 ns of hold at the address and 0.97 to 1.02 ns at the write data at
+0.11 ns on both pins, so the SYN and ring-buffer inputs need up to the
+advance less padding than before, and NS and PT inputs as much as before.
+
+13.4 Hold at the read registers
+-------------------------------
+
+The advance takes from hold at the SYN and ring-buffer read registers,
+because the macro launches its data that much ahead of the registers'
+edge. The check is made at the fast corner. Table 37 starts from the
+smallest entry of each macro's ``cell_fall`` table in the fast view, at
+the index points of 0.004 ns of clock slew and 0.8 fF, and takes off the
+advance, 0.05 ns of hold uncertainty and the clock-OCV term. The term is
+the slow corner's, an upper bound for the fast corner's shorter
+insertion. The register's hold at fast is negative (Table 34) and is
+taken as zero.
+
+========  ==============  ===============  ========  ===========  ===========
+Memory    Smallest fast   Less 5% (ns)     Advance   Hold slack   Largest
+          access (ns)                      (ns)      at least     advance
+                                                     (ns)         (ns)
+========  ==============  ===============  ========  ===========  ===========
+SYN       2.316           2.200            0.45      +1.33        1.78
+RB0, RB1  2.353           2.235            0.45      +1.36        1.81
+========  ==============  ===============  ========  ===========  ===========
+
+Hold at the read registers therefore sets no bound near the planned
+advance.
+
+13.5 Accumulate loop
+--------------------
+
+The loop of section 8.2 has 7.5 - 0.25 - 0.40 - 0.34 = 6.51 ns for its
+logic, with the register's clock to output at 10 fF with 5% derate
+(0.376 x 1.05) and its setup, both from Table 34. In the routed tile of
+the RTL freeze (run T13) the worst loop path met with +1.86 ns at 8.5 ns, a logic
+delay of 5.65 ns, which would leave about +0.86 ns at 7.5 ns. The loop
+cannot take another stage (section 3.2).
+
+13.6 Links and ports
+--------------------
+
+The outside parts of the port budgets are the router's and the channel's
+own, not shares of the period, so they stay in ns and the whole 1.0 ns
+comes out of the inside. Inside the cluster the event ports keep
+7.5 - 0.25 - 3.4 = 3.85 ns and the spike ports 7.5 - 0.25 - 3.8 =
+3.45 ns (Table 22). A tile link has 7.5 - 0.25 = 7.25 ns, of which 3.0 ns
+stays outside for the channel and 4.25 ns is the tile's (Table 23). The
+ring ports keep 21.75 ns inside, since ``ring_clk`` does not change.
+
+At 8.5 ns the tile's link paths met with +3.15 ns (``tsp_credit``) and
++4.32 ns (the outputs) in run T13, and ``sp_ready`` with +3.04 ns at
+placement in run C4, the cluster's worst. With the same delays each falls
+by 1.0 ns, to about +2.15, +3.32 and +2.04 ns. The 3.0 ns outside still
+holds the channel's 1.3 ns of wire (section 8.3) and the difference in
+insertion between the tile's tree and the top's, which the clock trees of
+both levels keep inside that part.
+
+13.7 Crossings and reset inputs
+-------------------------------
+
+Every bound of Table 25 is one ``clk`` period, 7.5 ns, and the reset
+inputs keep 20 ns in ``shift``. The core copies the held address and data
+two ``clk`` edges after the request reaches the first synchronizer stage,
+at least 15 ns later, so the bound keeps 7.5 ns in hand. The result goes
+the other way and is taken two ``ring_clk`` edges after the acknowledge
+arrives, at least 80 ns later.
+
+Release is timed by recovery and removal from each synchronizer's second
+stage. At slow the reset tree has 7.5 - 0.25 - 0.37 - 0.22 = 6.66 ns to
+reach every ``RESET_B`` pin of its domain (recovery from Table 34). At
+fast the removal of -0.078 ns is met by the synchronizer's own clock to
+output. Both checks are made at both corners.
+
+13.8 Synchronizer MTBF
+----------------------
+
+Earlier releases gave no MTBF. Release 3.0 gives it with the usual
+resolution-time model,
+
+``MTBF = exp(tr / tau) / (T0 x fc x fd)``
+
+where ``tr`` is the time that the first stage has to resolve, ``fc`` the
+clock frequency of the synchronizer and ``fd`` the rate of transitions at
+its input. The Liberty views characterize no resolution behaviour, so
+``tau`` and ``T0`` are estimates:
+
+* ``tau`` is taken as the slow corner's fanout-of-four delay of
+  ``sg13g2_inv_1``, 0.112 ns at 0.11 ns input slew into four inputs of
+  2.70 fF (the larger of ``cell_rise`` and ``cell_fall``, between the
+  load points 0.001 and 0.0234 pF). A latch regenerates faster than a
+  fanout-of-four stage of the same process, so the estimate is
+  pessimistic.
+* ``T0`` is taken as 0.35 ns, the register's setup at slow rounded up.
+  Its setup-to-hold window in the slow view is 0.342 - 0.236 = 0.106 ns,
+  so ``T0`` is more than three times the window.
+
+``tr`` is the period less 0.25 ns of uncertainty, the first stage's clock
+to output and the second stage's setup: 7.5 - 0.25 - 0.37 - 0.34 =
+6.54 ns on ``clk`` and 39.04 ns on ``ring_clk``. The request and the
+acknowledge change at most twice for each ring access, and an access
+needs a packet of twelve ring bytes (480 ns), so ``fd`` is at most
+4.17 MHz. The reset synchronizers see at most one release in each 240 ns,
+the shortest reset (section 4.4), which is the same rate.
+
+Table 38 gives the synchronizers of one cluster and their MTBF. A die
+holds four clusters.
+
+==============================  ========  ===========  =======  ==================
+Synchronizer                    Clock     Per cluster  tr (ns)  MTBF, each (years)
+==============================  ========  ===========  =======  ==================
+``u_ring.u_request_sync``       clk       5            6.54     4.8 x 10^12
+``u_core_reset``                clk       5            6.54     4.8 x 10^12
+``u_ring.u_acknowledge_sync``   ring_clk  5            39.04    above 10^139
+``u_ring.u_core_up_sync``       ring_clk  5            39.04    above 10^139
+``u_ring_reset``                ring_clk  5            39.04    above 10^139
+==============================  ========  ===========  =======  ==================
+
+The die's 40 ``clk`` synchronizers together give 1.2 x 10^11 years. At
+8.5 ns the same model gives 4.3 x 10^16 years each, so the grade costs a
+factor of about 9,000, nearly all of it in the 1.0 ns of lost resolution
+time. The die's figure would fall to 1,000 years only if ``tau`` were
+0.163 ns, 1.46 times the estimate. The ``ring_clk`` synchronizers resolve
+over a whole 40 ns period and are unaffected by the grade.
+
+13.9 Reset lengths
+------------------
+
+Table 8 of section 4.4 gives each reset's needs at 7.5 ns. Two of them
+depend on ``clk``: a synchronizer releases two ``clk`` edges after the
+pin, 15 ns, and a ring reset must last four ``clk`` periods, 30 ns, for
+the core side to drop or finish its access. The core reset's need of one
+``ring_clk`` period does not depend on ``clk``. Table 39 checks each reset
+against the rule.
+
+================  ===============  ===============  ===========
+Reset             Longest need,    Longest need,    Rule (ns)
+                  8.5 ns (ns)      7.5 ns (ns)
+================  ===============  ===============  ===========
+``rst_n``         40               40               240
+``ring_rst_n``    34               30               240
+================  ===============  ===============  ===========
+
+The rule of 240 ns stands with a factor of six in hand. It also covers
+the register's shortest ``RESET_B`` pulse of 0.30 ns at slow (Table 34)
+and the 7.5 ns bound within which an assertion reaches every reset pin
+(Table 25). The ring side sees a core reset's release at most two ``clk``
+and two ``ring_clk`` periods after ``rst_n`` rises, 95 ns (Table 7).
