@@ -87,7 +87,7 @@ equiv-placed: synth-tile
 	@tail -n 1 $(EQUIV_PLACED_DIR)/equiv.log
 
 # ----------------------------------------------------------------------------
-# Netlists of a functional ECO's patched copy (eco.mk, with ECO_PATCH)
+# Netlists of an ECO's patched copy (eco.mk, with ECO_PATCH)
 # ----------------------------------------------------------------------------
 # The patched copy of the RTL, from eco.mk's eco-source
 ECO_RTL_IHP    = $(addprefix $(ECO_SRC)/,$(RTL_IHP))
