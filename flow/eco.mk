@@ -112,7 +112,7 @@ ECO_PLAN_RUN ?= this build
 .PHONY: eco-plan-report
 
 eco-plan-report: eco-name eco-plan-tile eco-plan-cluster
-	python3 scripts/eco_plan_report.py --out runs/$(ECO_NAME)_plan.rst --run "$(ECO_PLAN_RUN)" \
+	python3 scripts/eco_plan_report.py --out runs/$(ECO_NAME)_plan.rst --run "$(ECO_PLAN_RUN)" --name "$(ECO_NAME)" \
 	  snn_tile:$(ECO_BUILD)/snn_tile/plan.rpt:$(TILE_BASE_RESULTS)/6_final.def \
 	  snn_cluster:$(ECO_BUILD)/snn_cluster/plan.rpt:$(CLUSTER_BASE_RESULTS)/6_final.def
 
