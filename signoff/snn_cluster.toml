@@ -71,11 +71,11 @@ output_ns = [0.0, 10.0]
 # Power
 # ----------------------------------------------------------------------------
 # Power of the workload's traffic alone, from the clk edge that takes the
-# first event to the end bound of the throughput figure 40,657 cycles later.
+# first event to the end bound of the throughput figure 40,734 cycles later.
 # The ring loads and reads at the slow clock stay outside the window.
 [power]
-from_ns = 1479471.75
-to_ns   = 1825056.25
+from_ns = 1479435.0
+to_ns   = 1784940.0
 
 # The die grid feeds the cluster only at the ends of its TopMetal2 straps,
 # 2 um inside the outline, on the left edge and on the right or notch edge

@@ -66,21 +66,21 @@ output_ns = [0.0, 14.0]
 # Power
 # ----------------------------------------------------------------------------
 # Power of the workload's traffic alone, from the clk edge that takes the
-# first event to the end bound of the throughput figure 40,657 cycles later.
+# first event to the end bound of the throughput figure 40,734 cycles later.
 # The ring loads and reads at the slow clock stay outside the window.
 [power]
-from_ns = 1479471.75
-to_ns   = 1825056.25
+from_ns = 1479435.0
+to_ns   = 1784940.0
 
 # The analysis takes a port's enable pins as independent, while each SRAM
 # wrapper drives them from one enable, so a port enabled on a fraction p of
 # the edges is charged p squared of its access energy. The rest, from the
 # kit's typical tables and the accesses counted in the window (integration
 # notes, section 4.1), is added to each instance.
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.902   # SYN
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.983   # RB0 and RB1, their mean
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.714   # NS
-macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.775   # PT
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 2.159   # SYN
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.251   # RB0 and RB1, their mean
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.942   # NS
+macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.877   # PT
 
 # ----------------------------------------------------------------------------
 # Macros
