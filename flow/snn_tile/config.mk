@@ -40,27 +40,21 @@ export SPARE_PIN_CLEARANCE = 11.34
 
 # Sites: name, unit, lower-left x and y (um), or y in the middle of the
 # band between two macros. Twenty sites of fifteen spares each (3,810 um2
-# with their ties) fit under the 52% start: release 2.0's netlist without
-# spares started at 379,703 um2 against a bound of 384,514 um2. Units
-# stand where the placement of that netlist put their registers: the
-# access unit at the spine's foot right of PT (x 645 to 834, y 15 to 170),
-# the neuron update above it (x 767 to 1042, y 117 to 525), the lanes up
-# the spine (lane 1 y 329 to 627, lane 0 y 658 to 835), whose loops close
-# through the RB read registers on band A's pin rows; band B carries the
-# update's NS and PT pins. Bands are filled to 7 to 9% there, so two
-# sites stand in each, clear of pin rows and band mouths.
-#
-# ring0 sits on the ring node's command copy (cmd_write, cmd_addr), in
-# place of access0. Release 2.1's read-and-clear changed those registers
-# and was bound onto spares 94 to 149 um from them. Release 3.0's
-# placement moved the access unit to the spine's right edge (x 932 to
-# 1150, y 4 to 340), 360 um from access0. The command copy's place
-# follows the netlist (x 715 to 800, y 265 to 318 in release 2.0, x 937
-# to 1038, y 246 to 306 in release 3.0's first placement), so the spare
-# check reports ring0's distance to it.
+# with their ties) fit under the 52% start. Units stand where release
+# 3.0's placement puts their registers: the access unit at the spine's
+# right edge (x 954 to 1147, y 57 to 234), the neuron update left of it
+# (x 708 to 1045, y 95 to 488), spike output and step control above the
+# access unit (x 1019 to 1149, y 344 to 575), the lanes up the spine
+# (y 544 to 937), whose loops close through the RB read registers on band
+# A's pin rows; band B carries the update's NS and PT pins. Bands are
+# filled to 7 to 9% there, so two sites stand in each, clear of pin rows
+# and band mouths. ring0 stands on the ring node's command copy, whose
+# registers release 2.1's read-and-clear changed and had to reach from
+# spares 94 to 149 um away. The units' places follow the netlist, and the
+# spare check reports each group's distance to its unit.
 export SPARE_SITES = \
-  ring0   ring    972 274    access1 access  760  70 \
-  access2 access  690 160    access3 access  820 140 \
+  ring0   ring    972 274    access1 access 1000  90 \
+  access2 access 1100  60    access3 access 1090 190 \
   update0 update  800 250    update1 update  950 200 \
   update2 update  900 400    update3 update 1040 470 \
   lanes0  lanes  1080 560    lanes1  lanes   880 620 \
@@ -68,7 +62,7 @@ export SPARE_SITES = \
   bandA0  lanes   200 band:u_rb1:u_rb0     bandA1  lanes   450 band:u_rb1:u_rb0 \
   bandB0  update  200 band:u_pt:u_ns       bandB1  update  450 band:u_pt:u_ns \
   queue0  queue   980 1060   fetch0  fetch   880 900 \
-  step0   step   1080 960    bandT0  fetch   400 1137
+  step0   step   1100 500    bandT0  fetch   400 1137
 
 # ============================================================================
 # Spare check
