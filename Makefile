@@ -149,7 +149,9 @@ include flow/eco.mk
 # Sign-off of both levels, outside CI
 # ============================================================================
 # Every level from its sources to GDS, then the sign-off command on the tile
-# and the cluster, one after the other, and the project's own checks.
+# and the cluster, one after the other, and the project's own checks, the
+# last of which compares the routed DEF and GDS with the release's record
+# for the next metal-only change.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two runs
 SIGNOFF_FLAGS ?=
 
@@ -158,4 +160,5 @@ signoff: tile-abstract cluster-final
 	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing cluster-flat-timing-rc \
 	  cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds clear-unit clear-assert-broken \
-	  clear-bench-broken tile-macro-clocks tile-macro-clocks-broken bench-resets bench-resets-broken
+	  clear-bench-broken tile-macro-clocks tile-macro-clocks-broken bench-resets bench-resets-broken \
+	  eco-base eco-base-broken
