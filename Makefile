@@ -156,9 +156,12 @@ include flow/eco.mk
 SIGNOFF_FLAGS ?=
 
 signoff: tile-abstract cluster-final
-	$(SIGNOFF) run signoff/snn_tile.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing cluster-flat-timing-rc \
-	  cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds clear-unit clear-assert-broken \
-	  clear-bench-broken tile-macro-clocks tile-macro-clocks-broken bench-resets bench-resets-broken \
-	  eco-base eco-base-broken
+	@status=0; \
+	  $(SIGNOFF) run signoff/snn_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing \
+	    cluster-flat-timing-rc cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds \
+	    clear-unit clear-assert-broken clear-bench-broken tile-macro-clocks tile-macro-clocks-broken \
+	    bench-resets bench-resets-broken eco-base eco-base-broken || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: a level or a check above did not pass"; fi; \
+	  exit $$status

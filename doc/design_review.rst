@@ -611,7 +611,10 @@ fix and the check or run that covers it.
        floor and gives each macro's clock arrival at its pin and its read
        registers, its read slack and its worst input slack, before and
        after, in the run record; then the routed sign-off of both levels
-       at 7.5 ns (``make signoff``)
+       at 7.5 ns (``make signoff``). Release 3.0: ``make
+       tile-macro-clocks`` on runs T26 (no branches, reads at up to
+       -0.32 ns) and T25 (branches of 0.57 to 0.62 ns, reads at +0.33 ns
+       and more routed), run record of release 3.0, sections 3 and 8.2
    * - G2
      - From the plan's tile pitch of 1,160 um and 30 um channels a tile
        is at most 1,130 x 1,130 um, and 52% of that core less the macros
@@ -622,7 +625,8 @@ fix and the check or run that covers it.
        1,001 um2 is free, so synthesis at 7.5 ns must stay within it
        with release 1.1's recovery kept, and the spares keep their area.
      - ``make check-floorplan`` on release 3.0's build, which fails above
-       52% after the floorplan stage
+       52% after the floorplan stage; it failed run T20 at 52.15% and
+       passes release 3.0 at 51.8%
    * - G3
      - The fast corner runs the cells at -40 C and the SRAMs at their
        only fast view, -55 C. The kit has no cells made for clocks.

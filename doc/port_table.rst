@@ -9,14 +9,15 @@ Silvereye-SNN port table, sky130 to IHP
 1 Design
 ========
 
-The cluster is built from one RTL on both kits. Each logical memory and the
-clock gate sit behind a thin wrapper per kit, and the rest of the RTL is
-common to both. The IHP SG13G2 netlists are the delivered ones, routed at 8.5 ns.
-The sky130 netlist is the first source's reference, synthesized flat at
-12.5 ns and never placed. Every two-port memory is used as one write port
-and one read port on both kits, and every read is registered at the first
-rising edge after its address edge, so both netlists run the same number
-of cycles (section 5).
+The cluster is built from one RTL on both kits. Each logical memory and
+the clock gate sit behind a thin wrapper per kit, and the rest of the RTL
+is common to both. The IHP SG13G2 netlists are the delivered ones, routed
+at 7.5 ns (release 3.0). The sky130 netlist is the first source's
+reference, synthesized flat from the merged sources at 12.5 ns (80 MHz)
+and never placed. Every two-port memory is used as one write port and one
+read port on both kits, and every read is registered at the first rising
+edge after its address edge, so both netlists run the same number of
+cycles (section 5).
 
 2 Memories
 ==========
@@ -132,20 +133,22 @@ The IHP clock trees of ``clk`` and ``ring_clk`` are built at each level by
 the router's clock tree step. The IHP standard-cell library has no
 dedicated clock buffer, so the trees are made of plain buffers and
 inverters. Table 6 counts the cells that the tree step named (``clkbuf_*``)
-in the routed netlists.
+in the routed netlists. The tile's three SRAM clock branches of release 3.0 (a
+``sg13g2_buf_8`` each for SYN and RB1, a ``sg13g2_buf_4`` and a
+``sg13g2_buf_8`` for RB0) are not among them.
 
 ========================  =====  =======  =========  ========
 Level                     Cells  Buffers  Inverters  Area um2
 ========================  =====  =======  =========  ========
-tile                        944      398        546  14,208.6
-top                         455      183        272   6,620.7
-cluster, 4 tiles and top  4,231    1,775      2,456  63,455.0
+tile                      1,005      349        656  13,553.6
+top                         462      462          0   7,718.5
+cluster, 4 tiles and top  4,482    1,858      2,624  61,932.7
 ========================  =====  =======  =========  ========
 
-The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` and the inverters
-``sg13g2_inv_1`` to ``sg13g2_inv_16`` at both levels. Release 1.2's top
-(run C22) held no inverter in its trees; release 2.0's (run C23) holds
-272.
+The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at both levels and
+the tile's inverters ``sg13g2_inv_1`` to ``sg13g2_inv_16``. Release 3.0's
+top holds no inverter in its trees, as release 1.2's (run C22) held none,
+where release 2.0's (run C23) held 272.
 
 The sky130 reference is synthesized only and has no clock tree. Its ports
 ``clk`` (4,373 clock pins) and ``ring_clk`` (178) and the outputs of its
@@ -153,9 +156,9 @@ The sky130 reference is synthesized only and has no clock tree. Its ports
 data gate drives none of them. A tree on sky130 would be built from the
 kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1`` to ``_16`` and clock
 inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note that synthesis
-also used 145 ``clkbuf`` cells and 9 ``clkinv`` cells of that netlist
-(152 and 13 in release 2.0, 107 and 9 in release 1.1) as data buffers on nets of high fanout, none of
-them on a clock net.
+also used 77 ``clkbuf`` cells and 14 ``clkinv`` cells of that netlist
+(145 and 9 in release 2.1, 152 and 13 in release 2.0, 107 and 9 in release
+1.1) as data buffers on nets of high fanout, none of them on a clock net.
 
 4 Cell area
 ===========
@@ -163,45 +166,54 @@ them on a clock net.
 Table 7 gives each netlist's cell count and area, with standard cells and
 macros apart. Every figure sums the Liberty areas of the typical corner
 (IHP 1.20 V and 25 C, sky130 1.80 V and 25 C) over the instances of the
-netlist. The figures are those of release 2.1. Its synthesized and
-sky130 netlists come from the copy patched with the read-and-clear, and
-its routed IHP netlists from the metal-only ECO on release 2.0's layouts
-(runs TE2 and CE2), which binds 8 spare cells at each level and adds,
-removes and resizes none, so the routed counts and areas are release
-2.0's. The sky130 figures agree with the synthesis report's 65,176 cells,
-which include the 28 macros, and with its 7,588,466.5 um2 to within 0.2
-um2 of rounding. The IHP cluster figures add the top and four
+netlist. The figures are those of release 3.0. Its netlists are
+synthesized from the merged sources, which hold the read-and-clear, the
+IHP ones at 7.5 ns and the sky130 reference at 12.5 ns, and its routed IHP
+netlists come from the new layouts at 7.5 ns (runs T25 and C25). The
+sky130 figures agree with the synthesis report's 64,031 cells, which
+include the 28 macros, and with its 7,578,238.0 um2 to within 0.2 um2 of
+rounding. The IHP cluster figures add the top and four
 tiles, because the top netlist holds ``snn_tile`` as a black box.
 
 ===========================  =========  ============  ======  ============  ============
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
-IHP tile, routed                24,835     434,528.2       5     618,519.2   1,053,047.4
-IHP top, routed                 13,208     255,670.8       0             0     255,670.8
-IHP cluster, routed            112,548   1,993,783.5      20   2,474,076.8   4,467,860.2
-IHP tile, synthesized           19,240     328,038.2       5     618,519.2     946,557.3
-IHP top, synthesized            11,292     201,839.0       0             0     201,839.0
-IHP cluster, synthesized        88,252   1,513,991.6      20   2,474,076.8   3,988,068.4
-sky130 cluster, synthesized     65,148     747,300.5      28   6,841,166.2   7,588,466.7
+IHP tile, routed                24,534     435,405.5       5     618,519.2   1,053,924.7
+IHP top, routed                 13,254     256,840.3       0             0     256,840.3
+IHP cluster, routed            111,390   1,998,462.3      20   2,474,076.8   4,472,539.1
+IHP tile, synthesized           18,881     325,821.5       5     618,519.2     944,340.7
+IHP top, synthesized            11,230     201,731.6       0             0     201,731.6
+IHP cluster, synthesized        86,754   1,505,017.5      20   2,474,076.8   3,979,094.3
+sky130 cluster, synthesized     64,003     737,071.9      28   6,841,166.2   7,578,238.1
 ===========================  =========  ============  ======  ============  ============
 
-Release 2.0's netlists, synthesized from the sources with the counter
-clear, held 19,213 (328,084.9 um2) in the tile, 11,283 (202,282.1 um2) in
-the top, 88,135 (1,514,621.6 um2) in the cluster and 65,702 (748,435.3
-um2) in the sky130 reference. Release 1.2 held 111,285 standard cells
-(1,985,527.6 um2) in the routed IHP cluster; its synthesized and sky130
-netlists came from the same sources as release 2.0's and equal them. Release 1.1 held 109,825
+Release 2.1's netlists, synthesized from the copy patched with the
+read-and-clear, held 19,240 (328,038.2 um2) in the tile, 11,292 (201,839.0
+um2) in the top, 88,252 (1,513,991.6 um2) in the cluster and 65,148
+(747,300.5 um2) in the sky130 reference. Its metal-only ECO (runs TE2 and
+CE2) added, removed and resized no cell, so its routed counts were release
+2.0's, 24,835 (434,528.2 um2) in the tile, 13,208 (255,670.8 um2) in the
+top and 112,548 (1,993,783.5 um2) in the cluster. Release 2.0's netlists,
+synthesized from the sources with the counter clear, held 19,213
+(328,084.9 um2) in the tile, 11,283 (202,282.1 um2) in the top, 88,135
+(1,514,621.6 um2) in the cluster and 65,702 (748,435.3 um2) in the sky130
+reference. Release 1.2 held 111,285 standard cells (1,985,527.6 um2) in
+the routed IHP cluster, and its synthesized and sky130 netlists came from
+the same sources as release 2.0's and equal them. Release 1.1 held 109,825
 (1,970,763.6 um2) routed, 87,375 (1,510,305.7 um2) synthesized and 63,820
-(741,895.3 um2) in the sky130 netlist. The routed counts of release 2.0
+(741,895.3 um2) in the sky130 netlist. The routed counts of release 3.0
 hold the spare cells and their ties, 380 in each tile (3,810.2 um2) and
-247 at the top (2,476.7 um2), 1,767 in the cluster.
+247 at the top (2,476.7 um2), 1,767 in the cluster, the same count and
+area as release 2.0's.
 
 The routed IHP standard-cell counts include the clock trees, the scan
 flip-flops, the tie cells and the buffers and hold delay cells of the
 router's repair and the spare cells with their ties, and exclude filler
-cells. The tile's count also holds the 53 hold buffers of the repair on
-the routed database (62 in release 1.1), and the top's the 14 buffers
-beside its scan input pins. Between the synthesized
+cells. The tile's count also holds the 9 hold buffers of the repair on
+the routed database (53 in release 2.0, 62 in release 1.1) and, from
+release 3.0, the 208 ``sg13g2_buf_8`` of its two reset trees and the
+four buffers of its SRAM clock branches; the top's holds the 14 buffers beside its
+scan input pins. Between the synthesized
 netlists the sky130 reference holds about half the standard-cell area of
 IHP and 2.8 times the macro area.
 
@@ -219,7 +231,7 @@ two kit periods they agree exactly.
 =======  ==========  =============  ===================  =======
 Period   IHP cycles  sky130 cycles  Synapses/cycle/tile  Verdict
 =======  ==========  =============  ===================  =======
-8.5 ns       40,657         40,657              1.26327  pass
+7.5 ns       40,734         40,734              1.26088  pass
 12.5 ns      40,476         40,476              1.26892  pass
 =======  ==========  =============  ===================  =======
 
@@ -229,46 +241,46 @@ failing cases.
 6 Sources of the figures
 ========================
 
-Table 9 gives the run behind each figure. The figures of sections 3 and
-4 are release 2.1's, from the build of its ``make signoff``: the layouts
-of runs TE2 and CE2 (the metal-only ECO on the layouts of runs T19 and
-C23) and the netlists synthesized from the copy patched with the
-read-and-clear. ``scripts/port_table_figures.py`` reads the five
+Table 9 gives the run behind each figure. The figures of sections 3 to 5
+and of the sky130 timing below are release 3.0's, from its build: the
+layouts of runs T25 and C25 at 7.5 ns and the netlists synthesized from
+the merged sources. ``scripts/port_table_figures.py`` reads the five
 netlists and the typical Liberty views and generates every count and area
 of sections 3 and 4.
 
 ======================================  ================================================
 Figure                                  Source
 ======================================  ================================================
-IHP synthesized netlists                ``make synth-tile-eco`` and
-                                        ``make synth-cluster-eco``, the netlists
-                                        that runs TE2 and CE2 took
-sky130 netlist                          ``make synth-sky130-eco``
-IHP routed netlists                     ``make tile-eco`` and
-                                        ``make cluster-eco`` (runs TE2 and CE2)
+IHP synthesized netlists                ``make synth-tile`` and
+                                        ``make synth-cluster``, the netlists
+                                        that runs T25 and C25 took
+sky130 netlist                          ``make synth-sky130``
+IHP routed netlists                     ``make tile-final`` and
+                                        ``make cluster-final`` (runs T25 and C25)
 cells, areas, clock gates,              ``scripts/port_table_figures.py`` on the
 synchronizers, clock trees, clock pins  netlists above, with each netlist's path
                                         given
-workload cycle counts                   ``make signoff`` (its ``port-cycles`` on the
-                                        routed netlists of the ECO)
-sky130 views V10 and V4                 ``scripts/sky130_timing.tcl`` on release
-                                        1.1's sky130 netlist
+workload cycle counts                   ``make port-cycles`` on the routed
+                                        netlists
+sky130 views V10 and V4                 ``scripts/sky130_timing.tcl`` on the
+                                        sky130 netlist above
 ======================================  ================================================
 
 The sky130 reference is timed by synthesis alone. The figure that stands
 for it at the first source's 80 MHz is synthesis's estimate of the layout,
-which meets 12.5 ns with 0.05 ns to spare on the neuron update of tile 2
-(``stage_valid[6]`` to ``i_total[13]``). As the run record *sky130
+which meets 12.5 ns with 0.07 ns to spare on the neuron update of tile 1
+(``stage_valid[6]`` to ``v_total[21]``). As the run record *sky130
 reference timing at 12.5 ns* concludes in its section 4, this is an
 estimate with no margin, not a demonstrated pass. The same synthesis
-reports -4.14 ns (TNS -2,059.4 ns) with ideal clocks, against -4.05 ns on
-the RTL of commit ``4d5100d`` and -3.30 ns on the frozen RTL. That figure
-stands for no layout, because it loads every sink with about 3.9 fF of
-wire on a netlist that is neither sized nor buffered. Its worst path is
-the top's event counter (``u_access.events_count[0]`` to
-``events_count[29]``), as on the frozen RTL, and the next is the product sum of tile 3's neuron
-update (``stage_valid[6]`` to ``v_total[23]``, -4.09 ns). The record's
+reports -4.53 ns (TNS -2,141.7 ns) with ideal clocks, against -4.34 ns in
+release 2.1, -4.14 ns in release 1.1 and -3.30 ns on the frozen RTL. That
+figure stands for no layout, because it loads every sink with about 3.9 fF
+of wire on a netlist that is neither sized nor buffered. The record's
 views V10 and V4, run again on this netlist with every net of more than 16
-loads buffered, read -4.14 ns on the same counter path under the same
-3.9 fF per sink and +0.79 ns on tile 2's neuron update under the slow
-library's own wire-load table.
+loads buffered, read -4.53 ns under the same 3.9 fF per sink and +1.12 ns
+on tile 0's neuron update (``stage_valid[6]`` to ``i_total[14]``) under
+the slow library's own wire-load table. The worst path of view V10 is the
+top's event counter (``u_access.events_count[0]`` to
+``events_count[31]``), as on the frozen RTL, and the next is tile 2's
+saturation counter (``u_access.ns_sat_count[0]`` to ``ns_sat_count[31]``,
+-4.49 ns).

@@ -942,7 +942,7 @@ must then be placed again.
 The times in this section were placed for releases 2.0 and 2.1, which
 ran ``clk`` at 8.5 ns, and at 136 ns during the ring loads. At 7.5 ns
 every time moves while the method stays, and release 3.0's window is
-given in section 13's run tables. Table 19 gives the phases of the
+given in section 13.10. Table 19 gives the phases of the
 workload run at seed 1 and what marks the end of each.
 
 =======================  ============  ============  =====  ======================================
@@ -1019,7 +1019,7 @@ include it.
 The budgets hold at the 7.5 ns ``clk`` of release 3.0, and section 13
 derives them from the kit's Liberty views. Releases 1.0 to 2.1 used the
 same terms at 8.5 ns. Release 3.0's measured figures are given in
-section 13's run tables.
+section 13.10.
 
 8.1 SRAM read paths
 -------------------
@@ -1409,29 +1409,40 @@ fix that needs a new register is therefore an all-layer ECO.
 The mix follows release 1.2's counter clear (section 10.3): mostly
 two-input AND-type gates and multiplexers, some gates of three and four
 inputs, inverters, buffers of two drive strengths and delay cells for
-hold. Table 28 gives the kinds, and Table 29 the counts per level, from
-the check on the routed databases (``make check-spares``).
+hold. From release 3.0 the tile's AND group holds two inverters in place
+of two ``and2_1``, and all of the tile's inverters are ``inv_2``, because
+release 2.1's read-and-clear ran out of inverters within reach while 79
+``and2_1`` stayed free, and because the ECO mapping counts each master
+apart. Four ``inv_2`` take the width of the two ``and2_1`` and two
+``inv_1`` that they replace, so the count and area stay. The top keeps
+release 2.0's mix. Table 28 gives the tile's kinds, and Table 29 the
+counts per level, from the check on the routed databases (``make
+check-spares``).
 
 =======  ==========================================================  ======
-Kind     Cells on one tie                                             Inputs
+Kind     Cells on one tie (tile)                                      Inputs
 =======  ==========================================================  ======
-and      ``and2_1`` x3, ``nand2_1``                                   8
+and      ``and2_1``, ``nand2_1``, ``inv_2`` x2                        6
 mux      ``mux2_1`` x2, ``and2_1``                                    8
-wide     ``nand3_1``, ``and4_1``, ``inv_1``                           8
-drive    ``a21oi_1``, ``buf_1``, ``buf_4``, ``inv_1``,                7
+wide     ``nand3_1``, ``and4_1``, ``inv_2``                           8
+drive    ``a21oi_1``, ``buf_1``, ``buf_4``, ``inv_2``,                7
          ``dlygate4sd3_1``
 =======  ==========================================================  ======
+
+At the top the AND group holds three ``and2_1`` and a ``nand2_1``, and the
+wide and drive groups an ``inv_1`` each.
 
 =====================  ======  ======
 Cell                   Tile    Top
 =====================  ======  ======
-``and2_1``             80      52
+``and2_1``             40      52
 ``nand2_1``            20      13
 ``mux2_1``             40      26
 ``a21oi_1``            20      13
 ``nand3_1``            20      13
 ``and4_1``             20      13
-``inv_1``              40      26
+``inv_1``              0       26
+``inv_2``              80      0
 ``buf_1``              20      13
 ``buf_4``              20      13
 ``dlygate4sd3_1``      20      13
@@ -1441,28 +1452,29 @@ sites / groups         20/80   13/52
 area with ties (um2)   3,810   2,477
 =====================  ======  ======
 
-The tile's count is set by its starting utilization. The merged netlist
-without spares started at 379,703 um2 after the floorplan stage (run T17,
-runs/release_2_0.rst), against the bound of 52% of the core less the
-macros, 384,514 um2. Twenty sites of fifteen spares with their ties add
-3,810 um2 and start the tile at 383,513 um2 (51.9%). The top has no
+The tile's count is set by its starting utilization. Release 3.0's
+netlist starts at 383,027 um2 after the floorplan stage with the spares
+(51.8%), against the bound of 52% of the core less the macros, 384,514
+um2 (section 13.10). The top has no
 utilization target and takes thirteen sites.
 
 11.3 Sites
 ----------
 
 In a tile the sites stand beside the units that a fix is likeliest to
-touch, where the placement of the merged netlist without spares put
-their registers: four beside the access unit at the spine's foot right of
-PT, four in the neuron update above it, four along the lanes up the
-spine, two in band A between RB1's and RB0's pin faces, where the
-accumulate loops close through the RB read registers, two in band B
-between PT's and NS's, where the update's reads arrive, and one each at
-the queue, the fetch, the step control and in band T. At the top: three
-beside the access unit, three along the broadcast and its skid, four in
-the spike merge, one at the ring node and two spread over the rest of the
-top's region. The spare check's report gives each group's place and its
-distance to the nearest register of its unit (``runs/spare_groups.rst``).
+touch, where release 3.0's placement puts their registers: three beside
+the access unit and one beside the step control at the spine's right
+edge, one on the ring node's command copy (ring0), four in the neuron
+update, four along the lanes up the spine, two in band A between RB1's
+and RB0's pin faces, where the accumulate loops close through the RB read
+registers, two in band B between PT's and NS's, where the update's reads
+arrive, and one each at the queue, the fetch and in band T. The units'
+places follow the netlist, so the sites are set again when a new
+synthesis moves a unit. At the top: three beside the access unit, three
+along the broadcast and its skid, four in the spike merge, one at the
+ring node and two spread over the rest of the top's region. The spare
+check's report gives each group's place and its distance to the nearest
+register of its unit (``runs/spare_groups.rst``).
 
 11.4 Size of fix
 ----------------
@@ -1512,8 +1524,9 @@ This section describes release 2.1 as it was built, from its own commit.
 From release 3.0 the read-and-clear is in the sources, and the patch, the
 ECO's configurations and their make and CI steps are gone. The
 metal-only stage of section 12.3 stays buildable for the next change,
-with its patch named by ``ECO_PATCH`` and release 3.0's routed layouts as
-the base, whose DEF and GDS checksums are recorded at release.
+with its patch named by ``ECO_PATCH`` and its records by ``ECO_NAME``,
+and release 3.0's routed layouts as the base, whose DEF and GDS checksums
+stand in ``runs/release_3_0_base.sha256`` (``make eco-base-record``).
 
 12.1 Change
 -----------
@@ -2023,3 +2036,59 @@ the register's shortest ``RESET_B`` pulse of 0.30 ns at slow (Table 34)
 and the 7.5 ns bound within which an assertion reaches every reset pin
 (Table 25). The ring side sees a core reset's release at most two ``clk``
 and two ``ring_clk`` periods after ``rst_n`` rises, 95 ns (Table 7).
+
+13.10 Results of release 3.0
+----------------------------
+
+Release 3.0's tile starts at 383,027 um2 after the floorplan stage with
+its spares, 51.8% of the core less the macros, after synthesis at 7.5 ns
+and high effort (the run record of release 3.0, section 2). Table 40
+gives the SRAM clocks of the routed tile (run T25), from ``make
+tile-macro-clocks`` on the flow's extraction at the slow corner, with
+the read registers' hold at the fast corner. The nominal advance is
+without derate, the timed one as the setup check sees it, without CRPR.
+
+======  =========  =========  ==========  ==========  ===========  =========
+Macro   Pin        Advance,   Advance,    Read slack  Input setup  Read hold
+        arrival    nominal    timed       (ns)        slack (ns)   at fast
+        (ns)       (ns)       (ns)                                 (ns)
+======  =========  =========  ==========  ==========  ===========  =========
+SYN     1.559      0.616      0.436       +0.432      +2.201       +1.975
+RB0     1.553      0.571      0.394       +0.331      +2.483       +2.009
+RB1     1.553      0.610      0.431       +0.374      +2.195       +2.009
+NS      2.056      0.056      -0.142      +0.640      +3.406       +1.759
+PT      2.056      -0.015     -0.210      +0.557      +3.965       +1.807
+======  =========  =========  ==========  ==========  ===========  =========
+
+Every read meets with more than the 0.11 ns that Table 35 leaves SYN,
+because the branches give 0.12 to 0.17 ns more than planned (the tree's
+levels lie 0.15 to 0.2 ns apart) and the unshared insertion stays small. The paths into the advanced macros keep
+more than 2.1 ns, inside the 5.80 ns of Table 36, and the read registers
+keep about 2 ns of hold at the fast corner (Table 37). With the macros on
+the register tree (run T26) the same reads missed by up to 0.32 ns with
+the tree built.
+
+Table 41 gives the rest of the budgets' figures from sign-off's slack
+check of runs T25 and C25 and from the project's flat timing of both
+levels.
+
+==========================================  ===============  =========================
+Path                                        Worst slack      Source
+                                            (ns)
+==========================================  ===============  =========================
+tile, all setup (RB0's read)                +0.320           sign-off, T25
+tile, recovery of the core reset            +5.24            sign-off, T25
+tile, removal of the ring reset             +1.06            sign-off, T25
+tile, hold                                  +0.123 (fast)    sign-off, T25
+cluster, all setup (event counter)          +1.070           sign-off, C25
+cluster, hold                               +0.083 (fast)    sign-off, C25
+flat, paths across the tile's boundary      +1.208 / +0.351  flat timing, RC corners
+(setup at slow / hold at fast)
+flat, all paths                             +0.318 / +0.067  flat timing, RC corners
+==========================================  ===============  =========================
+
+The power window of release 3.0 runs from 1,479,435.0 ns to
+1,784,940.0 ns, 40,734 ``clk`` edges of 7.5 ns (section 7.13), placed by
+the same edge rule as before, which gives the 8.5 ns window exactly. The
+same SRAM accesses fall in it as at 8.5 ns.
+

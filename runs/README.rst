@@ -87,7 +87,22 @@ TE2    snn_tile     read-and-clear in metal only on T19,  GDS       +0.507    0.
                     8 spares bound
 CE2    snn_cluster  read-and-clear in metal only on C23,  GDS       +2.521    0.000     +0.097    --         0    256,449
                     8 spares bound, tile of TE2
+T20    snn_tile     clk 7.5 ns, merged sources            placed    -0.583    -7.231    -0.607    --         --   415,684
+T21    snn_tile     synthesis at high effort              placed    -0.297    -3.537    -0.572    --         --   412,693
+T22    snn_tile     SRAM clock branches 0.45 ns ahead     GDS       +0.484    0.000     +0.128    0          0    429,269
+T23    snn_tile     reset trees at the first placement    GDS       --        --        --        0          0    435,407
+T24    snn_tile     reset trees after timing-driven       GDS       +0.194    0.000     +0.129    0          0    436,111
+                    placement
+C24    snn_cluster  tile of T24                           GDS       --        --        --        --         0    --
+T25    snn_tile     spare sites moved to their units      GDS       +0.320    0.000     +0.123    2          0    435,041
+T26    snn_tile     T25 without the SRAM branches         cts       -0.322    -15.412   +0.291    --         --   --
+C25    snn_cluster  tile of T25                           GDS       +1.070    0.000     +0.083    4          0    257,964
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
+
+Runs T22, T24, T25 and C25 give sign-off's slack check (T22 its timing
+checks alone); runs T23 and C24 were routed but not signed off, and their
+flow figures were +0.425 ns and +0.966 ns. Run T26 gives the clock tree
+stage's own report at the slow corner with placement estimates.
 
 Dashes mark figures that the run's report held but that were not kept,
 and the DRC column of placed runs. The overflow of runs TE1 and CE1 is
@@ -123,5 +138,7 @@ Record                                Runs        Decision
 ``read_clear_binding_cluster.rst``
 ``release_2_1.rst``                   TE2, CE2    release 2.1: read-and-clear in metal only
 ``spare_groups.rst``                  T19, C23    spare sites and their distance to their units
+``release_3_0.rst``                   T20 to C25  release 3.0: 7.5 ns, SRAM clock branches, reset
+                                                  trees
 ``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================
