@@ -19,7 +19,7 @@ connects to.
 =======================================  =============================================
 Ports                                    Connect to
 =======================================  =============================================
-``clk``                                  core clock, 8.5 ns, from the die's clock tree
+``clk``                                  core clock, 7.5 ns, from the die's clock tree
 ``rst_n``                                core reset, active low, asynchronous
 ``ev_valid``, ``ev_data``, ``ev_ready``  event output of the spike router
 ``sp_valid``, ``sp_data``, ``sp_ready``  spike input of the spike router
@@ -32,17 +32,29 @@ Ports                                    Connect to
 ``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 4)
 =======================================  =============================================
 
-The figures below are those of release 2.0. They come from the routed
-layouts of runs C23 (cluster) and T19 (tile) and from the sign-off runs on
-them, made by ``make signoff`` on a clean checkout of commit ``97a1639``,
-and from ``make handoff`` on the same checkout. Release 2.1 changes only
-signal wires and vias of those layouts (section 5.3); its sign-off
-figures of timing, power and drop equal release 2.0's (the run record of
-release 2.1). Release 2.0 keeps every
-pin, the outlines and the straps of releases 1.1 and 1.2, so the
-placement figures of section 2 hold for all three. The cluster's
-outline, pins and straps are those of run C20, its layout at the RTL
-freeze, and the port budgets have not changed.
+Release 3.0 runs ``clk`` at 7.5 ns (133.3 MHz). It is a new
+implementation of both levels from sources that hold release 2.1's
+read-and-clear (Silvereye-SNN specification, section 13). The figures
+below are those of release 3.0, from the routed layouts of runs T25
+(tile) and C25 (cluster) and the sign-off runs on them, made by ``make
+signoff SIGNOFF_FLAGS=--record PNR_CORES=8`` on the working build of
+commit ``28fc16a``, and from ``make handoff`` on the same build. Figures of
+earlier releases, which ran ``clk`` at 8.5 ns (117.6 MHz), are given only
+where they are compared and are named by their runs.
+
+Release 3.0 is not signed off. Sign-off ended SIGNOFF OPEN at both
+levels. Every open item is the locked testbench's resets run, which
+cannot end at 7.5 ns and stands in the testbench's pending list, with
+the bench, coverage, mutant and netlist simulation checks that need it
+and, at the cluster, the check of the tile's verdict. ``make
+bench-resets`` passes the same run at 8.5 ns. Every other check passed
+at both levels.
+
+The cluster's outline, pins and straps are those of run C20, its layout
+at the RTL freeze, in every release from 1.1 to 3.0, so the placement
+figures of section 2 hold for all of them. The router's port budgets in
+ns have not changed either, and the shorter cycle comes out of the
+cluster's own part (section 3.2).
 
 2 Placement
 ===========
@@ -59,8 +71,9 @@ vertical inner edge lies at x = 1,785.12 and its horizontal inner edge at
 y = 1,201.62. The outline covers 6,382,625 um2, and the box 8,475,179 um2.
 
 The notch belongs to the router. The cluster holds no cell, wire or strap
-inside it, which was checked on the DEF of run C22, and the router may use
-every layer there. The die places nothing inside the cluster's outline and
+inside it, which was checked on the DEF of run C22, and the hand-off
+checks of release 3.0 find no obstruction of the cluster's abstract
+outside its outline. The router may use every layer there. The die places nothing inside the cluster's outline and
 routes nothing over it, on any layer. The only exception is the TopMetal2
 joins to the supply straps at the notch edge (section 4), which reach
 2.00 um into the outline.
@@ -148,34 +161,64 @@ in the top and 724 in the tiles). The spare cells hold no clock pin. The
 arrivals carry no OCV derate. The corners are slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C. The arrivals come from ``make
 cluster-clock-latency`` in the sign-off run of both levels, which read the
-flow's own extraction of runs C23 and T19 (each level's ``6_final.spef``),
-one file for all three corners, not scaled to sign-off's RC corners.
+flow's own extraction of runs C25 and T25 (each level's ``6_final.spef``),
+one file for all three corners, not scaled to sign-off's RC corners. The
+mean, least and greatest arrival and their spread are taken over all
+sinks of the clock, and the last three columns over each group alone.
 
-======  ========  ========  ========  ========  ========  =============
-Corner  Clock     Mean      Min       Max       Spread    Top registers
-                  (ns)      (ns)      (ns)      (ns)      mean (ns)
-======  ========  ========  ========  ========  ========  =============
-slow    clk       2.084     1.995     2.185     0.190     2.078
-slow    ring_clk  1.807     1.745     1.864     0.119     1.843
-typ     clk       1.321     1.258     1.385     0.127     1.319
-typ     ring_clk  1.161     1.116     1.195     0.078     1.180
-fast    clk       0.891     0.843     0.934     0.091     0.880
-fast    ring_clk  0.797     0.764     0.811     0.048     0.795
-======  ========  ========  ========  ========  ========  =============
+======  ========  =====  =====  =====  ======  ==========  ==========  ==========
+Corner  Clock     Mean   Min    Max    Spread  Top         Tile        SRAM clock
+                  (ns)   (ns)   (ns)   (ns)    registers,  registers,  pins,
+                                               mean (ns)   mean (ns)   mean (ns)
+======  ========  =====  =====  =====  ======  ==========  ==========  ==========
+slow    clk       2.463  1.901  2.690  0.789   2.642       2.435       2.101
+slow    ring_clk  1.957  1.913  1.981  0.068   1.958       1.957       none
+typ     clk       1.563  1.221  1.691  0.470   1.660       1.548       1.334
+typ     ring_clk  1.255  1.220  1.275  0.055   1.248       1.257       none
+fast    clk       1.051  0.821  1.128  0.307   1.102       1.043       0.901
+fast    ring_clk  0.850  0.821  0.869  0.048   0.839       0.852       none
+======  ========  =====  =====  =====  ======  ==========  ==========  ==========
 
-The earliest ``clk`` arrival is at a tile's register at slow and typ and
-at an SRAM clock pin at fast, and the latest at a tile's register at
-every corner. The die's tree must take each cluster's clock pin as one
-sink with the mean of Table 4 as its insertion delay, and balance it at
-all three corners, because the delay grows 2.3 times from fast to slow.
-The port budgets count from the mean of the top's registers. For ``clk``
-it lies within 0.011 ns of the mean over all sinks at every corner, and
-for ``ring_clk`` up to 0.036 ns after it. Sign-off's timing of run C23,
-on its own extraction at maximum RC for slow, typical RC for typ and
-minimum RC for fast, puts the top registers' mean at 2.140, 1.344 and
-0.897 ns for ``clk`` and at 1.929, 1.211 and 0.804 ns for ``ring_clk``.
-These lie from 0.009 to 0.086 ns after the last column of Table 4, and
-the slacks of Table 5 count from them.
+The earliest ``clk`` arrival is at an SRAM clock pin and the latest at a
+top register at every corner. The port budgets count from the mean of the
+top's registers, so the die's tree must take each cluster's ``clk`` pin
+as one sink with the top registers' mean of Table 4 as its insertion
+delay, and balance it at all three corners, because that delay grows 2.4
+times from fast to slow. For ``ring_clk`` the top registers' mean lies
+within 0.011 ns of the mean over all sinks at every corner. Sign-off's
+timing of run C25, on its own extraction at maximum RC for slow, typical
+RC for typ and minimum RC for fast, puts the top registers' mean at
+2.691, 1.666 and 1.098 ns for ``clk`` and at 2.014, 1.260 and 0.836 ns
+for ``ring_clk``. These lie from 0.004 ns before to 0.056 ns after the
+top registers' column of Table 4, and the slacks of Table 5 count from
+them.
+
+The SYN and ring-buffer SRAMs of every tile take their clock about 0.5 ns
+ahead of the tile's registers. The advance is designed (Silvereye-SNN
+specification, section 13.2): at 7.5 ns these macros' reads close only
+because each macro hangs on a clock branch of its own that leaves the
+register tree early. In the tile alone (``make tile-clocks``, on the
+flow's extraction of run T25) their clock pins arrive at 1.553 to
+1.559 ns at slow, against 2.093 ns for the mean of the tile's ``clk``
+registers and 2.056 ns for the NS and PT clock pins, which stay with
+their registers. At fast they arrive at 0.672 to 0.674 ns against
+0.898 ns. In the cluster the 32 SRAM clock pins arrive from 1.901 to
+2.410 ns at slow, the SYN and RB pins at the early end.
+
+The die must leave the advance as it is. Its clock tree ends at the
+cluster's ``clk`` pin. No die-level clock tree, skew balancing or hold
+repair may move the SRAM pins toward the registers or add cells to their
+branches, and die-level timing must take the cluster's clocks as
+propagated, through the models or through the routed netlists with their
+SPEF, which carry the branches as built. With the macros on the register
+tree, the same placement missed the SYN and RB reads by up to 0.32 ns
+with the tree built (run T26).
+
+Inside the cluster the tiles' registers arrive 0.207 ns before the top's
+on average at slow, 0.112 ns at typ and 0.059 ns at fast. The links
+between the top and the tiles carry that difference inside the 3.0 ns
+that each tile leaves outside its link ports (specification, section
+13.6), so it asks nothing of the die.
 
 The figures were read flat with ``scripts/clock_latency.tcl``, one session
 a corner, from the routed netlists of both levels with their antenna
@@ -185,40 +228,52 @@ as the flat timing does. A session that has read LEFs links the netlist
 flat and the tiles' parasitics then find no instance, so OpenROAD's own
 shell, which reads a netlist only after LEFs, can time one level alone.
 A session of the tile alone (``make tile-clocks``, on the flow's
-extraction of run T19) reads the tile's registers at a mean of 1.813 ns at
-slow and 0.772 ns at fast, with a spread of 0.158 and 0.068 ns, against
-1.797 and 0.746 ns in the tile's sign-off clock check at its RC corners.
+extraction of run T25) reads the tile's ``clk`` registers at a mean of
+2.093 ns at slow and 0.898 ns at fast, with a spread of 0.292 and
+0.116 ns, against 2.061 and 0.869 ns in the tile's sign-off clock check at
+its RC corners. Its ``ring_clk`` registers read 1.108 ns at slow.
 
 3.2 Port budgets
 ----------------
 
 Each budget is the part of the cycle left to the die's side of a port,
 counted from the mean arrival of the clock at the top's registers, with
-zero as the minimum. Table 5 gives the budgets with the cluster's worst
-slack against them in sign-off's timing of run C23, setup at the slow
-corner and hold at the fast corner, worst over both modes. Sign-off's
-reports keep only the worst path into each endpoint, so each port's own
-worst slack was read from the timing session of the hand-off constraints
-(section 5). That session reads the same layout and the same extracted
-files, and its worst slack equals sign-off's in every mode and at every
-corner. In ``shift`` both clocks run at 40 ns.
+zero as the minimum. The router's budgets are its own and stay in ns at
+the faster clock, so the 1.0 ns that release 3.0 takes from the cycle
+comes wholly out of the part inside the cluster (specification, sections
+8.3 and 13.6). Table 5 gives the budgets, the part left inside after
+0.25 ns of uncertainty, and the worst slack of each port group in
+``func``, setup at the slow corner and hold at the fast corner. The
+slacks are those of flat timing of the routed netlists of runs T25 and
+C25 on sign-off's extraction (maximum RC at slow, minimum RC at fast)
+with the standalone constraints of section 5, as ``make handoff`` reads
+them to compare the models. The cluster's models read these ports within
+0.012 ns of them.
 
-=================================  ========  =====  ===========  ==========  ==========
-Ports                              Clock     Mode   Die's share  Setup       Hold
-                                                    (ns)         slack (ns)  slack (ns)
-=================================  ========  =====  ===========  ==========  ==========
-``ev_valid``, ``ev_data``, in      clk       both   3.4          +2.700      +0.097
-``ev_ready``, out                  clk       both   3.4          +4.131      +0.194
-``sp_valid``, ``sp_data``, out     clk       both   3.8          +3.433      +0.222
-``sp_ready``, in                   clk       both   3.8          +2.690      +0.113
-``ring_in_*``, in                  ring_clk  both   18.0         +20.290     +0.099
-``ring_out_*``, out                ring_clk  both   18.0         +19.228     +0.567
-``scan_in``, ``scan_out``, chains  clk       func   3.4          +2.743      +0.234
-3k, 3k+1 and 12
-``scan_in``, ``scan_out``, chains  ring_clk  func   18.0         +18.143     +0.395
-3k+2 and 13
-``scan_in``, ``scan_out``, all     chain's   shift  10.0         +26.143     +0.234
-=================================  ========  =====  ===========  ==========  ==========
+=================================  ========  ===========  ==========  ==========  ==========
+Ports                              Clock     Die's share  Inside      Setup       Hold
+                                             (ns)         (ns)        slack (ns)  slack (ns)
+=================================  ========  ===========  ==========  ==========  ==========
+``ev_valid``, ``ev_data``, in      clk       3.4          3.85        +1.431      +0.105
+``ev_ready``, out                  clk       3.4          3.85        +2.933      +0.256
+``sp_valid``, ``sp_data``, out     clk       3.8          3.45        +2.347      +0.221
+``sp_ready``, in                   clk       3.8          3.45        +1.545      +0.098
+``ring_in_*``, in                  ring_clk  18.0         21.75       +20.612     +0.083
+``ring_out_*``, out                ring_clk  18.0         21.75       +18.812     +0.573
+``scan_in``, ``scan_out``,         clk       3.4          3.85        +1.326      +0.214
+chains 3k, 3k+1 and 12
+``scan_in``, ``scan_out``,         ring_clk  18.0         21.75
+chains 3k+2 and 13
+=================================  ========  ===========  ==========  ==========  ==========
+
+The two scan rows share one figure, the worst over all 14 chains, since
+the comparison groups the scan ports by name alone. In ``shift`` both
+clocks run at 40 ns and the tester has 10 ns each way at every scan port,
+which leaves 29.75 ns inside, and the functional ports keep the budgets
+of Table 5. Release 3.0's slack at each port in ``shift`` was not read
+separately. Sign-off's slack check of run C25 passed there with at least
++6.213 ns of setup at slow and +0.083 ns of hold at fast over all paths,
+those at the ports included.
 
 The die must meet the following at each port:
 
@@ -237,20 +292,24 @@ Every output of the cluster comes from a register and every data input
 goes into one. ``sp_ready`` drives only the enable of the spike output
 register, so it may change in any cycle. ``scan_en`` and ``test_mode`` are
 static in each mode. The reset pins have no budget, since they assert
-asynchronously, and inside the cluster each reaches its synchronizers
-within 8.5 ns in func and 20 ns in shift.
+asynchronously. Inside the cluster each reaches its synchronizers within
+7.5 ns in ``func``, one ``clk`` period, and 20 ns in ``shift``, and the
+paths between ``clk`` and ``ring_clk`` in the ring nodes carry the same
+7.5 ns bound (8.5 ns before release 3.0). Flat timing meets the reset
+bound by +4.721 ns at ``ring_rst_n`` and +4.748 ns at ``rst_n`` at the
+slow corner (section 5).
 
 Two clusters may be chained directly on the ring, although their budgets
 alone do not meet across the link. Each budget leaves the cluster 22 ns of
 the 40 ns cycle, so the sender's output and the receiver's input may
-together take 44 ns. The layout of run C23 takes far less. ``ring_out``
-changes at most 2.52 ns after the sender's mean arrival at the slow
-corner, and ``ring_in`` takes 1.46 ns of the receiver's cycle. That
-leaves about 36 ns of the cycle for the wire and for the receiver's
+together take 44 ns. The layout of run C25 takes far less (Table 5).
+``ring_out`` changes at most 2.94 ns after the sender's mean arrival at
+the slow corner, and ``ring_in`` takes 1.14 ns of the receiver's cycle.
+That leaves about 36 ns of the cycle for the wire and for the receiver's
 ``ring_clk`` arriving before the sender's. At the fast corner
 ``ring_out`` changes no earlier than 0.62 ns after the sender's mean
-arrival, and ``ring_in`` tolerates a change from 0.10 ns before the
-receiver's. ``ring_clk`` may therefore reach a cluster at most 0.72 ns
+arrival, and ``ring_in`` tolerates a change from 0.08 ns before the
+receiver's. ``ring_clk`` may therefore reach a cluster at most 0.70 ns
 later than the cluster before it, plus the least delay of the wire
 between them. A register on ``ring_clk`` between two clusters is also
 allowed (section 8.1).
@@ -290,29 +349,35 @@ The static drop limit of 2.5% per rail is divided between the levels,
 because their drops add along the path from the strap ends to a cell. Each
 tile holds 1.5% from its TopMetal1 pins, and the top holds 1.0% from its
 strap ends (Silvereye-SNN specification, section 7.12). Table 6 gives the
-drops that the sign-off runs of T19 and C23 measured at the typical
-corner, with the SRAM power of section 4.1. Both count activity only over the workload's traffic, from the
-``clk`` edge that takes the first event to the end bound of the
-throughput figure (Silvereye-SNN specification, section 7.13).
+drops that the sign-off runs of T25 and C25 measured at the typical
+corner, with the SRAM power of section 4.1. Both count activity only over
+the workload's traffic, from the ``clk`` edge that takes the first event
+to the end bound of the throughput figure (specification, sections 7.13
+and 13.10). At 7.5 ns that window runs from 1,479,435.0 to
+1,784,940.0 ns, 40,734 ``clk`` edges or 305,505 ns of the 2.041 ms run.
 
 ==============  =======  ===============  ===============  =====
 Level           Limit    VDD              VSS              Run
 ==============  =======  ===============  ===============  =====
-tile            1.5%     0.059%, 0.71 mV  0.046%, 0.56 mV  T19
-top             1.0%     0.356%, 4.27 mV  0.316%, 3.79 mV  C23
-both, in sum    2.5%     0.415%           0.362%
+tile            1.5%     0.084%, 1.01 mV  0.052%, 0.62 mV  T25
+top             1.0%     0.406%, 4.88 mV  0.361%, 4.33 mV  C25
+both, in sum    2.5%     0.490%           0.413%
 ==============  =======  ===============  ===============  =====
 
 The drop of the die grid up to the strap ends lies outside both shares.
-Over the same window the cluster draws 168.9 mW, 163.2 mW of it in the
-four tiles (40.8 mW each). Release 1.2 read 170.9 mW with drops of 0.071%
-in the tile and 0.360% at the top; the spare cells do not switch.
+Over the same window, with ``clk`` at 133.3 MHz, the cluster draws
+192.52 mW, 186.29 mW of it in the four tiles (46.57 mW each) and 6.23 mW
+in the top's own cells. Of a tile's power the SRAMs take 24.87 mW and the
+clock tree 5.08 mW. Release 2.1 drew 168.9 mW (40.8 mW a tile) at
+117.6 MHz in the 8.5 ns window of the same traffic, with drops of 0.059%
+in the tile and 0.356% at the top on VDD (runs TE2 and CE2). The spare
+cells do not switch.
 
 4.1 SRAM power
 --------------
 
 The sign-off power analysis of release 1.1 gave the tile's five SRAMs
-13.6 mW in the traffic window. That figure is low. The kit's Liberty
+13.6 mW in the 8.5 ns traffic window. That figure is low. The kit's Liberty
 charges each access to the clock pin of its port, in ``internal_power``
 groups conditioned on the port's enable pins together (``MEN & !WEN &
 REN`` for a read, ``MEN & WEN & !REN`` for a write, with scalar energies
@@ -322,19 +387,26 @@ port's enables from one signal, so a port enabled on a fraction p of the
 edges is charged p squared of its access energy instead of p, and a few
 tenths of a picojoule more for enable states that never occur.
 
-The access counts of Table 7 were counted in the window (1,479,471.75 to
-1,825,056.25 ns, 40,657 ``clk`` edges) on tile 0, whose pins the analysis
-annotates, by a monitor on the four wrappers in an RTL run of the
-workload. They equal the duties that the analysis was given times the edge
-count, to the cycle. Each port's power is (writes x write energy + reads
-x read energy) / 345,584.5 ns, from the typical 1.20 V, 25 C tables that
-the analysis uses. The address, data and enable pins, the outputs and
-leakage add 0.39 mW. Computed the independent way from the same tables
-and duties, the figures equal the analysis' per instance to the fourth
-decimal, so the product of probabilities is the whole difference.
+The access counts of Table 7 were counted on tile 0, whose pins the
+analysis annotates, by a monitor on the four wrappers in an RTL run of
+the workload. They were first counted in the 8.5 ns window of releases
+1.1 to 2.1 (1,479,471.75 to 1,825,056.25 ns, 40,657 ``clk`` edges) and
+counted again in release 3.0's window (1,479,435.0 to 1,784,940.0 ns,
+40,734 edges of 7.5 ns), where the same accesses fall, so the counts hold
+for both. They equal the duties that the analysis was given times the
+edge count, to the cycle. Each port's power is (writes x write energy +
+reads x read energy) over the window's length, from the typical 1.20 V,
+25 C tables that the analysis uses. Computed the independent way from
+the same tables and duties, the figures equal the analysis' per instance
+to the fourth decimal, so the product of probabilities is the whole
+difference. The two power columns of Table 7 are those of the 8.5 ns
+window (345,584.5 ns), with release 1.1's analysis, and include the
+address, data and enable pins, the outputs and leakage, which added
+0.39 mW.
 
 ==========  =====================  =============  =============  =============
-Macro       Accesses in window     Energy (pJ)    Analysis (mW)  Counted (mW)
+Macro       Accesses in window     Energy (pJ)    Analysis,      Counted,
+                                                  8.5 ns (mW)    8.5 ns (mW)
 ==========  =====================  =============  =============  =============
 SYN         25,151 reads           68.90          3.148          5.050
 RB0         24,860 writes,         42.32, 36.01   4.238          6.245
@@ -347,14 +419,21 @@ PT          9,243 reads            37.82          0.241          1.016
 all five                                          13.638         21.994
 ==========  =====================  =============  =============  =============
 
-The counted figure, 22.0 mW, is the right one, and the earlier estimate of
-21.6 mW outside sign-off covered the clock pins alone. From release 1.2
-the sign-off configurations of the tile add the difference to each SRAM
-instance (``[power] macro_mw``: 1.902 mW for SYN, 1.983 mW for each RB,
-the mean of RB0 and RB1, 1.714 mW for NS and 0.775 mW for PT), so the
-tile's and the cluster's power and drop in Table 6 include it. The
-figures rest on tile 0's accesses; the other tiles' ring buffers take up to
-10% more or fewer writes in the same run.
+The counted figure is the right one. Over release 3.0's window of
+305,505 ns the same accesses draw 24.44 mW at the five SRAMs' clock
+pins alone, against 21.6 mW over the 8.5 ns window. The sign-off
+configurations of the tile add the difference between the counted power
+and the analysis' own evaluation, which includes its charge for the
+enable states that never occur, to each SRAM instance (``[power]
+macro_mw``). For release 3.0 these are 2.159 mW for SYN, 2.251 mW for
+each RB (the mean of RB0 and RB1), 1.942 mW for NS and 0.877 mW for PT,
+against 1.902, 1.983, 1.714 and 0.775 mW from release 1.2 to 2.1. With
+them sign-off puts the tile's five SRAMs at 24.87 mW in run T25, and the
+tile's and the cluster's power and drop in Table 6 include them. Per
+instance, the analysis' and the counted figures at 7.5 ns with the pins
+and leakage were not recorded. The figures rest on tile 0's accesses. The
+other tiles' ring buffers take up to 10% more or fewer writes in the same
+run.
 
 5 Hand-off views
 ================
@@ -396,35 +475,43 @@ the routed netlists on the same SPEF, in functional mode, with the level's
 standalone constraints and ``sg13g2_buf_4`` driving every input.
 Where a model reads more slack than flat timing, the die's timing on the
 model must add the difference to the requirement at that pin. Table 9
-gives these margins for the cluster's models, from ``make handoff`` on
-the layouts of T19 and C23 (a clean checkout of commit ``97a1639``), each
-rounded up to the picosecond. A row of several pins gives the largest of
-them.
+gives these margins for the cluster's models of release 3.0, from ``make
+handoff`` on the layouts of T25 and C25 (the working build of commit
+``28fc16a``), to the picosecond as the comparison prints them. A row of
+several pins gives the largest of them.
 
-=====================================  ======  =====  =====
-Pins                                   Check   Slow   Fast
-                                               (ns)   (ns)
-=====================================  ======  =====  =====
-``ring_rst_n``                         setup   0.732  0.326
-``scan_in[*]``                         setup   0.004  0.003
-``ev_data[*]``                         setup   0.004  0.002
-``ring_in_data[*]``,                   setup   0.002  0.001
-``ring_in_valid``
-``sp_ready``                           hold    0.004  0.003
-``ring_out_data[*]``,                  hold    0.004  0.002
-``ring_out_valid``
-``sp_data[*]``, ``scan_out[*]``        hold    0.004  0.002
-``sp_valid``, ``ev_ready``             hold    0.002  0.002
-=====================================  ======  =====  =====
+==========================================  ======  =====  =====
+Pins                                        Check   Slow   Fast
+                                                    (ns)   (ns)
+==========================================  ======  =====  =====
+``ring_rst_n``                              setup   1.043  0.451
+``rst_n``                                   setup   0.536  0.264
+``scan_in[*]``                              setup   0.006  0.005
+``ev_data[*]``                              setup   0.005  0.004
+``ev_valid``                                setup   0.003  0.003
+``ring_in_data[*]``, ``ring_in_valid``,     setup   0.001  0.001
+``scan_out[*]``
+``sp_data[*]``, ``scan_out[*]``             hold    0.005  0.004
+``ev_ready``, ``sp_valid``                  hold    0.004  0.003
+``ring_out_data[*]``, ``ring_out_valid``,   hold    0.002  0.001
+``sp_ready``
+==========================================  ======  =====  =====
 
-At every other pin the model reads no more slack than flat timing.
-``ring_rst_n`` is bound by a maximum delay to its synchronizers, which the
-model turns into a setup arc against ``ring_clk`` with the clock latency
-inside. Flat timing meets that bound by +6.045 ns at slow and +7.536 ns
-at fast. ``rst_n`` needs no margin, because its model reads less slack
-than flat timing. The tile's models need 0.171 ns at slow and 0.059 ns at
-fast on ``ring_rst_n``, 0.010 ns at slow and 0.008 ns at fast on the hold
-of ``scan_in[*]``, and at most 0.003 ns at any other pin.
+At every other pin the model reads no more slack than flat timing. Both
+reset pins are bound only by a maximum delay to their synchronizers,
+which the model turns into a setup arc with the clock latency inside. Flat timing meets that bound by +4.721 ns
+at slow and +6.406 ns at fast at ``ring_rst_n``, and by +4.748 ns and
++6.441 ns at ``rst_n``. In release 2.0 the cluster's model read less
+slack than flat timing at ``rst_n``, which therefore needed no margin.
+In release 3.0 it reads more and takes the margin of Table 9. The tile's
+models need 0.133 ns at slow and 0.061 ns at fast on ``ring_rst_n``,
+0.023 and 0.015 ns on the hold of ``tsp_credit``, and at most 0.004 ns at
+any other pin. At the tile's ``rst_n`` the model reads 0.169 ns at slow
+and 0.038 ns at fast less than flat timing, so that pin needs no margin.
+
+Sections 5.1 to 5.3 give what changed in the views of the earlier
+releases, each against the release before it. They are kept as history.
+Section 5.4 gives release 3.0, whose views are the current ones.
 
 5.1 Release 1.2
 ---------------
@@ -453,7 +540,6 @@ netlists, synthesized and        changed: the new counter logic
 routed, both levels
 SPEF, both levels                changed with the wires
 Liberty, both levels             changed by at most 0.017 ns at any port
-                                 (Table 5)
 SDC, both levels                 the same constraints, with the port delays
                                  moved by the new clock arrivals
 ===============================  ============================================
@@ -511,10 +597,64 @@ eight that the change binds at each level:
 * LEF abstracts and Liberty models: nothing of the spares shows.
 
 ``make handoff`` on the working build of the release's design inputs
-built the 34 views. The models' margins against flat timing are at most
-those of Table 9: at the cluster 0.731 ns at slow and 0.325 ns at fast on
-``ring_rst_n`` and at most 0.004 ns elsewhere, and at the tile 0.170 ns
-and 0.059 ns on ``ring_rst_n`` and at most 0.009 ns elsewhere.
+built the 34 views. The models' margins against flat timing were at
+most release 2.0's: at the cluster 0.731 ns at slow and 0.325 ns at fast
+on ``ring_rst_n`` and at most 0.004 ns elsewhere, and at the tile
+0.170 ns and 0.059 ns on ``ring_rst_n`` and at most 0.009 ns elsewhere.
+Release 2.0's own margins were 0.732 and 0.326 ns at the cluster's
+``ring_rst_n``, and 0.171 and 0.059 ns at the tile's.
+
+5.4 Release 3.0
+---------------
+
+Release 3.0 is a new all-layer implementation of both levels, with
+``clk`` at 7.5 ns, from the sources that hold the read-and-clear
+(Silvereye-SNN specification, section 13). Its views come from runs T25
+and C25. ``make handoff`` on the working build of commit ``28fc16a``
+built the 34 views of Table 8 in 9.9 minutes, and every check of the
+views passed. The pins, outlines and straps are release 2.0's, and the
+hand-off checks find each LEF abstract's outline and pins equal to its
+level's DEF. Every cell, place, wire and clock tree is new, so the
+integrator takes again every view of both levels. The function and
+cycle behaviour at the ports are release 2.1's, region 5 and its loss
+window included (section 8.3).
+
+The views differ from release 2.1's as follows:
+
+* SDC: ``clk`` at 7.5 ns in ``func``, with the reset inputs and the
+  crossings between ``clk`` and ``ring_clk`` bound at 7.5 ns, and every
+  port delay moved by the new clock arrivals of Table 4. ``shift`` keeps
+  both clocks at 40 ns. The port budgets in ns are unchanged (Table 5).
+* Liberty models: written from the new layouts with the 7.5 ns
+  constraints. The integrator adds the margins of Table 9 as before, now
+  at ``rst_n`` as well as at ``ring_rst_n``.
+* Netlists, SPEF and GDS: the new layouts. The synthesized netlists hold
+  the read-and-clear as synthesis made it. The routed netlists, SPEF and
+  GDS hold each tile's separate clock branches to its SYN and
+  ring-buffer SRAMs, whose advance the die keeps as it is (section 3.1).
+
+The spare cells stand in the views as in release 2.0 (section 5.2), with
+the tile's new mix and sites and none bound:
+
+* GDS, routed netlists (with and without physical cells) and SPEF: 300
+  spares and 80 ties in each tile and 195 spares and 52 ties at the top,
+  all free, named ``spare_SITE_KIND_N`` with ties ``spare_SITE_KIND_tie``.
+  Every spare input is on its group's tie and every spare output is
+  unconnected. Release 2.1's bound spares and its nets ``eco_rc_1`` to
+  ``eco_rc_8`` do not exist in release 3.0, because the read-and-clear
+  is now in the synthesized logic.
+* The tile's mix holds 40 ``sg13g2_and2_1`` and 80 ``sg13g2_inv_2`` in
+  place of release 2.0's 80 ``and2_1`` and 40 ``inv_1``, and the other
+  cells as before, in the same 3,810 um2. Site ``ring0`` stands beside
+  the ring node's command copy in place of ``access0``, and sites
+  ``access1`` to ``access3`` and ``step0`` moved with their units in
+  release 3.0's placement (specification, sections 11.2 and 11.3). The
+  top keeps release 2.0's mix and sites.
+* Synthesized netlists and the sky130 reference: none.
+* LEF abstracts and Liberty models: nothing of the spares shows.
+
+A die-level ECO may use the spares of either level, and a die-level
+netlist check must accept their unloaded outputs.
 
 6 Links to the router
 =====================
@@ -545,9 +685,9 @@ cluster. The links of the four clusters are independent of each other.
 
 Each reset must be held low for at least 240 ns (six ``ring_clk``
 periods) with both clocks running, as the Silvereye-SNN specification
-derives in section 4.4. The die drives ``ring_rst_n`` of all four
-clusters from one net, so that a ring reset never cuts a packet in the
-middle of the ring. Table 11 gives the sequence from power-up.
+derives in section 4.4 and checks again at 7.5 ns in section 13.9. The
+die drives ``ring_rst_n`` of all four clusters from one net, so that a
+ring reset never cuts a packet in the middle of the ring. Table 11 gives the sequence from power-up.
 
 ====  ======================================================================
 Step  Action
@@ -557,7 +697,7 @@ Step  Action
 2     Release ``ring_rst_n``. The first ring byte may follow at the next
       ``ring_clk`` edge, at a packet boundary. Bytes sent while
       ``ring_rst_n`` is low are dropped.
-3     Release ``rst_n``. The ring nodes answer RESET for up to 97 ns more,
+3     Release ``rst_n``. The ring nodes answer RESET for up to 95 ns more,
       and each cluster raises ``ev_ready`` on the 22nd ``clk`` edge after
       the release.
 4     Load the memories and the two tile registers of every tile over the
@@ -685,8 +825,8 @@ before the next access to that node.
 
 Each node's counters read at 4.k, a WRITE to 4.k clears counter k, and a
 READ of 5.k returns the counter and clears it in one ``clk`` cycle
-(interface, sections 3.4 to 3.6; release 2.1). The read-and-clear loses no
-count when its FETCH comes back. Its loss window runs from the clearing
+(interface, sections 3.4 to 3.6; from release 2.1). The read-and-clear
+loses no count when its FETCH comes back. Its loss window runs from the clearing
 cycle until the sender has received the FETCH that answers OK: a
 ``ring_rst_n`` asserted in that time returns the node's outcome to EMPTY,
 and the counts since the previous clear are gone. The die's ring master
@@ -712,7 +852,8 @@ written it holds 0x7FFFFF, and no neuron spikes.
 
 Scan is full, with 14 chains in each cluster that each hold flops of one
 clock. Table 16 gives them, with the lengths that the chain lists of runs
-T19 and C23 record, the same as those of runs T16 and C22.
+T25 and C25 record and the scan shift simulation of release 3.0 passed,
+the same as those of releases 2.0 and 2.1 (runs T19 and C23).
 
 =================  ==============================  ==========  =====
 Chain              ``scan_in``, ``scan_out`` bit   Shifts on   Flops
@@ -729,8 +870,8 @@ cycles of chain 12, 96.7 us at 40 ns. While shifting, both clocks run at
 40 ns, ``scan_en`` and ``test_mode`` are high and both resets are held
 high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the
 reset synchronizers. The tester has 10 ns of each shift cycle at the scan
-ports (Table 5). The die may join chains end to end only where both shift
-on the same clock. The order of the flops in each chain is
+ports (section 3.2). The die may join chains end to end only where both
+shift on the same clock. The order of the flops in each chain is
 written beside each layout as its chain list.
 
 10 Open items
@@ -743,27 +884,33 @@ sign-off verdicts.
 ==========================  ============================================  ====================================
 Item                        Figure                                        State
 ==========================  ============================================  ====================================
-cell count                  88,135 synthesized, 112,548 routed, against   accepted at 96 neurons
-                            about 76,000                                  (Silvereye-SNN specification,
+sign-off at 7.5 ns          SIGNOFF OPEN at both levels (runs T25 and     open while the locked testbench
+                            C25). Every open item is the locked           cannot end that run at 7.5 ns.
+                            testbench's resets run, with the bench,       ``make bench-resets`` passes it at
+                            coverage, mutant and netlist simulation       8.5 ns. Every other check passed.
+                            checks that need it
+cell count                  86,754 synthesized, 111,390 routed (runs      accepted at 96 neurons
+                            T25 and C25), against about 76,000            (Silvereye-SNN specification,
                                                                           section 1.1)
 mutant survivors            one in the tile (``syn_read_d`` stuck at      argued, not proved, to change no
                             1), two in the cluster (tile 0's skid tag,    port (testbench description,
-                            tile 1's ``upd_data_valid`` stuck at 1), all  sections 5 and 6)
-                            from release 1.1
-tile hold at fast           +0.115 ns in run T19, on paths                rests on the kit's SRAM fast views,
-                            into and out of the SRAMs                     characterized at -55 C against the
-                                                                          cells' -40 C
+                            tile 1's ``upd_data_valid`` stuck at 1), all  sections 5 and 6). Not drawn again
+                            from release 1.1                              at 7.5 ns, because the mutant check
+                                                                          needs the resets run.
+tile hold at fast           +0.123 ns in run T25 on a register path,      the SRAM paths rest on the kit's
+                            +0.131 ns at the SRAM inputs on the flow's    SRAM fast views, characterized at
+                            extraction                                    -55 C against the cells' -40 C
 hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
-                            models read up to 0.732 ns more slack than    compared in functional mode only
-                            flat timing at ``ring_rst_n`` and up to
-                            0.004 ns at other pins
+                            models read up to 1.043 ns more slack than    compared in functional mode only
+                            flat timing at ``ring_rst_n``, 0.536 ns at
+                            ``rst_n`` and up to 0.006 ns at other pins
 ring between two clusters   budgets of 18 ns each way leave the two       about 36 ns left by the slacks of
-                            clusters 44 ns of the 40 ns cycle             run C23 (section 3.2)
+                            clusters 44 ns of the 40 ns cycle             run C25 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra
                             density not checked at either level           rules
-metal-only change           the ECO stage binds no gate onto a spare      the next release's change (plan
-                            yet, so a change made with it is              review, S1); specification,
-                            all-layer                                     section 11.4
+spare cells                 all free in release 3.0. The sites follow     a new synthesis can move a unit
+                            the units' places in release 3.0's            away from its sites (specification,
+                            placement                                     section 11.3)
 counter relations           hold only for clears made while the cluster   procedure in the interface,
                             is idle                                       section 3.5
 SRAM power                  corrected from tile 0's accesses; other       sign-off adds the difference
@@ -772,6 +919,6 @@ die-level checks            mirrored copies, the ring of four clusters,   not ru
                             the die grid's drop
 ==========================  ============================================  ====================================
 
-The workload figure is no longer open. It meets the goal of 1.2 at every
-seed from 1 to 10, with 1.26327 at seed 1 (40,657 cycles) and a minimum of
-1.25403 at seed 9.
+The workload figure is not open. At 7.5 ns it meets the goal of 1.2 at
+every seed from 1 to 10, with 1.26088 at seed 1 (40,734 cycles) and a
+minimum of 1.25163 at seed 9.

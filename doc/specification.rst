@@ -897,7 +897,7 @@ TopMetal2  horizontal straps across the whole           4.00    60.00, VSS at
 Each tile's TopMetal1 straps join the TopMetal2 straps where they cross.
 The die grid feeds the cluster only at the ends of its TopMetal2 straps, on
 the left edge, the right edge and the notch's vertical edge (Silvereye-SNN
-integration notes, section 9).
+integration notes, section 4).
 
 7.12 IR drop
 ------------
