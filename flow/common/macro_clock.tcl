@@ -280,6 +280,7 @@ proc macro_clock_attach {} {
     foreach buffer $buffers {
       set_dont_touch [get_cells [$buffer getName]]
     }
+    global_connect
     estimate_parasitics -placement
     set arrival [macro_clock_arrival $pin_name]
     set mean    [macro_clock_mean $readers]

@@ -135,9 +135,11 @@ proc reset_tree_build {net buffer_cells size} {
     set items $next
     incr level
   }
-  # Held once wired, since a dont_touch cell takes no new connection
+  # Held once wired, since a dont_touch cell takes no new connection. The
+  # grid is already built, so the new buffers join its supplies here.
   set_dont_touch [get_nets $nets]
   set_dont_touch [get_cells $cells]
+  global_connect
   utl::info FLW 311 "reset_tree: [$net getName] drives $sinks loads through $level levels of $made buffers"
 }
 
