@@ -613,7 +613,7 @@ fix and the check or run that covers it.
        after, in the run record; then the routed sign-off of both levels
        at 7.5 ns (``make signoff``). Release 3.0: ``make
        tile-macro-clocks`` on runs T26 (no branches, reads at up to
-       -0.32 ns) and T25 (branches of 0.57 to 0.62 ns, reads at +0.33 ns
+       -0.32 ns) and T27 (branches of 0.57 to 0.61 ns, reads at +0.33 ns
        and more routed), run record of release 3.0, sections 3 and 8.2
    * - G2
      - From the plan's tile pitch of 1,160 um and 30 um channels a tile

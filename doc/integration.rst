@@ -38,7 +38,7 @@ read-and-clear (Silvereye-SNN specification, section 13). The figures
 below are those of release 3.0, from the routed layouts of runs T25
 (tile) and C25 (cluster) and the sign-off runs on them, made by ``make
 signoff SIGNOFF_FLAGS=--record PNR_CORES=8`` on the working build of
-commit ``28fc16a``, and from ``make handoff`` on the same build. Figures of
+commit ``0ad9257``, and from ``make handoff`` on the same build. Figures of
 earlier releases, which ran ``clk`` at 8.5 ns (117.6 MHz), are given only
 where they are compared and are named by their runs.
 
@@ -171,12 +171,12 @@ Corner  Clock     Mean   Min    Max    Spread  Top         Tile        SRAM cloc
                   (ns)   (ns)   (ns)   (ns)    registers,  registers,  pins,
                                                mean (ns)   mean (ns)   mean (ns)
 ======  ========  =====  =====  =====  ======  ==========  ==========  ==========
-slow    clk       2.463  1.901  2.690  0.789   2.642       2.435       2.101
-slow    ring_clk  1.957  1.913  1.981  0.068   1.958       1.957       none
-typ     clk       1.563  1.221  1.691  0.470   1.660       1.548       1.334
-typ     ring_clk  1.255  1.220  1.275  0.055   1.248       1.257       none
-fast    clk       1.051  0.821  1.128  0.307   1.102       1.043       0.901
-fast    ring_clk  0.850  0.821  0.869  0.048   0.839       0.852       none
+slow    clk       2.499  1.956  2.683  0.728   2.625       2.480       2.145
+slow    ring_clk  1.829  1.778  1.865  0.087   1.846       1.826       none
+typ     clk       1.590  1.240  1.709  0.469   1.662       1.579       1.365
+typ     ring_clk  1.166  1.139  1.183  0.044   1.170       1.166       none
+fast    clk       1.072  0.834  1.157  0.324   1.113       1.066       0.923
+fast    ring_clk  0.788  0.757  0.813  0.057   0.778       0.790       none
 ======  ========  =====  =====  =====  ======  ==========  ==========  ==========
 
 The earliest ``clk`` arrival is at an SRAM clock pin and the latest at a
@@ -185,11 +185,11 @@ top's registers, so the die's tree must take each cluster's ``clk`` pin
 as one sink with the top registers' mean of Table 4 as its insertion
 delay, and balance it at all three corners, because that delay grows 2.4
 times from fast to slow. For ``ring_clk`` the top registers' mean lies
-within 0.011 ns of the mean over all sinks at every corner. Sign-off's
+within 0.017 ns of the mean over all sinks at every corner. Sign-off's
 timing of run C25, on its own extraction at maximum RC for slow, typical
 RC for typ and minimum RC for fast, puts the top registers' mean at
-2.691, 1.666 and 1.098 ns for ``clk`` and at 2.014, 1.260 and 0.836 ns
-for ``ring_clk``. These lie from 0.004 ns before to 0.056 ns after the
+2.714, 1.697 and 1.127 ns for ``clk`` and at 1.890, 1.180 and 0.778 ns
+for ``ring_clk``. These lie from 0.000 ns to 0.089 ns after the
 top registers' column of Table 4, and the slacks of Table 5 count from
 them.
 
@@ -198,12 +198,11 @@ ahead of the tile's registers. The advance is designed (Silvereye-SNN
 specification, section 13.2): at 7.5 ns these macros' reads close only
 because each macro hangs on a clock branch of its own that leaves the
 register tree early. In the tile alone (``make tile-clocks``, on the
-flow's extraction of run T25) their clock pins arrive at 1.553 to
-1.559 ns at slow, against 2.093 ns for the mean of the tile's ``clk``
-registers and 2.056 ns for the NS and PT clock pins, which stay with
-their registers. At fast they arrive at 0.672 to 0.674 ns against
-0.898 ns. In the cluster the 32 SRAM clock pins arrive from 1.901 to
-2.410 ns at slow, the SYN and RB pins at the early end.
+flow's extraction of run T25) their clock pins arrive at 1.549 to
+1.558 ns at slow, against 2.091 ns for the mean of the tile's ``clk``
+registers and 2.053 ns for the NS and PT clock pins, which stay with
+their registers. In the cluster the 32 SRAM clock pins arrive from 1.956
+to 2.454 ns at slow, the SYN and RB pins at the early end.
 
 The die must leave the advance as it is. Its clock tree ends at the
 cluster's ``clk`` pin. No die-level clock tree, skew balancing or hold
@@ -214,8 +213,8 @@ SPEF, which carry the branches as built. With the macros on the register
 tree, the same placement missed the SYN and RB reads by up to 0.32 ns
 with the tree built (run T26).
 
-Inside the cluster the tiles' registers arrive 0.207 ns before the top's
-on average at slow, 0.112 ns at typ and 0.059 ns at fast. The links
+Inside the cluster the tiles' registers arrive 0.145 ns before the top's
+on average at slow, 0.083 ns at typ and 0.047 ns at fast. The links
 between the top and the tiles carry that difference inside the 3.0 ns
 that each tile leaves outside its link ports (specification, section
 13.6), so it asks nothing of the die.
@@ -229,9 +228,9 @@ flat and the tiles' parasitics then find no instance, so OpenROAD's own
 shell, which reads a netlist only after LEFs, can time one level alone.
 A session of the tile alone (``make tile-clocks``, on the flow's
 extraction of run T25) reads the tile's ``clk`` registers at a mean of
-2.093 ns at slow and 0.898 ns at fast, with a spread of 0.292 and
-0.116 ns, against 2.061 and 0.869 ns in the tile's sign-off clock check at
-its RC corners. Its ``ring_clk`` registers read 1.108 ns at slow.
+2.091 ns at slow and 0.897 ns at fast, with a spread of 0.286 and
+0.114 ns, against 2.060 and 0.868 ns in the tile's sign-off clock check at
+its RC corners. Its ``ring_clk`` registers read 1.110 ns at slow.
 
 3.2 Port budgets
 ----------------
@@ -254,13 +253,13 @@ them to compare the models. The cluster's models read these ports within
 Ports                              Clock     Die's share  Inside      Setup       Hold
                                              (ns)         (ns)        slack (ns)  slack (ns)
 =================================  ========  ===========  ==========  ==========  ==========
-``ev_valid``, ``ev_data``, in      clk       3.4          3.85        +1.431      +0.105
-``ev_ready``, out                  clk       3.4          3.85        +2.933      +0.256
-``sp_valid``, ``sp_data``, out     clk       3.8          3.45        +2.347      +0.221
-``sp_ready``, in                   clk       3.8          3.45        +1.545      +0.098
-``ring_in_*``, in                  ring_clk  18.0         21.75       +20.612     +0.083
-``ring_out_*``, out                ring_clk  18.0         21.75       +18.812     +0.573
-``scan_in``, ``scan_out``,         clk       3.4          3.85        +1.326      +0.214
+``ev_valid``, ``ev_data``, in      clk       3.4          3.85        +1.497      +0.091
+``ev_ready``, out                  clk       3.4          3.85        +2.910      +0.253
+``sp_valid``, ``sp_data``, out     clk       3.8          3.45        +1.890      +0.222
+``sp_ready``, in                   clk       3.8          3.45        +1.318      +0.131
+``ring_in_*``, in                  ring_clk  18.0         21.75       +20.390     +0.100
+``ring_out_*``, out                ring_clk  18.0         21.75       +18.927     +0.581
+``scan_in``, ``scan_out``,         clk       3.4          3.85        +1.371      +0.275
 chains 3k, 3k+1 and 12
 ``scan_in``, ``scan_out``,         ring_clk  18.0         21.75
 chains 3k+2 and 13
@@ -272,7 +271,7 @@ clocks run at 40 ns and the tester has 10 ns each way at every scan port,
 which leaves 29.75 ns inside, and the functional ports keep the budgets
 of Table 5. Release 3.0's slack at each port in ``shift`` was not read
 separately. Sign-off's slack check of run C25 passed there with at least
-+6.213 ns of setup at slow and +0.083 ns of hold at fast over all paths,
++6.173 ns of setup at slow and +0.094 ns of hold at fast over all paths,
 those at the ports included.
 
 The die must meet the following at each port:
@@ -296,20 +295,20 @@ asynchronously. Inside the cluster each reaches its synchronizers within
 7.5 ns in ``func``, one ``clk`` period, and 20 ns in ``shift``, and the
 paths between ``clk`` and ``ring_clk`` in the ring nodes carry the same
 7.5 ns bound (8.5 ns before release 3.0). Flat timing meets the reset
-bound by +4.721 ns at ``ring_rst_n`` and +4.748 ns at ``rst_n`` at the
+bound by +5.396 ns at ``ring_rst_n`` and +4.997 ns at ``rst_n`` at the
 slow corner (section 5).
 
 Two clusters may be chained directly on the ring, although their budgets
 alone do not meet across the link. Each budget leaves the cluster 22 ns of
 the 40 ns cycle, so the sender's output and the receiver's input may
 together take 44 ns. The layout of run C25 takes far less (Table 5).
-``ring_out`` changes at most 2.94 ns after the sender's mean arrival at
-the slow corner, and ``ring_in`` takes 1.14 ns of the receiver's cycle.
+``ring_out`` changes at most 2.82 ns after the sender's mean arrival at
+the slow corner, and ``ring_in`` takes 1.36 ns of the receiver's cycle.
 That leaves about 36 ns of the cycle for the wire and for the receiver's
 ``ring_clk`` arriving before the sender's. At the fast corner
-``ring_out`` changes no earlier than 0.62 ns after the sender's mean
-arrival, and ``ring_in`` tolerates a change from 0.08 ns before the
-receiver's. ``ring_clk`` may therefore reach a cluster at most 0.70 ns
+``ring_out`` changes no earlier than 0.63 ns after the sender's mean
+arrival, and ``ring_in`` tolerates a change from 0.10 ns before the
+receiver's. ``ring_clk`` may therefore reach a cluster at most 0.73 ns
 later than the cluster before it, plus the least delay of the wire
 between them. A register on ``ring_clk`` between two clusters is also
 allowed (section 8.1).
@@ -366,7 +365,7 @@ both, in sum    2.5%     0.490%           0.413%
 
 The drop of the die grid up to the strap ends lies outside both shares.
 Over the same window, with ``clk`` at 133.3 MHz, the cluster draws
-192.52 mW, 186.29 mW of it in the four tiles (46.57 mW each) and 6.23 mW
+192.58 mW, 186.23 mW of it in the four tiles (46.56 mW each) and 6.35 mW
 in the top's own cells. Of a tile's power the SRAMs take 24.87 mW and the
 clock tree 5.08 mW. Release 2.1 drew 168.9 mW (40.8 mW a tile) at
 117.6 MHz in the 8.5 ns window of the same traffic, with drops of 0.059%
@@ -477,37 +476,36 @@ Where a model reads more slack than flat timing, the die's timing on the
 model must add the difference to the requirement at that pin. Table 9
 gives these margins for the cluster's models of release 3.0, from ``make
 handoff`` on the layouts of T25 and C25 (the working build of commit
-``28fc16a``), to the picosecond as the comparison prints them. A row of
+``0ad9257``), to the picosecond as the comparison prints them. A row of
 several pins gives the largest of them.
 
 ==========================================  ======  =====  =====
 Pins                                        Check   Slow   Fast
                                                     (ns)   (ns)
 ==========================================  ======  =====  =====
-``ring_rst_n``                              setup   1.043  0.451
-``rst_n``                                   setup   0.536  0.264
-``scan_in[*]``                              setup   0.006  0.005
-``ev_data[*]``                              setup   0.005  0.004
-``ev_valid``                                setup   0.003  0.003
-``ring_in_data[*]``, ``ring_in_valid``,     setup   0.001  0.001
-``scan_out[*]``
-``sp_data[*]``, ``scan_out[*]``             hold    0.005  0.004
-``ev_ready``, ``sp_valid``                  hold    0.004  0.003
-``ring_out_data[*]``, ``ring_out_valid``,   hold    0.002  0.001
-``sp_ready``
+``ring_rst_n``                              setup   0.865  0.397
+``scan_in[*]``                              setup   0.014  0.011
+``ev_data[*]``                              setup   0.014  0.011
+``sp_ready``                                setup   0.013  0.011
+``ev_valid``                                setup   0.010  0.009
+``ring_in_data[*]``, ``ring_in_valid``      setup   0.001  0.001
+``scan_out[*]``                             setup   --     0.001
+``sp_data[*]``, ``scan_out[*]``             hold    0.014  0.011
+``sp_valid``, ``ev_ready``                  hold    0.013  0.010
+``ring_out_data[*]``, ``ring_out_valid``    hold    0.002  0.001
 ==========================================  ======  =====  =====
 
 At every other pin the model reads no more slack than flat timing. Both
 reset pins are bound only by a maximum delay to their synchronizers,
-which the model turns into a setup arc with the clock latency inside. Flat timing meets that bound by +4.721 ns
-at slow and +6.406 ns at fast at ``ring_rst_n``, and by +4.748 ns and
-+6.441 ns at ``rst_n``. In release 2.0 the cluster's model read less
-slack than flat timing at ``rst_n``, which therefore needed no margin.
-In release 3.0 it reads more and takes the margin of Table 9. The tile's
-models need 0.133 ns at slow and 0.061 ns at fast on ``ring_rst_n``,
-0.023 and 0.015 ns on the hold of ``tsp_credit``, and at most 0.004 ns at
-any other pin. At the tile's ``rst_n`` the model reads 0.169 ns at slow
-and 0.038 ns at fast less than flat timing, so that pin needs no margin.
+which the model turns into a setup arc with the clock latency inside.
+Flat timing meets that bound by +5.396 ns at slow and +6.667 ns at fast
+at ``ring_rst_n``, and by +4.997 ns and +6.552 ns at ``rst_n``, where the
+model reads 0.504 ns and 0.193 ns less than flat timing and so needs no
+margin. The tile's models need 0.125 ns at slow and 0.058 ns at fast on
+``ring_rst_n``, 0.013 and 0.010 ns on the hold of ``tsp_credit``, and at
+most 0.003 ns at any other pin. At the tile's ``rst_n`` the model reads
+0.171 ns at slow and 0.039 ns at fast less than flat timing, so that pin
+needs no margin.
 
 Sections 5.1 to 5.3 give what changed in the views of the earlier
 releases, each against the release before it. They are kept as history.
@@ -610,8 +608,8 @@ Release 2.0's own margins were 0.732 and 0.326 ns at the cluster's
 Release 3.0 is a new all-layer implementation of both levels, with
 ``clk`` at 7.5 ns, from the sources that hold the read-and-clear
 (Silvereye-SNN specification, section 13). Its views come from runs T25
-and C25. ``make handoff`` on the working build of commit ``28fc16a``
-built the 34 views of Table 8 in 9.9 minutes, and every check of the
+and C25. ``make handoff`` on the working build of commit ``0ad9257``
+built the 34 views of Table 8 in 10.4 minutes, and every check of the
 views passed. The pins, outlines and straps are release 2.0's, and the
 hand-off checks find each LEF abstract's outline and pins equal to its
 level's DEF. Every cell, place, wire and clock tree is new, so the
@@ -626,8 +624,7 @@ The views differ from release 2.1's as follows:
   port delay moved by the new clock arrivals of Table 4. ``shift`` keeps
   both clocks at 40 ns. The port budgets in ns are unchanged (Table 5).
 * Liberty models: written from the new layouts with the 7.5 ns
-  constraints. The integrator adds the margins of Table 9 as before, now
-  at ``rst_n`` as well as at ``ring_rst_n``.
+  constraints. The integrator adds the margins of Table 9 as before.
 * Netlists, SPEF and GDS: the new layouts. The synthesized netlists hold
   the read-and-clear as synthesis made it. The routed netlists, SPEF and
   GDS hold each tile's separate clock branches to its SYN and
@@ -889,7 +886,7 @@ sign-off at 7.5 ns          SIGNOFF OPEN at both levels (runs T25 and     open w
                             testbench's resets run, with the bench,       ``make bench-resets`` passes it at
                             coverage, mutant and netlist simulation       8.5 ns. Every other check passed.
                             checks that need it
-cell count                  86,754 synthesized, 111,390 routed (runs      accepted at 96 neurons
+cell count                  86,754 synthesized, 111,420 routed (runs      accepted at 96 neurons
                             T25 and C25), against about 76,000            (Silvereye-SNN specification,
                                                                           section 1.1)
 mutant survivors            one in the tile (``syn_read_d`` stuck at      argued, not proved, to change no
@@ -897,13 +894,13 @@ mutant survivors            one in the tile (``syn_read_d`` stuck at      argued
                             tile 1's ``upd_data_valid`` stuck at 1), all  sections 5 and 6). Not drawn again
                             from release 1.1                              at 7.5 ns, because the mutant check
                                                                           needs the resets run.
-tile hold at fast           +0.123 ns in run T25 on a register path,      the SRAM paths rest on the kit's
+tile hold at fast           +0.124 ns in run T25 on a register path,      the SRAM paths rest on the kit's
                             +0.131 ns at the SRAM inputs on the flow's    SRAM fast views, characterized at
                             extraction                                    -55 C against the cells' -40 C
 hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
-                            models read up to 1.043 ns more slack than    compared in functional mode only
-                            flat timing at ``ring_rst_n``, 0.536 ns at
-                            ``rst_n`` and up to 0.006 ns at other pins
+                            models read up to 0.865 ns more slack than    compared in functional mode only
+                            flat timing at ``ring_rst_n`` and up to
+                            0.014 ns at other pins
 ring between two clusters   budgets of 18 ns each way leave the two       about 36 ns left by the slacks of
                             clusters 44 ns of the 40 ns cycle             run C25 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra

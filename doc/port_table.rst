@@ -141,8 +141,8 @@ in the routed netlists. The tile's three SRAM clock branches of release 3.0 (a
 Level                     Cells  Buffers  Inverters  Area um2
 ========================  =====  =======  =========  ========
 tile                      1,005      349        656  13,553.6
-top                         462      462          0   7,718.5
-cluster, 4 tiles and top  4,482    1,858      2,624  61,932.7
+top                         476      476          0   7,758.4
+cluster, 4 tiles and top  4,496    1,872      2,624  61,972.6
 ========================  =====  =======  =========  ========
 
 The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at both levels and
@@ -178,9 +178,9 @@ tiles, because the top netlist holds ``snn_tile`` as a black box.
 ===========================  =========  ============  ======  ============  ============
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
-IHP tile, routed                24,534     435,405.5       5     618,519.2   1,053,924.7
-IHP top, routed                 13,254     256,840.3       0             0     256,840.3
-IHP cluster, routed            111,390   1,998,462.3      20   2,474,076.8   4,472,539.1
+IHP tile, routed                24,534     435,400.1       5     618,519.2   1,053,919.3
+IHP top, routed                 13,284     256,709.7       0             0     256,709.7
+IHP cluster, routed            111,420   1,998,309.9      20   2,474,076.8   4,472,386.7
 IHP tile, synthesized           18,881     325,821.5       5     618,519.2     944,340.7
 IHP top, synthesized            11,230     201,731.6       0             0     201,731.6
 IHP cluster, synthesized        86,754   1,505,017.5      20   2,474,076.8   3,979,094.3

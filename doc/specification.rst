@@ -2053,15 +2053,15 @@ Macro   Pin        Advance,   Advance,    Read slack  Input setup  Read hold
         arrival    nominal    timed       (ns)        slack (ns)   at fast
         (ns)       (ns)       (ns)                                 (ns)
 ======  =========  =========  ==========  ==========  ===========  =========
-SYN     1.559      0.616      0.436       +0.432      +2.201       +1.975
-RB0     1.553      0.571      0.394       +0.331      +2.483       +2.009
-RB1     1.553      0.610      0.431       +0.374      +2.195       +2.009
-NS      2.056      0.056      -0.142      +0.640      +3.406       +1.759
-PT      2.056      -0.015     -0.210      +0.557      +3.965       +1.807
+SYN     1.558      0.610      0.431       +0.407      +2.126       +1.979
+RB0     1.549      0.573      0.397       +0.328      +2.488       +2.006
+RB1     1.551      0.609      0.431       +0.379      +2.369       +2.009
+NS      2.053      0.053      -0.146      +0.659      +3.456       +1.761
+PT      2.053      -0.016     -0.210      +0.529      +3.727       +1.806
 ======  =========  =========  ==========  ==========  ===========  =========
 
 Every read meets with more than the 0.11 ns that Table 35 leaves SYN,
-because the branches give 0.12 to 0.17 ns more than planned (the tree's
+because the branches give 0.12 to 0.16 ns more than planned (the tree's
 levels lie 0.15 to 0.2 ns apart) and the unshared insertion stays small. The paths into the advanced macros keep
 more than 2.1 ns, inside the 5.80 ns of Table 36, and the read registers
 keep about 2 ns of hold at the fast corner (Table 37). With the macros on
@@ -2076,15 +2076,15 @@ levels.
 Path                                        Worst slack      Source
                                             (ns)
 ==========================================  ===============  =========================
-tile, all setup (RB0's read)                +0.320           sign-off, T25
+tile, all setup (RB0's read)                +0.316           sign-off, T25
 tile, recovery of the core reset            +5.24            sign-off, T25
-tile, removal of the ring reset             +1.06            sign-off, T25
-tile, hold                                  +0.123 (fast)    sign-off, T25
-cluster, all setup (event counter)          +1.070           sign-off, C25
-cluster, hold                               +0.083 (fast)    sign-off, C25
-flat, paths across the tile's boundary      +1.208 / +0.351  flat timing, RC corners
+tile, removal of the ring reset             +1.08            sign-off, T25
+tile, hold                                  +0.124 (fast)    sign-off, T25
+cluster, all setup (access counter)         +0.990           sign-off, C25
+cluster, hold                               +0.094 (fast)    sign-off, C25
+flat, paths across the tile's boundary      +1.417 / +0.344  flat timing, RC corners
 (setup at slow / hold at fast)
-flat, all paths                             +0.318 / +0.067  flat timing, RC corners
+flat, all paths                             +0.315 / +0.068  flat timing, RC corners
 ==========================================  ===============  =========================
 
 The power window of release 3.0 runs from 1,479,435.0 ns to

@@ -94,9 +94,9 @@ T23    snn_tile     reset trees at the first placement    GDS       --        --
 T24    snn_tile     reset trees after timing-driven       GDS       +0.194    0.000     +0.129    0          0    436,111
                     placement
 C24    snn_cluster  tile of T24                           GDS       --        --        --        --         0    --
-T25    snn_tile     spare sites moved to their units      GDS       +0.320    0.000     +0.123    2          0    435,041
+T25    snn_tile     spare sites moved to their units      GDS       +0.316    0.000     +0.124    2          0    435,035
 T26    snn_tile     T25 without the SRAM branches         cts       -0.322    -15.412   +0.291    --         --   --
-C25    snn_cluster  tile of T25                           GDS       +1.070    0.000     +0.083    4          0    257,964
+C25    snn_cluster  tile of T25                           GDS       +0.990    0.000     +0.094    4          0    257,853
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Runs T22, T24, T25 and C25 give sign-off's slack check (T22 its timing

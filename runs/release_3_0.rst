@@ -201,26 +201,36 @@ from the testbench's counter polls over the 40 ns ring, which take more
 8 Sign-off (runs T25 and C25)
 =============================
 
+The first whole sign-off of runs T25 and C25, on the working build of
+commit ``28fc16a``, ended ``SIGNOFF OPEN`` on the same items, but CI on
+a clean clone then failed its placement gate: the 205 reset-tree buffers
+and the SRAM branch buffers, made after the supply grid, had their supply
+pins unconnected in the placed database (416 pins), which the flow's later
+stages connected, so the routed layouts passed LVS. Both hooks now join
+the new buffers to the supplies where they make them (commit
+``0ad9257``). Placement and clock tree came out the same, and the routed
+figures moved by 0.004 ns (tile setup) and less elsewhere in the tile.
+The figures here are those of the rebuild.
+
 ``make signoff SIGNOFF_FLAGS=--record PNR_CORES=8`` on the working build
-of commit ``28fc16a`` rebuilt both levels from the floorplan (the spare
-sites had moved) and ran the sign-off command on the tile and the cluster
-and every project check, in 58.9 minutes on 15 cores. It wrote
-``runs/signoff.csv``. Both levels ended ``SIGNOFF OPEN``: 25 checks passed
-at each, and every open item is the locked testbench's resets run of
-section 7 with the checks that need it (bench, coverage, mutants and
-gatesim; at the cluster also levels, since the tile is open). No other
-check failed. Lines from the reports:
+of commit ``0ad9257`` rebuilt both levels and ran the sign-off command on
+the tile and the cluster and every project check, in 67.7 minutes on
+15 cores. It wrote ``runs/signoff.csv``. Both levels ended ``SIGNOFF
+OPEN``: 25 checks passed at each, and every open item is the locked
+testbench's resets run of section 7 with the checks that need it (bench,
+coverage, mutants and gatesim; at the cluster also levels, since the tile
+is open). No other check failed. Lines from the reports:
 
 .. code-block:: text
 
-   snn_tile     slack setup/func/slow_1p08V_125C | 0.32036 ns (at least 0),
+   snn_tile     slack setup/func/slow_1p08V_125C | 0.31588 ns (at least 0),
                 u_rb0.u_macro/B_DOUT[15] to u_lane0.rb_data_q[15]$_DFF_P_/D
    snn_tile     slack recovery/func/slow_1p08V_125C | 5.24 ns (at least 0)
-   snn_tile     ir drop/VDD | 0.084333 % (at most 1.5), 1.01 mV
-   snn_tile     power total | 46.57 mW on the run test=workload, mode func
-   snn_tile     clocks port_skew/func/slow_1p08V_125C/clk | 0.099766 ns (at most 0.5)
-   snn_cluster  slack setup/func/slow_1p08V_125C | 1.0701 ns (at least 0),
-                u_access.event_step$_DFF_PP0_/Q to u_access.events_count[31]$_DFF_PP0_/D
+   snn_tile     ir drop/VDD | 0.08425 % (at most 1.5), 1.01 mV
+   snn_tile     power total | 46.56 mW on the run test=workload, mode func
+   snn_tile     clocks port_skew/func/slow_1p08V_125C/clk | 0.097313 ns (at most 0.5)
+   snn_cluster  slack setup/func/slow_1p08V_125C | 0.99037 ns (at least 0),
+                u_access.holds_count[0]$_DFF_PP0_/Q to u_access.holds_count[31]$_DFF_PP0_/D
    snn_cluster  ir drop/VDD | 0.40642 % (at most 1), 4.88 mV at u_tile1
    snn_cluster  SIGNOFF OPEN snn_cluster (not signed off): 25 passed; open: bench,
                 coverage, mutants, gatesim, levels
@@ -234,21 +244,21 @@ CE2, whose timing, power and drop equal release 2.0's T19 and C23).
 ======================================  ==================  ==================
 Figure                                  2.1 at 8.5 ns       3.0 at 7.5 ns
 ======================================  ==================  ==================
-tile setup / hold slack (ns)            +0.507 / +0.115     +0.320 / +0.123
-cluster setup / hold slack (ns)         +2.521 / +0.097     +1.070 / +0.083
-flat setup / hold, flow's extraction    +0.554 / +0.106     +0.331 / +0.041
-flat setup / hold, RC corners           +0.505 / +0.071     +0.318 / +0.067
+tile setup / hold slack (ns)            +0.507 / +0.115     +0.316 / +0.124
+cluster setup / hold slack (ns)         +2.521 / +0.097     +0.990 / +0.094
+flat setup / hold, flow's extraction    +0.554 / +0.106     +0.328 / +0.066
+flat setup / hold, RC corners           +0.505 / +0.071     +0.315 / +0.068
 tile starting utilization               51.9%               51.8%
-tile routed cell area (um2)             434,380             435,041
+tile routed cell area (um2)             434,380             435,035
 cells synthesized, four tiles and top   88,252              86,754
-cells routed, four tiles and top        112,548             111,390
-power, tile / cluster (mW)              40.8 / 168.9        46.6 / 192.5
+cells routed, four tiles and top        112,548             111,420
+power, tile / cluster (mW)              40.8 / 168.9        46.6 / 192.6
 static IR drop on VDD, tile / cluster   0.059% / 0.356%     0.084% / 0.406%
 workload, seed 1 / least of 1 to 10     1.26327 / 1.25403   1.26088 / 1.25163
 ======================================  ==================  ==================
 
 The tile's worst path is now RB0's read, which the advance leaves at
-+0.320 ns; the cluster's is the event counter's sum. Power rises with the
++0.316 ns; the cluster's is a counter's sum in its access unit. Power rises with the
 clock and the shorter window (the same traffic in 305.5 us against
 345.6 us), and the drop with it. The project's own checks all passed:
 scan shift through all 14 chains, the four-state reset check on the RTL
@@ -269,19 +279,19 @@ ns).
 Macro   Pin        Advance,   Advance,    Read slack  Input setup  Read hold
         arrival    nominal    timed                                (fast)
 ======  =========  =========  ==========  ==========  ===========  =========
-SYN     1.559      0.616      0.436       +0.432      +2.201       +1.975
-RB0     1.553      0.571      0.394       +0.331      +2.483       +2.009
-RB1     1.553      0.610      0.431       +0.374      +2.195       +2.009
-NS      2.056      0.056      -0.142      +0.640      +3.406       +1.759
-PT      2.056      -0.015     -0.210      +0.557      +3.965       +1.807
+SYN     1.558      0.610      0.431       +0.407      +2.126       +1.979
+RB0     1.549      0.573      0.397       +0.328      +2.488       +2.006
+RB1     1.551      0.609      0.431       +0.379      +2.369       +2.009
+NS      2.053      0.053      -0.146      +0.659      +3.456       +1.761
+PT      2.053      -0.016     -0.210      +0.529      +3.727       +1.806
 ======  =========  =========  ==========  ==========  ===========  =========
 
-The branches give 0.57 to 0.62 ns, 0.12 to 0.17 ns over the plan,
+The branches give 0.57 to 0.61 ns, 0.12 to 0.16 ns over the plan,
 because the tree's levels lie 0.15 to 0.2 ns apart: the trim took a
 ``sg13g2_buf_4`` into RB0's branch, and for SYN and RB1 one more buffer
 would have brought the clock under the plan. The surplus costs the macro inputs, which keep
-more than 2.1 ns. Sign-off's worst read, RB0 at +0.320 ns, is within
-0.011 ns of the flow's figure.
+more than 2.1 ns. Sign-off's worst read, RB0 at +0.316 ns, is within
+0.012 ns of the flow's figure.
 
 8.3 Clock trees and skew
 ------------------------
@@ -296,14 +306,14 @@ Level   Buffers                                     Inverters
 ======  ==========================================  ====================================
 tile    353: buf_1 34, buf_2 19, buf_4 198,         656: inv_1 36, inv_2 109, inv_4 375,
         buf_8 94, buf_16 8                          inv_8 122, inv_16 14
-top     462: buf_1 25, buf_2 18, buf_4 315,         0
-        buf_8 88, buf_16 16
+top     476: buf_1 38, buf_2 21, buf_4 314,         0
+        buf_8 89, buf_16 14
 ======  ==========================================  ====================================
 
-Sign-off's port-register skew is 0.100 ns in the tile and 0.062 ns in the
+Sign-off's port-register skew is 0.097 ns in the tile and 0.043 ns in the
 top at the slow corner, against a window of 0.5 ns. The top's registers
-arrive at 2.642 ns on average at the slow corner and the tile's registers
-within the cluster at 2.435 ns (``make cluster-clock-latency``), 0.21 ns
+arrive at 2.625 ns on average at the slow corner and the tile's registers
+within the cluster at 2.480 ns (``make cluster-clock-latency``), 0.15 ns
 apart, which the tile links' 3.0 ns outside part covers.
 
 9 Not checked
