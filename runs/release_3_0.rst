@@ -316,6 +316,26 @@ arrive at 2.625 ns on average at the slow corner and the tile's registers
 within the cluster at 2.480 ns (``make cluster-clock-latency``), 0.15 ns
 apart, which the tile links' 3.0 ns outside part covers.
 
+8.4 Release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release PNR_CORES=8`` on a clean checkout
+of commit ``036b128`` took 42.8 minutes. Its layouts equalled the record
+of ``runs/release_3_0_base.sha256`` in DEF and GDS, its figures equalled
+``runs/signoff.csv`` (record check 17 of 17 at each level), and every
+project check passed. Both levels ended ``SIGNOFF FAIL``, because
+``--release`` fails the open items of section 7:
+
+.. code-block:: text
+
+   SIGNOFF FAIL snn_tile (not signed off): 25 passed; failed: bench, coverage,
+     mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL snn_cluster (not signed off): 25 passed; failed: bench, coverage,
+     mutants, gatesim, levels; not applicable: lock, frozen, rebuilt, faults
+
+The lock check had nothing to compare in that checkout, which stands
+apart from the lock; every working-tree run passed it.
+
 9 Not checked
 =============
 
