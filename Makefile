@@ -122,24 +122,34 @@ workload-seeds:
 	$(SIGNOFF) run $(SEEDS_CONFIG) --only design --out $(SEEDS_BUILD)/design
 	SEEDS_DESIGN=$(SEEDS_DESIGN) scripts/workload_seeds.sh $(SEEDS_BUILD)/design/design/models.sv $(SEEDS_BUILD)
 
-# The locked testbench's resets run cannot end at 7.5 ns (tb/pending): its
-# clear from the first ring cycle waits for a clk phase that 40 ns against
-# 7.5 ns never gives. The same run at release 2.1's 8.5 ns stands in for
-# the reset behaviour that it checks, and at 7.5 ns it must fail as the
-# sign-off bench does.
-RESETS_BUILD ?= $(BUILD_DIR)/bench_resets
+# The whole cluster testbench on the RTL at sign-off's 7.5 ns and at 8.5,
+# 10.0 (4:1 against ring_clk, one phase at every ring edge) and 12.5 ns,
+# with the clk phase bins that the resets run's two phase loops reached.
+# The broken run takes a copy of the testbench whose phase move does
+# nothing, in which those loops cannot end at 7.5 or 10.0 ns, and must see
+# the check fail.
+PERIODS_BUILD ?= $(BUILD_DIR)/bench_periods
+BENCH_PERIODS ?= 7.5 8.5 10.0 12.5
+BENCH_TESTS   := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("designs/snn_cluster.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench-resets bench-resets-broken
+.PHONY: bench-periods bench-periods-broken
 
-bench-resets:
-	$(SIGNOFF) run signoff/snn_cluster.toml --only design --out $(RESETS_BUILD)/design > /dev/null
-	scripts/bench_run.sh $(RESETS_BUILD)/design/design/models.sv $(RESETS_BUILD) resets 8.5
+bench-periods:
+	$(SIGNOFF) run signoff/snn_cluster.toml --only design --out $(PERIODS_BUILD)/design > /dev/null
+	scripts/bench_periods.sh $(PERIODS_BUILD)/design/design/models.sv $(PERIODS_BUILD)/bench tb \
+	  "$(BENCH_PERIODS)" "$(BENCH_TESTS)"
 
-bench-resets-broken: bench-resets
-	@if scripts/bench_run.sh $(RESETS_BUILD)/design/design/models.sv $(RESETS_BUILD) resets 7.5; then \
-	  echo "bench-resets-broken: the run at 7.5 ns should not have ended"; exit 1; fi
-	@grep -q "watchdog" $(RESETS_BUILD)/resets_7.5.log && \
-	  echo "bench-resets-broken: the run at 7.5 ns stopped at the watchdog, as the sign-off bench does"
+bench-periods-broken: bench-periods
+	@rm -rf $(PERIODS_BUILD)/broken_tb && cp -r tb $(PERIODS_BUILD)/broken_tb
+	@sed -i '/^    task move_clk_phase(/,/^      now_ns  = \$$realtime;/ s/^      now_ns  = \$$realtime;/      return;\n&/' \
+	  $(PERIODS_BUILD)/broken_tb/snn_tb_pkg.sv
+	@grep -q '^      return;$$' $(PERIODS_BUILD)/broken_tb/snn_tb_pkg.sv || \
+	  { echo "bench-periods-broken: the phase move was not taken out of the copy"; exit 1; }
+	@if scripts/bench_periods.sh $(PERIODS_BUILD)/design/design/models.sv $(PERIODS_BUILD)/broken \
+	  $(PERIODS_BUILD)/broken_tb "7.5 10.0" "resets"; then \
+	  echo "bench-periods-broken: the copy that moves no phase should have failed"; exit 1; fi
+	@grep -q "watchdog" $(PERIODS_BUILD)/broken/resets_7.5.log && grep -q "watchdog" $(PERIODS_BUILD)/broken/resets_10.0.log && \
+	  echo "bench-periods-broken: with no phase move the resets run stopped at its watchdog at 7.5 and 10.0 ns, and the check failed"
 
 include flow/port.mk
 include flow/handoff.mk
@@ -162,6 +172,6 @@ signoff: tile-abstract cluster-final
 	  $(MAKE) --no-print-directory -k scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing \
 	    cluster-flat-timing-rc cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds \
 	    clear-unit clear-assert-broken clear-bench-broken tile-macro-clocks tile-macro-clocks-broken \
-	    bench-resets bench-resets-broken eco-base eco-base-broken || status=1; \
+	    bench-periods bench-periods-broken eco-base eco-base-broken || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: a level or a check above did not pass"; fi; \
 	  exit $$status

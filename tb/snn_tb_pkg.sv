@@ -432,6 +432,50 @@ package snn_tb_pkg;
       return n;
     endfunction
 
+    // The testbench's two clocks keep a fixed ratio, so the clk phase at a
+    // ring_clk edge takes only the few values that the ratio gives: three at
+    // 7.5 ns, one at 10 ns. A run that needs a given phase therefore moves it
+    // instead of waiting for it: one high half of clk is stretched by a
+    // fraction of the period, which delays every later clk edge by that
+    // fraction, as two asynchronous clocks drift. Called at a ring_clk rising
+    // edge, with clk at its nominal period since its last two falling edges
+    // and the cluster quiet. The scale is set and taken back half way between
+    // clk edges, so the clock generator applies it to exactly one half
+    // period. Returns a quarter of a ring period before the ring_clk rising
+    // edge at which an access planned lead_ns ahead finds the clk phase in the
+    // middle of bin `bin` of bin_count; the caller plans and checks the phase at
+    // that edge from the edge history, as before.
+    task move_clk_phase(int bin, int bin_count, real lead_ns);
+      real now_ns;
+      real rise_ns;
+      real low_ns;
+      real stretch_ns;
+      real edge_ns;
+      real shift_ns;
+
+      now_ns  = $realtime;
+      rise_ns = clk_rise_time[cycle % EDGE_HISTORY];
+      // The low half in which the scale is set, whose middle lies ahead
+      low_ns = rise_ns + clk_period_ns / 2.0;
+      while (low_ns + clk_period_ns / 4.0 <= now_ns)
+        low_ns += clk_period_ns;
+      // The stretched high half begins at stretch_ns. The planning edge
+      // follows the next regular clk rise and the scale's return.
+      stretch_ns = low_ns + clk_period_ns / 2.0;
+      edge_ns    = now_ns + RING_PERIOD_NS;
+      while (edge_ns < stretch_ns + 2.0 * clk_period_ns + 1.0
+             || edge_ns < stretch_ns + clk_period_ns / 4.0 + RING_PERIOD_NS / 4.0 + 1.0)
+        edge_ns += RING_PERIOD_NS;
+      shift_ns = edge_ns + lead_ns - rise_ns - (real'(bin) + 0.5) * clk_period_ns / real'(bin_count);
+      shift_ns -= clk_period_ns * $floor(shift_ns / clk_period_ns);
+      shift_ns = $floor(shift_ns * 1000.0 + 0.5) / 1000.0;
+      #(low_ns + clk_period_ns / 4.0 - now_ns);
+      vif.clock_scale = 1.0 + 2.0 * shift_ns / clk_period_ns;
+      #(clk_period_ns / 2.0);
+      vif.clock_scale = 1.0;
+      #(edge_ns - RING_PERIOD_NS / 4.0 - $realtime);
+    endtask
+
     // ========================================================================
     // Event source and spike sink
     // ========================================================================

@@ -814,7 +814,10 @@ package snn_tb_read_clear_pkg;
             planned = $realtime + lead_ns - clk_rise_time[cycle % EDGE_HISTORY];
             planned -= clk_period_ns * $floor(planned / clk_period_ns);
             bin = int'($floor(planned * real'(PHASE_BINS) / clk_period_ns));
+            if (bin != quarter)
+              move_clk_phase(quarter, PHASE_BINS, lead_ns);
           end
+          tally($sformatf("read-and-clear from the first ring cycle clk phase bin %0d of %0d", bin, PHASE_BINS));
           ring_reset_aligned(RESET_RING_CYCLES, no_bytes);
           packet = '{request_header(RING_CMD_READ, node), ring_address(REGION_READ_CLEAR, CNT_EVENTS),
                      clear_data(node, CNT_EVENTS)};
