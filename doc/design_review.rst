@@ -575,7 +575,8 @@ Release 3.0 runs ``clk`` at 7.5 ns as a new all-layer implementation of
 both levels from the sources with read-and-clear merged (specification,
 section 13). The plan's section for it was reviewed by one reviewer given
 the requirements and the plan, and the plan review's section "Release
-3.0" gives findings G1 to G3. They keep the plan review's names and are
+3.0" gives findings G1 to G3, and G4 was found by release 3.0's own
+sign-off, not by the review. They keep the plan review's names and are
 unrelated to cases G1 to G4 of section 3. Table 7 carries each with its
 fix and the check or run that covers it.
 
@@ -613,7 +614,7 @@ fix and the check or run that covers it.
        after, in the run record; then the routed sign-off of both levels
        at 7.5 ns (``make signoff``). Release 3.0: ``make
        tile-macro-clocks`` on runs T26 (no branches, reads at up to
-       -0.32 ns) and T27 (branches of 0.57 to 0.61 ns, reads at +0.33 ns
+       -0.32 ns) and T25 (branches of 0.57 to 0.61 ns, reads at +0.33 ns
        and more routed), run record of release 3.0, sections 3 and 8.2
    * - G2
      - From the plan's tile pitch of 1,160 um and 30 um channels a tile
@@ -638,3 +639,27 @@ fix and the check or run that covers it.
        both levels; the clock trees of both routed levels, built by the
        clock-tree script from ``sg13g2_buf_*`` and ``sg13g2_inv_*``
        alone
+   * - G4
+     - The testbench's ``resets`` run cannot reach every ``clk`` phase at
+       7.5 ns. With ``clk`` edges on a 3.75 ns grid and ``ring_clk`` at
+       3.1 ns plus 40 ns steps, the ``clk`` phase at a ring edge takes
+       three values (0.6, 3.1 and 5.6 ns, or those plus 3.75 ns), so the
+       first-cycle clear's wait for each quarter of 7.5 ns never ends and
+       the run stops at its watchdog on the RTL and the netlists; at
+       10.0 ns the phase takes one value. Section 13 and its review took
+       the testbench as independent of the period.
+     - serious (found by release 3.0's sign-off)
+     - The testbench moves the ``clk`` phase itself: when a ring edge's
+       planned phase misses the wanted quarter, one high half of ``clk``
+       is stretched by the part of a period that brings the phase into
+       it at a later ring edge, while the cluster is quiet (specification,
+       section 13.11; testbench description, section 8). The diff is
+       confined to that and to a tally of each bin reached, and goes back
+       into the lock once read.
+     - ``make bench-periods``: all twelve runs on the RTL at 7.5, 8.5,
+       10.0 and 12.5 ns, every bin of both phase loops reached at all
+       five nodes (commit ``67d5b66``), and ``make
+       bench-periods-broken``, which sees the check fail on a copy that
+       moves no phase; ``SIGNOFF PASS`` at both levels at 7.5 ns with
+       bench, gatesim, coverage and mutants, under ``--record`` and
+       ``--release`` (run record of release 3.0, sections 7 and 8)

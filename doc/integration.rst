@@ -42,13 +42,14 @@ commit ``0ad9257``, and from ``make handoff`` on the same build. Figures of
 earlier releases, which ran ``clk`` at 8.5 ns (117.6 MHz), are given only
 where they are compared and are named by their runs.
 
-Release 3.0 is not signed off. Sign-off ended SIGNOFF OPEN at both
-levels. Every open item is the locked testbench's resets run, which
-cannot end at 7.5 ns and stands in the testbench's pending list, with
-the bench, coverage, mutant and netlist simulation checks that need it
-and, at the cluster, the check of the tile's verdict. ``make
-bench-resets`` passes the same run at 8.5 ns. Every other check passed
-at both levels.
+Release 3.0 is signed off at both levels. The first build (commit
+``036b128``) stood SIGNOFF OPEN on the testbench alone, whose ``resets``
+run could not reach every ``clk`` phase at 7.5 ns. Once the testbench
+moved the phase itself (commit ``67d5b66``), ``make signoff
+SIGNOFF_FLAGS=--record`` on the same layouts ended SIGNOFF PASS at the
+tile and the cluster, with the bench, coverage, mutant and netlist
+simulation checks passing. The layouts and every figure below are
+unchanged by that.
 
 The cluster's outline, pins and straps are those of run C20, its layout
 at the RTL freeze, in every release from 1.1 to 3.0, so the placement
@@ -881,19 +882,15 @@ sign-off verdicts.
 ==========================  ============================================  ====================================
 Item                        Figure                                        State
 ==========================  ============================================  ====================================
-sign-off at 7.5 ns          SIGNOFF OPEN at both levels (runs T25 and     open while the locked testbench
-                            C25). Every open item is the locked           cannot end that run at 7.5 ns.
-                            testbench's resets run, with the bench,       ``make bench-resets`` passes it at
-                            coverage, mutant and netlist simulation       8.5 ns. Every other check passed.
-                            checks that need it
+sign-off at 7.5 ns          SIGNOFF PASS at both levels (runs T25 and     closed; the first build, ``036b128``,
+                            C25, sign-off at commit ``67d5b66``)          stood open on the testbench
 cell count                  86,754 synthesized, 111,420 routed (runs      accepted at 96 neurons
                             T25 and C25), against about 76,000            (Silvereye-SNN specification,
                                                                           section 1.1)
 mutant survivors            one in the tile (``syn_read_d`` stuck at      argued, not proved, to change no
                             1), two in the cluster (tile 0's skid tag,    port (testbench description,
-                            tile 1's ``upd_data_valid`` stuck at 1), all  sections 5 and 6). Not drawn again
-                            from release 1.1                              at 7.5 ns, because the mutant check
-                                                                          needs the resets run.
+                            tile 1's ``upd_data_valid`` stuck at 1), all  section 5). Drawn again at 7.5 ns
+                            from release 1.1                              and survived again.
 tile hold at fast           +0.124 ns in run T25 on a register path,      the SRAM paths rest on the kit's
                             +0.131 ns at the SRAM inputs on the flow's    SRAM fast views, characterized at
                             extraction                                    -55 C against the cells' -40 C

@@ -2092,3 +2092,22 @@ The power window of release 3.0 runs from 1,479,435.0 ns to
 the same edge rule as before, which gives the 8.5 ns window exactly. The
 same SRAM accesses fall in it as at 8.5 ns.
 
+
+13.11 The testbench at any period
+---------------------------------
+
+The design's two clocks are asynchronous, so in use the ``clk`` phase at a
+``ring_clk`` edge drifts through every value. The testbench drives both
+clocks from fixed periods, ``clk`` from time 0 and ``ring_clk`` from
+3.1 ns, so their ratio is fixed and the phase at a ring edge takes only
+the values that the ratio gives: three at 7.5 ns, 17 at 8.5 ns and one at
+10.0 ns (4:1). A testbench case that needs a given phase must therefore
+move it, not wait for it. The testbench does so by stretching one half
+period of ``clk`` by a part of its period while the cluster is quiet, as
+it already slows ``clk`` for ring work, and then checks the phase that it
+planned from its record of both clocks' edges. Release 3.0's first build
+(commit ``036b128``) waited, and its ``resets`` run could not end at
+7.5 ns (design review, row G4). The whole testbench passes on the RTL at
+7.5, 8.5, 10.0 and 12.5 ns with every phase bin of its two phase loops
+reached at every node (``make bench-periods``; testbench description,
+section 8).

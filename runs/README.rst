@@ -102,7 +102,11 @@ C25    snn_cluster  tile of T25                           GDS       +0.990    0.
 Runs T22, T24, T25 and C25 give sign-off's slack check (T22 its timing
 checks alone); runs T23 and C24 were routed but not signed off, and their
 flow figures were +0.425 ns and +0.966 ns. Run T26 gives the clock tree
-stage's own report at the slow corner with placement estimates.
+stage's own report at the slow corner with placement estimates. The
+layouts of runs T25 and C25 were signed off twice: ``SIGNOFF OPEN`` on the
+testbench alone at commit ``0ad9257``, and ``SIGNOFF PASS`` at both levels
+with the testbench's phase move at commit ``67d5b66``, with the same
+figures (``release_3_0.rst``, section 8.5).
 
 Dashes mark figures that the run's report held but that were not kept,
 and the DRC column of placed runs. The overflow of runs TE1 and CE1 is

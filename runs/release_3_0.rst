@@ -173,30 +173,52 @@ that kind: 270 stood in the branches behind the top's clock gates and two
 in ``ring_clk``'s tree, and its trunk held buffers only. Release 3.0's top
 tree holds no inverter; the tile's gated branches hold most of its.
 
-7 The locked testbench at 7.5 ns
-================================
+7 The testbench at 7.5 ns
+=========================
 
-The testbench's resets run does not end at 7.5 ns, on the RTL or on any
-netlist. Its clear from the first ring cycle after ``ring_rst_n`` waits,
-for each node, for a ``ring_clk`` edge at which the ``clk`` phase falls in
-each quarter of the ``clk`` period in turn. Every ``clk`` edge of the
-testbench lies on a 3.75 ns grid (half periods of 3.75 ns, and of 60 ns
-while the clock is slowed), and ``ring_clk`` starts at 3.1 ns and steps
-40 ns, so at a ring edge the phase takes only three values 2.5 ns apart
-(0.6, 3.1 and 5.6 ns, or those plus 3.75 ns) and one quarter never comes.
-The run stops at its 20 ms watchdog. At 8.5 ns the phase takes 17 values
-and the run passes. The testbench is locked, so the run, and the coverage
-and mutant checks that need every run to pass, stand in ``tb/pending``.
-``make bench-resets`` runs the same testbench's resets run on the RTL at
-8.5 ns, where it passes, and ``make bench-resets-broken`` sees it stop at
-the watchdog at 7.5 ns.
+Before (commit ``036b128``): the testbench's resets run did not end at
+7.5 ns, on the RTL or on any netlist. Its clear from the first ring cycle
+after ``ring_rst_n`` waited, for each node, for a ``ring_clk`` edge at
+which the ``clk`` phase falls in each quarter of the ``clk`` period in
+turn. Every ``clk`` edge of the testbench lies on a 3.75 ns grid (half
+periods of 3.75 ns, and of 60 ns while the clock is slowed), and
+``ring_clk`` starts at 3.1 ns and steps 40 ns, so at a ring edge the phase
+took only three values 2.5 ns apart (0.6, 3.1 and 5.6 ns, or those plus
+3.75 ns) and one quarter never came. The run stopped at its 20 ms
+watchdog. At 8.5 ns the phase takes 17 values and the run passed; at
+10.0 ns it takes one. The testbench was locked, so the run, and the
+coverage, mutant and gatesim checks that need every run to pass, stood in
+``tb/pending``, and ``make bench-resets`` ran the resets run at 8.5 ns in
+their place.
 
-The other runs pass at 7.5 ns. The workload prints 40,734 cycles for its
+After (commit ``67d5b66``): the testbench moves the phase instead of
+waiting for it. Where a ring edge's planned phase misses the wanted
+quarter, one high half of ``clk`` is stretched, while the cluster is
+quiet, by the part of a period that brings the phase into the middle of
+the quarter at a ring edge one or two ring periods later; the plan and its
+check after the reset are as before. The read-and-clear from the first
+ring cycle (quarters 0 and 2) does the same. Each loop tallies the quarter
+reached. The diff against ``036b128``'s testbench is 50 added lines in
+three files and the emptied ``tb/pending`` (testbench description, section
+8, Table 11). ``make bench-periods`` ran all twelve runs on the RTL at 7.5,
+8.5, 10.0 and 12.5 ns: all 48 passed, and every quarter of both loops was
+reached at all five nodes at every period. ``make bench-periods-broken``
+saw the check fail on a copy that moves no phase, whose resets run stopped
+at the watchdog at 7.5 and 10.0 ns. The simulator named in
+``tools/README.rst`` ran all twelve runs on the RTL of ``67d5b66`` at
+7.5 ns in four states and passed them (the workload at 40,734 cycles and
+1.26088, as in Verilator), and the resets run at 10.0 ns too, with every
+quarter reached at both periods (306,106 and 249,051 cycles, against
+Verilator's 306,068 and 249,015). ``make bench-resets`` and its
+broken run left the Makefile and ``make signoff``.
+
+The other runs passed at 7.5 ns before the change too. The workload prints 40,734 cycles for its
 window, against 40,657 at 8.5 ns: the cluster takes the 1,600th event
 40,028 cycles into the window at both periods and every tile's
 ``SYN_EVENTS`` stops at the same cycle, but the window's end bound comes
 from the testbench's counter polls over the 40 ns ring, which take more
-7.5 ns cycles. The workload figure is 1.26088 at seed 1.
+7.5 ns cycles. The workload figure is 1.26088 at seed 1. The phase change
+does not touch the workload run, and both figures are the same after it.
 
 8 Sign-off (runs T25 and C25)
 =============================
@@ -316,8 +338,8 @@ arrive at 2.625 ns on average at the slow corner and the tile's registers
 within the cluster at 2.480 ns (``make cluster-clock-latency``), 0.15 ns
 apart, which the tile links' 3.0 ns outside part covers.
 
-8.4 Release run
----------------
+8.4 Release run of the first build
+----------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--release PNR_CORES=8`` on a clean checkout
 of commit ``036b128`` took 42.8 minutes. Its layouts equalled the record
@@ -336,12 +358,79 @@ project check passed. Both levels ended ``SIGNOFF FAIL``, because
 The lock check had nothing to compare in that checkout, which stands
 apart from the lock; every working-tree run passed it.
 
+8.5 Sign-off with the testbench's phase move
+--------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record PNR_CORES=8`` on the working build
+of commit ``67d5b66`` (section 7) found every layout stage's inputs
+unchanged, so both levels are the layouts of runs T25 and C25, and the
+closing comparison found their DEF and GDS equal to
+``runs/release_3_0_base.sha256``. It ran the sign-off command on the tile
+and the cluster and every project check in 49.4 minutes on 15 cores, with
+the simulator runs of section 7 beside it for part of the time. Both
+levels ended ``SIGNOFF PASS``, and every figure that the command records
+came out as before, so ``runs/signoff.csv`` was written again with the
+same content. Lines from the reports:
+
+.. code-block:: text
+
+   snn_tile     PASS  bench        16 of 16 items passed, 83 s
+                  note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   snn_tile     PASS  gatesim      24 of 24 items passed, 688 s
+   snn_tile     PASS  coverage     lines 99.38 % (802 of 807), branches 99.241 % (392 of 395)
+   snn_tile     PASS  mutants      all 29 of 30 caught, control 20 of 20 caught
+                  note: survivor 10 (all): rtl/snn_tile.sv:495: syn_read_d stuck at 1
+   snn_tile     SIGNOFF PASS snn_tile: 29 passed; not applicable: frozen, rebuilt,
+                levels, faults, record
+   snn_cluster  PASS  bench        16 of 16 items passed, 83 s
+   snn_cluster  PASS  gatesim      24 of 24 items passed, 297 s
+   snn_cluster  PASS  coverage     lines 99.5 % (995 of 1000), branches 99.175 % (481 of 485)
+   snn_cluster  PASS  mutants      all 28 of 30 caught, control 20 of 20 caught
+                  note: survivor 30 (all): rtl/snn_row_fetch.sv:209:
+                  u_tile0.u_fetch.skid_valid[1] stuck at 0 in 'skid_valid[i] & skid_step[i][0]'
+                  note: survivor 31 (all): rtl/snn_acc_lane.sv:211: u_tile1.u_lane1.upd_data_valid stuck at 1
+   snn_cluster  PASS  levels       1 of 1 items passed
+   snn_cluster  SIGNOFF PASS snn_cluster: 30 passed; not applicable: frozen, rebuilt,
+                faults, record
+
+The gatesim check passed all twelve runs on the synthesized and the routed
+netlist of each level from each of its four start states. The timing,
+electrical, power, drop, DRC, LVS and antenna figures equal those of
+section 8 (tile +0.316/+0.124 ns, cluster +0.990/+0.094 ns, 46.56 and
+192.58 mW). The project's checks all passed, among them ``bench-periods``
+and its broken run, which replace ``bench-resets``.
+
+The three mutant survivors are those of release 1.1 (testbench
+description, section 5): the SYN read-data register's gate enable stuck
+high, the tag of tile 0's second row-fetch skid entry, and
+``upd_data_valid`` of tile 1's lane 1 stuck high. Each draw is the sign-off
+command's own at seed 1, so they were drawn again at 7.5 ns and survived
+again; they stay listed with their argument, which is not a proof. No
+other mutant survived, so no test was added. Every drawn mutant of the
+read-and-clear's logic was caught (``read_clear`` stuck at 0 at both
+levels). The command counts a mutant as caught when a run fails or hangs
+on it. At the tile five mutants were counted as hung in this run and six
+in a run of the same checks on the same sources an hour earlier, with the
+same survivors: which run first ends on a mutant, and whether it ends in
+time, moves with the machine's load. The draws set aside 16 mutants at
+the tile and 17 at the cluster by the command's rule and drew others.
+
+The tile's bench note reads 49 s for the twelve runs together, over the
+40 s that the command asks for, while the cluster's, which runs the same
+twelve runs, read 37.5 s (the command's ``rtl_simulation_s``). Both are the
+sum of each run's wall time with the command's other checks, and for the
+tile also the simulator runs of section 7, sharing the machine; ``make
+bench-periods`` read 34.0 s for the twelve runs at 7.5 ns, four at a
+time, with nothing else running. Release 3.0's first build read 28.6 and
+39.0 s without the ``resets`` run, which then stopped at the watchdog
+after about 85 s and was not counted.
+
 9 Not checked
 =============
 
-The resets run, coverage and mutants were not judged at 7.5 ns (section
-7). Coverage and mutant figures of release 3.0 therefore do not exist;
-release 2.1's stand for the same RTL except the merge. The kit's extra DRC
-rules ran at the tile, not at the cluster, and density at neither. The
-SRAMs' fast views are at -55 C beside the cells' -40 C. The SRAM power
-correction rests on tile 0's accesses.
+The kit's extra DRC rules ran at the tile, not at the cluster, and density
+at neither. The SRAMs' fast views are at -55 C beside the cells' -40 C.
+The SRAM power correction rests on tile 0's accesses. The mutant
+survivors are argued, not proved, to change no port. The four testbench
+files of the phase change stand outside the lock until their diff has
+been read.
