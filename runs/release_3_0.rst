@@ -425,6 +425,39 @@ time, with nothing else running. Release 3.0's first build read 28.6 and
 39.0 s without the ``resets`` run, which then stopped at the watchdog
 after about 85 s and was not counted.
 
+8.6 Release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release PNR_CORES=8`` on a clean checkout
+of commit ``01b9c88`` (release 3.0) rebuilt both levels from the sources in
+an empty build folder, ran both sign-offs and every project check, and
+took 40.1 minutes on 15 cores with nothing else running. Its DEF and GDS
+equalled ``runs/release_3_0_base.sha256`` at both levels, and both levels
+ended ``SIGNOFF PASS``, the record check at 17 of 17 figures at each. The
+lock check had nothing to compare in that checkout, which stands apart
+from the lock; every working-tree run passed it.
+
+.. code-block:: text
+
+   snn_tile     PASS  bench   16 of 16 items passed, 64 s
+                  note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   snn_tile     PASS  record  17 of 17 items passed
+   SIGNOFF PASS snn_tile: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   snn_cluster  PASS  bench   16 of 16 items passed, 122 s
+                  note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   snn_cluster  PASS  levels  1 of 1 items passed
+   snn_cluster  PASS  record  17 of 17 items passed
+   SIGNOFF PASS snn_cluster: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The bench notes of this run are over the command's 40 s, as the tile's
+was in section 8.5, with only the command's own checks beside them.
+
+CI on a clean clone of ``01b9c88`` with an empty HOME, after the release
+run, ended "CI: 9 passed, 0 failed" in 9.8 minutes. Its lock, design,
+bench, coverage and mutant checks at the cluster and its lock, design,
+bench and coverage checks at the tile passed (the runs took 41 and 43 s
+there).
+
 9 Not checked
 =============
 
