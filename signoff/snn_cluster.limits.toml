@@ -62,3 +62,7 @@ max    = 8475200               # bounding box of the L outline at RTL freeze, 3,
 [[goal]]
 figure = "period_ns"
 max    = 7.5                   # 133.3 MHz speed grade; the 8.5 ns clk limit above stays
+
+[[goal]]
+figure = "power_mw"
+max    = 173.3                 # 10% below release 3.0's 192.58 mW, typical corner, workload traffic window at 7.5 ns

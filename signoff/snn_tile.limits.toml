@@ -39,3 +39,7 @@ max    = 1371300               # tile outline at RTL freeze, 1,170.24 x 1,171.80
 [[goal]]
 figure = "period_ns"
 max    = 7.5                   # 133.3 MHz speed grade; the 8.5 ns clk limit above stays
+
+[[goal]]
+figure = "power_mw"
+max    = 41.9                  # 10% below release 3.0's 46.56 mW, typical corner, workload traffic window at 7.5 ns
