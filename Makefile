@@ -172,6 +172,7 @@ signoff: tile-abstract cluster-final
 	  $(MAKE) --no-print-directory -k scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing \
 	    cluster-flat-timing-rc cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds \
 	    clear-unit clear-assert-broken clear-bench-broken tile-macro-clocks tile-macro-clocks-broken \
+	    tile-sram-clock-gates tile-sram-clock-gates-broken \
 	    bench-periods bench-periods-broken eco-base eco-base-broken || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: a level or a check above did not pass"; fi; \
 	  exit $$status

@@ -243,6 +243,46 @@ tile-macro-clocks-broken: tile-final
 	  echo "tile-macro-clocks-broken: failed on the bound, as it must"
 
 # ============================================================================
+# SRAM clocks against clock gates
+# ============================================================================
+# Every SRAM clock pin must reach the clock port without passing a clock
+# gate, on the built tree and on the routed tile
+SRAM_GATES_BUILD = $(PNR_BUILD)/sram_clock_gates
+
+# $(call sram_gates,DATABASE,NAME) writes $(SRAM_GATES_BUILD)/NAME.rpt and
+# fails unless it ends with a pass
+sram_gates = mkdir -p $(SRAM_GATES_BUILD) && \
+  SRAM_GATES_ODB=$(1) SRAM_GATES_MASTERS="RM_IHPSG13_*" SRAM_GATES_REPORT=$(SRAM_GATES_BUILD)/$(2).rpt \
+    $(LAYOUT_EXE) -threads $(PNR_CORES) -exit -no_splash scripts/sram_clock_gates.tcl \
+    > $(SRAM_GATES_BUILD)/$(2).log 2>&1 && \
+  grep -q "^sram_clock_gates: PASS" $(SRAM_GATES_BUILD)/$(2).rpt
+
+.PHONY: tile-sram-clock-gates tile-sram-clock-gates-broken
+
+tile-sram-clock-gates: tile-final
+	@failed=0; \
+	for stage in 4_cts 6_final; do \
+	  $(call sram_gates,$(TILE_RESULTS)/$$stage.odb,sram_clock_gates_$$stage) || failed=1; \
+	  cat $(SRAM_GATES_BUILD)/sram_clock_gates_$$stage.rpt || tail -n 20 $(SRAM_GATES_BUILD)/sram_clock_gates_$$stage.log; \
+	done; \
+	exit $$failed
+
+# A copy of the tree database with SYN clocked from the output of the
+# clock gate nearest to it must fail the check
+tile-sram-clock-gates-broken: tile-final
+	@mkdir -p $(SRAM_GATES_BUILD)
+	@SRAM_BREAK_SOURCE=$(TILE_RESULTS)/4_cts.odb SRAM_BREAK_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
+	  SRAM_BREAK_COPY=$(SRAM_GATES_BUILD)/gated_4_cts.odb \
+	  $(LAYOUT_EXE) -threads $(PNR_CORES) -exit -no_splash scripts/sram_clock_gated_copy.tcl \
+	  > $(SRAM_GATES_BUILD)/gated_copy.log 2>&1 || { tail -n 20 $(SRAM_GATES_BUILD)/gated_copy.log; exit 1; }
+	@grep "^sram_clock_gated_copy:" $(SRAM_GATES_BUILD)/gated_copy.log
+	@if $(call sram_gates,$(SRAM_GATES_BUILD)/gated_4_cts.odb,sram_clock_gates_broken); then \
+	  echo "tile-sram-clock-gates-broken: the check should have failed"; exit 1; \
+	fi; \
+	grep "^FAIL .* is below clock gate" $(SRAM_GATES_BUILD)/sram_clock_gates_broken.rpt && \
+	  echo "tile-sram-clock-gates-broken: failed on the gated SRAM clock, as it must"
+
+# ============================================================================
 # Floorplan check and pictures
 # ============================================================================
 # $(call check,LEVEL,DEF,LEFS,VARIABLES) prints the check's verdicts and

@@ -217,11 +217,11 @@ proc macro_clock_unbranch {name buffers} {
 }
 
 # Each macro's branch leaves the path of its first read register at the
-# deepest tree net from which one buffer still gives the planned advance,
-# so that the macro and its registers share as much of the tree as that
-# allows. More buffers then take back what the branch has over the plan,
-# one at a time. Arrivals are compared without OCV derate, which the read
-# path's budget carries as its own term.
+# deepest tree net above every clock gate from which one buffer still
+# gives the planned advance, so that the macro and its registers share as
+# much of the tree as that allows. More buffers then take back what the
+# branch has over the plan, one at a time. Arrivals are compared without
+# OCV derate, which the read path's budget carries as its own term.
 proc macro_clock_attach {} {
   set block  [ord::get_db_block]
   set first  $::env(MACRO_CLOCK_BUFFER)
@@ -244,8 +244,18 @@ proc macro_clock_attach {} {
     set clock_iterm [[$block findInst [lindex $readers 0]] findITerm [get_property $first_clock lib_pin_name]]
     set pin_name "$name/[lindex [dict get $::macro_clock_pin_names $name] 0]"
 
+    # Taps come only from above the highest clock gate on the path. A
+    # macro clocked from below a gate sees only the edges that the gate
+    # lets through, so it would lose a read after an idle cycle and every
+    # ring write.
+    set path  [macro_clock_path $clock_iterm]
+    set gated [lsearch -all -glob -index 1 $path */GCLK]
+    if {[llength $gated] > 0} {
+      set path [lrange $path [expr {[lindex $gated end] + 1}] end]
+    }
+
     set chosen ""
-    foreach step [macro_clock_path $clock_iterm] {
+    foreach step $path {
       lassign $step tap driver
       set buffers [macro_clock_branch $name $tap [list $first]]
       estimate_parasitics -placement
@@ -257,7 +267,7 @@ proc macro_clock_attach {} {
       macro_clock_unbranch $name $buffers
     }
     if {$chosen eq ""} {
-      utl::error FLW 306 "macro_clock: no tree net gives $name an advance of $advance ns"
+      utl::error FLW 308 "macro_clock: no tree net above every clock gate gives $name an advance of $advance ns"
     }
 
     lassign $chosen tap buffers cells arrival
