@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/pnr.mk
 include flow/cluster.mk
 include flow/scan.mk
+include flow/power.mk
 
 # ============================================================================
 # Checks of every landing
