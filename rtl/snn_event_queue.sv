@@ -42,7 +42,17 @@ module snn_event_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clocked only with an event on the link
+  logic in_clk;
+
+  snn_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (tev_valid),
+    .test_enable (scan_en),
+    .gclk        (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data <= tev_data;
   end
 
@@ -136,7 +146,18 @@ module snn_event_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The head's clock runs only while an event waits to become the head, from
+  // registers alone, because pop is late. head_free still picks the edge.
+  logic head_clk;
+
+  snn_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (~store_empty | in_valid),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_free) begin
       head_data <= store_empty ? in_data : store_head;
     end

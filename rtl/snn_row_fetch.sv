@@ -7,6 +7,7 @@ module snn_row_fetch
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 head_valid,
   input  logic [STEP_BITS-1:0] head_step,
@@ -173,20 +174,41 @@ module snn_row_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SKID_DEPTH - 1; i++) begin
+  // An entry's clock runs only while a word arrives or the entry above it
+  // holds one, from registers alone. Its load selects stay, since a word
+  // may pass straight to the decode.
+  logic [SKID_DEPTH-1:0] entry_enable;
+  logic [SKID_DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_entry
+    if (i < SKID_DEPTH - 1) begin : g_shifted
+      assign entry_enable[i] = data_valid | skid_valid[i+1];
+    end else begin : g_last
+      assign entry_enable[i] = data_valid;
+    end
+
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[i])
+    );
+
+    logic [SYN_BITS-1:0] data;
+    logic [2:0]          step;
+
+    always_ff @(posedge entry_clk[i]) begin
       if (store_here[i]) begin
-        skid_data[i] <= syn_rdata_q;
-        skid_step[i] <= data_step;
-      end else if (skid_shift) begin
-        skid_data[i] <= skid_data[i+1];
-        skid_step[i] <= skid_step[i+1];
+        data <= syn_rdata_q;
+        step <= data_step;
+      end else if (skid_shift && i < SKID_DEPTH - 1) begin
+        data <= skid_data[(i+1) % SKID_DEPTH];
+        step <= skid_step[(i+1) % SKID_DEPTH];
       end
     end
-    if (store_here[SKID_DEPTH-1]) begin
-      skid_data[SKID_DEPTH-1] <= syn_rdata_q;
-      skid_step[SKID_DEPTH-1] <= data_step;
-    end
+
+    assign skid_data[i] = data;
+    assign skid_step[i] = step;
   end
 
   // --------------------------------------------------------------------------

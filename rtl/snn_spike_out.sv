@@ -105,13 +105,27 @@ module snn_spike_out
     if (!rst_n) begin
       credits   <= '0;
       tsp_valid <= 1'b0;
-      tsp_data  <= '0;
     end else begin
       credits   <= credits + CREDIT_BITS'(tsp_credit) - CREDIT_BITS'(pop);
       tsp_valid <= pop;
-      if (pop) begin
-        tsp_data <= entries[read_ptr];
-      end
+    end
+  end
+
+  // Output word, clocked only when a spike or marker leaves
+  logic out_clk;
+
+  snn_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tsp_data <= '0;
+    end else begin
+      tsp_data <= entries[read_ptr];
     end
   end
 

@@ -7,6 +7,7 @@ module snn_step_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        head_valid,
   input  logic [15:0] head_step,
@@ -70,9 +71,41 @@ module snn_step_ctrl
   assign older_inflight = acc_inflight[~upd_step[0]];
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  // Open in every cycle in which some register below can change: a pulse to
+  // end, a done to take, or a state whose condition is met. A run spends
+  // most of its cycles in RUN, waiting for the next step.
+  logic step_enable;
+  logic step_clk;
+
+  always_comb begin
+    case (state)
+      IDLE:            step_enable = head_valid;
+      SWEEP:           step_enable = upd_done;
+      MARK:            step_enable = marker_ready;
+      LAUNCH:          step_enable = !older_inflight;
+      RUN:             step_enable = head_valid && head_step != current;
+      DRAIN:           step_enable = !run_busy;
+      CATCH_UP_LAUNCH: step_enable = !older_inflight;
+      CATCH_UP:        step_enable = upd_done;
+      REFRESH:         step_enable = upd_done;
+      default:         step_enable = 1'b1;
+    endcase
+    step_enable = step_enable || upd_start || upd_done;
+  end
+
+  snn_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       current       <= '0;

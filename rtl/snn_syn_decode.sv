@@ -7,6 +7,7 @@ module snn_syn_decode
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        word_valid,
   input  logic [SYN_BITS-1:0]         word_data,
@@ -98,15 +99,30 @@ module snn_syn_decode
   end
 
   // The issue registers are the one stage added after the SYN data, so
-  // the ring-buffer macros see a register and one 2:1 mux on the address
+  // the ring-buffer macros see a register and one 2:1 mux on the address.
+  // Each lane's issue registers are clocked only when a synapse is loaded.
   for (genvar b = 0; b < 2; b++) begin : g_issue
-    always_ff @(posedge clk) begin
-      if (load[b]) begin
-        issue_addr[b]   <= pick_upper[b] ? lane_addr[1] : lane_addr[0];
-        issue_weight[b] <= pick_upper[b] ? weight[1] : weight[0];
-        issue_tag[b]    <= word_step[0];
-      end
+    logic                   issue_clk;
+    logic [8:0]             addr;
+    logic [WEIGHT_BITS-1:0] issued_weight;
+    logic                   tag;
+
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[b]),
+      .test_enable (scan_en),
+      .gclk        (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+      addr     <= pick_upper[b] ? lane_addr[1] : lane_addr[0];
+      issued_weight <= pick_upper[b] ? weight[1] : weight[0];
+      tag      <= word_step[0];
     end
+
+    assign issue_addr[b]   = addr;
+    assign issue_weight[b] = issued_weight;
+    assign issue_tag[b]    = tag;
   end
 
   // --------------------------------------------------------------------------

@@ -97,6 +97,7 @@ module snn_tile
   snn_row_fetch u_fetch (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .head_valid  (head_valid),
     .head_step   (head_step),
     .head_len    (head_len),
@@ -146,6 +147,7 @@ module snn_tile
   snn_syn_decode u_decode (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_step    (word_step),
@@ -276,6 +278,7 @@ module snn_tile
   snn_step_ctrl u_step (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_step    (head_step),
     .stream_ok    (stream_ok),
@@ -392,6 +395,7 @@ module snn_tile
   snn_tile_access u_access (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cmd_valid   (cmd_valid),
     .cmd_write   (cmd_write),
     .cmd_addr    (cmd_addr),

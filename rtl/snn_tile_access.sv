@@ -7,6 +7,7 @@ module snn_tile_access
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      cmd_valid,
   input  logic                      cmd_write,
@@ -175,20 +176,47 @@ module snn_tile_access
   // --------------------------------------------------------------------------
   // Tile registers
   // --------------------------------------------------------------------------
+  // Each register has its own clock gate, open only in the cycle of a ring
+  // write to it
   logic local_step;
+  logic reg_write;
+  logic threshold_write;
+  logic v_reset_write;
+  logic threshold_clk;
+  logic v_reset_clk;
 
-  assign local_step = (phase == LOCAL) & cmd_valid & select_local;
+  assign local_step      = (phase == LOCAL) & cmd_valid & select_local;
+  assign reg_write       = local_step & cmd_write & (region == REGION_REGS);
+  assign threshold_write = reg_write & (cmd_addr[0] == REG_THRESHOLD[0]);
+  assign v_reset_write   = reg_write & (cmd_addr[0] != REG_THRESHOLD[0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  snn_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_write),
+    .test_enable (scan_en),
+    .gclk        (threshold_clk)
+  );
+
+  snn_clock_gate u_v_reset_gate (
+    .clk         (clk),
+    .enable      (v_reset_write),
+    .test_enable (scan_en),
+    .gclk        (v_reset_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= THRESHOLD_RESET;
-      v_reset   <= V_RESET_RESET;
-    end else if (local_step && cmd_write && region == REGION_REGS) begin
-      if (cmd_addr[0] == REG_THRESHOLD[0]) begin
-        threshold <= cmd_wdata[STATE_BITS-1:0];
-      end else begin
-        v_reset <= cmd_wdata[STATE_BITS-1:0];
-      end
+    end else begin
+      threshold <= cmd_wdata[STATE_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge v_reset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_reset <= V_RESET_RESET;
+    end else begin
+      v_reset <= cmd_wdata[STATE_BITS-1:0];
     end
   end
 
@@ -246,23 +274,51 @@ module snn_tile_access
   assign clear_ns_sat     = clear_step & (cmd_addr[3:0] == CNT_NS_SAT);
   assign clear_spikes     = clear_step & (cmd_addr[3:0] == CNT_SPIKES);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      events_count     <= '0;
-      syn_events_count <= '0;
-      dropped_count    <= '0;
-      rb_sat_count     <= '0;
-      ns_sat_count     <= '0;
-      spikes_count     <= '0;
-    end else begin
-      events_count     <= clear_events ? COUNT_BITS'(event_step) : events_count + COUNT_BITS'(event_step);
-      syn_events_count <= clear_syn_events ? COUNT_BITS'(syn_step) : syn_events_count + COUNT_BITS'(syn_step);
-      dropped_count    <= clear_dropped ? COUNT_BITS'(drop_step) : dropped_count + COUNT_BITS'(drop_step);
-      rb_sat_count     <= clear_rb_sat ? COUNT_BITS'(rb_sat_step) : rb_sat_count + COUNT_BITS'(rb_sat_step);
-      ns_sat_count     <= clear_ns_sat ? COUNT_BITS'(ns_sat_step) : ns_sat_count + COUNT_BITS'(ns_sat_step);
-      spikes_count     <= clear_spikes ? COUNT_BITS'(spike_step) : spikes_count + COUNT_BITS'(spike_step);
+  // Each counter is clocked only in a cycle that steps or clears it
+  logic [5:0]                 count_load;
+  logic [5:0]                 count_clk;
+  logic [5:0]                 count_clear;
+  logic [5:0][2:0]            count_step;
+  logic [5:0][COUNT_BITS-1:0] count_value;
+
+  assign count_step[0] = 3'(event_step);
+  assign count_step[1] = 3'(syn_step);
+  assign count_step[2] = 3'(drop_step);
+  assign count_step[3] = 3'(rb_sat_step);
+  assign count_step[4] = 3'(ns_sat_step);
+  assign count_step[5] = 3'(spike_step);
+
+  assign count_clear = {clear_spikes, clear_ns_sat, clear_rb_sat, clear_dropped, clear_syn_events, clear_events};
+
+  for (genvar c = 0; c < 6; c++) begin : g_counter
+    assign count_load[c] = count_clear[c] | (count_step[c] != 3'd0);
+
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_load[c]),
+      .test_enable (scan_en),
+      .gclk        (count_clk[c])
+    );
+
+    logic [COUNT_BITS-1:0] count;
+
+    always_ff @(posedge count_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count_clear[c] ? COUNT_BITS'(count_step[c]) : count + COUNT_BITS'(count_step[c]);
+      end
     end
+
+    assign count_value[c] = count;
   end
+
+  assign events_count     = count_value[0];
+  assign syn_events_count = count_value[1];
+  assign dropped_count    = count_value[2];
+  assign rb_sat_count     = count_value[3];
+  assign ns_sat_count     = count_value[4];
+  assign spikes_count     = count_value[5];
 
   // Clearing cycle keeps its step
   clear_keeps_events: assert property (@(posedge clk) disable iff (!rst_n)
@@ -301,10 +357,17 @@ module snn_tile_access
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (local_step) begin
-      snapshot <= local_value;
-    end
+  logic snapshot_clk;
+
+  snn_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (local_step),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= local_value;
   end
 
 endmodule
