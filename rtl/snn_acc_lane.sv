@@ -226,16 +226,69 @@ module snn_acc_lane
     end
   end
 
-  // rb_rdata goes straight into rb_data_q with no logic in front, because
-  // the macro's access time leaves under a nanosecond of the cycle
-  always_ff @(posedge lane_clk) begin
-    // Read stage
+  // Each stage's registers have a clock gate of their own, open when the
+  // stage before holds a synapse or an update read. Its enable is one term
+  // of lane_enable, so no register loads on an edge that lane_clk skipped.
+  // A stage's registers are read only while its valid bit is set, so they
+  // hold when it is empty and the adder's inputs stay still.
+  logic read_load;
+  logic add_load;
+  logic read_clk;
+  logic add_clk;
+  logic result_clk;
+  logic older_clk;
+  logic oldest_clk;
+
+  assign read_load = accept | upd_gnt;
+  assign add_load  = read_valid | read_update;
+
+  snn_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  snn_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (add_load),
+    .test_enable (scan_en),
+    .gclk        (add_clk)
+  );
+
+  snn_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  snn_clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gclk        (older_clk)
+  );
+
+  snn_clock_gate u_oldest_gate (
+    .clk         (clk),
+    .enable      (older_valid),
+    .test_enable (scan_en),
+    .gclk        (oldest_clk)
+  );
+
+  // Read stage
+  always_ff @(posedge read_clk) begin
     read_addr    <= rb_raddr;
     read_weight  <= issue_weight;
     read_tag     <= issue_tag;
     read_touched <= issue_touched;
+  end
 
-    // Add stage, youngest match first
+  // Add stage, youngest match first. rb_rdata goes straight into rb_data_q
+  // with no logic in front, because the macro's access time leaves under a
+  // nanosecond of the cycle.
+  always_ff @(posedge add_clk) begin
     add_addr    <= read_addr;
     add_weight  <= read_weight;
     add_tag     <= read_tag;
@@ -244,16 +297,23 @@ module snn_acc_lane
     take_oldest <= read_valid & ~match_result & ~match_older & match_oldest;
     take_memory <= read_valid & ~match_result & ~match_older & ~match_oldest & read_touched;
     rb_data_q   <= rb_rdata;
+  end
 
-    // Write stage
+  // Write stage
+  always_ff @(posedge result_clk) begin
     result_addr <= add_addr;
     result_tag  <= add_tag;
     result_data <= next_result;
     result_sat  <= overflow;
+  end
 
-    // Results already written
-    older_addr  <= result_addr;
-    older_data  <= result_data;
+  // Results already written
+  always_ff @(posedge older_clk) begin
+    older_addr <= result_addr;
+    older_data <= result_data;
+  end
+
+  always_ff @(posedge oldest_clk) begin
     oldest_data <= older_data;
   end
 
