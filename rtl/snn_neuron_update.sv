@@ -415,6 +415,41 @@ module snn_neuron_update
   end
 
   // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // One gate for the registers that take a trip as it issues, one for each
+  // stage that hands a trip on, and one for the NS write data. They hang
+  // from clk, not from gclk. A trip issues from a ready pool entry and keeps
+  // it busy until its last stage, and the pool is empty whenever busy is
+  // low, so none of these gates opens on an edge where gclk is stopped.
+  logic            issue_clk;
+  logic [LAST-1:0] stage_clk;
+  logic            write_clk;
+
+  snn_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_now),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  for (genvar k = READ_I; k < LAST; k++) begin : g_stage_gate
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[k]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[k])
+    );
+  end
+
+  snn_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (stage_valid[INPUT] || stage_valid[THRESHOLD]),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Pool state
   // --------------------------------------------------------------------------
   logic [POOL-1:0] allocate;
@@ -553,19 +588,28 @@ module snn_neuron_update
   // NS read
   // --------------------------------------------------------------------------
   // Word 2n+1 first, for the stamp's low byte
+  logic [NEURON_BITS-1:0] read_id;
+  logic                   read_odd;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ns_re    <= 1'b0;
-      ns_raddr <= '0;
+      read_odd <= 1'b0;
     end else begin
-      ns_re <= issue_now || stage_valid[READ_I];
-      if (issue_now) begin
-        ns_raddr <= {issue_id, 1'b1};
-      end else if (stage_valid[READ_I]) begin
-        ns_raddr[0] <= 1'b0;
-      end
+      ns_re    <= issue_now || stage_valid[READ_I];
+      read_odd <= issue_now;
     end
   end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_id <= '0;
+    end else begin
+      read_id <= issue_id;
+    end
+  end
+
+  assign ns_raddr = {read_id, read_odd};
 
   // --------------------------------------------------------------------------
   // Elapsed steps and PT read
@@ -584,22 +628,24 @@ module snn_neuron_update
   assign trip_bypass  = sweep || elapsed == 16'd0;
   assign trip_final   = sweep || !elapsed_long;
 
-  always_ff @(posedge gclk) begin
-    if (stage_valid[TAKE_I]) begin
-      stamp_low   <= ns_rdata_q[31:24];
-      elapsed_low <= {1'b0, update_step[7:0]} - {1'b0, ns_rdata_q[31:24]};
-    end
+  always_ff @(posedge stage_clk[TAKE_I]) begin
+    stamp_low   <= ns_rdata_q[31:24];
+    elapsed_low <= {1'b0, update_step[7:0]} - {1'b0, ns_rdata_q[31:24]};
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      pt_en   <= 1'b0;
-      pt_addr <= '0;
+      pt_en <= 1'b0;
     end else begin
       pt_en <= stage_valid[TAKE_V] && !trip_bypass;
-      if (stage_valid[TAKE_V]) begin
-        pt_addr <= elapsed_long ? 8'd0 : elapsed[7:0];
-      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[TAKE_V] or negedge rst_n) begin
+    if (!rst_n) begin
+      pt_addr <= '0;
+    end else begin
+      pt_addr <= elapsed_long ? 8'd0 : elapsed[7:0];
     end
   end
 
@@ -614,22 +660,48 @@ module snn_neuron_update
     end
   end
 
-  always_ff @(posedge gclk) begin
-    stage_entry[READ_I]  <= encode_pool(issue_hot);
-    stage_final[PT_READ] <= trip_final;
-    for (int k = READ_V; k < STAGES; k++) begin
-      stage_entry[k] <= stage_entry[k-1];
+  // Entry and final flag, handed on by the stage that a trip leaves
+  logic [POOL_BITS-1:0] issue_entry;
+  logic                 take_final;
+
+  always_ff @(posedge issue_clk) begin
+    issue_entry <= encode_pool(issue_hot);
+  end
+
+  always_ff @(posedge stage_clk[TAKE_V]) begin
+    take_final <= trip_final;
+  end
+
+  assign stage_entry[READ_I]  = issue_entry;
+  assign stage_final[PT_READ] = take_final;
+
+  for (genvar k = READ_V; k < STAGES; k++) begin : g_stage
+    logic [POOL_BITS-1:0] entry;
+
+    always_ff @(posedge stage_clk[k-1]) begin
+      entry <= stage_entry[k-1];
     end
-    for (int k = PT_READ + 1; k < STAGES; k++) begin
-      stage_final[k] <= stage_final[k-1];
+
+    assign stage_entry[k] = entry;
+
+    if (k > PT_READ) begin : g_final
+      logic final_pass;
+
+      always_ff @(posedge stage_clk[k-1]) begin
+        final_pass <= stage_final[k-1];
+      end
+
+      assign stage_final[k] = final_pass;
     end
   end
 
   // --------------------------------------------------------------------------
   // Operand holding
   // --------------------------------------------------------------------------
-  // Trips issue at least two cycles apart. Each register below holds one
-  // trip's value for two cycles and is copied on before the next trip lands.
+  // Trips issue at least two cycles apart. Each register below is clocked
+  // only when its stage holds a trip, so it keeps that trip's value for at
+  // least two cycles and is copied on before the next trip lands. The
+  // product trees see no change while their stages are empty.
   logic signed [STATE_BITS-1:0] i_taken;
   logic signed [STATE_BITS-1:0] i_middle;
   logic signed [STATE_BITS-1:0] i_held;
@@ -641,31 +713,33 @@ module snn_neuron_update
   logic [15:0]                  stamp_held;
   logic [15:0]                  stamp_finish;
 
-  always_ff @(posedge gclk) begin
-    if (stage_valid[TAKE_I]) begin
-      i_taken <= ns_rdata_q[STATE_BITS-1:0];
+  always_ff @(posedge stage_clk[TAKE_I]) begin
+    i_taken <= ns_rdata_q[STATE_BITS-1:0];
+  end
+
+  always_ff @(posedge stage_clk[TAKE_V]) begin
+    v_taken      <= ns_rdata_q[STATE_BITS-1:0];
+    bypass_taken <= trip_bypass;
+    stamp_taken  <= {ns_rdata_q[31:24], stamp_low};
+  end
+
+  always_ff @(posedge stage_clk[PT_READ]) begin
+    i_middle <= i_taken;
+  end
+
+  always_ff @(posedge stage_clk[PT_WAIT]) begin
+    i_held      <= i_middle;
+    v_held      <= v_taken;
+    bypass_held <= bypass_taken;
+    if (stage_final[PT_WAIT]) begin
+      stamp_held <= update_step;
+    end else begin
+      stamp_held <= {stamp_taken[15:8] + 8'd1, stamp_taken[7:0]};
     end
-    if (stage_valid[TAKE_V]) begin
-      v_taken      <= ns_rdata_q[STATE_BITS-1:0];
-      bypass_taken <= trip_bypass;
-      stamp_taken  <= {ns_rdata_q[31:24], stamp_low};
-    end
-    if (stage_valid[PT_READ]) begin
-      i_middle <= i_taken;
-    end
-    if (stage_valid[PT_WAIT]) begin
-      i_held      <= i_middle;
-      v_held      <= v_taken;
-      bypass_held <= bypass_taken;
-      if (stage_final[PT_WAIT]) begin
-        stamp_held <= update_step;
-      end else begin
-        stamp_held <= {stamp_taken[15:8] + 8'd1, stamp_taken[7:0]};
-      end
-    end
-    if (stage_valid[LOW]) begin
-      stamp_finish <= stamp_held;
-    end
+  end
+
+  always_ff @(posedge stage_clk[LOW]) begin
+    stamp_finish <= stamp_held;
   end
 
   // --------------------------------------------------------------------------
@@ -710,16 +784,15 @@ module snn_neuron_update
   logic signed [25:0] v_total;
   logic signed [25:0] i_total;
 
-  always_ff @(posedge gclk) begin
-    if (stage_valid[HIGH]) begin
-      v_partial      <= v_sum[32:0];
-      i_partial      <= i_sum[31:0];
-      factor_low <= {pt_rdata_q[39:32], pt_rdata_q[23:16], pt_rdata_q[7:0]};
-    end
-    if (stage_valid[LOW]) begin
-      v_total <= v_sum[41:PROP_BITS];
-      i_total <= i_sum[41:PROP_BITS];
-    end
+  always_ff @(posedge stage_clk[HIGH]) begin
+    v_partial  <= v_sum[32:0];
+    i_partial  <= i_sum[31:0];
+    factor_low <= {pt_rdata_q[39:32], pt_rdata_q[23:16], pt_rdata_q[7:0]};
+  end
+
+  always_ff @(posedge stage_clk[LOW]) begin
+    v_total <= v_sum[41:PROP_BITS];
+    i_total <= i_sum[41:PROP_BITS];
   end
 
   // --------------------------------------------------------------------------
@@ -737,9 +810,12 @@ module snn_neuron_update
 
   assign v_clamped  = saturate(34'(v_total));
   assign i_clamped  = saturate(34'(i_total));
-  assign v_passed     = v_clamped[STATE_BITS-1:0];
-  assign i_passed     = i_clamped[STATE_BITS-1:0];
-  assign x_input    = normal && stage_final[INPUT] ? pool_x[stage_entry[INPUT]] : '0;
+  assign v_passed   = v_clamped[STATE_BITS-1:0];
+  assign i_passed   = i_clamped[STATE_BITS-1:0];
+
+  // The pool words change whenever a lane lands, so the input adder sees
+  // them only while INPUT holds a trip
+  assign x_input    = normal && stage_valid[INPUT] && stage_final[INPUT] ? pool_x[stage_entry[INPUT]] : '0;
   assign i_input    = saturate(34'(i_passed) + 34'(x_input));
   assign trip_clamp = v_clamped[STATE_BITS] || i_clamped[STATE_BITS] || i_input[STATE_BITS];
   assign trip_spike = normal && stage_final[THRESHOLD] && v_passed >= $signed(threshold);
@@ -760,29 +836,44 @@ module snn_neuron_update
   // NS write-back
   // --------------------------------------------------------------------------
   // Word 2n+1 first, then V after the threshold
+  logic [NEURON_BITS-1:0] write_id;
+  logic                   write_odd;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      ns_we    <= 1'b0;
-      ns_waddr <= '0;
-      sat_inc  <= 1'b0;
+      ns_we   <= 1'b0;
+      sat_inc <= 1'b0;
     end else begin
       ns_we   <= stage_valid[INPUT] || stage_valid[THRESHOLD];
       sat_inc <= stage_valid[INPUT] && stage_final[INPUT] && (input_clamped || trip_clamp);
-      if (stage_valid[INPUT]) begin
-        ns_waddr <= {input_id, 1'b1};
-      end else if (stage_valid[THRESHOLD]) begin
-        ns_waddr[0] <= 1'b0;
-      end
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stage_clk[INPUT] or negedge rst_n) begin
+    if (!rst_n) begin
+      write_id <= '0;
+    end else begin
+      write_id <= input_id;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_odd <= 1'b0;
+    end else begin
+      write_odd <= stage_valid[INPUT];
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (stage_valid[INPUT]) begin
       ns_wdata <= {stamp_finish[7:0], i_input[STATE_BITS-1:0]};
-    end else if (stage_valid[THRESHOLD]) begin
+    end else begin
       ns_wdata <= {stamp_finish[15:8], v_final};
     end
   end
+
+  assign ns_waddr = {write_id, write_odd};
 
   // --------------------------------------------------------------------------
   // Ring access to NS
