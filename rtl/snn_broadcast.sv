@@ -7,6 +7,7 @@ module snn_broadcast
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic                               head_valid,
   input  logic [EV_BITS-1:0]                 head_data,
@@ -114,12 +115,25 @@ module snn_broadcast
     end
   end
 
+  // A gate for each tile's word, so that each tree below a gate stays near
+  // its link
   for (genvar t = 0; t < N_TILES; t++) begin : g_word
-    always_ff @(posedge clk) begin
-      if (head_pop) begin
-        tev_data[t] <= {head_step, head_data[ROW_BITS*t +: ROW_BITS]};
-      end
+    logic word_clk;
+
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_pop),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    logic [TEV_BITS-1:0] word;
+
+    always_ff @(posedge word_clk) begin
+      word <= {head_step, head_data[ROW_BITS*t +: ROW_BITS]};
     end
+
+    assign tev_data[t] = word;
   end
 
 endmodule

@@ -71,6 +71,7 @@ module snn_cluster
   snn_event_skid u_skid (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .ev_valid   (ev_valid),
     .ev_data    (ev_data),
     .ev_ready   (ev_ready),
@@ -84,6 +85,7 @@ module snn_cluster
   snn_broadcast u_broadcast (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .head_valid (head_valid),
     .head_data  (head_data),
     .head_pop   (head_pop),
@@ -143,6 +145,7 @@ module snn_cluster
     ) u_link (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .top_tev_valid   (tev_valid[t]),
       .top_tev_data    (tev_data[t]),
       .top_tev_credit  (tev_credit[t]),
@@ -277,6 +280,7 @@ module snn_cluster
   snn_cluster_access u_access (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .cmd_valid  (cmd_valid),
     .cmd_write  (cmd_write),
     .cmd_addr   (cmd_addr),

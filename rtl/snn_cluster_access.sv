@@ -7,6 +7,7 @@ module snn_cluster_access
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      cmd_valid,
   input  logic                      cmd_write,
@@ -99,19 +100,63 @@ module snn_cluster_access
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_step   <= 1'b0;
-      spike_step   <= 1'b0;
-      hold_step    <= 1'b0;
-      events_count <= '0;
-      spikes_count <= '0;
-      holds_count  <= '0;
+      event_step <= 1'b0;
+      spike_step <= 1'b0;
+      hold_step  <= 1'b0;
     end else begin
-      event_step   <= event_inc;
-      spike_step   <= spike_inc;
-      hold_step    <= hold_inc;
+      event_step <= event_inc;
+      spike_step <= spike_inc;
+      hold_step  <= hold_inc;
+    end
+  end
+
+  // Each counter is clocked only in a cycle that steps or clears it
+  logic events_clk;
+  logic spikes_clk;
+  logic holds_clk;
+
+  snn_clock_gate u_events_gate (
+    .clk         (clk),
+    .enable      (event_step | clear_events),
+    .test_enable (scan_en),
+    .gclk        (events_clk)
+  );
+
+  snn_clock_gate u_spikes_gate (
+    .clk         (clk),
+    .enable      (spike_step | clear_spikes),
+    .test_enable (scan_en),
+    .gclk        (spikes_clk)
+  );
+
+  snn_clock_gate u_holds_gate (
+    .clk         (clk),
+    .enable      (hold_step | clear_holds),
+    .test_enable (scan_en),
+    .gclk        (holds_clk)
+  );
+
+  always_ff @(posedge events_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_count <= '0;
+    end else begin
       events_count <= clear_events ? COUNT_BITS'(event_step) : events_count + COUNT_BITS'(event_step);
+    end
+  end
+
+  always_ff @(posedge spikes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spikes_count <= '0;
+    end else begin
       spikes_count <= clear_spikes ? COUNT_BITS'(spike_step) : spikes_count + COUNT_BITS'(spike_step);
-      holds_count  <= clear_holds ? COUNT_BITS'(hold_step) : holds_count + COUNT_BITS'(hold_step);
+    end
+  end
+
+  always_ff @(posedge holds_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holds_count <= '0;
+    end else begin
+      holds_count <= clear_holds ? COUNT_BITS'(hold_step) : holds_count + COUNT_BITS'(hold_step);
     end
   end
 
@@ -134,10 +179,17 @@ module snn_cluster_access
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (local_step) begin
-      snapshot <= local_value;
-    end
+  logic snapshot_clk;
+
+  snn_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (local_step),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= local_value;
   end
 
 endmodule

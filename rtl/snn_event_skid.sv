@@ -7,6 +7,7 @@ module snn_event_skid
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               ev_valid,
   input  logic [EV_BITS-1:0] ev_data,
@@ -52,13 +53,30 @@ module snn_event_skid
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      head_data <= second_valid ? second_data : ev_data;
-    end
-    if (load_second) begin
-      second_data <= ev_data;
-    end
+  // Each entry's word is clocked only when it loads
+  logic head_clk;
+  logic second_clk;
+
+  snn_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  snn_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load_second),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= second_valid ? second_data : ev_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_data <= ev_data;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module snn_link_stage
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                top_tev_valid,
@@ -54,14 +55,30 @@ module snn_link_stage
       end
     end
 
-    // Words, qualified by their valid
-    always_ff @(posedge clk) begin
-      if (top_tev_valid) begin
-        tile_tev_data <= top_tev_data;
-      end
-      if (tile_tsp_valid) begin
-        top_tsp_data <= tile_tsp_data;
-      end
+    // Words, each clocked only with its valid
+    logic tev_clk;
+    logic tsp_clk;
+
+    snn_clock_gate u_tev_gate (
+      .clk         (clk),
+      .enable      (top_tev_valid),
+      .test_enable (scan_en),
+      .gclk        (tev_clk)
+    );
+
+    snn_clock_gate u_tsp_gate (
+      .clk         (clk),
+      .enable      (tile_tsp_valid),
+      .test_enable (scan_en),
+      .gclk        (tsp_clk)
+    );
+
+    always_ff @(posedge tev_clk) begin
+      tile_tev_data <= top_tev_data;
+    end
+
+    always_ff @(posedge tsp_clk) begin
+      top_tsp_data <= tile_tsp_data;
     end
 
   end else begin : g_illegal

@@ -75,7 +75,18 @@ module snn_merge_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The head's clock runs while a word is stored, from the pointers alone,
+  // because head_pop comes late from the merge. refill still picks the edge.
+  logic head_clk;
+
+  snn_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (stored),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (refill) begin
       head_data <= entries[read_pointer[POINTER_BITS-1:0]];
     end

@@ -118,15 +118,30 @@ module snn_spike_merge
   assign marker_pop = head_valid & head_marker;
 
   for (genvar t = 0; t < N_TILES; t++) begin : g_watermark
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic marker_clk;
+
+    snn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (marker_pop[t]),
+      .test_enable (scan_en),
+      .gclk        (marker_clk)
+    );
+
+    logic                 seen;
+    logic [STEP_BITS-1:0] step;
+
+    always_ff @(posedge marker_clk or negedge rst_n) begin
       if (!rst_n) begin
-        wm_valid[t] <= 1'b0;
-        wm_step[t]  <= '0;
-      end else if (marker_pop[t]) begin
-        wm_valid[t] <= 1'b1;
-        wm_step[t]  <= head_step[t];
+        seen <= 1'b0;
+        step <= '0;
+      end else begin
+        seen <= 1'b1;
+        step <= head_step[t];
       end
     end
+
+    assign wm_valid[t] = seen;
+    assign wm_step[t]  = step;
   end
 
   // --------------------------------------------------------------------------
@@ -241,12 +256,19 @@ module snn_spike_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      spare_step   <= head_step[grant_tile];
-      spare_tile   <= grant_tile;
-      spare_neuron <= head_neuron[grant_tile];
-    end
+  logic spare_clk;
+
+  snn_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_step   <= head_step[grant_tile];
+    spare_tile   <= grant_tile;
+    spare_neuron <= head_neuron[grant_tile];
   end
 
   assign sp_data   = {out_step[SP_BITS-TILE_BITS-NEURON_BITS-1:0], out_tile, out_neuron};
