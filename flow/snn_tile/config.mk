@@ -156,14 +156,18 @@ export TNS_END_PERCENT        = 100
 # The kit's fanout limit of 8 holds on clock nets too. The tree builder
 # takes no buffer distance under 40 rows (151 um). The skew bound keeps
 # every register within 2% of the period (0.17 ns) of the mean arrival,
-# which sign-off asks of the port registers.
+# which sign-off asks of the port registers. The leaves aim at 0.15 ns of
+# slew at the slow corner instead of the libraries' 0.08 ns, which takes
+# out a level of buffers on the way to many sinks. It is about 0.1 ns at
+# the typical corner, where sign-off allows 0.15 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export CTS_MAX_SKEW     = 0.15
+export CTS_MAX_SLEW     = 0.15
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                           -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                          -max_skew $(CTS_MAX_SKEW)
+                          -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
 # SYN and RB clock pins get their own branch, 0.45 ns ahead of their read
 # registers, because their reads take all but 0.11 ns of the cycle. NS and
