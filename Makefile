@@ -9,6 +9,7 @@ include flow/pnr.mk
 include flow/cluster.mk
 include flow/scan.mk
 include flow/power.mk
+include flow/sram_power.mk
 
 # ============================================================================
 # Checks of every landing
@@ -173,7 +174,7 @@ signoff: tile-abstract cluster-final
 	  $(MAKE) --no-print-directory -k scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing \
 	    cluster-flat-timing-rc cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds \
 	    clear-unit clear-assert-broken clear-bench-broken tile-macro-clocks tile-macro-clocks-broken \
-	    tile-sram-clock-gates tile-sram-clock-gates-broken \
+	    tile-sram-clock-gates tile-sram-clock-gates-broken sram-power sram-power-broken \
 	    bench-periods bench-periods-broken eco-base eco-base-broken || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: a level or a check above did not pass"; fi; \
 	  exit $$status

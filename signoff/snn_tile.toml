@@ -76,7 +76,8 @@ to_ns   = 1784940.0
 # wrapper drives them from one enable, so a port enabled on a fraction p of
 # the edges is charged p squared of its access energy. The rest, from the
 # kit's typical tables and the accesses counted in the window (integration
-# notes, section 4.1), is added to each instance.
+# notes, section 4.1), is added to each instance. make sram-power-update
+# writes these values from the counts, and make sram-power checks them.
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 2.159   # SYN
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.251   # RB0 and RB1, their mean
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.942   # NS
