@@ -24,3 +24,7 @@ BENCH_SIMULATOR ?= poppy sim -DFUNCTIONAL --timescale 1ns/1ps --seed 1 --top snn
 POWER_SIMULATOR ?= poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
   --x-initial 0 -initreg 0 --threads 4 --seed 1 --top snn_tb --top power_window \
   --activity $(POWER_SAIF) --activity-scope $(POWER_SCOPE) --activity-from $(POWER_FROM_PS)
+
+# Workload with the tile's SRAM monitor as the top, around the cluster
+# testbench. The check appends its file list and plusargs.
+SRAM_MONITOR_SIMULATOR ?= poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 4 --seed 1 --top sram_monitor
