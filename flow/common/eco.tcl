@@ -35,6 +35,12 @@ set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
+# Power recovery first, on paths with more setup slack than its margin, so
+# that the setup and hold repair after it sees the smaller cells
+if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_MARGIN) -verbose
+}
+
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

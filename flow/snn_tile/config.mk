@@ -217,3 +217,9 @@ export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/post_final_report.tcl
 # the repair of run T16.
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN  = 0.05
+
+# Power recovery comes first in that repair and sizes down only cells on
+# paths with more than 0.5 ns of setup slack, so the worst paths keep what
+# routing left them
+export ECO_RECOVER_POWER  = 100
+export ECO_RECOVER_MARGIN = 0.5
