@@ -123,14 +123,14 @@ export POST_DETAIL_PLACE_TCL  = $(CLUSTER_DIR)/scan_buffers.tcl
 # ============================================================================
 # The kit's fanout limit of 8 holds on clock nets too. The tile clock pins
 # are sinks whose views carry the tile's own insertion delay, and the tree
-# builder delays the top's registers to match it. The leaves aim at the
-# tile's slew, 0.15 ns at the slow corner.
+# builder delays the top's registers to match it. The leaves keep the
+# libraries' slew: the tile's 0.15 ns cost the top 0.12 mW of tree on the
+# clock-tree database (runs C28 and C29).
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.15
-export CTS_MAX_SLEW     = 0.15
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                          -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+                          -max_skew $(CTS_MAX_SKEW)
 
 # Port budgets follow the built tree, so timing is repaired in the hook
 # after the constraints are read again
