@@ -22,6 +22,7 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
 .PHONY: ci ci-function clear-unit clear-assert-broken clear-bench-broken ci-gate ci-early ci-floorplan reset-x reset-x-netlist
+.PHONY: fetch-unit fetch-unit-broken
 .PHONY: model signoff
 
 CI_STEPS = ci-function clear-unit clear-assert-broken tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
@@ -79,6 +80,54 @@ clear-bench-broken: clear-assert-broken
 	  else \
 	    echo "clear-bench-broken: the assertion should have failed, see $(CLEAR_BUILD)/loads_zero/bench.log"; exit 1; \
 	  fi
+
+# The row fetch's unit testbench: long decode stalls fill all three skid
+# entries with words that must reach the decode intact, which the cluster
+# runs leave to chance. The broken target takes two copies of the fetch,
+# entry 2's data bit 51 stuck at 1 and entry 2's store condition inverted,
+# and passes only when the testbench finds a wrong word in each.
+FETCH_BUILD      = $(BUILD_DIR)/fetch_unit
+FETCH_CELLS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+FETCH_UNIT_FILES = rtl/snn_pkg.sv rtl/snn_row_fetch.sv rtl/ihp/snn_clock_gate.sv \
+                   $(FETCH_CELLS)/sg13g2_udp.v $(FETCH_CELLS)/sg13g2_stdcell.v tests/cases/snn_row_fetch_tb.sv
+FETCH_UNIT_SEEDS ?= 1 2 3 4
+FETCH_COPIES     = stuck_bit51 store_inverted
+
+fetch-unit:
+	@mkdir -p $(FETCH_BUILD)
+	@status=0; \
+	  for seed in $(FETCH_UNIT_SEEDS); do \
+	    log=$(FETCH_BUILD)/seed_$$seed.log; \
+	    $(FETCH_UNIT_SIMULATOR) $(FETCH_UNIT_FILES) +seed=$$seed > $$log 2>&1; \
+	    result=$$?; verdict=$$(grep "^FETCH-UNIT" $$log | tail -1); \
+	    echo "fetch-unit seed $$seed: $${verdict:-no verdict, see $$log}"; \
+	    if [ $$result -ne 0 ] || [ "$$verdict" != "FETCH-UNIT PASS" ]; then status=1; fi; \
+	  done; \
+	  exit $$status
+
+fetch-unit-broken:
+	@for copy in $(FETCH_COPIES); do rm -rf $(FETCH_BUILD)/$$copy && mkdir -p $(FETCH_BUILD)/$$copy && \
+	  cp rtl/snn_row_fetch.sv $(FETCH_BUILD)/$$copy/; done
+	@sed -i "s/^    assign skid_data\[i\] = data;$$/    assign skid_data[i] = (i == 2) ? (data | (64'd1 << 51)) : data;/" \
+	  $(FETCH_BUILD)/stuck_bit51/snn_row_fetch.sv
+	@sed -i "s/^      if (store_here\[i\]) begin$$/      if ((i == 2) ? !store_here[i] : store_here[i]) begin/" \
+	  $(FETCH_BUILD)/store_inverted/snn_row_fetch.sv
+	@grep -q "64'd1 << 51" $(FETCH_BUILD)/stuck_bit51/snn_row_fetch.sv && \
+	  grep -q "(i == 2) ? !store_here" $(FETCH_BUILD)/store_inverted/snn_row_fetch.sv || \
+	  { echo "fetch-unit-broken: a copy was not changed"; exit 1; }
+	@status=0; \
+	  for copy in $(FETCH_COPIES); do \
+	    log=$(FETCH_BUILD)/$$copy/unit.log; \
+	    $(FETCH_UNIT_SIMULATOR) $(subst rtl/snn_row_fetch.sv,$(FETCH_BUILD)/$$copy/snn_row_fetch.sv,$(FETCH_UNIT_FILES)) \
+	      +seed=1 > $$log 2>&1; \
+	    result=$$?; grep -m 1 "wrong word" $$log; \
+	    if [ $$result -ne 0 ] && grep -q "^FETCH-UNIT FAIL" $$log && grep -q "wrong word" $$log; then \
+	      echo "fetch-unit-broken: $$copy failed with a wrong word, as it must"; \
+	    else \
+	      echo "fetch-unit-broken: $$copy should have failed with a wrong word, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	  exit $$status
 
 # The placed tile: constraints that match nothing, unconstrained
 # endpoints, illegal macros and unconnected supplies
@@ -173,7 +222,8 @@ signoff: tile-abstract cluster-final
 	  $(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory -k scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing \
 	    cluster-flat-timing-rc cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds \
-	    clear-unit clear-assert-broken clear-bench-broken tile-macro-clocks tile-macro-clocks-broken \
+	    clear-unit clear-assert-broken clear-bench-broken fetch-unit fetch-unit-broken \
+	    tile-macro-clocks tile-macro-clocks-broken \
 	    tile-sram-clock-gates tile-sram-clock-gates-broken sram-power sram-power-broken \
 	    bench-periods bench-periods-broken eco-base eco-base-broken || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: a level or a check above did not pass"; fi; \
