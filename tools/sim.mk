@@ -9,6 +9,10 @@ SCAN_SHIFT_SIMULATOR ?= poppy sim -DFUNCTIONAL -nospecify --seed 1 --top scan_sh
 # Unit testbench of the counter clear. The check appends its sources.
 CLEAR_UNIT_SIMULATOR ?= poppy sim --seed 1 --top snn_counter_clear_tb
 
+# Unit testbench of the row fetch, with the kit's own cell models for the
+# clock gates. The check appends its sources and plusargs.
+FETCH_UNIT_SIMULATOR ?= poppy sim -nospecify --timescale 1ns/1ps --threads 1 --seed 1 --top snn_row_fetch_tb
+
 # Cluster testbench on a spoiled copy of the sources. The check appends
 # its file list and plusargs.
 BENCH_SIMULATOR ?= poppy sim -DFUNCTIONAL --timescale 1ns/1ps --seed 1 --top snn_tb
