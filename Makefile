@@ -83,15 +83,16 @@ clear-bench-broken: clear-assert-broken
 
 # The row fetch's unit testbench: long decode stalls fill all three skid
 # entries with words that must reach the decode intact, which the cluster
-# runs leave to chance. The broken target takes two copies of the fetch,
-# entry 2's data bit 51 stuck at 1 and entry 2's store condition inverted,
-# and passes only when the testbench finds a wrong word in each.
+# runs leave to chance. The broken target takes three copies of the fetch,
+# entry 2's data bit 51 stuck at 1, entry 2's store condition inverted and
+# bit 39 of the word that entry 2 stores inverted, and passes only when the
+# testbench finds a wrong word in each.
 FETCH_BUILD      = $(BUILD_DIR)/fetch_unit
 FETCH_CELLS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 FETCH_UNIT_FILES = rtl/snn_pkg.sv rtl/snn_row_fetch.sv rtl/ihp/snn_clock_gate.sv \
                    $(FETCH_CELLS)/sg13g2_udp.v $(FETCH_CELLS)/sg13g2_stdcell.v tests/cases/snn_row_fetch_tb.sv
 FETCH_UNIT_SEEDS ?= 1 2 3 4
-FETCH_COPIES     = stuck_bit51 store_inverted
+FETCH_COPIES     = stuck_bit51 store_inverted stored_bit39
 
 fetch-unit:
 	@mkdir -p $(FETCH_BUILD)
@@ -112,8 +113,11 @@ fetch-unit-broken:
 	  $(FETCH_BUILD)/stuck_bit51/snn_row_fetch.sv
 	@sed -i "s/^      if (store_here\[i\]) begin$$/      if ((i == 2) ? !store_here[i] : store_here[i]) begin/" \
 	  $(FETCH_BUILD)/store_inverted/snn_row_fetch.sv
+	@sed -i "s/^        data <= syn_rdata_q;$$/        data <= (i == 2) ? (syn_rdata_q ^ (64'd1 << 39)) : syn_rdata_q;/" \
+	  $(FETCH_BUILD)/stored_bit39/snn_row_fetch.sv
 	@grep -q "64'd1 << 51" $(FETCH_BUILD)/stuck_bit51/snn_row_fetch.sv && \
-	  grep -q "(i == 2) ? !store_here" $(FETCH_BUILD)/store_inverted/snn_row_fetch.sv || \
+	  grep -q "(i == 2) ? !store_here" $(FETCH_BUILD)/store_inverted/snn_row_fetch.sv && \
+	  grep -q "64'd1 << 39" $(FETCH_BUILD)/stored_bit39/snn_row_fetch.sv || \
 	  { echo "fetch-unit-broken: a copy was not changed"; exit 1; }
 	@status=0; \
 	  for copy in $(FETCH_COPIES); do \
