@@ -138,6 +138,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
+# Flat timing across the tiles takes the mean clock arrival over every
+# register, 0.13 ns earlier at the fast corner than the top's own, so the
+# event and spike inputs get 0.15 ns more hold here (release 3.1's first
+# build failed flat hold on them by 0.049 ns at sign-off's RC corners)
+export INPUT_HOLD_MARGIN = 0.15
+export INPUT_HOLD_PORTS  = ev_valid ev_data[*] sp_ready
+
 # ============================================================================
 # Global route
 # ============================================================================
