@@ -55,7 +55,7 @@ eco-name:
 # A metal change drawn on another base would not fit the released masks,
 # so any difference stops the ECO. The record is written once, at the
 # release, from the release's own build.
-ECO_BASE_RECORD = runs/release_3_0_base.sha256
+ECO_BASE_RECORD = runs/release_3_1_base.sha256
 ECO_BASE_BROKEN = $(ECO_BUILD)/base_broken
 ECO_BASE_LEVELS = snn_tile=$(TILE_BASE_RESULTS) snn_cluster=$(CLUSTER_BASE_RESULTS)
 
