@@ -25,7 +25,7 @@ TILE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 .PHONY: fetch-unit fetch-unit-broken
 .PHONY: model signoff
 
-CI_STEPS = ci-function clear-unit clear-assert-broken tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
+CI_STEPS = ci-function clear-unit clear-assert-broken fetch-unit tile-place ci-gate equiv-placed ci-early ci-floorplan reset-x
 
 ci: $(CI_STEPS)
 	@echo "CI: $(words $(CI_STEPS)) passed, 0 failed"
