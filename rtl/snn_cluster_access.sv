@@ -7,7 +7,8 @@ module snn_cluster_access
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      scan_en,
+  // Low where a unit testbench leaves it open
+  input  logic                      scan_en = 1'b0,
 
   input  logic                      cmd_valid,
   input  logic                      cmd_write,

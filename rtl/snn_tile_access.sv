@@ -7,7 +7,8 @@ module snn_tile_access
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      scan_en,
+  // Low where a unit testbench leaves it open
+  input  logic                      scan_en = 1'b0,
 
   input  logic                      cmd_valid,
   input  logic                      cmd_write,
@@ -275,50 +276,102 @@ module snn_tile_access
   assign clear_spikes     = clear_step & (cmd_addr[3:0] == CNT_SPIKES);
 
   // Each counter is clocked only in a cycle that steps or clears it
-  logic [5:0]                 count_load;
-  logic [5:0]                 count_clk;
-  logic [5:0]                 count_clear;
-  logic [5:0][2:0]            count_step;
-  logic [5:0][COUNT_BITS-1:0] count_value;
+  logic events_clk;
+  logic syn_events_clk;
+  logic dropped_clk;
+  logic rb_sat_clk;
+  logic ns_sat_clk;
+  logic spikes_clk;
 
-  assign count_step[0] = 3'(event_step);
-  assign count_step[1] = 3'(syn_step);
-  assign count_step[2] = 3'(drop_step);
-  assign count_step[3] = 3'(rb_sat_step);
-  assign count_step[4] = 3'(ns_sat_step);
-  assign count_step[5] = 3'(spike_step);
+  snn_clock_gate u_events_gate (
+    .clk         (clk),
+    .enable      (clear_events | event_step),
+    .test_enable (scan_en),
+    .gclk        (events_clk)
+  );
 
-  assign count_clear = {clear_spikes, clear_ns_sat, clear_rb_sat, clear_dropped, clear_syn_events, clear_events};
+  snn_clock_gate u_syn_events_gate (
+    .clk         (clk),
+    .enable      (clear_syn_events | (syn_step != '0)),
+    .test_enable (scan_en),
+    .gclk        (syn_events_clk)
+  );
 
-  for (genvar c = 0; c < 6; c++) begin : g_counter
-    assign count_load[c] = count_clear[c] | (count_step[c] != 3'd0);
+  snn_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (clear_dropped | (drop_step != '0)),
+    .test_enable (scan_en),
+    .gclk        (dropped_clk)
+  );
 
-    snn_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (count_load[c]),
-      .test_enable (scan_en),
-      .gclk        (count_clk[c])
-    );
+  snn_clock_gate u_rb_sat_gate (
+    .clk         (clk),
+    .enable      (clear_rb_sat | (rb_sat_step != '0)),
+    .test_enable (scan_en),
+    .gclk        (rb_sat_clk)
+  );
 
-    logic [COUNT_BITS-1:0] count;
+  snn_clock_gate u_ns_sat_gate (
+    .clk         (clk),
+    .enable      (clear_ns_sat | ns_sat_step),
+    .test_enable (scan_en),
+    .gclk        (ns_sat_clk)
+  );
 
-    always_ff @(posedge count_clk[c] or negedge rst_n) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else begin
-        count <= count_clear[c] ? COUNT_BITS'(count_step[c]) : count + COUNT_BITS'(count_step[c]);
-      end
+  snn_clock_gate u_spikes_gate (
+    .clk         (clk),
+    .enable      (clear_spikes | spike_step),
+    .test_enable (scan_en),
+    .gclk        (spikes_clk)
+  );
+
+  always_ff @(posedge events_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_count <= '0;
+    end else begin
+      events_count <= clear_events ? COUNT_BITS'(event_step) : events_count + COUNT_BITS'(event_step);
     end
-
-    assign count_value[c] = count;
   end
 
-  assign events_count     = count_value[0];
-  assign syn_events_count = count_value[1];
-  assign dropped_count    = count_value[2];
-  assign rb_sat_count     = count_value[3];
-  assign ns_sat_count     = count_value[4];
-  assign spikes_count     = count_value[5];
+  always_ff @(posedge syn_events_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      syn_events_count <= '0;
+    end else begin
+      syn_events_count <= clear_syn_events ? COUNT_BITS'(syn_step) : syn_events_count + COUNT_BITS'(syn_step);
+    end
+  end
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+    end else begin
+      dropped_count <= clear_dropped ? COUNT_BITS'(drop_step) : dropped_count + COUNT_BITS'(drop_step);
+    end
+  end
+
+  always_ff @(posedge rb_sat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_sat_count <= '0;
+    end else begin
+      rb_sat_count <= clear_rb_sat ? COUNT_BITS'(rb_sat_step) : rb_sat_count + COUNT_BITS'(rb_sat_step);
+    end
+  end
+
+  always_ff @(posedge ns_sat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ns_sat_count <= '0;
+    end else begin
+      ns_sat_count <= clear_ns_sat ? COUNT_BITS'(ns_sat_step) : ns_sat_count + COUNT_BITS'(ns_sat_step);
+    end
+  end
+
+  always_ff @(posedge spikes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spikes_count <= '0;
+    end else begin
+      spikes_count <= clear_spikes ? COUNT_BITS'(spike_step) : spikes_count + COUNT_BITS'(spike_step);
+    end
+  end
 
   // Clearing cycle keeps its step
   clear_keeps_events: assert property (@(posedge clk) disable iff (!rst_n)
