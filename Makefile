@@ -42,7 +42,8 @@ ci-function:
 # reaches. The RTL's assertions that a clearing cycle loads its step must
 # fail on a copy that loads zero.
 CLEAR_BUILD      = $(BUILD_DIR)/clear_unit
-CLEAR_UNIT_FILES = rtl/snn_pkg.sv rtl/snn_tile_access.sv rtl/snn_cluster_access.sv tb/snn_counter_clear_tb.sv
+CLEAR_UNIT_FILES = rtl/snn_pkg.sv rtl/snn_tile_access.sv rtl/snn_cluster_access.sv rtl/ihp/snn_clock_gate.sv \
+                   $(FETCH_CELLS)/sg13g2_udp.v $(FETCH_CELLS)/sg13g2_stdcell.v tb/snn_counter_clear_tb.sv
 
 clear-unit:
 	@mkdir -p $(CLEAR_BUILD)
