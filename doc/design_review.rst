@@ -663,3 +663,112 @@ fix and the check or run that covers it.
        moves no phase; ``SIGNOFF PASS`` at both levels at 7.5 ns with
        bench, gatesim, coverage and mutants, under ``--record`` and
        ``--release`` (run record of release 3.0, sections 7 and 8)
+
+
+8 Release 3.1: power recovery at 133.3 MHz (plan section 14, one reviewer)
+==========================================================================
+
+Release 3.1 recovers power at release 3.0's grade with function, cycle
+timing and every other limit unchanged (specification, section 14). The
+plan's section for it was reviewed by one reviewer given the requirements
+and the plan, and the plan review's section "Release 3.1" gives findings
+P1 to P6. The reviewer found the plan's figures to hold: about 0.021 pJ a
+cycle at a holding scan flip-flop's clock pin, 2.8 uW at 133.3 MHz, and
+goals of 41.90 and 173.32 mW at 10% below 46.56 and 192.58 mW. Table 8
+carries each finding with its fix and the check or run that covers it.
+
+.. list-table:: Review findings on release 3.1
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The SRAM clock hook walks up from the first read register through
+       the clock pin of any clock gate and takes the deepest net from
+       which one buffer reaches the planned advance. SYN's read registers
+       sit behind their read gate, so with smaller buffers under that gate
+       the hook could tap the gated net, and SYN would be clocked only in
+       the cycle after a read: a read after an idle cycle and every ring
+       write would be lost.
+     - serious
+     - The hook drops every tree net at or below the highest clock gate on
+       the read register's path before it searches, and stops with an
+       error (FLW 308) when no net above every gate gives the advance. A
+       check after the tree fails when any SRAM clock pin's path to the
+       clock port passes a clock gate.
+     - ``make tile-sram-clock-gates`` on the tree and routed databases of
+       every build (release 3.0's T25: same taps and digests as recorded;
+       release 3.1's T33: all eight SRAM clock pins above every gate),
+       ``make tile-sram-clock-gates-broken``, which sees it fail on a copy
+       with SYN clocked below its read gate, and ``make
+       tile-macro-clocks`` on every release 3.1 build (run record of
+       release 3.1, section 4)
+   * - P2
+     - With ideal clocks the SYN and ring-buffer reads fail at 7.5 ns
+       whatever the change (T21 -0.297 ns), because they close only with
+       the branches built at the clock tree, and the tree and the trees
+       below new gates do not exist at placement.
+     - serious
+     - Each change is judged on the clock-tree database with propagated
+       clocks: the SRAM clock report, the gating, setup and hold checks,
+       and power from the workload simulated on that netlist over the
+       window (``make power-breakdown-tile POWER_STAGE=cts``). The kept
+       set is confirmed on a routed run.
+     - the run record's before-and-after table (run record of release
+       3.1, section 3), which names a clock-tree run for each change
+       (T27 to T30, C26 to C29) and the routed runs T31, C30, T33 and C31 for the
+       set
+   * - P3
+     - A closed sg13g2_slgcp_1 draws about 0.015 pJ a cycle and loads the
+       tree with about 5 fF, close to one holding flip-flop's 0.021 pJ and
+       2.9 fF, not eight, so an eight-bit threshold would leave the
+       update's three- and four-bit stage registers ungated.
+     - minor
+     - The threshold is the Liberty's break-even, about two bits where a
+       gate replaces hold multiplexers and three or four where it does
+       not, and small groups are judged from the breakdown. Sign-off's
+       analysis charges a holding flip-flop about 0.043 pJ an edge, twice
+       the Liberty's conditional figure, so the break-even is lower still
+       against the goal.
+     - the breakdown's list of ungated register groups with bits and load
+       share before (T25, C25) and after (T33, C31), run record of release
+       3.1, sections 1 and 6
+   * - P4
+     - The plan's 1,001 um2 of headroom came from release 2.0's start.
+       Release 3.0 starts at 383,027 um2, so 1,487 um2 is free, and
+       synthesis moved the start by 2,568 um2 between medium and high
+       effort.
+     - minor
+     - The plan quotes 1,487 um2, and each changed netlist is checked
+       against the bound by a floorplan-stage run at high effort before
+       any layout.
+     - ``make check-floorplan`` on each release 3.1 build (T27 to T33),
+       which fails above 52% after the floorplan stage; release 3.1
+       starts at 51.0%
+   * - P5
+     - Bound assertions for power-only enables would reach inside the
+       units, which the testbench may not, and the flat netlists have no
+       unit to bind to.
+     - minor
+     - No bound assertions. A power-only enable's mutant is left to the
+       mutant check's proof; one left undecided is a survivor that gets a
+       better test or stays listed with its argument.
+     - the mutant draws at both levels and the listed survivors (testbench
+       description, section 5)
+   * - P6
+     - With each gate at the centroid of its registers, the trunk from the
+       clock root to the gate toggles in every cycle and carries most of
+       the wire, so the plan's reason for the gates' places was reversed.
+     - minor
+     - The trade is stated with the tree's breakdown by level: in release
+       3.0's tile the trunk above every gate drew 60.5% of the tree's
+       power but held 24% of its wire capacitance, so the trunk's cost
+       lies in its buffers, not its wire. The gates stay where the placer
+       puts them, near their enables and registers, and the trunk is made
+       cheaper by a slower leaf slew (specification, section 14.4).
+     - the clock tree's breakdown by level before (T25) and after (T33),
+       run record of release 3.1, section 4

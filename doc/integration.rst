@@ -32,27 +32,28 @@ Ports                                    Connect to
 ``VDD``, ``VSS``                         the die grid, on TopMetal2 (section 4)
 =======================================  =============================================
 
-Release 3.0 runs ``clk`` at 7.5 ns (133.3 MHz). It is a new
-implementation of both levels from sources that hold release 2.1's
-read-and-clear (Silvereye-SNN specification, section 13). The figures
-below are those of release 3.0, from the routed layouts of runs T25
-(tile) and C25 (cluster) and the sign-off runs on them, made by ``make
-signoff SIGNOFF_FLAGS=--record PNR_CORES=8`` on the working build of
-commit ``0ad9257``, and from ``make handoff`` on the same build. Figures of
-earlier releases, which ran ``clk`` at 8.5 ns (117.6 MHz), are given only
-where they are compared and are named by their runs.
+Release 3.1 runs ``clk`` at 7.5 ns (133.3 MHz) like release 3.0, with
+clock gates that bring the cluster's power in the workload's traffic
+from 192.58 mW to 167.85 mW (Silvereye-SNN specification, section 14).
+Its ports, pins, outline, straps and port budgets are release 3.0's. The
+power and drop of section 4 and the views of section 5 are those of
+release 3.1, from the routed layouts of runs T33 (tile) and C31
+(cluster), the sign-off runs on them, made by ``make signoff
+SIGNOFF_FLAGS=--record PNR_CORES=8`` on the working build of commit
+``a9ad5dd``, and ``make handoff`` on the same build. The clock latencies,
+port slacks and reset figures of section 3 are release 3.0's, from runs
+T25 and C25 on the working build of commit ``0ad9257``; release 3.1's
+sign-off checks the same budgets at the same grade and passes at both
+levels (the README gives its slacks). Figures of earlier releases, which
+ran ``clk`` at 8.5 ns (117.6 MHz), are given only where they are compared
+and are named by their runs.
 
-Release 3.0 is signed off at both levels. The first build (commit
-``036b128``) stood SIGNOFF OPEN on the testbench alone, whose ``resets``
-run could not reach every ``clk`` phase at 7.5 ns. Once the testbench
-moved the phase itself (commit ``67d5b66``), ``make signoff
-SIGNOFF_FLAGS=--record`` on the same layouts ended SIGNOFF PASS at the
-tile and the cluster, with the bench, coverage, mutant and netlist
-simulation checks passing. The layouts and every figure below are
-unchanged by that.
+Release 3.0 was signed off at both levels once the testbench moved the
+``clk`` phase itself (commit ``67d5b66``). Release 3.1 is signed off at
+both levels with the same testbench.
 
 The cluster's outline, pins and straps are those of run C20, its layout
-at the RTL freeze, in every release from 1.1 to 3.0, so the placement
+at the RTL freeze, in every release from 1.1 to 3.1, so the placement
 figures of section 2 hold for all of them. The router's port budgets in
 ns have not changed either, and the shorter cycle comes out of the
 cluster's own part (section 3.2).
@@ -349,29 +350,30 @@ The static drop limit of 2.5% per rail is divided between the levels,
 because their drops add along the path from the strap ends to a cell. Each
 tile holds 1.5% from its TopMetal1 pins, and the top holds 1.0% from its
 strap ends (Silvereye-SNN specification, section 7.12). Table 6 gives the
-drops that the sign-off runs of T25 and C25 measured at the typical
-corner, with the SRAM power of section 4.1. Both count activity only over
-the workload's traffic, from the ``clk`` edge that takes the first event
-to the end bound of the throughput figure (specification, sections 7.13
-and 13.10). At 7.5 ns that window runs from 1,479,435.0 to
+drops that the sign-off runs of T33 and C31 (release 3.1) measured at the
+typical corner, with the SRAM power of section 4.1. Both count activity
+only over the workload's traffic, from the ``clk`` edge that takes the
+first event to the end bound of the throughput figure (specification,
+sections 7.13 and 13.10). At 7.5 ns that window runs from 1,479,435.0 to
 1,784,940.0 ns, 40,734 ``clk`` edges or 305,505 ns of the 2.041 ms run.
 
 ==============  =======  ===============  ===============  =====
 Level           Limit    VDD              VSS              Run
 ==============  =======  ===============  ===============  =====
-tile            1.5%     0.084%, 1.01 mV  0.052%, 0.62 mV  T25
-top             1.0%     0.406%, 4.88 mV  0.361%, 4.33 mV  C25
-both, in sum    2.5%     0.490%           0.413%
+tile            1.5%     0.066%, 0.79 mV  0.069%, 0.83 mV  T33
+top             1.0%     0.360%, 4.32 mV  0.319%, 3.82 mV  C31
+both, in sum    2.5%     0.426%           0.388%
 ==============  =======  ===============  ===============  =====
 
 The drop of the die grid up to the strap ends lies outside both shares.
 Over the same window, with ``clk`` at 133.3 MHz, the cluster draws
-192.58 mW, 186.23 mW of it in the four tiles (46.56 mW each) and 6.35 mW
-in the top's own cells. Of a tile's power the SRAMs take 24.87 mW and the
-clock tree 5.08 mW. Release 2.1 drew 168.9 mW (40.8 mW a tile) at
-117.6 MHz in the 8.5 ns window of the same traffic, with drops of 0.059%
-in the tile and 0.356% at the top on VDD (runs TE2 and CE2). The spare
-cells do not switch.
+167.85 mW, 165.07 mW of it in the four tiles (41.27 mW each) and
+2.78 mW in the top's own cells. Of a tile's power the SRAMs take
+24.84 mW and the clock tree 3.98 mW. Release 3.0 drew 192.58 mW
+(46.56 mW a tile, 6.35 mW in the top) in the same window, and release
+3.1's clock gates took most of the difference out of the registers and
+their trees (specification, section 14). A die of four clusters draws
+about 4 x 167.85 mW in this traffic. The spare cells do not switch.
 
 4.1 SRAM power
 --------------
@@ -421,7 +423,12 @@ all five                                          13.638         21.994
 
 The counted figure is the right one. Over release 3.0's window of
 305,505 ns the same accesses draw 24.44 mW at the five SRAMs' clock
-pins alone, against 21.6 mW over the 8.5 ns window. The sign-off
+pins alone, against 21.6 mW over the 8.5 ns window. From release 3.1 the
+monitor is part of the project: ``make sram-power`` counts tile 0's
+accesses in the window of the tile's configuration and recomputes the
+correction by this method, failing when the configuration's values
+differ, and ``make sram-power-update`` writes them. On release 3.1's RTL
+it counts the same accesses as release 3.0, port for port. The sign-off
 configurations of the tile add the difference between the counted power
 and the analysis' own evaluation, which includes its charge for the
 enable states that never occur, to each SRAM instance (``[power]
@@ -882,18 +889,19 @@ sign-off verdicts.
 ==========================  ============================================  ====================================
 Item                        Figure                                        State
 ==========================  ============================================  ====================================
-sign-off at 7.5 ns          SIGNOFF PASS at both levels (runs T25 and     closed; the first build, ``036b128``,
-                            C25, sign-off at commit ``67d5b66``)          stood open on the testbench
-cell count                  86,754 synthesized, 111,420 routed (runs      accepted at 96 neurons
-                            T25 and C25), against about 76,000            (Silvereye-SNN specification,
+sign-off at 7.5 ns          SIGNOFF PASS at both levels (release 3.1,     closed
+                            runs T33 and C31)
+cell count                  82,237 synthesized, 107,328 routed            accepted at 96 neurons
+                            (runs T33 and C31), against about 76,000      (Silvereye-SNN specification,
                                                                           section 1.1)
-mutant survivors            one in the tile (``syn_read_d`` stuck at      argued, not proved, to change no
-                            1), two in the cluster (tile 0's skid tag,    port (testbench description,
-                            tile 1's ``upd_data_valid`` stuck at 1), all  section 5). Drawn again at 7.5 ns
-                            from release 1.1                              and survived again.
-tile hold at fast           +0.124 ns in run T25 on a register path,      the SRAM paths rest on the kit's
-                            +0.131 ns at the SRAM inputs on the flow's    SRAM fast views, characterized at
-                            extraction                                    -55 C against the cells' -40 C
+mutant survivors            ``syn_read_d`` stuck at 1, the spike          argued, not proved, to change no
+                            output's marker priority and gate enables     port; those of the skid's third
+                            that save power alone; others in the row      entry are killed by the row fetch's
+                            fetch's third skid entry                      unit testbench (testbench
+                                                                          description, section 5)
+tile hold at fast           +0.121 ns in run T33 at a ring-buffer         the SRAM paths rest on the kit's
+                            address input                                 SRAM fast views, characterized at
+                                                                          -55 C against the cells' -40 C
 hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
                             models read up to 0.865 ns more slack than    compared in functional mode only
                             flat timing at ``ring_rst_n`` and up to
@@ -902,9 +910,10 @@ ring between two clusters   budgets of 18 ns each way leave the two       about 
                             clusters 44 ns of the 40 ns cycle             run C25 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra
                             density not checked at either level           rules
-spare cells                 all free in release 3.0. The sites follow     a new synthesis can move a unit
-                            the units' places in release 3.0's            away from its sites (specification,
-                            placement                                     section 11.3)
+spare cells                 all free in release 3.1. access1 to access3,  open: the sites must move to the
+                            step0 and ring0 stand 152 to 370 um from      units' new places in a new layout
+                            their units in release 3.1's placement,       (specification, section 11.3)
+                            the others within 53 um
 counter relations           hold only for clears made while the cluster   procedure in the interface,
                             is idle                                       section 3.5
 SRAM power                  corrected from tile 0's accesses; other       sign-off adds the difference

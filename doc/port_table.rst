@@ -68,33 +68,41 @@ edge registers it on both kits.
 3.1 Clock gates
 ---------------
 
-The cluster's RTL contains 213 clock gates, one per ``snn_clock_gate``
-instance, 51 in each tile and 9 in the top (specification, section 4.2).
+The cluster's RTL contains 394 clock gates, one per ``snn_clock_gate``
+instance, 91 in each tile and 30 in the top (specification, section 4.2).
+Release 3.1 added 40 to each tile and 21 to the top, for power.
 Both kit cells latch the enable while the clock is low and take the test
 enable (``scan_en``) on ``SCE``. The synthesized netlists of both kits keep
-all 213. The top's gate of the ring node's data word
+all 394. The top's gate of the ring node's data word
 (``u_ring.u_data_gate``) drives no register. The top's counters are
 read-only, so its register access block takes no write data and synthesis
 removes the word behind the gate. The floorplan stage removes the unused
-gate, so the routed top holds 8 gates and the routed cluster 212. Table 3
-compares the cells.
+gate, so the routed top holds 29 gates and the routed cluster 393. Table
+3 compares the cells.
 
 ===========================  ================================  ========  =========  =========
 Netlist                      Cell                              Area um2  Instances  Total um2
 ===========================  ================================  ========  =========  =========
-IHP synthesized              ``sg13g2_slgcp_1``                    30.8        213    6,569.9
-IHP routed                   ``sg13g2_slgcp_1``                    30.8        212    6,539.1
-sky130 synthesized           ``sky130_fd_sc_hd__sdlclkp_1``        18.8        213    3,997.6
+IHP synthesized              ``sg13g2_slgcp_1``                    30.8        394   12,152.9
+IHP routed                   ``sg13g2_slgcp_1``                    30.8        393   12,122.1
+sky130 synthesized           ``sky130_fd_sc_hd__sdlclkp_1``        18.8        394    7,394.6
 ===========================  ================================  ========  =========  =========
 
-The gates of a tile are 16 slot gates and 2 lane gates in the accumulate
-lanes (``u_lane0``, ``u_lane1``), one gate for the neuron update and 8 for
-its pool input words (``u_update``), 12 in the event queue store
-(``u_queue``), 4 in the spike FIFO (``u_spike_out``), one for each of the
-SYN, PT and NS read registers and 5 in the ring node (``u_ring``). The ring
-node gates its command and result words on ``clk`` and its address, data
-and answer words on ``ring_clk``. The top holds one storage gate per merge
-FIFO (``u_merge``) and the 5 gates of its own ring node.
+The gates of a tile are 16 slot gates, 2 lane gates and 10 stage gates
+in the accumulate lanes (``u_lane0``, ``u_lane1``), the control gate, 12
+stage gates and 8 pool input gates of the neuron update (``u_update``),
+12 store gates and 2 word gates in the event queue (``u_queue``), 3 skid
+gates in the row fetch (``u_fetch``), 2 issue gates in the decode
+(``u_decode``), one in the step control (``u_step``), 4 FIFO gates and an
+output gate in the spike output (``u_spike_out``), 9 in the register and
+counter block (``u_access``), one for each of the SYN, PT and NS read
+registers and 5 in the ring node (``u_ring``). The ring node gates its
+command and result words on ``clk`` and its address, data and answer words
+on ``ring_clk``. The top holds a storage gate and a head gate per merge
+FIFO, four watermark gates and a spare-word gate (``u_merge``), two in
+the event skid buffer (``u_skid``), four in the broadcast
+(``u_broadcast``), two in the far link stage (``g_link[2]``), four in its
+counters (``u_access``) and the 5 gates of its own ring node.
 
 3.2 Synchronizer flip-flops
 ---------------------------
@@ -133,31 +141,36 @@ The IHP clock trees of ``clk`` and ``ring_clk`` are built at each level by
 the router's clock tree step. The IHP standard-cell library has no
 dedicated clock buffer, so the trees are made of plain buffers and
 inverters. Table 6 counts the cells that the tree step named (``clkbuf_*``)
-in the routed netlists. The tile's three SRAM clock branches of release 3.0 (a
-``sg13g2_buf_8`` each for SYN and RB1, a ``sg13g2_buf_4`` and a
-``sg13g2_buf_8`` for RB0) are not among them.
+in the routed netlists of release 3.1. The tile's three SRAM clock
+branches (a ``sg13g2_buf_8`` for SYN, two ``sg13g2_buf_4`` and a
+``sg13g2_buf_8`` for RB0, three ``sg13g2_buf_4`` and a ``sg13g2_buf_8``
+for RB1) are not among them.
 
 ========================  =====  =======  =========  ========
 Level                     Cells  Buffers  Inverters  Area um2
 ========================  =====  =======  =========  ========
-tile                      1,005      349        656  13,553.6
-top                         476      476          0   7,758.4
-cluster, 4 tiles and top  4,496    1,872      2,624  61,972.6
+tile                        943      943          0  15,017.8
+top                         528      528          0  13,043.7
+cluster, 4 tiles and top  4,300    4,300          0  73,114.9
 ========================  =====  =======  =========  ========
 
-The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at both levels and
-the tile's inverters ``sg13g2_inv_1`` to ``sg13g2_inv_16``. Release 3.0's
-top holds no inverter in its trees, as release 1.2's (run C22) held none,
-where release 2.0's (run C23) held 272.
+The buffers are ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at both levels.
+The tile's tree aims at 0.15 ns of leaf slew from release 3.1 on and
+holds 62 cells fewer than release 3.0's 1,005 (349 buffers and 656
+inverters) with 40 more gates below it. From the same settings the tree
+builder made the tile's tree of buffers alone in run T33 and mostly of
+inverters in run T31 (230 buffers, 733 inverters), which drew 0.8 mW less.
+The top holds no inverter in its trees, as in releases 1.2 and 3.0, where
+release 2.0's (run C23) held 272.
 
 The sky130 reference is synthesized only and has no clock tree. Its ports
-``clk`` (4,373 clock pins) and ``ring_clk`` (178) and the outputs of its
-213 clock gates (13,694) drive the clock pins straight. The top's unused
+``clk`` (999 clock pins) and ``ring_clk`` (178) and the outputs of its
+394 clock gates (17,249) drive the clock pins straight. The top's unused
 data gate drives none of them. A tree on sky130 would be built from the
 kit's clock buffers ``sky130_fd_sc_hd__clkbuf_1`` to ``_16`` and clock
 inverters ``sky130_fd_sc_hd__clkinv_1`` to ``_16``. Note that synthesis
-also used 77 ``clkbuf`` cells and 14 ``clkinv`` cells of that netlist
-(145 and 9 in release 2.1, 152 and 13 in release 2.0, 107 and 9 in release
+also used 63 ``clkbuf`` cells and 21 ``clkinv`` cells of that netlist
+(77 and 14 in release 3.0, 145 and 9 in release 2.1, 152 and 13 in release 2.0, 107 and 9 in release
 1.1) as data buffers on nets of high fanout, none of them on a clock net.
 
 4 Cell area
@@ -166,28 +179,35 @@ also used 77 ``clkbuf`` cells and 14 ``clkinv`` cells of that netlist
 Table 7 gives each netlist's cell count and area, with standard cells and
 macros apart. Every figure sums the Liberty areas of the typical corner
 (IHP 1.20 V and 25 C, sky130 1.80 V and 25 C) over the instances of the
-netlist. The figures are those of release 3.0. Its netlists are
-synthesized from the merged sources, which hold the read-and-clear, the
-IHP ones at 7.5 ns and the sky130 reference at 12.5 ns, and its routed IHP
-netlists come from the new layouts at 7.5 ns (runs T25 and C25). The
-sky130 figures agree with the synthesis report's 64,031 cells, which
-include the 28 macros, and with its 7,578,238.0 um2 to within 0.2 um2 of
-rounding. The IHP cluster figures add the top and four
+netlist. The figures are those of release 3.1. Its netlists are
+synthesized from the sources with release 3.1's clock gates, the IHP ones
+at 7.5 ns and the sky130 reference at 12.5 ns, and its routed IHP
+netlists come from its layouts at 7.5 ns (runs T33 and C31). The sky130
+figures agree with the synthesis report's 63,011 standard cells and 28
+macros. The IHP cluster figures add the top and four
 tiles, because the top netlist holds ``snn_tile`` as a black box.
 
 ===========================  =========  ============  ======  ============  ============
 Netlist                      Std cells  Std cell um2  Macros  Macro um2     Total um2
 ===========================  =========  ============  ======  ============  ============
-IHP tile, routed                24,534     435,400.1       5     618,519.2   1,053,919.3
-IHP top, routed                 13,284     256,709.7       0             0     256,709.7
-IHP cluster, routed            111,420   1,998,309.9      20   2,474,076.8   4,472,386.7
-IHP tile, synthesized           18,881     325,821.5       5     618,519.2     944,340.7
-IHP top, synthesized            11,230     201,731.6       0             0     201,731.6
-IHP cluster, synthesized        86,754   1,505,017.5      20   2,474,076.8   3,979,094.3
-sky130 cluster, synthesized     64,003     737,071.9      28   6,841,166.2   7,578,238.1
+IHP tile, routed                23,696     430,654.3       5     618,519.2   1,049,173.5
+IHP top, routed                 12,544     257,860.0       0             0     257,860.0
+IHP cluster, routed            107,328   1,980,477.3      20   2,474,076.8   4,454,554.1
+IHP tile, synthesized           17,977     319,377.4       5     618,519.2     937,896.6
+IHP top, synthesized            10,329     194,544.7       0             0     194,544.7
+IHP cluster, synthesized        82,237   1,472,054.2      20   2,474,076.8   3,946,131.0
+sky130 cluster, synthesized     63,011     714,521.5      28   6,841,166.2   7,555,687.7
 ===========================  =========  ============  ======  ============  ============
 
-Release 2.1's netlists, synthesized from the copy patched with the
+Release 3.0's netlists held 18,881 (325,821.5 um2) in the tile, 11,230
+(201,731.6 um2) in the top, 86,754 (1,505,017.5 um2) in the cluster and
+64,003 (737,071.9 um2) in the sky130 reference, and its routed ones
+24,534 (435,400.1 um2) in the tile, 13,284 (256,709.7 um2) in the top and
+111,420 (1,998,309.9 um2) in the cluster. Release 3.1's gates replace
+hold multiplexers, 383 of them in the neuron update alone, so its
+synthesized tile holds 904 standard cells and 6,444.1 um2 less than
+release 3.0's. Release 2.1's
+netlists, synthesized from the copy patched with the
 read-and-clear, held 19,240 (328,038.2 um2) in the tile, 11,292 (201,839.0
 um2) in the top, 88,252 (1,513,991.6 um2) in the cluster and 65,148
 (747,300.5 um2) in the sky130 reference. Its metal-only ECO (runs TE2 and
@@ -201,18 +221,18 @@ reference. Release 1.2 held 111,285 standard cells (1,985,527.6 um2) in
 the routed IHP cluster, and its synthesized and sky130 netlists came from
 the same sources as release 2.0's and equal them. Release 1.1 held 109,825
 (1,970,763.6 um2) routed, 87,375 (1,510,305.7 um2) synthesized and 63,820
-(741,895.3 um2) in the sky130 netlist. The routed counts of release 3.0
+(741,895.3 um2) in the sky130 netlist. The routed counts of release 3.1
 hold the spare cells and their ties, 380 in each tile (3,810.2 um2) and
 247 at the top (2,476.7 um2), 1,767 in the cluster, the same count and
-area as release 2.0's.
+area as releases 2.0 and 3.0.
 
 The routed IHP standard-cell counts include the clock trees, the scan
 flip-flops, the tie cells and the buffers and hold delay cells of the
 router's repair and the spare cells with their ties, and exclude filler
-cells. The tile's count also holds the 9 hold buffers of the repair on
-the routed database (53 in release 2.0, 62 in release 1.1) and, from
-release 3.0, the 208 ``sg13g2_buf_8`` of its two reset trees and the
-four buffers of its SRAM clock branches; the top's holds the 14 buffers beside its
+cells. The tile's count also holds the 62 hold buffers and one other
+buffer of the repair on the routed database (9 in release 3.0, 53 in
+release 2.0, 62 in release 1.1), the buffers of its two reset trees
+(from release 3.0) and the eight buffers of its SRAM clock branches; the top's holds the 14 buffers beside its
 scan input pins. Between the synthesized
 netlists the sky130 reference holds about half the standard-cell area of
 IHP and 2.8 times the macro area.

@@ -379,38 +379,66 @@ for the macros there. Hold is repaired at both corners (section 8.4).
 Each clock gate is the kit's latch-based gate (sg13g2_slgcp_1) behind the
 clock-gate wrapper. Its test enable is tied to ``scan_en``, which opens all
 gates while the chains shift. ``test_mode`` does not reach the gates, and a
-capture cycle sees the functional enables. Table 5 lists the gates.
+capture cycle sees the functional enables. Every gate takes ``clk`` or
+``ring_clk`` from the tree, except the eight pool input words' gates,
+which take the neuron update's control clock. Table 5 lists the gates of
+release 3.1.
 
 ==================================  =====  ===================================
 Unit                                Gates  Clock runs while
 ==================================  =====  ===================================
 accumulate lane, each of two        1      a synapse, update read or result
-                                           is in the lane
+                                           is in the lane (valid bits only)
+lane stages, each lane              5      the stage before holds a synapse
+                                           or an update read
 touched flags, each lane            8      that slot's flags are set or
                                            cleared, one gate a slot
-neuron update                       1      an update starts, runs or ends
+neuron update, control              1      an update starts, runs or ends
+neuron update, stages               12     a trip issues, a stage holds a
+                                           trip, or NS data is written
 pool input words, behind the        8      a lane's sum lands in that entry
-update's gate
+update's control gate
 event queue store                   12     the entry at the write pointer
                                            takes an event
+event queue input and head          2      an event arrives, an event waits
+                                           to become the head
+row fetch skid entries              3      a word arrives or the entry above
+                                           holds one
+decode issue words                  2      a synapse is loaded for that lane
+step control                        1      a state's condition is met, or a
+                                           start pulse or done is pending
 spike FIFO                          4      the entry at the write pointer
                                            takes a spike or marker
+spike output word                   1      a spike or marker leaves
+tile registers and counters         9      a ring write to THRESHOLD or
+                                           V_RESET, a counter steps or is
+                                           cleared, a local read
 SRAM read registers                 3      the SYN, PT or NS read of the
                                            cycle before returns its data
 ring node, core side                2      a request is copied, a result is
                                            taken
 ring node, ring side                3      an address or data byte is
                                            shifted in, a result is taken
-spike merge FIFO, each of four      1      a word is pushed
 ==================================  =====  ===================================
 
-A tile holds 51 gates, and the top's netlist holds 9 (its four FIFOs and
-its ring node). The top's registers are read-only from the ring, so its
-ring node's data gate drives nothing, and the layout's floorplan stage
-removes it with its unread holding register. The routed top holds 8. The gates from the pool input words down to the ring side were
-added after the RTL freeze (section 1.2). Each replaces a hold multiplexer
-on every bit of a word that is written under an enable, because the kit
-has no flip-flop with an enable pin.
+A tile holds 91 gates. The top holds 30 in its netlist: one storage gate
+and one head gate for each of the four merge FIFOs, four watermark gates
+and a spare-word gate in the spike merge, two in the event skid buffer,
+one for each tile's word in the broadcast, two in the far link stage,
+four in its counters and five in its ring node. The top's registers are
+read-only from the ring, so its ring node's data gate drives nothing, and
+the layout's floorplan stage removes it with its unread holding
+register. The routed top holds 29.
+
+Most gates replace a hold multiplexer on every bit of a word that is
+written under an enable, because the kit has no flip-flop with an enable
+pin. A gate whose enable is a superset of the load condition keeps the
+multiplexer: the skid entries, the event queue's head, the merge FIFOs'
+heads and the step control. Release 3.1 added the gates from the lane
+stages on, except the ring node's and the SRAM read registers', and the
+top's except its FIFO storage and ring node (section 14). The gates from
+the pool input words to the ring side in earlier releases were added
+after the RTL freeze (section 1.2).
 
 4.3 Resets
 ----------
@@ -2111,3 +2139,179 @@ planned from its record of both clocks' edges. Release 3.0's first build
 7.5, 8.5, 10.0 and 12.5 ns with every phase bin of its two phase loops
 reached at every node (``make bench-periods``; testbench description,
 section 8).
+
+
+14 Power recovery (release 3.1)
+===============================
+
+Release 3.1 draws less power at release 3.0's grade, with function, cycle
+timing, outlines, pins, grid, macro places and every other limit as in
+release 3.0. The locked limits carry goals on ``power_mw`` of 41.9 mW at
+the tile and 173.3 mW at the cluster, 10% below release 3.0's 46.56 and
+192.58 mW in the workload's traffic window at the typical corner
+(section 7.13). Every RTL change takes its reason from a line of the
+power breakdown of release 3.0's routed levels, and every change was
+judged on the clock-tree database with propagated clocks and the
+workload simulated on that netlist (run record of release 3.1).
+
+14.1 Breakdown
+--------------
+
+``make power-breakdown-tile`` and ``make power-breakdown-cluster`` run the
+workload on a level's own netlist of the chosen stage (``POWER_STAGE``
+cts or final), take the activity of the sign-off window from the
+simulator, and report the level's power at the typical corner by group,
+by unit, by level of the clock tree, for each clock gate with its
+enable's share of the window's cycles, and for each group of register
+bits that no gate covers, with its bits and a load share. The load share
+is the largest fraction of window cycles in which one bit's output
+changed, a lower bound of the share in which the group loads. The SRAM
+correction of the sign-off configuration is added per instance as
+sign-off adds it, and the total must agree with a given sign-off figure
+within 3%. The breakdown fails, never reports zero, on a missing, empty
+or truncated activity file, on activity for fewer than 95% of the pins,
+and on a missing report section (``make power-breakdown-broken``).
+
+On release 3.0's routed tile (run T25) it gives 46.05 mW against
+sign-off's 46.56 mW. The difference is the switching of the SRAMs' read
+data nets, to which the analysis in the breakdown passes no activity
+from a macro's outputs, while sign-off charges them 0.38 mW, and the
+0.24 mW of the read registers behind them. Of the tile's 46.05 mW the
+five SRAMs took 24.80 mW with the correction, the registers 12.42 mW,
+the clock tree with its 51 gates 5.15 mW and the logic 3.68 mW. The
+registers off every gate, 869 bits in 97 groups, drew 4.35 mW at their
+clock pins alone, most of them in words that load in under 4% of the
+cycles. The lane gates were open in 94% of the cycles and the update's
+one gate in 57%. The top's own cells drew 6.39 mW, 3.95 mW of it at the
+clock pins of 838 ungated register bits, nearly all of them loading in
+under 4% of the cycles.
+
+14.2 Register clocking
+----------------------
+
+A closed sg13g2_slgcp_1 draws about 0.015 pJ a cycle at its clock pin
+and loads the tree with about 5 fF, against 0.021 pJ and about 2.9 fF
+for a scan flip-flop that holds its data (the kit's typical Liberty).
+A gate therefore pays from about two bits where it replaces hold
+multiplexers, and from three or four bits where it does not. The
+sign-off analysis charges a holding flip-flop about 0.043 pJ an edge,
+its unconditioned clock-pin table on top of the conditioned one, so
+against the power goal a gated bit saves about twice the Liberty's
+figure. Small groups are judged from the breakdown.
+
+Release 3.1 adds 40 gates to the tile and 21 to the top (section 4.2).
+Each is enabled by the condition that loads its registers, from
+registers or shallow logic, so that the clock-gating check holds at
+7.5 ns with the gate clocked from the tree ahead of its registers. Where
+the load condition comes late (the fetch's take, the event queue's pop,
+the merge's pop), the gate's enable is a superset formed from registers
+alone and the hold multiplexer stays. Each new gate's test enable is
+``scan_en``, and its registers are scan flip-flops in the chains like
+every other register. The neuron update's one gate is split by pipeline
+stage: a gate for the trip's issue, one for each stage that hands a trip
+on, and one for the NS write data, each enabled by its stage's valid bit.
+A trip keeps its pool entry busy until its last stage and the update is
+busy while any entry is, so each stage's valid implies the update's
+control enable, and the stage gates hang from ``clk``, not behind the
+control gate.
+
+14.3 Operand holding
+--------------------
+
+The lane's adder takes its operands from the add stage's registers,
+which hold while that stage is empty, and the update's product trees
+take theirs from the hold registers of the PT_WAIT and HIGH stages. The
+input adder's pool word, which changes whenever a lane lands a sum, is
+isolated by the INPUT stage's valid bit. The SRAM write data and
+addresses of the ring buffers come from the lane's write stage, which
+now holds between results.
+
+14.4 Clock tree
+---------------
+
+The clock tree of each level is built by the router's tree step from
+``sg13g2_buf_*`` and ``sg13g2_inv_*``. Below each gate the builder forms
+local clusters of up to eight sinks. A gate placed at the centroid of its
+registers keeps its enable path and its cluster short, but the trunk from
+the root to the gate then runs ungated in every cycle. In release 3.0's
+tile the trunk above every gate drew 60.5% of the tree's power in 309
+cells, but held 24% of the tree's wire capacitance, so the trunk's cost
+lies in its buffers, which balance the gated branches against the rest,
+and not in its wire. The gates therefore stay where the placer puts them,
+near their enables and registers, and the trunk is made cheaper instead:
+the tile's tree aims at 0.15 ns of leaf slew at the slow corner instead
+of the libraries' 0.08 ns, which sign-off's 150 ps limit at the typical
+corner allows. At the cluster the same aim cost the top's tree 0.12 mW,
+so the cluster keeps the libraries' slew. The skew bound of 0.15 ns
+stays at both levels.
+
+The SRAM clock branches keep their 0.45 ns advance (section 13.2), and
+the branch hook takes its taps only from tree nets above every clock
+gate: a branch tapped below SYN's read gate would clock SYN only in the
+cycle after a read, and a read after an idle cycle and every ring write
+would be lost. The hook stops with an error when no net above every gate
+gives the advance, and ``make tile-sram-clock-gates`` fails when any SRAM
+clock pin's path to the clock port passes a gate (design review, row
+P1).
+
+14.5 SRAM accesses
+------------------
+
+``make sram-power`` counts tile 0's reads and writes on each SRAM port in
+the power window with a monitor around the testbench, and recomputes the
+sign-off configuration's SRAM correction from them by the method of the
+integration notes, section 4.1. It fails when the configuration's values
+differ, and ``make sram-power-update`` is the only way they are written.
+Release 3.1 changes no SRAM enable, so the counts equal release 3.0's on
+every port (25,151 SYN reads; 24,860 and 25,442 ring-buffer writes;
+29,447 and 30,098 ring-buffer reads; 18,678 NS writes and reads; 9,243
+PT reads in 40,734 edges) and the correction stays as it was. No access
+whose data goes unused was found, from the counts and a reading of the
+RTL: every SYN read delivers a word that the decode takes, every
+ring-buffer read feeds an accumulate or an update, each trip reads and
+writes its two NS words once (equal counts), and PT is read only on
+trips that propagate (9,243 of 9,339 trips).
+
+14.6 Sizing
+-----------
+
+The tile's repair on the routed database starts with the repair's power
+recovery on paths with more than 0.5 ns of setup slack, and then repairs
+setup and hold as before. It sizes down only cells off the critical
+paths, so the worst slack stays as routing left it.
+
+14.7 Results of release 3.1
+---------------------------
+
+Table 42 compares release 3.1 with release 3.0, from sign-off's checks of
+the routed levels (runs T25 and C25 against T33 and C31) and from the
+breakdown of the same layouts.
+
+=========================================  ==================  ======================
+Figure                                     3.0 (T25, C25)      3.1 (T33, C31)
+=========================================  ==================  ======================
+tile power, sign-off                       46.56 mW            41.27 mW
+tile registers / clock tree / logic,       12.66 / 5.08 /      8.80 / 3.98 /
+sign-off's groups                          3.95 mW             3.64 mW
+tile SRAMs with the correction             24.87 mW            24.84 mW
+cluster power, sign-off                    192.58 mW           167.85 mW
+top's own cells, breakdown                 6.39 mW             2.81 mW
+tile clock gates / top clock gates         51 / 8              91 / 29
+tile register bits off every gate          869 (4.35 mW at     139 (0.56 mW)
+(breakdown)                                their clock pins)
+tile setup / hold slack at 7.5 ns          +0.316 / +0.124 ns  +0.296 / +0.121 ns
+cluster setup / hold slack                 +0.990 / +0.094 ns  +0.837 / +0.044 ns
+tile starting utilization                  51.8% (383,027      51.0% (377,451
+                                           um2)                um2)
+tile clock-pin slew, typical               60.3 ps             91.2 ps
+workload cycles at 7.5 ns                  40,734              40,734
+=========================================  ==================  ======================
+
+The tile's goal of 41.9 mW is met with 0.63 mW in hand and the cluster's
+of 173.3 mW with 5.45 mW. The SRAMs' share is set by their accesses and
+now takes 60% of the tile. The tile's power moved by about 1 mW between
+layouts of the same settings (runs T31, T32 and T33, run record of release
+3.1, section 6), because the clock tree builder's result changes with the
+netlist and the placement. The tile's worst setup path is SYN's read into
+its read registers (RB0's in release 3.0), and its worst hold a lane's
+write address into its ring buffer at the fast corner.

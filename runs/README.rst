@@ -97,6 +97,27 @@ C24    snn_cluster  tile of T24                           GDS       --        --
 T25    snn_tile     spare sites moved to their units      GDS       +0.316    0.000     +0.124    2          0    435,035
 T26    snn_tile     T25 without the SRAM branches         cts       -0.322    -15.412   +0.291    --         --   --
 C25    snn_cluster  tile of T25                           GDS       +0.990    0.000     +0.094    4          0    257,853
+T27    snn_tile     clock gates on the tile's low-load     cts       +0.264    0.000     +0.150    --         --   433,807
+                    words
+T28    snn_tile     accumulate lanes clocked by stage      cts       +0.309    0.000     +0.150    --         --   434,014
+T29    snn_tile     neuron update clocked by stage         cts       +0.327    0.000     +0.150    --         --   427,968
+C26    snn_cluster  tile of T29, release 3.0's top         cts       +0.601    0.000     +0.101    --         --   255,145
+C27    snn_cluster  C26 with the top's clock gates         cts       +0.793    0.000     +0.105    --         --   249,070
+T30    snn_tile     leaf slew 0.15 ns in the tile's tree   cts       +0.237    0.000     +0.150    --         --   423,563
+C28    snn_cluster  tile of T30, top's gates, leaf slew    cts       +0.846    0.000     +0.103    --         --   250,581
+                    0.15 ns in the top's tree
+C29    snn_cluster  C28 with the libraries' slew at the    cts       +0.843    0.000     +0.101    --         --   250,721
+                    top
+T31    snn_tile     T30, power recovery in the repair     GDS       +0.274    0.000     +0.092    2          0    424,385
+                    on the routed database
+T32    snn_tile     T31 with spare sites ring0 and         GDS       +0.334    0.000     +0.123    --         --   431,287
+                    update3 moved to their units
+C30    snn_cluster  tile of T31, input hold margin         GDS       +0.894    0.000     +0.101    1          0    255,094
+T33    snn_tile     counters named again, scan_en low      GDS       +0.296    0.000     +0.121    7          0    430,628
+                    when open
+C31    snn_cluster  tile of T33                           GDS       +0.837    0.000     +0.044    2          0    258,726
+C32    snn_cluster  C31 with the input hold margin 0.35   GDS       --        --        --        --         0    --
+                    ns, the top's scan input added
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Runs T22, T24, T25 and C25 give sign-off's slack check (T22 its timing
@@ -107,6 +128,17 @@ layouts of runs T25 and C25 were signed off twice: ``SIGNOFF OPEN`` on the
 testbench alone at commit ``0ad9257``, and ``SIGNOFF PASS`` at both levels
 with the testbench's phase move at commit ``67d5b66``, with the same
 figures (``release_3_0.rst``, section 8.5).
+
+Runs T27 to T30 and C26 to C29 give the flow's own figures at the clock
+tree stage, worst over both corners, with placement estimates of the
+wires and propagated clocks; each adds one change of release 3.1 to the
+run above it and was judged by the power breakdown on its clock-tree
+database (``release_3_1.rst``, section 3). Runs T31, C30, T33 and C31 give
+sign-off's slack check. T33 and C32 are release 3.1's layouts; C32's
+figures come from the release run (``release_3_1.rst``, section 10). Run T32
+gives the flow's final figures; it was routed and its power measured by
+sign-off's power check alone (41.45 mW against T31's 40.35 mW), and it
+was not kept (``release_3_1.rst``, section 6).
 
 Dashes mark figures that the run's report held but that were not kept,
 and the DRC column of placed runs. The overflow of runs TE1 and CE1 is
@@ -144,5 +176,7 @@ Record                                Runs        Decision
 ``spare_groups.rst``                  T19, C23    spare sites and their distance to their units
 ``release_3_0.rst``                   T20 to C25  release 3.0: 7.5 ns, SRAM clock branches, reset
                                                   trees
+``release_3_1.rst``                   T27 to C32  release 3.1: power breakdown, clock gates, leaf
+                                                  slew, power recovery
 ``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================
