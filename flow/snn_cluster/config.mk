@@ -139,13 +139,14 @@ export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # Flat timing across the tiles takes the mean clock arrival over every
-# register, which lies earlier at the fast corner than the top's own by
-# more as the tile's insertion delay grows, so the event and spike inputs
-# and the top's own scan input on clk get 0.35 ns more hold here. With
-# 0.15 ns on the event and spike inputs alone flat hold missed by 0.094 ns at
-# sign-off's RC corners on the tile of run T33 (3.0 ns of insertion).
-export INPUT_HOLD_MARGIN = 0.35
-export INPUT_HOLD_PORTS  = ev_valid ev_data[*] sp_ready scan_in[12]
+# register, earlier at the fast corner than the top's own, so the event
+# and spike inputs get 0.15 ns more hold here. That closed flat hold on
+# the tile of run T31 but leaves it 0.094 ns short at sign-off's RC
+# corners on T33's, whose tree is later. 0.35 ns with the top's scan input
+# closed it (run C32) but left hold delay cells driving 13 loads, over the
+# kit's fanout of 8, so the release keeps 0.15 ns and flat hold open.
+export INPUT_HOLD_MARGIN = 0.15
+export INPUT_HOLD_PORTS  = ev_valid ev_data[*] sp_ready
 
 # ============================================================================
 # Global route
