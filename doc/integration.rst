@@ -661,6 +661,32 @@ the tile's new mix and sites and none bound:
 A die-level ECO may use the spares of either level, and a die-level
 netlist check must accept their unloaded outputs.
 
+5.5 Release 3.1
+---------------
+
+Release 3.1 adds clock gates for power at release 3.0's grade
+(Silvereye-SNN specification, section 14). Its views come from runs T33
+and C31. ``make handoff`` on the working build of the release commit
+built the 34 views of Table 8, and every check of the views passed. The pins, outlines, straps, port budgets and cycle behaviour at
+the ports are release 3.0's, and every cell, place, wire and clock tree
+is new, so the integrator takes again every view of both levels. The
+SDC views are release 3.0's constraints on the new clock arrivals: the
+tile's registers now arrive at 3.04 ns at slow (2.06 ns in release 3.0),
+so every port delay counted from the mean arrival moves with them. The
+netlists hold 91 clock gates in each tile and 29 at the top, each with
+``scan_en`` as its test enable, and the spare cells stand as in release
+3.0, all free.
+
+The Liberty models read more slack than flat timing at the reset ports,
+as before, and by more: at the cluster 1.666 ns at slow and 0.700 ns at
+fast at ``ring_rst_n`` and 1.019 and 0.458 ns at ``rst_n``, at the tile
+0.967 and 0.400 ns at ``ring_rst_n`` and 0.346 and 0.164 ns at ``rst_n``
+(``build/handoff/reports/*_margin_*.tsv``), because flat timing bounds
+the resets by a data-path delay while the model holds a setup arc. Every
+other port agrees within 0.009 ns. The integrator adds these margins as
+in Table 9.
+
+
 6 Links to the router
 =====================
 
@@ -902,10 +928,10 @@ mutant survivors            ``syn_read_d`` stuck at 1, the spike          argued
 tile hold at fast           +0.121 ns in run T33 at a ring-buffer         the SRAM paths rest on the kit's
                             address input                                 SRAM fast views, characterized at
                                                                           -55 C against the cells' -40 C
-hand-off Liberty models     at sign-off's RC corners, the cluster's       the die adds the margins of Table 9,
-                            models read up to 0.865 ns more slack than    compared in functional mode only
-                            flat timing at ``ring_rst_n`` and up to
-                            0.014 ns at other pins
+hand-off Liberty models     the cluster's models read up to 1.666 ns      the die adds the margins of
+                            more slack than flat timing at                section 5.5, compared in functional
+                            ``ring_rst_n`` and up to 0.009 ns at other    mode only
+                            pins (release 3.1)
 ring between two clusters   budgets of 18 ns each way leave the two       about 36 ns left by the slacks of
                             clusters 44 ns of the 40 ns cycle             run C25 (section 3.2)
 cluster DRC                 kit's extra rules not run on the cluster,     the tile's own run checks the extra

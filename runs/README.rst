@@ -116,7 +116,7 @@ C30    snn_cluster  tile of T31, input hold margin         GDS       +0.894    0
 T33    snn_tile     counters named again, scan_en low      GDS       +0.296    0.000     +0.121    7          0    430,628
                     when open
 C31    snn_cluster  tile of T33                           GDS       +0.837    0.000     +0.044    2          0    258,726
-C32    snn_cluster  C31 with the input hold margin 0.35   GDS       --        --        --        --         0    --
+C32    snn_cluster  C31 with the input hold margin 0.35   GDS       +0.692    0.000     +0.070    --         0    261,930
                     ns, the top's scan input added
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
@@ -134,8 +134,9 @@ tree stage, worst over both corners, with placement estimates of the
 wires and propagated clocks; each adds one change of release 3.1 to the
 run above it and was judged by the power breakdown on its clock-tree
 database (``release_3_1.rst``, section 3). Runs T31, C30, T33 and C31 give
-sign-off's slack check. T33 and C32 are release 3.1's layouts; C32's
-figures come from the release run (``release_3_1.rst``, section 10). Run T32
+sign-off's slack check. T33 and C31 are release 3.1's layouts. C32's
+figures come from the release run of ``e9a21cd``, which failed its
+electrical check (``release_3_1.rst``, section 10). Run T32
 gives the flow's final figures; it was routed and its power measured by
 sign-off's power check alone (41.45 mW against T31's 40.35 mW), and it
 was not kept (``release_3_1.rst``, section 6).

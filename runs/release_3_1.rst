@@ -353,10 +353,11 @@ read -0.051 ns of hold at the fast corner on the flow's extraction and
 -0.094 ns at sign-off's RC corners with the 0.15 ns input margin of C30:
 the tile of T33 arrives 0.8 ns later than T31's, and flat timing's mean
 clock arrival moved with it. The margin was raised to 0.35 ns and the
-top's own scan input on ``clk`` added (run C32), and flat timing then
-reads +0.120 ns (flow) and +0.115 ns (RC corners). The tile's
-layout is unchanged. The release run rebuilt both levels with that
-setting and took every check again (section 10).
+top's own scan input on ``clk`` added (run C32, commit ``e9a21cd``), and
+flat timing then read +0.120 ns (flow) and +0.115 ns (RC corners) with
+the tile unchanged. C32's release run (section 10) failed the cluster's
+electrical check on fanout, so the release keeps C31's setting and its
+layouts, and flat hold stays open.
 
 9 Not checked
 =============
@@ -371,3 +372,34 @@ breakdown, not by moving gates. The tree settings other than the leaf
 slew were compared only with the analysis' default activity. Density
 was not checked at either level, and the cluster's DRC ran without the
 kit's extra rules, as in release 3.0.
+
+10 Release run of commit e9a21cd (run C32)
+==========================================
+
+``make signoff SIGNOFF_FLAGS=--release PNR_CORES=8`` on a clean checkout
+of ``e9a21cd`` rebuilt both levels from the sources, the tile equal to
+T33. The tile ended ``SIGNOFF PASS`` (29 checks, record 17 of 17, power
+41.27 mW). The cluster, run C32, ended ``SIGNOFF FAIL`` on one check:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail fanout/func/slow_1p08V_125C: 6 pins over; worst hold5423/X 13 (at most 8), hold5425/X 13 (at most 8)
+   figures: ... power_mw=167.78 period_ns=7.5 setup_slack_ns=0.69172 hold_slack_ns=0.069927 ...
+   SIGNOFF FAIL snn_cluster (not signed off): 29 passed; failed: electrical
+
+The repair after the top's clock tree met the larger input hold margin
+with chains of hold delay cells, and six of them drive 13 loads, over
+the kit's fanout of 8; the repair does not take the fanout bound into
+account there. Of the run's project checks only ``eco-base`` failed:
+flat timing passed (+0.109 ns of hold at fast on the flow's extraction),
+and ``eco-base`` found the tile's DEF and GDS equal to the record but the
+cluster's different from the working build's C32 that the record held,
+which had been laid out with 12 threads where the release run takes 8;
+the cluster's digests between two builds with different thread counts
+are therefore not the same. The release commit returns the cluster to C31's setting,
+whose layouts equal the record run's (the DEF digests of T33 and C31 in
+``runs/release_3_1_base.sha256``). The fix for flat hold is the larger
+margin followed by a fanout repair, judged by the cluster's electrical
+and slack checks and flat timing before a new release run. No release
+run of the release commit was made in this session.

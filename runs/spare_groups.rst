@@ -4,12 +4,12 @@
 .. Written by scripts/spare_report.py from make check-spares; do not edit.
 
 ==========================================================
-Spare sites and distances (runs T33 and C32 (release 3.1))
+Spare sites and distances (runs T33 and C31 (release 3.1))
 ==========================================================
 
 Each site holds four groups of spare cells, one of each kind, two tied
 low and two tied high (specification, section 11). The places and
-distances come from the spare check on the routed databases of runs T33 and C32 (release 3.1).
+distances come from the spare check on the routed databases of runs T33 and C31 (release 3.1).
 A distance is along x plus along y, from a group's middle to the
 nearest register of the unit that its site serves; the table gives the
 smallest and largest over the site's four groups. Table 1 gives the
