@@ -403,3 +403,24 @@ whose layouts equal the record run's (the DEF digests of T33 and C31 in
 margin followed by a fanout repair, judged by the cluster's electrical
 and slack checks and flat timing before a new release run. No release
 run of the release commit was made in this session.
+
+11 Release run of commit 16a9144
+================================
+
+``make signoff SIGNOFF_FLAGS=--release PNR_CORES=8`` on a clean checkout
+of ``16a9144`` rebuilt both levels. The tile's DEF equals the record
+(T33) and the tile ended ``SIGNOFF PASS`` (29 checks, record 17 of 17).
+The cluster came out with a DEF other than the working build's C31 and
+ended ``SIGNOFF FAIL`` on the electrical check:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail fanout/func/slow_1p08V_125C: 6 pins over; worst hold5366/X 13 (at most 8), hold5386/X 12 (at most 8)
+
+The same fault as run C32's therefore comes with C31's setting from a
+clean start, and the working build's C31, which the record run signed
+off, is not what a clean checkout builds. The likely cause, not
+verified, is a cluster placement kept in the working build from an
+earlier tile's views. The project checks of this run had not ended when
+this was written.
