@@ -22,9 +22,10 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode: scan shift off, resets through their synchronizers
+# Functional mode: scan_en low, so no chain shifts and every clock gate
+# follows its functional enable
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: clock gates and reset bypass in mission setting
+# Functional mode: test_mode low, so resets pass through their synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

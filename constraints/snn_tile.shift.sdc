@@ -22,9 +22,10 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: every scan flop takes its chain input
+# Shift mode: scan_en high, so every scan flop takes its chain input and
+# every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: clock gates open and reset synchronizers bypassed
+# Shift mode: test_mode high, so the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
