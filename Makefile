@@ -225,7 +225,7 @@ signoff: tile-abstract cluster-final
 	@status=0; \
 	  $(SIGNOFF) run signoff/snn_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(SIGNOFF) run signoff/snn_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k scan-shift reset-x reset-x-netlist tile-clocks cluster-flat-timing \
+	  $(MAKE) --no-print-directory -k scan-shift scan-shift-broken reset-x reset-x-netlist tile-clocks cluster-flat-timing \
 	    cluster-flat-timing-rc cluster-clock-latency check-floorplan check-spares port-cycles workload-seeds \
 	    clear-unit clear-assert-broken clear-bench-broken fetch-unit fetch-unit-broken \
 	    tile-macro-clocks tile-macro-clocks-broken \

@@ -67,7 +67,7 @@ handoff_libs_out = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(1),
 HANDOFF_MK = flow/handoff.mk
 
 .PHONY: handoff-views handoff-dirs handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists
-.PHONY: handoff-sdc handoff-models handoff-broken
+.PHONY: handoff-sdc handoff-models handoff-chains handoff-broken
 
 # The manifest lists what the steps before it left, with checksums. make
 # handoff writes the base release's views, and eco.mk's eco-handoff those
@@ -76,7 +76,8 @@ HANDOFF_MK = flow/handoff.mk
 
 handoff: handoff-views
 
-handoff-views: handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists handoff-sdc handoff-models
+handoff-views: handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists handoff-sdc handoff-models \
+  handoff-chains
 	@scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(HANDOFF_LEVELS)
 
 handoff-dirs:
@@ -98,6 +99,16 @@ handoff-gds: $(HANDOFF_LAYOUTS) handoff-dirs
 	    $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_RESULTS)/6_final.def $(TILE_RESULTS)/snn_tile.lef) && \
 	    cp $(CLUSTER_RESULTS)/6_final.gds $(call handoff_file,snn_cluster,.gds)'
 	@grep "^CHECK [pF]" $(HANDOFF_REPORTS)/snn_cluster_gds.log
+
+# ============================================================================
+# Scan chain lists
+# ============================================================================
+# The chains of each routed level, traced in its final database and held to
+# the stitched lists (scan.mk), as the scan shift check reads them
+handoff-chains: scan-chains handoff-dirs
+	@test "$(SCAN_STAGE)" = 6_final || { echo "handoff-chains: the chain lists are taken at 6_final, not $(SCAN_STAGE)"; exit 1; }
+	@cp $(TILE_CHAINS) $(call handoff_file,snn_tile,_scan_chains.txt)
+	@cp $(CLUSTER_CHAINS) $(call handoff_file,snn_cluster,_scan_chains.txt)
 
 # ============================================================================
 # Parasitics

@@ -37,6 +37,7 @@ for level in "$@"; do
       _rc_*.spef)         view=spef; corner=${stem#_}; corner=${corner%.spef} ;;
       _*_*.sdc)           view=sdc; mode=${stem#_}; mode=${mode%%_*}; corner=${stem##*_}; corner=${corner%.sdc} ;;
       _*.lib)             view=liberty; corner=${stem#_}; corner=${corner%.lib} ;;
+      _scan_chains.txt)   view=scan_chains ;;
       *)
         echo "handoff_manifest: $path is no known view" >&2
         exit 1 ;;
