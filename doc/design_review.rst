@@ -323,9 +323,13 @@ C6) and the plan's own findings on the change (E1 to E4).
        idle at the ports.
      - medium
      - The interface defines idle and the procedure that reaches it: an
-       event eight steps later with empty rows, then 20,000 cycles with
-       ``ev_valid`` low and ``sp_ready`` high.
-     - bench run ``ring`` (all nine cleared while idle, relations checked)
+       event eight steps later with empty rows, then 150,000 cycles with
+       ``ev_valid`` low, ``sp_ready`` high and no access to NS, 25% above
+       the drain of the largest legal backlog of fifteen events and two
+       refreshes a tile (interface, section 3.5). After NS is written
+       during traffic the wait is 450,000 cycles.
+     - bench run ``ring`` (all nine cleared while idle, relations
+       checked); the largest backlog's drain is derived, not run
    * - C4
      - A routed database has no free site, and legalization moves any
        cell that is not fixed.

@@ -876,25 +876,18 @@ cycles between its requests, which is ample for an access to finish. A
 FETCH to each tile node at the end confirms that its last write completed.
 The stamps loaded with NS are replaced by the first event's step, and the
 loaded V and I are taken as the state at that step. Until THRESHOLD is
-written it holds 0x7FFFFF, and no neuron spikes.
+written it holds 0x7FFFFF, and only a neuron whose V saturates spikes.
 
 9 Scan
 ======
 
 Scan is full, with 14 chains in each cluster that each hold flops of one
-clock. Table 16 gives them, with the lengths that the chain lists of runs
-T25 and C25 record and the scan shift simulation of release 3.0 passed,
-the same as those of releases 2.0 and 2.1 (runs T19 and C23).
-
-=================  ==============================  ==========  =====
-Chain              ``scan_in``, ``scan_out`` bit   Shifts on   Flops
-=================  ==============================  ==========  =====
-tile k, first      3k                              clk         1,837
-tile k, second     3k+1                            clk         1,838
-tile k, ring       3k+2                            ring_clk    181
-top                12                              clk         2,417
-top, ring          13                              ring_clk    135
-=================  ==============================  ==========  =====
+clock. The Silvereye-SNN specification, section 4.5, Table 9, gives each
+chain's scan pins, clock and length. Each level's hand-off holds its chain
+list (``snn_tile_scan_chains.txt``, ``snn_cluster_scan_chains.txt``),
+traced in the routed database, with the flops of every chain in shift
+order from its scan input. At the cluster, chain ``3k + j`` is chain ``j``
+of tile ``k``'s list.
 
 A cluster holds 17,976 scan flops, and a full load takes the 2,417 shift
 cycles of chain 12, 96.7 us at 40 ns. While shifting, both clocks run at
@@ -902,13 +895,12 @@ cycles of chain 12, 96.7 us at 40 ns. While shifting, both clocks run at
 high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the
 reset synchronizers. The tester has 10 ns of each shift cycle at the scan
 ports (section 3.2). The die may join chains end to end only where both
-shift on the same clock. The order of the flops in each chain is
-written beside each layout as its chain list.
+shift on the same clock.
 
 10 Open items
 =============
 
-Table 17 gives what is still open for the die, with its figure. The README
+Table 16 gives what is still open for the die, with its figure. The README
 at the top of the repository gives the state of both levels and their
 sign-off verdicts.
 

@@ -127,8 +127,12 @@ Its data is the read word only for OK after a READ, and zero otherwise.
 While the core is in reset FETCH answers RESET. Afterwards it returns the
 kept outcome: LOST if an access was pending when the reset came, otherwise
 the earlier outcome and data. BUSY lasts until the crossing's handshake has
-completed, slightly after the outcome turns OK, so a request sent right
-after a FETCH that answered OK can still be told BUSY.
+completed, slightly after the outcome turns OK. The request falls when the
+outcome turns OK, the core lowers its acknowledge three ``clk`` edges later,
+and the ring side sees that two ``ring_clk`` edges after. At the rated
+clocks BUSY therefore ends within two ``ring_clk`` cycles of the outcome
+turning OK, so a request in a later packet than the FETCH that answered OK
+is not told BUSY.
 
 A ring reset drops a pending request from the ring side, and FETCH then
 answers EMPTY. A request whose grant falls in the few ``clk`` cycles before
@@ -157,7 +161,9 @@ Region  Name        Word address                Bits   Access
 5       READ_CLEAR  [3:0], counter              32     read clears
 ======  ==========  ==========================  =====  ====================
 
-The top node has only the COUNTERS and READ_CLEAR regions. Registers other
+NS holds two words for each neuron. Words ``2 N_NEURONS`` to 255 are read
+and written like the others and are unused. The top node has only the
+COUNTERS and READ_CLEAR regions. Registers other
 than 3.0 and 3.1, tile counters above 4.5 and 5.5 and top counters above
 4.2 and 5.2 answer ADDRESS, as does any other unmapped address. In release
 1.1 every write to the COUNTERS region answers ADDRESS and changes nothing.
@@ -175,7 +181,8 @@ Address     Name        Bits   Reset        Function
 3.1         V_RESET     24     0x000000     V after a spike
 ==========  ==========  =====  ===========  =================================
 
-Both are signed and reset by ``rst_n``.
+Both are signed and reset by ``rst_n``. A write to THRESHOLD or V_RESET
+acts between two neurons' threshold tests.
 
 3.4 Counters
 ------------
@@ -247,14 +254,40 @@ reset.
 Each clear acts on one counter of one node, so the counters' relations
 hold only for clears made while the cluster is idle: the top's EVENTS
 equals each tile's EVENTS, and the top's SPIKES equals the sum of the
-tiles' SPIKES. The cluster is idle once every event accepted has been processed and every
-spike has left. After its last event of step ``T`` the sender makes it so
-with one event of step ``T + 8`` or later whose row lengths are all zero.
-It then holds ``ev_valid`` low and ``sp_ready`` high for 20,000 ``clk``
-cycles before the first clear and until the last clear's FETCH has
-answered OK. A tile holds at most ten events, and each takes at most 31
-row words and seven step updates of 128 neurons, which is under 19,000
-cycles in all. The closing event is needed because the delayed input of an
+tiles' SPIKES. The cluster is idle once every event accepted has been
+processed and every spike has left. After its last event of step ``T``
+the sender makes it so with one event of step ``T + 8`` or later whose
+row lengths are all zero. It then holds ``ev_valid`` low and ``sp_ready``
+high, and makes no access to NS, for 150,000 ``clk`` cycles (1.125 ms at
+7.5 ns) before the first clear and until the last clear's FETCH has
+answered OK.
+
+The wait covers the largest backlog that the cluster can hold when it
+takes the closing event. Each tile then has fifteen events with rows to
+finish: one at its current step, thirteen in its queue and one in the
+skid buffer beside the closing event. The broadcast window and the gap
+rule let the closing event lie up to 32,764 steps past the tile's step,
+so two refreshes can fall in the drain. Between refreshes an update
+makes at most 65 passes for a neuron, and a neuron alone in its step
+takes 12 cycles a pass (specification, section 3.4). The slowest
+backlog puts one such neuron alone in each of the seven steps after every
+event and adds both refreshes. A count of every update, refresh and row
+word that the backlog can hold, at the costs of the specification,
+section 3.4, puts the drain below 120,100 cycles, and the wait lies 25%
+above that. The count rests on the pipeline's costs and is not a formal
+proof. A ring access to NS during the wait holds new neurons back for up
+to about 1,200 cycles, so the procedure makes none.
+
+The wait assumes that the tiles wrote every stamp themselves, which holds
+when NS is written only before the first event after a core reset, whose
+stamp sweep rewrites every stamp, or while the cluster is idle with each
+stamp equal to the step of the last event sent. NS written over the ring
+during traffic lengthens the wait: such a stamp can lie up to 65,535
+steps behind the neuron's next update, which then takes 256 passes, and
+the same count puts the drain below 355,800 cycles. After an NS write
+during traffic the wait is 450,000 cycles (3.375 ms at 7.5 ns).
+
+The closing event is needed because the delayed input of an
 event reaches its neurons up to seven steps later, and a tile updates those
 steps only when a later event arrives. Without it a later update produces
 spikes whose synapses were counted before the clear.

@@ -264,8 +264,25 @@ than 2^14 + 2^13 + 8 steps behind ``cur``.
 3.4 Neuron update
 -----------------
 
-Each touched neuron costs two cycles. The update does not walk the neurons
-in index order. It takes, from a look-ahead of up to eight touched neurons
+The update makes one trip through an eleven-stage pipeline for each
+propagation pass. A trip reads both NS words and the PT entry and writes
+both words back, and a neuron starts its next trip in the cycle after the
+last stage, so each pass of a neuron takes 12 cycles. Trips of different
+neurons start at most every other cycle, so six neurons advance together
+and a seventh waits until one of them has finished. An update of ``k``
+neurons of ``p`` passes each therefore takes about ``12 p`` cycles for
+each six neurons, rounded up, plus ``2 k + 4`` cycles. A neuron alone in
+its step takes ``12 p + 6`` cycles, and 62 neurons of one pass take 140.
+The refresh takes the neurons in index order through the same pipeline
+and lasts ``192 p + 43`` cycles when every neuron needs ``p`` passes, and
+the stamp sweep lasts 207 cycles. Since the refresh test runs before
+every new step, an update propagates a neuron across at most 2^14 + 7
+steps (65 passes) and a refresh across at most 2^14 + 2^13 - 2 steps
+(96 passes), as long as every stamp was written by the tile itself. A
+stamp written over the ring can lie up to 65,535 steps back, which takes
+256 passes.
+
+The update does not walk the neurons in index order. It takes, from a look-ahead of up to eight touched neurons
 across both banks, one whose lane is free, and forces a lane cycle only for
 a read that has waited fifteen cycles. Spike order within a step is free.
 
@@ -321,7 +338,21 @@ always has priority:
 * NS: a pending ring access stops the update from starting new neurons. The
   ring takes the port once no neuron is between its NS read and its
   write-back. A ring access to NS therefore falls wholly before or wholly
-  after each neuron's update.
+  after each neuron's update. The stamp sweep and the refresh are updates
+  in this sense.
+
+A ring write to SYN or PT acts between two reads, so each row word and each
+propagation pass uses the old or the new word whole. An update of several
+passes may therefore use the old PT entry in some passes and the new one
+in later passes.
+
+Under traffic a ring access waits for a free cycle of its port. A SYN
+access has no bound while rows stream back to back without a bank
+conflict, and may wait until the router's traffic stops. An NS access
+waits for every neuron already started to finish all its passes, 12
+cycles a pass of the longest of them (about 1,160 cycles behind a neuron
+of 96 passes, 3,078 behind one of 256). Software that polls FETCH must
+allow for such waits.
 
 3.7 Rules settled by the protocol models
 ----------------------------------------
@@ -500,10 +531,17 @@ Port                       Core reset                           Ring reset
                            RESET until the ring side sees the
                            release, at most 2 ``clk`` and 2
                            ``ring_clk`` periods (95 ns) after
-                           ``rst_n`` rises.
+                           ``rst_n`` rises, counted to the
+                           ``ring_clk`` edge at which the node
+                           loads the answered header into its
+                           output register.
 ``ring_out_*``             bytes as usual                       ``ring_out_valid`` low,
                                                                 data zero
 =========================  ===================================  =======================
+
+Counting the edge that takes a request's header in at ``ring_in`` as edge
+0, the node loads the answered header into its output register at edge 2
+at the top and at edge 3 + k at tile k.
 
 Inside the cluster, a tile in core reset holds ``tev_credit`` and
 ``tsp_valid`` low and ignores ``tev_valid`` and ``tsp_credit``. The 22
@@ -583,13 +621,15 @@ floorplan, and the chains are stitched by placement after global
 placement. A chain holds flops of one clock only. Each tile has two ``clk``
 chains and one ``ring_clk`` chain, and the top adds one of each. The
 cluster brings each tile chain out on a separate pair of scan pins, as
-Table 9 gives.
+Table 9 gives with the lengths of release 3.1's chain lists. The lists of
+the routed netlists, which the hand-off delivers, give the same lengths and
+the flops in shift order.
 
 =======================  ==============================  ==========  =====
 Chain                    ``scan_in``, ``scan_out`` bit   Clock       Flops
 =======================  ==============================  ==========  =====
-tile k, first            3k                              clk         1,760
-tile k, second           3k+1                            clk         1,760
+tile k, first            3k                              clk         1,837
+tile k, second           3k+1                            clk         1,838
 tile k, ring             3k+2                            ring_clk    181
 top                      12                              clk         2,417
 top, ring                13                              ring_clk    135
@@ -619,11 +659,13 @@ reset is always inside. Any later event is inside when every watermark is
 valid and ``(step - w) mod 2^16 < 2^14`` for every tile's watermark ``w`` and,
 when the output register holds a spike, for that spike's step.
 
-The window holds the broadcast, not the skid buffer, so the skid buffer may
-take up to two events past the window. With the gap rule of section 2.1,
-every spike inside the cluster therefore lies less than 2^14 + 2^13 steps
-behind the last event that the router sent. That is below 2^15, so the
-router's extension of the 15-bit step (section 2.3) is always right. The
+The window holds the broadcast, not the skid buffer. A broadcast event
+may lie up to 2^14 - 1 steps past a spike held in the cluster, and the
+skid buffer may then take two more events, each up to 2^13 - 1 steps
+further on by the gap rule of section 2.1. Every spike inside the cluster
+therefore lies at most 2^15 - 3 steps behind the last event that the
+router sent. That is below 2^15, so the router's extension of the 15-bit
+step (section 2.3) is always right. The
 plan's bound of 2^14 applies to events sent to the tiles.
 
 5.3 Spike merge
@@ -647,7 +689,8 @@ share of same-bank words bounds it.
 The sustained random workload is: the router always valid, the spike sink
 always ready, every tile given a row of 1 to 31 words (uniform) in every
 event, at a uniform place among all 512 words of its synapse store,
-targets, delays (1 to 7) and weights uniform, and the step advanced
+targets uniform over 0 to ``N_NEURONS - 1``, delays (1 to 7) and weights
+uniform, and the step advanced
 every 16 events. The workload run prints ``FIGURE syn_per_cycle_per_tile X``,
 the synapses accumulated in all tiles divided by four times the cycles from
 the first accepted event to the last retired word.
