@@ -118,6 +118,8 @@ T33    snn_tile     counters named again, scan_en low      GDS       +0.296    0
 C31    snn_cluster  tile of T33                           GDS       +0.837    0.000     +0.044    2          0    258,726
 C32    snn_cluster  C31 with the input hold margin 0.35   GDS       +0.692    0.000     +0.070    --         0    261,930
                     ns, the top's scan input added
+C33    snn_cluster  tile of T33, C31's settings, clean    GDS       +0.949    0.000     +0.033    4          0    260,120
+                    build with 8 threads
 =====  ===========  ====================================  ========  ========  ========  ========  =========  ===  =========
 
 Runs T22, T24, T25 and C25 give sign-off's slack check (T22 its timing
@@ -136,7 +138,11 @@ run above it and was judged by the power breakdown on its clock-tree
 database (``release_3_1.rst``, section 3). Runs T31, C30, T33 and C31 give
 sign-off's slack check. T33 and C31 are release 3.1's layouts. C32's
 figures come from the release run of ``e9a21cd``, which failed its
-electrical check (``release_3_1.rst``, section 10). Run T32
+electrical check (``release_3_1.rst``, section 10). C33 is the cluster
+that a clean checkout of release 3.1 builds, the same DEF as the release
+run of ``16a9144`` made; its figures come from ``make signoff`` on a
+build of ``fa0c463`` begun empty, whose electrical check stands open
+(``release_3_1.rst``, section 13). Run T32
 gives the flow's final figures; it was routed and its power measured by
 sign-off's power check alone (41.45 mW against T31's 40.35 mW), and it
 was not kept (``release_3_1.rst``, section 6).
@@ -177,7 +183,8 @@ Record                                Runs        Decision
 ``spare_groups.rst``                  T19, C23    spare sites and their distance to their units
 ``release_3_0.rst``                   T20 to C25  release 3.0: 7.5 ns, SRAM clock branches, reset
                                                   trees
-``release_3_1.rst``                   T27 to C32  release 3.1: power breakdown, clock gates, leaf
-                                                  slew, power recovery
+``release_3_1.rst``                   T27 to C33  release 3.1: power breakdown, clock gates, leaf
+                                                  slew, power recovery, scan shift on the
+                                                  routed netlists
 ``throughput.rst``                    --          event queue of 13, forced reads after 15 cycles
 ====================================  ==========  ==============================================

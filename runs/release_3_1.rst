@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===================================================================
-Release 3.1, power recovery at 7.5 ns (runs T27 to T33, C26 to C32)
+Release 3.1, power recovery at 7.5 ns (runs T27 to T33, C26 to C33)
 ===================================================================
 
 1 Breakdown of release 3.0
@@ -318,9 +318,10 @@ clock gates in the synthesized netlists of both kits; the sky130
 reference was synthesized again from the changed sources (63,011
 standard cells and 28 macros). The tile starts at 51.0% (377,451 um2)
 after the floorplan stage with the spares, checked on each changed
-netlist (runs T27 to T29, T33). The scan shift passes through all 14
-chains of the cluster and the three of the tile, and the four-state reset
-check passes on the RTL and the routed netlists.
+netlist (runs T27 to T29, T33). The scan shift, which ``make signoff``
+then ran on the placed netlists, passes through all 14 chains of the
+cluster and the three of the tile (section 12 gives the routed netlists),
+and the four-state reset check passes on the RTL and the routed netlists.
 
 The mutant draws caught 28 of 30 and 18 of 20 at the tile, and 28 of 30
 and 19 of 20 at the cluster. The survivors are listed with their
@@ -420,7 +421,121 @@ ended ``SIGNOFF FAIL`` on the electrical check:
 
 The same fault as run C32's therefore comes with C31's setting from a
 clean start, and the working build's C31, which the record run signed
-off, is not what a clean checkout builds. The likely cause, not
-verified, is a cluster placement kept in the working build from an
-earlier tile's views. The project checks of this run had not ended when
-this was written.
+off, is not what a clean checkout builds. A cluster placement kept from
+an earlier tile's views was suspected first, but every cluster stage
+follows the tile's LEF and timing views through the hash of its first
+stage, so that guess does not hold. The cluster's layout changes with
+the router's thread count (section 10), so a stage of C31 run with a
+count other than 8 would explain it, but C31's build and logs are gone
+and this was not checked. The project checks of this run
+had not ended when this was written. Section 13 gives the same cluster,
+run C33, built again on a clean checkout.
+
+12 Scan shift on the routed netlists
+====================================
+
+Until this section ``make signoff`` shifted the chains of the placed
+netlists (``SCAN_STAGE`` 3_place), with the chain lists that the stitch
+writes after global placement. Later steps still change the chains: the
+hold repair after the clock tree, which leaves ``scan_en`` free, puts
+delay cells on scan inputs, the tile's repair on the routed database
+resizes and buffers, and the SRAM clock branches and tile diodes go in
+after placement. No check shifted the netlists that the hand-off
+delivers.
+
+The shift now runs on the 6_final netlists of both levels. A trace of
+each level's final database (``flow/common/scan_trace.tcl``, ``make
+scan-chains``) follows every chain from its scan input through the
+buffers, delay cells and inverters on it to the scan data pin of each
+next flop and to its scan output, stops on a cut, fork, loop or odd
+inversion, and holds the chain flop for flop to the stitched list. The
+traced lists are the ones the shift reads and ``make handoff`` delivers
+(``snn_tile_scan_chains.txt``, ``snn_cluster_scan_chains.txt``).
+
+On T33 and C33 every chain follows its stitched list. The trace passed
+through 210, 243 and 9 cells on the tile's chains 0 to 2 and 20 and 3
+on the cluster's chains 12 and 13, with no odd inversion on any link:
+
+.. code-block:: text
+
+   [INFO FLW-0447] chain 0 on clk at 6_final: 1837 flops, 210 pass cells
+   [INFO FLW-0447] chain 1 on clk at 6_final: 1838 flops, 243 pass cells
+   [INFO FLW-0447] chain 2 on ring_clk at 6_final: 181 flops, 9 pass cells
+   [INFO FLW-0447] chain 12 on clk at 6_final: 2417 flops, 20 pass cells
+   [INFO FLW-0447] chain 13 on ring_clk at 6_final: 135 flops, 3 pass cells
+   SCAN-SHIFT PASS   (snn_tile at 6_final, 3 passed, 0 failed)
+   SCAN-SHIFT PASS   (snn_cluster at 6_final, 14 passed, 0 failed)
+
+``scan-shift-broken`` now runs on the same stage and in ``make
+signoff``. A copy of the routed tile netlist with the middle flop of
+chain 1 bypassed failed chain 1 alone (34 of 48 bits wrong), and a copy
+of the stitched list with the tenth and eleventh flops of chain 1
+swapped stopped the trace on chain 1 alone:
+
+.. code-block:: text
+
+   SCAN-SHIFT chain 1 length 1838: fail, 34 of 48 bits wrong
+   scan-shift-broken: chain 1 of the 6_final netlist failed as it must
+   [WARNING FLW-0448] chain 1 differs from the stitched list at flop 10 from its input: ...
+   scan-shift-broken: the trace stopped on chain 1 of the swapped list as it must
+
+No chain failed on the routed netlists, so no layout changed. Before this
+change the shift and its planted bypass covered only the placed netlist.
+
+13 Sign-off of the clean build (run C33)
+========================================
+
+This session's build folder began empty, and ``make tile-abstract
+cluster-final PNR_CORES=8`` rebuilt both levels from the sources. The
+tile's DEF and GDS equal T33's in ``runs/release_3_1_base.sha256``. The
+cluster's DEF is the one the release run of ``16a9144`` built
+(``2b2f06b0...``), so two clean builds with 8 threads gave the same
+cluster. It is run C33. ``make signoff PNR_CORES=8`` on the build of
+``fa0c463``, with ``tb/pending`` listing the misses below, took 32.3
+minutes:
+
+.. code-block:: text
+
+   figures: ... power_mw=41.267 period_ns=7.5 setup_slack_ns=0.29589 hold_slack_ns=0.12086 ...
+   SIGNOFF PASS snn_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OPEN  electrical   13 of 19 items passed, 62 s
+   figures: ... power_mw=167.77 period_ns=7.5 setup_slack_ns=0.94875 hold_slack_ns=0.032555 ...
+   SIGNOFF OPEN snn_cluster (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+
+C33 meets the power goal (167.77 mW against 173.3), setup by +0.949 ns
+and hold by +0.033 ns, with 0.360% of drop and 54.4 ps of clock-pin
+slew. Its record check passed against C31's figures. The electrical
+check fails on fanout as in section 11: six hold delay cells drive up to
+13 loads against the kit's 8 (``hold5366/X`` 13, ``hold5386/X`` 12).
+
+Every project check passed except three, each in ``tb/pending``:
+
+* ``eco-base``: the cluster's DEF and GDS differ from C31's in the base
+  record, the tile's are equal.
+* ``cluster-flat-timing-rc``: hold -0.169 ns at fast and -0.081 ns at
+  slow at sign-off's RC corners.
+* ``cluster-flat-timing``: hold -0.120 ns at fast and -0.129 ns at slow
+  on the flow's extraction.
+
+In C33 flat hold misses at ``scan_in[12]`` alone, into the first flop of
+chain 12 through the pin's buffer. ``ev_valid``, ``ev_data`` and
+``sp_ready`` meet there by +0.05 ns at fast. Flat timing counts the
+top's input delays from the mean arrival over every register, tiles
+included: 1.488 ns at fast against 1.665 ns for the top's registers
+alone (``make cluster-clock-latency``), so every input's hold requirement
+reads about 0.18 ns later than in the top's own constraints. Counted
+from the top's registers, as the hand-off SDC and the port budgets count
+them, ``make handoff`` reads +0.247 ns at ``ev_data``, +0.256 ns at
+``ev_valid``, +0.261 ns at ``sp_ready`` and +0.033 ns at the scan inputs
+at fast on minimum RC.
+
+The scan shift passed on the routed netlists (section 12). Bench
+periods, port cycles (40,734 and 40,476 on both kits), workload seeds
+(1.25163 at seed 9 the least), the four-state reset check on the RTL and
+routed netlists, floorplan and spare checks, the unit testbenches, the
+SRAM clock and power checks and every broken-input run passed. ``make
+handoff`` on the same build wrote 36 views (T33, C33), the scan chain
+lists among them, with the mode comments of the constraints as they now
+read, and every check of the views passed. The cluster's models read
+1.632 and 0.708 ns more than flat timing at ``ring_rst_n`` (slow, fast)
+and 0.998 and 0.467 ns at ``rst_n``.

@@ -3,13 +3,13 @@
 .. ===========================================================================
 .. Written by scripts/spare_report.py from make check-spares; do not edit.
 
-==========================================================
-Spare sites and distances (runs T33 and C31 (release 3.1))
-==========================================================
+=======================================================================
+Spare sites and distances (runs T33 and C33 (release 3.1, clean build))
+=======================================================================
 
 Each site holds four groups of spare cells, one of each kind, two tied
 low and two tied high (specification, section 11). The places and
-distances come from the spare check on the routed databases of runs T33 and C31 (release 3.1).
+distances come from the spare check on the routed databases of runs T33 and C33 (release 3.1, clean build).
 A distance is along x plus along y, from a group's middle to the
 nearest register of the unit that its site serves; the table gives the
 smallest and largest over the site's four groups. Table 1 gives the
@@ -49,17 +49,17 @@ bandT0   fetch   15      411     1138    27            32   and high/mux low/wid
 =======  =========  ======  ======  ======  ============  ===  ====================================
 Site     Unit       Spares  x (um)  y (um)  Nearest, min  max  Kinds and ties
 =======  =========  ======  ======  ======  ============  ===  ====================================
-access0  access     15      1391    1289    54            66   and low/mux high/wide low/drive high
-access1  access     15      1461    1338    4             10   and high/mux low/wide high/drive low
-access2  access     15      1351    1228    108           123  and low/mux high/wide low/drive high
-bcast0   broadcast  15      1261    1240    6             16   and high/mux low/wide high/drive low
-bcast1   broadcast  15      1571    1228    18            25   and low/mux high/wide low/drive high
-bcast2   broadcast  15      1701    1300    7             12   and high/mux low/wide high/drive low
-merge0   merge      15      1311    1550    6             12   and low/mux high/wide low/drive high
-merge1   merge      15      1531    1652    29            43   and high/mux low/wide high/drive low
-merge2   merge      15      1361    1848    6             14   and low/mux high/wide low/drive high
-merge3   merge      15      1611    1950    6             16   and high/mux low/wide high/drive low
-ring0    ring       15      1241    1319    25            38   and low/mux high/wide low/drive high
-spread0  merge      15      1271    2200    188           205  and high/mux low/wide high/drive low
-spread1  merge      15      1661    2249    226           241  and low/mux high/wide low/drive high
+access0  access     15      1391    1289    54            71   and low/mux high/wide low/drive high
+access1  access     15      1461    1338    44            60   and high/mux low/wide high/drive low
+access2  access     15      1351    1228    116           131  and low/mux high/wide low/drive high
+bcast0   broadcast  15      1261    1240    8             18   and high/mux low/wide high/drive low
+bcast1   broadcast  15      1571    1228    25            42   and low/mux high/wide low/drive high
+bcast2   broadcast  15      1701    1300    6             12   and high/mux low/wide high/drive low
+merge0   merge      15      1311    1550    5             20   and low/mux high/wide low/drive high
+merge1   merge      15      1531    1652    9             12   and high/mux low/wide high/drive low
+merge2   merge      15      1361    1848    3             16   and low/mux high/wide low/drive high
+merge3   merge      15      1611    1950    42            46   and high/mux low/wide high/drive low
+ring0    ring       15      1241    1319    122           139  and low/mux high/wide low/drive high
+spread0  merge      15      1271    2200    209           220  and high/mux low/wide high/drive low
+spread1  merge      15      1661    2249    307           322  and low/mux high/wide low/drive high
 =======  =========  ======  ======  ======  ============  ===  ====================================
