@@ -42,15 +42,19 @@ release 3.1, from the routed layouts of runs T33 (tile) and C31
 SIGNOFF_FLAGS=--record PNR_CORES=8`` on the working build of commit
 ``a9ad5dd``, and ``make handoff`` on the same build. The clock latencies,
 port slacks and reset figures of section 3 are release 3.0's, from runs
-T25 and C25 on the working build of commit ``0ad9257``; release 3.1's
-sign-off checks the same budgets at the same grade and passes at both
-levels (the README gives its slacks). Figures of earlier releases, which
+T25 and C25 on the working build of commit ``0ad9257``. Release 3.1's
+sign-off checks the same budgets at the same grade. Its record run passed
+both levels on T33 and C31, but a clean checkout builds the cluster of run
+C33 in place of C31, whose sign-off stands open on six hold delay cells
+over the fanout limit, and flat timing across the cluster misses hold at
+``scan_in[12]`` (section 10). Figures of earlier releases, which
 ran ``clk`` at 8.5 ns (117.6 MHz), are given only where they are compared
 and are named by their runs.
 
 Release 3.0 was signed off at both levels once the testbench moved the
-``clk`` phase itself (commit ``67d5b66``). Release 3.1 is signed off at
-both levels with the same testbench.
+``clk`` phase itself (commit ``67d5b66``). Release 3.1's tile is signed
+off with the same testbench, and its cluster stands open on the two misses
+of section 10.
 
 The cluster's outline, pins and straps are those of run C20, its layout
 at the RTL freeze, in every release from 1.1 to 3.1, so the placement
@@ -267,6 +271,17 @@ chains 3k, 3k+1 and 12
 chains 3k+2 and 13
 =================================  ========  ===========  ==========  ==========  ==========
 
+Release 3.1's cluster of a clean checkout (run C33) holds the router
+links at fast by +0.247 ns at ``ev_data``, +0.256 ns at ``ev_valid`` and
++0.261 ns at ``sp_ready``, and the scan inputs by +0.033 ns, counted as
+Table 5 counts, from the mean arrival of the top's registers (``make
+handoff`` on minimum RC). The die must judge these ports from that
+arrival, the one its clock tree balances the ``clk`` pin to (section
+3.1). The project's flat timing counts the same ports from the mean
+arrival over every register of the cluster, the tiles' included, which
+lies 0.18 ns earlier at fast, and there reads +0.05 ns at the link inputs
+and -0.169 ns at ``scan_in[12]`` (Table 16).
+
 The two scan rows share one figure, the worst over all 14 chains, since
 the comparison groups the scan ports by name alone. In ``shift`` both
 clocks run at 40 ns and the tester has 10 ns each way at every scan port,
@@ -466,6 +481,7 @@ netlist, routed, with fill and diodes   both     ``handoff``       ``LEVEL/LEVEL
 SPEF, maximum, typical, minimum RC      both     ``handoff``       ``LEVEL/LEVEL_rc_max.spef``, ``_rc_typ.spef``,
                                                                    ``_rc_min.spef``
 SDC, func and shift, by corner          both     ``handoff``       ``LEVEL/LEVEL_MODE_CORNER.sdc``
+scan chain list, routed                 both     ``handoff``       ``LEVEL/LEVEL_scan_chains.txt``
 sky130 reference netlist                cluster  ``synth-sky130``  ``build/synth/snn_cluster_sky130/netlist.v``
 ======================================  =======  ================  ==============================================
 
@@ -515,9 +531,9 @@ most 0.003 ns at any other pin. At the tile's ``rst_n`` the model reads
 0.171 ns at slow and 0.039 ns at fast less than flat timing, so that pin
 needs no margin.
 
-Sections 5.1 to 5.3 give what changed in the views of the earlier
+Sections 5.1 to 5.4 give what changed in the views of the earlier
 releases, each against the release before it. They are kept as history.
-Section 5.4 gives release 3.0, whose views are the current ones.
+Section 5.5 gives release 3.1, whose views are the current ones.
 
 5.1 Release 1.2
 ---------------
@@ -665,25 +681,35 @@ netlist check must accept their unloaded outputs.
 ---------------
 
 Release 3.1 adds clock gates for power at release 3.0's grade
-(Silvereye-SNN specification, section 14). Its views come from runs T33
-and C31. ``make handoff`` on the working build of the release commit
-built the 34 views of Table 8, and every check of the views passed. The pins, outlines, straps, port budgets and cycle behaviour at
-the ports are release 3.0's, and every cell, place, wire and clock tree
-is new, so the integrator takes again every view of both levels. The
-SDC views are release 3.0's constraints on the new clock arrivals: the
+(Silvereye-SNN specification, section 14). Its record run signed off runs
+T33 and C31, but a clean checkout rebuilds only the tile equal to its
+record: it builds the cluster of run C33, whose DEF and GDS differ from
+C31's and whose sign-off stands open on six hold delay cells over the
+fanout limit of 8 (README, open items). C31 cannot be rebuilt from the
+repository, so the views handed off are those of T33 and C33. ``make
+handoff`` on a build of commit ``fa0c463`` begun empty built the 36 views
+of Table 8, and every check of the views passed.
+
+The pins, outlines, straps, port budgets and cycle behaviour at the
+ports are release 3.0's, and every cell, place, wire and clock tree is
+new, so the integrator takes again every view of both levels. The SDC
+views are release 3.0's constraints on the new clock arrivals: the
 tile's registers now arrive at 3.04 ns at slow (2.06 ns in release 3.0),
-so every port delay counted from the mean arrival moves with them. The
-netlists hold 91 clock gates in each tile and 29 at the top, each with
-``scan_en`` as its test enable, and the spare cells stand as in release
-3.0, all free.
+and the top's port registers at 4.04 ns, so every port delay counted from the mean
+arrival moves with them. Their comments on the modes say that
+``scan_en`` shifts the chains and opens every clock gate, and that
+``test_mode`` only bypasses the reset synchronizers. The netlists hold 91
+clock gates in each tile and 29 at the top, each with ``scan_en`` as its
+test enable, and the spare cells stand as in release 3.0, all free. The
+chain lists are new views, traced in each level's routed database.
 
 The Liberty models read more slack than flat timing at the reset ports,
-as before, and by more: at the cluster 1.666 ns at slow and 0.700 ns at
-fast at ``ring_rst_n`` and 1.019 and 0.458 ns at ``rst_n``, at the tile
+as before, and by more: at the cluster 1.632 ns at slow and 0.708 ns at
+fast at ``ring_rst_n`` and 0.998 and 0.467 ns at ``rst_n``, at the tile
 0.967 and 0.400 ns at ``ring_rst_n`` and 0.346 and 0.164 ns at ``rst_n``
 (``build/handoff/reports/*_margin_*.tsv``), because flat timing bounds
 the resets by a data-path delay while the model holds a setup arc. Every
-other port agrees within 0.009 ns. The integrator adds these margins as
+other port agrees within 0.010 ns. The integrator adds these margins as
 in Table 9.
 
 
@@ -907,8 +933,15 @@ sign-off verdicts.
 ==========================  ============================================  ====================================
 Item                        Figure                                        State
 ==========================  ============================================  ====================================
-sign-off at 7.5 ns          SIGNOFF PASS at both levels (release 3.1,     closed
-                            runs T33 and C31)
+sign-off at 7.5 ns          record run: SIGNOFF PASS at both levels       open: the cluster that the views
+                            (runs T33 and C31). Clean checkout: tile      come from is not signed off
+                            PASS (T33); cluster C33 OPEN, six hold        (README, open items)
+                            delay cells over the fanout of 8 (13 loads
+                            at most), C31 not rebuilt
+flat hold across the        -0.169 ns at fast, -0.081 ns at slow, at      open; the router links meet
+cluster                     ``scan_in[12]`` (C33, sign-off's RC           from the top's registers
+                            corners), counted from the mean arrival       (section 3.2)
+                            over every register
 cell count                  82,237 synthesized, 107,328 routed            accepted at 96 neurons
                             (runs T33 and C31), against about 76,000      (Silvereye-SNN specification,
                                                                           section 1.1)
