@@ -276,7 +276,8 @@ word that the backlog can hold, at the costs of the specification,
 section 3.4, puts the drain below 120,100 cycles, and the wait lies 25%
 above that. The count rests on the pipeline's costs and is not a formal
 proof. A ring access to NS during the wait holds new neurons back for up
-to about 1,200 cycles, so the procedure makes none.
+to 2,497 cycles behind a refresh (specification, section 3.6), so the
+procedure makes none.
 
 The wait assumes that the tiles wrote every stamp themselves, which holds
 when NS is written only before the first event after a core reset, whose

@@ -267,20 +267,35 @@ than 2^14 + 2^13 + 8 steps behind ``cur``.
 The update makes one trip through an eleven-stage pipeline for each
 propagation pass. A trip reads both NS words and the PT entry and writes
 both words back, and a neuron starts its next trip in the cycle after the
-last stage, so each pass of a neuron takes 12 cycles. Trips of different
-neurons start at most every other cycle, so six neurons advance together
-and a seventh waits until one of them has finished. An update of ``k``
-neurons of ``p`` passes each therefore takes about ``12 p`` cycles for
-each six neurons, rounded up, plus ``2 k + 4`` cycles. A neuron alone in
-its step takes ``12 p + 6`` cycles, and 62 neurons of one pass take 140.
-The refresh takes the neurons in index order through the same pipeline
-and lasts ``192 p + 43`` cycles when every neuron needs ``p`` passes, and
-the stamp sweep lasts 207 cycles. Since the refresh test runs before
-every new step, an update propagates a neuron across at most 2^14 + 7
-steps (65 passes) and a refresh across at most 2^14 + 2^13 - 2 steps
-(96 passes), as long as every stamp was written by the tile itself. A
-stamp written over the ring can lie up to 65,535 steps back, which takes
-256 passes.
+last stage, so each pass of a neuron takes 12 cycles. Trips start at most
+every other cycle, so at most six trips are in the pipeline at once. The
+update's pool holds eight neurons, and of those ready to start a trip the
+one in the lowest pool entry starts first. Six neurons therefore advance
+at one pass each 12 cycles, and a seventh and an eighth advance only in
+the slots that those six leave free, mostly after one of them has
+finished all its passes.
+
+Apart from six cycles at its start and end, every cycle of an update
+starts a trip, follows the start of one, or finds every neuron that is
+still to finish in flight, and the neuron that finishes last is in
+flight for ten such cycles in each of its trips. An update of ``k``
+neurons of ``p_1`` to ``p_k`` passes, ``S`` passes in all and ``p_max``
+at most, therefore ends at most ``2 S + 10 p_max + 6`` cycles after it
+starts. The count assumes that the lanes grant the update's reads at
+once, so that a neuron reaches the pool as soon as an entry is free;
+while rows stream, a read may wait up to fifteen cycles. It is a count
+over cycles, not a formal proof. A neuron alone in its step takes
+``12 p + 6`` cycles and 62 neurons of one pass take 140, both at the
+bound. An update in which six neurons keep the pipeline full ends below
+it: the refresh takes the neurons in index order through the same
+pipeline and lasts at most ``192 p + 43`` cycles when every neuron needs
+``p`` passes (exactly that from 15 passes), against the bound's
+``202 p + 6``, and the stamp sweep lasts 207 cycles. Since the refresh
+test runs before every new step, an update propagates a neuron across at
+most 2^14 + 7 steps (65 passes) and a refresh across at most
+2^14 + 2^13 - 2 steps (96 passes), as long as every stamp was written by
+the tile itself. A stamp written over the ring can lie up to 65,535 steps
+back, which takes 256 passes.
 
 The update does not walk the neurons in index order. It takes, from a look-ahead of up to eight touched neurons
 across both banks, one whose lane is free, and forces a lane cycle only for
@@ -349,10 +364,21 @@ in later passes.
 Under traffic a ring access waits for a free cycle of its port. A SYN
 access has no bound while rows stream back to back without a bank
 conflict, and may wait until the router's traffic stops. An NS access
-waits for every neuron already started to finish all its passes, 12
-cycles a pass of the longest of them (about 1,160 cycles behind a neuron
-of 96 passes, 3,078 behind one of 256). Software that polls FETCH must
-allow for such waits.
+waits for every neuron already started to finish all its passes. Up to
+eight neurons can be started when it arrives, and the six in the lowest
+pool entries take the pipeline's slots first (section 3.4), so behind
+eight neurons of ``p`` passes the last two make most of their passes
+after the first six have finished, close to ``24 p`` cycles in all. The
+count of section 3.4 bounds the wait, here without its assumption, since
+no neuron starts while the access waits. With ``R`` the trips that the
+started neurons still have to make and ``p`` the passes left to the one
+that finishes last, the access takes the port at most
+``2 R + 10 p + 1`` cycles after it asks, and behind eight started neurons
+of at most ``p`` passes at most ``26 p + 1``: 1,691 cycles behind an
+update of 65 passes, 2,497 behind a refresh of 96 and 6,657 behind
+neurons of 256 passes whose stamps were written over the ring. The
+request's last bytes, both crossings and the FETCH that answers come on
+top. Software that polls FETCH must allow for such waits.
 
 3.7 Rules settled by the protocol models
 ----------------------------------------
